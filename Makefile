@@ -1,0 +1,26 @@
+# Ragwort-DIS build and checks
+SIGNOFF_CONFIG := signoff/ragwort_dis.toml
+OUT := build/signoff
+
+.PHONY: all test bench model ci early checks clean
+
+all: test
+
+# README's test command: lock, design, bench and mutants
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(OUT)/test
+
+# quick bench runs outside the sign-off command
+bench:
+	tb/run.sh
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+-include flow/flow.mk
+
+ci: test place early checks
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in it,
+each working concrete cases through it to break it. Every finding below was
+fixed in the plan or in the specification, and each names the bench run or
+flow run that covers it. Bench runs are the ``+test=`` names of the top-level
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All 32 slots unacknowledged, a live burst stalled mid-PDU for a slot,
+       and the replay payload queued behind it on the same host stream: no
+       slot is ever released.
+     - critical
+     - Replay payload on its own stream (``host_replay_*``); the stored BHS and
+       header digest go out as a chunk of their own.
+     - bench ``slots_full``; slot-full case in the slot protocol model
+   * - R2
+     - The first replayed word needs the connection and marker position from
+       record word 7, in the same bank as word 0, which put word 0 out at E6.
+     - critical
+     - Word 7 is read first, straight from the request register at E0, word 0
+       at E1.
+     - bench ``replay_latency`` (5 cycles, markers at BHS byte 0 and 4);
+       E0 to E1 path in placed timing
+   * - R3
+     - After a core reset alone a late release of an old PDU frees a reused
+       slot, and a replay sends another PDU's bytes.
+     - critical
+     - ENABLE resets to 0; every port stays not ready until firmware has
+       cleared the TCP engine's slot references and set ENABLE.
+     - bench ``core_reset``
+   * - R4
+     - A live PDU and a replay of the same connection, both suspended, share
+       one connection-table entry.
+     - major
+     - One replay context in ``u_rtx``, never written into the connection
+       table; ``tcp_tuser`` carries slot and replay flag on every word.
+     - bench ``suspend``
+   * - R5
+     - One domain's reset flips or loses the register handshake's toggle,
+       giving a phantom access or a false completion.
+     - major
+     - Each half treats the other as absent during its reset, reloads its
+       record of the toggle then, and sees the toggle one stage after the
+       reset; accesses during or across a core reset end with ERROR.
+     - bench ``core_reset`` and ``fabric_reset``
+   * - R6
+     - Memory test entry or exit uses a macro in the cycle next to an
+       ``A_BIST_EN`` change, and stale slots survive the test.
+     - major
+     - The first stage of ``mbist_en`` forces functional enables low,
+       ``A_BIST_MEN`` is held low a cycle either side, and the end of a test
+       clears slots and task state.
+     - bench ``mbist``, with the datasheet rule asserted at every macro
+   * - R7
+     - Chunks cut at the MSS cost three cycles per PDU and the throughput
+       target.
+     - major
+     - No MSS cut in the block; the workload is stated.
+     - bench ``workload`` (``pdu_interval_cycles`` at most 1,060)
+   * - R8
+     - Followpin rails and their vias run through the monitor keep-out.
+     - major
+     - Rows are cut inside the keep-out before the grid is built.
+     - floorplan check in CI (no row, cell, rail or Metal1 to Metal3 shape
+       inside)
+   * - R9
+     - The task context channel's 80 um west mouth has room for about 200 of
+       its 409 nets.
+     - major
+     - Mouths sized from net counts; the pair's memory test bus comes in by
+       the east mouth.
+     - global-route congestion map of the trial placement
+   * - R10
+     - The hold-fix budget counted only the functional data inputs of the
+       macros.
+     - major
+     - 1,776 hold-critical inputs, about 1,800 delay cells reserved.
+     - hold at slow and fast in sign-off
+   * - R11
+     - A waiting replay parks in the request register and blocks releases.
+     - major
+     - A replay queue with one place per slot, merging repeats, so
+       ``rtx_ready`` stays high.
+     - bench ``rtx_stress``; queue in both protocol models
+   * - R12
+     - The trial outline read as the core gives 49%, not 52%.
+     - minor
+     - Die and core are given separately.
+     - outline derivation in the plan
+   * - S1
+     - A replay of a partly sent PDU (its record still being written) is
+       dropped, and the TCP engine waits for bytes that never come.
+     - major
+     - None yet: the replay is dropped and reported in ``REPLAY_DROPPED``.
+       Replaying only the bytes already sent is listed as open.
+     - bench ``rtx_stress`` checks the drop as specified
+   * - S2
+     - The host cannot know which replay runs, so a dropped or merged replay
+       leaves payload at the head of the replay stream and stops every later
+       replay.
+     - critical
+     - A registered fetch request on ``host_replay_req`` is issued once for each
+       replay whose slot check passed; the host sends payload only for these.
+     - bench ``rtx_stress``; slot protocol model
+   * - S3
+     - The TCP engine cannot tell a replay's payload chunk from the live
+       continuation of the same connection.
+     - major
+     - ``tcp_tuser`` carries the slot and the replay flag on every word.
+     - bench ``suspend``
+   * - S4
+     - With dif, a PDU of ``MRDSL`` bytes of data exceeds ``MRDSL`` on the wire,
+       or starts mid-sector and replays its tuples in the wrong place.
+     - major
+     - Every iSCSI length and offset counts tuples, and with dif every cut is
+       rounded down to whole 520-byte sectors.
+     - bench ``mixed`` (``MRDSL`` 8,192 with dif) and ``workload``
+   * - S5
+     - A fabric reset clears the request toggle, which can reach the core
+       before the reset does and start a phantom access.
+     - major
+     - As R5: reload while the reset is seen, toggle one stage later than the
+       reset, held fields without reset.
+     - bench ``fabric_reset``
+   * - S6
+     - After a core reset the rest of an old host burst enters the restarted
+       block.
+     - major
+     - The restart sequence resets the host DMA engine's streams and the
+       descriptor source before ENABLE is set.
+     - bench ``core_reset``

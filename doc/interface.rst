@@ -1,0 +1,655 @@
+Ragwort-DIS interface
+=====================
+
+This document gives everything that is seen at the ports and registers of
+``ragwort_dis``. It is written so that a testbench and a reference model can
+be built from it alone. Internal structure is in the plan (``plan.rst``).
+
+Byte order follows AXI4-Stream. The first byte of a word in stream order is
+``tdata[7:0]`` and the eighth is ``tdata[63:56]``. iSCSI fields are big-endian
+on the wire, so the most significant byte of a header field is the one that
+comes first in the stream. A lane is four bytes: lane 0 is ``tdata[31:0]`` and
+lane 1 is ``tdata[63:32]``.
+
+Ports
+-----
+
+Every port is synchronous to ``clk_core`` except the AHB-Lite group
+(``clk_fab``), the two resets and the scan inputs. Every ready output and
+every valid output comes straight from a register.
+
+.. list-table:: West edge, host side
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``cmd_valid``
+     - in
+     - 1
+     - command descriptor valid
+   * - ``cmd_ready``
+     - out
+     - 1
+     - descriptor accepted when both are high at a rising edge
+   * - ``cmd_data``
+     - in
+     - 128
+     - command descriptor (see below)
+   * - ``host_tvalid``, ``host_tready``
+     - in, out
+     - 1, 1
+     - live host data stream handshake
+   * - ``host_tdata``
+     - in
+     - 64
+     - eight bytes of SCSI read data
+   * - ``host_tkeep``
+     - in
+     - 8
+     - ``8'hFF``, or ``8'h0F`` on the last word of a task whose length is 4 mod 8
+   * - ``host_tlast``
+     - in
+     - 1
+     - last word of a host burst
+   * - ``host_tid``
+     - in
+     - 8
+     - task index of the word
+   * - ``host_replay_req_valid``, ``host_replay_req_ready``
+     - out, in
+     - 1, 1
+     - payload fetch request for a replay
+   * - ``host_replay_req_slot``
+     - out
+     - 5
+     - retransmit slot being replayed
+   * - ``host_replay_req_task``
+     - out
+     - 8
+     - task index of the replayed PDU
+   * - ``host_replay_req_offset``
+     - out
+     - 24
+     - offset of the PDU's first data byte in the task's host data, in bytes
+   * - ``host_replay_req_length``
+     - out
+     - 14
+     - host data bytes to re-send (tuples not included)
+   * - ``host_replay_tvalid``, ``host_replay_tready``
+     - in, out
+     - 1, 1
+     - replay payload stream handshake
+   * - ``host_replay_tdata``, ``host_replay_tkeep``, ``host_replay_tlast``
+     - in
+     - 64, 8, 1
+     - as on the live stream
+   * - ``host_replay_tid``
+     - in
+     - 5
+     - slot that the payload word belongs to
+
+.. list-table:: East edge, TCP engine side
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``tcp_tvalid``, ``tcp_tready``
+     - out, in
+     - 1, 1
+     - output stream handshake
+   * - ``tcp_tdata``
+     - out
+     - 64
+     - eight bytes of a connection's byte stream
+   * - ``tcp_tkeep``
+     - out
+     - 8
+     - ``8'hFF``, or ``8'h0F`` on the last word of a chunk that ends on a lane
+   * - ``tcp_tlast``
+     - out
+     - 1
+     - last word of a chunk
+   * - ``tcp_tid``
+     - out
+     - 4
+     - connection
+   * - ``tcp_tuser``
+     - out
+     - 8
+     - ``[4:0]`` slot of the PDU, ``[5]`` replay, ``[6]`` word holds byte 0 of
+       a BHS, ``[7]`` word holds the last byte of a PDU
+   * - ``rtx_valid``, ``rtx_ready``
+     - in, out
+     - 1, 1
+     - retransmit request handshake
+   * - ``rtx_op``
+     - in
+     - 1
+     - 0 replay, 1 release
+   * - ``rtx_slot``
+     - in
+     - 5
+     - slot
+
+.. list-table:: South edge
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1, 1
+     - core clock (7.5 ns) and its active-low reset
+   * - ``clk_fab``, ``rst_fab_n``
+     - in
+     - 1, 1
+     - fabric clock (20 ns) and its active-low reset
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     -
+     - AHB-Lite slave outputs
+   * - ``ahb_irq``
+     - out
+     - 1
+     - interrupt, level, on ``clk_fab``
+   * - ``mbist_en``
+     - in
+     - 1
+     - memory test mode
+   * - ``mbist_sel``
+     - in
+     - 7
+     - macro select, one bit per macro (table below)
+   * - ``mbist_addr``, ``mbist_wen``, ``mbist_ren``
+     - in
+     - 8, 1, 1
+     - test address, write and read
+   * - ``mbist_din``, ``mbist_bm``
+     - in
+     - 64, 64
+     - test write data and bit mask (the 32-bit macro uses bits 31:0)
+   * - ``mbist_dout``
+     - out
+     - 64
+     - test read data
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - scan shift enable and scan mode, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chains
+
+Command descriptor
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[7:0]``
+     - task
+     - task index, also carried by ``host_tid``
+   * - ``[11:8]``
+     - conn
+     - connection, below ``NUM_CONN`` (8)
+   * - ``[12]``
+     - dif
+     - insert T10 DIF tuples
+   * - ``[15:13]``
+     - reserved
+     - write 0
+   * - ``[47:16]``
+     - itt
+     - Initiator Task Tag
+   * - ``[71:48]``
+     - length
+     - host data bytes of the task, a multiple of 4, and of 512 when dif is set
+   * - ``[103:72]``
+     - ref_tag
+     - reference tag of the first sector
+   * - ``[119:104]``
+     - app_tag
+     - application tag of every tuple
+   * - ``[127:120]``
+     - lun
+     - logical unit, placed in byte 1 of the LUN field
+
+Rules for the host side:
+
+- The host sends no data word of a task before its descriptor has been
+  accepted on ``cmd``. A burst whose first word is accepted while earlier
+  descriptors wait in the descriptor queue is held until those are stored.
+  A descriptor accepted in the same cycle as the burst's first word counts
+  as later, so it cannot overwrite a context that the burst still needs.
+- Words of one task arrive in order. The host may switch to another task only
+  after ``host_tlast``.
+- Tasks of one connection are sent one at a time and in descriptor order. A
+  task index is not reused until every byte of the previous task with that
+  index has been accepted.
+- A task of length 0 is not sent. Its descriptor is stored and ignored.
+
+Normal operation
+----------------
+
+Segmentation
+~~~~~~~~~~~~
+
+The data segment of a task is the host data with, when dif is set, an 8-byte
+tuple after every 512 bytes. Its length is ``W = length + 8 * length / 512``
+with dif and ``W = length`` without. Every iSCSI length and offset below
+counts these wire bytes, tuples included.
+
+The task is cut into sequences and each sequence into PDUs, from the front.
+Let ``MRDSL`` be the connection's configured data segment limit and ``MBL``
+the burst limit, each with its low three bits cleared and ``MRDSL`` capped at
+8,320. Each sequence is the largest piece not over ``min(MBL, remaining)``.
+Each PDU of the sequence is the largest piece not over
+``min(MRDSL, sequence remaining)``. With dif set every cut is rounded down to
+a multiple of 520 bytes, so each PDU holds whole sectors with their tuples.
+Firmware must set ``MRDSL`` and ``MBL`` to at least 520 on connections that
+carry dif tasks, and to at least 8 on the others.
+
+Examples, with ``MRDSL`` 8,192 and ``MBL`` 262,144:
+
+- An 8 KB task without dif is one PDU of 8,192 bytes.
+- An 8 KB task with dif is 8,320 wire bytes, and the PDU limit rounds down
+  to 7,800, so it is sent as PDUs of 7,800 and 520 bytes.
+
+The segmenter keeps, per task, the DataSN (0 for the first PDU of the task,
+then one more per PDU) and the buffer offset (wire bytes of the task before
+the PDU).
+
+PDU format
+~~~~~~~~~~
+
+Each PDU is its BHS, then its header digest when the connection has
+``HD_EN``, then the data segment, then its data digest when the connection has
+``DD_EN``. There are no AHS and no padding, because every data segment is a
+multiple of 4 bytes.
+
+.. list-table:: SCSI Data-In BHS as built
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0
+     - ``0x25``
+   * - 1
+     - ``0x80`` on the last PDU of a sequence (F), else ``0x00``
+   * - 2 to 3
+     - 0
+   * - 4
+     - 0 (TotalAHSLength)
+   * - 5 to 7
+     - DataSegmentLength, in wire bytes
+   * - 8 to 15
+     - LUN: byte 9 is the descriptor's lun, the rest 0
+   * - 16 to 19
+     - ITT
+   * - 20 to 23
+     - ``0xFFFFFFFF`` (Target Transfer Tag)
+   * - 24 to 27
+     - 0 (StatSN, since S is never set)
+   * - 28 to 31
+     - the connection's ``EXP_CMDSN`` register
+   * - 32 to 35
+     - the connection's ``MAX_CMDSN`` register
+   * - 36 to 39
+     - DataSN
+   * - 40 to 43
+     - Buffer Offset
+   * - 44 to 47
+     - 0 (Residual Count)
+
+The registers are sampled when the PDU's header is built, which is before its
+first word leaves.
+
+Both digests are CRC32C (polynomial ``0x1EDC6F41``, reflected, initial value
+``0xFFFFFFFF``, final XOR ``0xFFFFFFFF``). The header digest covers the 48
+bytes of the BHS, the data digest the whole data segment. The 32-bit result
+goes out least significant byte first, so 32 zero bytes give the digest bytes
+``AA 36 91 8A`` (RFC 3720, iSCSI, Appendix B.4).
+
+A tuple is 8 bytes: the guard (2 bytes), the descriptor's app_tag (2 bytes)
+and the reference tag (4 bytes), each big-endian. The guard is the T10 CRC-16
+(polynomial ``0x8BB7``, not reflected, initial value 0, no final XOR) of the
+sector's 512 bytes in stream order. Its check value over the ASCII string
+``123456789`` is ``0xD0DB`` (SBC-3, SCSI Block Commands, section 4.22,
+protection information). The reference tag is the descriptor's ref_tag for the
+task's first sector and one more for each later sector.
+
+Output stream, chunks and markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every connection has its own byte stream: its PDUs one after another, with
+markers inserted. The output is a sequence of chunks. A chunk is a run of one
+connection's stream, sent as consecutive transfers with the same ``tcp_tid``
+and ended by ``tcp_tlast``. Every word of a chunk holds 8 bytes, except that
+the last may hold 4 (``tcp_tkeep`` is ``8'h0F``). A live chunk ends at the end
+of a PDU and where the host burst that feeds it ends. A PDU therefore never
+shares a chunk with another PDU, and a live PDU whose first host word has not
+arrived has sent nothing. The next chunk of the same connection continues its
+byte stream where the previous one stopped.
+
+``tcp_tuser`` carries the PDU's slot and the replay flag on every word of the
+chunk, so the TCP engine can tell a live continuation from a replay of the
+same connection. Bit 6 marks the word that holds byte 0 of a BHS, bit 7 the
+word that holds the last byte of a PDU. When bit 7 is set, ``tcp_tlast`` is set
+as well.
+
+Markers follow fixed intervals (RFC 3720, iSCSI, Appendix A). A connection
+with ``MK_EN`` set counts the bytes of its PDUs that it sends. When the count
+since the last marker reaches ``MARKER_INT`` bytes, an 8-byte marker is sent
+before the next byte of the connection's stream. The count restarts at 0
+after each marker, after a core reset, at the end of a memory test and when
+the connection's ``CONN_CFG`` register is written. Markers are not counted. The
+marker holds the same 32-bit pointer twice, each copy big-endian: the number
+of bytes from the end of the marker to the start of the connection's next
+BHS, markers not counted. It is 0 when the next byte is byte 0 of a BHS, and
+otherwise the bytes left in the current PDU, digests included. Because the
+marker goes before the next byte, a marker that falls at the end of a chunk
+is sent at the start of that connection's next chunk. ``MARKER_INT`` is a
+multiple of 4, so a marker starts on a lane and can fall anywhere in a PDU,
+including at byte 0 or 4 of its BHS. Values below 8 act as 8, so that two
+markers never fall in one lane pair. Firmware changes ``MARKER_INT`` only
+while no slot is busy, because a replay places markers by the interval that
+was in force when its PDU was first sent.
+
+Example, with ``MARKER_INT`` 8,192 and a connection whose count stands at
+8,188 at the start of a PDU with header digest: the first lane of the BHS
+(bytes 0 to 3) is sent, the marker follows with pointer ``PDU length - 4``,
+and the word that holds it is ``{marker lane 0, BHS lane 0}``.
+
+Retransmit slots
+~~~~~~~~~~~~~~~~
+
+Each PDU takes one of 32 slots when its header is built, and holds it until a
+release. The slot stores the BHS, both digests, the DIF tuples and the replay
+bookkeeping of the PDU, so a replay re-fetches only payload from the host.
+Which free slot is taken is not specified: the slot is shown on ``tcp_tuser``.
+While no slot is free the segmenter stops before the next PDU's header, and
+``host_tready`` stays low.
+
+A slot is free, written (the PDU is still being sent), complete, queued for
+replay or replaying. A request is a slot and an operation, accepted when
+``rtx_valid`` and ``rtx_ready`` are high at a rising edge. ``rtx_ready`` is high
+whenever the block is enabled, out of reset and not in memory test.
+
+.. list-table:: Retransmit requests
+   :header-rows: 1
+
+   * - Slot state
+     - Replay
+     - Release
+   * - free
+     - dropped, ``REPLAY_DROPPED`` set, ``DROP_COUNT`` incremented
+     - ignored
+   * - written
+     - dropped and reported as above
+     - the slot is freed when the PDU's last byte has been sent
+   * - complete
+     - queued
+     - freed
+   * - queued
+     - merged with the queued replay (one replay is sent)
+     - the queued replay is removed and the slot freed
+   * - replaying
+     - queued again, to run after the current replay
+     - the slot is freed when the replay ends
+
+Replays run one at a time, oldest request first. The slot check is made when
+the replay starts, so a replay queued for a slot that is freed before it
+starts is removed at the release and is never started.
+
+A replay sends:
+
+1. The stored BHS and, when the PDU had one, the stored header digest, as one
+   chunk of their own on the PDU's connection with ``tcp_tuser[5]`` set.
+2. One request on ``host_replay_req``, raised in the cycle after the header
+   chunk starts, naming the slot, the task index, the host data offset and the
+   host data length of the PDU. The host answers it, in request order, with
+   exactly that payload on ``host_replay_*``, each word tagged with the slot,
+   in one or more bursts.
+3. The payload with the stored tuples inserted after each 512 bytes and the
+   stored data digest at the end, in chunks that end at replay burst ends and
+   at the PDU's end.
+
+Markers of a replay fall where they fell in the original PDU, with the same
+pointers, because the slot stores the marker count at the PDU's start. A
+replay never changes the connection's own marker count. A payload word whose
+``host_replay_tid`` is not the slot of the running replay, or that arrives
+while no replay waits for payload, is accepted, dropped and reported in
+``REPLAY_STRAY``.
+
+Replay latency
+~~~~~~~~~~~~~~
+
+The latency of a replay is counted from the rising edge at which ``rtx_valid``
+and ``rtx_ready`` are both high for the replay (E0) to the rising edge at which
+the first word of its header chunk is transferred (``tcp_tvalid`` and
+``tcp_tready`` high). It is exactly 5 cycles when the replay queue is empty,
+no replay is running, no chunk is being sent and the TCP engine holds
+``tcp_tready`` high. It is longer when a chunk is in flight (the replay waits
+for its end), or when a replay runs already. The first word is a marker word
+when a marker falls at byte 0 of the BHS.
+
+Arbitration at the output
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output changes source only between chunks. At each chunk boundary a
+replay's header chunk goes first, then a replay payload chunk with payload
+waiting, then a live chunk. Live chunks of different connections go in the
+order in which their host bursts arrived.
+
+Throughput
+~~~~~~~~~~
+
+With 8 KB tasks of one connection, each sent as one host burst, dif on, both
+digests on, ``MRDSL`` 8,320, ``MARKER_INT`` 8,192, the host never stalling and
+``tcp_tready`` held high, a PDU is 1,047 words plus at most one marker word,
+and the first words of successive PDUs are at most 1,060 cycles apart.
+
+Registers
+---------
+
+The registers are reached over AHB-Lite on ``clk_fab``. Only 32-bit accesses
+(``ahb_hsize`` 2) to the addresses below are served. Every other access gets
+the two-cycle ERROR response, and a write then changes nothing. The core
+registers are held in the core clock domain, so each access to them takes a
+handshake across the domains and inserts about eight wait states.
+``FAB_STATUS`` lives on the fabric clock and answers with no wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x000``
+     - ``CTRL``
+     - rw
+     - 0
+     - ``[0]`` ENABLE
+   * - ``0x004``
+     - ``IRQ_STATUS``
+     - rw1c
+     - 0
+     - ``[0]`` REPLAY_DROPPED, ``[1]`` REPLAY_STRAY
+   * - ``0x008``
+     - ``IRQ_ENABLE``
+     - rw
+     - 0
+     - same bits as ``IRQ_STATUS``
+   * - ``0x00C``
+     - ``MAX_BURST``
+     - rw
+     - ``0x040000``
+     - ``[23:0]`` MBL, in wire bytes
+   * - ``0x010``
+     - ``MARKER_INT``
+     - rw
+     - ``0x2000``
+     - ``[15:0]`` marker interval in bytes, low two bits read 0
+   * - ``0x014``
+     - ``SLOTS_BUSY``
+     - ro
+     - 0
+     - bit s set while slot s is not free
+   * - ``0x018``
+     - ``PDU_COUNT``
+     - ro
+     - 0
+     - live PDUs whose last byte has been sent, wrapping
+   * - ``0x01C``
+     - ``REPLAY_COUNT``
+     - ro
+     - 0
+     - replays completed, wrapping
+   * - ``0x020``
+     - ``DROP_COUNT``
+     - ro
+     - 0
+     - replays dropped, wrapping
+   * - ``0x024``
+     - ``ID``
+     - ro
+     - ``0x52440100``
+     - block identity and revision
+   * - ``0x100 + 16c``
+     - ``CONN_CFG[c]``
+     - rw
+     - ``0x0002000``
+     - ``[13:0]`` MRDSL in bytes, ``[16]`` HD_EN, ``[17]`` DD_EN, ``[18]`` MK_EN
+   * - ``0x104 + 16c``
+     - ``EXP_CMDSN[c]``
+     - rw
+     - 0
+     - ExpCmdSN for BHS bytes 28 to 31
+   * - ``0x108 + 16c``
+     - ``MAX_CMDSN[c]``
+     - rw
+     - 0
+     - MaxCmdSN for BHS bytes 32 to 35
+   * - ``0xFFC``
+     - ``FAB_STATUS``
+     - rw1c, fabric
+     - 0
+     - ``[0]`` CORE_RESET_SEEN (sticky), ``[1]`` CORE_IN_RESET (read only)
+
+Connection c ranges over 0 to ``NUM_CONN - 1``. The other addresses between
+``0x100`` and ``0x1FF``, and any address not listed, are unmapped. Unused bits
+read 0, and writes to read-only registers are ignored without error.
+``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0, seen through a
+two-stage synchronizer on ``clk_fab``.
+
+A configuration change takes effect at the next PDU header of the connection,
+except ``MARKER_INT``, which counts from the next marker. Clearing ENABLE
+stops every port at its next word boundary (ready outputs low, no new
+``tcp_tvalid`` once the word in the output register has been taken) and keeps
+all state, so setting it again resumes.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fab_n`` are asserted asynchronously and released
+through two-stage synchronizers on their own clocks. While ``scan_mode`` is 1
+the synchronizers are bypassed.
+
+Core reset alone:
+
+- Every core register returns to its reset value. ENABLE is 0, so every
+  ready output and ``tcp_tvalid`` stay low after the reset until firmware sets
+  it again. All slots are freed, every task and connection state is cleared,
+  and PDUs in flight are lost.
+- The fabric side stays up. While the core is in reset (as seen through its
+  synchronizer on ``clk_fab``) every access to a core register gets ERROR, an
+  access in flight is ended with ERROR, and CORE_RESET_SEEN is set.
+- Restart: firmware clears CORE_RESET_SEEN, reprograms the registers, resets
+  the host DMA engine's live and replay streams and the descriptor source,
+  clears the TCP engine's slot references, and only then sets ENABLE. An old
+  host burst held valid across the reset is therefore never accepted by the
+  restarted block.
+
+Fabric reset alone:
+
+- The AHB slave and its half of the handshake return to idle, and an access
+  in flight is abandoned with no response. The core keeps running with all
+  its registers, and a core access already started completes inside the core
+  only once, or not at all, never as a later phantom access.
+- The first access after the reset is served normally.
+
+The handshake halves treat each other as absent while the other domain's
+synchronized reset is asserted, reload their record of the incoming toggle
+while it is, and see the incoming toggle one stage later than that reset, so
+a toggle that a reset clears is never taken as a request.
+
+Memory test
+-----------
+
+Memory test runs with ENABLE at 0. Raising ``mbist_en`` takes the seven
+macros from their functional ports to their test ports: the first register
+stage of ``mbist_en`` forces every functional macro enable low, ``A_BIST_EN``
+follows one cycle later, and ``A_BIST_MEN`` is held low for one cycle on each
+side of the change, as the macro datasheet requires. Lowering ``mbist_en``
+does the same in reverse. The end of a test frees every slot and clears every
+task and connection state, as a core reset does, but keeps the registers.
+
+.. list-table:: Macro select
+   :header-rows: 1
+
+   * - ``mbist_sel`` bit
+     - Macro
+   * - 0, 1
+     - task context, low and high word
+   * - 2
+     - burst state (32 bits)
+   * - 3 to 6
+     - retransmit banks 0 to 3
+
+An access writes every selected macro, and reads the lowest selected one.
+``mbist_wen``, ``mbist_ren``, the address and the data are sampled at a rising
+edge E. The macro performs the access two cycles later, and read data is on
+``mbist_dout`` after edge E + 4, where it stays until the next read. Writes and
+reads may be issued in consecutive cycles. While ``mbist_en`` is low the test
+inputs are ignored.
+
+Where requests meet
+-------------------
+
+- Replay against a record write on one bank: the replay read wins the bank.
+  The record write waits in the write queue, and a write to a slot being
+  replayed cannot happen, since that slot is complete.
+- Replay against release on one slot: as in the slot table above. A release
+  and a replay of one slot in consecutive requests leave the slot free and
+  nothing sent, unless the replay had already started.
+- Repeated replays of one slot: merged while queued, queued again while
+  running.
+- Live burst stalled for a free slot against a replay: the replay payload has
+  its own stream and the header chunk needs no host data, so a replay always
+  runs, and its release frees the stalled burst.
+- AHB access against a core reset: ERROR, as above.
+- Memory test against traffic: the test is only allowed with ENABLE at 0 and
+  no chunk in flight. Traffic offered during the test is not accepted, since
+  every ready output is low.
+- Descriptor against host data of the same task: the descriptor is stored
+  first, as the host rules above require.
+- Two descriptors with the same task index: the later overwrites the
+  earlier's context, so the host rule above forbids reuse while data is
+  outstanding.

@@ -1,0 +1,441 @@
+Ragwort-DIS plan
+================
+
+Ragwort-DIS sends iSCSI Data-In PDUs for a four-port 1GbE offload adapter. It
+takes read commands and SCSI read data from the host side, builds each PDU
+with its BHS, T10 DIF tuples, header and data digests and fixed-interval
+markers, and streams it to the TCP offload engine. It keeps the header,
+digests and tuples of every unacknowledged PDU in a retransmit buffer, so a
+retransmission only re-fetches payload from the host. The block is hardened
+flat as ``ragwort_dis`` in IHP SG13G2 at 133 MHz, with seven SRAM macros.
+
+This revision rebanks the retransmit buffer. The kit's new memory release
+withdraws the 512x64 single-port macro, so the buffer moves from two 512x64
+banks to four ``RM_IHPSG13_1P_256x64_c2_bm_bist`` banks. Capacity, slot layout
+and every latency seen by firmware and the TCP engine stay as they were.
+
+What is seen at the ports and registers is specified in ``interface.rst``.
+This document covers the structure, the budgets behind it and the physical
+plan.
+
+Data flow
+---------
+
+A descriptor enters the four-entry descriptor queue and is written into the
+task context, indexed by its task number. Host data words carry the task
+number. When a host burst starts, the segmenter reads the task's context and
+burst state, works out where the current PDU stands, and either resumes a
+suspended PDU or asks for the next header. A new PDU takes a retransmit slot,
+and its BHS is built one PDU ahead where the next task is already known.
+
+The live path then emits a lane stream: six BHS words, the header digest,
+the data segment (host words with a DIF tuple after every 512 bytes) and the
+data digest. The framer packs this stream into 64-bit words at 4-byte
+granularity, inserts markers, and sends it in chunks on the TCP stream. Beside
+the framer, the retransmit controller copies the BHS, digests, tuples and the
+PDU's bookkeeping into the PDU's slot.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Job
+   * - ``u_cmd``
+     - ``rg_cmd``
+     - descriptor queue, 4 x 128 bits
+   * - ``u_host``
+     - ``rg_host``
+     - skid buffers for the live and replay host streams
+   * - ``u_seg``
+     - ``rg_seg``
+     - segmenter, task context and burst state macros, slot requests
+   * - ``u_hdr``
+     - ``rg_hdr``
+     - BHS builder
+   * - ``u_hdg``
+     - ``rg_hdg``
+     - CRC32C header digest, 64 bits a cycle
+   * - ``u_dif``
+     - ``rg_dif``
+     - T10 guard over each sector, tuple insertion
+   * - ``u_ddg``
+     - ``rg_ddg``
+     - CRC32C data digest, 64 bits a cycle with byte enables
+   * - ``u_conn``
+     - ``rg_conn``
+     - per-connection state in flops (digest, guard, sector count,
+       reference tag, PDU progress)
+   * - ``u_frm``
+     - ``rg_frm``
+     - lane packer, markers and their per-connection counts, output
+       register, arbitration between live and replay chunks
+   * - ``u_rtx``
+     - ``rg_rtx``
+     - slot table, replay queue, record write queue, replay sequencing
+       and context, bank arbitration, host fetch requests
+   * - ``u_rbuf``
+     - ``rg_rbuf``
+     - four bank wrappers with their read-data registers, bank mux
+   * - ``u_regs``
+     - ``rg_regs``
+     - AHB-Lite slave, the domain crossing, the register file
+   * - ``u_mbist``
+     - ``rg_mbist``
+     - memory test bus registers, enable sequencing, read-back mux
+
+The marker counts sit in the framer rather than in the connection table,
+because the framer is the only unit that knows where a marker lands once the
+stream has been realigned.
+
+Segmentation example
+~~~~~~~~~~~~~~~~~~~~
+
+Take an 8 KB task with dif on a connection with ``MRDSL`` 8,192. The data
+segment is 8,192 + 16 x 8 = 8,320 wire bytes. Rounded down to whole
+520-byte sectors the PDU limit is 7,800, so the first PDU carries 15 sectors
+and the second one. Each PDU therefore starts on a sector, and a replay
+inserts its stored tuples counting from the PDU's first byte. We chose this
+over splitting a sector across PDUs because a split sector would need its
+start position and a partial tuple in the record, and the initiator's limit is
+still respected.
+
+Retransmit buffer
+-----------------
+
+There are 32 slots of 32 words. Slot s lives in bank s mod 4, at rows
+(s div 4) x 32 to (s div 4) x 32 + 31, so four consecutive slots spread over
+the four banks and their record writes rarely meet.
+
+.. list-table:: Record of one slot
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 2 to 5
+     - BHS bytes 16 to 47 as sent
+   * - 6
+     - ``[31:0]`` header digest, ``[63:32]`` data digest
+   * - 7
+     - connection, data segment length, digest and dif flags, BHS byte 1,
+       the bytes to the next marker at the PDU's first byte and the
+       marker interval then in force
+   * - 8 to 23
+     - DIF tuples, one per sector
+   * - 24
+     - task, host data offset and length (for the host fetch request),
+       and the LUN byte
+
+BHS words 0 and 1 are not stored. Word 0 holds only the opcode, the flags
+byte and the data segment length, and word 1 only the LUN, so a replay
+rebuilds both from words 7 and 24. Each live beat then writes at most one
+record word, and the bank needs no second write in a cycle.
+
+The banks are single-port. Record writes go through a four-entry write queue,
+and a replay read always wins its bank. A slot becomes complete when its last
+record write has reached the bank.
+
+Replay stages
+~~~~~~~~~~~~~
+
+The replay latency stays at 5 cycles, as before the rebank. The trick is to
+read record word 7 first, straight from the request register, because the
+first output word needs the connection (``tcp_tid``) and the marker position,
+and a marker can fall at byte 0 or 4 of the BHS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - E0
+     - request accepted into the request register at the east edge
+   * - E1
+     - bank captures the address of record word 7, issued from the
+       request register
+   * - E2
+     - bank captures the address of word 24, and word 7 is in the
+       read-data register
+   * - E3
+     - BHS word 0, rebuilt from word 7, and the connection and marker
+       state of word 7 are registered
+   * - E4
+     - bank mux, source select, marker merge and realignment into the
+       output register
+   * - E5
+     - first word transferred
+
+The slot check runs beside the first read and cancels the output for a bad
+request. Two paths are hard. E0 to E1 runs from the east edge to a bank's
+address pins through the arbitration in one cycle, so the request register's
+slot bits form the bank select and row directly and the arbitration only
+decides whether a queued write yields. E3 to E4 brings bits of all four banks
+and of the live source into one mux, then one marker merge and one 4-byte
+rotate, so every select of that stage is registered a cycle ahead.
+
+The replay payload arrives on its own host stream after a fetch request on
+``host_replay_req``. A live burst stalled for a free slot therefore never
+blocks a replay, and the host is told exactly which replays run, in order.
+
+PDU-to-PDU budget
+~~~~~~~~~~~~~~~~~
+
+The throughput workload is a run of 8 KB tasks of one connection, each one
+host burst, with dif, both digests, ``MRDSL`` 8,320 and markers every 8,192
+bytes. One PDU is 48 + 4 + 8,320 + 4 = 8,376 bytes, or 1,047 words, and
+gets at most one marker word. The adapter needs one PDU every 1,060 cycles,
+so the live path and framer may lose at most 1,060 - 1,047 - 1 = 12 cycles
+between PDUs. The inside of a PDU has no bubble on the output: the host stalls
+for one cycle per sector while the tuple goes in, but the output stays busy.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+   * - core
+     - ``clk_core``
+     - 7.5 ns
+     - 40 ns
+     - 0.225 ns in ``func``, 1.2 ns in ``shift``
+   * - fabric
+     - ``clk_fab``
+     - 20 ns, asynchronous to core
+     - 40 ns
+     - 0.6 ns in ``func``, 1.2 ns in ``shift``
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. Mode
+``func`` holds ``scan_en`` and ``scan_mode`` at 0, mode ``shift`` at 1.
+
+The only crossing is the register handshake between the AHB-Lite slave on
+``clk_fab`` and the register file on ``clk_core``, plus the interrupt level
+and the two reset observations. Each crossing is a two-stage synchronizer
+(``rg_sync``). The held address, data and write flag are qualified by the
+synchronized toggle, so they are constrained by a ``set_max_delay`` of one core
+period with the clock latencies ignored. No crossing is claimed static.
+
+Resets and the handshake follow ``interface.rst``. The incoming toggle of each
+half passes one synchronizer stage more than the other domain's reset
+indication, so a toggle that a reset clears is always seen after the reset,
+and the surviving half reloads its record of the toggle while the reset is
+seen. Without this a fabric reset after an odd number of accesses could reach
+the core as a phantom access.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input and output delay
+   * - ``host_*`` (live, replay and fetch request)
+     - west
+     - core
+     - 3.0 ns
+   * - ``cmd_*``
+     - west
+     - core
+     - 3.8 ns
+   * - ``tcp_*``
+     - east
+     - core
+     - 3.4 ns
+   * - ``rtx_*``
+     - east
+     - core
+     - 3.8 ns
+   * - ``ahb_*``
+     - south
+     - fabric
+     - 10 ns
+   * - ``mbist_*``
+     - south
+     - core
+     - 3.75 ns
+   * - ``scan_in``, ``scan_out``
+     - south
+     - both, in ``shift``
+     - 10 ns
+
+The memory test ports are registered at the south edge on both sides, so we
+give each side half of the core period. Scan ports get a quarter of the 40 ns
+shift period.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Registers are fully scanned in 8 chains, split between the domains in
+proportion to their flops, and no chain mixes clocks. Clock gates are
+``sg13g2_slgcp_1`` cells behind ``rg_clock_gate``, with ``scan_en`` on their test
+enable. They gate the per-connection state entries and the per-connection
+configuration registers. While ``scan_mode`` is 1 the macros are disabled and
+the reset synchronizers are bypassed from the reset ports.
+
+Macro clock and hold
+~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner the macros give read data 5.15 to 5.3 ns after their clock
+(the kit's Liberty, ``A_DOUT``), and ask for up to 1.05 ns of hold on data and
+mask and 0.85 ns on address. We tap the macros' clock pins about 0.5 ns ahead
+of the register leaves, for three reasons:
+
+- The read path then has 7.5 - 0.225 - 5.3 + 0.5 = 2.5 ns for the wire and
+  the setup of the read-data register, instead of 2.0.
+- Hold at the macro inputs falls from 1.05 ns to about 0.55 ns, less a
+  register's clock-to-output of about 0.3 ns.
+- The E0 to E1 replay address path loses the same 0.5 ns, and keeps about
+  6.5 ns less wire and setup, which is enough for the 1 mm from the east edge
+  to the farthest bank.
+
+Hold buffers close what remains. Each 256x64 macro has 256 data and mask
+inputs (functional and test) and 16 address inputs, and the 256x32 macro has
+128 and 16, so 6 x 272 + 144 = 1,776 inputs are hold-critical. At about one
+delay cell each, 1,800 delay cells are reserved along the pin edges and
+counted in the area.
+
+Floorplan
+---------
+
+The outline is a rectangle of 3:2, long side east-west. It is sized so that
+the standard-cell area at the floorplan, scan flops included, plus the macro
+area is 52% of the core.
+
+.. list-table:: Trial outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells, hold buffers included (trial estimate)
+     - 640,000 um2
+   * - macros (6 x 784.48 x 118.78 + 416.64 x 118.78)
+     - 608,570 um2
+   * - core at 52%
+     - 2,401,000 um2, taken as 1,910 x 1,260 um
+   * - die, with 20 um on every side for pins and ring
+     - 1,950 x 1,300 um
+   * - monitor keep-out, a tenth of the die area
+     - 504 x 504 um, centred at (780, 650) um
+
+The outline is measured again at RTL freeze from the synthesized cell area.
+
+The keep-out is for the chip's process and temperature monitor. Rows are cut
+inside it before the power grid is built, so no followpin rail or its vias
+fall inside, and it carries a hard placement blockage and a routing blockage
+on Metal1 to Metal3. Wires may cross it on Metal4 and Metal5, with no repeater
+for its 504 um. An unrepeated wire's delay grows with the square of its
+length, and repeaters turn that into a linear growth ("Technology and
+Reliability Constrained Future Copper Interconnects, Part II: Performance
+Implications", section II-A, Delay of RC Wires). So a net that crosses the
+keep-out is driven by a strong buffer at its edge, and a net that goes around
+it, up to 1 mm longer, gets repeaters along the way.
+
+Macros
+~~~~~~
+
+The macros are wide strips that block Metal1 to Metal4, with every pin on one
+long edge. Metal5 runs east-west, so no signal crosses a macro north-south,
+and every channel behind a macro opens only at its ends. Those mouths carry
+every signal of the macros behind them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Place
+     - Orientation
+   * - task context, low word
+     - ``u_seg/u_ctx0/u_mem``
+     - north edge, west
+     - R0, pins down into the context channel
+   * - task context, high word
+     - ``u_seg/u_ctx1/u_mem``
+     - second row north, west
+     - MX, pins up into the same channel
+   * - burst state
+     - ``u_seg/u_burst/u_mem``
+     - south edge, west corner
+     - MX, pins up
+   * - retransmit bank 0
+     - ``u_rbuf/u_bank0/u_mem``
+     - north edge, east
+     - R0, pins down into its channel
+   * - retransmit bank 1
+     - ``u_rbuf/u_bank1/u_mem``
+     - second row north, east
+     - R0, pins down to the centre-east region
+   * - retransmit bank 2
+     - ``u_rbuf/u_bank2/u_mem``
+     - second row south, east
+     - MX, pins up to the centre-east region
+   * - retransmit bank 3
+     - ``u_rbuf/u_bank3/u_mem``
+     - south edge, east
+     - MX, pins up into its channel
+
+Channels are 100 um. The two north rows leave 1,910 - 2 x 784.5 = 341 um of
+the core's width beside the macros, shared between three openings. We size
+each from its net count at about 2.5 usable tracks per um, on Metal2 and
+Metal4 together (their 0.48 um pitch gives 4.2 tracks per um, of which we
+count 60%).
+
+.. list-table:: Channel mouths
+   :header-rows: 1
+
+   * - Opening
+     - Nets
+     - Width
+   * - west mouth of the task context channel (data in and out, address
+       and control of both halves)
+     - about 270
+     - 120 um
+   * - gap between the pairs (the pair's memory test bus, arriving on
+       Metal4 over the keep-out)
+     - about 140
+     - 83 um
+   * - east mouth of bank 0's channel (data, mask, address, control and
+       its memory test bus)
+     - about 345
+     - 138 um
+
+The west region holds the command and host ingress, the segmenter, the DIF
+unit and the digest engines. The 64-bit datapath runs east through the south
+band under the keep-out into the centre-east region, which holds the
+retransmit controller, the bank mux, the framer and the output register beside
+the east pins. Read-data registers sit along each bank's pin edge. The AHB
+bridge and the memory test bus registers sit in the south band beside their
+pins.
+
+Pins
+~~~~
+
+The west edge has the command and host ports, the east edge the TCP stream
+and retransmit requests, and the south edge AHB-Lite, scan, the memory test
+ports, clocks and resets. Signals use Metal2 to Metal5. The clocks enter on
+the south edge below the keep-out.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 followpin rails feed the rows. Metal5 straps run over the macros,
+across their Metal4 supply pins, and over the logic. TopMetal1 stripes join the
+straps and are the block's supply pins. TopMetal2 is left to the chip. The
+static IR-drop limit of 3% per rail is the block's share, measured with the
+feed points at the chip grid's expected TopMetal2 crossings.
+
+Memory list
+-----------
+
+The flow never reads the kit's SRAM folder directly. A setup script writes,
+at build time, the list of the kit's SRAM views without the withdrawn 512x64
+shape, and the flow takes every macro view from that list. A check fails on
+any instance of the 512x64 in any netlist or layout.

@@ -1,0 +1,110 @@
+# Physical flow of ragwort_dis through global routing, run from the repository root.
+# Each stage rebuilds when the content of its committed inputs changes.
+
+FLOW_BUILD := build/flow
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_LOGS := $(FLOW_BUILD)/logs
+RTL_FILE_LIST ?= rtl/files.f
+export RTL_FILE_LIST
+
+# Runs are pinned to 8 threads so that they repeat exactly
+export NUM_CORES := 8
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+YOSYS := yosys -q
+
+FLOW_COMMON := flow/setup.tcl flow/common.tcl flow/ragwort_dis.func.sdc
+MEMORY_LIST := $(FLOW_BUILD)/memory_list.txt
+
+.PHONY: memory-list synth floorplan place dplace groute place-image check-floorplan check-512x64 check-flow-cases clean-flow
+.PHONY: FLOW_FORCE
+FLOW_FORCE:
+
+$(FLOW_STAMPS) $(FLOW_LOGS):
+	mkdir -p $@
+
+# One OpenROAD session with its log; the log's tail is shown on failure
+define flow_openroad
+	@echo "$(1) > $(FLOW_LOGS)/$(2).log"
+	@$(OPENROAD) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 || (tail -n 25 $(FLOW_LOGS)/$(2).log; exit 1)
+endef
+
+# Write-if-changed: a stamp's time moves only when its inputs' content does
+define flow_stamp
+$(FLOW_STAMPS)/$(1).sha256: $(2) FLOW_FORCE | $(FLOW_STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Memory list, from the installed kit
+memory-list: $(MEMORY_LIST)
+$(MEMORY_LIST): scripts/memory_list.tcl FLOW_FORCE | $(FLOW_STAMPS)
+	@tclsh scripts/memory_list.tcl $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "memory list written"; fi
+
+# Synthesis
+RTL_SOURCES = $(sort $(shell find $(dir $(RTL_FILE_LIST)) -type f))
+$(eval $(call flow_stamp,synth,$(RTL_SOURCES) flow/synth.tcl flow/setup.tcl $(MEMORY_LIST)))
+synth: $(FLOW_BUILD)/1_synth.v
+$(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.sha256 | $(FLOW_LOGS)
+	@echo "flow/synth.tcl > $(FLOW_LOGS)/1_synth.log"
+	@$(YOSYS) -l $(FLOW_LOGS)/1_synth.log -c flow/synth.tcl > /dev/null || (tail -n 25 $(FLOW_LOGS)/1_synth.log; exit 1)
+	@grep -A4 "Chip area" $(FLOW_BUILD)/reports/synth_stat.txt
+
+# Floorplan and power grid
+$(eval $(call flow_stamp,floorplan,$(FLOW_COMMON) $(MEMORY_LIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl))
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_STAMPS)/floorplan.sha256 | $(FLOW_LOGS)
+	$(call flow_openroad,flow/floorplan.tcl,2_floorplan)
+	@cat $(FLOW_BUILD)/reports/2_floorplan.cells.txt
+	@grep -E "^(outline|keep-out|mouths):" $(FLOW_LOGS)/2_floorplan.log
+
+# Global placement and scan stitching, which CI runs
+$(eval $(call flow_stamp,place,$(FLOW_COMMON) flow/global_place.tcl flow/checks.tcl))
+place: $(FLOW_BUILD)/3_1_global_place.odb
+$(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_STAMPS)/place.sha256 | $(FLOW_LOGS)
+	$(call flow_openroad,flow/global_place.tcl,3_1_global_place)
+	@grep -E "^(check:|tns|wns)" $(FLOW_LOGS)/3_1_global_place.log
+
+# Design repair and detailed placement
+$(eval $(call flow_stamp,dplace,$(FLOW_COMMON) flow/detail_place.tcl flow/checks.tcl))
+dplace: $(FLOW_BUILD)/3_place.odb
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_1_global_place.odb $(FLOW_STAMPS)/dplace.sha256 | $(FLOW_LOGS)
+	$(call flow_openroad,flow/detail_place.tcl,3_place)
+	@grep -E "^(check:|tns|wns)" $(FLOW_LOGS)/3_place.log
+
+# Global route for the congestion map
+$(eval $(call flow_stamp,groute,$(FLOW_COMMON) flow/global_route.tcl))
+groute: $(FLOW_BUILD)/3_groute.odb
+$(FLOW_BUILD)/3_groute.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_STAMPS)/groute.sha256 | $(FLOW_LOGS)
+	$(call flow_openroad,flow/global_route.tcl,3_groute)
+	@sed -n '/Final congestion report/,/^Total /p' $(FLOW_LOGS)/3_groute.log
+	@grep -E "^congestion:" $(FLOW_LOGS)/3_groute.log
+
+# Picture of the placed design
+place-image: $(FLOW_BUILD)/ragwort_dis_place.png
+$(FLOW_BUILD)/ragwort_dis_place.png: $(FLOW_BUILD)/3_place.odb flow/image.tcl flow/image.py
+	$(call flow_openroad,flow/image.tcl,image)
+
+# Flow-side checks, on the database that CI places
+check-floorplan: $(FLOW_BUILD)/3_1_global_place.odb
+	scripts/check_floorplan.sh $<
+check-512x64: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/3_1_global_place.odb
+	scripts/check_no_512x64.py $^
+
+# Each check fails on its bad case in tests/cases
+check-flow-cases: $(FLOW_BUILD)/3_1_global_place.odb
+	@mkdir -p $(FLOW_BUILD)/cases
+	@scripts/check_no_512x64.py tests/cases/flow_bad_512x64.v > $(FLOW_BUILD)/cases/flow_bad_512x64.out; \
+	    status=$$?; cat $(FLOW_BUILD)/cases/flow_bad_512x64.out; \
+	    test $$status -eq 1 && grep -q "1 instance(s) of RM_IHPSG13_1P_512x64_c2_bm_bist: u_mem" $(FLOW_BUILD)/cases/flow_bad_512x64.out
+	@CASE_DB=$< $(OPENROAD) tests/cases/flow_bad_floorplan.tcl > $(FLOW_BUILD)/cases/flow_bad_floorplan.log 2>&1
+	@scripts/check_floorplan.sh $(FLOW_BUILD)/cases/flow_bad_floorplan.odb > $(FLOW_BUILD)/cases/flow_bad_floorplan.out 2>&1; \
+	    status=$$?; grep -E "^FAIL|^floorplan check" $(FLOW_BUILD)/cases/flow_bad_floorplan.out; \
+	    test $$status -eq 1 \
+	    && grep -q "u_rbuf/u_bank2/u_mem is R180, not MX" $(FLOW_BUILD)/cases/flow_bad_floorplan.out \
+	    && grep -q "lies in the keep-out" $(FLOW_BUILD)/cases/flow_bad_floorplan.out \
+	    && grep -q "port tcp_tvalid is on the west edge, not east" $(FLOW_BUILD)/cases/flow_bad_floorplan.out
+	@echo "check-flow-cases: both checks fail on their bad cases"
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

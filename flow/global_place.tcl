@@ -1,0 +1,49 @@
+# Global placement, scan stitching and legalization
+
+source flow/common.tcl
+source flow/checks.tcl
+open_stage 2_floorplan
+
+# Port buffers, so that each switching port sees one cell
+buffer_ports
+
+# The logic fills about a third of the free rows. A moderate density keeps
+# the clusters of each unit together without crowding the channel mouths.
+set density 0.55
+global_placement -density $density -timing_driven -routability_driven
+
+# Scan chains, stitched by location: seven on the core clock and the last
+# one on the fabric clock, which has far fewer flops
+set core_flops 0
+foreach pin [get_pins -of_objects [all_registers -clock clk_core] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} { incr core_flops }
+}
+set chain_length [expr {($core_flops + 6) / 7}]
+set_dft_config -max_chains 8 -max_length $chain_length -clock_mixing no_mix \
+    -scan_enable_name_pattern scan_en \
+    -scan_in_name_pattern "scan_in\[{}\]" \
+    -scan_out_name_pattern "scan_out\[{}\]"
+execute_dft_plan
+tee -quiet -file $build_dir/reports/3_1_scan_chains.txt {report_dft_plan -verbose}
+
+# Buffers and scan wiring added above join the supply nets
+global_connect
+
+# Legalize, because the global placer leaves some cells well inside the
+# keep-out and CI judges this database
+detailed_placement
+tee -quiet -variable placement_report {check_placement -verbose}
+if {[string trim $placement_report] ne ""} {
+    puts $placement_report
+    error "placement is not legal"
+}
+
+estimate_parasitics -placement
+report_stage_timing 3_1_global_place
+
+# CI gate
+check_endpoints
+check_macros
+check_supplies
+
+save_stage 3_1_global_place

@@ -1,0 +1,40 @@
+# Picture of the placed design. OpenROAD's own image writer needs a display,
+# so the outlines are written out here and KLayout draws them.
+
+source flow/setup.tcl
+read_db $build_dir/3_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc box_line {kind box} {
+    format "%s %.3f %.3f %.3f %.3f" $kind \
+        [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}] \
+        [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]
+}
+
+set outlines $build_dir/3_place.outlines
+set handle [open $outlines w]
+puts $handle [box_line die [$block getDieArea]]
+foreach blockage [$block getBlockages] {
+    puts $handle [box_line keepout [$blockage getBBox]]
+}
+foreach inst [$block getInsts] {
+    puts $handle [box_line [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}] [$inst getBBox]]
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        set kind [expr {[$bterm getSigType] in {POWER GROUND} ? "supply" : "pin"}]
+        foreach box [$pin getBoxes] {
+            puts $handle [box_line $kind $box]
+        }
+    }
+}
+close $handle
+
+set picture $build_dir/ragwort_dis_place.png
+file delete $picture
+exec klayout -zz -r flow/image.py -rd outlines=$outlines -rd picture=$picture >@ stdout 2>@ stderr
+if {![file exists $picture]} {
+    error "no picture written"
+}
+puts "picture: $picture"

@@ -1,0 +1,106 @@
+# ragwort_dis, scan shift mode
+
+# Clocks
+# The tester shifts both clocks at 25 MHz.
+set core_period 40.0
+set fabric_period 40.0
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fab -period $fabric_period [get_ports clk_fab]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {0.03 * $fabric_period}] [get_clocks clk_fab]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_fab}]
+
+# Mode
+# Shift holds scan_en and scan_mode at 1, which also bypasses the reset
+# synchronizers and disables the macros.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# Boundary drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 0.020 [get_ports *]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set fabric [at_mean_arrival clk_fab]
+
+# Functional ports keep their budgets while shifting
+# Host streams and replay requests (west)
+set_input_delay {*}$core -max 3.0 [get_ports host_* -filter "direction == input"]
+set_input_delay {*}$core -min 0.0 [get_ports host_* -filter "direction == input"]
+set_output_delay {*}$core -max 3.0 [get_ports host_* -filter "direction == output"]
+set_output_delay {*}$core -min 0.0 [get_ports host_* -filter "direction == output"]
+
+# Command descriptors (west)
+set_input_delay {*}$core -max 3.8 [get_ports cmd_* -filter "direction == input"]
+set_input_delay {*}$core -min 0.0 [get_ports cmd_* -filter "direction == input"]
+set_output_delay {*}$core -max 3.8 [get_ports cmd_* -filter "direction == output"]
+set_output_delay {*}$core -min 0.0 [get_ports cmd_* -filter "direction == output"]
+
+# TCP engine stream (east)
+set_input_delay {*}$core -max 3.4 [get_ports tcp_* -filter "direction == input"]
+set_input_delay {*}$core -min 0.0 [get_ports tcp_* -filter "direction == input"]
+set_output_delay {*}$core -max 3.4 [get_ports tcp_* -filter "direction == output"]
+set_output_delay {*}$core -min 0.0 [get_ports tcp_* -filter "direction == output"]
+
+# Retransmit requests (east)
+set_input_delay {*}$core -max 3.8 [get_ports rtx_* -filter "direction == input"]
+set_input_delay {*}$core -min 0.0 [get_ports rtx_* -filter "direction == input"]
+set_output_delay {*}$core -max 3.8 [get_ports rtx_* -filter "direction == output"]
+set_output_delay {*}$core -min 0.0 [get_ports rtx_* -filter "direction == output"]
+
+# AHB-Lite registers (south, fabric clock)
+set_input_delay {*}$fabric -max 10.0 [get_ports ahb_* -filter "direction == input"]
+set_input_delay {*}$fabric -min 0.0 [get_ports ahb_* -filter "direction == input"]
+set_output_delay {*}$fabric -max 10.0 [get_ports ahb_* -filter "direction == output"]
+set_output_delay {*}$fabric -min 0.0 [get_ports ahb_* -filter "direction == output"]
+
+# Memory test bus (south), registered at the pins on both sides
+set mbist_budget [expr {$core_period / 2}]
+set_input_delay {*}$core -max $mbist_budget [get_ports mbist_* -filter "direction == input"]
+set_input_delay {*}$core -min 0.0 [get_ports mbist_* -filter "direction == input"]
+set_output_delay {*}$core -max $mbist_budget [get_ports mbist_* -filter "direction == output"]
+set_output_delay {*}$core -min 0.0 [get_ports mbist_* -filter "direction == output"]
+
+# Scan chains (south), at the tester's budget on their chain's clock.
+# Chains 0 to 6 run on the core clock and chain 7 on the fabric clock.
+set scan_budget 10.0
+set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set fabric_scan [get_ports {scan_in[7]}]
+set_input_delay {*}$core -max $scan_budget $core_scan
+set_input_delay {*}$core -min 0.0 $core_scan
+set_input_delay {*}$fabric -max $scan_budget $fabric_scan
+set_input_delay {*}$fabric -min 0.0 $fabric_scan
+set core_scan [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set fabric_scan [get_ports {scan_out[7]}]
+set_output_delay {*}$core -max $scan_budget $core_scan
+set_output_delay {*}$core -min 0.0 $core_scan
+set_output_delay {*}$fabric -max $scan_budget $fabric_scan
+set_output_delay {*}$fabric -min 0.0 $fabric_scan
+
+# Scan controls, from the tester
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode}]
+
+# Clock-domain crossings
+# No chain mixes the clocks, so shifting never crosses between them. The
+# functional crossings stay bounded at one core period of this mode, as in
+# functional mode, and get no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+# Bounded above; the two clocks have no phase relation for a hold check.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
+# Same bound from the fabric side, for the toggle and its held address and data.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+# Bounded above; the two clocks have no phase relation for a hold check.
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
+
+# Resets
+# Scan mode bypasses the reset synchronizers, so the raw resets reach every
+# clear pin. They are bounded at one core period of this mode.
+set_max_delay $core_period -from [get_ports {rst_core_n rst_fab_n}]
+# An asynchronous assertion has no clock edge to hold against.
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]

@@ -1,0 +1,943 @@
+// Retransmit controller: slot table, replay queue, record writes and replays.
+// Live beats are written into their slot's record through a four-entry write
+// queue, and a slot is complete once its last record write is in the bank and
+// its last byte has been sent. A replay reads record words 7 and 24 first,
+// rebuilds BHS words 0 and 1 from them, and hands the framer its items in wire
+// order, with marker positions from its own context, while the payload arrives
+// on the replay stream. A replay read always has its bank, so a record write
+// waits when its bank is being read.
+module rg_rtx
+  import ragwort_pkg::*;
+(
+  input  logic                clk_core,
+  input  logic                rst_core_sync_n,
+  input  logic                scan_en,
+  input  logic                run,
+  input  logic                mb_clear,
+
+  // Retransmit requests
+  input  logic                rtx_valid,
+  output logic                rtx_ready,
+  input  logic                rtx_op,
+  input  logic [SLOT_W-1:0]   rtx_slot,
+
+  // Slot allocation and status
+  output logic                slot_avail,
+  output logic [SLOT_W-1:0]   slot_id,
+  input  logic                slot_take,
+  output logic [NUM_SLOTS-1:0] st_slots_busy,
+  output logic                ev_replay_done,
+  output logic                ev_replay_drop,
+  output logic                ev_replay_stray,
+
+  // Payload fetch request
+  output logic                host_replay_req_valid,
+  input  logic                host_replay_req_ready,
+  output logic [SLOT_W-1:0]   host_replay_req_slot,
+  output logic [TASK_W-1:0]   host_replay_req_task,
+  output logic [23:0]         host_replay_req_offset,
+  output logic [LEN_W-1:0]    host_replay_req_length,
+
+  // Replay payload
+  input  logic                rp_valid,
+  output logic                rp_ready,
+  input  logic [63:0]         rp_data,
+  input  logic                rp_last,
+  input  logic [SLOT_W-1:0]   rp_tid,
+
+  // Record tap
+  input  logic                lv_valid,
+  input  logic                lv_ready,
+  input  logic [63:0]         lv_data,
+  input  logic [2:0]          lv_kind,
+  input  logic [4:0]          lv_index,
+  input  logic [CONN_W-1:0]   lv_conn,
+  input  logic [SLOT_W-1:0]   lv_slot,
+  input  logic                lv_pdu_first,
+  input  logic                lv_pdu_last,
+  input  logic [TASK_W-1:0]   lv_task,
+  input  logic [LEN_W-1:0]    lv_dsl,
+  input  logic                lv_hd_en,
+  input  logic                lv_dd_en,
+  input  logic                lv_dif,
+  input  logic [23:0]         lv_host_offset,
+  input  logic [LEN_W-1:0]    lv_host_length,
+  input  logic                rec_mark_on,
+  input  logic [15:0]         rec_mark_left,
+  input  logic [15:0]         rec_mark_interval,
+  output logic                rec_room,
+  input  logic                ev_pdu_done,
+  input  logic [SLOT_W-1:0]   ev_pdu_slot,
+
+  // Replay items
+  output logic                rep_valid,
+  output logic                rep_bank,
+  output logic                rep_swap,
+  output logic                rep_half,
+  output logic                rep_mark_lane0,
+  output logic                rep_mark_lane1,
+  output logic [LEN_W-1:0]    rep_pointer,
+  output logic                rep_chunk_last,
+  output logic                rep_pdu_first,
+  output logic                rep_pdu_last,
+  output logic [63:0]         rep_data,
+  output logic                rep_bank_ready,
+  output logic [CONN_W-1:0]   rep_conn,
+  output logic [SLOT_W-1:0]   rep_slot,
+  input  logic                rep_take,
+  input  logic                rep_chunk_start,
+
+  // Banks
+  output logic [3:0]          rb_rd_bank,
+  output logic [3:0]          rb_wr_bank,
+  output logic [7:0]          rb_rd_addr,
+  output logic [7:0]          rb_wr_addr,
+  output logic [63:0]         rb_wr_data,
+  output logic [63:0]         rb_wr_mask,
+  output logic [3:0]          rb_sel,
+  input  logic [63:0]         rb_rdata
+);
+
+  localparam int QUEUE_DEPTH = 4;
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_FETCH_READ,
+    PHASE_CONTEXT,
+    PHASE_FETCH,
+    PHASE_HEADER,
+    PHASE_PAYLOAD,
+    PHASE_TAIL
+  } phase_t;
+
+  typedef enum logic [2:0] {
+    READ_NONE,
+    READ_HEADER,
+    READ_HDIGEST,
+    READ_TUPLE,
+    READ_DDIGEST
+  } read_stage_t;
+
+  typedef enum logic [1:0] {
+    MASK_FULL,
+    MASK_LOW,
+    MASK_HIGH
+  } mask_t;
+
+  typedef struct packed {
+    logic [63:0]       data;
+    mask_t             mask;
+    logic [4:0]        word;
+    logic [SLOT_W-1:0] slot;
+    logic              write;
+    logic              last;
+  } record_write_t;
+
+  typedef struct packed {
+    logic [63:0]      data;
+    logic             bank;
+    logic             swap;
+    logic             half;
+    logic             mark_lane0;
+    logic             mark_lane1;
+    logic [LEN_W-1:0] pointer;
+    logic             chunk_last;
+    logic             pdu_first;
+    logic             pdu_last;
+  } replay_item_t;
+
+  // Request register at the east edge
+  logic              request_valid;
+  logic              request_op;
+  logic [SLOT_W-1:0] request_slot;
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      rtx_ready <= 1'b0;
+      request_valid <= 1'b0;
+      request_op <= 1'b0;
+      request_slot <= '0;
+    end else if (mb_clear) begin
+      rtx_ready <= 1'b0;
+      request_valid <= 1'b0;
+    end else begin
+      rtx_ready <= run;
+      request_valid <= rtx_valid & rtx_ready;
+      if (rtx_valid && rtx_ready) begin
+        request_op <= rtx_op;
+        request_slot <= rtx_slot;
+      end
+    end
+  end
+
+  // Slot table
+  logic [NUM_SLOTS-1:0] busy;
+  logic [NUM_SLOTS-1:0] written;
+  logic [NUM_SLOTS-1:0] sent;
+  logic [NUM_SLOTS-1:0] release_pending;
+  logic [NUM_SLOTS-1:0] complete;
+  logic [NUM_SLOTS-1:0] release_done;
+
+  // A slot with a release waiting is never complete, so no replay can start
+  // in the cycle before it is freed.
+  assign complete = busy & written & sent & ~release_pending;
+  assign release_done = busy & written & sent & release_pending;
+  assign st_slots_busy = busy;
+
+  // Replay queue, one place per slot, oldest at position 0. Entries move
+  // down one place per cycle into any gap, and new ones enter at the top.
+  logic [NUM_SLOTS-1:0]             queue_valid;
+  logic [NUM_SLOTS-1:0][SLOT_W-1:0] queue_slot;
+  logic [NUM_SLOTS-1:0]             queue_match;
+  logic [NUM_SLOTS-1:0]             queue_keep;
+  logic [NUM_SLOTS-1:0]             queue_shift;
+  logic                             queue_empty;
+
+  // Replay engine state
+  phase_t            phase;
+  logic              replay_active;
+  logic [SLOT_W-1:0] replay_slot;
+  logic              replay_release;
+  logic              replay_end;
+
+  assign replay_active = phase != PHASE_IDLE;
+
+  // Request decode
+  logic request_replay;
+  logic request_release;
+  logic fast_start;
+  logic pop_start;
+  logic start;
+  logic [SLOT_W-1:0] start_slot;
+  logic slot_busy;
+  logic slot_complete;
+  logic slot_queued;
+  logic slot_replaying;
+  logic free_now;
+  logic free_at_end;
+  logic pending_set;
+  logic queue_remove;
+  logic replay_drop;
+  logic replay_append;
+
+  always_comb begin
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      queue_match[slot] = queue_valid[slot] & (queue_slot[slot] == request_slot);
+    end
+  end
+
+  assign queue_empty = queue_valid == '0;
+  assign request_replay = request_valid & ~request_op;
+  assign request_release = request_valid & request_op;
+
+  // The first read of a replay leaves straight from the request register when
+  // nothing waits, and the slot check below decides whether it goes on.
+  assign fast_start = request_replay & ~replay_active & queue_empty & run;
+  assign pop_start = ~replay_active & queue_valid[0] & run;
+  assign start_slot = pop_start ? queue_slot[0] : request_slot;
+
+  assign slot_busy = busy[request_slot];
+  assign slot_complete = complete[request_slot];
+  assign slot_queued = (queue_match & ~{{(NUM_SLOTS-1){1'b0}}, pop_start}) != '0;
+  assign slot_replaying = (replay_active & (replay_slot == request_slot)) | (pop_start & queue_match[0]);
+
+  assign free_now = request_release & slot_complete & ~slot_replaying;
+  assign free_at_end = request_release & slot_complete & slot_replaying;
+  assign pending_set = request_release & slot_busy & ~slot_complete;
+  assign queue_remove = request_release & slot_complete;
+  assign replay_drop = request_replay & ~slot_complete;
+  assign replay_append = request_replay & slot_complete & ~fast_start & ~slot_queued;
+  assign start = pop_start | (fast_start & slot_complete);
+
+  // Queue movement
+  always_comb begin
+    logic gap;
+    gap = pop_start;
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      queue_keep[slot] = queue_valid[slot] & ~(queue_remove & queue_match[slot]);
+      gap = gap | ~queue_valid[slot];
+      queue_shift[slot] = gap;
+    end
+    queue_keep[0] = queue_keep[0] & ~pop_start;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      queue_valid <= '0;
+    end else if (mb_clear) begin
+      queue_valid <= '0;
+    end else begin
+      for (int slot = 0; slot < NUM_SLOTS - 1; slot++) begin
+        queue_valid[slot] <= queue_shift[slot] ? queue_keep[slot+1] : queue_keep[slot];
+      end
+      queue_valid[NUM_SLOTS-1] <= queue_shift[NUM_SLOTS-1] ? replay_append : queue_keep[NUM_SLOTS-1];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int slot = 0; slot < NUM_SLOTS - 1; slot++) begin
+      if (queue_shift[slot]) begin
+        queue_slot[slot] <= queue_slot[slot+1];
+      end
+    end
+    if (queue_shift[NUM_SLOTS-1]) begin
+      queue_slot[NUM_SLOTS-1] <= request_slot;
+    end
+  end
+
+  // Record write queue
+  record_write_t             record_in;
+  record_write_t             record_head;
+  record_write_t [QUEUE_DEPTH-1:0] record_entry;
+  logic [2:0]                record_count;
+  logic [2:0]                record_count_next;
+  logic                      record_push;
+  logic                      record_pop;
+  logic [QUEUE_DEPTH-1:0]    record_load;
+  logic [QUEUE_DEPTH-1:0]    record_clk;
+  logic [TASK_W-1:0]         info_task;
+  logic [23:0]               info_offset;
+  logic [LEN_W-1:0]          info_length;
+  logic                      tap;
+
+  assign tap = lv_valid & lv_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (tap && lv_pdu_first) begin
+      info_task <= lv_task;
+      info_offset <= lv_host_offset;
+      info_length <= lv_host_length;
+    end
+  end
+
+  // Words 0 and 1 of the BHS are rebuilt on a replay, so their beats write
+  // record words 7 and 24 instead.
+  always_comb begin
+    record_in.slot = lv_slot;
+    record_in.last = lv_pdu_last;
+    record_in.write = 1'b1;
+    record_in.mask = MASK_FULL;
+    record_in.word = lv_index;
+    record_in.data = lv_data;
+    case (lv_kind)
+      KIND_BHS: begin
+        if (lv_index == 5'd0) begin
+          record_in.word = 5'(REC_INFO);
+          record_in.data = {rec_mark_interval, rec_mark_left, 2'b00, lv_data[15:8], rec_mark_on,
+                            lv_dif, lv_dd_en, lv_hd_en, lv_dsl, lv_conn};
+        end else if (lv_index == 5'd1) begin
+          record_in.word = 5'(REC_FETCH);
+          record_in.data = {10'h000, lv_data[15:8], info_length, info_offset, info_task};
+        end
+      end
+      KIND_HDIGEST: begin
+        record_in.word = 5'(REC_DIGESTS);
+        record_in.mask = MASK_LOW;
+        record_in.data = {lv_data[31:0], lv_data[31:0]};
+      end
+      KIND_DDIGEST: begin
+        record_in.word = 5'(REC_DIGESTS);
+        record_in.mask = MASK_HIGH;
+        record_in.data = {lv_data[31:0], lv_data[31:0]};
+      end
+      KIND_TUPLE: begin
+        record_in.word = 5'(REC_TUPLE0) + {1'b0, lv_index[3:0]};
+      end
+      default: begin
+        record_in.write = 1'b0;
+      end
+    endcase
+  end
+
+  assign record_push = tap & (lv_kind != KIND_DATA | lv_pdu_last);
+  assign record_head = record_entry[0];
+  assign record_count_next = record_count + {2'b00, record_push} - {2'b00, record_pop};
+  assign rec_room = record_count_next < 3'(QUEUE_DEPTH);
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_record
+    logic move;
+    logic fill;
+
+    assign move = record_pop & (3'(entry) < record_count - 3'd1);
+    assign fill = record_push & (3'(entry) == record_count - {2'b00, record_pop});
+    assign record_load[entry] = move | fill;
+
+    rg_clock_gate u_gate (
+      .clk     (clk_core),
+      .en      (record_load[entry]),
+      .scan_en (scan_en),
+      .gclk    (record_clk[entry])
+    );
+
+    if (entry < QUEUE_DEPTH - 1) begin : g_move
+      always_ff @(posedge record_clk[entry]) begin
+        record_entry[entry] <= move ? record_entry[entry+1] : record_in;
+      end
+    end else begin : g_top
+      always_ff @(posedge record_clk[entry]) begin
+        record_entry[entry] <= record_in;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      record_count <= '0;
+    end else if (mb_clear) begin
+      record_count <= '0;
+    end else begin
+      record_count <= record_count_next;
+    end
+  end
+
+  // Bank arbitration
+  read_stage_t       read_stage;
+  logic [4:0]        read_word;
+  logic              read_inflight;
+  logic              rdata_full;
+  logic              sequence_read;
+  logic              read_go;
+  logic [SLOT_W-1:0] read_slot;
+  logic [4:0]        read_address_word;
+  logic [3:0]        read_bank;
+  logic [3:0]        write_bank;
+
+  assign sequence_read = replay_active & (read_stage != READ_NONE) & ~read_inflight & ~rdata_full;
+
+  always_comb begin
+    read_go = 1'b1;
+    read_slot = replay_slot;
+    read_address_word = read_word;
+    if (fast_start || pop_start) begin
+      read_slot = start_slot;
+      read_address_word = 5'(REC_INFO);
+    end else if (phase == PHASE_FETCH_READ) begin
+      read_address_word = 5'(REC_FETCH);
+    end else if (!sequence_read) begin
+      read_go = 1'b0;
+    end
+  end
+
+  assign read_bank = {3'b000, read_go} << read_slot[1:0];
+  assign write_bank = {3'b000, record_count != 3'd0} << record_head.slot[1:0];
+  assign record_pop = (write_bank & read_bank) == 4'b0000 && record_count != 3'd0;
+
+  assign rb_rd_bank = read_bank;
+  assign rb_rd_addr = {read_slot[SLOT_W-1:2], read_address_word};
+  assign rb_wr_bank = record_head.write ? (write_bank & ~read_bank) : 4'b0000;
+  assign rb_wr_addr = {record_head.slot[SLOT_W-1:2], record_head.word};
+  assign rb_wr_data = record_head.data;
+
+  always_comb begin
+    case (record_head.mask)
+      MASK_LOW:  rb_wr_mask = {32'h0000_0000, 32'hFFFF_FFFF};
+      MASK_HIGH: rb_wr_mask = {32'hFFFF_FFFF, 32'h0000_0000};
+      default:   rb_wr_mask = {64{1'b1}};
+    endcase
+  end
+
+  // Slot table update
+  logic [NUM_SLOTS-1:0] busy_next;
+  logic [SLOT_W-1:0]    free_slot;
+  logic                 free_found;
+
+  always_comb begin
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      busy_next[slot] = busy[slot];
+      if (slot_take && slot_id == SLOT_W'(slot)) begin
+        busy_next[slot] = 1'b1;
+      end
+      if (release_done[slot]
+          || (free_now && request_slot == SLOT_W'(slot))
+          || (replay_end && (replay_release || free_at_end) && replay_slot == SLOT_W'(slot))) begin
+        busy_next[slot] = 1'b0;
+      end
+    end
+
+    free_found = 1'b0;
+    free_slot = '0;
+    for (int slot = NUM_SLOTS - 1; slot >= 0; slot--) begin
+      if (!busy_next[slot]) begin
+        free_found = 1'b1;
+        free_slot = SLOT_W'(slot);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      busy <= '0;
+      written <= '0;
+      sent <= '0;
+      release_pending <= '0;
+      slot_avail <= 1'b0;
+      slot_id <= '0;
+    end else if (mb_clear) begin
+      busy <= '0;
+      written <= '0;
+      sent <= '0;
+      release_pending <= '0;
+      slot_avail <= 1'b0;
+      slot_id <= '0;
+    end else begin
+      busy <= busy_next;
+      slot_avail <= free_found;
+      slot_id <= free_slot;
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+        if (slot_take && slot_id == SLOT_W'(slot)) begin
+          written[slot] <= 1'b0;
+          sent[slot] <= 1'b0;
+          release_pending[slot] <= 1'b0;
+        end else begin
+          if (record_pop && record_head.last && record_head.slot == SLOT_W'(slot)) begin
+            written[slot] <= 1'b1;
+          end
+          if (ev_pdu_done && ev_pdu_slot == SLOT_W'(slot)) begin
+            sent[slot] <= 1'b1;
+          end
+          if (pending_set && request_slot == SLOT_W'(slot)) begin
+            release_pending[slot] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Replay item queue, two entries, head at entry 0
+  replay_item_t item_in;
+  replay_item_t item_head;
+  replay_item_t item_next;
+  logic [1:0]   item_count;
+  logic         item_push;
+  logic         item_room;
+  logic         item_head_load;
+  logic         item_next_load;
+  logic         item_head_clk;
+  logic         item_next_clk;
+
+  assign item_room = item_count != 2'd2;
+  assign item_head_load = (item_push & (item_count == 2'd0)) | (rep_take & (item_count == 2'd2 | item_push));
+  assign item_next_load = item_push & ((item_count == 2'd1 & ~rep_take) | (item_count == 2'd2 & rep_take));
+
+  rg_clock_gate u_item_head_gate (
+    .clk     (clk_core),
+    .en      (item_head_load),
+    .scan_en (scan_en),
+    .gclk    (item_head_clk)
+  );
+
+  rg_clock_gate u_item_next_gate (
+    .clk     (clk_core),
+    .en      (item_next_load),
+    .scan_en (scan_en),
+    .gclk    (item_next_clk)
+  );
+
+  always_ff @(posedge item_head_clk) begin
+    item_head <= (item_count == 2'd2) ? item_next : item_in;
+  end
+
+  always_ff @(posedge item_next_clk) begin
+    item_next <= item_in;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      item_count <= '0;
+    end else if (mb_clear) begin
+      item_count <= '0;
+    end else begin
+      item_count <= item_count + {1'b0, item_push} - {1'b0, rep_take};
+    end
+  end
+
+  assign rep_valid = item_count != 2'd0;
+  assign rep_bank = item_head.bank;
+  assign rep_swap = item_head.swap;
+  assign rep_half = item_head.half;
+  assign rep_mark_lane0 = item_head.mark_lane0;
+  assign rep_mark_lane1 = item_head.mark_lane1;
+  assign rep_pointer = item_head.pointer;
+  assign rep_chunk_last = item_head.chunk_last;
+  assign rep_pdu_first = item_head.pdu_first;
+  assign rep_pdu_last = item_head.pdu_last;
+  assign rep_data = item_head.data;
+  assign rep_bank_ready = rdata_full;
+  assign rep_slot = replay_slot;
+
+  // Replay context
+  logic [CONN_W-1:0] replay_conn;
+  logic              replay_hd;
+  logic              replay_dd;
+  logic              replay_dif;
+  logic              replay_on;
+  logic [15:0]       replay_left;
+  logic [15:0]       replay_interval;
+  logic [LEN_W-1:0]  replay_rest;
+  logic [2:0]        header_word;
+  logic [LEN_W-1:0]  payload_left;
+  logic [5:0]        sector_words;
+  logic [3:0]        tuple_index;
+  logic [4:0]        tuple_total;
+  logic              insert_tuple;
+  logic              insert_ddigest;
+  logic              tuple_chunk_end;
+  logic              waiting;
+  logic              fetch_started;
+  logic              fetch_armed;
+
+  assign rep_conn = replay_conn;
+
+  // Record word 7 and word 24 fields
+  logic [LEN_W-1:0] record_dsl;
+  logic [LEN_W-1:0] record_pdu_length;
+  logic [7:0]       record_byte1;
+  logic [7:0]       record_lun;
+
+  assign record_dsl = rb_rdata[17:4];
+  assign record_byte1 = rb_rdata[29:22];
+  assign record_lun = rb_rdata[53:46];
+  assign record_pdu_length = record_dsl + (rb_rdata[18] ? LEN_W'(52) : LEN_W'(48)) + (rb_rdata[19] ? LEN_W'(4) : LEN_W'(0));
+
+  // Next item
+  logic             payload_take;
+  logic             payload_half;
+  logic             payload_host_end;
+  logic             payload_sector_end;
+  logic             last_tuple;
+  logic             item_half;
+  logic             marker_on;
+  logic [15:0]      marker_left;
+  logic [15:0]      marker_interval;
+  logic [LEN_W-1:0] marker_rest;
+  logic             marker_lane0;
+  logic             marker_lane1;
+  logic [LEN_W-1:0] marker_pointer;
+  logic [15:0]      marker_left_next;
+
+  assign payload_take = rp_valid & rp_ready & waiting & (rp_tid == replay_slot);
+  assign payload_half = payload_left == LEN_W'(4);
+  assign payload_host_end = payload_left <= LEN_W'(8);
+  assign payload_sector_end = replay_dif & (sector_words == 6'd63);
+  assign last_tuple = {1'b0, tuple_index} == tuple_total - 5'd1;
+
+  always_comb begin
+    item_push = 1'b0;
+    item_in = '0;
+    case (phase)
+      PHASE_CONTEXT: begin
+        item_push = 1'b1;
+        item_in.pdu_first = 1'b1;
+        item_in.data = {record_dsl[7:0], 2'b00, record_dsl[13:8], 24'h000000, 8'h00, record_byte1, OPCODE_DATA_IN};
+      end
+      PHASE_FETCH: begin
+        item_push = 1'b1;
+        item_in.data = {48'h0, record_lun, 8'h00};
+      end
+      PHASE_HEADER: begin
+        item_push = item_room;
+        item_in.bank = 1'b1;
+        item_in.half = header_word == 3'd6;
+        item_in.chunk_last = header_word == 3'd6 || (header_word == 3'd5 && !replay_hd);
+      end
+      PHASE_PAYLOAD: begin
+        if (insert_tuple) begin
+          item_push = item_room;
+          item_in.bank = 1'b1;
+          item_in.pdu_last = last_tuple & ~replay_dd;
+          item_in.chunk_last = tuple_chunk_end | (last_tuple & ~replay_dd);
+        end else if (insert_ddigest) begin
+          item_push = item_room;
+          item_in.bank = 1'b1;
+          item_in.swap = 1'b1;
+          item_in.half = 1'b1;
+          item_in.pdu_last = 1'b1;
+          item_in.chunk_last = 1'b1;
+        end else begin
+          item_push = payload_take;
+          item_in.data = rp_data;
+          item_in.half = payload_half;
+          item_in.pdu_last = payload_host_end & ~replay_dif & ~replay_dd;
+          item_in.chunk_last = (payload_host_end & ~replay_dif & ~replay_dd)
+                             | (rp_last & ~payload_sector_end & ~(payload_host_end & replay_dd));
+        end
+      end
+      default: begin
+      end
+    endcase
+    item_half = item_in.half;
+    item_in.mark_lane0 = marker_lane0;
+    item_in.mark_lane1 = marker_lane1;
+    item_in.pointer = marker_pointer;
+  end
+
+  always_comb begin
+    if (phase == PHASE_CONTEXT) begin
+      marker_on = rb_rdata[21];
+      marker_left = rb_rdata[47:32];
+      marker_interval = rb_rdata[63:48];
+      marker_rest = record_pdu_length;
+    end else begin
+      marker_on = replay_on;
+      marker_left = replay_left;
+      marker_interval = replay_interval;
+      marker_rest = replay_rest;
+    end
+  end
+
+  rg_marker u_replay_marker (
+    .on         (marker_on),
+    .left       (marker_left),
+    .interval   (marker_interval),
+    .half       (item_half),
+    .first      (phase == PHASE_CONTEXT),
+    .rest       (marker_rest),
+    .mark_lane0 (marker_lane0),
+    .mark_lane1 (marker_lane1),
+    .pointer    (marker_pointer),
+    .left_next  (marker_left_next)
+  );
+
+  assign replay_end = rep_take & rep_pdu_last;
+
+  // Replay sequencing
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      phase <= PHASE_IDLE;
+      replay_slot <= '0;
+      replay_release <= 1'b0;
+      rb_sel <= '0;
+      replay_conn <= '0;
+      replay_hd <= 1'b0;
+      replay_dd <= 1'b0;
+      replay_dif <= 1'b0;
+      replay_on <= 1'b0;
+      header_word <= '0;
+      insert_tuple <= 1'b0;
+      insert_ddigest <= 1'b0;
+      tuple_chunk_end <= 1'b0;
+      waiting <= 1'b0;
+      fetch_started <= 1'b0;
+      fetch_armed <= 1'b0;
+      host_replay_req_valid <= 1'b0;
+      host_replay_req_slot <= '0;
+      host_replay_req_task <= '0;
+      host_replay_req_offset <= '0;
+      host_replay_req_length <= '0;
+      ev_replay_done <= 1'b0;
+      ev_replay_drop <= 1'b0;
+      ev_replay_stray <= 1'b0;
+    end else if (mb_clear) begin
+      phase <= PHASE_IDLE;
+      replay_release <= 1'b0;
+      insert_tuple <= 1'b0;
+      insert_ddigest <= 1'b0;
+      waiting <= 1'b0;
+      fetch_started <= 1'b0;
+      fetch_armed <= 1'b0;
+      host_replay_req_valid <= 1'b0;
+      ev_replay_done <= 1'b0;
+      ev_replay_drop <= 1'b0;
+      ev_replay_stray <= 1'b0;
+    end else begin
+      ev_replay_done <= replay_end;
+      ev_replay_drop <= replay_drop;
+      ev_replay_stray <= rp_valid & rp_ready & ~payload_take;
+
+      if (free_at_end) begin
+        replay_release <= 1'b1;
+      end
+
+      // Payload fetch request, raised in the cycle after the header chunk starts
+      fetch_armed <= rep_chunk_start & ~fetch_started;
+      if (rep_chunk_start) begin
+        fetch_started <= 1'b1;
+      end
+      if (fetch_armed) begin
+        host_replay_req_valid <= 1'b1;
+        waiting <= 1'b1;
+      end else if (host_replay_req_ready) begin
+        host_replay_req_valid <= 1'b0;
+      end
+      if (payload_take && payload_host_end) begin
+        waiting <= 1'b0;
+      end
+
+      case (phase)
+        PHASE_IDLE: begin
+          if (start) begin
+            phase <= PHASE_FETCH_READ;
+            replay_slot <= start_slot;
+            replay_release <= pop_start & request_release & queue_match[0];
+            rb_sel <= 4'b0001 << start_slot[1:0];
+            fetch_started <= 1'b0;
+          end
+        end
+        PHASE_FETCH_READ: begin
+          phase <= PHASE_CONTEXT;
+        end
+        PHASE_CONTEXT: begin
+          phase <= PHASE_FETCH;
+          replay_conn <= rb_rdata[CONN_W-1:0];
+          replay_hd <= rb_rdata[18];
+          replay_dd <= rb_rdata[19];
+          replay_dif <= rb_rdata[20];
+          replay_on <= rb_rdata[21];
+          header_word <= 3'd2;
+        end
+        PHASE_FETCH: begin
+          phase <= PHASE_HEADER;
+          host_replay_req_slot <= replay_slot;
+          host_replay_req_task <= rb_rdata[7:0];
+          host_replay_req_offset <= rb_rdata[31:8];
+          host_replay_req_length <= rb_rdata[45:32];
+        end
+        PHASE_HEADER: begin
+          if (item_push) begin
+            header_word <= header_word + 3'd1;
+            if (header_word == 3'd6 || (header_word == 3'd5 && !replay_hd)) begin
+              phase <= PHASE_PAYLOAD;
+            end
+          end
+        end
+        PHASE_PAYLOAD: begin
+          if (item_push) begin
+            if (insert_tuple) begin
+              insert_tuple <= 1'b0;
+              insert_ddigest <= last_tuple & replay_dd;
+            end else if (insert_ddigest) begin
+              insert_ddigest <= 1'b0;
+            end else begin
+              insert_tuple <= payload_sector_end;
+              tuple_chunk_end <= rp_last;
+              insert_ddigest <= payload_host_end & ~replay_dif & replay_dd;
+            end
+            if (item_in.pdu_last) begin
+              phase <= PHASE_TAIL;
+            end
+          end
+        end
+        PHASE_TAIL: begin
+          if (replay_end) begin
+            phase <= PHASE_IDLE;
+            replay_release <= 1'b0;
+          end
+        end
+        default: begin
+          phase <= PHASE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Context counters
+  always_ff @(posedge clk_core) begin
+    if (phase == PHASE_CONTEXT) begin
+      replay_interval <= rb_rdata[63:48];
+    end
+    if (item_push) begin
+      replay_left <= marker_left_next;
+      replay_rest <= marker_rest - (item_half ? LEN_W'(4) : LEN_W'(8));
+    end
+    if (phase == PHASE_FETCH) begin
+      payload_left <= rb_rdata[45:32];
+      tuple_total <= rb_rdata[45:41];
+      sector_words <= '0;
+      tuple_index <= '0;
+    end else begin
+      if (payload_take) begin
+        payload_left <= payload_left - (payload_half ? LEN_W'(4) : LEN_W'(8));
+        sector_words <= sector_words + 6'd1;
+      end
+      if (phase == PHASE_PAYLOAD && insert_tuple && item_push) begin
+        tuple_index <= tuple_index + 4'd1;
+      end
+    end
+  end
+
+  // Bank reads of the replay, in the order the items use them: BHS words 2
+  // to 5, the header digest, the tuples, then the data digest. A read is only
+  // issued into an empty read-data register, because the output may hold the
+  // word there for any number of cycles.
+  logic [3:0] tuple_read;
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      read_stage <= READ_NONE;
+      read_inflight <= 1'b0;
+      rdata_full <= 1'b0;
+    end else if (mb_clear) begin
+      read_stage <= READ_NONE;
+      read_inflight <= 1'b0;
+      rdata_full <= 1'b0;
+    end else begin
+      read_inflight <= sequence_read;
+      if (read_inflight) begin
+        rdata_full <= 1'b1;
+      end else if (rep_take && rep_bank) begin
+        rdata_full <= 1'b0;
+      end
+
+      if (phase == PHASE_CONTEXT) begin
+        read_stage <= READ_HEADER;
+      end else if (sequence_read) begin
+        case (read_stage)
+          READ_HEADER: begin
+            if (read_word == 5'd5) begin
+              read_stage <= replay_hd ? READ_HDIGEST : replay_dif ? READ_TUPLE : replay_dd ? READ_DDIGEST : READ_NONE;
+            end
+          end
+          READ_HDIGEST: begin
+            read_stage <= replay_dif ? READ_TUPLE : replay_dd ? READ_DDIGEST : READ_NONE;
+          end
+          READ_TUPLE: begin
+            if ({1'b0, tuple_read} == tuple_total - 5'd1) begin
+              read_stage <= replay_dd ? READ_DDIGEST : READ_NONE;
+            end
+          end
+          default: begin
+            read_stage <= READ_NONE;
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (phase == PHASE_CONTEXT) begin
+      read_word <= 5'd2;
+      tuple_read <= '0;
+    end else if (sequence_read) begin
+      case (read_stage)
+        READ_HEADER: begin
+          read_word <= (read_word == 5'd5) ? (replay_hd ? 5'(REC_DIGESTS) : replay_dif ? 5'(REC_TUPLE0) : 5'(REC_DIGESTS)) : read_word + 5'd1;
+        end
+        READ_HDIGEST: begin
+          read_word <= replay_dif ? 5'(REC_TUPLE0) : 5'(REC_DIGESTS);
+        end
+        READ_TUPLE: begin
+          tuple_read <= tuple_read + 4'd1;
+          read_word <= ({1'b0, tuple_read} == tuple_total - 5'd1) ? 5'(REC_DIGESTS) : read_word + 5'd1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Payload acceptance: words that no replay waits for are taken and dropped.
+  assign rp_ready = run & (~waiting | (phase == PHASE_PAYLOAD & item_room & ~insert_tuple & ~insert_ddigest));
+
+  // Rules of the slot protocol
+  take_needs_offer: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    slot_take |-> slot_avail);
+  append_has_place: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    replay_append |-> queue_shift[NUM_SLOTS-1]);
+  record_queue_bound: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    record_push |-> record_count != 3'(QUEUE_DEPTH) || record_pop);
+  item_queue_bound: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    item_push |-> item_room || rep_take);
+  rebuilt_bhs_word0: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    (tap && lv_kind == KIND_BHS && lv_index == 5'd0) |-> lv_data[7:0] == OPCODE_DATA_IN && lv_data[39:16] == 24'h0);
+
+endmodule

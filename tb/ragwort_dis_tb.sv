@@ -1,0 +1,2750 @@
+// Self-checking top-level testbench of ragwort_dis
+module ragwort_dis_tb;
+  import ragwort_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Register map
+  localparam bit [11:0] REG_CTRL = 12'h000;
+  localparam bit [11:0] REG_IRQ_STATUS = 12'h004;
+  localparam bit [11:0] REG_IRQ_ENABLE = 12'h008;
+  localparam bit [11:0] REG_MAX_BURST = 12'h00C;
+  localparam bit [11:0] REG_MARKER_INT = 12'h010;
+  localparam bit [11:0] REG_SLOTS_BUSY = 12'h014;
+  localparam bit [11:0] REG_PDU_COUNT = 12'h018;
+  localparam bit [11:0] REG_REPLAY_COUNT = 12'h01C;
+  localparam bit [11:0] REG_DROP_COUNT = 12'h020;
+  localparam bit [11:0] REG_ID = 12'h024;
+  localparam bit [11:0] REG_FAB_STATUS = 12'hFFC;
+  localparam bit [31:0] ID_VALUE = 32'h5244_0100;
+
+  function automatic bit [11:0] reg_conn_cfg(int c);
+    return 12'h100 + 12'(16 * c);
+  endfunction
+
+  function automatic bit [11:0] reg_exp_cmdsn(int c);
+    return 12'h104 + 12'(16 * c);
+  endfunction
+
+  function automatic bit [11:0] reg_max_cmdsn(int c);
+    return 12'h108 + 12'(16 * c);
+  endfunction
+
+  // Slot states as the TCP engine model tracks them
+  localparam int SLOT_FREE = 0;
+  localparam int SLOT_WRITTEN = 1;
+  localparam int SLOT_COMPLETE = 2;
+  localparam int SLOT_QUEUED = 3;
+  localparam int SLOT_REPLAYING = 4;
+
+  // A slot is replayed only this many cycles after its PDU's last word, so
+  // the record is complete whatever the write queue does.
+  localparam int SETTLE_CYCLES = 8;
+
+  // Ports
+  logic clk_core;
+  logic rst_core_n;
+  logic clk_fab;
+  logic rst_fab_n;
+
+  logic cmd_valid;
+  logic cmd_ready;
+  logic [127:0] cmd_data;
+
+  logic host_tvalid;
+  logic host_tready;
+  logic [63:0] host_tdata;
+  logic [7:0] host_tkeep;
+  logic host_tlast;
+  logic [7:0] host_tid;
+
+  logic host_replay_req_valid;
+  logic host_replay_req_ready;
+  logic [4:0] host_replay_req_slot;
+  logic [7:0] host_replay_req_task;
+  logic [23:0] host_replay_req_offset;
+  logic [13:0] host_replay_req_length;
+
+  logic host_replay_tvalid;
+  logic host_replay_tready;
+  logic [63:0] host_replay_tdata;
+  logic [7:0] host_replay_tkeep;
+  logic host_replay_tlast;
+  logic [4:0] host_replay_tid;
+
+  logic tcp_tvalid;
+  logic tcp_tready;
+  logic [63:0] tcp_tdata;
+  logic [7:0] tcp_tkeep;
+  logic tcp_tlast;
+  logic [3:0] tcp_tid;
+  logic [7:0] tcp_tuser;
+
+  logic rtx_valid;
+  logic rtx_ready;
+  logic rtx_op;
+  logic [4:0] rtx_slot;
+
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic ahb_irq;
+
+  logic mbist_en;
+  logic [6:0] mbist_sel;
+  logic [7:0] mbist_addr;
+  logic mbist_wen;
+  logic mbist_ren;
+  logic [63:0] mbist_din;
+  logic [63:0] mbist_bm;
+  logic [63:0] mbist_dout;
+
+  logic scan_en;
+  logic scan_mode;
+
+  // Single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  ragwort_dis dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_fab(clk_fab),
+    .rst_fab_n(rst_fab_n),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .host_tvalid(host_tvalid),
+    .host_tready(host_tready),
+    .host_tdata(host_tdata),
+    .host_tkeep(host_tkeep),
+    .host_tlast(host_tlast),
+    .host_tid(host_tid),
+    .host_replay_req_valid(host_replay_req_valid),
+    .host_replay_req_ready(host_replay_req_ready),
+    .host_replay_req_slot(host_replay_req_slot),
+    .host_replay_req_task(host_replay_req_task),
+    .host_replay_req_offset(host_replay_req_offset),
+    .host_replay_req_length(host_replay_req_length),
+    .host_replay_tvalid(host_replay_tvalid),
+    .host_replay_tready(host_replay_tready),
+    .host_replay_tdata(host_replay_tdata),
+    .host_replay_tkeep(host_replay_tkeep),
+    .host_replay_tlast(host_replay_tlast),
+    .host_replay_tid(host_replay_tid),
+    .tcp_tvalid(tcp_tvalid),
+    .tcp_tready(tcp_tready),
+    .tcp_tdata(tcp_tdata),
+    .tcp_tkeep(tcp_tkeep),
+    .tcp_tlast(tcp_tlast),
+    .tcp_tid(tcp_tid),
+    .tcp_tuser(tcp_tuser),
+    .rtx_valid(rtx_valid),
+    .rtx_ready(rtx_ready),
+    .rtx_op(rtx_op),
+    .rtx_slot(rtx_slot),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .ahb_irq(ahb_irq),
+    .mbist_en(mbist_en),
+    .mbist_sel(mbist_sel),
+    .mbist_addr(mbist_addr),
+    .mbist_wen(mbist_wen),
+    .mbist_ren(mbist_ren),
+    .mbist_din(mbist_din),
+    .mbist_bm(mbist_bm),
+    .mbist_dout(mbist_dout),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode)
+  );
+
+  // Run state
+  string test_name;
+  int seed;
+  int max_errors;
+  int errors;
+  bit run_started;
+  rng random;
+  ragwort_model model;
+  longint cycle;
+  longint fab_cycle;
+
+  // Amount checked
+  longint bytes_checked;
+  int pdus_checked;
+  int replays_checked;
+  int words_checked;
+
+  // Counters as the registers should show them, since the last core reset
+  int pdus_done;
+  int replays_done;
+  int drops;
+
+  // Register shadow
+  bit enable_model;
+  longint enable_settle;
+  bit closed_since_reset;
+  bit tcp_drained;
+  bit [1:0] irq_status_model;
+  bit [1:0] irq_enable_model;
+  longint irq_settle;
+  bit irq_uncertain;
+  bit core_reset_seen_model;
+  int core_access_count;
+
+  // Slot table of the TCP engine model
+  int slot_state[NUM_SLOTS];
+  int slot_pdu[NUM_SLOTS];
+  bit slot_release_pending[NUM_SLOTS];
+  bit slot_requeued[NUM_SLOTS];
+  longint slot_done_cycle[NUM_SLOTS];
+  longint slot_release_due[NUM_SLOTS];
+  longint replay_accept_cycle[NUM_SLOTS];
+  int slot_replays[NUM_SLOTS];
+  int replay_split[NUM_SLOTS][$];
+  bit replay_split_set[NUM_SLOTS];
+  int replay_queue[$];
+  replay_run active_replay;
+  longint last_replay_end;
+
+  // Output checker
+  lane_stream live[NUM_CONN];
+  bit chunk_open;
+  bit [3:0] chunk_tid;
+  bit [5:0] chunk_user;
+  int last_live_burst;
+  bit tcp_prev_valid;
+  bit tcp_prev_taken;
+  bit [63:0] tcp_prev_data;
+  bit [7:0] tcp_prev_keep;
+  bit tcp_prev_last;
+  bit [3:0] tcp_prev_tid;
+  bit [7:0] tcp_prev_user;
+  longint pdu_start_cycles[$];
+  int replay_latencies[$];
+  longint output_words_during_fab_reset;
+
+  // Stream settings of the current phase
+  int tcp_ready_pct;
+  int host_stall_pct;
+  int replay_stall_pct;
+  int request_ready_pct;
+  bit auto_release;
+  int release_delay_min;
+  int release_delay_max;
+  int replay_permille;
+  bit replay_random_split;
+  bit tcp_model_on;
+  bit inputs_frozen;
+
+  // Descriptor source
+  task_model cmd_queue[$];
+  int next_task_index;
+  int index_owner[256];
+
+  // Live host stream
+  typedef struct {
+    int uid;
+    int burst;
+  } live_burst_t;
+  live_burst_t host_queue[$];
+  bit host_in_burst;
+  bit host_hold;
+  int host_offset;
+  int live_bursts_allowed;
+  int burst_sequence;
+  longint host_ready_high_cycle;
+
+  // Replay host stream
+  typedef struct {
+    replay_run run;
+    int first;
+    int last;
+    bit stray;
+    bit [4:0] tid;
+  } replay_burst_t;
+  replay_burst_t replay_host_queue[$];
+  bit replay_in_burst;
+  bit replay_hold;
+  int replay_offset;
+  int replay_bursts_allowed;
+  int strays_accepted;
+
+  // Fetch requests
+  bit request_prev_valid;
+  bit request_prev_taken;
+  bit [4:0] request_prev_slot;
+  bit [7:0] request_prev_task;
+  bit [23:0] request_prev_offset;
+  bit [13:0] request_prev_length;
+
+  // Retransmit requests
+  typedef struct {
+    bit op;
+    int slot;
+  } rtx_request_t;
+  rtx_request_t rtx_queue[$];
+  rtx_request_t rtx_current;
+  bit rtx_hold;
+
+  // Memory test
+  typedef struct {
+    longint from;
+    bit [63:0] data;
+    bit [63:0] mask;
+  } mbist_expect_t;
+  mbist_expect_t mbist_pending[$];
+  mbist_expect_t mbist_current;
+  bit mbist_current_valid;
+  bit mbist_active;
+  bit [63:0] macro_shadow[7][256];
+  int mbist_reads_checked;
+
+  // Fabric side
+  bit ahb_data_phase;
+  bit ahb_data_phase_prev;
+  bit ahb_prev_resp;
+  bit ahb_prev_ready;
+  int fab_since_reset;
+  int core_reset_edges;
+
+  // Errors
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL: %0t, core cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL: stopping after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // Clocks
+  real core_period_ns;
+
+  initial begin
+    clk_core = 1'b0;
+    core_period_ns = 7.5;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // Offset so that the first edges of the two clocks never coincide
+  initial begin
+    clk_fab = 1'b0;
+    #1.3;
+    forever #10.0 clk_fab = ~clk_fab;
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    if (!rst_core_n)
+      core_reset_edges <= core_reset_edges + 1;
+    else
+      core_reset_edges <= 0;
+  end
+
+  always @(posedge clk_fab)
+    fab_cycle <= fab_cycle + 1;
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    limit_us = 3000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %0.0f us in test %s", limit_us, test_name);
+    $finish;
+  end
+
+  // ---------------------------------------------------------------------
+  // Slot table
+  // ---------------------------------------------------------------------
+
+  function automatic string slot_state_name(int state);
+    case (state)
+      SLOT_FREE: return "free";
+      SLOT_WRITTEN: return "written";
+      SLOT_COMPLETE: return "complete";
+      SLOT_QUEUED: return "queued";
+      default: return "replaying";
+    endcase
+  endfunction
+
+  function automatic void clear_slots();
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      slot_state[s] = SLOT_FREE;
+      slot_pdu[s] = -1;
+      slot_release_pending[s] = 0;
+      slot_requeued[s] = 0;
+      slot_done_cycle[s] = 0;
+      slot_release_due[s] = -1;
+      replay_accept_cycle[s] = -1;
+      slot_replays[s] = 0;
+      replay_split[s].delete();
+      replay_split_set[s] = 0;
+    end
+    replay_queue.delete();
+    active_replay = null;
+  endfunction
+
+  function automatic bit [31:0] slots_busy_model();
+    bit [31:0] busy;
+    busy = 0;
+    for (int s = 0; s < NUM_SLOTS; s++)
+      busy[s] = (slot_state[s] != SLOT_FREE);
+    return busy;
+  endfunction
+
+  function automatic bit queue_head(int s);
+    return replay_queue.size() > 0 && replay_queue[0] == s;
+  endfunction
+
+  function automatic void remove_queued(int s);
+    int found[$];
+    found = replay_queue.find_first_index(x) with (x == s);
+    if (found.size() > 0)
+      replay_queue.delete(found[0]);
+  endfunction
+
+  function automatic string queue_text();
+    string text;
+    text = "";
+    foreach (replay_queue[i])
+      text = {text, $sformatf(" %0d", replay_queue[i])};
+    return (text == "") ? " empty" : text;
+  endfunction
+
+  function automatic void note_drop();
+    drops++;
+    irq_status_model[0] = 1'b1;
+    irq_settle = fab_cycle + 16;
+  endfunction
+
+  // A request on rtx as the table of the interface specification handles it
+  function automatic void apply_request(rtx_request_t request, longint edge_cycle);
+    int s;
+    s = request.slot;
+    if (request.op == 1'b0) begin
+      case (slot_state[s])
+        SLOT_FREE, SLOT_WRITTEN:
+          note_drop();
+        SLOT_COMPLETE: begin
+          slot_state[s] = SLOT_QUEUED;
+          replay_queue.push_back(s);
+          replay_accept_cycle[s] = edge_cycle;
+          slot_replays[s]++;
+        end
+        SLOT_QUEUED: ;
+        default:
+          if (!slot_requeued[s]) begin
+            slot_requeued[s] = 1;
+            replay_queue.push_back(s);
+            slot_replays[s]++;
+          end
+      endcase
+    end else begin
+      case (slot_state[s])
+        SLOT_FREE: ;
+        SLOT_WRITTEN:
+          slot_release_pending[s] = 1;
+        SLOT_COMPLETE:
+          slot_state[s] = SLOT_FREE;
+        SLOT_QUEUED: begin
+          remove_queued(s);
+          slot_state[s] = SLOT_FREE;
+        end
+        default: begin
+          slot_release_pending[s] = 1;
+          if (slot_requeued[s]) begin
+            remove_queued(s);
+            slot_requeued[s] = 0;
+          end
+        end
+      endcase
+      slot_release_due[s] = -1;
+    end
+  endfunction
+
+  // The TCP engine model picks its next request. It never touches the slot at
+  // the head of the replay queue, whose replay may be starting unseen.
+  function automatic bit generate_request(output rtx_request_t request);
+    int candidates[$];
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (slot_release_due[s] >= 0 && slot_release_due[s] <= cycle) begin
+        if (slot_state[s] == SLOT_COMPLETE
+            || (slot_state[s] == SLOT_QUEUED && !queue_head(s))
+            || (slot_state[s] == SLOT_REPLAYING && !slot_requeued[s] && !slot_release_pending[s])) begin
+          request.op = 1'b1;
+          request.slot = s;
+          return 1;
+        end
+      end
+    end
+    if (replay_permille == 0 || random.range(0, 999) >= replay_permille)
+      return 0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (slot_replays[s] >= 3)
+        continue;
+      if (slot_state[s] == SLOT_COMPLETE && slot_done_cycle[s] + SETTLE_CYCLES <= cycle)
+        candidates.push_back(s);
+      else if (slot_state[s] == SLOT_QUEUED && !queue_head(s))
+        candidates.push_back(s);
+      else if (slot_state[s] == SLOT_REPLAYING && !slot_requeued[s] && !slot_release_pending[s]
+               && active_replay != null && active_replay.slot == s && active_replay.header_cycle >= 0)
+        candidates.push_back(s);
+    end
+    if (candidates.size() == 0)
+      return 0;
+    request.op = 1'b0;
+    request.slot = candidates[random.range(0, candidates.size() - 1)];
+    return 1;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Output checker
+  // ---------------------------------------------------------------------
+
+  function automatic string word_text(longint edge_cycle);
+    return $sformatf("word at edge %0d (tid %0d, tuser %02h, tkeep %02h, tlast %0d, tdata %016h)",
+                     edge_cycle, tcp_tid, tcp_tuser, tcp_tkeep, tcp_tlast, tcp_tdata);
+  endfunction
+
+  // Takes the lanes of one word from an expected stream and checks data and
+  // chunk ends. Returns the lanes taken.
+  function automatic bit take_lanes(lane_stream expected, input int count, input string source, input string word,
+                                    input bit [63:0] data, input bit last, output lane_t taken[$]);
+    taken.delete();
+    for (int k = 0; k < count; k++) begin
+      lane_t lane;
+      bit must;
+      bit may;
+      if (expected.lanes.size() == 0) begin
+        fail($sformatf("%s: %s has lane %0d past the end of the expected stream", source, word, k));
+        return 0;
+      end
+      lane = expected.lanes.pop_front();
+      taken.push_back(lane);
+      if (data[32 * k +: 32] != lane.data) begin
+        fail($sformatf("%s: %s lane %0d is %08h, expected %08h (%s)", source, word, k,
+                       data[32 * k +: 32], lane.data, lane_name(lane)));
+        return 0;
+      end
+      must = (lane.cut == CUT_MUST) || (lane.cut == CUT_UNLESS_CUT && expected.opt_open != 0);
+      may = must || lane.cut == CUT_MAY;
+      if (lane.cut == CUT_UNLESS_CUT)
+        expected.opt_open = 0;
+      if (k < count - 1) begin
+        if (must) begin
+          fail($sformatf("%s: %s runs on past the end of a chunk after %s", source, word, lane_name(lane)));
+          return 0;
+        end
+        if (lane.cut == CUT_MAY)
+          expected.opt_open = 1;
+      end else begin
+        if (last && !may) begin
+          fail($sformatf("%s: %s ends a chunk after %s, where no chunk may end", source, word,
+                         lane_name(lane)));
+          return 0;
+        end
+        if (!last && must) begin
+          fail($sformatf("%s: %s has no tlast after %s", source, word, lane_name(lane)));
+          return 0;
+        end
+        if (lane.cut == CUT_MAY)
+          expected.opt_open = last ? 0 : 1;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void check_flags(string source, longint edge_cycle, lane_t taken[$]);
+    bit has_bhs;
+    bit has_end;
+    has_bhs = 0;
+    has_end = 0;
+    foreach (taken[k]) begin
+      has_bhs |= taken[k].bhs_first;
+      has_end |= taken[k].pdu_last;
+    end
+    if (tcp_tuser[6] != has_bhs)
+      fail($sformatf("%s: %s has tuser[6] %0d, but %s byte 0 of a BHS", source, word_text(edge_cycle), tcp_tuser[6],
+                     has_bhs ? "holds" : "does not hold"));
+    if (tcp_tuser[7] != has_end)
+      fail($sformatf("%s: %s has tuser[7] %0d, but %s the last byte of a PDU", source, word_text(edge_cycle), tcp_tuser[7],
+                     has_end ? "holds" : "does not hold"));
+  endfunction
+
+  function automatic void live_word(longint edge_cycle, int lane_count);
+    int c;
+    pdu_model p;
+    task_model t;
+    lane_t taken[$];
+    string source;
+    c = tcp_tid;
+    source = $sformatf("connection %0d", c);
+    if (live[c].lanes.size() == 0) begin
+      fail($sformatf("%s: unexpected %s", source, word_text(edge_cycle)));
+      return;
+    end
+    p = model.pdus[live[c].lanes[0].pdu];
+    t = model.tasks[p.task_uid];
+    if (p.sent_lanes == 0) begin
+      int s;
+      s = tcp_tuser[4:0];
+      if (chunk_open)
+        fail($sformatf("%s: PDU %0d starts inside a chunk, %s", source, p.id, word_text(edge_cycle)));
+      if (slot_state[s] != SLOT_FREE)
+        fail($sformatf("%s: PDU %0d takes slot %0d, which is %s with PDU %0d", source, p.id, s,
+                       slot_state_name(slot_state[s]), slot_pdu[s]));
+      slot_state[s] = SLOT_WRITTEN;
+      slot_pdu[s] = p.id;
+      slot_release_pending[s] = 0;
+      slot_requeued[s] = 0;
+      slot_replays[s] = 0;
+      replay_split[s].delete();
+      replay_split_set[s] = 0;
+      p.slot = s;
+      p.first_cycle = edge_cycle;
+      pdu_start_cycles.push_back(edge_cycle);
+    end
+    if (tcp_tuser[4:0] != 5'(p.slot))
+      fail($sformatf("%s: %s carries slot %0d, PDU %0d has slot %0d", source, word_text(edge_cycle), tcp_tuser[4:0], p.id,
+                     p.slot));
+    if (!take_lanes(live[c], lane_count, source, word_text(edge_cycle), tcp_tdata, tcp_tlast, taken))
+      return;
+    check_flags(source, edge_cycle, taken);
+    foreach (taken[k]) begin
+      if (t.accepted < taken[k].need)
+        fail($sformatf("%s: %s sends %s before its host data (%0d of %0d bytes accepted)", source, word_text(edge_cycle),
+                       lane_name(taken[k]), t.accepted, taken[k].need));
+    end
+    p.sent_lanes += lane_count;
+    bytes_checked += 4 * lane_count;
+    if (tcp_tlast) begin
+      int order;
+      order = t.burst_order[taken[taken.size() - 1].burst];
+      if (order < last_live_burst)
+        fail($sformatf("%s: chunk fed by host burst %0d leaves after one fed by burst %0d", source, order,
+                       last_live_burst));
+      if (order > last_live_burst)
+        last_live_burst = order;
+    end
+    if (taken[taken.size() - 1].pdu_last) begin
+      int s;
+      s = p.slot;
+      p.last_cycle = edge_cycle;
+      pdus_done++;
+      pdus_checked++;
+      slot_done_cycle[s] = edge_cycle;
+      if (slot_release_pending[s]) begin
+        slot_state[s] = SLOT_FREE;
+        slot_release_pending[s] = 0;
+      end else begin
+        slot_state[s] = SLOT_COMPLETE;
+        if (auto_release)
+          slot_release_due[s] = edge_cycle + random.range(release_delay_min, release_delay_max);
+      end
+    end
+  endfunction
+
+  function automatic void begin_replay(int s, longint present);
+    replay_run r;
+    pdu_model p;
+    if (!queue_head(s)) begin
+      fail($sformatf("replay of slot %0d starts, replay queue is%s", s, queue_text()));
+      return;
+    end
+    void'(replay_queue.pop_front());
+    p = model.pdus[slot_pdu[s]];
+    r = new();
+    r.slot = s;
+    r.pdu = p;
+    r.stream = new();
+    r.stream.opt_open = 0;
+    r.accepted = 0;
+    r.sent_lanes = 0;
+    r.requested = 0;
+    r.request_seen = 0;
+    r.present_cycle = present;
+    r.header_cycle = -1;
+    r.request_cycle = -1;
+    r.payload_ends.delete();
+    if (replay_split_set[s]) begin
+      foreach (replay_split[s][k])
+        r.payload_ends.push_back(replay_split[s][k]);
+    end else if (replay_random_split) begin
+      random_ends(p.host_length, 3, r.payload_ends);
+    end else begin
+      r.payload_ends.push_back(p.host_length);
+    end
+    model.replay_lanes(p, r.payload_ends, r.stream.lanes);
+    slot_state[s] = SLOT_REPLAYING;
+    active_replay = r;
+  endfunction
+
+  function automatic void finish_replay(longint edge_cycle);
+    int s;
+    s = active_replay.slot;
+    if (!active_replay.requested)
+      fail($sformatf("replay of slot %0d ended without its fetch request", s));
+    replays_done++;
+    replays_checked++;
+    if (slot_release_pending[s]) begin
+      slot_state[s] = SLOT_FREE;
+      slot_release_pending[s] = 0;
+    end else if (slot_requeued[s]) begin
+      slot_state[s] = SLOT_QUEUED;
+      slot_requeued[s] = 0;
+    end else begin
+      slot_state[s] = SLOT_COMPLETE;
+    end
+    slot_done_cycle[s] = edge_cycle;
+    active_replay = null;
+    last_replay_end = edge_cycle;
+  endfunction
+
+  function automatic void replay_word(longint edge_cycle, int lane_count);
+    replay_run r;
+    lane_t taken[$];
+    string source;
+    r = active_replay;
+    if (r == null) begin
+      fail($sformatf("replay %s with no replay running", word_text(edge_cycle)));
+      return;
+    end
+    source = $sformatf("replay of slot %0d (PDU %0d)", r.slot, r.pdu.id);
+    if (tcp_tuser[4:0] != 5'(r.slot))
+      fail($sformatf("%s: %s carries slot %0d", source, word_text(edge_cycle), tcp_tuser[4:0]));
+    if (tcp_tid != 4'(r.pdu.conn))
+      fail($sformatf("%s: %s on connection %0d, PDU is on %0d", source, word_text(edge_cycle), tcp_tid, r.pdu.conn));
+    if (r.sent_lanes == 0) begin
+      if (chunk_open)
+        fail($sformatf("%s: header starts inside a chunk", source));
+      r.header_cycle = edge_cycle;
+      if (replay_accept_cycle[r.slot] >= 0)
+        replay_latencies.push_back(int'(edge_cycle - replay_accept_cycle[r.slot]));
+      replay_accept_cycle[r.slot] = -1;
+    end
+    if (!take_lanes(r.stream, lane_count, source, word_text(edge_cycle), tcp_tdata, tcp_tlast, taken))
+      return;
+    check_flags(source, edge_cycle, taken);
+    foreach (taken[k]) begin
+      if (r.accepted < taken[k].need)
+        fail($sformatf("%s: %s sends %s before its payload (%0d of %0d bytes accepted)", source, word_text(edge_cycle),
+                       lane_name(taken[k]), r.accepted, taken[k].need));
+    end
+    r.sent_lanes += lane_count;
+    bytes_checked += 4 * lane_count;
+    if (taken[taken.size() - 1].pdu_last)
+      finish_replay(edge_cycle);
+  endfunction
+
+  function automatic void tcp_word(longint edge_cycle);
+    int lane_count;
+    words_checked++;
+    if (tcp_tkeep == 8'hFF) begin
+      lane_count = 2;
+    end else if (tcp_tkeep == 8'h0F) begin
+      lane_count = 1;
+      if (!tcp_tlast)
+        fail($sformatf("tkeep 8'h0F on a word that does not end its chunk, %s", word_text(edge_cycle)));
+    end else begin
+      fail($sformatf("tkeep must be 8'hFF or 8'h0F, %s", word_text(edge_cycle)));
+      lane_count = 2;
+    end
+    if (tcp_tid >= NUM_CONN) begin
+      fail($sformatf("connection out of range, %s", word_text(edge_cycle)));
+      return;
+    end
+    if (chunk_open && (tcp_tid != chunk_tid || tcp_tuser[5:0] != chunk_user))
+      fail($sformatf("chunk of tid %0d, tuser %02h interrupted by %s", chunk_tid, chunk_user, word_text(edge_cycle)));
+    if (tcp_tuser[5])
+      replay_word(edge_cycle, lane_count);
+    else
+      live_word(edge_cycle, lane_count);
+    chunk_tid = tcp_tid;
+    chunk_user = tcp_tuser[5:0];
+    chunk_open = !tcp_tlast;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Port processes on the core clock
+  // ---------------------------------------------------------------------
+
+  function automatic bit ports_open();
+    return rst_core_n && enable_model && cycle >= enable_settle && !mbist_active;
+  endfunction
+
+  function automatic void check_ports();
+    bit in_reset;
+    bit closed;
+    string why;
+    in_reset = !rst_core_n && core_reset_edges >= 2;
+    closed = in_reset || (rst_core_n && !enable_model && cycle >= enable_settle) || mbist_active;
+    why = in_reset ? "in reset" : (mbist_active ? "in memory test" : "disabled");
+    if (closed) begin
+      if (cmd_ready)
+        fail($sformatf("cmd_ready high while the block is %s", why));
+      if (host_tready)
+        fail($sformatf("host_tready high while the block is %s", why));
+      if (host_replay_tready)
+        fail($sformatf("host_replay_tready high while the block is %s", why));
+      if (rtx_ready)
+        fail($sformatf("rtx_ready high while the block is %s", why));
+    end
+    if (in_reset || (rst_core_n && closed_since_reset)) begin
+      if (tcp_tvalid)
+        fail($sformatf("tcp_tvalid high %s", in_reset ? "in reset" : "after a core reset, before ENABLE"));
+      if (host_replay_req_valid)
+        fail($sformatf("host_replay_req_valid high %s", in_reset ? "in reset" : "after a core reset, before ENABLE"));
+    end else if (closed && tcp_drained && tcp_tvalid) begin
+      fail("tcp_tvalid raised again after ENABLE was cleared and the output word was taken");
+    end
+    if (ports_open() && !rtx_ready)
+      fail("rtx_ready low while the block is enabled");
+  endfunction
+
+  function automatic void tcp_step();
+    bit ready;
+    bit taken;
+    bit closed;
+    ready = (tcp_ready_pct >= 100) ? 1'b1 : random.chance(tcp_ready_pct);
+    if (rst_core_n && tcp_prev_valid && !tcp_prev_taken) begin
+      if (!tcp_tvalid || tcp_tdata != tcp_prev_data || tcp_tkeep != tcp_prev_keep || tcp_tlast != tcp_prev_last
+          || tcp_tid != tcp_prev_tid || tcp_tuser != tcp_prev_user)
+        fail($sformatf("TCP stream word changed before it was taken: was tid %0d tuser %02h tdata %016h, now valid %0d %s",
+                       tcp_prev_tid, tcp_prev_user, tcp_prev_data, tcp_tvalid, word_text(cycle)));
+    end
+    if (rst_core_n && tcp_tvalid && tcp_tuser[5] && !chunk_open && active_replay == null)
+      begin_replay(tcp_tuser[4:0], cycle);
+    tcp_tready = ready;
+    taken = rst_core_n && tcp_tvalid && ready;
+    if (taken)
+      tcp_word(cycle + 1);
+    closed = rst_core_n && !enable_model && cycle >= enable_settle;
+    if (closed && (!tcp_tvalid || taken))
+      tcp_drained = 1;
+    if (taken && !rst_fab_n)
+      output_words_during_fab_reset++;
+    tcp_prev_valid = rst_core_n && tcp_tvalid;
+    tcp_prev_taken = taken;
+    tcp_prev_data = tcp_tdata;
+    tcp_prev_keep = tcp_tkeep;
+    tcp_prev_last = tcp_tlast;
+    tcp_prev_tid = tcp_tid;
+    tcp_prev_user = tcp_tuser;
+  endfunction
+
+  function automatic void request_step();
+    bit ready;
+    bit taken;
+    replay_run r;
+    ready = (request_ready_pct >= 100) ? 1'b1 : random.chance(request_ready_pct);
+    r = active_replay;
+    if (!rst_core_n) begin
+      host_replay_req_ready = ready;
+      request_prev_valid = 0;
+      request_prev_taken = 0;
+      return;
+    end
+    if (request_prev_valid && !request_prev_taken) begin
+      if (!host_replay_req_valid || host_replay_req_slot != request_prev_slot || host_replay_req_task != request_prev_task
+          || host_replay_req_offset != request_prev_offset || host_replay_req_length != request_prev_length)
+        fail("host_replay_req changed before it was accepted");
+    end
+    if (host_replay_req_valid && (!request_prev_valid || request_prev_taken)) begin
+      if (r == null || r.request_seen) begin
+        fail($sformatf("host_replay_req for slot %0d with no replay waiting for payload", host_replay_req_slot));
+      end else begin
+        r.request_seen = 1;
+        r.request_cycle = cycle;
+        if (cycle <= r.present_cycle)
+          fail($sformatf("replay of slot %0d: fetch request raised before the cycle after its header chunk started",
+                         r.slot));
+      end
+    end
+    if (r != null && !r.request_seen && r.header_cycle >= 0 && cycle > r.header_cycle + 1) begin
+      fail($sformatf("replay of slot %0d: no fetch request in the cycle after its header chunk started (edge_cycle %0d)",
+                     r.slot, r.header_cycle));
+      r.request_seen = 1;
+    end
+    host_replay_req_ready = ready;
+    taken = host_replay_req_valid && ready;
+    if (taken && r == null) begin
+      fail("fetch request accepted with no replay running");
+    end else if (taken && r.requested) begin
+      fail($sformatf("second fetch request for the replay of slot %0d", r.slot));
+    end else if (taken) begin
+      pdu_model p;
+      int first;
+      p = r.pdu;
+      if (host_replay_req_slot != 5'(r.slot) || host_replay_req_task != 8'(p.task_index)
+          || host_replay_req_offset != 24'(p.host_offset) || host_replay_req_length != 14'(p.host_length))
+        fail($sformatf("fetch request slot %0d task %0d offset %0d length %0d, expected slot %0d task %0d offset %0d length %0d",
+                       host_replay_req_slot, host_replay_req_task, host_replay_req_offset, host_replay_req_length,
+                       r.slot, p.task_index, p.host_offset, p.host_length));
+      r.requested = 1;
+      first = 0;
+      foreach (r.payload_ends[k]) begin
+        replay_burst_t b;
+        b.run = r;
+        b.first = first;
+        b.last = r.payload_ends[k];
+        b.stray = 0;
+        b.tid = 5'(r.slot);
+        replay_host_queue.push_back(b);
+        first = r.payload_ends[k];
+      end
+    end
+    request_prev_valid = host_replay_req_valid;
+    request_prev_taken = taken;
+    request_prev_slot = host_replay_req_slot;
+    request_prev_task = host_replay_req_task;
+    request_prev_offset = host_replay_req_offset;
+    request_prev_length = host_replay_req_length;
+  endfunction
+
+  function automatic void rtx_step();
+    if (!rtx_hold) begin
+      if (rtx_queue.size() > 0) begin
+        rtx_current = rtx_queue.pop_front();
+        rtx_hold = 1;
+      end else if (tcp_model_on && ports_open()) begin
+        rtx_hold = generate_request(rtx_current);
+      end
+    end
+    if (rtx_hold) begin
+      rtx_valid = 1'b1;
+      rtx_op = rtx_current.op;
+      rtx_slot = 5'(rtx_current.slot);
+      if (rtx_ready) begin
+        apply_request(rtx_current, cycle + 1);
+        rtx_hold = 0;
+      end
+    end else begin
+      rtx_valid = 1'b0;
+    end
+  endfunction
+
+  function automatic void cmd_step();
+    if (cmd_queue.size() > 0) begin
+      task_model t;
+      t = cmd_queue[0];
+      cmd_valid = 1'b1;
+      cmd_data = t.descriptor();
+      if (cmd_ready) begin
+        t.desc_accepted = 1;
+        t.desc_cycle = cycle + 1;
+        void'(cmd_queue.pop_front());
+      end
+    end else begin
+      cmd_valid = 1'b0;
+    end
+  endfunction
+
+  function automatic void host_drive();
+    task_model t;
+    int last;
+    t = model.tasks[host_queue[0].uid];
+    last = t.burst_end[host_queue[0].burst];
+    host_tvalid = 1'b1;
+    host_tdata = host_data64(t.uid, host_offset);
+    host_tkeep = (last - host_offset >= 8) ? 8'hFF : 8'h0F;
+    host_tlast = (host_offset + 8 >= last);
+    host_tid = 8'(t.index);
+  endfunction
+
+  function automatic void host_accept();
+    task_model t;
+    int last;
+    t = model.tasks[host_queue[0].uid];
+    last = t.burst_end[host_queue[0].burst];
+    host_offset += 8;
+    t.accepted = (host_offset < last) ? host_offset : last;
+    host_hold = 0;
+    if (host_offset >= last) begin
+      void'(host_queue.pop_front());
+      host_in_burst = 0;
+    end
+  endfunction
+
+  function automatic void host_step();
+    if (host_tready)
+      host_ready_high_cycle = cycle;
+    if (host_hold) begin
+      if (host_tready)
+        host_accept();
+      return;
+    end
+    host_tvalid = 1'b0;
+    if (host_queue.size() == 0)
+      return;
+    if (!host_in_burst) begin
+      task_model t;
+      t = model.tasks[host_queue[0].uid];
+      if (live_bursts_allowed == 0 || !t.desc_accepted || t.desc_cycle > cycle)
+        return;
+    end
+    if (host_stall_pct > 0 && random.chance(host_stall_pct))
+      return;
+    if (!host_in_burst) begin
+      task_model t;
+      t = model.tasks[host_queue[0].uid];
+      host_in_burst = 1;
+      host_offset = t.burst_first(host_queue[0].burst);
+      t.burst_order[host_queue[0].burst] = burst_sequence++;
+      if (live_bursts_allowed > 0)
+        live_bursts_allowed--;
+    end
+    host_drive();
+    if (host_tready)
+      host_accept();
+    else
+      host_hold = 1;
+  endfunction
+
+  function automatic void replay_drive();
+    replay_burst_t b;
+    b = replay_host_queue[0];
+    host_replay_tvalid = 1'b1;
+    host_replay_tid = b.tid;
+    host_replay_tlast = (replay_offset + 8 >= b.last);
+    host_replay_tkeep = (b.last - replay_offset >= 8) ? 8'hFF : 8'h0F;
+    if (b.stray)
+      host_replay_tdata = {random.next(), random.next()};
+    else
+      host_replay_tdata = host_data64(b.run.pdu.task_uid, b.run.pdu.host_offset + replay_offset);
+  endfunction
+
+  function automatic void replay_accept();
+    replay_burst_t b;
+    b = replay_host_queue[0];
+    replay_offset += 8;
+    replay_hold = 0;
+    if (b.stray) begin
+      strays_accepted++;
+      irq_status_model[1] = 1'b1;
+      irq_settle = fab_cycle + 16;
+    end else begin
+      b.run.accepted = (replay_offset < b.last) ? replay_offset : b.last;
+    end
+    if (replay_offset >= b.last) begin
+      void'(replay_host_queue.pop_front());
+      replay_in_burst = 0;
+    end
+  endfunction
+
+  function automatic void replay_host_step();
+    if (replay_hold) begin
+      if (host_replay_tready)
+        replay_accept();
+      return;
+    end
+    host_replay_tvalid = 1'b0;
+    if (replay_host_queue.size() == 0)
+      return;
+    if (!replay_in_burst && replay_bursts_allowed == 0)
+      return;
+    if (replay_stall_pct > 0 && random.chance(replay_stall_pct))
+      return;
+    if (!replay_in_burst) begin
+      replay_in_burst = 1;
+      replay_offset = replay_host_queue[0].first;
+      if (replay_bursts_allowed > 0)
+        replay_bursts_allowed--;
+    end
+    replay_drive();
+    if (host_replay_tready)
+      replay_accept();
+    else
+      replay_hold = 1;
+  endfunction
+
+  function automatic void mbist_step();
+    while (mbist_pending.size() > 0 && mbist_pending[0].from <= cycle) begin
+      mbist_current = mbist_pending.pop_front();
+      mbist_current_valid = 1;
+    end
+    if (mbist_current_valid && rst_core_n) begin
+      if ((mbist_dout & mbist_current.mask) != (mbist_current.data & mbist_current.mask)) begin
+        fail($sformatf("mbist_dout %016h, expected %016h under mask %016h", mbist_dout, mbist_current.data,
+                       mbist_current.mask));
+        mbist_current_valid = 0;
+      end
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (run_started) begin
+      check_ports();
+      tcp_step();
+      request_step();
+      if (!inputs_frozen) begin
+        rtx_step();
+        cmd_step();
+        host_step();
+        replay_host_step();
+      end
+      mbist_step();
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Fabric side: AHB-Lite protocol and interrupt
+  // ---------------------------------------------------------------------
+
+  always @(negedge clk_fab) begin
+    if (run_started) begin
+      if (!rst_fab_n) begin
+        fab_since_reset = 0;
+      end else begin
+        fab_since_reset++;
+        if (fab_since_reset > 4) begin
+          if (ahb_prev_resp && !ahb_prev_ready && !(ahb_hresp && ahb_hreadyout))
+            fail("AHB ERROR response: the first cycle is not followed by hresp with hreadyout");
+          if (ahb_hresp && ahb_hreadyout && !(ahb_prev_resp && !ahb_prev_ready))
+            fail("AHB ERROR response without its first cycle (hresp high, hreadyout low)");
+          if (!ahb_data_phase && !ahb_data_phase_prev && (!ahb_hreadyout || ahb_hresp))
+            fail($sformatf("AHB slave shows hreadyout %0d, hresp %0d with no transfer in its data phase", ahb_hreadyout,
+                           ahb_hresp));
+          if (rst_core_n && core_reset_edges == 0 && !irq_uncertain && fab_cycle >= irq_settle) begin
+            if (ahb_irq != |(irq_status_model & irq_enable_model))
+              fail($sformatf("ahb_irq %0d, expected %0d (IRQ_STATUS %02b, IRQ_ENABLE %02b)", ahb_irq,
+                             |(irq_status_model & irq_enable_model), irq_status_model, irq_enable_model));
+          end
+        end
+      end
+      ahb_prev_resp = rst_fab_n && ahb_hresp;
+      ahb_prev_ready = !rst_fab_n || ahb_hreadyout;
+      ahb_data_phase_prev = ahb_data_phase;
+    end
+  end
+
+  function automatic bit core_register(bit [11:0] address);
+    return address != REG_FAB_STATUS;
+  endfunction
+
+  // One AHB-Lite transfer. The address phase is driven at a falling edge_cycle of
+  // clk_fab; immediate drives it at the current time, which must be one.
+  task automatic ahb_access(input bit write, input bit [11:0] address, input bit [2:0] size, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit error, output bit aborted, input bit immediate = 0,
+                            input bit [1:0] trans = 2'b10);
+    int waits;
+    aborted = 0;
+    error = 0;
+    rdata = 0;
+    if (!immediate)
+      @(negedge clk_fab);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = trans;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    waits = 0;
+    while (!ahb_hreadyout || !rst_fab_n) begin
+      @(negedge clk_fab);
+      waits++;
+      if (waits > 200) begin
+        fail($sformatf("AHB address phase to %03h never accepted", address));
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        aborted = 1;
+        return;
+      end
+    end
+    ahb_data_phase = (trans[1] == 1'b1);
+    if (trans[1] && size == 3'd2 && address[1:0] == 2'b00 && core_register(address))
+      core_access_count++;
+    @(negedge clk_fab);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = wdata;
+    if (!trans[1])
+      return;
+    waits = 0;
+    while (!ahb_hreadyout || !rst_fab_n) begin
+      if (!rst_fab_n) begin
+        aborted = 1;
+        ahb_data_phase = 0;
+        return;
+      end
+      @(negedge clk_fab);
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("AHB transfer to %03h never completed", address));
+        aborted = 1;
+        ahb_data_phase = 0;
+        return;
+      end
+    end
+    error = ahb_hresp;
+    rdata = ahb_hrdata;
+    ahb_data_phase = 0;
+    if (address == REG_FAB_STATUS && size == 3'd2 && waits != 0)
+      fail($sformatf("FAB_STATUS access took %0d wait states", waits));
+  endtask
+
+  // An access left running while the scenario goes on
+  bit [31:0] background_value;
+  bit background_error;
+  bit background_aborted;
+  bit background_done;
+
+  task automatic background_access(bit write, bit [11:0] address, bit [31:0] wdata);
+    background_done = 0;
+    fork
+      begin
+        bit [31:0] value;
+        bit error;
+        bit aborted;
+        ahb_access(write, address, 3'd2, wdata, value, error, aborted);
+        background_value = value;
+        background_error = error;
+        background_aborted = aborted;
+        background_done = 1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_background();
+    while (!background_done)
+      @(negedge clk_fab);
+  endtask
+
+  // Registers as the bench expects them
+  function automatic void register_written(bit [11:0] address, bit [31:0] value);
+    int c;
+    c = (int'(address) - 'h100) / 16;
+    case (address)
+      REG_CTRL: ;
+      REG_IRQ_STATUS: begin
+        irq_status_model &= ~value[1:0];
+        irq_settle = fab_cycle + 8;
+      end
+      REG_IRQ_ENABLE: begin
+        irq_enable_model = value[1:0];
+        irq_settle = fab_cycle + 8;
+      end
+      REG_MAX_BURST: model.max_burst = int'(value[23:0]);
+      REG_MARKER_INT: model.marker_int = int'(value[15:0]) & ~3;
+      REG_FAB_STATUS:
+        if (value[0])
+          core_reset_seen_model = 0;
+      default:
+        if (address >= 12'h100 && address < 12'h100 + 16 * NUM_CONN) begin
+          case (address[3:0])
+            4'h0: model.write_conn_cfg(c, value);
+            4'h4: model.conns[c].exp_cmdsn = value;
+            4'h8: model.conns[c].max_cmdsn = value;
+            default: ;
+          endcase
+        end
+    endcase
+  endfunction
+
+  function automatic bit expected_register(bit [11:0] address, output bit [31:0] value);
+    int c;
+    c = (int'(address) - 'h100) / 16;
+    value = 0;
+    case (address)
+      REG_CTRL: value = {31'd0, enable_model};
+      REG_IRQ_STATUS: value = {30'd0, irq_status_model};
+      REG_IRQ_ENABLE: value = {30'd0, irq_enable_model};
+      REG_MAX_BURST: value = 32'(model.max_burst);
+      REG_MARKER_INT: value = 32'(model.marker_int);
+      REG_SLOTS_BUSY: value = slots_busy_model();
+      REG_PDU_COUNT: value = 32'(pdus_done);
+      REG_REPLAY_COUNT: value = 32'(replays_done);
+      REG_DROP_COUNT: value = 32'(drops);
+      REG_ID: value = ID_VALUE;
+      REG_FAB_STATUS: value = {30'd0, !rst_core_n, core_reset_seen_model};
+      default:
+        if (address >= 12'h100 && address < 12'h100 + 16 * NUM_CONN) begin
+          case (address[3:0])
+            4'h0: value = model.conns[c].cfg();
+            4'h4: value = model.conns[c].exp_cmdsn;
+            4'h8: value = model.conns[c].max_cmdsn;
+            default: return 0;
+          endcase
+        end else begin
+          return 0;
+        end
+    endcase
+    return 1;
+  endfunction
+
+  function automatic string register_name(bit [11:0] address);
+    case (address)
+      REG_CTRL: return "CTRL";
+      REG_IRQ_STATUS: return "IRQ_STATUS";
+      REG_IRQ_ENABLE: return "IRQ_ENABLE";
+      REG_MAX_BURST: return "MAX_BURST";
+      REG_MARKER_INT: return "MARKER_INT";
+      REG_SLOTS_BUSY: return "SLOTS_BUSY";
+      REG_PDU_COUNT: return "PDU_COUNT";
+      REG_REPLAY_COUNT: return "REPLAY_COUNT";
+      REG_DROP_COUNT: return "DROP_COUNT";
+      REG_ID: return "ID";
+      REG_FAB_STATUS: return "FAB_STATUS";
+      default: begin
+        int c;
+        c = (int'(address) - 'h100) / 16;
+        case (address[3:0])
+          4'h0: return $sformatf("CONN_CFG[%0d]", c);
+          4'h4: return $sformatf("EXP_CMDSN[%0d]", c);
+          4'h8: return $sformatf("MAX_CMDSN[%0d]", c);
+          default: return $sformatf("address %03h", address);
+        endcase
+      end
+    endcase
+  endfunction
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] value);
+    bit error;
+    bit aborted;
+    ahb_access(0, address, 3'd2, 32'd0, value, error, aborted);
+    if (aborted || error)
+      fail($sformatf("read of %s: %s", register_name(address), aborted ? "aborted" : "ERROR response"));
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] value);
+    bit [31:0] unused;
+    bit error;
+    bit aborted;
+    if (address == REG_CTRL)
+      enable_settle = 64'h7FFF_FFFF_FFFF_FFFF;
+    ahb_access(1, address, 3'd2, value, unused, error, aborted);
+    if (aborted || error)
+      fail($sformatf("write of %s: %s", register_name(address), aborted ? "aborted" : "ERROR response"));
+    register_written(address, value);
+    if (address == REG_CTRL) begin
+      enable_model = value[0];
+      enable_settle = cycle + 6;
+      if (value[0]) begin
+        closed_since_reset = 0;
+        tcp_drained = 0;
+      end
+    end
+  endtask
+
+  task automatic reg_check(input bit [11:0] address, input bit [31:0] expected, input string context_text = "");
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value != expected)
+      fail($sformatf("%s reads %08h, expected %08h%s", register_name(address), value, expected, context_text));
+  endtask
+
+  task automatic check_register(input bit [11:0] address, input string context_text = "");
+    bit [31:0] expected;
+    if (!expected_register(address, expected))
+      fail($sformatf("no expectation for %03h", address));
+    reg_check(address, expected, context_text);
+  endtask
+
+  task automatic check_all_registers(input string context_text);
+    check_register(REG_CTRL, context_text);
+    check_register(REG_IRQ_ENABLE, context_text);
+    check_register(REG_MAX_BURST, context_text);
+    check_register(REG_MARKER_INT, context_text);
+    check_register(REG_ID, context_text);
+    for (int c = 0; c < NUM_CONN; c++) begin
+      check_register(reg_conn_cfg(c), context_text);
+      check_register(reg_exp_cmdsn(c), context_text);
+      check_register(reg_max_cmdsn(c), context_text);
+    end
+  endtask
+
+  // Status registers, at a point where the streams are quiet
+  task automatic check_counters(input string context_text);
+    irq_uncertain = 0;
+    irq_settle = fab_cycle + 8;
+    check_register(REG_SLOTS_BUSY, context_text);
+    check_register(REG_PDU_COUNT, context_text);
+    check_register(REG_REPLAY_COUNT, context_text);
+    check_register(REG_DROP_COUNT, context_text);
+    check_register(REG_IRQ_STATUS, context_text);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Scenario helpers
+  // ---------------------------------------------------------------------
+
+  task automatic core_cycles(int count);
+    repeat (count)
+      @(negedge clk_core);
+  endtask
+
+  task automatic fab_cycles(int count);
+    repeat (count)
+      @(negedge clk_fab);
+  endtask
+
+  // Random burst ends, on 8-byte words, the last at the length
+  function automatic void random_ends(int length, int pieces, output int ends[$]);
+    int points[$];
+    ends.delete();
+    for (int i = 1; i < pieces; i++) begin
+      int point;
+      if (length < 16)
+        break;
+      point = random.range(1, (length - 1) / 8) * 8;
+      if (point < length)
+        points.push_back(point);
+    end
+    points.sort();
+    foreach (points[i])
+      if (ends.size() == 0 || ends[ends.size() - 1] != points[i])
+        ends.push_back(points[i]);
+    ends.push_back(length);
+  endfunction
+
+  function automatic int allocate_index();
+    for (int tries = 0; tries < 256; tries++) begin
+      int index;
+      task_model previous;
+      index = next_task_index;
+      next_task_index = (next_task_index + 1) % 256;
+      if (index_owner[index] < 0)
+        return index;
+      previous = model.tasks[index_owner[index]];
+      if (previous.accepted >= previous.length)
+        return index;
+    end
+    $fatal(1, "no free task index");
+    return 0;
+  endfunction
+
+  // A task on one connection: its descriptor, its expected stream and,
+  // unless held back, its host bursts
+  function automatic task_model start_task(int conn, bit dif, int length, int ends[$], bit queue_bursts = 1);
+    task_model t;
+    int index;
+    index = allocate_index();
+    t = model.add_task(index, conn, dif, length, random.next(), random.next(), 16'(random.next()), 8'(random.next()),
+                       ends);
+    index_owner[index] = t.uid;
+    foreach (t.burst_end[k])
+      t.burst_order.push_back(-1);
+    cmd_queue.push_back(t);
+    foreach (t.pdus[i]) begin
+      pdu_model p;
+      p = model.pdus[t.pdus[i]];
+      foreach (p.lanes[j])
+        live[conn].lanes.push_back(p.lanes[j]);
+    end
+    if (queue_bursts)
+      queue_bursts_of(t);
+    return t;
+  endfunction
+
+  function automatic void queue_burst(task_model t, int k);
+    live_burst_t b;
+    b.uid = t.uid;
+    b.burst = k;
+    host_queue.push_back(b);
+  endfunction
+
+  function automatic void queue_bursts_of(task_model t);
+    foreach (t.burst_end[k])
+      queue_burst(t, k);
+  endfunction
+
+  function automatic task_model simple_task(int conn, bit dif, int length);
+    int ends[$];
+    ends.push_back(length);
+    return start_task(conn, dif, length, ends);
+  endfunction
+
+  task automatic configure_conn(int c, int mrdsl, bit hd, bit dd, bit mk);
+    reg_write(reg_conn_cfg(c), {13'd0, mk, dd, hd, 2'd0, 14'(mrdsl)});
+    reg_write(reg_exp_cmdsn(c), random.next());
+    reg_write(reg_max_cmdsn(c), random.next());
+  endtask
+
+  task automatic set_enable(bit value);
+    reg_write(REG_CTRL, {31'd0, value});
+  endtask
+
+  function automatic bit streams_busy();
+    if (cmd_queue.size() > 0 || host_queue.size() > 0 || host_in_burst || host_hold)
+      return 1;
+    if (replay_host_queue.size() > 0 || replay_in_burst || replay_hold)
+      return 1;
+    if (rtx_queue.size() > 0 || rtx_hold || replay_queue.size() > 0 || active_replay != null)
+      return 1;
+    for (int c = 0; c < NUM_CONN; c++)
+      if (live[c].lanes.size() > 0)
+        return 1;
+    for (int s = 0; s < NUM_SLOTS; s++)
+      if (tcp_model_on && slot_release_due[s] >= 0)
+        return 1;
+    return tcp_tvalid;
+  endfunction
+
+  function automatic string stream_state();
+    string text;
+    text = $sformatf("cmd %0d, host bursts %0d, replay bursts %0d, rtx %0d, replay queue%s, replay %s",
+                     cmd_queue.size(), host_queue.size(), replay_host_queue.size(), rtx_queue.size(), queue_text(),
+                     active_replay == null ? "none" : $sformatf("slot %0d", active_replay.slot));
+    for (int c = 0; c < NUM_CONN; c++)
+      if (live[c].lanes.size() > 0)
+        text = {text, $sformatf(", connection %0d waits for %s (%0d lanes)", c, lane_name(live[c].lanes[0]),
+                                live[c].lanes.size())};
+    return text;
+  endfunction
+
+  task automatic wait_quiet(int limit, input string what);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 40) begin
+      @(negedge clk_core);
+      quiet = streams_busy() ? 0 : quiet + 1;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: streams did not drain in %0d cycles: %s", what, limit, stream_state()));
+        return;
+      end
+    end
+  endtask
+
+  // Until everything that can move has moved
+  task automatic wait_settled(int limit, input string what);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 40) begin
+      @(negedge clk_core);
+      quiet = (tcp_tvalid || host_tvalid || host_replay_tvalid || rtx_hold || rtx_queue.size() > 0
+               || cmd_queue.size() > 0) ? 0 : quiet + 1;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: output did not settle in %0d cycles: %s", what, limit, stream_state()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_replay_done(int limit, input string what);
+    int waited;
+    waited = 0;
+    while (replay_queue.size() > 0 || active_replay != null) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: replay did not finish in %0d cycles: %s", what, limit, stream_state()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_replay_header(int s, int limit);
+    int waited;
+    waited = 0;
+    while (active_replay == null || active_replay.slot != s || active_replay.header_cycle < 0) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("header chunk of the replay of slot %0d never came: %s", s, stream_state()));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void push_request(bit op, int s);
+    rtx_request_t request;
+    request.op = op;
+    request.slot = s;
+    rtx_queue.push_back(request);
+  endfunction
+
+  task automatic release_all();
+    for (int s = 0; s < NUM_SLOTS; s++)
+      if (slot_state[s] == SLOT_COMPLETE)
+        push_request(1, s);
+    wait_quiet(4000, "release of every slot");
+  endtask
+
+  // Inputs held with stale transfers, as an upstream that has not been reset
+  task automatic freeze_inputs();
+    @(negedge clk_core);
+    inputs_frozen = 1;
+    if (!cmd_valid) begin
+      cmd_valid = 1'b1;
+      cmd_data = {random.next(), random.next(), random.next(), random.next()};
+    end
+    if (!host_tvalid) begin
+      host_tvalid = 1'b1;
+      host_tdata = {random.next(), random.next()};
+      host_tkeep = 8'hFF;
+      host_tlast = 1'b0;
+      host_tid = 8'(random.next());
+    end
+    if (!host_replay_tvalid) begin
+      host_replay_tvalid = 1'b1;
+      host_replay_tdata = {random.next(), random.next()};
+      host_replay_tkeep = 8'hFF;
+      host_replay_tlast = 1'b1;
+      host_replay_tid = 5'(random.next());
+    end
+    if (!rtx_valid) begin
+      rtx_valid = 1'b1;
+      rtx_op = 1'b1;
+      rtx_slot = 5'(random.next());
+    end
+  endtask
+
+  // Firmware's restart of the host DMA engine, descriptor source and TCP
+  // engine slot references
+  task automatic reset_upstream();
+    @(negedge clk_core);
+    cmd_queue.delete();
+    host_queue.delete();
+    replay_host_queue.delete();
+    rtx_queue.delete();
+    host_in_burst = 0;
+    host_hold = 0;
+    replay_in_burst = 0;
+    replay_hold = 0;
+    rtx_hold = 0;
+    cmd_valid = 1'b0;
+    host_tvalid = 1'b0;
+    host_replay_tvalid = 1'b0;
+    rtx_valid = 1'b0;
+    clear_slots();
+    inputs_frozen = 0;
+  endtask
+
+  // The checker's view of a core reset: everything in flight is lost
+  function automatic void core_reset_lost();
+    for (int c = 0; c < NUM_CONN; c++) begin
+      live[c] = new();
+      live[c].opt_open = 0;
+    end
+    chunk_open = 0;
+    clear_slots();
+    pdus_done = 0;
+    replays_done = 0;
+    drops = 0;
+    enable_model = 0;
+    enable_settle = 0;
+    closed_since_reset = 1;
+    irq_status_model = 0;
+    irq_enable_model = 0;
+    irq_settle = fab_cycle + 12;
+    model.reset_core();
+    mbist_pending.delete();
+    mbist_current_valid = 0;
+    tcp_prev_valid = 0;
+    request_prev_valid = 0;
+    for (int i = 0; i < 256; i++)
+      index_owner[i] = -1;
+  endfunction
+
+  task automatic assert_core_reset();
+    @(posedge clk_core);
+    #1.0;
+    rst_core_n = 1'b0;
+    core_reset_lost();
+  endtask
+
+  task automatic bring_up();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    fab_cycles(8);
+    @(posedge clk_core);
+    #1.0;
+    rst_core_n = 1'b1;
+    core_cycles(6);
+    @(posedge clk_fab);
+    #1.0;
+    rst_fab_n = 1'b1;
+    fab_cycles(6);
+    reg_check(REG_ID, ID_VALUE, " after reset");
+    reg_write(REG_FAB_STATUS, 32'h1);
+    reg_check(REG_FAB_STATUS, 32'h0, " after clearing CORE_RESET_SEEN");
+  endtask
+
+  function automatic void set_streams(int tcp_ready, int host_stall, int replay_stall, int request_ready);
+    tcp_ready_pct = tcp_ready;
+    host_stall_pct = host_stall;
+    replay_stall_pct = replay_stall;
+    request_ready_pct = request_ready;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------
+
+  task automatic run_workload();
+    int interval;
+    int largest;
+    bring_up();
+    reg_write(REG_MARKER_INT, 32'd8192);
+    configure_conn(0, 8320, 1, 1, 1);
+    set_streams(100, 0, 0, 100);
+    auto_release = 1;
+    release_delay_min = 0;
+    release_delay_max = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    for (int i = 0; i < 24; i++)
+      void'(simple_task(0, 1, 8192));
+    wait_quiet(60000, "workload");
+    check_counters(" after the workload");
+    largest = 0;
+    for (int i = 3; i < pdu_start_cycles.size(); i++) begin
+      interval = int'(pdu_start_cycles[i] - pdu_start_cycles[i - 1]);
+      if (interval > largest)
+        largest = interval;
+    end
+    if (pdu_start_cycles.size() < 16)
+      fail($sformatf("workload sent only %0d PDUs", pdu_start_cycles.size()));
+    $display("FIGURE pdu_interval_cycles %0d", largest);
+    if (largest > 1060)
+      fail($sformatf("PDU interval %0d cycles, the limit is 1060", largest));
+  endtask
+
+  task automatic run_replay_latency();
+    task_model tasks[3];
+    int largest;
+    int lengths[3] = '{1024, 1020, 1024};
+    bring_up();
+    reg_write(REG_MARKER_INT, 32'd1080);
+    configure_conn(4, 1024, 1, 1, 1);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    foreach (lengths[i])
+      tasks[i] = simple_task(4, 0, lengths[i]);
+    wait_quiet(20000, "replay latency traffic");
+    if (model.pdus[0].lanes[0].kind == LANE_MARKER || model.pdus[1].lanes[0].kind != LANE_MARKER
+        || model.pdus[2].lanes[1].kind != LANE_MARKER)
+      fail("replay latency: markers are not at bytes 0 and 4 of the BHSs as planned");
+    largest = 0;
+    for (int i = 0; i < 3; i++) begin
+      pdu_model p;
+      p = model.pdus[i];
+      core_cycles(60);
+      replay_latencies.delete();
+      push_request(0, p.slot);
+      wait_replay_done(4000, "replay latency");
+      wait_quiet(4000, "replay latency");
+      if (replay_latencies.size() != 1) begin
+        fail("replay latency: no measurement");
+      end else begin
+        $display("replay of PDU %0d (%s): %0d cycles", i,
+                 i == 0 ? "no marker" : (i == 1 ? "marker at byte 0" : "marker at byte 4"), replay_latencies[0]);
+        if (replay_latencies[0] != 5)
+          fail($sformatf("replay latency %0d cycles with %s, must be exactly 5", replay_latencies[0],
+                         i == 0 ? "no marker" : (i == 1 ? "a marker at byte 0" : "a marker at byte 4")));
+        if (replay_latencies[0] > largest)
+          largest = replay_latencies[0];
+      end
+    end
+    check_counters(" after the replays");
+    $display("FIGURE replay_latency_cycles %0d", largest);
+    release_all();
+    check_counters(" after the releases");
+  endtask
+
+  task automatic run_core_reset();
+    bit [31:0] value;
+    bit error;
+    bit aborted;
+    bit [31:0] probe;
+    bit probe_error;
+    bit probe_aborted;
+    int waited;
+    bring_up();
+    reg_write(REG_MARKER_INT, 32'd260);
+    configure_conn(0, 2080, 1, 1, 1);
+    configure_conn(1, 1000, 0, 1, 1);
+    set_streams(90, 5, 0, 100);
+    auto_release = 1;
+    release_delay_min = 0;
+    release_delay_max = 40;
+    tcp_model_on = 1;
+    set_enable(1);
+    for (int i = 0; i < 6; i++) begin
+      int ends[$];
+      void'(simple_task(0, 1, 4096));
+      random_ends(3000, 3, ends);
+      void'(start_task(1, 0, 3000, ends));
+    end
+
+    // Mid-traffic, with a register read in flight
+    waited = 0;
+    while (pdus_done < 4 || !chunk_open) begin
+      @(negedge clk_core);
+      if (++waited > 20000) begin
+        fail("core reset: traffic never reached the reset point");
+        return;
+      end
+    end
+    background_access(0, REG_PDU_COUNT, 32'd0);
+    fab_cycles(3);
+    assert_core_reset();
+    freeze_inputs();
+    wait_background();
+    if (background_aborted || !background_error)
+      fail("core reset: the access in flight did not end with ERROR");
+    fab_cycles(4);
+
+    // Accesses while the core is in reset
+    ahb_access(1, REG_CTRL, 3'd2, 32'h1, value, error, aborted);
+    if (aborted || !error)
+      fail("core reset: write of CTRL during the reset did not get ERROR");
+    ahb_access(0, reg_exp_cmdsn(0), 3'd2, 32'd0, value, error, aborted);
+    if (aborted || !error)
+      fail("core reset: read of EXP_CMDSN[0] during the reset did not get ERROR");
+    core_reset_seen_model = 1;
+    reg_check(REG_FAB_STATUS, 32'h3, " during the core reset");
+    core_cycles(20);
+
+    // Release, with an access in the first fabric cycle after it
+    @(negedge clk_fab);
+    fork
+      begin
+        #0.2;
+        rst_core_n = 1'b1;
+      end
+    join_none
+    #0.4;
+    ahb_access(1, reg_max_cmdsn(3), 3'd2, 32'h1234_5678, probe, probe_error, probe_aborted, 1);
+    if (probe_aborted)
+      fail("core reset: the access in the first cycle after the reset never completed");
+    $display("access in the first fabric cycle after the core reset: %s", probe_error ? "ERROR" : "OKAY");
+    if (!probe_error)
+      register_written(reg_max_cmdsn(3), 32'h1234_5678);
+    fab_cycles(8);
+
+    // Firmware restart
+    check_all_registers(" after the core reset");
+    check_counters(" after the core reset");
+    reg_check(REG_FAB_STATUS, 32'h1, " after the core reset");
+    reg_write(REG_FAB_STATUS, 32'h1);
+    reg_check(REG_FAB_STATUS, 32'h0, " after clearing CORE_RESET_SEEN");
+    core_cycles(50);
+    reg_write(REG_MARKER_INT, 32'd260);
+    configure_conn(0, 2080, 1, 1, 1);
+    configure_conn(1, 1000, 0, 1, 1);
+    reset_upstream();
+    core_cycles(10);
+    set_enable(1);
+    for (int i = 0; i < 4; i++) begin
+      int ends[$];
+      void'(simple_task(0, 1, 4096));
+      random_ends(2004, 3, ends);
+      void'(start_task(1, 0, 2004, ends));
+    end
+    wait_quiet(40000, "traffic after the core reset");
+    check_counters(" after the restart");
+    check_all_registers(" after the restart");
+  endtask
+
+  task automatic run_fabric_reset();
+    bit [31:0] value;
+    bit error;
+    bit aborted;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    longint words_before;
+    bring_up();
+    reg_write(REG_MARKER_INT, 32'd1000);
+    configure_conn(0, 4096, 1, 1, 1);
+    configure_conn(2, 4160, 0, 1, 0);
+    for (int c = 5; c < 8; c++)
+      configure_conn(c, 1024, 1, 0, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 1;
+    release_delay_min = 0;
+    release_delay_max = 20;
+    tcp_model_on = 1;
+    set_enable(1);
+    for (int i = 0; i < 10; i++) begin
+      void'(simple_task(0, 0, 4096));
+      void'(simple_task(2, 1, 4096));
+    end
+    core_cycles(800);
+
+    // An even count so far, and the write in flight makes it odd
+    if (core_access_count % 2 == 1)
+      check_register(reg_max_cmdsn(5));
+    old_value = model.conns[7].max_cmdsn;
+    new_value = ~old_value;
+    words_before = output_words_during_fab_reset;
+    background_access(1, reg_max_cmdsn(7), new_value);
+    fab_cycles(3);
+    @(posedge clk_fab);
+    #1.0;
+    rst_fab_n = 1'b0;
+    core_access_count = 0;
+    wait_background();
+    if (!background_aborted)
+      fail("fabric reset: the access in flight was not abandoned");
+    fab_cycles(60);
+    if (output_words_during_fab_reset == words_before)
+      fail("fabric reset: the core sent nothing while the fabric was in reset");
+
+    // Release, with an access in the first fabric cycle after it
+    @(negedge clk_fab);
+    #0.2;
+    rst_fab_n = 1'b1;
+    #0.2;
+    ahb_access(0, reg_max_cmdsn(5), 3'd2, 32'd0, value, error, aborted, 1);
+    if (aborted || error || value != model.conns[5].max_cmdsn)
+      fail($sformatf("fabric reset: first access after the reset gave %s %08h, expected OKAY %08h",
+                     aborted ? "nothing" : (error ? "ERROR" : "OKAY"), value, model.conns[5].max_cmdsn));
+    reg_read(reg_max_cmdsn(7), value);
+    if (value != old_value && value != new_value)
+      fail($sformatf("fabric reset: MAX_CMDSN[7] reads %08h, neither the old %08h nor the written %08h", value,
+                     old_value, new_value));
+    model.conns[7].max_cmdsn = value;
+    check_all_registers(" after the first fabric reset");
+    reg_check(REG_FAB_STATUS, 32'h0, " after the fabric reset");
+
+    // Second reset with nothing in flight after an odd count
+    if (core_access_count % 2 == 0)
+      check_register(reg_exp_cmdsn(6));
+    words_before = output_words_during_fab_reset;
+    @(posedge clk_fab);
+    #1.0;
+    rst_fab_n = 1'b0;
+    core_access_count = 0;
+    fab_cycles(30);
+    @(negedge clk_fab);
+    #0.2;
+    rst_fab_n = 1'b1;
+    #0.2;
+    ahb_access(1, reg_exp_cmdsn(6), 3'd2, 32'hA5C3_0F96, value, error, aborted, 1);
+    if (aborted || error)
+      fail("fabric reset: first write after the second reset was not served");
+    else
+      register_written(reg_exp_cmdsn(6), 32'hA5C3_0F96);
+    check_all_registers(" after the second fabric reset");
+    wait_quiet(60000, "traffic across the fabric resets");
+    check_counters(" after the fabric resets");
+  endtask
+
+  task automatic run_suspend();
+    task_model first_task;
+    task_model live_task;
+    task_model other_task;
+    pdu_model replayed;
+    int ends[$];
+    bring_up();
+    reg_write(REG_MARKER_INT, 32'd260);
+    configure_conn(2, 2080, 1, 1, 1);
+    configure_conn(5, 800, 1, 0, 1);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    first_task = simple_task(2, 1, 2048);
+    wait_quiet(10000, "first PDU");
+    replayed = model.pdus[first_task.pdus[0]];
+
+    // Live PDU suspended mid-sector, then the replay suspended mid-sector
+    ends = '{1000, 2600, 4096};
+    live_task = start_task(2, 1, 4096, ends, 0);
+    ends = '{1500};
+    other_task = start_task(5, 0, 1500, ends, 0);
+    replay_split[replayed.slot] = '{1000, 2048};
+    replay_split_set[replayed.slot] = 1;
+    replay_bursts_allowed = 1;
+    queue_burst(live_task, 0);
+    wait_settled(4000, "live burst 1");
+    if (model.pdus[live_task.pdus[0]].sent_lanes == 0)
+      fail("suspend: the live PDU did not start");
+    push_request(0, replayed.slot);
+    wait_settled(4000, "replay with its first payload burst");
+    if (active_replay == null)
+      fail("suspend: the replay is not suspended as planned");
+    queue_burst(other_task, 0);
+    queue_burst(live_task, 1);
+    wait_settled(4000, "other connection and live burst 2");
+    replay_bursts_allowed = -1;
+    wait_replay_done(4000, "suspended replay");
+    queue_burst(live_task, 2);
+    wait_quiet(10000, "suspend");
+    check_counters(" after the suspended PDUs");
+
+    // Same again with the replay header between two live bursts of one PDU
+    live_task = start_task(2, 1, 1024, '{512, 1024}, 0);
+    replay_split[replayed.slot] = '{8, 1000, 2048};
+    replay_split_set[replayed.slot] = 1;
+    replay_bursts_allowed = 2;
+    queue_burst(live_task, 0);
+    wait_settled(4000, "live burst 1 of the second PDU");
+    push_request(0, replayed.slot);
+    wait_settled(4000, "second replay, first bursts");
+    queue_burst(live_task, 1);
+    wait_settled(4000, "live burst 2 of the second PDU");
+    replay_bursts_allowed = -1;
+    wait_quiet(10000, "second suspend");
+    check_counters(" after the second suspend");
+    release_all();
+    check_counters(" after the releases");
+  endtask
+
+  task automatic run_slots_full();
+    task_model last_task;
+    pdu_model stalled;
+    int released;
+    int waited;
+    bring_up();
+    reg_write(REG_MARKER_INT, 32'd1000);
+    configure_conn(0, 512, 1, 1, 1);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    for (int i = 0; i < 7; i++)
+      void'(simple_task(0, 0, 2048));
+    last_task = simple_task(0, 0, 2560);
+    stalled = model.pdus[last_task.pdus[4]];
+
+    // Thirty-two PDUs out, the thirty-third held mid-burst
+    waited = 0;
+    while (pdus_done < 32) begin
+      @(negedge clk_core);
+      if (++waited > 40000) begin
+        fail($sformatf("slots full: only %0d PDUs were sent", pdus_done));
+        return;
+      end
+    end
+    core_cycles(300);
+    if (stalled.sent_lanes != 0)
+      fail("slots full: a PDU was sent with no free slot");
+    if (!host_hold && !host_in_burst)
+      fail("slots full: the live burst is not stalled");
+    if (cycle - host_ready_high_cycle < 100)
+      fail("slots full: host_tready still rises while no slot is free");
+    reg_check(REG_SLOTS_BUSY, 32'hFFFF_FFFF, " with every slot unacknowledged");
+
+    // A replay runs with the live burst stalled
+    replay_split[model.pdus[4].slot] = '{256, 512};
+    replay_split_set[model.pdus[4].slot] = 1;
+    push_request(0, model.pdus[4].slot);
+    wait_replay_done(4000, "replay with every slot busy");
+    if (stalled.sent_lanes != 0)
+      fail("slots full: the stalled PDU moved during the replay");
+
+    // A release lets the burst go on
+    released = model.pdus[0].slot;
+    push_request(1, released);
+    waited = 0;
+    while (stalled.sent_lanes == 0) begin
+      @(negedge clk_core);
+      if (++waited > 4000) begin
+        fail("slots full: the stalled PDU did not resume after a release");
+        return;
+      end
+    end
+    if (stalled.slot != released)
+      fail($sformatf("slots full: resumed PDU took slot %0d, the released one is %0d", stalled.slot, released));
+    wait_quiet(10000, "resumed traffic");
+    check_counters(" after the resumed PDU");
+    auto_release = 1;
+    release_delay_min = 0;
+    release_delay_max = 30;
+    release_all();
+    for (int i = 0; i < 3; i++)
+      void'(simple_task(0, 0, 2048));
+    wait_quiet(20000, "traffic after the releases");
+    check_counters(" at the end");
+  endtask
+
+  task automatic run_rtx_stress();
+    int used[$];
+    int free_slot;
+    int s1;
+    int s2;
+    int s3;
+    int s4;
+    int s5;
+    task_model held_task;
+    pdu_model written;
+    bring_up();
+    reg_write(REG_MARKER_INT, 32'd64);
+    configure_conn(1, 1024, 1, 1, 1);
+    configure_conn(3, 1040, 0, 1, 1);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    for (int i = 0; i < 5; i++)
+      void'(simple_task(1, 0, 2048));
+    for (int i = 0; i < 3; i++)
+      void'(simple_task(3, 1, 1024));
+    wait_quiet(20000, "rtx stress traffic");
+    for (int i = 0; i < model.pdus.size(); i++)
+      used.push_back(model.pdus[i].slot);
+    free_slot = -1;
+    for (int s = NUM_SLOTS - 1; s >= 0; s--)
+      if (slot_state[s] == SLOT_FREE)
+        free_slot = s;
+    s1 = used[0];
+    s2 = used[3];
+    s3 = used[5];
+    s4 = used[8];
+    s5 = used[10];
+
+    // Back-to-back: queue, merge, drop, release of a queued slot
+    replay_bursts_allowed = 0;
+    push_request(0, free_slot);
+    push_request(0, s1);
+    push_request(0, s2);
+    push_request(0, s3);
+    push_request(0, s2);
+    push_request(0, s4);
+    push_request(1, s3);
+    push_request(0, s3);
+    push_request(1, s4);
+    irq_uncertain = 1;
+    wait_replay_header(s1, 200);
+    push_request(0, s1);
+    core_cycles(20);
+    replay_bursts_allowed = -1;
+    wait_replay_done(8000, "back-to-back replays");
+    wait_quiet(4000, "back-to-back replays");
+    check_counters(" after back-to-back replays");
+
+    // Release of a running replay, then a replay of the freed slot
+    replay_bursts_allowed = 0;
+    push_request(0, s5);
+    wait_replay_header(s5, 200);
+    push_request(1, s5);
+    core_cycles(30);
+    replay_bursts_allowed = -1;
+    wait_replay_done(4000, "released replay");
+    core_cycles(10);
+    push_request(0, s5);
+    wait_quiet(4000, "replay of a released slot");
+    check_counters(" after the release of a running replay");
+
+    // A replay and a release of a slot still being written
+    held_task = start_task(1, 0, 2048, '{1536, 2048}, 0);
+    queue_burst(held_task, 0);
+    wait_settled(4000, "held PDU");
+    written = model.pdus[held_task.pdus[1]];
+    if (written.sent_lanes == 0 || slot_state[written.slot] != SLOT_WRITTEN) begin
+      fail("rtx stress: the held PDU is not being written");
+    end else begin
+      push_request(0, written.slot);
+      push_request(1, written.slot);
+      core_cycles(20);
+      queue_burst(held_task, 1);
+      wait_quiet(4000, "held PDU");
+      push_request(0, written.slot);
+      wait_quiet(4000, "replay of the freed slot");
+    end
+    check_counters(" after replays of written and freed slots");
+    release_all();
+
+    // Random requests with back-pressure everywhere
+    irq_uncertain = 1;
+    set_streams(70, 10, 10, 60);
+    auto_release = 1;
+    release_delay_min = 0;
+    release_delay_max = 200;
+    replay_permille = 12;
+    replay_random_split = 1;
+    for (int i = 0; i < 14; i++) begin
+      int ends[$];
+      int length;
+      length = 8 * random.range(40, 400);
+      random_ends(length, 3, ends);
+      void'(start_task(1, 0, length, ends));
+      length = 512 * random.range(1, 6);
+      random_ends(length, 3, ends);
+      void'(start_task(3, 1, length, ends));
+    end
+    wait_quiet(80000, "random requests");
+    replay_permille = 0;
+    wait_quiet(8000, "random requests");
+    check_counters(" after random requests");
+  endtask
+
+  function automatic int macro_width(int m);
+    return (m == 2) ? 32 : 64;
+  endfunction
+
+  function automatic bit [63:0] macro_mask(int m);
+    return (m == 2) ? 64'h0000_0000_FFFF_FFFF : 64'hFFFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  task automatic mbist_access(bit write, bit read, bit [6:0] sel, bit [7:0] address, bit [63:0] data,
+                              bit [63:0] mask);
+    @(negedge clk_core);
+    mbist_sel = sel;
+    mbist_addr = address;
+    mbist_wen = write;
+    mbist_ren = read;
+    mbist_din = data;
+    mbist_bm = mask;
+    if (!mbist_en)
+      return;
+    if (write) begin
+      for (int m = 0; m < 7; m++)
+        if (sel[m])
+          macro_shadow[m][address] = ((macro_shadow[m][address] & ~mask) | (data & mask)) & macro_mask(m);
+    end
+    if (read) begin
+      mbist_expect_t expect_value;
+      int lowest;
+      lowest = -1;
+      for (int m = 6; m >= 0; m--)
+        if (sel[m])
+          lowest = m;
+      expect_value.from = cycle + 1 + 4;
+      expect_value.data = macro_shadow[lowest][address];
+      expect_value.mask = macro_mask(lowest);
+      mbist_pending.push_back(expect_value);
+      mbist_current_valid = 0;
+      mbist_reads_checked++;
+    end
+  endtask
+
+  task automatic mbist_idle();
+    @(negedge clk_core);
+    mbist_wen = 1'b0;
+    mbist_ren = 1'b0;
+  endtask
+
+  function automatic bit [63:0] pattern(int m, int address, int round);
+    return {host_word32(1000 + m, address + 256 * round), host_word32(2000 + m, address + 256 * round)};
+  endfunction
+
+  task automatic run_mbist();
+    bit [7:0] addresses[6] = '{8'h00, 8'h01, 8'h55, 8'hAA, 8'hFE, 8'hFF};
+    bit [31:0] pdu_count;
+    bring_up();
+    reg_write(REG_MARKER_INT, 32'd520);
+    configure_conn(0, 4160, 1, 1, 1);
+    configure_conn(6, 1000, 1, 0, 1);
+    set_streams(90, 5, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    for (int i = 0; i < 4; i++) begin
+      void'(simple_task(0, 1, 4096));
+      void'(simple_task(6, 0, 3004));
+    end
+    wait_quiet(30000, "traffic before the memory test");
+    check_counters(" before the memory test");
+
+    // Enter the test with the block disabled and stale inputs held
+    set_enable(0);
+    core_cycles(20);
+    freeze_inputs();
+    @(negedge clk_core);
+    mbist_en = 1'b1;
+    mbist_active = 1;
+    core_cycles(8);
+
+    // Each macro alone
+    for (int m = 0; m < 7; m++)
+      foreach (addresses[a])
+        mbist_access(1, 0, 7'(1 << m), addresses[a], pattern(m, addresses[a], 0), 64'hFFFF_FFFF_FFFF_FFFF);
+    for (int m = 0; m < 7; m++)
+      foreach (addresses[a])
+        mbist_access(0, 1, 7'(1 << m), addresses[a], 64'd0, 64'd0);
+    mbist_idle();
+    core_cycles(6);
+
+    // Bit mask, and a read straight after each write
+    for (int m = 0; m < 7; m++) begin
+      mbist_access(1, 0, 7'(1 << m), 8'h55, pattern(m, 8'h55, 1), 64'h00FF_00FF_F0F0_0F0F);
+      mbist_access(0, 1, 7'(1 << m), 8'h55, 64'd0, 64'd0);
+    end
+    mbist_idle();
+    core_cycles(6);
+
+    // Several macros written at once, the lowest one read
+    for (int m = 0; m < 7; m++)
+      mbist_access(1, 0, 7'(1 << m), 8'h42, pattern(m, 8'h42, 2), 64'hFFFF_FFFF_FFFF_FFFF);
+    mbist_access(1, 0, 7'b111_1000, 8'h40, pattern(9, 8'h40, 2), 64'hFFFF_FFFF_FFFF_FFFF);
+    mbist_access(1, 0, 7'b000_0111, 8'h41, pattern(8, 8'h41, 2), 64'hFFFF_FFFF_FFFF_FFFF);
+    for (int m = 0; m < 7; m++)
+      mbist_access(0, 1, 7'(1 << m), (m >= 3) ? 8'h40 : 8'h41, 64'd0, 64'd0);
+    mbist_access(0, 1, 7'b111_0100, 8'h42, 64'd0, 64'd0);
+    mbist_access(0, 1, 7'b111_1000, 8'h42, 64'd0, 64'd0);
+    mbist_access(0, 1, 7'b110_0010, 8'h42, 64'd0, 64'd0);
+    mbist_idle();
+    core_cycles(6);
+
+    // Read data holds until the next read
+    mbist_access(0, 1, 7'b100_0000, 8'hFF, 64'd0, 64'd0);
+    mbist_idle();
+    core_cycles(10);
+    mbist_access(1, 0, 7'b100_0000, 8'h10, pattern(6, 8'h10, 3), 64'hFFFF_FFFF_FFFF_FFFF);
+    mbist_access(1, 0, 7'b000_0001, 8'h11, pattern(0, 8'h11, 3), 64'hFFFF_FFFF_FFFF_FFFF);
+    mbist_idle();
+    core_cycles(10);
+
+    // Leave the test; inputs are ignored from here
+    @(negedge clk_core);
+    mbist_en = 1'b0;
+    core_cycles(2);
+    mbist_access(1, 1, 7'b111_1111, 8'hFF, 64'd0, 64'hFFFF_FFFF_FFFF_FFFF);
+    mbist_idle();
+    core_cycles(10);
+    mbist_current_valid = 0;
+    mbist_active = 0;
+    model.restart_markers();
+    reset_upstream();
+    check_counters(" after the memory test");
+    check_all_registers(" after the memory test");
+
+    // Traffic again
+    set_enable(1);
+    for (int i = 0; i < 3; i++) begin
+      void'(simple_task(0, 1, 4096));
+      void'(simple_task(6, 0, 3004));
+    end
+    wait_quiet(30000, "traffic after the memory test");
+    check_counters(" after the memory test traffic");
+    release_all();
+    check_counters(" at the end");
+    if (mbist_reads_checked < 40)
+      fail("memory test: too few reads checked");
+  endtask
+
+  task automatic expect_error(bit write, bit [11:0] address, bit [2:0] size, string what);
+    bit [31:0] value;
+    bit error;
+    bit aborted;
+    ahb_access(write, address, size, 32'hFFFF_FFFF, value, error, aborted);
+    if (aborted || !error)
+      fail($sformatf("%s %s at %03h size %0d did not get ERROR", what, write ? "write" : "read", address, size));
+  endtask
+
+  task automatic run_registers();
+    bit [11:0] rw[$];
+    bit [31:0] value;
+    bit error;
+    bit aborted;
+    bit [11:0] unmapped[$];
+    task_model t;
+    bring_up();
+
+    // Reset values
+    check_all_registers(" after reset");
+    check_counters(" after reset");
+
+    // Read and write behaviour of every rw register
+    rw = '{REG_IRQ_ENABLE, REG_MAX_BURST, REG_MARKER_INT};
+    for (int c = 0; c < NUM_CONN; c++) begin
+      rw.push_back(reg_conn_cfg(c));
+      rw.push_back(reg_exp_cmdsn(c));
+      rw.push_back(reg_max_cmdsn(c));
+    end
+    foreach (rw[i]) begin
+      reg_write(rw[i], 32'hFFFF_FFFF);
+      check_register(rw[i], " after writing all ones");
+      reg_write(rw[i], 32'h0000_0000);
+      check_register(rw[i], " after writing zero");
+      reg_write(rw[i], random.next());
+      check_register(rw[i], " after writing a random value");
+    end
+    check_all_registers(" after the writes");
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    check_register(REG_CTRL, " after writing FFFFFFFE");
+
+    // Read-only registers ignore writes
+    reg_write(REG_SLOTS_BUSY, 32'hFFFF_FFFF);
+    reg_write(REG_PDU_COUNT, 32'hFFFF_FFFF);
+    reg_write(REG_REPLAY_COUNT, 32'hFFFF_FFFF);
+    reg_write(REG_DROP_COUNT, 32'hFFFF_FFFF);
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    check_counters(" after writes to read-only registers");
+    check_register(REG_ID, " after a write");
+    reg_write(REG_FAB_STATUS, 32'hFFFF_FFFF);
+    reg_check(REG_FAB_STATUS, 32'h0, " after writing all ones");
+
+    // Unmapped addresses and wrong sizes
+    unmapped = '{12'h028, 12'h02C, 12'h0FC, 12'h10C, 12'h11C, 12'h17C, 12'h180, 12'h1F0, 12'h1FC, 12'h200, 12'h7F0,
+                 12'hFF8, 12'h001, 12'h102, 12'hFFD};
+    foreach (unmapped[i]) begin
+      expect_error(0, unmapped[i], 3'd2, "unmapped");
+      expect_error(1, unmapped[i], 3'd2, "unmapped");
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      expect_error(1, REG_CTRL, 3'(size), "wrong size");
+      expect_error(0, REG_MAX_BURST, 3'(size), "wrong size");
+      expect_error(1, reg_exp_cmdsn(2), 3'(size), "wrong size");
+      expect_error(1, REG_FAB_STATUS, 3'(size), "wrong size");
+    end
+    check_all_registers(" after refused accesses");
+
+    // Idle and deselected transfers change nothing
+    ahb_access(1, REG_MAX_BURST, 3'd2, 32'h1, value, error, aborted, 0, 2'b00);
+    ahb_access(1, REG_MAX_BURST, 3'd2, 32'h2, value, error, aborted, 0, 2'b01);
+    @(negedge clk_fab);
+    ahb_hsel = 1'b0;
+    ahb_haddr = REG_MARKER_INT;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(negedge clk_fab);
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = 32'h0000_0040;
+    fab_cycles(20);
+    check_all_registers(" after idle and deselected transfers");
+
+    // Interrupts from a dropped replay and a stray payload word
+    reg_write(REG_MAX_BURST, 32'h0004_0000);
+    configure_conn(0, 1024, 1, 1, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    push_request(0, 17);
+    wait_quiet(2000, "replay of a free slot");
+    fab_cycles(16);
+    check_counters(" after a replay of a free slot");
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    fab_cycles(12);
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    fab_cycles(12);
+    check_register(REG_IRQ_STATUS, " after clearing the other bit");
+    reg_write(REG_IRQ_STATUS, 32'h0);
+    fab_cycles(12);
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    fab_cycles(12);
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    fab_cycles(12);
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    fab_cycles(12);
+    check_counters(" after clearing REPLAY_DROPPED");
+    begin
+      replay_burst_t b;
+      b.run = null;
+      b.first = 0;
+      b.last = 16;
+      b.stray = 1;
+      b.tid = 5'd9;
+      replay_host_queue.push_back(b);
+    end
+    wait_quiet(2000, "stray payload");
+    fab_cycles(16);
+    check_counters(" after a stray payload word");
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    fab_cycles(12);
+    check_counters(" after clearing REPLAY_STRAY");
+
+    // A PDU moves the counters
+    t = simple_task(0, 0, 1020);
+    wait_quiet(4000, "one PDU");
+    check_counters(" after one PDU");
+    push_request(0, model.pdus[t.pdus[0]].slot);
+    wait_quiet(4000, "one replay");
+    check_counters(" after one replay");
+    release_all();
+    check_counters(" after the release");
+
+    // Clearing ENABLE closes every port
+    set_enable(0);
+    core_cycles(40);
+    set_enable(1);
+    void'(simple_task(0, 0, 2000));
+    wait_quiet(4000, "PDU after re-enable");
+    release_all();
+    check_counters(" at the end");
+    check_all_registers(" at the end");
+  endtask
+
+  task automatic run_mixed();
+    int conns[$];
+    int phase_tasks;
+    bit dif_ok[NUM_CONN];
+    bring_up();
+    reg_write(REG_MARKER_INT, random.chance(50) ? 32'd64 : 32'd260);
+    reg_write(REG_MAX_BURST, 32'(random.range(1040, 20000)));
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    for (int c = 0; c < NUM_CONN; c++)
+      if (random.chance(60) || c == seed % NUM_CONN)
+        conns.push_back(c);
+    foreach (conns[i]) begin
+      int c;
+      int mrdsl;
+      c = conns[i];
+      dif_ok[c] = random.chance(60);
+      mrdsl = dif_ok[c] ? random.range(520, 9000) : random.range(8, 9000);
+      if (random.chance(15))
+        mrdsl = random.range(8321, 16383);
+      configure_conn(c, mrdsl, random.chance(60), random.chance(60), random.chance(75));
+    end
+    set_streams(random.range(50, 100), random.range(0, 30), random.range(0, 30), random.range(40, 100));
+    auto_release = 1;
+    release_delay_min = 0;
+    release_delay_max = random.range(20, 400);
+    replay_permille = 2;
+    replay_random_split = 1;
+    tcp_model_on = 1;
+    irq_uncertain = 1;
+    set_enable(1);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      phase_tasks = 0;
+      while (phase_tasks < 18) begin
+        int c;
+        int length;
+        int ends[$];
+        bit dif;
+        c = conns[random.range(0, conns.size() - 1)];
+        dif = dif_ok[c] && random.chance(70);
+        if (dif)
+          length = 512 * random.range(1, 20);
+        else
+          length = 4 * random.range(1, 3000);
+        random_ends(length, random.range(1, 4), ends);
+        void'(start_task(c, dif, length, ends, 0));
+        phase_tasks++;
+      end
+      // Interleave the bursts of different connections at random
+      begin
+        task_model per_conn[NUM_CONN][$];
+        int next_burst[NUM_CONN];
+        int remaining;
+        remaining = 0;
+        for (int i = model.tasks.size() - phase_tasks; i < model.tasks.size(); i++) begin
+          per_conn[model.tasks[i].conn].push_back(model.tasks[i]);
+          remaining += model.tasks[i].burst_end.size();
+        end
+        for (int c = 0; c < NUM_CONN; c++)
+          next_burst[c] = 0;
+        while (remaining > 0) begin
+          int c;
+          c = random.range(0, NUM_CONN - 1);
+          if (per_conn[c].size() == 0)
+            continue;
+          queue_burst(per_conn[c][0], next_burst[c]);
+          next_burst[c]++;
+          remaining--;
+          if (next_burst[c] == per_conn[c][0].burst_end.size()) begin
+            void'(per_conn[c].pop_front());
+            next_burst[c] = 0;
+          end
+        end
+      end
+      if (phase == 0) begin
+        // Pause and resume in the middle of the traffic
+        core_cycles(3000);
+        set_enable(0);
+        core_cycles(200);
+        set_enable(1);
+      end
+      wait_quiet(200000, $sformatf("mixed phase %0d", phase));
+      if (phase == 0) begin
+        // New settings for the second phase
+        foreach (conns[i]) begin
+          int c;
+          c = conns[i];
+          dif_ok[c] = random.chance(60);
+          configure_conn(c, dif_ok[c] ? random.range(520, 9000) : random.range(8, 9000), random.chance(60),
+                         random.chance(60), random.chance(75));
+        end
+        set_streams(random.range(50, 100), random.range(0, 30), random.range(0, 30), random.range(40, 100));
+      end
+    end
+    replay_permille = 0;
+    wait_quiet(20000, "mixed end");
+    check_counters(" at the end of the mixed run");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------
+
+  task automatic init_bench();
+    errors = 0;
+    run_started = 0;
+    cycle = 0;
+    fab_cycle = 0;
+    core_reset_edges = 0;
+    bytes_checked = 0;
+    pdus_checked = 0;
+    replays_checked = 0;
+    words_checked = 0;
+    pdus_done = 0;
+    replays_done = 0;
+    drops = 0;
+    enable_model = 0;
+    enable_settle = 0;
+    closed_since_reset = 1;
+    tcp_drained = 0;
+    irq_status_model = 0;
+    irq_enable_model = 0;
+    irq_settle = 0;
+    irq_uncertain = 0;
+    core_reset_seen_model = 0;
+    core_access_count = 0;
+    clear_slots();
+    last_replay_end = 0;
+    for (int c = 0; c < NUM_CONN; c++) begin
+      live[c] = new();
+      live[c].opt_open = 0;
+    end
+    chunk_open = 0;
+    chunk_tid = 0;
+    chunk_user = 0;
+    last_live_burst = 0;
+    tcp_prev_valid = 0;
+    tcp_prev_taken = 0;
+    output_words_during_fab_reset = 0;
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    release_delay_min = 0;
+    release_delay_max = 0;
+    replay_permille = 0;
+    replay_random_split = 0;
+    tcp_model_on = 0;
+    inputs_frozen = 0;
+    cmd_queue.delete();
+    next_task_index = 0;
+    for (int i = 0; i < 256; i++)
+      index_owner[i] = -1;
+    host_queue.delete();
+    host_in_burst = 0;
+    host_hold = 0;
+    host_offset = 0;
+    live_bursts_allowed = -1;
+    burst_sequence = 0;
+    host_ready_high_cycle = 0;
+    replay_host_queue.delete();
+    replay_in_burst = 0;
+    replay_hold = 0;
+    replay_offset = 0;
+    replay_bursts_allowed = -1;
+    strays_accepted = 0;
+    request_prev_valid = 0;
+    request_prev_taken = 0;
+    rtx_queue.delete();
+    rtx_hold = 0;
+    mbist_pending.delete();
+    mbist_current_valid = 0;
+    mbist_active = 0;
+    mbist_reads_checked = 0;
+    for (int m = 0; m < 7; m++)
+      for (int a = 0; a < 256; a++)
+        macro_shadow[m][a] = 0;
+    ahb_data_phase = 0;
+    ahb_data_phase_prev = 0;
+    ahb_prev_resp = 0;
+    ahb_prev_ready = 1;
+    fab_since_reset = 0;
+
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    cmd_valid = 1'b0;
+    cmd_data = 0;
+    host_tvalid = 1'b0;
+    host_tdata = 0;
+    host_tkeep = 0;
+    host_tlast = 1'b0;
+    host_tid = 0;
+    host_replay_req_ready = 1'b0;
+    host_replay_tvalid = 1'b0;
+    host_replay_tdata = 0;
+    host_replay_tkeep = 0;
+    host_replay_tlast = 1'b0;
+    host_replay_tid = 0;
+    tcp_tready = 1'b0;
+    rtx_valid = 1'b0;
+    rtx_op = 1'b0;
+    rtx_slot = 0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = 0;
+    mbist_en = 1'b0;
+    mbist_sel = 0;
+    mbist_addr = 0;
+    mbist_wen = 1'b0;
+    mbist_ren = 1'b0;
+    mbist_din = 0;
+    mbist_bm = 0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+  endtask
+
+  initial begin : main
+    int minimum_pdus;
+    init_bench();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    max_errors = 3;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    random = new(32'(seed) ^ 32'h5A17_C0DE);
+    model = new();
+    if (self_test() != 0)
+      fail("reference model self-test");
+    else
+      $display("reference model self-test passed");
+    run_started = 1;
+    minimum_pdus = 3;
+    case (test_name)
+      "workload": begin
+        run_workload();
+        minimum_pdus = 16;
+      end
+      "replay_latency": run_replay_latency();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "suspend": run_suspend();
+      "slots_full": run_slots_full();
+      "rtx_stress": run_rtx_stress();
+      "mbist": run_mbist();
+      "registers": run_registers();
+      "mixed": begin
+        run_mixed();
+        minimum_pdus = 20;
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    core_cycles(20);
+    $display("checked %0d PDUs, %0d replays, %0d words, %0d bytes in %0d core cycles", pdus_checked, replays_checked,
+             words_checked, bytes_checked, cycle);
+    if (pdus_checked < minimum_pdus)
+      fail($sformatf("only %0d PDUs checked", pdus_checked));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule

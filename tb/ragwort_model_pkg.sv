@@ -1,0 +1,692 @@
+// Reference model of the Ragwort-DIS connection byte streams
+package ragwort_model_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int NUM_CONN = 8;
+  localparam int NUM_SLOTS = 32;
+  localparam int SECTOR_BYTES = 512;
+  localparam int WIRE_SECTOR_BYTES = 520;
+  localparam int MRDSL_CAP = 8320;
+  localparam int BHS_BYTES = 48;
+
+  // Register reset values
+  localparam bit [31:0] CONN_CFG_RESET = 32'h0000_2000;
+  localparam bit [31:0] MAX_BURST_RESET = 32'h0004_0000;
+  localparam bit [31:0] MARKER_INT_RESET = 32'h0000_2000;
+
+  // Pseudo-random numbers
+
+  // The bench keeps its own generator so that a run repeats exactly from its
+  // seed, whatever the simulator does with $urandom.
+  class rng;
+    bit [31:0] state;
+
+    function new(bit [31:0] seed);
+      state = seed ^ 32'h9E37_79B9;
+      if (state == 0)
+        state = 32'h1234_5678;
+    endfunction
+
+    function bit [31:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return state;
+    endfunction
+
+    function int range(int low, int high);
+      bit [31:0] span;
+      span = 32'(high - low + 1);
+      return low + int'(next() % span);
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+  endclass
+
+  // CRC32C, reflected polynomial 0x1EDC6F41
+  function automatic bit [31:0] crc32c_byte(bit [31:0] crc, bit [7:0] value);
+    crc = crc ^ {24'd0, value};
+    repeat (8)
+      crc = crc[0] ? ((crc >> 1) ^ 32'h82F6_3B78) : (crc >> 1);
+    return crc;
+  endfunction
+
+  function automatic bit [31:0] crc32c(const ref bit [7:0] bytes[$], input int first, input int count);
+    bit [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int i = first; i < first + count; i++)
+      crc = crc32c_byte(crc, bytes[i]);
+    return crc ^ 32'hFFFF_FFFF;
+  endfunction
+
+  // T10 DIF guard, CRC-16 polynomial 0x8BB7
+  function automatic bit [15:0] crc16_t10_byte(bit [15:0] crc, bit [7:0] value);
+    crc = crc ^ {value, 8'd0};
+    repeat (8)
+      crc = crc[15] ? ((crc << 1) ^ 16'h8BB7) : (crc << 1);
+    return crc;
+  endfunction
+
+  function automatic bit [15:0] crc16_t10(const ref bit [7:0] bytes[$], input int first, input int count);
+    bit [15:0] crc;
+    crc = 16'h0000;
+    for (int i = first; i < first + count; i++)
+      crc = crc16_t10_byte(crc, bytes[i]);
+    return crc;
+  endfunction
+
+  // Host data of a task
+
+  // Every byte follows from the task's unique number and its offset, so the
+  // host model can re-send any range for a replay.
+  function automatic bit [31:0] host_word32(int uid, int index);
+    bit [31:0] x;
+    x = 32'(uid) * 32'h9E37_79B1 + 32'(index) * 32'h85EB_CA77 + 32'h1656_67B1;
+    x = x ^ (x >> 15);
+    x = x * 32'h2C1B_3C6D;
+    x = x ^ (x >> 12);
+    x = x * 32'h297A_2D39;
+    x = x ^ (x >> 15);
+    return x;
+  endfunction
+
+  function automatic bit [7:0] host_byte(int uid, int offset);
+    bit [31:0] word;
+    word = host_word32(uid, offset >> 2);
+    return word[8 * (offset & 3) +: 8];
+  endfunction
+
+  function automatic bit [63:0] host_data64(int uid, int offset);
+    bit [63:0] data;
+    for (int i = 0; i < 8; i++)
+      data[8 * i +: 8] = host_byte(uid, offset + i);
+    return data;
+  endfunction
+
+  // Stream lanes
+
+  typedef enum bit [2:0] {
+    LANE_BHS,
+    LANE_HDIGEST,
+    LANE_DATA,
+    LANE_TUPLE,
+    LANE_DDIGEST,
+    LANE_MARKER
+  } lane_kind_e;
+
+  // Chunk ends after a lane
+  localparam int CUT_NONE = 0;
+  localparam int CUT_MUST = 1;
+  localparam int CUT_MAY = 2;
+  localparam int CUT_UNLESS_CUT = 3;
+
+  // One 4-byte lane of a connection stream, first byte in bits 7:0. The need
+  // field counts the host bytes that must have been accepted before the lane
+  // can leave: task bytes for a live lane, PDU payload bytes for a replay.
+  typedef struct {
+    bit [31:0] data;
+    lane_kind_e kind;
+    int pdu;
+    int index;
+    int need;
+    int host_end;
+    bit bhs_first;
+    bit header_last;
+    bit pdu_last;
+    int cut;
+    int burst;
+  } lane_t;
+
+  function automatic string lane_name(lane_t lane);
+    string kind;
+    case (lane.kind)
+      LANE_BHS: kind = "BHS";
+      LANE_HDIGEST: kind = "header digest";
+      LANE_DATA: kind = "data";
+      LANE_TUPLE: kind = "DIF tuple";
+      LANE_DDIGEST: kind = "data digest";
+      default: kind = "marker";
+    endcase
+    return $sformatf("%s lane %0d of PDU %0d", kind, lane.index, lane.pdu);
+  endfunction
+
+  class task_model;
+    int uid;
+    int index;
+    int conn;
+    bit dif;
+    bit [31:0] itt;
+    int length;
+    bit [31:0] ref_tag;
+    bit [15:0] app_tag;
+    bit [7:0] lun;
+    bit [7:0] wire_bytes[$];
+    int burst_end[$];
+    int burst_order[$];
+    int pdus[$];
+    int accepted;
+    bit desc_accepted;
+    longint desc_cycle;
+
+    function bit [127:0] descriptor();
+      return {lun, app_tag, ref_tag, 24'(length), itt, 3'b000, dif, 4'(conn), 8'(index)};
+    endfunction
+
+    function int burst_of(int need);
+      for (int k = 0; k < burst_end.size(); k++)
+        if (burst_end[k] >= need)
+          return k;
+      return burst_end.size() - 1;
+    endfunction
+
+    function int burst_first(int k);
+      return (k == 0) ? 0 : burst_end[k - 1];
+    endfunction
+  endclass
+
+  class pdu_model;
+    int id;
+    int conn;
+    int task_uid;
+    int task_index;
+    bit dif;
+    bit hd;
+    bit dd;
+    int data_sn;
+    int buffer_offset;
+    int dsl;
+    bit final_pdu;
+    int host_offset;
+    int host_length;
+    int length;
+    bit [7:0] bytes[$];
+    lane_t lanes[$];
+    int header_lanes;
+    int sent_lanes;
+    int slot;
+    longint first_cycle;
+    longint last_cycle;
+  endclass
+
+  class conn_model;
+    int mrdsl;
+    bit hd;
+    bit dd;
+    bit mk;
+    bit [31:0] exp_cmdsn;
+    bit [31:0] max_cmdsn;
+    int count;
+    int interval;
+
+    function new();
+      set_cfg(CONN_CFG_RESET);
+      exp_cmdsn = 0;
+      max_cmdsn = 0;
+      count = 0;
+      interval = int'(MARKER_INT_RESET);
+    endfunction
+
+    function void set_cfg(bit [31:0] value);
+      mrdsl = int'(value[13:0]);
+      hd = value[16];
+      dd = value[17];
+      mk = value[18];
+    endfunction
+
+    function bit [31:0] cfg();
+      return {13'd0, mk, dd, hd, 2'd0, 14'(mrdsl)};
+    endfunction
+  endclass
+
+  // Segmentation
+
+  // Cuts a data segment of W wire bytes into PDU sizes, with the final flag
+  // of each PDU's sequence.
+  function automatic void segment(int wire_length, bit dif, int mrdsl_reg, int mbl_reg,
+                                  ref int sizes[$], ref bit finals[$]);
+    int mrdsl;
+    int mbl;
+    int remaining;
+    int sequence_bytes;
+    int sequence_left;
+    int piece;
+    mrdsl = mrdsl_reg & ~7;
+    if (mrdsl > MRDSL_CAP)
+      mrdsl = MRDSL_CAP;
+    mbl = mbl_reg & ~7;
+    sizes.delete();
+    finals.delete();
+    if (dif && (mrdsl < WIRE_SECTOR_BYTES || mbl < WIRE_SECTOR_BYTES))
+      $fatal(1, "model: dif task on a connection with MRDSL %0d, MBL %0d", mrdsl, mbl);
+    if (mrdsl < 8 || mbl < 8)
+      $fatal(1, "model: MRDSL %0d, MBL %0d below 8", mrdsl, mbl);
+    remaining = wire_length;
+    while (remaining > 0) begin
+      sequence_bytes = (mbl < remaining) ? mbl : remaining;
+      if (dif)
+        sequence_bytes = sequence_bytes / WIRE_SECTOR_BYTES * WIRE_SECTOR_BYTES;
+      sequence_left = sequence_bytes;
+      while (sequence_left > 0) begin
+        piece = (mrdsl < sequence_left) ? mrdsl : sequence_left;
+        if (dif)
+          piece = piece / WIRE_SECTOR_BYTES * WIRE_SECTOR_BYTES;
+        sizes.push_back(piece);
+        finals.push_back(piece == sequence_left);
+        sequence_left -= piece;
+      end
+      remaining -= sequence_bytes;
+    end
+  endfunction
+
+  function automatic bit [31:0] lane_word(const ref bit [7:0] bytes[$], input int offset);
+    return {bytes[offset + 3], bytes[offset + 2], bytes[offset + 1], bytes[offset]};
+  endfunction
+
+  function automatic bit [31:0] big_endian_lane(bit [31:0] value);
+    return {value[7:0], value[15:8], value[23:16], value[31:24]};
+  endfunction
+
+  // Chunk ends for one PDU, given where the host bursts that feed it end
+  // (offsets into the PDU's host data). A burst that ends on a sector end
+  // inside a PDU may leave the tuple to this chunk or to the next one.
+  function automatic void apply_cuts(ref lane_t lanes[$], input int burst_ends[$], input bit header_cut,
+                                     input bit dif, input int pdu_host_end);
+    int open_tuple;
+    open_tuple = 0;
+    foreach (lanes[i]) begin
+      lanes[i].cut = CUT_NONE;
+      if (lanes[i].pdu_last || (header_cut && lanes[i].header_last))
+        lanes[i].cut = CUT_MUST;
+      if (lanes[i].kind == LANE_TUPLE && open_tuple == 2) begin
+        open_tuple = 0;
+        lanes[i].cut = CUT_UNLESS_CUT;
+      end else if (lanes[i].kind == LANE_TUPLE && open_tuple == 1) begin
+        open_tuple = 2;
+      end
+      if (lanes[i].kind == LANE_DATA && lanes[i].host_end != pdu_host_end) begin
+        foreach (burst_ends[k]) begin
+          if (burst_ends[k] == lanes[i].host_end) begin
+            if (dif && (lanes[i].host_end % SECTOR_BYTES) == 0) begin
+              lanes[i].cut = CUT_MAY;
+              open_tuple = 1;
+            end else begin
+              lanes[i].cut = CUT_MUST;
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  class ragwort_model;
+    conn_model conns[NUM_CONN];
+    pdu_model pdus[$];
+    task_model tasks[$];
+    int marker_int;
+    int max_burst;
+
+    function new();
+      foreach (conns[c])
+        conns[c] = new();
+      marker_int = int'(MARKER_INT_RESET);
+      max_burst = int'(MAX_BURST_RESET);
+    endfunction
+
+    // Core reset: registers to their defaults, marker counts from 0
+    function void reset_core();
+      foreach (conns[c])
+        conns[c] = new();
+      marker_int = int'(MARKER_INT_RESET);
+      max_burst = int'(MAX_BURST_RESET);
+    endfunction
+
+    // End of a memory test: marker counts from 0, registers kept
+    function void restart_markers();
+      foreach (conns[c]) begin
+        conns[c].count = 0;
+        conns[c].interval = marker_int;
+      end
+    endfunction
+
+    function void write_conn_cfg(int c, bit [31:0] value);
+      conns[c].set_cfg(value);
+      conns[c].count = 0;
+      conns[c].interval = marker_int;
+    endfunction
+
+    function task_model add_task(int index, int conn, bit dif, int length, bit [31:0] itt,
+                                 bit [31:0] ref_tag, bit [15:0] app_tag, bit [7:0] lun, int burst_end[$]);
+      task_model t;
+      int sizes[$];
+      bit finals[$];
+      int offset;
+      t = new();
+      t.uid = tasks.size();
+      t.index = index;
+      t.conn = conn;
+      t.dif = dif;
+      t.itt = itt;
+      t.length = length;
+      t.ref_tag = ref_tag;
+      t.app_tag = app_tag;
+      t.lun = lun;
+      t.burst_end = burst_end;
+      t.accepted = 0;
+      t.desc_accepted = 0;
+      t.desc_cycle = 0;
+      tasks.push_back(t);
+      if (burst_end.size() == 0 || burst_end[burst_end.size() - 1] != length)
+        $fatal(1, "model: bursts of task %0d do not end at its length", t.uid);
+      build_wire(t);
+      segment(t.wire_bytes.size(), dif, conns[conn].mrdsl, max_burst, sizes, finals);
+      offset = 0;
+      foreach (sizes[i]) begin
+        pdu_model p;
+        p = new();
+        p.id = pdus.size();
+        p.conn = conn;
+        p.task_uid = t.uid;
+        p.task_index = index;
+        p.dif = dif;
+        p.hd = conns[conn].hd;
+        p.dd = conns[conn].dd;
+        p.data_sn = i;
+        p.buffer_offset = offset;
+        p.dsl = sizes[i];
+        p.final_pdu = finals[i];
+        p.host_offset = dif ? offset / WIRE_SECTOR_BYTES * SECTOR_BYTES : offset;
+        p.host_length = dif ? sizes[i] / WIRE_SECTOR_BYTES * SECTOR_BYTES : sizes[i];
+        p.slot = -1;
+        p.sent_lanes = 0;
+        build_bytes(t, p);
+        build_lanes(t, p);
+        pdus.push_back(p);
+        t.pdus.push_back(p.id);
+        offset += sizes[i];
+      end
+      return t;
+    endfunction
+
+    function void build_wire(task_model t);
+      bit [7:0] sector[$];
+      bit [15:0] guard;
+      bit [31:0] tag;
+      t.wire_bytes.delete();
+      for (int offset = 0; offset < t.length; offset++)
+        t.wire_bytes.push_back(host_byte(t.uid, offset));
+      if (!t.dif)
+        return;
+      if (t.length % SECTOR_BYTES != 0)
+        $fatal(1, "model: dif task length %0d", t.length);
+      sector = t.wire_bytes;
+      t.wire_bytes.delete();
+      for (int s = 0; s < t.length / SECTOR_BYTES; s++) begin
+        for (int i = 0; i < SECTOR_BYTES; i++)
+          t.wire_bytes.push_back(sector[s * SECTOR_BYTES + i]);
+        guard = crc16_t10(sector, s * SECTOR_BYTES, SECTOR_BYTES);
+        tag = t.ref_tag + 32'(s);
+        t.wire_bytes.push_back(guard[15:8]);
+        t.wire_bytes.push_back(guard[7:0]);
+        t.wire_bytes.push_back(t.app_tag[15:8]);
+        t.wire_bytes.push_back(t.app_tag[7:0]);
+        t.wire_bytes.push_back(tag[31:24]);
+        t.wire_bytes.push_back(tag[23:16]);
+        t.wire_bytes.push_back(tag[15:8]);
+        t.wire_bytes.push_back(tag[7:0]);
+      end
+    endfunction
+
+    function void build_bytes(task_model t, pdu_model p);
+      bit [7:0] bhs[$];
+      bit [31:0] digest;
+      conn_model c;
+      c = conns[p.conn];
+      for (int i = 0; i < BHS_BYTES; i++)
+        bhs.push_back(8'h00);
+      bhs[0] = 8'h25;
+      bhs[1] = p.final_pdu ? 8'h80 : 8'h00;
+      bhs[5] = 8'(p.dsl >> 16);
+      bhs[6] = 8'(p.dsl >> 8);
+      bhs[7] = 8'(p.dsl);
+      bhs[9] = t.lun;
+      for (int i = 0; i < 4; i++) begin
+        bhs[16 + i] = t.itt[31 - 8 * i -: 8];
+        bhs[20 + i] = 8'hFF;
+        bhs[28 + i] = c.exp_cmdsn[31 - 8 * i -: 8];
+        bhs[32 + i] = c.max_cmdsn[31 - 8 * i -: 8];
+        bhs[36 + i] = 8'(p.data_sn >> (24 - 8 * i));
+        bhs[40 + i] = 8'(p.buffer_offset >> (24 - 8 * i));
+      end
+      p.bytes = bhs;
+      if (p.hd) begin
+        digest = crc32c(bhs, 0, BHS_BYTES);
+        for (int i = 0; i < 4; i++)
+          p.bytes.push_back(digest[8 * i +: 8]);
+      end
+      for (int i = 0; i < p.dsl; i++)
+        p.bytes.push_back(t.wire_bytes[p.buffer_offset + i]);
+      if (p.dd) begin
+        digest = crc32c(t.wire_bytes, p.buffer_offset, p.dsl);
+        for (int i = 0; i < 4; i++)
+          p.bytes.push_back(digest[8 * i +: 8]);
+      end
+      p.length = p.bytes.size();
+      p.header_lanes = p.hd ? 13 : 12;
+    endfunction
+
+    // Lanes of one PDU in its connection stream, with markers
+    function void build_lanes(task_model t, pdu_model p);
+      conn_model c;
+      int lanes;
+      int data_lanes;
+      c = conns[p.conn];
+      lanes = p.length / 4;
+      data_lanes = p.dsl / 4;
+      p.lanes.delete();
+      for (int j = 0; j < lanes; j++) begin
+        lane_t lane;
+        int segment_offset;
+        lane.data = lane_word(p.bytes, 4 * j);
+        lane.pdu = p.id;
+        lane.index = j;
+        lane.bhs_first = (j == 0);
+        lane.header_last = (j == p.header_lanes - 1);
+        lane.pdu_last = (j == lanes - 1);
+        lane.host_end = -1;
+        lane.cut = CUT_NONE;
+        segment_offset = 4 * (j - p.header_lanes);
+        if (j < 12) begin
+          lane.kind = LANE_BHS;
+          lane.need = p.host_offset + 1;
+        end else if (j < p.header_lanes) begin
+          lane.kind = LANE_HDIGEST;
+          lane.need = p.host_offset + 1;
+        end else if (j < p.header_lanes + data_lanes) begin
+          int sector_offset;
+          int sector;
+          sector = segment_offset / WIRE_SECTOR_BYTES;
+          sector_offset = segment_offset % WIRE_SECTOR_BYTES;
+          if (p.dif && sector_offset >= SECTOR_BYTES) begin
+            lane.kind = LANE_TUPLE;
+            lane.need = p.host_offset + (sector + 1) * SECTOR_BYTES;
+          end else if (p.dif) begin
+            lane.kind = LANE_DATA;
+            lane.host_end = p.host_offset + sector * SECTOR_BYTES + sector_offset + 4;
+            lane.need = lane.host_end;
+          end else begin
+            lane.kind = LANE_DATA;
+            lane.host_end = p.host_offset + segment_offset + 4;
+            lane.need = lane.host_end;
+          end
+        end else begin
+          lane.kind = LANE_DDIGEST;
+          lane.need = p.host_offset + p.host_length;
+        end
+        lane.burst = t.burst_of(lane.need);
+        if (c.mk && c.count == c.interval) begin
+          lane_t marker;
+          bit [31:0] pointer;
+          pointer = (j == 0) ? 0 : 32'(p.length - 4 * j);
+          marker = lane;
+          marker.kind = LANE_MARKER;
+          marker.data = big_endian_lane(pointer);
+          marker.bhs_first = 0;
+          marker.header_last = 0;
+          marker.pdu_last = 0;
+          marker.host_end = -1;
+          p.lanes.push_back(marker);
+          p.lanes.push_back(marker);
+          c.count = 0;
+          c.interval = marker_int;
+        end
+        p.lanes.push_back(lane);
+        if (c.mk)
+          c.count += 4;
+      end
+      begin
+        int ends[$];
+        foreach (t.burst_end[k])
+          ends.push_back(t.burst_end[k]);
+        apply_cuts(p.lanes, ends, 0, p.dif, p.host_offset + p.host_length);
+      end
+    endfunction
+
+    // Lanes of a replay: the original lanes, chunked at the header end, the
+    // replay burst ends (offsets into the PDU's host data) and the PDU end.
+    function void replay_lanes(pdu_model p, int payload_ends[$], ref lane_t lanes[$]);
+      int ends[$];
+      lanes = p.lanes;
+      foreach (payload_ends[k])
+        ends.push_back(p.host_offset + payload_ends[k]);
+      apply_cuts(lanes, ends, 1, p.dif, p.host_offset + p.host_length);
+      // Header lanes, and a marker ahead of them, need no payload
+      foreach (lanes[i])
+        lanes[i].need = (lanes[i].need == p.host_offset + 1) ? 0 : lanes[i].need - p.host_offset;
+    endfunction
+  endclass
+
+  // Known answers
+  function automatic int self_test();
+    bit [7:0] bytes[$];
+    bit [31:0] crc;
+    bit [15:0] guard;
+    int failures;
+    int sizes[$];
+    bit finals[$];
+    ragwort_model model;
+    task_model t;
+    pdu_model p;
+    failures = 0;
+
+    // RFC 3720 (iSCSI), Appendix B.4: 32 bytes of zeros give AA 36 91 8A
+    bytes.delete();
+    repeat (32)
+      bytes.push_back(8'h00);
+    crc = crc32c(bytes, 0, 32);
+    if (crc != 32'h8A91_36AA) begin
+      $display("model self-test: CRC32C of 32 zero bytes is %08h", crc);
+      failures++;
+    end
+
+    // RFC 3720, Appendix B.4: 32 bytes of 0xFF give 43 AB A8 62
+    bytes.delete();
+    repeat (32)
+      bytes.push_back(8'hFF);
+    crc = crc32c(bytes, 0, 32);
+    if (crc != 32'h62A8_AB43) begin
+      $display("model self-test: CRC32C of 32 bytes 0xFF is %08h", crc);
+      failures++;
+    end
+
+    // RFC 3720, Appendix B.4: incrementing bytes 00 to 1F give 4E 79 DD 46
+    bytes.delete();
+    for (int i = 0; i < 32; i++)
+      bytes.push_back(8'(i));
+    crc = crc32c(bytes, 0, 32);
+    if (crc != 32'h46DD_794E) begin
+      $display("model self-test: CRC32C of bytes 00 to 1F is %08h", crc);
+      failures++;
+    end
+
+    // RFC 3720, Appendix B.4: decrementing bytes 1F to 00 give 5C DB 3F 11
+    bytes.delete();
+    for (int i = 31; i >= 0; i--)
+      bytes.push_back(8'(i));
+    crc = crc32c(bytes, 0, 32);
+    if (crc != 32'h113F_DB5C) begin
+      $display("model self-test: CRC32C of bytes 1F to 00 is %08h", crc);
+      failures++;
+    end
+
+    // SBC-3 (SCSI Block Commands), section 4.22: "123456789" gives 0xD0DB
+    bytes = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+    guard = crc16_t10(bytes, 0, 9);
+    if (guard != 16'hD0DB) begin
+      $display("model self-test: T10 CRC-16 of \"123456789\" is %04h", guard);
+      failures++;
+    end
+
+    // Segmentation examples with MRDSL 8,192 and MBL 262,144
+    segment(8192, 0, 8192, 262144, sizes, finals);
+    if (sizes.size() != 1 || sizes[0] != 8192 || !finals[0]) begin
+      $display("model self-test: 8 KB without dif gives %p", sizes);
+      failures++;
+    end
+    segment(8320, 1, 8192, 262144, sizes, finals);
+    if (sizes.size() != 2 || sizes[0] != 7800 || sizes[1] != 520) begin
+      $display("model self-test: 8 KB with dif gives %p", sizes);
+      failures++;
+    end
+
+    // Marker example: count 8,188 at the start of a PDU with header digest
+    model = new();
+    model.write_conn_cfg(0, 32'h0005_2000);
+    model.conns[0].count = 8188;
+    t = model.add_task(1, 0, 0, 64, 32'h1, 32'h0, 16'h0, 8'h0, '{64});
+    p = model.pdus[0];
+    if (p.lanes[0].kind != LANE_BHS || p.lanes[1].kind != LANE_MARKER
+        || p.lanes[1].data != big_endian_lane(32'(p.length - 4)) || p.lanes[2].data != p.lanes[1].data) begin
+      $display("model self-test: marker example misplaced");
+      failures++;
+    end
+
+    // Tuple of a 512-byte sector
+    model = new();
+    model.write_conn_cfg(1, 32'h0000_0208);
+    t = model.add_task(2, 1, 1, 512, 32'h2, 32'h1000, 16'hABCD, 8'h0, '{512});
+    guard = crc16_t10(t.wire_bytes, 0, SECTOR_BYTES);
+    if (t.wire_bytes.size() != 520 || t.wire_bytes[512] != guard[15:8] || t.wire_bytes[514] != 8'hAB
+        || t.wire_bytes[519] != 8'h00 || t.wire_bytes[518] != 8'h10) begin
+      $display("model self-test: tuple layout");
+      failures++;
+    end
+    return failures;
+  endfunction
+
+  // Expected lanes of one stream, and whether a chunk may still end at a
+  // tuple after a burst that ended on a sector end
+  class lane_stream;
+    lane_t lanes[$];
+    int opt_open;
+  endclass
+
+  // One replay as the TCP engine sees it, from its header chunk to its end
+  class replay_run;
+    int slot;
+    pdu_model pdu;
+    lane_stream stream;
+    int payload_ends[$];
+    int accepted;
+    int sent_lanes;
+    bit requested;
+    bit request_seen;
+    longint present_cycle;
+    longint header_cycle;
+    longint request_cycle;
+  endclass
+
+endpackage
