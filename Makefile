@@ -18,7 +18,13 @@ bench:
 model:
 	$(MAKE) -C model
 
--include flow/flow.mk
+include flow/flow.mk
+
+# constraints and taps of the placed database
+early: $(FLOW_BUILD)/3_1_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(OUT)/early
+
+checks: check-floorplan check-512x64 check-flow-cases
 
 ci: test place early checks
 

@@ -206,7 +206,7 @@ Command descriptor
      - task index, also carried by ``host_tid``
    * - ``[11:8]``
      - conn
-     - connection, below ``NUM_CONN`` (8)
+     - connection, below ``NUM_CONN`` (10)
    * - ``[12]``
      - dif
      - insert T10 DIF tuples
@@ -467,12 +467,14 @@ and the first words of successive PDUs are at most 1,060 cycles apart.
 Registers
 ---------
 
-The registers are reached over AHB-Lite on ``clk_fab``. Only 32-bit accesses
-(``ahb_hsize`` 2) to the addresses below are served. Every other access gets
-the two-cycle ERROR response, and a write then changes nothing. The core
-registers are held in the core clock domain, so each access to them takes a
-handshake across the domains and inserts about eight wait states.
-``FAB_STATUS`` lives on the fabric clock and answers with no wait state.
+The registers are reached over AHB-Lite on ``clk_fab``. Only word-aligned
+32-bit accesses (``ahb_hsize`` 2, ``ahb_haddr[1:0]`` 0) to the addresses below
+are served. Every other NONSEQ or SEQ transfer gets the two-cycle ERROR
+response, and a write then changes nothing. IDLE and BUSY transfers get OKAY
+with no wait state. The core registers are held in the core clock domain, so
+each access to them takes a handshake across the domains and inserts six wait
+states. ``FAB_STATUS`` lives on the fabric clock and answers with no wait
+state.
 
 .. list-table::
    :header-rows: 1
@@ -580,7 +582,10 @@ Core reset alone:
   and PDUs in flight are lost.
 - The fabric side stays up. While the core is in reset (as seen through its
   synchronizer on ``clk_fab``) every access to a core register gets ERROR, an
-  access in flight is ended with ERROR, and CORE_RESET_SEEN is set.
+  access in flight is ended with ERROR, and CORE_RESET_SEEN is set. Every
+  core reset sets it, however short. CORE_IN_RESET stays 1, and core
+  registers keep answering ERROR, for up to ten ``clk_fab`` cycles after
+  ``rst_core_n`` rises, while the two halves find each other again.
 - Restart: firmware clears CORE_RESET_SEEN, reprograms the registers, resets
   the host DMA engine's live and replay streams and the descriptor source,
   clears the TCP engine's slot references, and only then sets ENABLE. An old
@@ -593,7 +598,10 @@ Fabric reset alone:
   in flight is abandoned with no response. The core keeps running with all
   its registers, and a core access already started completes inside the core
   only once, or not at all, never as a later phantom access.
-- The first access after the reset is served normally.
+- ``ahb_hreadyout`` is high during the reset, as AHB-Lite requires. The slave
+  samples its first address phase at the third rising edge of ``clk_fab``
+  after ``rst_fab_n`` rises, and serves that access normally, with up to
+  twelve wait states while the handshake settles.
 
 The handshake halves treat each other as absent while the other domain's
 synchronized reset is asserted, reload their record of the incoming toggle
@@ -627,8 +635,12 @@ An access writes every selected macro, and reads the lowest selected one.
 ``mbist_wen``, ``mbist_ren``, the address and the data are sampled at a rising
 edge E. The macro performs the access two cycles later, and read data is on
 ``mbist_dout`` after edge E + 4, where it stays until the next read. Writes and
-reads may be issued in consecutive cycles. While ``mbist_en`` is low the test
-inputs are ignored.
+reads may be issued in consecutive cycles. An access is performed only when
+``mbist_en`` was also high at the two edges before E, so the first three
+cycles after ``mbist_en`` rises carry no access. While ``mbist_en`` is low the
+test inputs are ignored. On exit, ``A_BIST_EN`` falls two cycles after
+``mbist_en`` is first sampled low, so the last access completes, and the
+functional enables and the clearing pulse follow one cycle later.
 
 Where requests meet
 -------------------

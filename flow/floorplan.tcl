@@ -20,7 +20,7 @@ scan_replace
 
 # Cell count and area at the floorplan
 set counts [dict create logic 0 buffers 0 ties 0 flops 0 macros 0]
-set areas [dict create logic 0.0 macros 0.0]
+set areas [dict create logic 0.0 ties 0.0 macros 0.0]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
         dict incr counts buffers
     } elseif {[string match sg13g2_tie* $name]} {
         dict incr counts ties
+        dict set areas ties [expr {[dict get $areas ties] + $area}]
     } else {
         dict incr counts logic
         dict set areas logic [expr {[dict get $areas logic] + $area}]
@@ -57,19 +58,26 @@ set utilization 0.52
 set aspect 1.5
 set core_inset 20.0
 set outline_step 10.0
-set core_area [expr {($cell_area + [dict get $areas macros]) / $utilization}]
 
 # Die width W solves (W - 2i) (W / aspect - 2i) = core area, rounded up
-set a [expr {1.0 / $aspect}]
-set b [expr {-2.0 * $core_inset * (1.0 + 1.0 / $aspect)}]
-set c [expr {4.0 * $core_inset * $core_inset - $core_area}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set die_width [expr {ceil($die_width / $outline_step) * $outline_step}]
+proc die_width_for {cell_area} {
+    set core_area [expr {($cell_area + [dict get $::areas macros]) / $::utilization}]
+    set a [expr {1.0 / $::aspect}]
+    set b [expr {-2.0 * $::core_inset * (1.0 + 1.0 / $::aspect)}]
+    set c [expr {4.0 * $::core_inset * $::core_inset - $core_area}]
+    set width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+    return [expr {ceil($width / $::outline_step) * $::outline_step}]
+}
+set die_width [die_width_for $cell_area]
 set die_height [expr {$die_width / $aspect}]
 puts [format "outline: die %.0f x %.0f um, core %.0f x %.0f um, %.1f%% used by %.0f um2 of cells and %.0f um2 of macros" \
     $die_width $die_height [expr {$die_width - 2 * $core_inset}] [expr {$die_height - 2 * $core_inset}] \
     [expr {100.0 * ($cell_area + [dict get $areas macros]) / (($die_width - 2 * $core_inset) * ($die_height - 2 * $core_inset))}] \
     $cell_area [dict get $areas macros]]
+set measured [expr {[dict get $areas logic] + [dict get $areas ties]}]
+set measured_width [die_width_for $measured]
+puts [format "outline: the measured %.0f um2 of cells, hold buffers not included, would give a die of %.0f x %.0f um" \
+    $measured $measured_width [expr {$measured_width / $aspect}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

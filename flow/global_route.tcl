@@ -57,7 +57,9 @@ if {[file exists $congestion_report]} {
 }
 puts "congestion: $markers overflowing gcells, $in_mouth of them in the macro rows' mouths and gaps"
 
-save_stage 3_groute
+# A failed route is kept under its own name, so that make runs it again
 if {$in_mouth} {
+    save_stage 3_groute_failed
     error "global route overflows at a channel mouth"
 }
+save_stage 3_groute

@@ -83,10 +83,11 @@ set_output_delay {*}$core -min 0.0 $core_scan
 set_output_delay {*}$fabric -max [expr {$fabric_period / 2}] $fabric_scan
 set_output_delay {*}$fabric -min 0.0 $fabric_scan
 
-# The scan controls reach every flop and clock gate. They get half a core
-# period, for the same reason.
-set_input_delay {*}$core -max [expr {$core_period / 2}] [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode}]
+# Only the flow times the scan controls in this mode. The tester settles
+# them long before a capture edge, so their trees get the whole period.
+if {[info exists ::flow_scan_free]} {
+    set_input_delay {*}$core 0.0 [get_ports {scan_en scan_mode}]
+}
 
 # Clock-domain crossings
 # Core and fabric clocks are asynchronous, and every crossing goes through a

@@ -6,6 +6,7 @@ const
   PDU_COUNT : 5;
   HEADER_AHEAD : 2;
   CHANNEL_DEPTH : 2;
+  REQUEST_DEPTH : 1;
 
   -- Variants that must fail, used by the Makefile to show that the checks
   -- still catch the hazards they were written for.
@@ -14,7 +15,8 @@ const
   FETCH_ON_ACCEPT : false;
 
 type
-  slot_t : 0..SLOT_COUNT-1;
+  slot_t : scalarset(SLOT_COUNT);
+  position_t : 0..SLOT_COUNT-1;
   pdu_t : 0..PDU_COUNT-1;
   pdu_index_t : 0..PDU_COUNT;
 
@@ -100,6 +102,7 @@ var
 
   -- TCP engine
   tcp : array [slot_t] of tcp_slot_t;
+  tcp_may_abort : boolean;
   tcp_abort : boolean;
 
 -- channel access
@@ -167,7 +170,7 @@ begin
   slots[s].queued := true;
 end;
 
-procedure dequeue_at(position : 0..SLOT_COUNT-1);
+procedure dequeue_at(position : position_t);
 begin
   for i := 0 to SLOT_COUNT-2 do
     if i >= position & i + 1 < queue.count then
@@ -180,7 +183,7 @@ begin
   undefine queue.meant[queue.count];
 end;
 
-function queue_position(s : slot_t) : 0..SLOT_COUNT-1;
+function queue_position(s : slot_t) : position_t;
 begin
   for i := 0 to SLOT_COUNT-1 do
     if i < queue.count then
@@ -200,7 +203,9 @@ begin
   end;
 end;
 
-startstate
+-- Two TCP engines: one that only acknowledges, so every PDU must be freed by
+-- ordinary releases, and one that may also abort its connection.
+ruleset may_abort : boolean do startstate
 begin
   undefine rtx;
   undefine record_done;
@@ -232,8 +237,9 @@ begin
   undefine open;
   open_count := 0;
   host_next_live := 0;
+  tcp_may_abort := may_abort;
   tcp_abort := false;
-end;
+end; end;
 
 -- host
 
@@ -241,8 +247,9 @@ rule "host offers the first word of the next live PDU"
   host_next_live < PDU_COUNT & host_live.count = 0
 ==>
 begin
-  push(host_live, LIVE_WORD, 0, host_next_live);
-  undefine host_live.entry[0].slot;
+  host_live.entry[0].kind := LIVE_WORD;
+  host_live.entry[0].pdu := host_next_live;
+  host_live.count := 1;
   host_next_live := host_next_live + 1;
 end;
 
@@ -481,7 +488,7 @@ ruleset s : slot_t do
   -- Replays may repeat, and may name a PDU whose last byte has not been seen.
   -- Only a replay of a whole PDU is waited for.
   rule "TCP engine asks for a replay"
-    tcp[s].held & room(rtx)
+    tcp[s].held & rtx.count < REQUEST_DEPTH
   ==>
   begin
     push(rtx, REQ_REPLAY, s, tcp[s].seen);
@@ -494,7 +501,7 @@ ruleset s : slot_t do
   -- any replay it waits for has arrived. After an abort every PDU the engine
   -- holds may be released at once, whole or not.
   rule "TCP engine releases a PDU"
-    tcp[s].held & room(rtx)
+    tcp[s].held & rtx.count < REQUEST_DEPTH
     & (tcp_abort | (tcp[s].whole & !tcp[s].want & oldest_held(s)))
   ==>
   begin
@@ -508,7 +515,7 @@ ruleset s : slot_t do
   end;
 
   rule "TCP engine repeats a release"
-    STALE_RELEASES & !tcp[s].held & !isundefined(tcp[s].seen) & room(rtx)
+    STALE_RELEASES & !tcp[s].held & !isundefined(tcp[s].seen) & rtx.count < REQUEST_DEPTH
   ==>
   begin
     push(rtx, REQ_RELEASE, s, tcp[s].seen);
@@ -516,7 +523,7 @@ ruleset s : slot_t do
 end;
 
 rule "TCP engine aborts the connection"
-  !tcp_abort
+  tcp_may_abort & !tcp_abort
 ==>
 begin
   tcp_abort := true;

@@ -2,7 +2,7 @@
 package ragwort_pkg;
 
   // Sizing
-  localparam int NUM_CONN = 8;
+  localparam int NUM_CONN = 10;
   localparam int CONN_W = 4;
   localparam int TASK_W = 8;
   localparam int SLOT_W = 5;

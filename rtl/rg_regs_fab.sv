@@ -1,5 +1,5 @@
 // AHB-Lite slave on the fabric clock and the fabric half of the register handshake.
-// FAB_STATUS and error responses are answered here without wait states. A core
+// FAB_STATUS and error responses are answered here, without a trip to the core. A core
 // register access holds its address, write data and write flag in flops, flips
 // request_toggle, and waits for the core's acknowledge toggle. The core is taken
 // as absent while core_up_seen is low, which ends any access to it with ERROR.
@@ -130,8 +130,10 @@ module rg_regs_fab
         if (address_phase) begin
           if (!size_ok || !(is_core || is_fab_status)) begin
             state_next = ERROR_FIRST;
+          end else if (is_core && core_down) begin
+            state_next = ERROR_FIRST;
           end else if (is_core) begin
-            state_next = core_down ? ERROR_FIRST : REQUEST;
+            state_next = REQUEST;
           end
         end
       end

@@ -109,6 +109,8 @@ module ragwort_dis_tb;
 
   logic scan_en;
   logic scan_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
 
   // Single slave on the bus
   assign ahb_hready = ahb_hreadyout;
@@ -170,11 +172,14 @@ module ragwort_dis_tb;
     .mbist_bm(mbist_bm),
     .mbist_dout(mbist_dout),
     .scan_en(scan_en),
-    .scan_mode(scan_mode)
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
   );
 
   // Run state
   string test_name;
+  bit trace;
   int seed;
   int max_errors;
   int errors;
@@ -440,6 +445,9 @@ module ragwort_dis_tb;
   function automatic void apply_request(rtx_request_t request, longint edge_cycle);
     int s;
     s = request.slot;
+    if (trace)
+      $display("trace %0d: rtx %s slot %0d (%s)", edge_cycle, request.op ? "release" : "replay", s,
+               slot_state_name(slot_state[s]));
     if (request.op == 1'b0) begin
       case (slot_state[s])
         SLOT_FREE, SLOT_WRITTEN:
@@ -481,6 +489,14 @@ module ragwort_dis_tb;
     end
   endfunction
 
+  // Null checks stand apart, because the simulator does not always
+  // short-circuit them.
+  function automatic bit replay_header_sent(int s);
+    if (active_replay == null)
+      return 0;
+    return active_replay.slot == s && active_replay.header_cycle >= 0;
+  endfunction
+
   // The TCP engine model picks its next request. It never touches the slot at
   // the head of the replay queue, whose replay may be starting unseen.
   function automatic bit generate_request(output rtx_request_t request);
@@ -506,7 +522,7 @@ module ragwort_dis_tb;
       else if (slot_state[s] == SLOT_QUEUED && !queue_head(s))
         candidates.push_back(s);
       else if (slot_state[s] == SLOT_REPLAYING && !slot_requeued[s] && !slot_release_pending[s]
-               && active_replay != null && active_replay.slot == s && active_replay.header_cycle >= 0)
+               && replay_header_sent(s))
         candidates.push_back(s);
     end
     if (candidates.size() == 0)
@@ -758,6 +774,8 @@ module ragwort_dis_tb;
   function automatic void tcp_word(longint edge_cycle);
     int lane_count;
     words_checked++;
+    if (trace)
+      $display("trace %0d: tcp %s", edge_cycle, word_text(edge_cycle));
     if (tcp_tkeep == 8'hFF) begin
       lane_count = 2;
     end else if (tcp_tkeep == 8'h0F) begin
@@ -868,8 +886,13 @@ module ragwort_dis_tb;
           || host_replay_req_offset != request_prev_offset || host_replay_req_length != request_prev_length)
         fail("host_replay_req changed before it was accepted");
     end
+    if (trace && host_replay_req_valid)
+      $display("trace %0d: fetch request slot %0d task %0d offset %0d length %0d ready %0d", cycle, host_replay_req_slot,
+               host_replay_req_task, host_replay_req_offset, host_replay_req_length, ready);
     if (host_replay_req_valid && (!request_prev_valid || request_prev_taken)) begin
-      if (r == null || r.request_seen) begin
+      if (r == null) begin
+        fail($sformatf("host_replay_req for slot %0d with no replay running", host_replay_req_slot));
+      end else if (r.request_seen) begin
         fail($sformatf("host_replay_req for slot %0d with no replay waiting for payload", host_replay_req_slot));
       end else begin
         r.request_seen = 1;
@@ -879,10 +902,12 @@ module ragwort_dis_tb;
                          r.slot));
       end
     end
-    if (r != null && !r.request_seen && r.header_cycle >= 0 && cycle > r.header_cycle + 1) begin
-      fail($sformatf("replay of slot %0d: no fetch request in the cycle after its header chunk started (edge_cycle %0d)",
-                     r.slot, r.header_cycle));
-      r.request_seen = 1;
+    if (r != null) begin
+      if (!r.request_seen && r.header_cycle >= 0 && cycle > r.header_cycle + 1) begin
+        fail($sformatf("replay of slot %0d: no fetch request in the cycle after its header chunk started (edge %0d)",
+                       r.slot, r.header_cycle));
+        r.request_seen = 1;
+      end
     end
     host_replay_req_ready = ready;
     taken = host_replay_req_valid && ready;
@@ -1140,9 +1165,9 @@ module ragwort_dis_tb;
     return address != REG_FAB_STATUS;
   endfunction
 
-  // One AHB-Lite transfer. The address phase is driven at a falling edge_cycle of
+  // One AHB-Lite transfer. The address phase is driven at a falling edge of
   // clk_fab; immediate drives it at the current time, which must be one.
-  task automatic ahb_access(input bit write, input bit [11:0] address, input bit [2:0] size, input bit [31:0] wdata,
+  task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [2:0] size, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit error, output bit aborted, input bit immediate = 0,
                             input bit [1:0] trans = 2'b10);
     int waits;
@@ -1316,21 +1341,22 @@ module ragwort_dis_tb;
     endcase
   endfunction
 
-  task automatic reg_read(input bit [11:0] address, output bit [31:0] value);
+  // Register operations, run by the one AHB master process below
+  task automatic server_read(input bit [11:0] address, output bit [31:0] value);
     bit error;
     bit aborted;
-    ahb_access(0, address, 3'd2, 32'd0, value, error, aborted);
+    ahb_transfer(0, address, 3'd2, 32'd0, value, error, aborted);
     if (aborted || error)
       fail($sformatf("read of %s: %s", register_name(address), aborted ? "aborted" : "ERROR response"));
   endtask
 
-  task automatic reg_write(input bit [11:0] address, input bit [31:0] value);
+  task automatic server_write(input bit [11:0] address, input bit [31:0] value);
     bit [31:0] unused;
     bit error;
     bit aborted;
     if (address == REG_CTRL)
       enable_settle = 64'h7FFF_FFFF_FFFF_FFFF;
-    ahb_access(1, address, 3'd2, value, unused, error, aborted);
+    ahb_transfer(1, address, 3'd2, value, unused, error, aborted);
     if (aborted || error)
       fail($sformatf("write of %s: %s", register_name(address), aborted ? "aborted" : "ERROR response"));
     register_written(address, value);
@@ -1344,42 +1370,135 @@ module ragwort_dis_tb;
     end
   endtask
 
-  task automatic reg_check(input bit [11:0] address, input bit [31:0] expected, input string context_text = "");
+  task automatic server_check(input bit [11:0] address, input bit model_value, input bit [31:0] given,
+                              input string context_text);
     bit [31:0] value;
-    reg_read(address, value);
+    bit [31:0] expected;
+    expected = given;
+    if (model_value && !expected_register(address, expected))
+      fail($sformatf("no expectation for %03h", address));
+    server_read(address, value);
     if (value != expected)
       fail($sformatf("%s reads %08h, expected %08h%s", register_name(address), value, expected, context_text));
   endtask
 
+  function automatic void register_list(bit counters, output bit [11:0] addresses[$]);
+    addresses.delete();
+    if (counters) begin
+      addresses = '{REG_SLOTS_BUSY, REG_PDU_COUNT, REG_REPLAY_COUNT, REG_DROP_COUNT, REG_IRQ_STATUS};
+      return;
+    end
+    addresses = '{REG_CTRL, REG_IRQ_ENABLE, REG_MAX_BURST, REG_MARKER_INT, REG_ID};
+    for (int c = 0; c < NUM_CONN; c++) begin
+      addresses.push_back(reg_conn_cfg(c));
+      addresses.push_back(reg_exp_cmdsn(c));
+      addresses.push_back(reg_max_cmdsn(c));
+    end
+  endfunction
+
+  localparam int OP_ACCESS = 0;
+  localparam int OP_READ = 1;
+  localparam int OP_WRITE = 2;
+  localparam int OP_CHECK = 3;
+  localparam int OP_CHECK_MODEL = 4;
+  localparam int OP_CHECK_ALL = 5;
+  localparam int OP_CHECK_COUNTERS = 6;
+
+  typedef struct {
+    int op;
+    bit write;
+    bit [11:0] address;
+    bit [2:0] size;
+    bit [31:0] wdata;
+    bit immediate;
+    bit [1:0] trans;
+    string text;
+  } ahb_request_t;
+  ahb_request_t ahb_request;
+  bit ahb_request_pending;
+  bit [31:0] ahb_result_data;
+  bit ahb_result_error;
+  bit ahb_result_aborted;
+
+  // Scenario code hands every access to this one process, so that Verilator
+  // compiles the transfer once. Copied into each call site, the register
+  // tasks made one C++ function of 300,000 lines.
+  initial begin
+    ahb_request_pending = 0;
+    forever begin
+      bit [11:0] addresses[$];
+      wait (ahb_request_pending);
+      case (ahb_request.op)
+        OP_ACCESS:
+          ahb_transfer(ahb_request.write, ahb_request.address, ahb_request.size, ahb_request.wdata, ahb_result_data,
+                       ahb_result_error, ahb_result_aborted, ahb_request.immediate, ahb_request.trans);
+        OP_READ:
+          server_read(ahb_request.address, ahb_result_data);
+        OP_WRITE:
+          server_write(ahb_request.address, ahb_request.wdata);
+        OP_CHECK, OP_CHECK_MODEL:
+          server_check(ahb_request.address, ahb_request.op == OP_CHECK_MODEL, ahb_request.wdata, ahb_request.text);
+        default: begin
+          if (ahb_request.op == OP_CHECK_COUNTERS) begin
+            irq_uncertain = 0;
+            irq_settle = fab_cycle + 8;
+          end
+          register_list(ahb_request.op == OP_CHECK_COUNTERS, addresses);
+          foreach (addresses[i])
+            server_check(addresses[i], 1, 32'd0, ahb_request.text);
+        end
+      endcase
+      ahb_request_pending = 0;
+    end
+  end
+
+  task automatic register_op(input int op, input bit write, input bit [11:0] address, input bit [2:0] size,
+                             input bit [31:0] wdata, input bit immediate, input bit [1:0] trans, input string text);
+    ahb_request.op = op;
+    ahb_request.write = write;
+    ahb_request.address = address;
+    ahb_request.size = size;
+    ahb_request.wdata = wdata;
+    ahb_request.immediate = immediate;
+    ahb_request.trans = trans;
+    ahb_request.text = text;
+    ahb_request_pending = 1;
+    wait (!ahb_request_pending);
+  endtask
+
+  task automatic ahb_access(input bit write, input bit [11:0] address, input bit [2:0] size, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit error, output bit aborted, input bit immediate = 0,
+                            input bit [1:0] trans = 2'b10);
+    register_op(OP_ACCESS, write, address, size, wdata, immediate, trans, "");
+    rdata = ahb_result_data;
+    error = ahb_result_error;
+    aborted = ahb_result_aborted;
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] value);
+    register_op(OP_READ, 0, address, 3'd2, 32'd0, 0, 2'b10, "");
+    value = ahb_result_data;
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] value);
+    register_op(OP_WRITE, 1, address, 3'd2, value, 0, 2'b10, "");
+  endtask
+
+  task automatic reg_check(input bit [11:0] address, input bit [31:0] expected, input string context_text = "");
+    register_op(OP_CHECK, 0, address, 3'd2, expected, 0, 2'b10, context_text);
+  endtask
+
   task automatic check_register(input bit [11:0] address, input string context_text = "");
-    bit [31:0] expected;
-    if (!expected_register(address, expected))
-      fail($sformatf("no expectation for %03h", address));
-    reg_check(address, expected, context_text);
+    register_op(OP_CHECK_MODEL, 0, address, 3'd2, 32'd0, 0, 2'b10, context_text);
   endtask
 
   task automatic check_all_registers(input string context_text);
-    check_register(REG_CTRL, context_text);
-    check_register(REG_IRQ_ENABLE, context_text);
-    check_register(REG_MAX_BURST, context_text);
-    check_register(REG_MARKER_INT, context_text);
-    check_register(REG_ID, context_text);
-    for (int c = 0; c < NUM_CONN; c++) begin
-      check_register(reg_conn_cfg(c), context_text);
-      check_register(reg_exp_cmdsn(c), context_text);
-      check_register(reg_max_cmdsn(c), context_text);
-    end
+    register_op(OP_CHECK_ALL, 0, 12'd0, 3'd2, 32'd0, 0, 2'b10, context_text);
   endtask
 
   // Status registers, at a point where the streams are quiet
   task automatic check_counters(input string context_text);
-    irq_uncertain = 0;
-    irq_settle = fab_cycle + 8;
-    check_register(REG_SLOTS_BUSY, context_text);
-    check_register(REG_PDU_COUNT, context_text);
-    check_register(REG_REPLAY_COUNT, context_text);
-    check_register(REG_DROP_COUNT, context_text);
-    check_register(REG_IRQ_STATUS, context_text);
+    register_op(OP_CHECK_COUNTERS, 0, 12'd0, 3'd2, 32'd0, 0, 2'b10, context_text);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1435,6 +1554,7 @@ module ragwort_dis_tb;
   // unless held back, its host bursts
   function automatic task_model start_task(int conn, bit dif, int length, int ends[$], bit queue_bursts = 1);
     task_model t;
+    lane_stream stream;
     int index;
     index = allocate_index();
     t = model.add_task(index, conn, dif, length, random.next(), random.next(), 16'(random.next()), 8'(random.next()),
@@ -1443,11 +1563,12 @@ module ragwort_dis_tb;
     foreach (t.burst_end[k])
       t.burst_order.push_back(-1);
     cmd_queue.push_back(t);
+    stream = live[conn];
     foreach (t.pdus[i]) begin
       pdu_model p;
       p = model.pdus[t.pdus[i]];
       foreach (p.lanes[j])
-        live[conn].lanes.push_back(p.lanes[j]);
+        stream.lanes.push_back(p.lanes[j]);
     end
     if (queue_bursts)
       queue_bursts_of(t);
@@ -1560,7 +1681,7 @@ module ragwort_dis_tb;
   task automatic wait_replay_header(int s, int limit);
     int waited;
     waited = 0;
-    while (active_replay == null || active_replay.slot != s || active_replay.header_cycle < 0) begin
+    while (!replay_header_sent(s)) begin
       @(negedge clk_core);
       waited++;
       if (waited > limit) begin
@@ -2388,7 +2509,7 @@ module ragwort_dis_tb;
     reg_check(REG_FAB_STATUS, 32'h0, " after writing all ones");
 
     // Unmapped addresses and wrong sizes
-    unmapped = '{12'h028, 12'h02C, 12'h0FC, 12'h10C, 12'h11C, 12'h17C, 12'h180, 12'h1F0, 12'h1FC, 12'h200, 12'h7F0,
+    unmapped = '{12'h028, 12'h02C, 12'h0FC, 12'h10C, 12'h11C, 12'h17C, 12'h19C, 12'h1A0, 12'h1F0, 12'h1FC, 12'h200, 12'h7F0,
                  12'hFF8, 12'h001, 12'h102, 12'hFFD};
     foreach (unmapped[i]) begin
       expect_error(0, unmapped[i], 3'd2, "unmapped");
@@ -2697,6 +2818,7 @@ module ragwort_dis_tb;
     mbist_bm = 0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
+    scan_in = 8'd0;
   endtask
 
   initial begin : main
@@ -2708,6 +2830,7 @@ module ragwort_dis_tb;
     void'($value$plusargs("seed=%d", seed));
     max_errors = 3;
     void'($value$plusargs("max_errors=%d", max_errors));
+    trace = $test$plusargs("trace");
     random = new(32'(seed) ^ 32'h5A17_C0DE);
     model = new();
     if (self_test() != 0)

@@ -4,7 +4,8 @@ package ragwort_model_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int NUM_CONN = 8;
+  // Connections, as the interface specification sizes them
+  localparam int NUM_CONN = 10;
   localparam int NUM_SLOTS = 32;
   localparam int SECTOR_BYTES = 512;
   localparam int WIRE_SECTOR_BYTES = 520;

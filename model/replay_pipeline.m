@@ -1,0 +1,646 @@
+-- Retransmit request register, replay queue, replay read sequencer, record
+-- write queue and banks, one rule firing per core clock cycle
+
+const
+  BANK_COUNT : 2;
+  SLOTS_PER_BANK : 2;
+  SLOT_COUNT : 4;
+  WRITE_DEPTH : 4;
+  HEADER_AHEAD : 2;
+  HEADER_READS : 7;
+  TUPLE_READS : 1;
+  LATENCY : 5;
+  WAIT_BOUND : 8;
+
+type
+  -- slot s lives in bank s mod 4; banks, and slots within a bank, are
+  -- interchangeable, so both are scalarsets
+  bank_t : scalarset(BANK_COUNT);
+  index_t : scalarset(SLOTS_PER_BANK);
+  slot_t : record
+    bank : bank_t;
+    index : index_t;
+  end;
+
+  depth_t : 0..WRITE_DEPTH;
+  position_t : 0..SLOT_COUNT-1;
+
+  -- record words in write order: word 7, words 0 to 5, one tuple, word 6
+  word_t : enum { CONTEXT, HEADER, TUPLE, DIGEST };
+  write_count_t : 0..4;
+
+  request_op_t : enum { REPLAY, RELEASE };
+  segmenter_op_t : enum { ALLOCATE, WRITE };
+  slot_state_t : enum { FREE, WRITTEN, COMPLETE };
+  phase_t : enum { IDLE, HEADER_PHASE, PAYLOAD_PHASE };
+  source_t : enum { NO_SOURCE, LIVE, REPLAY_HEADER };
+
+  step_t : 0..HEADER_READS;
+
+  request_t : record
+    valid : boolean;
+    op : request_op_t;
+    slot : slot_t;
+  end;
+
+  slot_entry_t : record
+    state : slot_state_t;
+    writes : write_count_t;
+    queued : boolean;
+    release_pending : boolean;
+  end;
+
+  queue_t : record
+    count : 0..SLOT_COUNT;
+    slot : array [position_t] of slot_t;
+  end;
+
+  write_t : record
+    slot : slot_t;
+    word : word_t;
+  end;
+
+  write_queue_t : record
+    count : depth_t;
+    entry : array [0..WRITE_DEPTH-1] of write_t;
+  end;
+
+  engine_t : record
+    phase : phase_t;
+    slot : slot_t;
+    step : step_t;
+    tuples_left : 0..TUPLE_READS;
+  end;
+
+  -- a replay read in the bank pipeline: address captured, then data registered
+  read_t : record
+    valid : boolean;
+    discard : boolean;
+    word : word_t;
+    first : boolean;
+  end;
+
+var
+  request : request_t;
+  slots : array [bank_t] of array [index_t] of slot_entry_t;
+  queue : queue_t;
+  write_queue : write_queue_t;
+  head_wait : 0..WAIT_BOUND;
+  engine : engine_t;
+  read_address : read_t;
+  read_data : read_t;
+  context_valid : boolean;
+  output_source : source_t;
+  output_first : boolean;
+  live_busy : boolean;
+  latency_running : boolean;
+  latency : 0..LATENCY;
+
+-- helpers on the current state
+
+function state_of(s : slot_t) : slot_state_t;
+begin
+  return slots[s.bank][s.index].state;
+end;
+
+function pending_of(s : slot_t) : boolean;
+begin
+  return slots[s.bank][s.index].release_pending;
+end;
+
+function replaying(s : slot_t) : boolean;
+begin
+  return engine.phase != IDLE & engine.slot = s;
+end;
+
+function written_count() : 0..SLOT_COUNT;
+var n : 0..SLOT_COUNT;
+begin
+  n := 0;
+  for b : bank_t do
+    for i : index_t do
+      if slots[b][i].state = WRITTEN then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function next_word(writes : write_count_t) : word_t;
+begin
+  switch writes
+  case 0: return CONTEXT;
+  case 1: return HEADER;
+  case 2: return TUPLE;
+  else return DIGEST;
+  end;
+end;
+
+function header_in_flight() : boolean;
+begin
+  return engine.phase = HEADER_PHASE
+    | (read_address.valid & !read_address.discard & read_address.word != TUPLE)
+    | (read_data.valid & !read_data.discard & read_data.word != TUPLE)
+    | output_source = REPLAY_HEADER;
+end;
+
+function head_in_bank(b : bank_t) : boolean;
+begin
+  return write_queue.count > 0 & write_queue.entry[0].slot.bank = b;
+end;
+
+function write_in_bank(b : bank_t) : boolean;
+begin
+  return exists i : 0..WRITE_DEPTH-1 do
+    i < write_queue.count & write_queue.entry[i].slot.bank = b
+  end;
+end;
+
+function write_pending(s : slot_t; w : word_t) : boolean;
+begin
+  return exists i : 0..WRITE_DEPTH-1 do
+    i < write_queue.count & write_queue.entry[i].slot = s & write_queue.entry[i].word = w
+  end;
+end;
+
+function releasing(r : request_t; s : slot_t) : boolean;
+begin
+  return r.valid & r.op = RELEASE & r.slot = s;
+end;
+
+function replay_may_start() : boolean;
+begin
+  return engine.phase = IDLE & !live_busy & !header_in_flight();
+end;
+
+-- A replay starts in this cycle, so a live chunk may not.
+function replay_starts() : boolean;
+begin
+  return replay_may_start()
+    & (queue.count > 0
+       | (request.valid & request.op = REPLAY & !head_in_bank(request.slot.bank)));
+end;
+
+-- slot table updates
+
+procedure free_slot(s : slot_t);
+begin
+  alias entry : slots[s.bank][s.index] do
+    entry.state := FREE;
+    entry.writes := 0;
+    entry.queued := false;
+    entry.release_pending := false;
+  end;
+end;
+
+procedure append(s : slot_t);
+begin
+  -- one place per slot, so a replay request never waits for room
+  assert queue.count < SLOT_COUNT "replay queue full, rtx_ready would fall";
+  queue.slot[queue.count] := s;
+  queue.count := queue.count + 1;
+  slots[s.bank][s.index].queued := true;
+end;
+
+procedure remove(s : slot_t);
+var found : boolean;
+begin
+  found := false;
+  for i : position_t do
+    if i < queue.count then
+      if queue.slot[i] = s then
+        found := true;
+      end;
+      if found & i + 1 < queue.count then
+        queue.slot[i] := queue.slot[i+1];
+      end;
+    end;
+  end;
+  if found then
+    queue.count := queue.count - 1;
+    undefine queue.slot[queue.count];
+  end;
+  slots[s.bank][s.index].queued := false;
+end;
+
+procedure clear_read(var r : read_t);
+begin
+  undefine r;
+  r.valid := false;
+end;
+
+-- One call is one clock edge. The arguments are the inputs of the cycle: the
+-- request on rtx_* accepted at the edge, the segmenter's slot allocation or
+-- record write, the live source starting or ending a chunk, and the replay
+-- payload reaching a sector end or its last word. Every block reads the
+-- state from before the edge, as registers would.
+procedure clock(has_request : boolean; op : request_op_t; request_slot : slot_t;
+                has_segmenter : boolean; segmenter_op : segmenter_op_t;
+                segmenter_slot : slot_t;
+                live_toggle : boolean; payload_step : boolean);
+var old_slots : array [bank_t] of array [index_t] of slot_entry_t;
+    old_engine : engine_t;
+    old_request : request_t;
+    issue : read_t;
+    issue_slot : slot_t;
+    start : boolean;
+    speculative : boolean;
+    check_ok : boolean;
+    head : write_t;
+    landed : boolean;
+    replay_claim : boolean;
+    new_source : source_t;
+begin
+  old_slots := slots;
+  old_engine := engine;
+  old_request := request;
+  clear_read(issue);
+  undefine issue_slot;
+  start := false;
+  speculative := false;
+  landed := false;
+  replay_claim := header_in_flight();
+
+  -- replay start, from the queue or straight from the request register
+  if old_engine.phase = IDLE & !live_busy & !replay_claim then
+    if queue.count > 0 then
+      start := true;
+      issue_slot := queue.slot[0];
+      remove(issue_slot);
+      -- A release in the request register wins over the start of the same
+      -- slot's queued replay, whose first read is then discarded.
+      check_ok := old_slots[issue_slot.bank][issue_slot.index].state = COMPLETE
+                  & !old_slots[issue_slot.bank][issue_slot.index].release_pending
+                  & !releasing(old_request, issue_slot);
+    elsif old_request.valid & old_request.op = REPLAY
+          & !head_in_bank(old_request.slot.bank) then
+      -- The first read leaves before the slot check result is known, to
+      -- keep the table lookup out of the east edge to bank address path.
+      -- It yields to a waiting record write, or a run of replay requests
+      -- for a free slot could hold that bank's writes off for ever.
+      start := true;
+      speculative := true;
+      issue_slot := old_request.slot;
+      check_ok := old_slots[issue_slot.bank][issue_slot.index].state = COMPLETE
+                  & !old_slots[issue_slot.bank][issue_slot.index].release_pending;
+    end;
+  end;
+
+  if start then
+    issue.valid := true;
+    issue.discard := !check_ok;
+    issue.word := CONTEXT;
+    issue.first := false;
+    if check_ok then
+      engine.phase := HEADER_PHASE;
+      engine.slot := issue_slot;
+      engine.step := 1;
+      engine.tuples_left := TUPLE_READS;
+    else
+      latency_running := false;
+    end;
+  end;
+
+  -- header reads of the running replay
+  if old_engine.phase = HEADER_PHASE then
+    issue.valid := true;
+    issue.discard := false;
+    issue_slot := old_engine.slot;
+    issue.first := old_engine.step = 1;
+    if old_engine.step < HEADER_READS then
+      issue.word := HEADER;
+      engine.step := old_engine.step + 1;
+    else
+      issue.word := DIGEST;
+      engine.phase := PAYLOAD_PHASE;
+      engine.step := 0;
+    end;
+  end;
+
+  -- payload: a tuple read at each sector end, then the end of the replay
+  if old_engine.phase = PAYLOAD_PHASE & payload_step then
+    if old_engine.tuples_left > 0 then
+      issue.valid := true;
+      issue.discard := false;
+      issue_slot := old_engine.slot;
+      issue.word := TUPLE;
+      issue.first := false;
+      engine.tuples_left := old_engine.tuples_left - 1;
+    else
+      engine.phase := IDLE;
+      undefine engine.slot;
+      engine.tuples_left := 0;
+      if old_slots[old_engine.slot.bank][old_engine.slot.index].release_pending then
+        free_slot(old_engine.slot);
+      end;
+    end;
+  end;
+
+  if issue.valid & !issue.discard then
+    assert !write_pending(issue_slot, issue.word)
+      "replay reads a record word that is still in the write queue";
+  end;
+
+  -- request register, accepted at the previous edge
+  if old_request.valid then
+    alias s : old_request.slot do
+    alias old : old_slots[s.bank][s.index] do
+    if old_request.op = REPLAY then
+      if start & speculative then
+        -- taken by the start above, or dropped by its slot check
+      elsif old.state != COMPLETE | old.release_pending then
+        -- dropped and reported
+      elsif slots[s.bank][s.index].queued then
+        -- merged
+      else
+        append(s);
+      end;
+    else
+      switch old.state
+      case FREE:
+      case WRITTEN:
+        slots[s.bank][s.index].release_pending := true;
+      case COMPLETE:
+        -- Look at the engine after this edge: a replay that ends in this
+        -- cycle no longer holds the slot, and a pending bit set now would
+        -- never be cleared.
+        remove(s);
+        if replaying(s) then
+          slots[s.bank][s.index].release_pending := true;
+        else
+          free_slot(s);
+        end;
+      end;
+    end;
+    end;
+    end;
+  end;
+
+  -- write queue head goes to its bank unless the replay reads that bank
+  if write_queue.count > 0 then
+    head := write_queue.entry[0];
+    if issue.valid & issue_slot.bank = head.slot.bank then
+      assert head_wait < WAIT_BOUND "record write waits too long for its bank";
+      head_wait := head_wait + 1;
+    else
+      assert !replaying(head.slot) & !(old_engine.phase != IDLE & old_engine.slot = head.slot)
+        "record write lands in a slot that is being replayed";
+      for i := 0 to WRITE_DEPTH-2 do
+        if i + 1 < write_queue.count then
+          write_queue.entry[i] := write_queue.entry[i+1];
+        end;
+      end;
+      write_queue.count := write_queue.count - 1;
+      undefine write_queue.entry[write_queue.count];
+      head_wait := 0;
+      landed := true;
+      -- A release that came while the record was written takes effect
+      -- here, not at the last byte, because the digest write is still
+      -- queued then and would land in the slot's next PDU.
+      if head.word = DIGEST
+         & old_slots[head.slot.bank][head.slot.index].state = WRITTEN then
+        if old_slots[head.slot.bank][head.slot.index].release_pending
+           | releasing(old_request, head.slot) then
+          free_slot(head.slot);
+        else
+          slots[head.slot.bank][head.slot.index].state := COMPLETE;
+        end;
+      end;
+    end;
+  end;
+
+  assert !(landed & issue.valid & issue_slot.bank = head.slot.bank)
+    "a bank serves two accesses in one cycle";
+
+  -- segmenter: slot allocation at header build, record writes in order
+  if has_segmenter then
+    alias t : segmenter_slot do
+    if segmenter_op = ALLOCATE then
+      slots[t.bank][t.index].state := WRITTEN;
+      slots[t.bank][t.index].writes := 0;
+    else
+      write_queue.entry[write_queue.count].slot := t;
+      write_queue.entry[write_queue.count].word := next_word(old_slots[t.bank][t.index].writes);
+      write_queue.count := write_queue.count + 1;
+      slots[t.bank][t.index].writes := old_slots[t.bank][t.index].writes + 1;
+    end;
+    end;
+  end;
+
+  -- output register; tcp_tready is held high, so it empties every edge
+  if output_source = REPLAY_HEADER & output_first & latency_running then
+    assert latency + 1 = LATENCY "uncontended replay latency is not 5 cycles";
+    latency_running := false;
+  end;
+  if latency_running then
+    assert latency + 1 < LATENCY "uncontended replay latency above 5 cycles";
+    latency := latency + 1;
+  end;
+
+  new_source := NO_SOURCE;
+  output_first := false;
+  if live_busy & !live_toggle then
+    new_source := LIVE;
+  end;
+  if read_data.valid & !read_data.discard & read_data.word != TUPLE
+     & read_data.word != CONTEXT then
+    assert context_valid "header word without its word 7 context";
+    assert new_source = NO_SOURCE "live and replay words meet in the output register";
+    new_source := REPLAY_HEADER;
+    output_first := read_data.first;
+  end;
+  if !live_busy & live_toggle & !start & !replay_claim then
+    assert new_source = NO_SOURCE "live and replay words meet in the output register";
+    new_source := LIVE;
+  end;
+  output_source := new_source;
+  live_busy := new_source = LIVE;
+
+  -- bank pipeline
+  if read_data.valid & !read_data.discard & read_data.word = CONTEXT then
+    context_valid := true;
+  elsif engine.phase = IDLE then
+    context_valid := false;
+  end;
+  read_data := read_address;
+  read_address := issue;
+
+  -- next request; rtx_ready is high every cycle
+  if has_request then
+    request.valid := true;
+    request.op := op;
+    request.slot := request_slot;
+    if op = REPLAY & queue.count = 0 & engine.phase = IDLE & !live_busy
+       & !header_in_flight() & !write_in_bank(request_slot.bank)
+       & state_of(request_slot) = COMPLETE & !pending_of(request_slot) then
+      latency_running := true;
+      latency := 0;
+    end;
+  else
+    request.valid := false;
+    undefine request.op;
+    undefine request.slot;
+  end;
+  if !latency_running then
+    latency := 0;
+  end;
+end;
+
+startstate
+begin
+  request.valid := false;
+  undefine request.op;
+  undefine request.slot;
+  for b : bank_t do
+    for i : index_t do
+      slots[b][i].state := FREE;
+      slots[b][i].writes := 0;
+      slots[b][i].queued := false;
+      slots[b][i].release_pending := false;
+    end;
+  end;
+  undefine queue;
+  queue.count := 0;
+  undefine write_queue;
+  write_queue.count := 0;
+  head_wait := 0;
+  engine.phase := IDLE;
+  undefine engine.slot;
+  engine.step := 0;
+  engine.tuples_left := 0;
+  clear_read(read_address);
+  clear_read(read_data);
+  context_valid := false;
+  output_source := NO_SOURCE;
+  output_first := false;
+  live_busy := false;
+  latency_running := false;
+  latency := 0;
+end;
+
+-- cycle inputs
+
+function inputs_allowed(live_toggle : boolean; payload_step : boolean) : boolean;
+begin
+  -- leave out inputs that change nothing, so each successor is made once
+  return (payload_step -> (engine.phase = PAYLOAD_PHASE & !header_in_flight()))
+    & (live_toggle -> (live_busy | (!header_in_flight() & !replay_starts())));
+end;
+
+function segmenter_allowed(op : segmenter_op_t; b : bank_t; i : index_t) : boolean;
+begin
+  if op = ALLOCATE then
+    return slots[b][i].state = FREE & written_count() < HEADER_AHEAD;
+  else
+    -- the live path stalls while the write queue is full
+    return slots[b][i].state = WRITTEN & slots[b][i].writes < 4
+      & write_queue.count < WRITE_DEPTH;
+  end;
+end;
+
+ruleset live_toggle : boolean; payload_step : boolean do
+
+  rule "cycle"
+    inputs_allowed(live_toggle, payload_step)
+  ==>
+  var none : slot_t;
+  begin
+    undefine none;
+    clock(false, REPLAY, none, false, ALLOCATE, none, live_toggle, payload_step);
+  end;
+
+  ruleset op : request_op_t; rb : bank_t; ri : index_t do
+    rule "cycle with a request"
+      inputs_allowed(live_toggle, payload_step)
+    ==>
+    var r : slot_t;
+        none : slot_t;
+    begin
+      r.bank := rb;
+      r.index := ri;
+      undefine none;
+      clock(true, op, r, false, ALLOCATE, none, live_toggle, payload_step);
+    end;
+  end;
+
+  ruleset segmenter_op : segmenter_op_t; tb : bank_t; ti : index_t do
+    rule "cycle with a segmenter action"
+      inputs_allowed(live_toggle, payload_step)
+      & segmenter_allowed(segmenter_op, tb, ti)
+    ==>
+    var t : slot_t;
+        none : slot_t;
+    begin
+      t.bank := tb;
+      t.index := ti;
+      undefine none;
+      clock(false, REPLAY, none, true, segmenter_op, t, live_toggle, payload_step);
+    end;
+  end;
+
+  ruleset op : request_op_t; rb : bank_t; ri : index_t;
+          segmenter_op : segmenter_op_t; tb : bank_t; ti : index_t do
+    rule "cycle with a request and a segmenter action"
+      inputs_allowed(live_toggle, payload_step)
+      & segmenter_allowed(segmenter_op, tb, ti)
+    ==>
+    var r : slot_t;
+        t : slot_t;
+    begin
+      r.bank := rb;
+      r.index := ri;
+      t.bank := tb;
+      t.index := ti;
+      clock(true, op, r, true, segmenter_op, t, live_toggle, payload_step);
+    end;
+  end;
+end;
+
+-- properties
+
+invariant "queued bit matches the queue"
+  forall b : bank_t do forall i : index_t do
+    slots[b][i].queued
+    = (exists p : position_t do
+         p < queue.count & queue.slot[p].bank = b & queue.slot[p].index = i
+       end)
+  end end;
+
+invariant "only complete slots are queued or replayed"
+  forall b : bank_t do forall i : index_t do
+    ((slots[b][i].queued
+      | (engine.phase != IDLE & engine.slot.bank = b & engine.slot.index = i))
+      -> slots[b][i].state = COMPLETE)
+    & (slots[b][i].queued -> !slots[b][i].release_pending)
+  end end;
+
+invariant "a release waits only for the last write or the running replay"
+  forall b : bank_t do forall i : index_t do
+    slots[b][i].release_pending
+    -> (slots[b][i].state = WRITTEN
+        | (engine.phase != IDLE & engine.slot.bank = b & engine.slot.index = i))
+  end end;
+
+invariant "a free slot has no record write in flight"
+  forall p : 0..WRITE_DEPTH-1 do
+    p < write_queue.count -> state_of(write_queue.entry[p].slot) = WRITTEN
+  end;
+
+cover "uncontended replay reaches the output"
+  output_source = REPLAY_HEADER & output_first & latency_running;
+
+cover "record write waits behind a replay read"
+  head_wait > 0;
+
+cover "record write waits the whole bound"
+  head_wait = WAIT_BOUND;
+
+cover "discarded first read"
+  read_address.valid & read_address.discard;
+
+cover "live chunk waits for a replay header"
+  !live_busy & header_in_flight();
+
+liveness "the pipeline can drain"
+  queue.count = 0 & write_queue.count = 0 & engine.phase = IDLE & !request.valid;

@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# Builds the testbench with Verilator and runs every test on RTL.
+#   tb/run.sh                  all runs
+#   tb/run.sh suspend mixed    named runs only
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=${RAGWORT_TB_OUT:-/var/cache/ragwort/tb}
+threads=${RAGWORT_TB_THREADS:-2}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+if [ ! -f "$root/rtl/files.f" ]; then
+  echo "run.sh: rtl/files.f is missing" >&2
+  exit 1
+fi
+
+runs=(
+  "+test=workload"
+  "+test=replay_latency"
+  "+test=core_reset"
+  "+test=fabric_reset"
+  "+test=suspend"
+  "+test=slots_full"
+  "+test=rtx_stress"
+  "+test=mbist"
+  "+test=registers"
+  "+test=mixed +seed=1"
+  "+test=mixed +seed=2"
+)
+if [ $# -gt 0 ]; then
+  runs=()
+  for name in "$@"; do
+    runs+=("+test=${name}")
+  done
+fi
+
+# Build
+mkdir -p "$out"
+rtl_files=()
+while read -r line; do
+  line=${line%%#*}
+  [ -z "${line// /}" ] && continue
+  rtl_files+=("$root/$line")
+done < "$root/rtl/files.f"
+
+cd "$root"
+verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+  --top-module ragwort_dis_tb -Mdir "$out/obj" -o ragwort_dis_tb \
+  +define+FUNCTIONAL \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+  "$root/tb/sg13g2_slgcp_1.v" \
+  "${rtl_files[@]}" \
+  "$root/tb/ragwort_model_pkg.sv" \
+  "$root/tb/ragwort_dis_tb.sv" > "$out/build.log" 2>&1 || {
+    grep -E '%Error' "$out/build.log" | head -40
+    echo "run.sh: build failed, see $out/build.log" >&2
+    exit 1
+  }
+
+# Runs
+status=0
+total_start=$(date +%s.%N)
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g')
+  log="$out/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 60 "$out/obj/ragwort_dis_tb" $plusargs +period_ns=7.5 > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(tail -n 1 "$log")
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    status=1
+  fi
+  printf '%-28s %-4s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$(grep -m1 -E 'BENCH FAIL|FIGURE' "$log" || true)"
+done
+printf 'total %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+exit $status
