@@ -341,10 +341,17 @@ markers inserted. The output is a sequence of chunks. A chunk is a run of one
 connection's stream, sent as consecutive transfers with the same ``tcp_tid``
 and ended by ``tcp_tlast``. Every word of a chunk holds 8 bytes, except that
 the last may hold 4 (``tcp_tkeep`` is ``8'h0F``). A live chunk ends at the end
-of a PDU and where the host burst that feeds it ends. A PDU therefore never
-shares a chunk with another PDU, and a live PDU whose first host word has not
-arrived has sent nothing. The next chunk of the same connection continues its
-byte stream where the previous one stopped.
+of a PDU and where the host burst that feeds it ends. A chunk that ends at a
+burst end still carries what follows the burst's last word without needing
+more host data: the tuple of a sector that the burst completed and, when the
+burst also completed the PDU, the data digest. A PDU therefore never shares a
+chunk with another PDU, and a live PDU whose first host word has not arrived
+has sent nothing. The next chunk of the same connection continues its byte
+stream where the previous one stopped.
+
+For example, a dif PDU of two sectors fed by bursts of 64 and 64 words goes
+out as two chunks: BHS, header digest, sector 0 and its tuple, then sector 1,
+its tuple and the data digest.
 
 ``tcp_tuser`` carries the PDU's slot and the replay flag on every word of the
 chunk, so the TCP engine can tell a live continuation from a replay of the
@@ -427,7 +434,8 @@ A replay sends:
    in one or more bursts.
 3. The payload with the stored tuples inserted after each 512 bytes and the
    stored data digest at the end, in chunks that end at replay burst ends and
-   at the PDU's end.
+   at the PDU's end. As on the live stream, a tuple or data digest that
+   follows a burst's last word goes out in that burst's chunk.
 
 Markers of a replay fall where they fell in the original PDU, with the same
 pointers, because the slot stores the marker count at the PDU's start. A
@@ -598,10 +606,15 @@ Fabric reset alone:
   in flight is abandoned with no response. The core keeps running with all
   its registers, and a core access already started completes inside the core
   only once, or not at all, never as a later phantom access.
-- ``ahb_hreadyout`` is high during the reset, as AHB-Lite requires. The slave
+- ``ahb_hreadyout`` is high during the reset, as AHB-Lite requires. The
+  reset is released through the block's own synchronizer, so the slave
   samples its first address phase at the third rising edge of ``clk_fab``
-  after ``rst_fab_n`` rises, and serves that access normally, with up to
-  twelve wait states while the handshake settles.
+  after ``rst_fab_n`` rises. A transfer whose address phase comes earlier is
+  not seen: it ends with OKAY and no wait state, a write changes nothing and a
+  read returns 0. Firmware (or the fabric's reset sequencer) therefore waits
+  two ``clk_fab`` cycles after the reset before the first access, which is
+  served normally, with up to twelve wait states while the handshake
+  settles.
 
 The handshake halves treat each other as absent while the other domain's
 synchronized reset is asserted, reload their record of the incoming toggle

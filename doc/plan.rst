@@ -88,6 +88,39 @@ The marker counts sit in the framer rather than in the connection table,
 because the framer is the only unit that knows where a marker lands once the
 stream has been realigned.
 
+Size
+~~~~
+
+``NUM_CONN``, the number of connections with state in flops, sizes the block
+and does not change its throughput. The first full synthesis (Yosys with the
+slow Liberty, the project's synthesis script) gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_CONN``
+     - Logic cells (no buffers or ties)
+     - All cells
+     - Cell area
+   * - 4
+     - 24,205
+     - 26,595
+     - 455,870 um2
+   * - 8
+     - 26,299
+     - 33,415
+     - 545,545 um2
+   * - 10
+     - 27,450
+     - 34,781
+     - 573,736 um2
+
+``NUM_CONN`` is therefore 10, the value nearest the planned 31,000 cells. The
+design stays about 11% under that plan even at 10, mostly because the live
+path came out at about 12,000 cells against the 19,900 estimated for its
+units. The plan's size is corrected to these counts, and the design was neither
+padded nor cut to meet it.
+
 Segmentation example
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -58,7 +58,7 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_STAMPS)/floorplan.
 	@cat $(FLOW_BUILD)/reports/2_floorplan.cells.txt
 	@grep -E "^(outline|keep-out|mouths):" $(FLOW_LOGS)/2_floorplan.log
 
-# Global placement and scan stitching, which CI runs
+# Global placement, scan stitching and legalization, which CI runs
 $(eval $(call flow_stamp,place,$(FLOW_COMMON) flow/global_place.tcl flow/checks.tcl))
 place: $(FLOW_BUILD)/3_1_global_place.odb
 $(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_STAMPS)/place.sha256 | $(FLOW_LOGS)

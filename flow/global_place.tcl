@@ -7,8 +7,8 @@ open_stage 2_floorplan
 # Port buffers, so that each switching port sees one cell
 buffer_ports
 
-# The logic fills about a third of the free rows. A moderate density keeps
-# the clusters of each unit together without crowding the channel mouths.
+# The cells take a little over 40% of the free rows. A moderate density keeps
+# each unit's cells together without crowding the channel mouths.
 set density 0.55
 global_placement -density $density -timing_driven -routability_driven
 

@@ -3,15 +3,20 @@
 source flow/common.tcl
 open_stage 3_place
 
-# Metal2 and Metal3 are derated most, so that the map reads what the
-# detailed router will find at the pins
+# Metal2 and Metal3 keep 70% of their tracks, which leaves the channel
+# mouths the 2.5 usable tracks per um of the plan and more. Derating them to
+# 35% and 50%, which speeds up detailed routing, overflowed the mouths beside
+# the north macro rows (1,369 overflows, mostly routes forced across the
+# second-row macros).
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# The router writes the report only when something overflows
 set congestion_report $build_dir/reports/3_groute.congestion.rpt
+file delete $congestion_report
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
 
 # Overflow at the channel mouths. The mouths are the free columns beside

@@ -45,22 +45,16 @@ foreach inst [list $ctx0 $ctx1 $burst $bank0 $bank1 $bank2 $bank3] {
     }
 }
 
-# Signal nets of some macros that have to leave through one mouth: the test
-# bus or the functional pins, and of those only the pins in one half of the
-# macro when its two ends lead to different mouths. Nets driven by tie cells
-# stay local and are not counted.
-proc mouth_nets {insts test_bus {half all}} {
+# Signal nets of some macros that have to leave through one mouth. Nets
+# driven by tie cells stay local and are not counted.
+proc mouth_nets {insts test_bus} {
     set nets {}
     foreach inst $insts {
-        set width [[$inst getMaster] getWidth]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-            set mterm [$iterm getMTerm]
-            set is_test [string match A_BIST_* [$mterm getName]]
+            set is_test [string match A_BIST_* [[$iterm getMTerm] getName]]
             if {$is_test != $test_bus} continue
-            set is_west [expr {[[$mterm getBBox] xMin] < $width / 2}]
-            if {($half eq "west" && !$is_west) || ($half eq "east" && $is_west)} continue
             set constant 0
             foreach driver [$net getITerms] {
                 if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
@@ -76,19 +70,18 @@ proc mouth_nets {insts test_bus {half all}} {
 # Mouth widths. The two north rows leave the core width minus two macro
 # widths beside the macros. That space is shared between the west mouth of
 # the task context channel (its functional nets, toward the segmenter), the
-# gap between the pairs and the east mouth of bank 0's channel. The gap takes
-# the pair's memory test bus, which comes up over the keep-out on Metal4.
-# Bank 0 is served from the centre-east region below bank 1, so each of its
-# pins leaves by the nearer end of its channel: the west half of its pins
-# by the gap, the east half by the east mouth. Each opening gets its net count
-# over the usable track density, and what is left is shared in the same
-# proportion.
+# gap between the pairs (the pair's memory test bus, which comes up over the
+# keep-out on Metal4) and the east mouth of bank 0's channel (all of bank 0's
+# nets). Each gets its net count over the usable track density, and what is
+# left is shared in the same proportion. The south pair stands in the same
+# columns, so bank 3's channel gets an east mouth of the same width.
 set wide [expr {[[$ctx0 getMaster] getWidth] / double($dbu)}]
 set height [expr {[[$ctx0 getMaster] getHeight] / double($dbu)}]
 set beside [expr {$core_x1 - $core_x0 - 2 * $wide}]
 set west_nets [mouth_nets [list $ctx0 $ctx1] 0]
-set gap_nets [expr {[mouth_nets [list $ctx0 $ctx1] 1] + [mouth_nets [list $bank0] 0 west] + [mouth_nets [list $bank0] 1 west]}]
-set east_nets [expr {[mouth_nets [list $bank0] 0 east] + [mouth_nets [list $bank0] 1 east]}]
+set gap_nets [mouth_nets [list $ctx0 $ctx1] 1]
+set east_nets [mouth_nets [list $bank0] 0]
+incr east_nets [mouth_nets [list $bank0] 1]
 set needed [expr {($west_nets + $gap_nets + $east_nets) / $mouth_tracks_per_um}]
 # Short of room, the mouths shrink in proportion and the global route
 # judges them

@@ -25,9 +25,11 @@ type
   depth_t : 0..WRITE_DEPTH;
   position_t : 0..SLOT_COUNT-1;
 
-  -- record words in write order: word 7, words 0 to 5, one tuple, word 6
-  word_t : enum { CONTEXT, HEADER, TUPLE, DIGEST };
-  write_count_t : 0..4;
+  -- Record words as read: word 7, words 0 to 5, word 6, then a tuple. The
+  -- writes go in two groups, words 7 and 0 to 5 and the tuples first, and
+  -- word 6 (the digests) last, when the PDU's last byte leaves.
+  word_t : enum { CONTEXT, HEADER, DIGEST, TUPLE };
+  write_count_t : 0..2;
 
   request_op_t : enum { REPLAY, RELEASE };
   segmenter_op_t : enum { ALLOCATE, WRITE };
@@ -57,7 +59,7 @@ type
 
   write_t : record
     slot : slot_t;
-    word : word_t;
+    last : boolean;
   end;
 
   write_queue_t : record
@@ -127,16 +129,6 @@ begin
   return n;
 end;
 
-function next_word(writes : write_count_t) : word_t;
-begin
-  switch writes
-  case 0: return CONTEXT;
-  case 1: return HEADER;
-  case 2: return TUPLE;
-  else return DIGEST;
-  end;
-end;
-
 function header_in_flight() : boolean;
 begin
   return engine.phase = HEADER_PHASE
@@ -160,7 +152,8 @@ end;
 function write_pending(s : slot_t; w : word_t) : boolean;
 begin
   return exists i : 0..WRITE_DEPTH-1 do
-    i < write_queue.count & write_queue.entry[i].slot = s & write_queue.entry[i].word = w
+    i < write_queue.count & write_queue.entry[i].slot = s
+    & write_queue.entry[i].last = (w = DIGEST)
   end;
 end;
 
@@ -398,7 +391,7 @@ begin
       -- A release that came while the record was written takes effect
       -- here, not at the last byte, because the digest write is still
       -- queued then and would land in the slot's next PDU.
-      if head.word = DIGEST
+      if head.last
          & old_slots[head.slot.bank][head.slot.index].state = WRITTEN then
         if old_slots[head.slot.bank][head.slot.index].release_pending
            | releasing(old_request, head.slot) then
@@ -421,7 +414,7 @@ begin
       slots[t.bank][t.index].writes := 0;
     else
       write_queue.entry[write_queue.count].slot := t;
-      write_queue.entry[write_queue.count].word := next_word(old_slots[t.bank][t.index].writes);
+      write_queue.entry[write_queue.count].last := old_slots[t.bank][t.index].writes = 1;
       write_queue.count := write_queue.count + 1;
       slots[t.bank][t.index].writes := old_slots[t.bank][t.index].writes + 1;
     end;
@@ -534,7 +527,7 @@ begin
     return slots[b][i].state = FREE & written_count() < HEADER_AHEAD;
   else
     -- the live path stalls while the write queue is full
-    return slots[b][i].state = WRITTEN & slots[b][i].writes < 4
+    return slots[b][i].state = WRITTEN & slots[b][i].writes < 2
       & write_queue.count < WRITE_DEPTH;
   end;
 end;

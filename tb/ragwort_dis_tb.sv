@@ -221,8 +221,8 @@ module ragwort_dis_tb;
   longint slot_release_due[NUM_SLOTS];
   longint replay_accept_cycle[NUM_SLOTS];
   int slot_replays[NUM_SLOTS];
-  int replay_split[NUM_SLOTS][$];
-  bit replay_split_set[NUM_SLOTS];
+  int replay_split[NUM_SLOTS][3];
+  int replay_split_count[NUM_SLOTS];
   int replay_queue[$];
   replay_run active_replay;
   longint last_replay_end;
@@ -325,6 +325,7 @@ module ragwort_dis_tb;
   bit ahb_data_phase_prev;
   bit ahb_prev_resp;
   bit ahb_prev_ready;
+  bit irq_previous;
   int fab_since_reset;
   int core_reset_edges;
 
@@ -377,9 +378,7 @@ module ragwort_dis_tb;
     $finish;
   end
 
-  // ---------------------------------------------------------------------
   // Slot table
-  // ---------------------------------------------------------------------
 
   function automatic string slot_state_name(int state);
     case (state)
@@ -401,8 +400,7 @@ module ragwort_dis_tb;
       slot_release_due[s] = -1;
       replay_accept_cycle[s] = -1;
       slot_replays[s] = 0;
-      replay_split[s].delete();
-      replay_split_set[s] = 0;
+      replay_split_count[s] = 0;
     end
     replay_queue.delete();
     active_replay = null;
@@ -438,7 +436,8 @@ module ragwort_dis_tb;
   function automatic void note_drop();
     drops++;
     irq_status_model[0] = 1'b1;
-    irq_settle = fab_cycle + 16;
+    if (irq_settle < fab_cycle + 16)
+      irq_settle = fab_cycle + 16;
   endfunction
 
   // A request on rtx as the table of the interface specification handles it
@@ -489,8 +488,14 @@ module ragwort_dis_tb;
     end
   endfunction
 
-  // Null checks stand apart, because the simulator does not always
-  // short-circuit them.
+  // Some conditions that join a null test with other terms come out wrong
+  // in Verilator, so every null test stands on its own.
+  function automatic bit replay_idle();
+    if (active_replay == null)
+      return 1;
+    return 0;
+  endfunction
+
   function automatic bit replay_header_sent(int s);
     if (active_replay == null)
       return 0;
@@ -532,9 +537,7 @@ module ragwort_dis_tb;
     return 1;
   endfunction
 
-  // ---------------------------------------------------------------------
   // Output checker
-  // ---------------------------------------------------------------------
 
   function automatic string word_text(longint edge_cycle);
     return $sformatf("word at edge %0d (tid %0d, tuser %02h, tkeep %02h, tlast %0d, tdata %016h)",
@@ -633,8 +636,7 @@ module ragwort_dis_tb;
       slot_release_pending[s] = 0;
       slot_requeued[s] = 0;
       slot_replays[s] = 0;
-      replay_split[s].delete();
-      replay_split_set[s] = 0;
+      replay_split_count[s] = 0;
       p.slot = s;
       p.first_cycle = edge_cycle;
       pdu_start_cycles.push_back(edge_cycle);
@@ -701,8 +703,8 @@ module ragwort_dis_tb;
     r.header_cycle = -1;
     r.request_cycle = -1;
     r.payload_ends.delete();
-    if (replay_split_set[s]) begin
-      foreach (replay_split[s][k])
+    if (replay_split_count[s] > 0) begin
+      for (int k = 0; k < replay_split_count[s]; k++)
         r.payload_ends.push_back(replay_split[s][k]);
     end else if (replay_random_split) begin
       random_ends(p.host_length, 3, r.payload_ends);
@@ -801,9 +803,7 @@ module ragwort_dis_tb;
     chunk_open = !tcp_tlast;
   endfunction
 
-  // ---------------------------------------------------------------------
   // Port processes on the core clock
-  // ---------------------------------------------------------------------
 
   function automatic bit ports_open();
     return rst_core_n && enable_model && cycle >= enable_settle && !mbist_active;
@@ -849,7 +849,7 @@ module ragwort_dis_tb;
         fail($sformatf("TCP stream word changed before it was taken: was tid %0d tuser %02h tdata %016h, now valid %0d %s",
                        tcp_prev_tid, tcp_prev_user, tcp_prev_data, tcp_tvalid, word_text(cycle)));
     end
-    if (rst_core_n && tcp_tvalid && tcp_tuser[5] && !chunk_open && active_replay == null)
+    if (rst_core_n && tcp_tvalid && tcp_tuser[5] && !chunk_open && replay_idle())
       begin_replay(tcp_tuser[4:0], cycle);
     tcp_tready = ready;
     taken = rst_core_n && tcp_tvalid && ready;
@@ -867,6 +867,37 @@ module ragwort_dis_tb;
     tcp_prev_last = tcp_tlast;
     tcp_prev_tid = tcp_tid;
     tcp_prev_user = tcp_tuser;
+  endfunction
+
+  function automatic void accept_fetch(replay_run r);
+    pdu_model p;
+    int first;
+    if (r == null) begin
+      fail("fetch request accepted with no replay running");
+      return;
+    end
+    if (r.requested) begin
+      fail($sformatf("second fetch request for the replay of slot %0d", r.slot));
+      return;
+    end
+    p = r.pdu;
+    if (host_replay_req_slot != 5'(r.slot) || host_replay_req_task != 8'(p.task_index)
+        || host_replay_req_offset != 24'(p.host_offset) || host_replay_req_length != 14'(p.host_length))
+      fail($sformatf("fetch request slot %0d task %0d offset %0d length %0d, expected slot %0d task %0d offset %0d length %0d",
+                     host_replay_req_slot, host_replay_req_task, host_replay_req_offset, host_replay_req_length,
+                     r.slot, p.task_index, p.host_offset, p.host_length));
+    r.requested = 1;
+    first = 0;
+    foreach (r.payload_ends[k]) begin
+      replay_burst_t b;
+      b.run = r;
+      b.first = first;
+      b.last = r.payload_ends[k];
+      b.stray = 0;
+      b.tid = 5'(r.slot);
+      replay_host_queue.push_back(b);
+      first = r.payload_ends[k];
+    end
   endfunction
 
   function automatic void request_step();
@@ -911,32 +942,8 @@ module ragwort_dis_tb;
     end
     host_replay_req_ready = ready;
     taken = host_replay_req_valid && ready;
-    if (taken && r == null) begin
-      fail("fetch request accepted with no replay running");
-    end else if (taken && r.requested) begin
-      fail($sformatf("second fetch request for the replay of slot %0d", r.slot));
-    end else if (taken) begin
-      pdu_model p;
-      int first;
-      p = r.pdu;
-      if (host_replay_req_slot != 5'(r.slot) || host_replay_req_task != 8'(p.task_index)
-          || host_replay_req_offset != 24'(p.host_offset) || host_replay_req_length != 14'(p.host_length))
-        fail($sformatf("fetch request slot %0d task %0d offset %0d length %0d, expected slot %0d task %0d offset %0d length %0d",
-                       host_replay_req_slot, host_replay_req_task, host_replay_req_offset, host_replay_req_length,
-                       r.slot, p.task_index, p.host_offset, p.host_length));
-      r.requested = 1;
-      first = 0;
-      foreach (r.payload_ends[k]) begin
-        replay_burst_t b;
-        b.run = r;
-        b.first = first;
-        b.last = r.payload_ends[k];
-        b.stray = 0;
-        b.tid = 5'(r.slot);
-        replay_host_queue.push_back(b);
-        first = r.payload_ends[k];
-      end
-    end
+    if (taken)
+      accept_fetch(r);
     request_prev_valid = host_replay_req_valid;
     request_prev_taken = taken;
     request_prev_slot = host_replay_req_slot;
@@ -1065,7 +1072,8 @@ module ragwort_dis_tb;
     if (b.stray) begin
       strays_accepted++;
       irq_status_model[1] = 1'b1;
-      irq_settle = fab_cycle + 16;
+      if (irq_settle < fab_cycle + 16)
+        irq_settle = fab_cycle + 16;
     end else begin
       b.run.accepted = (replay_offset < b.last) ? replay_offset : b.last;
     end
@@ -1130,9 +1138,7 @@ module ragwort_dis_tb;
     end
   end
 
-  // ---------------------------------------------------------------------
   // Fabric side: AHB-Lite protocol and interrupt
-  // ---------------------------------------------------------------------
 
   always @(negedge clk_fab) begin
     if (run_started) begin
@@ -1155,6 +1161,9 @@ module ragwort_dis_tb;
           end
         end
       end
+      if (trace && ahb_irq != irq_previous)
+        $display("trace fab %0d: ahb_irq %0d", fab_cycle, ahb_irq);
+      irq_previous = ahb_irq;
       ahb_prev_resp = rst_fab_n && ahb_hresp;
       ahb_prev_ready = !rst_fab_n || ahb_hreadyout;
       ahb_data_phase_prev = ahb_data_phase;
@@ -1222,6 +1231,9 @@ module ragwort_dis_tb;
     error = ahb_hresp;
     rdata = ahb_hrdata;
     ahb_data_phase = 0;
+    if (trace)
+      $display("trace fab %0d: %s %03h size %0d: %s %08h after %0d wait states", fab_cycle, write ? "write" : "read",
+               address, size, error ? "ERROR" : "OKAY", write ? wdata : rdata, waits);
     if (address == REG_FAB_STATUS && size == 3'd2 && waits != 0)
       fail($sformatf("FAB_STATUS access took %0d wait states", waits));
   endtask
@@ -1354,8 +1366,14 @@ module ragwort_dis_tb;
     bit [31:0] unused;
     bit error;
     bit aborted;
+    if (trace)
+      $display("trace fab %0d: write %s %08h", fab_cycle, register_name(address), value);
+    // The core applies a write before its response crosses back, so the
+    // ports and the interrupt may change while the access is still open.
     if (address == REG_CTRL)
       enable_settle = 64'h7FFF_FFFF_FFFF_FFFF;
+    if (address == REG_IRQ_STATUS || address == REG_IRQ_ENABLE)
+      irq_settle = 64'h7FFF_FFFF_FFFF_FFFF;
     ahb_transfer(1, address, 3'd2, value, unused, error, aborted);
     if (aborted || error)
       fail($sformatf("write of %s: %s", register_name(address), aborted ? "aborted" : "ERROR response"));
@@ -1501,9 +1519,7 @@ module ragwort_dis_tb;
     register_op(OP_CHECK_COUNTERS, 0, 12'd0, 3'd2, 32'd0, 0, 2'b10, context_text);
   endtask
 
-  // ---------------------------------------------------------------------
   // Scenario helpers
-  // ---------------------------------------------------------------------
 
   task automatic core_cycles(int count);
     repeat (count)
@@ -1608,7 +1624,7 @@ module ragwort_dis_tb;
       return 1;
     if (replay_host_queue.size() > 0 || replay_in_burst || replay_hold)
       return 1;
-    if (rtx_queue.size() > 0 || rtx_hold || replay_queue.size() > 0 || active_replay != null)
+    if (rtx_queue.size() > 0 || rtx_hold || replay_queue.size() > 0 || !replay_idle())
       return 1;
     for (int c = 0; c < NUM_CONN; c++)
       if (live[c].lanes.size() > 0)
@@ -1621,9 +1637,11 @@ module ragwort_dis_tb;
 
   function automatic string stream_state();
     string text;
-    text = $sformatf("cmd %0d, host bursts %0d, replay bursts %0d, rtx %0d, replay queue%s, replay %s",
-                     cmd_queue.size(), host_queue.size(), replay_host_queue.size(), rtx_queue.size(), queue_text(),
-                     active_replay == null ? "none" : $sformatf("slot %0d", active_replay.slot));
+    text = $sformatf("cmd %0d, host bursts %0d, replay bursts %0d, rtx %0d, replay queue%s", cmd_queue.size(),
+                     host_queue.size(), replay_host_queue.size(), rtx_queue.size(), queue_text());
+    if (!replay_idle())
+      text = {text, $sformatf(", replay of slot %0d with %0d lanes to go", active_replay.slot,
+                              active_replay.stream.lanes.size())};
     for (int c = 0; c < NUM_CONN; c++)
       if (live[c].lanes.size() > 0)
         text = {text, $sformatf(", connection %0d waits for %s (%0d lanes)", c, lane_name(live[c].lanes[0]),
@@ -1668,7 +1686,7 @@ module ragwort_dis_tb;
   task automatic wait_replay_done(int limit, input string what);
     int waited;
     waited = 0;
-    while (replay_queue.size() > 0 || active_replay != null) begin
+    while (replay_queue.size() > 0 || !replay_idle()) begin
       @(negedge clk_core);
       waited++;
       if (waited > limit) begin
@@ -1690,6 +1708,13 @@ module ragwort_dis_tb;
       end
     end
   endtask
+
+  // Payload bursts of the next replay of a slot, as offsets into its host data
+  function automatic void set_replay_split(int s, int count, int ends[3]);
+    replay_split_count[s] = count;
+    for (int k = 0; k < 3; k++)
+      replay_split[s][k] = ends[k];
+  endfunction
 
   function automatic void push_request(bit op, int s);
     rtx_request_t request;
@@ -1813,9 +1838,7 @@ module ragwort_dis_tb;
     request_ready_pct = request_ready;
   endfunction
 
-  // ---------------------------------------------------------------------
   // Runs
-  // ---------------------------------------------------------------------
 
   task automatic run_workload();
     int interval;
@@ -1850,6 +1873,7 @@ module ragwort_dis_tb;
     task_model tasks[3];
     int largest;
     int lengths[3] = '{1024, 1020, 1024};
+    string marker_case[3] = '{"no marker", "a marker at byte 0 of the BHS", "a marker at byte 4 of the BHS"};
     bring_up();
     reg_write(REG_MARKER_INT, 32'd1080);
     configure_conn(4, 1024, 1, 1, 1);
@@ -1875,11 +1899,9 @@ module ragwort_dis_tb;
       if (replay_latencies.size() != 1) begin
         fail("replay latency: no measurement");
       end else begin
-        $display("replay of PDU %0d (%s): %0d cycles", i,
-                 i == 0 ? "no marker" : (i == 1 ? "marker at byte 0" : "marker at byte 4"), replay_latencies[0]);
+        $display("replay of PDU %0d (%s): %0d cycles", i, marker_case[i], replay_latencies[0]);
         if (replay_latencies[0] != 5)
-          fail($sformatf("replay latency %0d cycles with %s, must be exactly 5", replay_latencies[0],
-                         i == 0 ? "no marker" : (i == 1 ? "a marker at byte 0" : "a marker at byte 4")));
+          fail($sformatf("replay latency %0d cycles with %s, must be exactly 5", replay_latencies[0], marker_case[i]));
         if (replay_latencies[0] > largest)
           largest = replay_latencies[0];
       end
@@ -2092,8 +2114,7 @@ module ragwort_dis_tb;
     live_task = start_task(2, 1, 4096, ends, 0);
     ends = '{1500};
     other_task = start_task(5, 0, 1500, ends, 0);
-    replay_split[replayed.slot] = '{1000, 2048};
-    replay_split_set[replayed.slot] = 1;
+    set_replay_split(replayed.slot, 2, '{1000, 2048, 0});
     replay_bursts_allowed = 1;
     queue_burst(live_task, 0);
     wait_settled(4000, "live burst 1");
@@ -2114,8 +2135,7 @@ module ragwort_dis_tb;
 
     // Same again with the replay header between two live bursts of one PDU
     live_task = start_task(2, 1, 1024, '{512, 1024}, 0);
-    replay_split[replayed.slot] = '{8, 1000, 2048};
-    replay_split_set[replayed.slot] = 1;
+    set_replay_split(replayed.slot, 3, '{8, 1000, 2048});
     replay_bursts_allowed = 2;
     queue_burst(live_task, 0);
     wait_settled(4000, "live burst 1 of the second PDU");
@@ -2166,8 +2186,7 @@ module ragwort_dis_tb;
     reg_check(REG_SLOTS_BUSY, 32'hFFFF_FFFF, " with every slot unacknowledged");
 
     // A replay runs with the live burst stalled
-    replay_split[model.pdus[4].slot] = '{256, 512};
-    replay_split_set[model.pdus[4].slot] = 1;
+    set_replay_split(model.pdus[4].slot, 2, '{256, 512, 0});
     push_request(0, model.pdus[4].slot);
     wait_replay_done(4000, "replay with every slot busy");
     if (stalled.sent_lanes != 0)
@@ -2287,14 +2306,13 @@ module ragwort_dis_tb;
     release_all();
 
     // Random requests with back-pressure everywhere
-    irq_uncertain = 1;
     set_streams(70, 10, 10, 60);
     auto_release = 1;
     release_delay_min = 0;
     release_delay_max = 200;
     replay_permille = 12;
     replay_random_split = 1;
-    for (int i = 0; i < 14; i++) begin
+    for (int i = 0; i < 24; i++) begin
       int ends[$];
       int length;
       length = 8 * random.range(40, 400);
@@ -2427,7 +2445,7 @@ module ragwort_dis_tb;
     mbist_idle();
     core_cycles(10);
 
-    // Leave the test; inputs are ignored from here
+    // Leave the test, after which its inputs are ignored
     @(negedge clk_core);
     mbist_en = 1'b0;
     core_cycles(2);
@@ -2631,12 +2649,11 @@ module ragwort_dis_tb;
     replay_permille = 2;
     replay_random_split = 1;
     tcp_model_on = 1;
-    irq_uncertain = 1;
     set_enable(1);
 
-    for (int phase = 0; phase < 2; phase++) begin
+    for (int phase = 0; phase < 3; phase++) begin
       phase_tasks = 0;
-      while (phase_tasks < 18) begin
+      while (phase_tasks < 24) begin
         int c;
         int length;
         int ends[$];
@@ -2651,29 +2668,30 @@ module ragwort_dis_tb;
         void'(start_task(c, dif, length, ends, 0));
         phase_tasks++;
       end
-      // Interleave the bursts of different connections at random
+      // Interleave the bursts of different connections at random, each
+      // connection's tasks in order
       begin
-        task_model per_conn[NUM_CONN][$];
-        int next_burst[NUM_CONN];
-        int remaining;
-        remaining = 0;
+        task_model waiting[$];
+        int next_burst[$];
         for (int i = model.tasks.size() - phase_tasks; i < model.tasks.size(); i++) begin
-          per_conn[model.tasks[i].conn].push_back(model.tasks[i]);
-          remaining += model.tasks[i].burst_end.size();
+          waiting.push_back(model.tasks[i]);
+          next_burst.push_back(0);
         end
-        for (int c = 0; c < NUM_CONN; c++)
-          next_burst[c] = 0;
-        while (remaining > 0) begin
-          int c;
-          c = random.range(0, NUM_CONN - 1);
-          if (per_conn[c].size() == 0)
+        while (waiting.size() > 0) begin
+          int pick;
+          bit first_of_conn;
+          pick = random.range(0, waiting.size() - 1);
+          first_of_conn = 1;
+          for (int j = 0; j < pick; j++)
+            if (waiting[j].conn == waiting[pick].conn)
+              first_of_conn = 0;
+          if (!first_of_conn)
             continue;
-          queue_burst(per_conn[c][0], next_burst[c]);
-          next_burst[c]++;
-          remaining--;
-          if (next_burst[c] == per_conn[c][0].burst_end.size()) begin
-            void'(per_conn[c].pop_front());
-            next_burst[c] = 0;
+          queue_burst(waiting[pick], next_burst[pick]);
+          next_burst[pick] = next_burst[pick] + 1;
+          if (next_burst[pick] == waiting[pick].burst_end.size()) begin
+            waiting.delete(pick);
+            next_burst.delete(pick);
           end
         end
       end
@@ -2684,9 +2702,10 @@ module ragwort_dis_tb;
         core_cycles(200);
         set_enable(1);
       end
-      wait_quiet(200000, $sformatf("mixed phase %0d", phase));
-      if (phase == 0) begin
-        // New settings for the second phase
+      wait_quiet(400000, $sformatf("mixed phase %0d", phase));
+      check_counters($sformatf(" after mixed phase %0d", phase));
+      if (phase < 2) begin
+        // New settings for the next phase
         foreach (conns[i]) begin
           int c;
           c = conns[i];
@@ -2702,9 +2721,7 @@ module ragwort_dis_tb;
     check_counters(" at the end of the mixed run");
   endtask
 
-  // ---------------------------------------------------------------------
   // Main
-  // ---------------------------------------------------------------------
 
   task automatic init_bench();
     errors = 0;

@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Builds the testbench with Verilator and runs every test on RTL.
-#   tb/run.sh                  all runs
-#   tb/run.sh suspend mixed    named runs only
+# Builds the testbench with Verilator and runs it on RTL, every test or the tests named
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -26,6 +24,7 @@ runs=(
   "+test=registers"
   "+test=mixed +seed=1"
   "+test=mixed +seed=2"
+  "+test=mixed +seed=3"
 )
 if [ $# -gt 0 ]; then
   runs=()
@@ -66,10 +65,10 @@ for plusargs in "${runs[@]}"; do
   name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g')
   log="$out/$name.log"
   start=$(date +%s.%N)
-  # shellcheck disable=SC2086
   timeout 60 "$out/obj/ragwort_dis_tb" $plusargs +period_ns=7.5 > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(tail -n 1 "$log")
+  # Verilator's own closing lines start with "- "
+  last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     verdict=PASS
   else
