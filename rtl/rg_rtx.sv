@@ -250,13 +250,12 @@ module rg_rtx
   assign start = pop_start | (fast_start & slot_complete);
 
   // Queue movement
+  // Each place's shift is its own reduction over the places below it, so the
+  // gap search is a tree of OR gates rather than a 32-stage ripple.
   always_comb begin
-    logic gap;
-    gap = pop_start;
     for (int slot = 0; slot < NUM_SLOTS; slot++) begin
       queue_keep[slot] = queue_valid[slot] & ~(queue_remove & queue_match[slot]);
-      gap = gap | ~queue_valid[slot];
-      queue_shift[slot] = gap;
+      queue_shift[slot] = pop_start | ((~queue_valid & NUM_SLOTS'((64'd2 << slot) - 64'd1)) != '0);
     end
     queue_keep[0] = queue_keep[0] & ~pop_start;
   end
@@ -454,14 +453,41 @@ module rg_rtx
       end
     end
 
-    free_found = 1'b0;
-    free_slot = '0;
-    for (int slot = NUM_SLOTS - 1; slot >= 0; slot--) begin
-      if (!busy_next[slot]) begin
-        free_found = 1'b1;
-        free_slot = SLOT_W'(slot);
+  end
+
+  // Free slot offer
+  // The offer looks at the registered table and this cycle's take only, so a
+  // slot freed now is offered one cycle later. The search is two levels of
+  // eight-way priority, which keeps it off the release and output paths.
+  logic [NUM_SLOTS-1:0] offer_free;
+  logic [3:0]           group_free;
+  logic [3:0][2:0]      group_first;
+  logic [1:0]           group_pick;
+
+  always_comb begin
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      offer_free[slot] = ~busy[slot] & ~(slot_take & (slot_id == SLOT_W'(slot)));
+    end
+
+    for (int group = 0; group < 4; group++) begin
+      group_free[group] = offer_free[group*8 +: 8] != '0;
+      group_first[group] = '0;
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        if (offer_free[group*8 + bit_index]) begin
+          group_first[group] = 3'(bit_index);
+        end
       end
     end
+
+    group_pick = '0;
+    for (int group = 3; group >= 0; group--) begin
+      if (group_free[group]) begin
+        group_pick = 2'(group);
+      end
+    end
+
+    free_found = group_free != '0;
+    free_slot = {group_pick, group_first[group_pick]};
   end
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin

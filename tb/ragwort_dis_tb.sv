@@ -225,7 +225,6 @@ module ragwort_dis_tb;
   int replay_split_count[NUM_SLOTS];
   int replay_queue[$];
   replay_run active_replay;
-  longint last_replay_end;
 
   // Output checker
   lane_stream live[NUM_CONN];
@@ -327,6 +326,9 @@ module ragwort_dis_tb;
   bit ahb_prev_ready;
   bit irq_previous;
   int fab_since_reset;
+  int fab_reset_edges;
+  longint ahb_settle;
+  int ahb_last_waits;
   int core_reset_edges;
 
   // Errors
@@ -365,8 +367,13 @@ module ragwort_dis_tb;
       core_reset_edges <= 0;
   end
 
-  always @(posedge clk_fab)
+  always @(posedge clk_fab) begin
     fab_cycle <= fab_cycle + 1;
+    if (!rst_fab_n)
+      fab_reset_edges <= fab_reset_edges + 1;
+    else
+      fab_reset_edges <= 0;
+  end
 
   // Watchdog
   initial begin
@@ -551,8 +558,6 @@ module ragwort_dis_tb;
     taken.delete();
     for (int k = 0; k < count; k++) begin
       lane_t lane;
-      bit must;
-      bit may;
       if (expected.lanes.size() == 0) begin
         fail($sformatf("%s: %s has lane %0d past the end of the expected stream", source, word, k));
         return 0;
@@ -560,33 +565,21 @@ module ragwort_dis_tb;
       lane = expected.lanes.pop_front();
       taken.push_back(lane);
       if (data[32 * k +: 32] != lane.data) begin
-        fail($sformatf("%s: %s lane %0d is %08h, expected %08h (%s)", source, word, k,
-                       data[32 * k +: 32], lane.data, lane_name(lane)));
+        fail($sformatf("%s: %s lane %0d is %08h, expected %08h (%s)", source, word, k, data[32 * k +: 32], lane.data,
+                       lane_name(lane)));
         return 0;
       end
-      must = (lane.cut == CUT_MUST) || (lane.cut == CUT_UNLESS_CUT && expected.opt_open != 0);
-      may = must || lane.cut == CUT_MAY;
-      if (lane.cut == CUT_UNLESS_CUT)
-        expected.opt_open = 0;
-      if (k < count - 1) begin
-        if (must) begin
-          fail($sformatf("%s: %s runs on past the end of a chunk after %s", source, word, lane_name(lane)));
-          return 0;
-        end
-        if (lane.cut == CUT_MAY)
-          expected.opt_open = 1;
-      end else begin
-        if (last && !may) begin
-          fail($sformatf("%s: %s ends a chunk after %s, where no chunk may end", source, word,
-                         lane_name(lane)));
-          return 0;
-        end
-        if (!last && must) begin
-          fail($sformatf("%s: %s has no tlast after %s", source, word, lane_name(lane)));
-          return 0;
-        end
-        if (lane.cut == CUT_MAY)
-          expected.opt_open = last ? 0 : 1;
+      if (k < count - 1 && lane.cut) begin
+        fail($sformatf("%s: %s runs on past the end of a chunk after %s", source, word, lane_name(lane)));
+        return 0;
+      end
+      if (k == count - 1 && last && !lane.cut) begin
+        fail($sformatf("%s: %s ends a chunk after %s, where no chunk may end", source, word, lane_name(lane)));
+        return 0;
+      end
+      if (k == count - 1 && !last && lane.cut) begin
+        fail($sformatf("%s: %s has no tlast after %s", source, word, lane_name(lane)));
+        return 0;
       end
     end
     return 1;
@@ -638,7 +631,6 @@ module ragwort_dis_tb;
       slot_replays[s] = 0;
       replay_split_count[s] = 0;
       p.slot = s;
-      p.first_cycle = edge_cycle;
       pdu_start_cycles.push_back(edge_cycle);
     end
     if (tcp_tuser[4:0] != 5'(p.slot))
@@ -666,7 +658,6 @@ module ragwort_dis_tb;
     if (taken[taken.size() - 1].pdu_last) begin
       int s;
       s = p.slot;
-      p.last_cycle = edge_cycle;
       pdus_done++;
       pdus_checked++;
       slot_done_cycle[s] = edge_cycle;
@@ -694,14 +685,12 @@ module ragwort_dis_tb;
     r.slot = s;
     r.pdu = p;
     r.stream = new();
-    r.stream.opt_open = 0;
     r.accepted = 0;
     r.sent_lanes = 0;
     r.requested = 0;
     r.request_seen = 0;
     r.present_cycle = present;
     r.header_cycle = -1;
-    r.request_cycle = -1;
     r.payload_ends.delete();
     if (replay_split_count[s] > 0) begin
       for (int k = 0; k < replay_split_count[s]; k++)
@@ -734,7 +723,6 @@ module ragwort_dis_tb;
     end
     slot_done_cycle[s] = edge_cycle;
     active_replay = null;
-    last_replay_end = edge_cycle;
   endfunction
 
   function automatic void replay_word(longint edge_cycle, int lane_count);
@@ -927,7 +915,6 @@ module ragwort_dis_tb;
         fail($sformatf("host_replay_req for slot %0d with no replay waiting for payload", host_replay_req_slot));
       end else begin
         r.request_seen = 1;
-        r.request_cycle = cycle;
         if (cycle <= r.present_cycle)
           fail($sformatf("replay of slot %0d: fetch request raised before the cycle after its header chunk started",
                          r.slot));
@@ -1144,6 +1131,8 @@ module ragwort_dis_tb;
     if (run_started) begin
       if (!rst_fab_n) begin
         fab_since_reset = 0;
+        if (fab_reset_edges >= 2 && !ahb_hreadyout)
+          fail("ahb_hreadyout low during the fabric reset");
       end else begin
         fab_since_reset++;
         if (fab_since_reset > 4) begin
@@ -1234,12 +1223,18 @@ module ragwort_dis_tb;
     if (trace)
       $display("trace fab %0d: %s %03h size %0d: %s %08h after %0d wait states", fab_cycle, write ? "write" : "read",
                address, size, error ? "ERROR" : "OKAY", write ? wdata : rdata, waits);
+    ahb_last_waits = waits;
     if (address == REG_FAB_STATUS && size == 3'd2 && waits != 0)
       fail($sformatf("FAB_STATUS access took %0d wait states", waits));
+    if (!error && trans[1] && size == 3'd2 && address[1:0] == 2'b00 && core_register(address)) begin
+      if (fab_cycle >= ahb_settle && waits != 6)
+        fail($sformatf("access to %s took %0d wait states, not 6", register_name(address), waits));
+      if (waits > 12)
+        fail($sformatf("access to %s took %0d wait states after a reset, more than 12", register_name(address), waits));
+    end
   endtask
 
   // An access left running while the scenario goes on
-  bit [31:0] background_value;
   bit background_error;
   bit background_aborted;
   bit background_done;
@@ -1252,7 +1247,6 @@ module ragwort_dis_tb;
         bit error;
         bit aborted;
         ahb_access(write, address, 3'd2, wdata, value, error, aborted);
-        background_value = value;
         background_error = error;
         background_aborted = aborted;
         background_done = 1;
@@ -1784,7 +1778,6 @@ module ragwort_dis_tb;
   function automatic void core_reset_lost();
     for (int c = 0; c < NUM_CONN; c++) begin
       live[c] = new();
-      live[c].opt_open = 0;
     end
     chunk_open = 0;
     clear_slots();
@@ -1825,6 +1818,7 @@ module ragwort_dis_tb;
     @(posedge clk_fab);
     #1.0;
     rst_fab_n = 1'b1;
+    ahb_settle = fab_cycle + 30;
     fab_cycles(6);
     reg_check(REG_ID, ID_VALUE, " after reset");
     reg_write(REG_FAB_STATUS, 32'h1);
@@ -1919,6 +1913,7 @@ module ragwort_dis_tb;
     bit [31:0] probe;
     bit probe_error;
     bit probe_aborted;
+    longint release_cycle;
     int waited;
     bring_up();
     reg_write(REG_MARKER_INT, 32'd260);
@@ -1975,13 +1970,18 @@ module ragwort_dis_tb;
       end
     join_none
     #0.4;
+    release_cycle = fab_cycle;
+    ahb_settle = fab_cycle + 30;
     ahb_access(1, reg_max_cmdsn(3), 3'd2, 32'h1234_5678, probe, probe_error, probe_aborted, 1);
     if (probe_aborted)
       fail("core reset: the access in the first cycle after the reset never completed");
     $display("access in the first fabric cycle after the core reset: %s", probe_error ? "ERROR" : "OKAY");
     if (!probe_error)
       register_written(reg_max_cmdsn(3), 32'h1234_5678);
-    fab_cycles(8);
+
+    // Core registers answer again within ten fabric cycles
+    while (fab_cycle < release_cycle + 10)
+      @(negedge clk_fab);
 
     // Firmware restart
     check_all_registers(" after the core reset");
@@ -2005,6 +2005,21 @@ module ragwort_dis_tb;
     wait_quiet(40000, "traffic after the core reset");
     check_counters(" after the restart");
     check_all_registers(" after the restart");
+
+    // A core reset shorter than a fabric cycle still leaves its mark
+    reg_write(REG_FAB_STATUS, 32'h1);
+    @(posedge clk_core);
+    #1.0;
+    rst_core_n = 1'b0;
+    core_reset_lost();
+    #3.0;
+    rst_core_n = 1'b1;
+    ahb_settle = fab_cycle + 30;
+    fab_cycles(14);
+    reg_check(REG_FAB_STATUS, 32'h1, " after a short core reset");
+    core_reset_seen_model = 1;
+    check_all_registers(" after a short core reset");
+    check_counters(" after a short core reset");
   endtask
 
   task automatic run_fabric_reset();
@@ -2051,15 +2066,18 @@ module ragwort_dis_tb;
     if (output_words_during_fab_reset == words_before)
       fail("fabric reset: the core sent nothing while the fabric was in reset");
 
-    // Release, with an access in the first fabric cycle after it
+    // Release, with an access in the first fabric cycle after it, which the
+    // slave does not see yet, and one at the third edge, which it serves
     @(negedge clk_fab);
     #0.2;
     rst_fab_n = 1'b1;
+    ahb_settle = fab_cycle + 30;
     #0.2;
     ahb_access(0, reg_max_cmdsn(5), 3'd2, 32'd0, value, error, aborted, 1);
-    if (aborted || error || value != model.conns[5].max_cmdsn)
-      fail($sformatf("fabric reset: first access after the reset gave %s %08h, expected OKAY %08h",
-                     aborted ? "nothing" : (error ? "ERROR" : "OKAY"), value, model.conns[5].max_cmdsn));
+    if (aborted || error || value != 0 || ahb_last_waits != 0)
+      fail($sformatf("fabric reset: read in the first cycle after the reset gave %s %08h after %0d wait states, expected OKAY 0 with none",
+                     aborted ? "nothing" : (error ? "ERROR" : "OKAY"), value, ahb_last_waits));
+    check_register(reg_max_cmdsn(5), " at the third edge after the fabric reset");
     reg_read(reg_max_cmdsn(7), value);
     if (value != old_value && value != new_value)
       fail($sformatf("fabric reset: MAX_CMDSN[7] reads %08h, neither the old %08h nor the written %08h", value,
@@ -2080,12 +2098,13 @@ module ragwort_dis_tb;
     @(negedge clk_fab);
     #0.2;
     rst_fab_n = 1'b1;
+    ahb_settle = fab_cycle + 30;
     #0.2;
     ahb_access(1, reg_exp_cmdsn(6), 3'd2, 32'hA5C3_0F96, value, error, aborted, 1);
-    if (aborted || error)
-      fail("fabric reset: first write after the second reset was not served");
-    else
-      register_written(reg_exp_cmdsn(6), 32'hA5C3_0F96);
+    if (aborted || error || ahb_last_waits != 0)
+      fail("fabric reset: write in the first cycle after the second reset did not end with OKAY and no wait state");
+    check_register(reg_exp_cmdsn(6), " after a write the slave could not see");
+    reg_write(reg_exp_cmdsn(6), 32'hA5C3_0F96);
     check_all_registers(" after the second fabric reset");
     wait_quiet(60000, "traffic across the fabric resets");
     check_counters(" after the fabric resets");
@@ -2445,12 +2464,36 @@ module ragwort_dis_tb;
     mbist_idle();
     core_cycles(10);
 
-    // Leave the test, after which its inputs are ignored
+    // Leave straight after a read, which still completes, and the inputs are
+    // then ignored
+    mbist_access(0, 1, 7'b000_0001, 8'h11, 64'd0, 64'd0);
     @(negedge clk_core);
     mbist_en = 1'b0;
+    mbist_wen = 1'b0;
+    mbist_ren = 1'b0;
     core_cycles(2);
     mbist_access(1, 1, 7'b111_1111, 8'hFF, 64'd0, 64'hFFFF_FFFF_FFFF_FFFF);
     mbist_idle();
+    core_cycles(10);
+
+    // Enter again: accesses at the first two edges with mbist_en high are not
+    // performed, so the read data stays
+    @(negedge clk_core);
+    mbist_en = 1'b1;
+    mbist_sel = 7'b000_1000;
+    mbist_addr = 8'h42;
+    mbist_ren = 1'b1;
+    @(negedge clk_core);
+    mbist_addr = 8'h40;
+    @(negedge clk_core);
+    mbist_ren = 1'b0;
+    core_cycles(3);
+    mbist_access(1, 0, 7'b010_0000, 8'h77, pattern(5, 8'h77, 4), 64'hFFFF_FFFF_FFFF_FFFF);
+    mbist_access(0, 1, 7'b010_0000, 8'h77, 64'd0, 64'd0);
+    mbist_idle();
+    core_cycles(8);
+    @(negedge clk_core);
+    mbist_en = 1'b0;
     core_cycles(10);
     mbist_current_valid = 0;
     mbist_active = 0;
@@ -2594,6 +2637,8 @@ module ragwort_dis_tb;
       replay_host_queue.push_back(b);
     end
     wait_quiet(2000, "stray payload");
+    if (strays_accepted != 2)
+      fail($sformatf("%0d stray payload words accepted, 2 were sent", strays_accepted));
     fab_cycles(16);
     check_counters(" after a stray payload word");
     reg_write(REG_IRQ_STATUS, 32'h2);
@@ -2747,10 +2792,8 @@ module ragwort_dis_tb;
     core_reset_seen_model = 0;
     core_access_count = 0;
     clear_slots();
-    last_replay_end = 0;
     for (int c = 0; c < NUM_CONN; c++) begin
       live[c] = new();
-      live[c].opt_open = 0;
     end
     chunk_open = 0;
     chunk_tid = 0;
@@ -2800,6 +2843,9 @@ module ragwort_dis_tb;
     ahb_prev_resp = 0;
     ahb_prev_ready = 1;
     fab_since_reset = 0;
+    fab_reset_edges = 0;
+    ahb_settle = 0;
+    ahb_last_waits = 0;
 
     rst_core_n = 1'b0;
     rst_fab_n = 1'b0;

@@ -119,12 +119,6 @@ package ragwort_model_pkg;
     LANE_MARKER
   } lane_kind_e;
 
-  // Chunk ends after a lane
-  localparam int CUT_NONE = 0;
-  localparam int CUT_MUST = 1;
-  localparam int CUT_MAY = 2;
-  localparam int CUT_UNLESS_CUT = 3;
-
   // One 4-byte lane of a connection stream, first byte in bits 7:0. The need
   // field counts the host bytes that must have been accepted before the lane
   // can leave: task bytes for a live lane, PDU payload bytes for a replay.
@@ -138,7 +132,7 @@ package ragwort_model_pkg;
     bit bhs_first;
     bit header_last;
     bit pdu_last;
-    int cut;
+    bit cut;
     int burst;
   } lane_t;
 
@@ -209,8 +203,6 @@ package ragwort_model_pkg;
     int header_lanes;
     int sent_lanes;
     int slot;
-    longint first_cycle;
-    longint last_cycle;
   endclass
 
   class conn_model;
@@ -291,31 +283,32 @@ package ragwort_model_pkg;
     return {value[7:0], value[15:8], value[23:16], value[31:24]};
   endfunction
 
-  // Chunk ends for one PDU, given where the host bursts that feed it end
-  // (offsets into the PDU's host data). A burst that ends on a sector end
-  // inside a PDU may leave the tuple to this chunk or to the next one.
+  // Chunk ends for one PDU: after its header when asked, where a host burst
+  // that feeds it ends (offsets into the task's host data) and at its end. A
+  // burst that completes a sector takes the sector's tuple into its chunk.
   function automatic void apply_cuts(ref lane_t lanes[$], input int burst_ends[$], input bit header_cut,
                                      input bit dif, input int pdu_host_end);
-    int open_tuple;
-    open_tuple = 0;
+    bit tuple_pending;
+    int tuple_lanes;
+    tuple_pending = 0;
+    tuple_lanes = 0;
     foreach (lanes[i]) begin
-      lanes[i].cut = CUT_NONE;
-      if (lanes[i].pdu_last || (header_cut && lanes[i].header_last))
-        lanes[i].cut = CUT_MUST;
-      if (lanes[i].kind == LANE_TUPLE && open_tuple == 2) begin
-        open_tuple = 0;
-        lanes[i].cut = CUT_UNLESS_CUT;
-      end else if (lanes[i].kind == LANE_TUPLE && open_tuple == 1) begin
-        open_tuple = 2;
+      lanes[i].cut = lanes[i].pdu_last || (header_cut && lanes[i].header_last);
+      if (lanes[i].kind == LANE_TUPLE && tuple_pending) begin
+        tuple_lanes++;
+        if (tuple_lanes == 2) begin
+          lanes[i].cut = 1;
+          tuple_pending = 0;
+        end
       end
       if (lanes[i].kind == LANE_DATA && lanes[i].host_end != pdu_host_end) begin
         foreach (burst_ends[k]) begin
           if (burst_ends[k] == lanes[i].host_end) begin
             if (dif && (lanes[i].host_end % SECTOR_BYTES) == 0) begin
-              lanes[i].cut = CUT_MAY;
-              open_tuple = 1;
+              tuple_pending = 1;
+              tuple_lanes = 0;
             end else begin
-              lanes[i].cut = CUT_MUST;
+              lanes[i].cut = 1;
             end
           end
         end
@@ -498,7 +491,7 @@ package ragwort_model_pkg;
         lane.header_last = (j == p.header_lanes - 1);
         lane.pdu_last = (j == lanes - 1);
         lane.host_end = -1;
-        lane.cut = CUT_NONE;
+        lane.cut = 0;
         segment_offset = 4 * (j - p.header_lanes);
         if (j < 12) begin
           lane.kind = LANE_BHS;
@@ -668,11 +661,9 @@ package ragwort_model_pkg;
     return failures;
   endfunction
 
-  // Expected lanes of one stream, and whether a chunk may still end at a
-  // tuple after a burst that ended on a sector end
+  // Expected lanes of one stream
   class lane_stream;
     lane_t lanes[$];
-    int opt_open;
   endclass
 
   // One replay as the TCP engine sees it, from its header chunk to its end
@@ -687,7 +678,6 @@ package ragwort_model_pkg;
     bit request_seen;
     longint present_cycle;
     longint header_cycle;
-    longint request_cycle;
   endclass
 
 endpackage
