@@ -61,7 +61,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=replay_latency",
@@ -72,7 +72,9 @@
       "+test=rtx_stress",
       "+test=mbist",
       "+test=registers",
-      "+test=mixed"
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -649,8 +649,8 @@ An access writes every selected macro, and reads the lowest selected one.
 edge E. The macro performs the access two cycles later, and read data is on
 ``mbist_dout`` after edge E + 4, where it stays until the next read. Writes and
 reads may be issued in consecutive cycles. An access is performed only when
-``mbist_en`` was also high at the two edges before E, so the first three
-cycles after ``mbist_en`` rises carry no access. While ``mbist_en`` is low the
+``mbist_en`` was also high at the edge before E, so an access sampled at the
+first edge with ``mbist_en`` high is dropped. While ``mbist_en`` is low the
 test inputs are ignored. On exit, ``A_BIST_EN`` falls two cycles after
 ``mbist_en`` is first sampled low, so the last access completes, and the
 functional enables and the clearing pulse follow one cycle later.

@@ -83,7 +83,6 @@ type
   end;
 
 var
-  request : request_t;
   slots : array [bank_t] of array [index_t] of slot_entry_t;
   queue : queue_t;
   write_queue : write_queue_t;
@@ -168,11 +167,11 @@ begin
 end;
 
 -- A replay starts in this cycle, so a live chunk may not.
-function replay_starts() : boolean;
+function replay_starts(r : request_t) : boolean;
 begin
   return replay_may_start()
     & (queue.count > 0
-       | (request.valid & request.op = REPLAY & !head_in_bank(request.slot.bank)));
+       | (r.valid & r.op = REPLAY & !head_in_bank(r.slot.bank)));
 end;
 
 -- slot table updates
@@ -223,18 +222,18 @@ begin
   r.valid := false;
 end;
 
--- One call is one clock edge. The arguments are the inputs of the cycle: the
--- request on rtx_* accepted at the edge, the segmenter's slot allocation or
--- record write, the live source starting or ending a chunk, and the replay
--- payload reaching a sector end or its last word. Every block reads the
--- state from before the edge, as registers would.
-procedure clock(has_request : boolean; op : request_op_t; request_slot : slot_t;
+-- One call is one clock cycle and the edge that ends it. The arguments are
+-- the inputs of the cycle: the east-edge request register (loaded at E0, the
+-- edge that starts the cycle), the segmenter's slot allocation or record
+-- write, the live source starting or ending a chunk, and the replay payload
+-- reaching a sector end or its last word. Every block reads the state from
+-- before the edge, as registers would.
+procedure clock(old_request : request_t;
                 has_segmenter : boolean; segmenter_op : segmenter_op_t;
                 segmenter_slot : slot_t;
                 live_toggle : boolean; payload_step : boolean);
 var old_slots : array [bank_t] of array [index_t] of slot_entry_t;
     old_engine : engine_t;
-    old_request : request_t;
     issue : read_t;
     issue_slot : slot_t;
     start : boolean;
@@ -247,13 +246,21 @@ var old_slots : array [bank_t] of array [index_t] of slot_entry_t;
 begin
   old_slots := slots;
   old_engine := engine;
-  old_request := request;
   clear_read(issue);
   undefine issue_slot;
   start := false;
   speculative := false;
   landed := false;
   replay_claim := header_in_flight();
+
+  -- latency is counted from E0 for a replay that meets no contention
+  if old_request.valid & old_request.op = REPLAY & queue.count = 0
+     & engine.phase = IDLE & !live_busy & !replay_claim
+     & !write_in_bank(old_request.slot.bank)
+     & state_of(old_request.slot) = COMPLETE & !pending_of(old_request.slot) then
+    latency_running := true;
+    latency := 0;
+  end;
 
   -- replay start, from the queue or straight from the request register
   if old_engine.phase = IDLE & !live_busy & !replay_claim then
@@ -459,22 +466,6 @@ begin
   read_data := read_address;
   read_address := issue;
 
-  -- next request; rtx_ready is high every cycle
-  if has_request then
-    request.valid := true;
-    request.op := op;
-    request.slot := request_slot;
-    if op = REPLAY & queue.count = 0 & engine.phase = IDLE & !live_busy
-       & !header_in_flight() & !write_in_bank(request_slot.bank)
-       & state_of(request_slot) = COMPLETE & !pending_of(request_slot) then
-      latency_running := true;
-      latency := 0;
-    end;
-  else
-    request.valid := false;
-    undefine request.op;
-    undefine request.slot;
-  end;
   if !latency_running then
     latency := 0;
   end;
@@ -482,9 +473,6 @@ end;
 
 startstate
 begin
-  request.valid := false;
-  undefine request.op;
-  undefine request.slot;
   for b : bank_t do
     for i : index_t do
       slots[b][i].state := FREE;
@@ -514,11 +502,11 @@ end;
 
 -- cycle inputs
 
-function inputs_allowed(live_toggle : boolean; payload_step : boolean) : boolean;
+-- Leave out inputs that change nothing, so that each successor is made once.
+function inputs_allowed(r : request_t; live_toggle : boolean; payload_step : boolean) : boolean;
 begin
-  -- leave out inputs that change nothing, so each successor is made once
   return (payload_step -> (engine.phase = PAYLOAD_PHASE & !header_in_flight()))
-    & (live_toggle -> (live_busy | (!header_in_flight() & !replay_starts())));
+    & (live_toggle -> (live_busy | (!header_in_flight() & !replay_starts(r))));
 end;
 
 function segmenter_allowed(op : segmenter_op_t; b : bank_t; i : index_t) : boolean;
@@ -532,60 +520,71 @@ begin
   end;
 end;
 
+function no_request() : request_t;
+var r : request_t;
+begin
+  undefine r;
+  r.valid := false;
+  return r;
+end;
+
+function make_request(op : request_op_t; b : bank_t; i : index_t) : request_t;
+var r : request_t;
+begin
+  r.valid := true;
+  r.op := op;
+  r.slot.bank := b;
+  r.slot.index := i;
+  return r;
+end;
+
+-- rtx_ready is high every cycle, so any request may sit in the register
 ruleset live_toggle : boolean; payload_step : boolean do
 
   rule "cycle"
-    inputs_allowed(live_toggle, payload_step)
+    inputs_allowed(no_request(), live_toggle, payload_step)
   ==>
   var none : slot_t;
   begin
     undefine none;
-    clock(false, REPLAY, none, false, ALLOCATE, none, live_toggle, payload_step);
+    clock(no_request(), false, ALLOCATE, none, live_toggle, payload_step);
   end;
 
   ruleset op : request_op_t; rb : bank_t; ri : index_t do
     rule "cycle with a request"
-      inputs_allowed(live_toggle, payload_step)
+      inputs_allowed(make_request(op, rb, ri), live_toggle, payload_step)
     ==>
-    var r : slot_t;
-        none : slot_t;
+    var none : slot_t;
     begin
-      r.bank := rb;
-      r.index := ri;
       undefine none;
-      clock(true, op, r, false, ALLOCATE, none, live_toggle, payload_step);
+      clock(make_request(op, rb, ri), false, ALLOCATE, none, live_toggle, payload_step);
     end;
   end;
 
   ruleset segmenter_op : segmenter_op_t; tb : bank_t; ti : index_t do
     rule "cycle with a segmenter action"
-      inputs_allowed(live_toggle, payload_step)
+      inputs_allowed(no_request(), live_toggle, payload_step)
       & segmenter_allowed(segmenter_op, tb, ti)
     ==>
     var t : slot_t;
-        none : slot_t;
     begin
       t.bank := tb;
       t.index := ti;
-      undefine none;
-      clock(false, REPLAY, none, true, segmenter_op, t, live_toggle, payload_step);
+      clock(no_request(), true, segmenter_op, t, live_toggle, payload_step);
     end;
   end;
 
   ruleset op : request_op_t; rb : bank_t; ri : index_t;
           segmenter_op : segmenter_op_t; tb : bank_t; ti : index_t do
     rule "cycle with a request and a segmenter action"
-      inputs_allowed(live_toggle, payload_step)
+      inputs_allowed(make_request(op, rb, ri), live_toggle, payload_step)
       & segmenter_allowed(segmenter_op, tb, ti)
     ==>
-    var r : slot_t;
-        t : slot_t;
+    var t : slot_t;
     begin
-      r.bank := rb;
-      r.index := ri;
       t.bank := tb;
       t.index := ti;
-      clock(true, op, r, true, segmenter_op, t, live_toggle, payload_step);
+      clock(make_request(op, rb, ri), true, segmenter_op, t, live_toggle, payload_step);
     end;
   end;
 end;
@@ -636,4 +635,4 @@ cover "live chunk waits for a replay header"
   !live_busy & header_in_flight();
 
 liveness "the pipeline can drain"
-  queue.count = 0 & write_queue.count = 0 & engine.phase = IDLE & !request.valid;
+  queue.count = 0 & write_queue.count = 0 & engine.phase = IDLE;

@@ -141,9 +141,10 @@ module rg_frm
     assign mark_restart[conn] = mb_clear | cfg_conn_write[conn];
     assign mark_load[conn] = mark_restart[conn] | (live_push & (lv_conn == CONN_W'(conn)));
 
+    // Open during reset, as the count resets to a non-zero value
     rg_clock_gate u_gate (
       .clk     (clk_core),
-      .en      (mark_load[conn]),
+      .en      (mark_load[conn] | ~rst_core_sync_n),
       .scan_en (scan_en),
       .gclk    (mark_clk[conn])
     );

@@ -181,9 +181,11 @@ module rg_regs_core
     assign exp_write[c] = conn_write & (conn_index == CONN_W'(c)) & (request_address[1:0] == CONN_EXP_CMDSN);
     assign max_write[c] = conn_write & (conn_index == CONN_W'(c)) & (request_address[1:0] == CONN_MAX_CMDSN);
 
+    // The gate stays open during reset, so the non-zero reset value also
+    // loads where a simulation starts with the reset already low.
     rg_clock_gate u_cfg_gate (
       .clk     (clk_core),
-      .en      (cfg_write[c]),
+      .en      (cfg_write[c] | ~rst_core_sync_n),
       .scan_en (scan_en),
       .gclk    (cfg_clock)
     );

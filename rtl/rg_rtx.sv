@@ -671,7 +671,7 @@ module rg_rtx
           item_push = item_room;
           item_in.bank = 1'b1;
           item_in.pdu_last = last_tuple & ~replay_dd;
-          item_in.chunk_last = tuple_chunk_end | (last_tuple & ~replay_dd);
+          item_in.chunk_last = (tuple_chunk_end & ~(last_tuple & replay_dd)) | (last_tuple & ~replay_dd);
         end else if (insert_ddigest) begin
           item_push = item_room;
           item_in.bank = 1'b1;

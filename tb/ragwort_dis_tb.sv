@@ -1386,9 +1386,13 @@ module ragwort_dis_tb;
                               input string context_text);
     bit [31:0] value;
     bit [31:0] expected;
+    // Both sides of && are evaluated here in Verilator, so the model is asked
+    // apart.
     expected = given;
-    if (model_value && !expected_register(address, expected))
-      fail($sformatf("no expectation for %03h", address));
+    if (model_value) begin
+      if (!expected_register(address, expected))
+        fail($sformatf("no expectation for %03h", address));
+    end
     server_read(address, value);
     if (value != expected)
       fail($sformatf("%s reads %08h, expected %08h%s", register_name(address), value, expected, context_text));
@@ -2364,6 +2368,9 @@ module ragwort_dis_tb;
     mbist_ren = read;
     mbist_din = data;
     mbist_bm = mask;
+    if (trace)
+      $display("trace %0d: mbist %s%s sel %07b address %02h data %016h mask %016h%s", cycle + 1, write ? "write " : "",
+               read ? "read" : "", sel, address, data, mask, mbist_en ? "" : " while mbist_en is low");
     if (!mbist_en)
       return;
     if (write) begin
@@ -2476,7 +2483,7 @@ module ragwort_dis_tb;
     mbist_idle();
     core_cycles(10);
 
-    // Enter again: accesses at the first two edges with mbist_en high are not
+    // Enter again: the access at the first edge with mbist_en high is not
     // performed, so the read data stays
     @(negedge clk_core);
     mbist_en = 1'b1;
@@ -2484,9 +2491,8 @@ module ragwort_dis_tb;
     mbist_addr = 8'h42;
     mbist_ren = 1'b1;
     @(negedge clk_core);
-    mbist_addr = 8'h40;
-    @(negedge clk_core);
     mbist_ren = 1'b0;
+    @(negedge clk_core);
     core_cycles(3);
     mbist_access(1, 0, 7'b010_0000, 8'h77, pattern(5, 8'h77, 4), 64'hFFFF_FFFF_FFFF_FFFF);
     mbist_access(0, 1, 7'b010_0000, 8'h77, 64'd0, 64'd0);
@@ -2847,8 +2853,10 @@ module ragwort_dis_tb;
     ahb_settle = 0;
     ahb_last_waits = 0;
 
-    rst_core_n = 1'b0;
-    rst_fab_n = 1'b0;
+    // The resets start high and fall in bring_up, so that flops behind closed
+    // clock gates see an edge on their asynchronous reset.
+    rst_core_n = 1'b1;
+    rst_fab_n = 1'b1;
     cmd_valid = 1'b0;
     cmd_data = 0;
     host_tvalid = 1'b0;
