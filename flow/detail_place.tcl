@@ -9,6 +9,11 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# Setup repair on the placed wires, before legalization, so that the placed
+# timing judges the logic and not the missing buffers on long nets
+repair_timing -setup -skip_pin_swap -repair_tns 100
+global_connect
+
 # Legal placement
 detailed_placement
 optimize_mirroring

@@ -12,9 +12,17 @@ const
   LATENCY : 5;
   WAIT_BOUND : 8;
 
+  -- Each switch puts back a rule that the model showed to be wrong. The
+  -- Makefile sets them one at a time and expects a counterexample.
+  FREE_AT_LAST_BYTE : false;
+  LANDING_MISSES_RELEASE : false;
+  END_MISSES_RELEASE : false;
+  FIRST_READ_ALWAYS_WINS : false;
+  QUEUE_AFTER_RELEASE : false;
+
 type
-  -- slot s lives in bank s mod 4; banks, and slots within a bank, are
-  -- interchangeable, so both are scalarsets
+  -- Slot s lives in bank s mod 4, here two banks of two slots. Banks, and
+  -- slots within a bank, are interchangeable, so both are scalarsets.
   bank_t : scalarset(BANK_COUNT);
   index_t : scalarset(SLOTS_PER_BANK);
   slot_t : record
@@ -95,7 +103,8 @@ var
   output_first : boolean;
   live_busy : boolean;
   latency_running : boolean;
-  latency : 0..LATENCY;
+  latency_target : LATENCY..LATENCY+1;
+  latency : 0..LATENCY+1;
 
 -- helpers on the current state
 
@@ -166,12 +175,12 @@ begin
   return engine.phase = IDLE & !live_busy & !header_in_flight();
 end;
 
--- A replay starts in this cycle, so a live chunk may not.
-function replay_starts(r : request_t) : boolean;
+-- A replay header chunk goes before a live chunk at a chunk boundary, and
+-- that includes a replay still in the request register.
+function live_held_off(r : request_t) : boolean;
 begin
-  return replay_may_start()
-    & (queue.count > 0
-       | (r.valid & r.op = REPLAY & !head_in_bank(r.slot.bank)));
+  return header_in_flight()
+    | (replay_may_start() & (queue.count > 0 | (r.valid & r.op = REPLAY)));
 end;
 
 -- slot table updates
@@ -242,6 +251,7 @@ var old_slots : array [bank_t] of array [index_t] of slot_entry_t;
     head : write_t;
     landed : boolean;
     replay_claim : boolean;
+    live_blocked : boolean;
     new_source : source_t;
 begin
   old_slots := slots;
@@ -252,14 +262,21 @@ begin
   speculative := false;
   landed := false;
   replay_claim := header_in_flight();
+  live_blocked := live_held_off(old_request);
 
-  -- latency is counted from E0 for a replay that meets no contention
+  -- Latency is counted from E0 for a replay that meets no other replay and
+  -- no live chunk. The first read yields to a waiting write for its bank,
+  -- which costs one cycle.
   if old_request.valid & old_request.op = REPLAY & queue.count = 0
      & engine.phase = IDLE & !live_busy & !replay_claim
-     & !write_in_bank(old_request.slot.bank)
      & state_of(old_request.slot) = COMPLETE & !pending_of(old_request.slot) then
     latency_running := true;
     latency := 0;
+    if head_in_bank(old_request.slot.bank) & !FIRST_READ_ALWAYS_WINS then
+      latency_target := LATENCY + 1;
+    else
+      latency_target := LATENCY;
+    end;
   end;
 
   -- replay start, from the queue or straight from the request register
@@ -274,7 +291,7 @@ begin
                   & !old_slots[issue_slot.bank][issue_slot.index].release_pending
                   & !releasing(old_request, issue_slot);
     elsif old_request.valid & old_request.op = REPLAY
-          & !head_in_bank(old_request.slot.bank) then
+          & (FIRST_READ_ALWAYS_WINS | !head_in_bank(old_request.slot.bank)) then
       -- The first read leaves before the slot check result is known, to
       -- keep the table lookup out of the east edge to bank address path.
       -- It yields to a waiting record write, or a run of replay requests
@@ -349,7 +366,7 @@ begin
     if old_request.op = REPLAY then
       if start & speculative then
         -- taken by the start above, or dropped by its slot check
-      elsif old.state != COMPLETE | old.release_pending then
+      elsif old.state != COMPLETE | (old.release_pending & !QUEUE_AFTER_RELEASE) then
         -- dropped and reported
       elsif slots[s.bank][s.index].queued then
         -- merged
@@ -366,7 +383,8 @@ begin
         -- cycle no longer holds the slot, and a pending bit set now would
         -- never be cleared.
         remove(s);
-        if replaying(s) then
+        if replaying(s)
+           | (END_MISSES_RELEASE & old_engine.phase != IDLE & old_engine.slot = s) then
           slots[s.bank][s.index].release_pending := true;
         else
           free_slot(s);
@@ -401,7 +419,7 @@ begin
       if head.last
          & old_slots[head.slot.bank][head.slot.index].state = WRITTEN then
         if old_slots[head.slot.bank][head.slot.index].release_pending
-           | releasing(old_request, head.slot) then
+           | (!LANDING_MISSES_RELEASE & releasing(old_request, head.slot)) then
           free_slot(head.slot);
         else
           slots[head.slot.bank][head.slot.index].state := COMPLETE;
@@ -424,17 +442,21 @@ begin
       write_queue.entry[write_queue.count].last := old_slots[t.bank][t.index].writes = 1;
       write_queue.count := write_queue.count + 1;
       slots[t.bank][t.index].writes := old_slots[t.bank][t.index].writes + 1;
+      if FREE_AT_LAST_BYTE & old_slots[t.bank][t.index].writes = 1
+         & old_slots[t.bank][t.index].release_pending then
+        free_slot(t);
+      end;
     end;
     end;
   end;
 
   -- output register; tcp_tready is held high, so it empties every edge
   if output_source = REPLAY_HEADER & output_first & latency_running then
-    assert latency + 1 = LATENCY "uncontended replay latency is not 5 cycles";
+    assert latency + 1 = latency_target "replay latency is not 5 cycles (6 behind a write)";
     latency_running := false;
   end;
   if latency_running then
-    assert latency + 1 < LATENCY "uncontended replay latency above 5 cycles";
+    assert latency + 1 < latency_target "replay latency above 5 cycles (6 behind a write)";
     latency := latency + 1;
   end;
 
@@ -450,7 +472,7 @@ begin
     new_source := REPLAY_HEADER;
     output_first := read_data.first;
   end;
-  if !live_busy & live_toggle & !start & !replay_claim then
+  if !live_busy & live_toggle & !live_blocked then
     assert new_source = NO_SOURCE "live and replay words meet in the output register";
     new_source := LIVE;
   end;
@@ -468,6 +490,7 @@ begin
 
   if !latency_running then
     latency := 0;
+    latency_target := LATENCY;
   end;
 end;
 
@@ -497,6 +520,7 @@ begin
   output_first := false;
   live_busy := false;
   latency_running := false;
+  latency_target := LATENCY;
   latency := 0;
 end;
 
@@ -506,7 +530,7 @@ end;
 function inputs_allowed(r : request_t; live_toggle : boolean; payload_step : boolean) : boolean;
 begin
   return (payload_step -> (engine.phase = PAYLOAD_PHASE & !header_in_flight()))
-    & (live_toggle -> (live_busy | (!header_in_flight() & !replay_starts(r))));
+    & (live_toggle -> (live_busy | !live_held_off(r)));
 end;
 
 function segmenter_allowed(op : segmenter_op_t; b : bank_t; i : index_t) : boolean;
@@ -619,8 +643,13 @@ invariant "a free slot has no record write in flight"
     p < write_queue.count -> state_of(write_queue.entry[p].slot) = WRITTEN
   end;
 
-cover "uncontended replay reaches the output"
-  output_source = REPLAY_HEADER & output_first & latency_running;
+cover "uncontended replay reaches the output in 5 cycles"
+  output_source = REPLAY_HEADER & output_first & latency_running
+  & latency_target = LATENCY;
+
+cover "replay behind a record write reaches the output in 6 cycles"
+  output_source = REPLAY_HEADER & output_first & latency_running
+  & latency_target = LATENCY + 1;
 
 cover "record write waits behind a replay read"
   head_wait > 0;

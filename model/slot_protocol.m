@@ -6,10 +6,13 @@ const
   PDU_COUNT : 5;
   HEADER_AHEAD : 2;
   CHANNEL_DEPTH : 2;
+
+  -- The request register takes one request a cycle and never holds one
+  -- back, so one place on the rtx channel is enough.
   REQUEST_DEPTH : 1;
 
-  -- Variants that must fail, used by the Makefile to show that the checks
-  -- still catch the hazards they were written for.
+  -- Each switch puts back a behaviour that the model showed to be wrong.
+  -- The Makefile sets them one at a time and expects a counterexample.
   STALE_RELEASES : false;
   SHARED_HOST_STREAM : false;
   FETCH_ON_ACCEPT : false;
@@ -53,8 +56,8 @@ type
 
   queue_t : record
     count : 0..SLOT_COUNT;
-    slot : array [0..SLOT_COUNT-1] of slot_t;
-    meant : array [0..SLOT_COUNT-1] of pdu_t;
+    slot : array [position_t] of slot_t;
+    meant : array [position_t] of pdu_t;
   end;
 
   engine_t : record
@@ -577,12 +580,12 @@ invariant "a slot the TCP engine holds belongs to the PDU it saw"
     tcp[s].held -> (slots[s].state != FREE & slots[s].pdu = tcp[s].seen)
   end;
 
-invariant "the replay stream holds only the running replay's payload"
+invariant "the replay stream holds only payload of the running replay"
   (host_replay.count > 0 -> (engine.busy & host_replay.entry[0].slot = engine.slot
                              & host_replay.entry[0].pdu = engine.pdu))
   & host_replay.count + fetch.count <= 1;
 
-invariant "shared stream holds only the running replay's payload"
+invariant "the shared stream holds only payload of the running replay"
   forall i : 0..CHANNEL_DEPTH-1 do
     (i < host_live.count & host_live.entry[i].kind = PAYLOAD)
     -> (engine.busy & host_live.entry[i].slot = engine.slot)

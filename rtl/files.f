@@ -20,6 +20,7 @@ rtl/rg_frm.sv
 rtl/rg_rtx.sv
 rtl/rg_rbuf.sv
 rtl/rg_regs_fab.sv
+rtl/rg_event_counter.sv
 rtl/rg_regs_core.sv
 rtl/rg_regs.sv
 rtl/rg_mbist.sv

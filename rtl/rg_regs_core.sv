@@ -125,6 +125,50 @@ module rg_regs_core
   assign global_index = request_address[5:0];
   assign conn_index = request_address[5:2];
 
+  // Event pulses
+  // The pulses come from the far side of the block, so they are registered
+  // here before they start the 32-bit counters' carry chains.
+  logic pdu_done_q;
+  logic replay_done_q;
+  logic replay_drop_q;
+  logic replay_stray_q;
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      pdu_done_q <= 1'b0;
+      replay_done_q <= 1'b0;
+      replay_drop_q <= 1'b0;
+      replay_stray_q <= 1'b0;
+    end else begin
+      pdu_done_q <= ev_pdu_done;
+      replay_done_q <= ev_replay_done;
+      replay_drop_q <= ev_replay_drop;
+      replay_stray_q <= ev_replay_stray;
+    end
+  end
+
+  // Counters
+  rg_event_counter u_pdu_count (
+    .clk_core        (clk_core),
+    .rst_core_sync_n (rst_core_sync_n),
+    .event_in        (pdu_done_q),
+    .count           (pdu_count_q)
+  );
+
+  rg_event_counter u_replay_count (
+    .clk_core        (clk_core),
+    .rst_core_sync_n (rst_core_sync_n),
+    .event_in        (replay_done_q),
+    .count           (replay_count_q)
+  );
+
+  rg_event_counter u_drop_count (
+    .clk_core        (clk_core),
+    .rst_core_sync_n (rst_core_sync_n),
+    .event_in        (replay_drop_q),
+    .count           (drop_count_q)
+  );
+
   // Global registers
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
@@ -133,9 +177,6 @@ module rg_regs_core
       irq_enable_q <= '0;
       cfg_max_burst <= 24'h04_0000;
       marker_int_q <= 14'h0800;
-      pdu_count_q <= '0;
-      replay_count_q <= '0;
-      drop_count_q <= '0;
       irq_pending <= 1'b0;
       run <= 1'b0;
     end else begin
@@ -154,11 +195,8 @@ module rg_regs_core
 
       // An event in the cycle of a write-1-to-clear still sets its bit
       irq_status_q <= (irq_status_q & ~(global_write && global_index == ADDR_IRQ_STATUS ? request_wdata[1:0] : 2'b00))
-                      | {ev_replay_stray, ev_replay_drop};
+                      | {replay_stray_q, replay_drop_q};
 
-      pdu_count_q <= pdu_count_q + 32'(ev_pdu_done);
-      replay_count_q <= replay_count_q + 32'(ev_replay_done);
-      drop_count_q <= drop_count_q + 32'(ev_replay_drop);
 
       irq_pending <= (irq_status_q & irq_enable_q) != '0;
       run <= enable_q & ~mb_active;

@@ -184,14 +184,20 @@ module rg_rtx
   assign release_done = busy & written & sent & release_pending;
   assign st_slots_busy = busy;
 
-  // Replay queue, one place per slot, oldest at position 0. Entries move
-  // down one place per cycle into any gap, and new ones enter at the top.
+  // Replay queue, one place per slot, packed from position 0 (the oldest).
+  // A pop moves every entry down one place, a removal moves the entries above
+  // the removed one, and a new entry goes in just above the last. The places
+  // to move are found by comparing each place with a binary index, so no
+  // search runs along the queue.
   logic [NUM_SLOTS-1:0]             queue_valid;
   logic [NUM_SLOTS-1:0][SLOT_W-1:0] queue_slot;
   logic [NUM_SLOTS-1:0]             queue_match;
-  logic [NUM_SLOTS-1:0]             queue_keep;
   logic [NUM_SLOTS-1:0]             queue_shift;
   logic                             queue_empty;
+  logic [SLOT_W:0]                  queue_count;
+  logic [SLOT_W:0]                  append_place;
+  logic [SLOT_W-1:0]                match_place;
+  logic                             remove_hit;
 
   // Replay engine state
   phase_t            phase;
@@ -226,14 +232,16 @@ module rg_rtx
     end
   end
 
-  assign queue_empty = queue_valid == '0;
+  assign queue_empty = ~queue_valid[0];
   assign request_replay = request_valid & ~request_op;
   assign request_release = request_valid & request_op;
 
   // The first read of a replay leaves straight from the request register when
   // nothing waits, and the slot check below decides whether it goes on.
   assign fast_start = request_replay & ~replay_active & queue_empty & run;
-  assign pop_start = ~replay_active & queue_valid[0] & run;
+  // A pop waits for a cycle with no removal, so the queue moves by at most
+  // one place per cycle.
+  assign pop_start = ~replay_active & queue_valid[0] & run & ~remove_hit;
   assign start_slot = pop_start ? queue_slot[0] : request_slot;
 
   assign slot_busy = busy[request_slot];
@@ -250,37 +258,52 @@ module rg_rtx
   assign start = pop_start | (fast_start & slot_complete);
 
   // Queue movement
-  // Each place's shift is its own reduction over the places below it, so the
-  // gap search is a tree of OR gates rather than a 32-stage ripple.
+  // Queue movement
+  assign remove_hit = queue_remove & (queue_match != '0);
+
+  always_comb begin
+    match_place = '0;
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      if (queue_match[slot]) begin
+        match_place = match_place | SLOT_W'(slot);
+      end
+    end
+  end
+
+  assign append_place = queue_count - {{SLOT_W{1'b0}}, pop_start | remove_hit};
+
   always_comb begin
     for (int slot = 0; slot < NUM_SLOTS; slot++) begin
-      queue_keep[slot] = queue_valid[slot] & ~(queue_remove & queue_match[slot]);
-      queue_shift[slot] = pop_start | ((~queue_valid & NUM_SLOTS'((64'd2 << slot) - 64'd1)) != '0);
+      queue_shift[slot] = pop_start | (remove_hit & (SLOT_W'(slot) >= match_place));
     end
-    queue_keep[0] = queue_keep[0] & ~pop_start;
   end
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       queue_valid <= '0;
+      queue_count <= '0;
     end else if (mb_clear) begin
       queue_valid <= '0;
+      queue_count <= '0;
     end else begin
-      for (int slot = 0; slot < NUM_SLOTS - 1; slot++) begin
-        queue_valid[slot] <= queue_shift[slot] ? queue_keep[slot+1] : queue_keep[slot];
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+        if (replay_append && append_place == (SLOT_W+1)'(slot)) begin
+          queue_valid[slot] <= 1'b1;
+        end else if (queue_shift[slot]) begin
+          queue_valid[slot] <= (slot < NUM_SLOTS - 1) ? queue_valid[(slot+1) % NUM_SLOTS] : 1'b0;
+        end
       end
-      queue_valid[NUM_SLOTS-1] <= queue_shift[NUM_SLOTS-1] ? replay_append : queue_keep[NUM_SLOTS-1];
+      queue_count <= append_place + {{SLOT_W{1'b0}}, replay_append};
     end
   end
 
   always_ff @(posedge clk_core) begin
-    for (int slot = 0; slot < NUM_SLOTS - 1; slot++) begin
-      if (queue_shift[slot]) begin
-        queue_slot[slot] <= queue_slot[slot+1];
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      if (replay_append && append_place == (SLOT_W+1)'(slot)) begin
+        queue_slot[slot] <= request_slot;
+      end else if (queue_shift[slot] && slot < NUM_SLOTS - 1) begin
+        queue_slot[slot] <= queue_slot[(slot+1) % NUM_SLOTS];
       end
-    end
-    if (queue_shift[NUM_SLOTS-1]) begin
-      queue_slot[NUM_SLOTS-1] <= request_slot;
     end
   end
 
@@ -794,7 +817,7 @@ module rg_rtx
           if (start) begin
             phase <= PHASE_FETCH_READ;
             replay_slot <= start_slot;
-            replay_release <= pop_start & request_release & queue_match[0];
+            replay_release <= 1'b0;
             rb_sel <= 4'b0001 << start_slot[1:0];
             fetch_started <= 1'b0;
           end
@@ -958,7 +981,9 @@ module rg_rtx
   take_needs_offer: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
     slot_take |-> slot_avail);
   append_has_place: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
-    replay_append |-> queue_shift[NUM_SLOTS-1]);
+    replay_append |-> append_place < (SLOT_W+1)'(NUM_SLOTS));
+  queue_packed: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    queue_valid == NUM_SLOTS'((64'd1 << queue_count) - 64'd1));
   record_queue_bound: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
     record_push |-> record_count != 3'(QUEUE_DEPTH) || record_pop);
   item_queue_bound: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)

@@ -192,7 +192,9 @@ module rg_seg
   logic        conn_dd;
   logic [21:0] p1_host_left;
   logic [21:0] p1_wire_off;
-  logic [31:0] p1_ref;
+  logic [16:0] p1_ref_low;
+  logic [15:0] p1_ref_high;
+  logic [31:0] p2_ref;
   logic [10:0] p1_mrdsl;
   logic [21:0] p2_task_left;
   logic [10:0] p2_mrdsl;
@@ -345,7 +347,9 @@ module rg_seg
 
     p1_host_left <= tk_len_words - host_off;
     p1_wire_off <= host_off + (tk_dif ? {6'h0, host_off[21:6]} : 22'h0);
-    p1_ref <= tk_ref + {16'h0, host_off[21:6]};
+    p1_ref_low <= {1'b0, tk_ref[15:0]} + {1'b0, host_off[21:6]};
+    p1_ref_high <= tk_ref[31:16];
+    p2_ref <= {p1_ref_high + {15'h0, p1_ref_low[16]}, p1_ref_low[15:0]};
     p1_mrdsl <= mrdsl_capped;
 
     p2_task_left <= p1_host_left + (tk_dif ? {6'h0, p1_host_left[21:6]} : 22'h0);
@@ -379,7 +383,8 @@ module rg_seg
   assign plan_total = pl_dsl + 14'd48 + {11'h0, pl_hd, 2'b00} + {11'h0, pl_dd, 2'b00};
 
   assign hd_load = (emit_state == EMIT_PLAN) & (pdu_left == 11'h0) & (plan_wait == 2'd3);
-  assign resume = (emit_state == EMIT_PLAN) & (pdu_left != 11'h0) & (plan_wait != 2'd0);
+  // The reference tag takes two stages (p1, p2), so a resume waits two cycles
+  assign resume = (emit_state == EMIT_PLAN) & (pdu_left != 11'h0) & plan_wait[1];
   assign resume_left = {pdu_left, 3'b000}
                      - ((tk_half & (p1_host_left == {11'h0, pdu_left})) ? 14'd4 : 14'd0)
                      + (pdu_dd ? 14'd4 : 14'd0);
@@ -620,11 +625,11 @@ module rg_seg
       pdu_hd <= pl_hd;
       pdu_dd <= pl_dd;
       tuple_no <= 4'h0;
-      ck_ref <= p1_ref;
+      ck_ref <= p2_ref;
     end
 
     if (resume) begin
-      ck_ref <= p1_ref;
+      ck_ref <= p2_ref;
     end
 
     if (hd_load) begin
