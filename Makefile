@@ -8,7 +8,7 @@ all: test
 
 # README's test command: lock, design, bench and mutants
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(OUT)/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/test
 
 # quick bench runs outside the sign-off command
 bench:

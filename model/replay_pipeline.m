@@ -368,8 +368,8 @@ begin
         -- taken by the start above, or dropped by its slot check
       elsif old.state != COMPLETE | (old.release_pending & !QUEUE_AFTER_RELEASE) then
         -- dropped and reported
-      elsif slots[s.bank][s.index].queued then
-        -- merged
+      elsif old.queued then
+        -- merged, also with a replay that starts in this cycle
       else
         append(s);
       end;

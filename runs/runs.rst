@@ -1,0 +1,75 @@
+Runs
+====
+
+One row per run of the flow that decided something. Setup figures are at
+the slow corner (1.08 V, 125 C) with 5% derates and 3% uncertainty, on
+placement parasitics and ideal clocks. Hold is judged only after the clock
+tree, so it is not given before it. Area is the design area from OpenROAD,
+macros (608,572 um2) included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - 86149fd
+     - global route
+     - -2.003
+     - -95.1
+     - not judged
+     - 0
+     - not run
+     - about 1,220,000
+     - ``placement-closure.rst``
+   * - P2
+     - fa5cefe
+     - detailed placement
+     - -1.095
+     - -7.3
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - ``placement-closure.rst``
+   * - P3
+     - fa5cefe and the counter and reference tag changes of 7e8b5ce
+     - detailed placement
+     - -0.929
+     - -32.2
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - ``placement-closure.rst``
+   * - P4
+     - 7e8b5ce without the setup repair step
+     - detailed placement
+     - -1.188
+     - -268.1
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - ``placement-closure.rst``
+   * - P5
+     - 7e8b5ce
+     - global route
+     - +0.075
+     - 0.0
+     - not judged
+     - 0
+     - not run
+     - 1,324,265 (55%)
+     - ``placement-closure.rst``
+
+The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
+build folder gave the same results.

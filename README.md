@@ -29,7 +29,7 @@ Icarus Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and rumur for
 
     make test
 
-This runs `signoff run signoff/ragwort_dis.toml --only lock,design,bench,mutants`.
+This runs `signoff run signoff/ragwort_dis.toml --only lock,design,bench,coverage,mutants`.
 CI (`.ci/run`) runs it, then synthesis, floorplan and global placement,
 `signoff run --early` on the placed database, and the project's floorplan
 and memory-list checks.
