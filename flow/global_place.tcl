@@ -26,6 +26,40 @@ set_dft_config -max_chains 8 -max_length $chain_length -clock_mixing no_mix \
 execute_dft_plan
 tee -quiet -file $build_dir/reports/3_1_scan_chains.txt {report_dft_plan -verbose}
 
+# A chain must not end on a synchronizer's first stage, whose output may then
+# only feed the second stage. Where one does, it swaps places with the flop
+# before it, so the chain ends on that flop instead.
+set block [ord::get_db_block]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set last_net [$port getNet]
+    set last ""
+    foreach iterm [$last_net getITerms] {
+        if {[$iterm isOutputSignal]} { set last [$iterm getInst] }
+    }
+    if {$last eq "" || ![string match *stage1_q* [$last getName]]} continue
+
+    set last_in [$last findITerm SCD]
+    set prior_net [$last_in getNet]
+    set prior ""
+    foreach iterm [$prior_net getITerms] {
+        if {[$iterm isOutputSignal]} { set prior [$iterm getInst] }
+    }
+    if {$prior eq "" || [string match *stage1_q* [$prior getName]]} {
+        error "scan chain $chain ends on [$last getName] and cannot be reordered"
+    }
+    set prior_in [$prior findITerm SCD]
+    set chain_net [$prior_in getNet]
+
+    $last_in disconnect
+    $last_in connect $chain_net
+    $prior_in disconnect
+    $prior_in connect $last_net
+    $port disconnect
+    $port connect $prior_net
+    puts "scan chain $chain now ends on [$prior getName], not [$last getName]"
+}
+
 # Buffers and scan wiring added above join the supply nets
 global_connect
 

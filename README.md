@@ -6,39 +6,74 @@ adds CRC32C header and data digests and fixed-interval markers, and streams
 the result to the TCP offload engine. A retransmit buffer of four 256x64
 SRAM banks keeps the header, digests and tuples of every unacknowledged PDU,
 so a retransmission re-fetches only payload from the host. The block is one
-flat level, `ragwort_dis`, in IHP SG13G2 at 133 MHz, with seven SRAM macros.
+flat level, `ragwort_dis`, in IHP SG13G2 at 133 MHz, with seven SRAM macros
+and about 34,000 cells.
 
-The specification is in `doc/interface.rst` (ports and registers) and
-`doc/plan.rst` (structure, budgets, floorplan and clocking), with the review
-table in `doc/design_review.rst` and the protocol models in `doc/models.rst`.
+![Placed design, run P5](runs/placement.png)
+
+The specification is `doc/interface.rst` (ports, registers, behaviour) and
+`doc/plan.rst` (structure, budgets, floorplan, clocking). The review table is
+`doc/design_review.rst`, and the protocol models are described in
+`doc/models.rst`. Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, constraints and the flow
-through placement are in place. Routing, the full sign-off run and the
-frozen outline are still to come. The pending list is `signoff/pending`.
+The design is **not signed off**. RTL, testbench, constraints and the flow
+through placement and global route are done, and placed setup timing at the
+slow corner is met. The clock tree, routing, GDS and the full sign-off run
+are the next work, so every layout, timing and deck check of `signoff` is
+still open. Known design weaknesses are listed at the end.
+
+| Target | Measured | Where |
+|---|---|---|
+| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | placed setup WNS +0.075 ns, TNS 0 (ideal clocks, placement parasitics) | run P5, commit 7e8b5ce |
+| Hold at slow and fast, 50 ps uncertainty | not judged yet (no clock tree) | |
+| Fabric clock 50 MHz, asynchronous | placed, met | run P5 |
+| Scan shift at 25 MHz on both clocks, full scan, clock gating | 8 chains stitched (7 core, 1 fabric), clock gates with `scan_en` as test enable; shift timing not run yet | run P5 |
+| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | SDC held to them by `signoff --early`: sdc, constrained and exceptions pass | CI |
+| 3:2 outline from 52% utilization | trial outline 1,950 x 1,300 um die, 54.8% after placement; the RTL-freeze outline is not derived yet | run P5 |
+| Monitor keep-out, a tenth of the outline at 40% of the width | 504 um square at (780, 650) um; no row, cell or Metal1 to Metal3 shape inside | floorplan check, CI |
+| Signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, supply pins on TopMetal1 | floorplan check, CI |
+| Static IR drop within 3% per rail | not measured | |
+| No 512x64 instance | none in the synthesized netlist or the placed database | 512x64 check, CI |
+| One 8 KB PDU every 1,060 cycles | 1,054 cycles | bench `workload` |
+| Replay latency at most 5 cycles | 5 cycles, also with a marker at BHS byte 0 and 4 | bench `replay_latency` |
+| Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | `make test` |
+| Mutants 26 of 30, 14 of 20 in control | 90% and 80% | `make test` |
 
 ## Tools
 
-The project needs the installed `signoff` command (its sign-off), Yosys with
-`read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator,
-Icarus Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and rumur for
-`make model`.
+The project needs the installed `signoff` command, which is its sign-off,
+and Yosys with `read_slang`, OpenROAD with OpenROAD-flow-scripts
+(`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
+`$PDK_ROOT`. `make model` also needs rumur (Debian package `rumur`).
 
 ## Test
 
     make test
 
 This runs `signoff run signoff/ragwort_dis.toml --only lock,design,bench,coverage,mutants`.
-CI (`.ci/run`) runs it, then synthesis, floorplan and global placement,
-`signoff run --early` on the placed database, and the project's floorplan
-and memory-list checks.
+CI (`.ci/run`) runs it, then synthesis, floorplan and placement,
+`signoff run --early` on the placed database, and the project's floorplan and
+memory-list checks, each also shown failing on a bad case.
 
 | Target | What it does |
 |---|---|
-| `make test` | lock, design, bench and mutants through `signoff` |
-| `make bench` | the testbench runs in Verilator, outside `signoff` |
+| `make test` | lock, design, bench, coverage and mutants through `signoff` |
+| `make bench` | the twelve bench runs in Verilator, outside `signoff` |
 | `make model` | the Murphi models of the retransmit protocol and pipeline |
 | `make synth floorplan place dplace groute` | the flow, stage by stage, into `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
-| `make checks` | floorplan and 512x64 checks, each also shown failing on a bad case |
+| `make checks` | the floorplan and 512x64 checks, and their bad cases |
+
+## Open items
+
+- Clock tree, hold repair, routing, GDS, hand-off views and the full
+  sign-off run.
+- The outline for RTL freeze, from the measured cell area.
+- A replay of a PDU whose record is still being written is dropped and
+  reported, even when part of the PDU has already been sent. Replaying the
+  part already sent is not implemented.
+- A transfer on AHB-Lite in the first two `clk_fab` cycles after a fabric
+  reset is not seen, because the block releases its own reset through a
+  synchronizer. The specification states it, and firmware waits.
