@@ -392,8 +392,10 @@ Which free slot is taken is not specified: the slot is shown on ``tcp_tuser``.
 While no slot is free the segmenter stops before the next PDU's header, and
 ``host_tready`` stays low.
 
-A slot is free, written (the PDU is still being sent), complete, queued for
-replay or replaying. A request is a slot and an operation, accepted when
+A slot is free, written, complete, queued for replay or replaying. It is
+written from the PDU's header until its record is complete, which is when the
+PDU's last byte has been sent and the last word of its record has reached its
+bank, a few cycles later at most. A request is a slot and an operation, accepted when
 ``rtx_valid`` and ``rtx_ready`` are high at a rising edge. ``rtx_ready`` is high
 whenever the block is enabled, out of reset and not in memory test.
 
@@ -408,16 +410,25 @@ whenever the block is enabled, out of reset and not in memory test.
      - ignored
    * - written
      - dropped and reported as above
-     - the slot is freed when the PDU's last byte has been sent
+     - the slot is freed when its record is complete
    * - complete
      - queued
      - freed
    * - queued
-     - merged with the queued replay (one replay is sent)
-     - the queued replay is removed and the slot freed
+     - merged with the queued replay (one replay is sent), also in the
+       cycle in which that replay starts
+     - the queued replay is removed and the slot freed, also in the cycle
+       in which it would have started, so nothing is sent
    * - replaying
-     - queued again, to run after the current replay
-     - the slot is freed when the replay ends
+     - queued again, to run after the current replay, or dropped and
+       reported if a release is pending
+     - the slot is freed when the replay ends (at once if the replay ends
+       in the same cycle)
+
+The TCP engine sends one release for each PDU it has seen, and no request
+for that slot after the release until it has seen the slot's next PDU. A
+second release would free the next PDU's slot, which the block cannot tell
+from a correct release.
 
 Replays run one at a time, oldest request first. The slot check is made when
 the replay starts, so a replay queued for a slot that is freed before it
@@ -451,9 +462,10 @@ The latency of a replay is counted from the rising edge at which ``rtx_valid``
 and ``rtx_ready`` are both high for the replay (E0) to the rising edge at which
 the first word of its header chunk is transferred (``tcp_tvalid`` and
 ``tcp_tready`` high). It is exactly 5 cycles when the replay queue is empty,
-no replay is running, no chunk is being sent and the TCP engine holds
-``tcp_tready`` high. It is longer when a chunk is in flight (the replay waits
-for its end), or when a replay runs already. The first word is a marker word
+no replay is running, no chunk is being sent, no record write waits for the
+slot's bank and the TCP engine holds ``tcp_tready`` high. With a record write
+waiting for that bank it is 6 cycles. It is longer when a chunk is in flight
+(the replay waits for its end), or when a replay runs already. The first word is a marker word
 when a marker falls at byte 0 of the BHS.
 
 Arbitration at the output
@@ -658,8 +670,10 @@ functional enables and the clearing pulse follow one cycle later.
 Where requests meet
 -------------------
 
-- Replay against a record write on one bank: the replay read wins the bank.
-  The record write waits in the write queue, and a write to a slot being
+- Replay against a record write on one bank: a replay's first read yields
+  to a record write waiting for that bank, and every later read of the replay
+  wins the bank. A record write therefore waits at most for the reads of one
+  header chunk, however the TCP engine behaves. A write to a slot being
   replayed cannot happen, since that slot is complete.
 - Replay against release on one slot: as in the slot table above. A release
   and a replay of one slot in consecutive requests leave the slot free and

@@ -164,9 +164,14 @@ byte and the data segment length, and word 1 only the LUN, so a replay
 rebuilds both from words 7 and 24. Each live beat then writes at most one
 record word, and the bank needs no second write in a cycle.
 
-The banks are single-port. Record writes go through a four-entry write queue,
-and a replay read always wins its bank. A slot becomes complete when its last
-record write has reached the bank.
+The banks are single-port. Record writes go through a four-entry write queue.
+A replay's first read, issued straight from the request register, yields to a
+record write waiting for the same bank, and the replay then starts from the
+queue one cycle later. Every later replay read wins its bank. Without that
+exception a TCP engine repeating bad requests for one bank could hold a record
+write back for ever, as the pipeline model showed (``models.rst``). A slot
+becomes complete when its last byte has been sent and its last record write
+has reached the bank.
 
 Replay stages
 ~~~~~~~~~~~~~
@@ -307,7 +312,10 @@ Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
 Registers are fully scanned in 8 chains, split between the domains in
-proportion to their flops, and no chain mixes clocks. Clock gates are
+proportion to their flops, and no chain mixes clocks. The core has 6,447 of
+the 6,550 flops, so it gets seven chains of 921 and the fabric one chain of
+103. Chains are stitched by location after global placement, and none ends on
+a synchronizer's first stage, whose output must feed only the second stage. Clock gates are
 ``sg13g2_slgcp_1`` cells behind ``rg_clock_gate``, with ``scan_en`` on their test
 enable. They gate the per-connection state entries and the per-connection
 configuration registers. While ``scan_mode`` is 1 the macros are disabled and
@@ -415,30 +423,35 @@ every signal of the macros behind them.
      - south edge, east
      - MX, pins up into its channel
 
-Channels are 100 um. The two north rows leave 1,910 - 2 x 784.5 = 341 um of
-the core's width beside the macros, shared between three openings. We size
-each from its net count at about 2.5 usable tracks per um, on Metal2 and
-Metal4 together (their 0.48 um pitch gives 4.2 tracks per um, of which we
-count 60%).
+Channels are 100 um. The two north rows leave 1,909.4 - 2 x 784.5 = 340.5 um
+of the core's width beside the macros, shared between three openings. We size
+each from its net count in the synthesized netlist at 2.5 usable tracks per
+um, on Metal2 and Metal4 together (their 0.48 um pitch gives 4.2 tracks per
+um, of which we count 60%). The three need 277 um, and the spare 63 um is
+shared in proportion, which leaves each mouth about 3.1 tracks per um.
 
 .. list-table:: Channel mouths
    :header-rows: 1
 
    * - Opening
      - Nets
+     - Needed
      - Width
    * - west mouth of the task context channel (data in and out, address
        and control of both halves)
-     - about 270
-     - 120 um
+     - 268
+     - 107 um
+     - 131.5 um
    * - gap between the pairs (the pair's memory test bus, arriving on
        Metal4 over the keep-out)
-     - about 140
-     - 83 um
-   * - east mouth of bank 0's channel (data, mask, address, control and
-       its memory test bus)
-     - about 345
-     - 138 um
+     - 142
+     - 57 um
+     - 70.2 um
+   * - east mouth of bank 0's channel (its data, mask, address and
+       control)
+     - 283
+     - 113 um
+     - 138.7 um
 
 The west region holds the command and host ingress, the segmenter, the DIF
 unit and the digest engines. The 64-bit datapath runs east through the south

@@ -12,18 +12,18 @@ models := slot_protocol replay_pipeline
 
 # The message model ends in a state with only a self loop, so it looks for
 # states with no move at all. The cycle model always has a clock edge to
-# take, so it also counts a state whose every move leads back to itself.
+# take, so it also counts a state whose every move returns to it.
 deadlock_slot_protocol := stuck
 deadlock_replay_pipeline := stuttering
 
 # Each variant switches one rule back to the form that failed, and must fail
 # again with its own message.
-slot_protocol_variants := STALE_RELEASES SHARED_HOST_STREAM FETCH_ON_ACCEPT
+slot_protocol_variants := STALE_RELEASES ONE_HOST_STREAM FETCH_ON_ACCEPT
 replay_pipeline_variants := FREE_AT_LAST_BYTE LANDING_MISSES_RELEASE \
   END_MISSES_RELEASE FIRST_READ_ALWAYS_WINS QUEUE_AFTER_RELEASE
 
 expect_STALE_RELEASES := slot given away while a request for its old PDU is in flight
-expect_SHARED_HOST_STREAM := liveness property "every run can finish" violated
+expect_ONE_HOST_STREAM := liveness property "every run can finish" violated
 expect_FETCH_ON_ACCEPT := the replay stream holds only payload of the running replay
 expect_FREE_AT_LAST_BYTE := a free slot has no record write in flight
 expect_LANDING_MISSES_RELEASE := a release waits only for the last write or the running replay
@@ -89,7 +89,7 @@ $(variants): %: $(BUILD)/%.verifier
 	  echo "$@: expected a counterexample with '$(expect_$(lastword $(subst -, ,$@)))' (exit $$status)"; \
 	  exit 1; \
 	fi; \
-	echo "	counterexample: $(expect_$(lastword $(subst -, ,$@)))"
+	echo '	counterexample: $(expect_$(lastword $(subst -, ,$@)))'
 
 clean:
 	rm -rf $(BUILD)

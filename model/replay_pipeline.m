@@ -7,10 +7,10 @@ const
   SLOT_COUNT : 4;
   WRITE_DEPTH : 4;
   HEADER_AHEAD : 2;
-  HEADER_READS : 7;
+  HEADER_READS : 6;
   TUPLE_READS : 1;
   LATENCY : 5;
-  WAIT_BOUND : 8;
+  WAIT_BOUND : 7;
 
   -- Each switch puts back a rule that the model showed to be wrong. The
   -- Makefile sets them one at a time and expects a counterexample.
@@ -33,9 +33,10 @@ type
   depth_t : 0..WRITE_DEPTH;
   position_t : 0..SLOT_COUNT-1;
 
-  -- Record words as read: word 7, words 0 to 5, word 6, then a tuple. The
-  -- writes go in two groups, words 7 and 0 to 5 and the tuples first, and
-  -- word 6 (the digests) last, when the PDU's last byte leaves.
+  -- Record words as a replay reads them: word 7, then word 24 and words 2
+  -- to 5 (HEADER), word 6 with the digests, and a tuple during the payload.
+  -- The segmenter writes word 6 last, when the PDU's last byte leaves, and
+  -- all the others before it.
   word_t : enum { CONTEXT, HEADER, DIGEST, TUPLE };
   write_count_t : 0..2;
 
@@ -82,7 +83,8 @@ type
     tuples_left : 0..TUPLE_READS;
   end;
 
-  -- a replay read in the bank pipeline: address captured, then data registered
+  -- a replay read in the bank pipeline: address captured, data registered,
+  -- then the BHS word rebuilt from it
   read_t : record
     valid : boolean;
     discard : boolean;
@@ -98,6 +100,8 @@ var
   engine : engine_t;
   read_address : read_t;
   read_data : read_t;
+  rebuilt_valid : boolean;
+  rebuilt_first : boolean;
   context_valid : boolean;
   output_source : source_t;
   output_first : boolean;
@@ -142,6 +146,7 @@ begin
   return engine.phase = HEADER_PHASE
     | (read_address.valid & !read_address.discard & read_address.word != TUPLE)
     | (read_data.valid & !read_data.discard & read_data.word != TUPLE)
+    | rebuilt_valid
     | output_source = REPLAY_HEADER;
 end;
 
@@ -243,8 +248,8 @@ procedure clock(old_request : request_t;
                 live_toggle : boolean; payload_step : boolean);
 var old_slots : array [bank_t] of array [index_t] of slot_entry_t;
     old_engine : engine_t;
-    issue : read_t;
-    issue_slot : slot_t;
+    bank_read : read_t;
+    read_slot : slot_t;
     start : boolean;
     speculative : boolean;
     check_ok : boolean;
@@ -256,8 +261,8 @@ var old_slots : array [bank_t] of array [index_t] of slot_entry_t;
 begin
   old_slots := slots;
   old_engine := engine;
-  clear_read(issue);
-  undefine issue_slot;
+  clear_read(bank_read);
+  undefine read_slot;
   start := false;
   speculative := false;
   landed := false;
@@ -283,13 +288,13 @@ begin
   if old_engine.phase = IDLE & !live_busy & !replay_claim then
     if queue.count > 0 then
       start := true;
-      issue_slot := queue.slot[0];
-      remove(issue_slot);
+      read_slot := queue.slot[0];
+      remove(read_slot);
       -- A release in the request register wins over the start of the same
       -- slot's queued replay, whose first read is then discarded.
-      check_ok := old_slots[issue_slot.bank][issue_slot.index].state = COMPLETE
-                  & !old_slots[issue_slot.bank][issue_slot.index].release_pending
-                  & !releasing(old_request, issue_slot);
+      check_ok := old_slots[read_slot.bank][read_slot.index].state = COMPLETE
+                  & !old_slots[read_slot.bank][read_slot.index].release_pending
+                  & !releasing(old_request, read_slot);
     elsif old_request.valid & old_request.op = REPLAY
           & (FIRST_READ_ALWAYS_WINS | !head_in_bank(old_request.slot.bank)) then
       -- The first read leaves before the slot check result is known, to
@@ -298,20 +303,20 @@ begin
       -- for a free slot could hold that bank's writes off for ever.
       start := true;
       speculative := true;
-      issue_slot := old_request.slot;
-      check_ok := old_slots[issue_slot.bank][issue_slot.index].state = COMPLETE
-                  & !old_slots[issue_slot.bank][issue_slot.index].release_pending;
+      read_slot := old_request.slot;
+      check_ok := old_slots[read_slot.bank][read_slot.index].state = COMPLETE
+                  & !old_slots[read_slot.bank][read_slot.index].release_pending;
     end;
   end;
 
   if start then
-    issue.valid := true;
-    issue.discard := !check_ok;
-    issue.word := CONTEXT;
-    issue.first := false;
+    bank_read.valid := true;
+    bank_read.discard := !check_ok;
+    bank_read.word := CONTEXT;
+    bank_read.first := true;
     if check_ok then
       engine.phase := HEADER_PHASE;
-      engine.slot := issue_slot;
+      engine.slot := read_slot;
       engine.step := 1;
       engine.tuples_left := TUPLE_READS;
     else
@@ -321,15 +326,15 @@ begin
 
   -- header reads of the running replay
   if old_engine.phase = HEADER_PHASE then
-    issue.valid := true;
-    issue.discard := false;
-    issue_slot := old_engine.slot;
-    issue.first := old_engine.step = 1;
+    bank_read.valid := true;
+    bank_read.discard := false;
+    read_slot := old_engine.slot;
+    bank_read.first := false;
     if old_engine.step < HEADER_READS then
-      issue.word := HEADER;
+      bank_read.word := HEADER;
       engine.step := old_engine.step + 1;
     else
-      issue.word := DIGEST;
+      bank_read.word := DIGEST;
       engine.phase := PAYLOAD_PHASE;
       engine.step := 0;
     end;
@@ -338,11 +343,11 @@ begin
   -- payload: a tuple read at each sector end, then the end of the replay
   if old_engine.phase = PAYLOAD_PHASE & payload_step then
     if old_engine.tuples_left > 0 then
-      issue.valid := true;
-      issue.discard := false;
-      issue_slot := old_engine.slot;
-      issue.word := TUPLE;
-      issue.first := false;
+      bank_read.valid := true;
+      bank_read.discard := false;
+      read_slot := old_engine.slot;
+      bank_read.word := TUPLE;
+      bank_read.first := false;
       engine.tuples_left := old_engine.tuples_left - 1;
     else
       engine.phase := IDLE;
@@ -354,8 +359,8 @@ begin
     end;
   end;
 
-  if issue.valid & !issue.discard then
-    assert !write_pending(issue_slot, issue.word)
+  if bank_read.valid & !bank_read.discard then
+    assert !write_pending(read_slot, bank_read.word)
       "replay reads a record word that is still in the write queue";
   end;
 
@@ -398,7 +403,7 @@ begin
   -- write queue head goes to its bank unless the replay reads that bank
   if write_queue.count > 0 then
     head := write_queue.entry[0];
-    if issue.valid & issue_slot.bank = head.slot.bank then
+    if bank_read.valid & read_slot.bank = head.slot.bank then
       assert head_wait < WAIT_BOUND "record write waits too long for its bank";
       head_wait := head_wait + 1;
     else
@@ -428,7 +433,7 @@ begin
     end;
   end;
 
-  assert !(landed & issue.valid & issue_slot.bank = head.slot.bank)
+  assert !(landed & bank_read.valid & read_slot.bank = head.slot.bank)
     "a bank serves two accesses in one cycle";
 
   -- segmenter: slot allocation at header build, record writes in order
@@ -465,12 +470,11 @@ begin
   if live_busy & !live_toggle then
     new_source := LIVE;
   end;
-  if read_data.valid & !read_data.discard & read_data.word != TUPLE
-     & read_data.word != CONTEXT then
+  if rebuilt_valid then
     assert context_valid "header word without its word 7 context";
     assert new_source = NO_SOURCE "live and replay words meet in the output register";
     new_source := REPLAY_HEADER;
-    output_first := read_data.first;
+    output_first := rebuilt_first;
   end;
   if !live_busy & live_toggle & !live_blocked then
     assert new_source = NO_SOURCE "live and replay words meet in the output register";
@@ -479,14 +483,16 @@ begin
   output_source := new_source;
   live_busy := new_source = LIVE;
 
-  -- bank pipeline
+  -- bank pipeline; BHS word 0 is rebuilt from word 7
   if read_data.valid & !read_data.discard & read_data.word = CONTEXT then
     context_valid := true;
   elsif engine.phase = IDLE then
     context_valid := false;
   end;
+  rebuilt_valid := read_data.valid & !read_data.discard & read_data.word != TUPLE;
+  rebuilt_first := rebuilt_valid & read_data.first;
   read_data := read_address;
-  read_address := issue;
+  read_address := bank_read;
 
   if !latency_running then
     latency := 0;
@@ -515,6 +521,8 @@ begin
   engine.tuples_left := 0;
   clear_read(read_address);
   clear_read(read_data);
+  rebuilt_valid := false;
+  rebuilt_first := false;
   context_valid := false;
   output_source := NO_SOURCE;
   output_first := false;

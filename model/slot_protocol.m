@@ -14,7 +14,7 @@ const
   -- Each switch puts back a behaviour that the model showed to be wrong.
   -- The Makefile sets them one at a time and expects a counterexample.
   STALE_RELEASES : false;
-  SHARED_HOST_STREAM : false;
+  ONE_HOST_STREAM : false;
   FETCH_ON_ACCEPT : false;
 
 type
@@ -141,7 +141,7 @@ end;
 
 function payload_stream_ready() : boolean;
 begin
-  if SHARED_HOST_STREAM then
+  if ONE_HOST_STREAM then
     return room(host_live);
   else
     return room(host_replay);
@@ -263,7 +263,7 @@ var request : message_t;
 begin
   request := fetch.entry[0];
   pop(fetch);
-  if SHARED_HOST_STREAM then
+  if ONE_HOST_STREAM then
     push(host_live, PAYLOAD, request.slot, request.pdu);
   else
     push(host_replay, PAYLOAD, request.slot, request.pdu);
@@ -437,11 +437,11 @@ end;
 
 rule "controller sends the replay payload and ends the replay"
   engine.busy & room(output)
-  & (SHARED_HOST_STREAM -> head_is(host_live, PAYLOAD))
-  & (!SHARED_HOST_STREAM -> head_is(host_replay, PAYLOAD))
+  & (ONE_HOST_STREAM -> head_is(host_live, PAYLOAD))
+  & (!ONE_HOST_STREAM -> head_is(host_replay, PAYLOAD))
 ==>
 begin
-  if SHARED_HOST_STREAM then
+  if ONE_HOST_STREAM then
     finish_replay(host_live);
   else
     finish_replay(host_replay);
@@ -570,7 +570,7 @@ invariant "only complete slots are queued or replayed"
     & (slots[s].queued -> !slots[s].release_pending)
   end;
 
-invariant "a release waits only for the last byte or the running replay"
+invariant "a release waits only for the last record write or the running replay"
   forall s : slot_t do
     slots[s].release_pending -> (slots[s].state = WRITTEN | engine_on(s))
   end;
@@ -585,7 +585,7 @@ invariant "the replay stream holds only payload of the running replay"
                              & host_replay.entry[0].pdu = engine.pdu))
   & host_replay.count + fetch.count <= 1;
 
-invariant "the shared stream holds only payload of the running replay"
+invariant "the live stream holds no payload but the running replay's"
   forall i : 0..CHANNEL_DEPTH-1 do
     (i < host_live.count & host_live.entry[i].kind = PAYLOAD)
     -> (engine.busy & host_live.entry[i].slot = engine.slot)

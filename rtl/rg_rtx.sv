@@ -237,8 +237,13 @@ module rg_rtx
   assign request_release = request_valid & request_op;
 
   // The first read of a replay leaves straight from the request register when
-  // nothing waits, and the slot check below decides whether it goes on.
-  assign fast_start = request_replay & ~replay_active & queue_empty & run;
+  // nothing waits, and the slot check below decides whether it goes on. It
+  // yields to a record write waiting for the same bank, and the replay then
+  // starts from the queue a cycle later, so a stream of bad requests can never
+  // hold a record write back.
+  logic head_bank_busy;
+
+  assign fast_start = request_replay & ~replay_active & queue_empty & run & ~head_bank_busy;
   // A pop waits for a cycle with no removal, so the queue moves by at most
   // one place per cycle.
   assign pop_start = ~replay_active & queue_valid[0] & run & ~remove_hit;
@@ -246,7 +251,9 @@ module rg_rtx
 
   assign slot_busy = busy[request_slot];
   assign slot_complete = complete[request_slot];
-  assign slot_queued = (queue_match & ~{{(NUM_SLOTS-1){1'b0}}, pop_start}) != '0;
+  // A repeat of a replay that starts in this cycle merges with it, since the
+  // whole PDU still goes out after the request.
+  assign slot_queued = queue_match != '0;
   assign slot_replaying = (replay_active & (replay_slot == request_slot)) | (pop_start & queue_match[0]);
 
   assign free_now = request_release & slot_complete & ~slot_replaying;
@@ -373,6 +380,7 @@ module rg_rtx
 
   assign record_push = tap & (lv_kind != KIND_DATA | lv_pdu_last);
   assign record_head = record_entry[0];
+  assign head_bank_busy = (record_count != 3'd0) & record_head.write & (record_head.slot[1:0] == request_slot[1:0]);
   assign record_count_next = record_count + {2'b00, record_push} - {2'b00, record_pop};
   assign rec_room = record_count_next < 3'(QUEUE_DEPTH);
 
