@@ -5,8 +5,9 @@ The retransmit slots are the one place in the block where requests from
 three sides meet on common state. The segmenter takes and writes slots, the
 TCP engine replays and releases them, and the replay engine reads them back
 while record writes wait for the same single-port banks. We checked the slot
-protocol and the pipeline that carries it with two Murphi models before the
-RTL of ``u_rtx`` was written. Both live in ``model/`` and run with
+protocol and the pipeline that carries it with two Murphi models, written at
+the same time as the RTL of ``u_rtx`` rather than before it. The rules they
+settled were then carried into that RTL and into the specification. Both live in ``model/`` and run with
 ``make model`` (rumur, outside CI).
 
 The slot protocol as messages

@@ -110,7 +110,7 @@ var
   latency_target : LATENCY..LATENCY+1;
   latency : 0..LATENCY+1;
 
--- helpers on the current state
+-- functions on the current state
 
 function state_of(s : slot_t) : slot_state_t;
 begin
