@@ -140,3 +140,40 @@ testbench.
      - The restart sequence resets the host DMA engine's streams and the
        descriptor source before ENABLE is set.
      - bench ``core_reset``
+   * - M1
+     - A release of a written slot frees it at the PDU's last byte while its
+       last record write is still queued, so the old write marks the next
+       PDU in that slot complete.
+     - major
+     - A written slot is freed only when its record is complete.
+     - replay pipeline model (switch ``FREE_AT_LAST_BYTE``); bench
+       ``rtx_stress`` releases written slots
+   * - M2
+     - A release meets the landing of the slot's last record write, or the
+       end of its replay, and leaves a pending bit on a slot that nothing
+       frees.
+     - major
+     - A release applies to the slot as it stands after the edge.
+     - replay pipeline model (``LANDING_MISSES_RELEASE``,
+       ``END_MISSES_RELEASE``)
+   * - M3
+     - A release is accepted as the slot's queued replay starts, and the
+       engine replays a free slot.
+     - major
+     - The release wins, the queued replay is removed and nothing is sent.
+     - replay pipeline model; the RTL holds a pop back in a cycle with a
+       removal
+   * - M4
+     - A TCP engine repeating replays of free slots in one bank takes that
+       bank with every first read, and a record write waits for ever.
+     - major
+     - The first read yields to a record write waiting for its bank; the
+       replay then starts from the queue, with latency 6.
+     - replay pipeline model (``FIRST_READ_ALWAYS_WINS``); not yet a bench
+       case
+   * - M5
+     - A repeated release frees the slot's next PDU.
+     - major
+     - None in the block, which cannot tell it from a correct release; the
+       specification binds the TCP engine to one release per PDU.
+     - slot protocol model (``STALE_RELEASES``)
