@@ -19,12 +19,13 @@ model:
 	$(MAKE) -C model
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # constraints and taps of the placed database
 early: $(FLOW_BUILD)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(OUT)/early
 
-checks: check-floorplan check-512x64 check-flow-cases
+checks: check-floorplan check-512x64 check-flow-cases xcheck check-xcheck-cases
 
 ci: test place early checks
 

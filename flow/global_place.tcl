@@ -58,6 +58,22 @@ for {set chain 0} {$chain < 8} {incr chain} {
     $port disconnect
     $port connect $prior_net
     puts "scan chain $chain now ends on [$prior getName], not [$last getName]"
+    set handle [open $build_dir/reports/3_1_scan_chains.txt a]
+    puts $handle "chain_$chain reordered: ends on [$prior getName], then [$last getName] is one place earlier"
+    close $handle
+}
+
+# The RTL ties scan_out low until the chains exist. Stitching moves each port
+# to its chain's last flop and leaves the tie cell on a net of the port's
+# name, which a written netlist would show as a second driver, so those tie
+# cells go.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_tielo"} continue
+    set net [[$inst findITerm L_LO] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+    puts "removing [$inst getName], left driving only [$net getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
 }
 
 # Buffers and scan wiring added above join the supply nets

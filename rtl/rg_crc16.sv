@@ -19,8 +19,8 @@ module rg_crc16 (
   endfunction
 
   // One XOR reduction per output bit, so synthesis builds balanced trees
-  function automatic logic [15:0][79:0] matrix();
-    logic [15:0][79:0] rows;
+  function automatic logic [1279:0] matrix();
+    logic [1279:0] rows;
     logic [15:0] column;
     for (int input_bit = 0; input_bit < 80; input_bit++) begin
       if (input_bit < 16) begin
@@ -29,17 +29,17 @@ module rg_crc16 (
         column = serial(16'h0, 64'h1 << (input_bit - 16));
       end
       for (int output_bit = 0; output_bit < 16; output_bit++) begin
-        rows[output_bit][input_bit] = column[output_bit];
+        rows[output_bit*80 + input_bit] = column[output_bit];
       end
     end
     return rows;
   endfunction
 
-  localparam logic [15:0][79:0] ROWS = matrix();
+  localparam logic [1279:0] ROWS = matrix();
 
   always_comb begin
     for (int output_bit = 0; output_bit < 16; output_bit++) begin
-      crc_out[output_bit] = ^({data, crc_in} & ROWS[output_bit]);
+      crc_out[output_bit] = ^({data, crc_in} & ROWS[output_bit*80 +: 80]);
     end
   end
 

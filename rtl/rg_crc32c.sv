@@ -21,8 +21,8 @@ module rg_crc32c (
 
   // Row i of a matrix selects the {data, crc} bits whose XOR gives output bit i.
   // Writing the step as one reduction per bit lets synthesis build balanced trees.
-  function automatic logic [31:0][95:0] matrix(input int count);
-    logic [31:0][95:0] rows;
+  function automatic logic [3071:0] matrix(input int count);
+    logic [3071:0] rows;
     logic [31:0] column;
     for (int input_bit = 0; input_bit < 96; input_bit++) begin
       if (input_bit < 32) begin
@@ -31,21 +31,21 @@ module rg_crc32c (
         column = serial(32'h0, 64'h1 << (input_bit - 32), count);
       end
       for (int output_bit = 0; output_bit < 32; output_bit++) begin
-        rows[output_bit][input_bit] = column[output_bit];
+        rows[output_bit*96 + input_bit] = column[output_bit];
       end
     end
     return rows;
   endfunction
 
-  localparam logic [31:0][95:0] FULL_ROWS = matrix(8);
-  localparam logic [31:0][95:0] HALF_ROWS = matrix(4);
+  localparam logic [3071:0] FULL_ROWS = matrix(8);
+  localparam logic [3071:0] HALF_ROWS = matrix(4);
 
   always_comb begin
     for (int output_bit = 0; output_bit < 32; output_bit++) begin
       if (half) begin
-        crc_out[output_bit] = ^({data, crc_in} & HALF_ROWS[output_bit]);
+        crc_out[output_bit] = ^({data, crc_in} & HALF_ROWS[output_bit*96 +: 96]);
       end else begin
-        crc_out[output_bit] = ^({data, crc_in} & FULL_ROWS[output_bit]);
+        crc_out[output_bit] = ^({data, crc_in} & FULL_ROWS[output_bit*96 +: 96]);
       end
     end
   end

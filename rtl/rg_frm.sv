@@ -187,18 +187,7 @@ module rg_frm
   logic       head_clk;
   logic       next_clk;
 
-  assign live_in = '{
-    data:       lv_data,
-    half:       lv_half,
-    mark_lane0: live_mark_lane0,
-    mark_lane1: live_mark_lane1,
-    pointer:    live_pointer,
-    conn:       lv_conn,
-    slot:       lv_slot,
-    pdu_first:  lv_pdu_first,
-    pdu_last:   lv_pdu_last,
-    chunk_last: lv_chunk_last
-  };
+  assign live_in = {lv_data, lv_half, live_mark_lane0, live_mark_lane1, live_pointer, lv_conn, lv_slot, lv_pdu_first, lv_pdu_last, lv_chunk_last};
 
   assign live_count_next = live_count + {1'b0, live_push} - {1'b0, live_take};
   assign head_load = (live_push & (live_count == 2'd0)) | (live_take & (live_count == 2'd2 | live_push));

@@ -941,15 +941,15 @@ module rg_rtx
         case (read_stage)
           READ_HEADER: begin
             if (read_word == 5'd5) begin
-              read_stage <= replay_hd ? READ_HDIGEST : replay_dif ? READ_TUPLE : replay_dd ? READ_DDIGEST : READ_NONE;
+              read_stage <= read_stage_t'(replay_hd ? READ_HDIGEST : replay_dif ? READ_TUPLE : replay_dd ? READ_DDIGEST : READ_NONE);
             end
           end
           READ_HDIGEST: begin
-            read_stage <= replay_dif ? READ_TUPLE : replay_dd ? READ_DDIGEST : READ_NONE;
+            read_stage <= read_stage_t'(replay_dif ? READ_TUPLE : replay_dd ? READ_DDIGEST : READ_NONE);
           end
           READ_TUPLE: begin
             if ({1'b0, tuple_read} == tuple_total - 5'd1) begin
-              read_stage <= replay_dd ? READ_DDIGEST : READ_NONE;
+              read_stage <= read_stage_t'(replay_dd ? READ_DDIGEST : READ_NONE);
             end
           end
           default: begin
@@ -987,16 +987,16 @@ module rg_rtx
 
   // Rules of the slot protocol
   take_needs_offer: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
-    slot_take |-> slot_avail);
+    !(slot_take) || (slot_avail));
   append_has_place: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
-    replay_append |-> append_place < (SLOT_W+1)'(NUM_SLOTS));
+    !(replay_append) || (append_place < (SLOT_W+1)'(NUM_SLOTS)));
   queue_packed: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
     queue_valid == NUM_SLOTS'((64'd1 << queue_count) - 64'd1));
   record_queue_bound: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
-    record_push |-> record_count != 3'(QUEUE_DEPTH) || record_pop);
+    !(record_push) || (record_count != 3'(QUEUE_DEPTH) || record_pop));
   item_queue_bound: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
-    item_push |-> item_room || rep_take);
+    !(item_push) || (item_room || rep_take));
   rebuilt_bhs_word0: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
-    (tap && lv_kind == KIND_BHS && lv_index == 5'd0) |-> lv_data[7:0] == OPCODE_DATA_IN && lv_data[39:16] == 24'h0);
+    !((tap && lv_kind == KIND_BHS && lv_index == 5'd0)) || (lv_data[7:0] == OPCODE_DATA_IN && lv_data[39:16] == 24'h0));
 
 endmodule

@@ -486,7 +486,7 @@ module rg_seg
         if (emit) begin
           if (digest_due) begin
             digest_due_next = 1'b0;
-            emit_state_next = pend_burst_end ? EMIT_IDLE : EMIT_PLAN;
+            emit_state_next = emit_state_t'(pend_burst_end ? EMIT_IDLE : EMIT_PLAN);
           end else begin
             tuple_due_next = ~tuple_due & word_tuple;
             if (~segment_done) begin
@@ -496,7 +496,7 @@ module rg_seg
               digest_due_next = 1'b1;
               pend_burst_end_next = segment_burst_end;
             end else if (segment_pdu_end) begin
-              emit_state_next = segment_burst_end ? EMIT_IDLE : EMIT_PLAN;
+              emit_state_next = emit_state_t'(segment_burst_end ? EMIT_IDLE : EMIT_PLAN);
             end else if (segment_burst_end) begin
               emit_state_next = EMIT_IDLE;
             end
