@@ -29,7 +29,8 @@ still open. Known design weaknesses are listed at the end.
 | Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | placed setup WNS +0.075 ns, TNS 0 (ideal clocks, placement parasitics) | run P5, commit 7e8b5ce |
 | Hold at slow and fast, 50 ps uncertainty | not judged yet (no clock tree) | |
 | Fabric clock 50 MHz, asynchronous | placed, met | run P5 |
-| Scan shift at 25 MHz on both clocks, full scan, clock gating | 8 chains stitched (7 core, 1 fabric), clock gates with `scan_en` as test enable; shift timing not run yet | run P5 |
+| Scan shift at 25 MHz on both clocks, full scan, clock gating | 8 chains (7 x 921 flops on the core clock, 103 on the fabric clock) shift correctly in a gate-level simulation at 40 ns; clock gates take `scan_en` as test enable; shift timing not run yet | `make scan-sim` on the placed netlist |
+| No unknown control output after reset | none in a four-state Icarus simulation, idle and enabled | `make xcheck`, CI |
 | Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | SDC held to them by `signoff --early`: sdc, constrained and exceptions pass | CI |
 | 3:2 outline from 52% utilization | trial outline 1,950 x 1,300 um die, 54.8% after placement; the RTL-freeze outline is not derived yet | run P5 |
 | Monitor keep-out, a tenth of the outline at 40% of the width | 504 um square at (780, 650) um; no row, cell or Metal1 to Metal3 shape inside | floorplan check, CI |
@@ -64,7 +65,8 @@ memory-list checks, each also shown failing on a bad case.
 | `make model` | the Murphi models of the retransmit protocol and pipeline |
 | `make synth floorplan place dplace groute` | the flow, stage by stage, into `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
-| `make checks` | the floorplan and 512x64 checks, and their bad cases |
+| `make checks` | the floorplan, 512x64 and four-state checks, and their bad cases |
+| `make scan-sim check-scan-cases` | the scan shift simulation of the placed netlist, and its bad case |
 
 ## Open items
 
