@@ -243,6 +243,14 @@ module ragwort_dis_tb;
   int replay_latencies[$];
   longint output_words_during_fab_reset;
 
+  // Chunk order at the output
+  longint open_since;
+  longint last_replay_end;
+  longint last_replay_word;
+  longint payload_waiting_since;
+  longint last_header_edge[NUM_SLOTS];
+  longint tcp_drained_cycle;
+
   // Stream settings of the current phase
   int tcp_ready_pct;
   int host_stall_pct;
@@ -318,6 +326,16 @@ module ragwort_dis_tb;
   bit mbist_active;
   bit [63:0] macro_shadow[7][256];
   int mbist_reads_checked;
+
+  // Back-to-back AHB transfers
+  typedef struct {
+    bit write;
+    bit [11:0] address;
+    bit [2:0] size;
+    bit [31:0] wdata;
+  } pipe_transfer_t;
+  pipe_transfer_t pipe_transfers[$];
+  int pipe_transfers_checked;
 
   // Fabric side
   bit ahb_data_phase;
@@ -408,9 +426,13 @@ module ragwort_dis_tb;
       replay_accept_cycle[s] = -1;
       slot_replays[s] = 0;
       replay_split_count[s] = 0;
+      last_header_edge[s] = -1;
     end
     replay_queue.delete();
     active_replay = null;
+    last_replay_end = 0;
+    last_replay_word = 0;
+    payload_waiting_since = -1;
   endfunction
 
   function automatic bit [31:0] slots_busy_model();
@@ -631,6 +653,7 @@ module ragwort_dis_tb;
       slot_replays[s] = 0;
       replay_split_count[s] = 0;
       p.slot = s;
+      p.start_cycle = edge_cycle;
       pdu_start_cycles.push_back(edge_cycle);
     end
     if (tcp_tuser[4:0] != 5'(p.slot))
@@ -722,6 +745,7 @@ module ragwort_dis_tb;
       slot_state[s] = SLOT_COMPLETE;
     end
     slot_done_cycle[s] = edge_cycle;
+    last_replay_end = edge_cycle;
     active_replay = null;
   endfunction
 
@@ -743,6 +767,7 @@ module ragwort_dis_tb;
       if (chunk_open)
         fail($sformatf("%s: header starts inside a chunk", source));
       r.header_cycle = edge_cycle;
+      last_header_edge[r.slot] = edge_cycle;
       if (replay_accept_cycle[r.slot] >= 0)
         replay_latencies.push_back(int'(edge_cycle - replay_accept_cycle[r.slot]));
       replay_accept_cycle[r.slot] = -1;
@@ -757,6 +782,7 @@ module ragwort_dis_tb;
     end
     r.sent_lanes += lane_count;
     bytes_checked += 4 * lane_count;
+    last_replay_word = edge_cycle;
     if (taken[taken.size() - 1].pdu_last)
       finish_replay(edge_cycle);
   endfunction
@@ -791,6 +817,62 @@ module ragwort_dis_tb;
     chunk_open = !tcp_tlast;
   endfunction
 
+  // Chunk order at the output
+
+  // Under no contention the first header word is loaded at E4. Allow two
+  // edges beyond that for the select registered ahead of the output stage,
+  // and more for payload, whose path from the host port is not specified.
+  localparam int HEADER_SLACK = 2;
+  localparam int PAYLOAD_SLACK = 8;
+
+  function automatic bit replay_payload_waiting();
+    replay_run r;
+    r = active_replay;
+    if (r == null)
+      return 0;
+    if (r.header_cycle < 0 || r.stream.lanes.size() == 0)
+      return 0;
+    return r.stream.lanes[0].need <= r.accepted;
+  endfunction
+
+  function automatic void update_payload_waiting();
+    if (!replay_payload_waiting())
+      payload_waiting_since = -1;
+    else if (payload_waiting_since < 0)
+      payload_waiting_since = cycle;
+  endfunction
+
+  // A live chunk loaded at this edge while a replay header or replay payload
+  // has been waiting for longer than its pipeline needs is out of order.
+  // Payload counts as waiting from its acceptance or from the replay's last
+  // word, whichever is later.
+  function automatic void check_chunk_source();
+    int s;
+    longint waiting_from;
+    if (tcp_tuser[5])
+      return;
+    if (!replay_idle()) begin
+      if (payload_waiting_since < 0)
+        return;
+      waiting_from = (payload_waiting_since > open_since) ? payload_waiting_since : open_since;
+      if (last_replay_word > waiting_from)
+        waiting_from = last_replay_word;
+      if (cycle >= waiting_from + PAYLOAD_SLACK)
+        fail($sformatf("live %s starts a chunk while payload of the replay of slot %0d waits since edge %0d",
+                       word_text(cycle), active_replay.slot, waiting_from));
+      return;
+    end
+    if (replay_queue.size() == 0)
+      return;
+    s = replay_queue[0];
+    waiting_from = replay_accept_cycle[s];
+    if (waiting_from < 0 || waiting_from < last_replay_end || waiting_from < open_since)
+      return;
+    if (cycle >= waiting_from + 4 + HEADER_SLACK)
+      fail($sformatf("live %s starts a chunk ahead of the header of the replay of slot %0d, accepted at edge %0d",
+                     word_text(cycle), s, waiting_from));
+  endfunction
+
   // Port processes on the core clock
 
   function automatic bit ports_open();
@@ -822,6 +904,14 @@ module ragwort_dis_tb;
     end else if (closed && tcp_drained && tcp_tvalid) begin
       fail("tcp_tvalid raised again after ENABLE was cleared and the output word was taken");
     end
+
+    // A header taken as the block stops still raises its fetch request in the
+    // next cycle, so the request is judged from three cycles after the drain.
+    if (!in_reset && closed && tcp_drained && cycle >= tcp_drained_cycle + 3 && host_replay_req_valid
+        && !(request_prev_valid && !request_prev_taken))
+      fail("host_replay_req_valid raised while the block is disabled");
+    if (!ports_open())
+      open_since = cycle + 1;
     if (ports_open() && !rtx_ready)
       fail("rtx_ready low while the block is enabled");
   endfunction
@@ -837,6 +927,9 @@ module ragwort_dis_tb;
         fail($sformatf("TCP stream word changed before it was taken: was tid %0d tuser %02h tdata %016h, now valid %0d %s",
                        tcp_prev_tid, tcp_prev_user, tcp_prev_data, tcp_tvalid, word_text(cycle)));
     end
+    update_payload_waiting();
+    if (rst_core_n && tcp_tvalid && !(tcp_prev_valid && !tcp_prev_taken) && !chunk_open)
+      check_chunk_source();
     if (rst_core_n && tcp_tvalid && tcp_tuser[5] && !chunk_open && replay_idle())
       begin_replay(tcp_tuser[4:0], cycle);
     tcp_tready = ready;
@@ -844,8 +937,10 @@ module ragwort_dis_tb;
     if (taken)
       tcp_word(cycle + 1);
     closed = rst_core_n && !enable_model && cycle >= enable_settle;
-    if (closed && (!tcp_tvalid || taken))
+    if (closed && (!tcp_tvalid || taken) && !tcp_drained) begin
       tcp_drained = 1;
+      tcp_drained_cycle = cycle;
+    end
     if (taken && !rst_fab_n)
       output_words_during_fab_reset++;
     tcp_prev_valid = rst_core_n && tcp_tvalid;
@@ -1398,6 +1493,109 @@ module ragwort_dis_tb;
       fail($sformatf("%s reads %08h, expected %08h%s", register_name(address), value, expected, context_text));
   endtask
 
+  // Back-to-back transfers as AHB-Lite allows them: the next address phase
+  // is driven in the data phase of the one before and held through its wait
+  // states. Each result is judged when its data phase ends, so a read sees
+  // every write ahead of it.
+  function automatic bit mapped_register(bit [11:0] address, bit [2:0] size);
+    bit [31:0] unused;
+    if (size != 3'd2 || address[1:0] != 2'b00)
+      return 0;
+    return expected_register(address, unused);
+  endfunction
+
+  function automatic void pipe_address_phase(int i);
+    ahb_hsel = 1'b1;
+    ahb_haddr = pipe_transfers[i].address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = pipe_transfers[i].write;
+    ahb_hsize = pipe_transfers[i].size;
+    if (mapped_register(pipe_transfers[i].address, pipe_transfers[i].size) && core_register(pipe_transfers[i].address))
+      core_access_count++;
+  endfunction
+
+  function automatic void pipe_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+  endfunction
+
+  function automatic void pipe_result(int i, bit error, bit [31:0] rdata, int waits, string context_text);
+    pipe_transfer_t t;
+    bit [31:0] expected;
+    string what;
+    t = pipe_transfers[i];
+    what = $sformatf("back-to-back %s %0d of %s (size %0d)%s", t.write ? "write" : "read", i, register_name(t.address),
+                     t.size, context_text);
+    pipe_transfers_checked++;
+    if (trace)
+      $display("trace fab %0d: %s: %s %08h after %0d wait states", fab_cycle, what, error ? "ERROR" : "OKAY",
+               t.write ? t.wdata : rdata, waits);
+    if (!mapped_register(t.address, t.size)) begin
+      if (!error)
+        fail($sformatf("%s did not get ERROR", what));
+      return;
+    end
+    if (error) begin
+      fail($sformatf("%s got ERROR", what));
+      return;
+    end
+    if (!core_register(t.address)) begin
+      if (waits != 0)
+        fail($sformatf("%s took %0d wait states", what, waits));
+    end else begin
+      if (fab_cycle >= ahb_settle && waits != 6)
+        fail($sformatf("%s took %0d wait states, not 6", what, waits));
+      if (waits > 12)
+        fail($sformatf("%s took %0d wait states, more than 12", what, waits));
+    end
+    if (t.write) begin
+      register_written(t.address, t.wdata);
+    end else begin
+      void'(expected_register(t.address, expected));
+      if (rdata != expected)
+        fail($sformatf("%s reads %08h, expected %08h", what, rdata, expected));
+    end
+  endfunction
+
+  task automatic ahb_pipeline(input string context_text);
+    int waits;
+    if (pipe_transfers.size() == 0)
+      return;
+    @(negedge clk_fab);
+    pipe_address_phase(0);
+    waits = 0;
+    while (!ahb_hreadyout || !rst_fab_n) begin
+      @(negedge clk_fab);
+      if (++waits > 200) begin
+        fail("back-to-back transfers: first address phase never accepted");
+        pipe_idle();
+        return;
+      end
+    end
+    ahb_data_phase = 1;
+    for (int i = 0; i < pipe_transfers.size(); i++) begin
+      @(negedge clk_fab);
+      ahb_hwdata = pipe_transfers[i].wdata;
+      if (i + 1 < pipe_transfers.size())
+        pipe_address_phase(i + 1);
+      else
+        pipe_idle();
+      waits = 0;
+      while (!ahb_hreadyout) begin
+        @(negedge clk_fab);
+        if (++waits > 400) begin
+          fail($sformatf("back-to-back transfer %0d to %03h never completed", i, pipe_transfers[i].address));
+          pipe_idle();
+          ahb_data_phase = 0;
+          return;
+        end
+      end
+      pipe_result(i, ahb_hresp, ahb_hrdata, waits, context_text);
+    end
+    ahb_data_phase = 0;
+  endtask
+
   function automatic void register_list(bit counters, output bit [11:0] addresses[$]);
     addresses.delete();
     if (counters) begin
@@ -1419,6 +1617,7 @@ module ragwort_dis_tb;
   localparam int OP_CHECK_MODEL = 4;
   localparam int OP_CHECK_ALL = 5;
   localparam int OP_CHECK_COUNTERS = 6;
+  localparam int OP_PIPELINE = 7;
 
   typedef struct {
     int op;
@@ -1454,6 +1653,8 @@ module ragwort_dis_tb;
           server_write(ahb_request.address, ahb_request.wdata);
         OP_CHECK, OP_CHECK_MODEL:
           server_check(ahb_request.address, ahb_request.op == OP_CHECK_MODEL, ahb_request.wdata, ahb_request.text);
+        OP_PIPELINE:
+          ahb_pipeline(ahb_request.text);
         default: begin
           if (ahb_request.op == OP_CHECK_COUNTERS) begin
             irq_uncertain = 0;
@@ -1511,6 +1712,21 @@ module ragwort_dis_tb;
   task automatic check_all_registers(input string context_text);
     register_op(OP_CHECK_ALL, 0, 12'd0, 3'd2, 32'd0, 0, 2'b10, context_text);
   endtask
+
+  // The transfers queued in pipe_transfers, back to back
+  task automatic run_pipeline(input string context_text);
+    register_op(OP_PIPELINE, 0, 12'd0, 3'd2, 32'd0, 0, 2'b10, context_text);
+    pipe_transfers.delete();
+  endtask
+
+  function automatic void pipe_push(bit write, bit [11:0] address, bit [2:0] size, bit [31:0] wdata);
+    pipe_transfer_t t;
+    t.write = write;
+    t.address = address;
+    t.size = size;
+    t.wdata = wdata;
+    pipe_transfers.push_back(t);
+  endfunction
 
   // Status registers, at a point where the streams are quiet
   task automatic check_counters(input string context_text);
@@ -1869,6 +2085,7 @@ module ragwort_dis_tb;
 
   task automatic run_replay_latency();
     task_model tasks[3];
+    task_model long_task;
     int largest;
     int lengths[3] = '{1024, 1020, 1024};
     string marker_case[3] = '{"no marker", "a marker at byte 0 of the BHS", "a marker at byte 4 of the BHS"};
@@ -1906,6 +2123,16 @@ module ragwort_dis_tb;
     end
     check_counters(" after the replays");
     $display("FIGURE replay_latency_cycles %0d", largest);
+
+    // A replay longer than the marker interval places its later markers by
+    // the interval stored with the PDU
+    configure_conn(8, 4096, 0, 1, 1);
+    long_task = simple_task(8, 0, 4096);
+    wait_quiet(8000, "long PDU");
+    core_cycles(20);
+    push_request(0, model.pdus[long_task.pdus[0]].slot);
+    wait_replay_done(4000, "replay of the long PDU");
+    wait_quiet(4000, "replay of the long PDU");
     release_all();
     check_counters(" after the releases");
   endtask
@@ -1919,6 +2146,8 @@ module ragwort_dis_tb;
     bit probe_aborted;
     longint release_cycle;
     int waited;
+    task_model suspended[NUM_CONN];
+    int replayed_slot;
     bring_up();
     reg_write(REG_MARKER_INT, 32'd260);
     configure_conn(0, 2080, 1, 1, 1);
@@ -2010,6 +2239,72 @@ module ragwort_dis_tb;
     check_counters(" after the restart");
     check_all_registers(" after the restart");
 
+    // Reset with a PDU suspended on every connection and a replay waiting for
+    // its payload, so that no connection or replay state may survive it
+    reg_write(REG_MARKER_INT, 32'd300);
+    for (int c = 0; c < NUM_CONN; c++)
+      configure_conn(c, 2048, c % 2, c % 3 != 0, 1);
+    auto_release = 0;
+    set_streams(100, 0, 0, 100);
+    suspended[0] = simple_task(3, 0, 1024);
+    wait_quiet(8000, "PDU to replay across the second core reset");
+    core_cycles(SETTLE_CYCLES);
+    replayed_slot = model.pdus[suspended[0].pdus[0]].slot;
+    if (slot_state[replayed_slot] != SLOT_COMPLETE)
+      replayed_slot = -1;
+    for (int c = 0; c < NUM_CONN; c++) begin
+      suspended[c] = start_task(c, c % 2, 2048, '{1104, 2048}, 0);
+      queue_burst(suspended[c], 0);
+    end
+    wait_settled(8000, "a suspended PDU on every connection");
+    for (int c = 0; c < NUM_CONN; c++)
+      if (model.pdus[suspended[c].pdus[0]].sent_lanes == 0)
+        fail($sformatf("core reset: the PDU of connection %0d did not start", c));
+    if (replayed_slot < 0) begin
+      fail("core reset: no complete slot to replay before the second reset");
+    end else begin
+      replay_bursts_allowed = 0;
+      push_request(0, replayed_slot);
+      wait_replay_header(replayed_slot, 400);
+      core_cycles(20);
+    end
+    assert_core_reset();
+    freeze_inputs();
+    fab_cycles(8);
+    @(negedge clk_fab);
+    rst_core_n = 1'b1;
+    ahb_settle = fab_cycle + 30;
+    fab_cycles(14);
+    core_reset_seen_model = 1;
+    reg_check(REG_FAB_STATUS, 32'h1, " after the second core reset");
+    reg_write(REG_FAB_STATUS, 32'h1);
+    check_all_registers(" after the second core reset");
+    reg_write(REG_MARKER_INT, 32'd300);
+    for (int c = 0; c < NUM_CONN; c++)
+      configure_conn(c, 2048, c % 3 == 0, c % 2, 1);
+    reset_upstream();
+    replay_bursts_allowed = -1;
+    core_cycles(10);
+    set_enable(1);
+    // Dif PDUs suspended with an even and an odd count of tuples sent, and
+    // resumed after the other connections' chunks
+    for (int c = NUM_CONN - 1; c >= 0; c--)
+      suspended[c] = start_task(c, 1, 2048, '{200, 1104, 2048}, 0);
+    for (int k = 0; k < 3; k++)
+      for (int c = NUM_CONN - 1; c >= 0; c--)
+        queue_burst(suspended[c], k);
+    wait_quiet(40000, "traffic after the second core reset");
+
+    // Replays of those PDUs read the tuples that each resumed PDU stored
+    core_cycles(SETTLE_CYCLES);
+    for (int c = 0; c < NUM_CONN; c++)
+      foreach (suspended[c].pdus[i])
+        push_request(0, model.pdus[suspended[c].pdus[i]].slot);
+    wait_replay_done(40000, "replays after the second core reset");
+    wait_quiet(4000, "replays after the second core reset");
+    check_counters(" after the second core reset");
+    release_all();
+
     // A core reset shorter than a fabric cycle still leaves its mark
     reg_write(REG_FAB_STATUS, 32'h1);
     @(posedge clk_core);
@@ -2081,7 +2376,16 @@ module ragwort_dis_tb;
     if (aborted || error || value != 0 || ahb_last_waits != 0)
       fail($sformatf("fabric reset: read in the first cycle after the reset gave %s %08h after %0d wait states, expected OKAY 0 with none",
                      aborted ? "nothing" : (error ? "ERROR" : "OKAY"), value, ahb_last_waits));
-    check_register(reg_max_cmdsn(5), " at the third edge after the fabric reset");
+    // The first served access still waits for the handshake, and the next
+    // address phase is on the bus all that time
+    pipe_push(0, reg_max_cmdsn(5), 3'd2, 32'd0);
+    pipe_push(1, reg_exp_cmdsn(4), 3'd2, ~model.conns[4].exp_cmdsn);
+    pipe_push(0, reg_exp_cmdsn(5), 3'd2, 32'd0);
+    pipe_push(0, reg_exp_cmdsn(4), 3'd2, 32'd0);
+    pipe_push(1, reg_max_cmdsn(4), 3'd2, random.next());
+    pipe_push(0, reg_conn_cfg(5), 3'd2, 32'd0);
+    pipe_push(0, reg_max_cmdsn(4), 3'd2, 32'd0);
+    run_pipeline(" at the third edge after the fabric reset");
     reg_read(reg_max_cmdsn(7), value);
     if (value != old_value && value != new_value)
       fail($sformatf("fabric reset: MAX_CMDSN[7] reads %08h, neither the old %08h nor the written %08h", value,
@@ -2112,6 +2416,32 @@ module ragwort_dis_tb;
     check_all_registers(" after the second fabric reset");
     wait_quiet(60000, "traffic across the fabric resets");
     check_counters(" after the fabric resets");
+
+    // In scan mode the reset comes straight from its port, so the slave
+    // serves an address phase at the first edge after the release
+    scan_mode = 1'b1;
+    fab_cycles(2);
+    @(posedge clk_fab);
+    #1.0;
+    rst_fab_n = 1'b0;
+    core_access_count = 0;
+    fab_cycles(10);
+    @(negedge clk_fab);
+    #0.2;
+    rst_fab_n = 1'b1;
+    ahb_settle = fab_cycle + 30;
+    #0.2;
+    new_value = ~model.conns[3].exp_cmdsn;
+    ahb_access(1, reg_exp_cmdsn(3), 3'd2, new_value, value, error, aborted, 1);
+    if (aborted || error || ahb_last_waits == 0)
+      fail($sformatf("fabric reset in scan mode: write in the first cycle after the reset ended with %s after %0d wait states, so the slave did not see it",
+                     aborted ? "nothing" : (error ? "ERROR" : "OKAY"), ahb_last_waits));
+    else
+      register_written(reg_exp_cmdsn(3), new_value);
+    @(negedge clk_fab);
+    scan_mode = 1'b0;
+    check_register(reg_exp_cmdsn(3), " after a write in the first cycle after a fabric reset in scan mode");
+    check_all_registers(" after the fabric reset in scan mode");
   endtask
 
   task automatic run_suspend();
@@ -2178,6 +2508,7 @@ module ragwort_dis_tb;
     pdu_model stalled;
     int released;
     int waited;
+    int upper_slots[2];
     bring_up();
     reg_write(REG_MARKER_INT, 32'd1000);
     configure_conn(0, 512, 1, 1, 1);
@@ -2212,6 +2543,18 @@ module ragwort_dis_tb;
     set_replay_split(model.pdus[4].slot, 2, '{256, 512, 0});
     push_request(0, model.pdus[4].slot);
     wait_replay_done(4000, "replay with every slot busy");
+
+    // Slots 16 and up share their bank with slot s - 16 in the lower rows,
+    // and every one of them holds another PDU now
+    upper_slots = '{16 + (model.pdus[4].slot + 1) % 16, 31};
+    foreach (upper_slots[i]) begin
+      if (slot_state[upper_slots[i]] != SLOT_COMPLETE || slot_state[upper_slots[i] - 16] != SLOT_COMPLETE) begin
+        fail($sformatf("slots full: slots %0d and %0d are not both complete", upper_slots[i], upper_slots[i] - 16));
+      end else begin
+        push_request(0, upper_slots[i]);
+        wait_replay_done(4000, "replay of a slot in the upper rows");
+      end
+    end
     if (stalled.sent_lanes != 0)
       fail("slots full: the stalled PDU moved during the replay");
 
@@ -2250,6 +2593,9 @@ module ragwort_dis_tb;
     int s5;
     task_model held_task;
     pdu_model written;
+    task_model ordered_task;
+    int complete_slot;
+    int waited;
     bring_up();
     reg_write(REG_MARKER_INT, 32'd64);
     configure_conn(1, 1024, 1, 1, 1);
@@ -2296,6 +2642,35 @@ module ragwort_dis_tb;
     wait_quiet(4000, "back-to-back replays");
     check_counters(" after back-to-back replays");
 
+    // A release removes a queued replay from each place of a long queue in
+    // turn, while the running replay waits for its payload
+    for (int i = 0; i < 6; i++)
+      void'(simple_task(1, 0, 1024));
+    wait_quiet(8000, "PDUs for the long replay queue");
+    core_cycles(SETTLE_CYCLES);
+    for (int place = 0; place < 6; place++) begin
+      int queued[$];
+      for (int s = 0; s < NUM_SLOTS; s++)
+        if (slot_state[s] == SLOT_COMPLETE && queued.size() < 8)
+          queued.push_back(s);
+      if (queued.size() < 8) begin
+        fail($sformatf("rtx stress: only %0d complete slots for the long replay queue", queued.size()));
+        break;
+      end
+      replay_bursts_allowed = 0;
+      push_request(0, queued[0]);
+      wait_replay_header(queued[0], 200);
+      for (int k = 1; k < 8; k++)
+        push_request(0, queued[k]);
+      core_cycles(12);
+      push_request(1, queued[1 + place]);
+      core_cycles(12);
+      replay_bursts_allowed = -1;
+      wait_replay_done(20000, "long replay queue");
+      wait_quiet(4000, "long replay queue");
+    end
+    check_counters(" after removals from a long replay queue");
+
     // Release of a running replay, then a replay of the freed slot
     replay_bursts_allowed = 0;
     push_request(0, s5);
@@ -2326,6 +2701,31 @@ module ragwort_dis_tb;
       wait_quiet(4000, "replay of the freed slot");
     end
     check_counters(" after replays of written and freed slots");
+
+    // A replay requested while a live PDU is in flight goes out at the next
+    // chunk boundary, ahead of the live PDUs behind it
+    complete_slot = -1;
+    for (int s = NUM_SLOTS - 1; s >= 0; s--)
+      if (slot_state[s] == SLOT_COMPLETE)
+        complete_slot = s;
+    ordered_task = simple_task(1, 0, 4096);
+    waited = 0;
+    while (model.pdus[ordered_task.pdus[0]].sent_lanes < 40 && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (complete_slot < 0 || waited >= 4000) begin
+      fail("rtx stress: no complete slot to replay, or the live PDU never started");
+    end else begin
+      push_request(0, complete_slot);
+      wait_quiet(8000, "replay between live PDUs");
+      if (last_header_edge[complete_slot] < 0
+          || last_header_edge[complete_slot] > model.pdus[ordered_task.pdus[1]].start_cycle)
+        fail($sformatf("rtx stress: replay header of slot %0d at edge %0d, the next live PDU started at edge %0d",
+                       complete_slot, last_header_edge[complete_slot],
+                       model.pdus[ordered_task.pdus[1]].start_cycle));
+    end
+    check_counters(" after a replay between live PDUs");
     release_all();
 
     // Random requests with back-pressure everywhere
@@ -2371,7 +2771,7 @@ module ragwort_dis_tb;
     if (trace)
       $display("trace %0d: mbist %s%s sel %07b address %02h data %016h mask %016h%s", cycle + 1, write ? "write " : "",
                read ? "read" : "", sel, address, data, mask, mbist_en ? "" : " while mbist_en is low");
-    if (!mbist_en)
+    if (!mbist_en || scan_mode)
       return;
     if (write) begin
       for (int m = 0; m < 7; m++)
@@ -2407,6 +2807,7 @@ module ragwort_dis_tb;
   task automatic run_mbist();
     bit [7:0] addresses[6] = '{8'h00, 8'h01, 8'h55, 8'hAA, 8'hFE, 8'hFF};
     bit [31:0] pdu_count;
+    task_model dropped[NUM_CONN];
     bring_up();
     reg_write(REG_MARKER_INT, 32'd520);
     configure_conn(0, 4160, 1, 1, 1);
@@ -2420,6 +2821,19 @@ module ragwort_dis_tb;
       void'(simple_task(6, 0, 3004));
     end
     wait_quiet(30000, "traffic before the memory test");
+
+    // PDUs suspended at a burst end on every connection, which the end of
+    // the test must clear
+    for (int c = 0; c < NUM_CONN; c++) begin
+      if (c != 0 && c != 6)
+        configure_conn(c, 2048, c % 2, c % 3 == 0, 1);
+      dropped[c] = start_task(c, c % 2 == 0, 2048, '{1104, 2048}, 0);
+      queue_burst(dropped[c], 0);
+    end
+    wait_settled(8000, "PDUs suspended before the memory test");
+    for (int c = 0; c < NUM_CONN; c++)
+      if (model.pdus[dropped[c].pdus[0]].sent_lanes == 0)
+        fail($sformatf("memory test: the PDU of connection %0d did not start", c));
     check_counters(" before the memory test");
 
     // Enter the test with the block disabled and stale inputs held
@@ -2471,6 +2885,25 @@ module ragwort_dis_tb;
     mbist_idle();
     core_cycles(10);
 
+    // Scan mode disables every macro, so these writes leave the arrays as
+    // they were. No read is made in scan mode, whose read data is not defined.
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    core_cycles(2);
+    for (int m = 0; m < 7; m++)
+      foreach (addresses[a])
+        mbist_access(1, 0, 7'(1 << m), addresses[a], ~pattern(m, addresses[a], 5), 64'hFFFF_FFFF_FFFF_FFFF);
+    mbist_idle();
+    core_cycles(4);
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+    core_cycles(2);
+    for (int m = 0; m < 7; m++)
+      foreach (addresses[a])
+        mbist_access(0, 1, 7'(1 << m), addresses[a], 64'd0, 64'd0);
+    mbist_idle();
+    core_cycles(6);
+
     // Leave straight after a read, which still completes, and the inputs are
     // then ignored
     mbist_access(0, 1, 7'b000_0001, 8'h11, 64'd0, 64'd0);
@@ -2505,6 +2938,10 @@ module ragwort_dis_tb;
     mbist_active = 0;
     model.restart_markers();
     reset_upstream();
+    for (int c = 0; c < NUM_CONN; c++)
+      live[c] = new();
+    for (int i = 0; i < 256; i++)
+      index_owner[i] = -1;
     check_counters(" after the memory test");
     check_all_registers(" after the memory test");
 
@@ -2514,6 +2951,9 @@ module ragwort_dis_tb;
       void'(simple_task(0, 1, 4096));
       void'(simple_task(6, 0, 3004));
     end
+    for (int c = 1; c < NUM_CONN; c++)
+      if (c != 6)
+        void'(simple_task(c, c % 2 == 0, 1024));
     wait_quiet(30000, "traffic after the memory test");
     check_counters(" after the memory test traffic");
     release_all();
@@ -2560,6 +3000,38 @@ module ragwort_dis_tb;
       check_register(rw[i], " after writing a random value");
     end
     check_all_registers(" after the writes");
+
+    // Back-to-back transfers to different registers, with refused ones among
+    // them
+    for (int round = 0; round < 6; round++) begin
+      bit [11:0] first;
+      bit [11:0] second;
+      bit [11:0] third;
+      first = rw[random.range(1, rw.size() - 1)];
+      do
+        second = rw[random.range(1, rw.size() - 1)];
+      while (second == first);
+      do
+        third = rw[random.range(1, rw.size() - 1)];
+      while (third == first || third == second);
+      pipe_push(1, first, 3'd2, random.next());
+      pipe_push(1, second, 3'd2, random.next());
+      pipe_push(0, first, 3'd2, 32'd0);
+      pipe_push(0, REG_FAB_STATUS, 3'd2, 32'd0);
+      pipe_push(0, second, 3'd2, 32'd0);
+      pipe_push(1, third, 3'd2, random.next());
+      pipe_push(0, 12'h0FC, 3'd2, 32'd0);
+      pipe_push(0, third, 3'd2, 32'd0);
+      pipe_push(1, first, 3'd1, 32'hFFFF_FFFF);
+      pipe_push(0, first, 3'd2, 32'd0);
+      pipe_push(1, REG_ID, 3'd2, 32'hFFFF_FFFF);
+      pipe_push(0, REG_ID, 3'd2, 32'd0);
+      run_pipeline($sformatf(", round %0d", round));
+    end
+    if (pipe_transfers_checked != 72)
+      fail($sformatf("%0d back-to-back transfers completed, 72 were issued", pipe_transfers_checked));
+    check_all_registers(" after back-to-back transfers");
+
     reg_write(REG_CTRL, 32'hFFFF_FFFE);
     check_register(REG_CTRL, " after writing FFFFFFFE");
 
@@ -2808,6 +3280,10 @@ module ragwort_dis_tb;
     tcp_prev_valid = 0;
     tcp_prev_taken = 0;
     output_words_during_fab_reset = 0;
+    open_since = 0;
+    tcp_drained_cycle = 0;
+    pipe_transfers.delete();
+    pipe_transfers_checked = 0;
     set_streams(100, 0, 0, 100);
     auto_release = 0;
     release_delay_min = 0;

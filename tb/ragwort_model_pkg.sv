@@ -203,6 +203,7 @@ package ragwort_model_pkg;
     int header_lanes;
     int sent_lanes;
     int slot;
+    longint start_cycle;
   endclass
 
   class conn_model;
@@ -396,6 +397,7 @@ package ragwort_model_pkg;
         p.host_length = dif ? sizes[i] / WIRE_SECTOR_BYTES * SECTOR_BYTES : sizes[i];
         p.slot = -1;
         p.sent_lanes = 0;
+        p.start_cycle = -1;
         build_bytes(t, p);
         build_lanes(t, p);
         pdus.push_back(p);
