@@ -581,6 +581,10 @@ read 0, and writes to read-only registers are ignored without error.
 ``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0, seen through a
 two-stage synchronizer on ``clk_fab``.
 
+A replay whose header chunk has started when ENABLE is cleared still raises
+its fetch request, in the cycle after its first word, even if that is after
+the clearing.
+
 A configuration change takes effect at the next PDU header of the connection,
 except ``MARKER_INT``, which counts from the next marker. Clearing ENABLE
 stops every port at its next word boundary (ready outputs low, no new
@@ -632,6 +636,16 @@ The handshake halves treat each other as absent while the other domain's
 synchronized reset is asserted, reload their record of the incoming toggle
 while it is, and see the incoming toggle one stage later than that reset, so
 a toggle that a reset clears is never taken as a request.
+
+Scan mode
+---------
+
+While ``scan_mode`` is 1 the reset synchronizers are bypassed, so each reset
+acts and releases straight from its port, and the seven macros are disabled:
+neither a functional nor a test access reaches them, and what ``mbist_dout``
+shows is not defined. ``scan_en`` at 1 shifts the 8 chains from ``scan_in`` to
+``scan_out`` (seven on ``clk_core``, the last on ``clk_fab``). In functional
+operation both are 0, and ``scan_out`` carries no defined value.
 
 Memory test
 -----------
