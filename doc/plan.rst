@@ -15,8 +15,6 @@ banks to four ``RM_IHPSG13_1P_256x64_c2_bm_bist`` banks. Capacity, slot layout
 and every latency seen by firmware and the TCP engine stay as they were.
 
 What is seen at the ports and registers is specified in ``interface.rst``.
-This document covers the structure, the budgets behind it and the physical
-plan.
 
 Data flow
 ---------
@@ -64,8 +62,10 @@ PDU's bookkeeping into the PDU's slot.
      - CRC32C data digest, 64 bits a cycle with byte enables
    * - ``u_conn``
      - ``rg_conn``
-     - per-connection state in flops (digest, guard, sector count,
-       reference tag, PDU progress)
+     - per-connection state in flops: the open PDU's host offset, DataSN,
+       slot and tuple number, the partial guard and the running data
+       digest (the reference tag and sector position follow from the host
+       offset)
    * - ``u_frm``
      - ``rg_frm``
      - lane packer, markers and their per-connection counts, output
