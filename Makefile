@@ -27,7 +27,7 @@ early: $(FLOW_BUILD)/3_1_global_place.odb
 
 checks: check-floorplan check-512x64 check-flow-cases xcheck check-xcheck-cases
 
-ci: test place early checks
+ci: test place early checks scan-sim check-scan-cases
 
 clean:
 	rm -rf build/*

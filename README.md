@@ -55,8 +55,9 @@ and Yosys with `read_slang`, OpenROAD with OpenROAD-flow-scripts
 
 This runs `signoff run signoff/ragwort_dis.toml --only lock,design,bench,coverage,mutants`.
 CI (`.ci/run`) runs it, then synthesis, floorplan and placement,
-`signoff run --early` on the placed database, and the project's floorplan and
-memory-list checks, each also shown failing on a bad case.
+`signoff run --early` on the placed database, the project's floorplan,
+memory-list and four-state checks and the scan shift simulation, each also
+shown failing on a bad case.
 
 | Target | What it does |
 |---|---|
