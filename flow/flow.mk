@@ -1,4 +1,4 @@
-# Physical flow of ragwort_dis through global routing, run from the repository root.
+# Physical flow of ragwort_dis to GDS and its sign-off, run from the repository root.
 # Each stage rebuilds when the content of its committed inputs changes.
 
 FLOW_BUILD := build/flow
@@ -15,7 +15,8 @@ YOSYS := yosys -q
 FLOW_COMMON := flow/setup.tcl flow/common.tcl flow/ragwort_dis.func.sdc
 MEMORY_LIST := $(FLOW_BUILD)/memory_list.txt
 
-.PHONY: memory-list synth floorplan place dplace groute place-image check-floorplan check-512x64 check-flow-cases clean-flow
+.PHONY: memory-list synth floorplan place dplace groute cts route eco gds place-image check-floorplan check-512x64 check-flow-cases
+.PHONY: route-image signoff check-final-floorplan check-final-512x64 clean-flow
 .PHONY: FLOW_FORCE
 FLOW_FORCE:
 
@@ -80,10 +81,52 @@ $(FLOW_BUILD)/3_groute.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_STAMPS)/groute.sha2
 	@sed -n '/Final congestion report/,/^Total /p' $(FLOW_LOGS)/3_groute.log
 	@grep -E "^congestion:" $(FLOW_LOGS)/3_groute.log
 
+# Clock trees, early macro clock, setup and hold repair
+$(eval $(call flow_stamp,cts,$(FLOW_COMMON) flow/clock.tcl flow/report.tcl flow/checks.tcl))
+cts: $(FLOW_BUILD)/4_cts.odb
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_STAMPS)/cts.sha256 | $(FLOW_LOGS)
+	$(call flow_openroad,flow/clock.tcl,4_cts)
+	@cat $(FLOW_BUILD)/reports/4_cts.clock.txt $(FLOW_BUILD)/reports/4_cts.port_registers.txt
+	@head -n 2 $(FLOW_BUILD)/reports/4_cts.timing.txt
+
+# Global route and repair on the routed lengths
+$(eval $(call flow_stamp,groute_repair,$(FLOW_COMMON) flow/route_global.tcl flow/report.tcl))
+$(FLOW_BUILD)/5_1_groute.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_STAMPS)/groute_repair.sha256 | $(FLOW_LOGS)
+	$(call flow_openroad,flow/route_global.tcl,5_1_groute)
+	@grep -E "^(placed:|5_groute)" $(FLOW_LOGS)/5_1_groute.log
+
+# Fill, detailed route, antenna repair, and the final database, DEF, netlist and SPEF
+$(eval $(call flow_stamp,route,$(FLOW_COMMON) flow/route.tcl flow/report.tcl))
+route: $(FLOW_BUILD)/6_final.odb
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_1_groute.odb $(FLOW_STAMPS)/route.sha256 | $(FLOW_LOGS)
+	$(call flow_openroad,flow/route.tcl,5_route)
+	@grep -E "^\[INFO DRT-0199\]" $(FLOW_LOGS)/5_route.log || true
+	@head -n 2 $(FLOW_BUILD)/reports/6_final.timing.txt
+
+# Fixes on the routed database
+$(eval $(call flow_stamp,eco,flow/setup.tcl flow/eco.tcl))
+eco: $(FLOW_BUILD)/7_eco.odb
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_final.odb $(FLOW_STAMPS)/eco.sha256 | $(FLOW_LOGS)
+	$(call flow_openroad,flow/eco.tcl,7_eco)
+	@grep -E "^eco:" $(FLOW_LOGS)/7_eco.log
+
+# GDS, streamed by KLayout
+$(eval $(call flow_stamp,gds,flow/setup.tcl flow/gds.tcl flow/gds.py scripts/check_no_512x64.py $(MEMORY_LIST)))
+gds: $(FLOW_BUILD)/7_eco.gds
+$(FLOW_BUILD)/7_eco.gds: $(FLOW_BUILD)/7_eco.odb $(FLOW_STAMPS)/gds.sha256 | $(FLOW_LOGS)
+	@echo "flow/gds.tcl > $(FLOW_LOGS)/7_gds.log"
+	@tclsh flow/gds.tcl > $(FLOW_LOGS)/7_gds.log 2>&1 || (tail -n 25 $(FLOW_LOGS)/7_gds.log; exit 1)
+	@tail -n 3 $(FLOW_LOGS)/7_gds.log
+
 # Picture of the placed design
 place-image: $(FLOW_BUILD)/ragwort_dis_place.png
 $(FLOW_BUILD)/ragwort_dis_place.png: $(FLOW_BUILD)/3_place.odb flow/image.tcl flow/image.py
 	$(call flow_openroad,flow/image.tcl,image)
+
+# Picture of the routed design
+route-image: $(FLOW_BUILD)/ragwort_dis_route.png
+$(FLOW_BUILD)/ragwort_dis_route.png: $(FLOW_BUILD)/7_eco.gds flow/gds_image.tcl flow/gds_image.py
+	tclsh flow/gds_image.tcl
 
 # Flow-side checks, on the database that CI places
 check-floorplan: $(FLOW_BUILD)/3_1_global_place.odb
@@ -105,6 +148,20 @@ check-flow-cases: $(FLOW_BUILD)/3_1_global_place.odb
 	    && grep -q "lies in the keep-out" $(FLOW_BUILD)/cases/flow_bad_floorplan.out \
 	    && grep -q "port tcp_tvalid is on the west edge, not east" $(FLOW_BUILD)/cases/flow_bad_floorplan.out
 	@echo "check-flow-cases: both checks fail on their bad cases"
+
+# Full sign-off: every stage to GDS, the sign-off command, and the flow's own
+# checks on the routed design. Every part runs even when an earlier one fails,
+# and the target fails if any did.
+check-final-floorplan: $(FLOW_BUILD)/7_eco.odb
+	scripts/check_floorplan.sh $<
+check-final-512x64: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/7_eco.v $(FLOW_BUILD)/7_eco.def $(FLOW_BUILD)/7_eco.gds
+	scripts/check_no_512x64.py $^
+signoff: $(FLOW_BUILD)/7_eco.gds
+	@status=0; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	    $(MAKE) --no-print-directory check-final-floorplan || status=1; \
+	    $(MAKE) --no-print-directory check-final-512x64 || status=1; \
+	    exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

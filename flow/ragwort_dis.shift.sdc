@@ -21,7 +21,9 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 
 # Boundary drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
-set_load 0.020 [get_ports *]
+# Signal ports only. A load on the supply ports, which OpenROAD lists as
+# ports too, crashes a session that reads this file a second time.
+set_load 0.020 [concat [all_inputs] [all_outputs]]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/7_eco.odb"
+gds = "build/flow/7_eco.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -108,7 +108,7 @@ reason = "handshake toggles, link status and the interrupt level, each through r
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.request_address", "u_regs.request_wdata", "u_regs.core_rdata"]
+from = ["u_regs.request_write", "u_regs.request_address", "u_regs.request_wdata", "u_regs.core_rdata"]
 reason = "held in the sending domain while the toggle crosses, and read only after it has"
 
 # Unread inputs
@@ -116,3 +116,8 @@ reason = "held in the sending domain while the toggle crosses, and read only aft
 what = "unread_input"
 names = ["host_tkeep", "host_replay_tkeep"]
 reason = "keep is implied by the task length and the replay length, which the block already holds"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave serves SEQ as it serves NONSEQ"

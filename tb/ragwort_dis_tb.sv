@@ -879,11 +879,19 @@ module ragwort_dis_tb;
     return rst_core_n && enable_model && cycle >= enable_settle && !mbist_active;
   endfunction
 
+  // Netlist runs start from random flop values, so the ports are judged only
+  // once the first core reset has acted.
+  bit reset_acted;
+
   function automatic void check_ports();
     bit in_reset;
     bit closed;
     string why;
     in_reset = !rst_core_n && core_reset_edges >= 2;
+    if (in_reset)
+      reset_acted = 1;
+    if (!reset_acted)
+      return;
     closed = in_reset || (rst_core_n && !enable_model && cycle >= enable_settle) || mbist_active;
     why = in_reset ? "in reset" : (mbist_active ? "in memory test" : "disabled");
     if (closed) begin
@@ -3248,6 +3256,7 @@ module ragwort_dis_tb;
 
   task automatic init_bench();
     errors = 0;
+    reset_acted = 0;
     run_started = 0;
     cycle = 0;
     fab_cycle = 0;

@@ -1,0 +1,401 @@
+# Clock trees, the early macro clock, and timing repair on propagated clocks
+
+source flow/common.tcl
+source flow/checks.tcl
+source flow/report.tcl
+open_stage 3_place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Macro clock pins
+# The macros' clock pins (A_CLK and A_BIST_CLK) stay out of the tree and
+# are tapped afterwards from a tree net that runs ahead of the leaves, so
+# that the tree does not balance them against the registers.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend pins $iterm
+            lappend macro_clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    set macro_clock_net [[lindex $pins 0] getNet]
+    foreach iterm $pins {
+        $iterm disconnect
+    }
+    dict set macro_pins $inst $pins
+}
+
+# Trees
+# The kit's Liberty allows a fanout of 8, clock nets included, so leaf
+# clusters hold 8 sinks at most and the root is repeated every 100 um.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+    -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load
+repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Early macro clock
+# Each macro hangs on a chain of buffers from a tree net that runs well ahead
+# of the leaves. The chain's length sets the arrival: it starts with a buffer
+# every 150 um and is lengthened or shortened by measurement until the macro
+# sees the clock about 0.5 ns before the mean register at slow.
+set macro_lead 0.5
+set tolerance 0.06
+set register_arrival [mean_clock_arrival $core_clock slow]
+set target [expr {$register_arrival - $macro_lead}]
+
+proc rise_arrival {pin_name corner} {
+    # Arrivals are read from the timer's paths, which a netlist change leaves stale
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0] rise]
+    if {![dict exists $times $::core_clock $corner]} { return "" }
+    return [sta::time_sta_ui [dict get $times $::core_clock $corner]]
+}
+
+# Taps come from the ungated part of the core clock's tree, so that no clock
+# gate can stop a macro's clock, and from nets with room for one more load
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {![string match "clknet_*_${core_clock}_*" [$net getName]]} continue
+    set arrival [rise_arrival "[$inst getName]/[[$output getMTerm] getName]" slow]
+    if {$arrival eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend taps [list $net $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts [format "macro clock: %d tree nets to tap, registers at %.3f ns, macros aimed at %.3f ns" \
+    [llength $taps] $register_arrival $target]
+
+# Chains run on paths that a router can follow without detours: straight
+# legs that keep clear of the macros and the monitor keep-out, and into a
+# macro channel only through one of its mouths. A leg across a macro or the
+# keep-out would look short to the placement estimate and route long.
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend obstacles [list [expr {[$box xMin] / double($dbu) - 10.0}] [expr {[$box yMin] / double($dbu) - 10.0}] \
+            [expr {[$box xMax] / double($dbu) + 10.0}] [expr {[$box yMax] / double($dbu) + 10.0}]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [expr {[$box xMin] / double($dbu) - 10.0}] [expr {[$box yMin] / double($dbu) - 10.0}] \
+        [expr {[$box xMax] / double($dbu) + 10.0}] [expr {[$box yMax] / double($dbu) + 10.0}]]
+}
+set core_box [$block getCoreArea]
+set core_x0 [expr {[$core_box xMin] / double($dbu)}]
+set core_y0 [expr {[$core_box yMin] / double($dbu)}]
+set core_x1 [expr {[$core_box xMax] / double($dbu)}]
+set core_y1 [expr {[$core_box yMax] / double($dbu)}]
+
+proc blocked {x y} {
+    foreach box $::obstacles {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+    }
+    return 0
+}
+
+# A straight leg is clear when every point on it, 5 um apart, is. Tree
+# buffers often stand right at the keep-out's edge, so the first 30 um from
+# the tap are not judged.
+proc leg_clear {x0 y0 x1 y1} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps [expr {max(1, int($length / 5.0))}]
+    for {set i 0} {$i <= $steps} {incr i} {
+        set f [expr {double($i) / $steps}]
+        set x [expr {$x0 + ($x1 - $x0) * $f}]
+        set y [expr {$y0 + ($y1 - $y0) * $f}]
+        if {abs($x - $::tap_x) + abs($y - $::tap_y) < 30.0} continue
+        if {[blocked $x $y]} { return 0 }
+    }
+    return 1
+}
+
+# The shortest clear path between two points with at most three straight
+# legs (an L, or a Z through a middle row or column 10 um apart), as a list
+# of corners, or empty
+proc clear_path {x0 y0 x1 y1} {
+    if {[leg_clear $x0 $y0 $x1 $y0] && [leg_clear $x1 $y0 $x1 $y1]} {
+        return [list $x0 $y0 $x1 $y0 $x1 $y1]
+    }
+    if {[leg_clear $x0 $y0 $x0 $y1] && [leg_clear $x0 $y1 $x1 $y1]} {
+        return [list $x0 $y0 $x0 $y1 $x1 $y1]
+    }
+    set best {}
+    set best_length 1e9
+    for {set middle [expr {$::core_y0 + 5.0}]} {$middle < $::core_y1} {set middle [expr {$middle + 10.0}]} {
+        set points [list $x0 $y0 $x0 $middle $x1 $middle $x1 $y1]
+        set length [path_length $points]
+        if {$length >= $best_length} continue
+        if {[leg_clear $x0 $y0 $x0 $middle] && [leg_clear $x0 $middle $x1 $middle] && [leg_clear $x1 $middle $x1 $y1]} {
+            set best $points
+            set best_length $length
+        }
+    }
+    for {set middle [expr {$::core_x0 + 5.0}]} {$middle < $::core_x1} {set middle [expr {$middle + 10.0}]} {
+        set points [list $x0 $y0 $middle $y0 $middle $y1 $x1 $y1]
+        set length [path_length $points]
+        if {$length >= $best_length} continue
+        if {[leg_clear $x0 $y0 $middle $y0] && [leg_clear $middle $y0 $middle $y1] && [leg_clear $middle $y1 $x1 $y1]} {
+            set best $points
+            set best_length $length
+        }
+    }
+    return $best
+}
+
+proc path_length {points} {
+    set length 0.0
+    for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
+        lassign [lrange $points $i [expr {$i + 3}]] x0 y0 x1 y1
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+# The mouths of the channel that holds a point: just past the ends of the
+# macros above and below it, or none when the point is not in a channel
+proc mouths {x y} {
+    set above ""
+    set below ""
+    foreach box $::obstacles {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1} continue
+        if {$y0 > $y && $y0 - $y < 150.0} { set above $box }
+        if {$y1 < $y && $y - $y1 < 150.0} { set below $box }
+    }
+    if {$above eq "" || $below eq ""} { return {} }
+    set found {}
+    set west [expr {min([lindex $above 0], [lindex $below 0]) - 10.0}]
+    set east [expr {max([lindex $above 2], [lindex $below 2]) + 10.0}]
+    if {$west > $::core_x0 + 5.0} { lappend found $west $y }
+    if {$east < $::core_x1 - 5.0} { lappend found $east $y }
+    return $found
+}
+
+# The shortest clear path from a tap that leaves at least 0.4 ns for the
+# chain, as the tap and the path's corners
+proc chain_route {x y} {
+    set best ""
+    set best_length 1e9
+    set entries [mouths $x $y]
+    foreach tap $::taps {
+        lassign $tap net arrival tap_x tap_y
+        set ::tap_x $tap_x
+        set ::tap_y $tap_y
+        if {$arrival > $::target - 0.4 || [llength [$net getITerms]] > 8} continue
+        if {abs($tap_x - $x) + abs($tap_y - $y) > $best_length} continue
+        if {[llength $entries]} {
+            foreach {mouth_x mouth_y} $entries {
+                set head [clear_path $tap_x $tap_y $mouth_x $mouth_y]
+                if {![llength $head]} continue
+                set points [concat $head [list $x $y]]
+                set length [path_length $points]
+                if {$length < $best_length} {
+                    set best [list $tap $points]
+                    set best_length $length
+                }
+            }
+        } else {
+            set points [clear_path $tap_x $tap_y $x $y]
+            if {![llength $points]} continue
+            set length [path_length $points]
+            if {$length < $best_length} {
+                set best [list $tap $points]
+                set best_length $length
+            }
+        }
+    }
+    return $best
+}
+
+# The point at a given distance along a path
+proc along {points distance} {
+    for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
+        lassign [lrange $points $i [expr {$i + 3}]] x0 y0 x1 y1
+        set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $leg || $i + 4 >= [llength $points]} {
+            set f [expr {$leg > 0 ? min(1.0, $distance / $leg) : 1.0}]
+            return [list [expr {$x0 + ($x1 - $x0) * $f}] [expr {$y0 + ($y1 - $y0) * $f}]]
+        }
+        set distance [expr {$distance - $leg}]
+    }
+}
+
+# A chain of count buffers spaced evenly along the path; the last one
+# stands at the path's end, in front of the pin edge. Nets take a suffix,
+# because Yosys can't read a netlist in which a net and a cell share a name.
+set chain_master [[ord::get_db] findMaster sg13g2_buf_8]
+proc build_chain {index tap points count pins} {
+    set driver_net [lindex $tap 0]
+    set length [path_length $points]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set name clock_macro_${index}_$stage
+        lassign [along $points [expr {$length * ($stage + 1.0) / $count}]] x y
+        set buffer [odb::dbInst_create $::block $::chain_master $name]
+        $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $::block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $driver_net
+        [$buffer findITerm X] connect $net
+        set driver_net $net
+    }
+    foreach iterm $pins {
+        $iterm connect $driver_net
+    }
+}
+proc remove_chain {index count pins} {
+    foreach iterm $pins {
+        $iterm disconnect
+    }
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set name clock_macro_${index}_$stage
+        odb::dbInst_destroy [$::block findInst $name]
+        odb::dbNet_destroy [$::block findNet ${name}_net]
+    }
+}
+
+set chain_spacing 150.0
+set index 0
+dict for {inst pins} $macro_pins {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $pins] / double($dbu)}]
+    set y [expr {$sum_y / [llength $pins] / double($dbu)}]
+    # Past the macro's halo
+    set y [expr {[$inst getOrient] eq "R0" ? $y - 15.0 : $y + 15.0}]
+    set route [chain_route $x $y]
+    if {$route eq ""} {
+        set early 0
+        foreach tap $taps { if {[lindex $tap 1] <= $target - 0.4} { incr early } }
+        error "no clear path from the tree to the clock pins of [$inst getName] ($early taps early enough)"
+    }
+    lassign $route tap points
+    set count [expr {max(2, int(ceil([path_length $points] / $chain_spacing)))}]
+    build_chain $index $tap $points $count $pins
+    dict set chains $inst [list $index $tap $count $points]
+    puts [format "macro clock: [$inst getName] from [[lindex $tap 0] getName], %.0f um through %s" \
+        [path_length $points] [join [lmap value $points {format %.0f $value}] " "]]
+    incr index
+}
+
+for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    dict for {inst chain} $chains {
+        lassign $chain index tap count points
+        set arrival [rise_arrival "[$inst getName]/A_CLK" slow]
+        set error [expr {$arrival - $target}]
+        if {abs($error) < $tolerance} continue
+        set stage_delay [expr {($arrival - [lindex $tap 1]) / $count}]
+        set new_count [expr {max(1, $count - int(round($error / $stage_delay)))}]
+        if {$new_count == $count} {
+            set new_count [expr {$error > 0 ? $count - 1 : $count + 1}]
+        }
+        if {$new_count < 1} continue
+        remove_chain $index $count [dict get $macro_pins $inst]
+        build_chain $index $tap $points $new_count [dict get $macro_pins $inst]
+        dict set chains $inst [list $index $tap $new_count $points]
+        set changed 1
+    }
+    if {!$changed} break
+}
+estimate_parasitics -placement
+
+set handle [open $build_dir/reports/4_cts.clock.txt w]
+foreach corner {slow fast} {
+    set register_arrival [mean_clock_arrival $core_clock $corner]
+    puts $handle [format "%s: mean register arrival %.3f ns, mean fabric register arrival %.3f ns" \
+        $corner $register_arrival [mean_clock_arrival $fabric_clock $corner]]
+    dict for {inst chain} $chains {
+        lassign $chain index tap count
+        set arrival [rise_arrival "[$inst getName]/A_CLK" $corner]
+        puts $handle [format "%s: %-24s %2d buffers from %-32s arrival %.3f ns, lead %.3f ns" $corner [$inst getName] \
+            $count [[lindex $tap 0] getName] $arrival [expr {$register_arrival - $arrival}]]
+    }
+}
+close $handle
+puts [exec cat $build_dir/reports/4_cts.clock.txt]
+
+# Constraints on the built tree
+# Port budgets count from the mean register arrival, so the SDC is read
+# again now that the tree exists.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Setup repair
+repair_timing -setup -skip_pin_swap -repair_tns 100
+
+# The repair can string a run of small buffers along one net, each driving
+# the next, and then stop on that path. Runs of three or more are taken out
+# and a second pass repairs without inserting buffers.
+proc single_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set run [list $inst]
+    set next [single_load [[$inst findITerm X] getNet]]
+    while {$next ne "" && [string match rebuffer* [$next getName]]} {
+        lappend run $next
+        set next [single_load [[$next findITerm X] getNet]]
+    }
+    if {[llength $run] >= 3} {
+        foreach member $run { dict set chained [$member getName] 1 }
+    }
+}
+puts "setup repair: [dict size $chained] buffers in runs of three or more"
+if {[dict size $chained]} {
+    remove_buffers {*}[dict keys $chained]
+    estimate_parasitics -placement
+    repair_timing -setup -skip_pin_swap -skip_buffering -repair_tns 100
+}
+
+# Hold repair at both corners. The macro inputs need up to 1.05 ns of hold
+# at slow, less the macro clock's lead, and a small margin covers the step
+# from placement parasitics to extracted ones.
+set hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
+
+# Legal placement of the tree and the repair cells
+detailed_placement
+tee -quiet -variable placement_report {check_placement -verbose}
+if {[string trim $placement_report] ne ""} {
+    puts $placement_report
+    error "placement is not legal"
+}
+global_connect
+
+estimate_parasitics -placement
+report_corner_timing 4_cts
+report_port_registers 4_cts
+tee -quiet -file $build_dir/reports/4_cts.design.txt {report_design_area}
+puts [exec cat $build_dir/reports/4_cts.design.txt]
+
+check_endpoints
+check_supplies
+save_stage 4_cts

@@ -1,0 +1,19 @@
+# GDS of the routed design, streamed by KLayout from the DEF
+
+source flow/setup.tcl
+
+set lefs [concat [list $tech_lef $cell_lef] [macro_views lef]]
+set layouts [concat [list $cell_gds] [macro_views gds]]
+set gds $build_dir/7_eco.gds
+file delete $gds
+exec klayout -zz -r flow/gds.py \
+    -rd design=$design \
+    -rd def_file=$build_dir/7_eco.def \
+    -rd tech_file=$platform_dir/sg13g2.lyt \
+    -rd map_file=$platform_dir/sg13g2.map \
+    -rd lef_files=[join $lefs ,] \
+    -rd gds_files=[join $layouts ,] \
+    -rd gds_out=$build_dir/7_eco.tmp.gds >@ stdout 2>@ stderr
+file rename -force $build_dir/7_eco.tmp.gds $gds
+
+exec scripts/check_no_512x64.py $gds >@ stdout 2>@ stderr

@@ -1,0 +1,59 @@
+# Global route, and repair on the routed lengths
+
+source flow/common.tcl
+source flow/report.tcl
+set ::clock_tree_built 1
+open_stage 4_cts
+
+# Detailed routing takes most of the run, so a design whose setup after the
+# tree is far from met stops here
+estimate_parasitics -placement
+set setup_floor -0.25
+set setup_slack [sta::worst_slack -max -corner slow]
+puts [format "placed: setup WNS %.3f ns at slow" $setup_slack]
+if {$setup_slack < $setup_floor} {
+    error "setup misses by more than [expr {-$setup_floor}] ns after the clock tree"
+}
+
+# Global route, with the adjustments that routed the placement clean
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+set congestion_report $build_dir/reports/5_groute.congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+    save_stage 5_groute_failed
+    error "global route overflows, see $congestion_report"
+}
+estimate_parasitics -global_routing
+report_corner_timing 5_groute_before_repair
+
+# Repair on the routed lengths. Nets that leave a macro channel or pass the
+# keep-out route far longer than placement estimated, so their drivers are
+# sized and buffered again, and hold is repaired again at both corners. The
+# route is then made again from scratch, because the incremental router
+# stopped during this repair with GRT-0228 (an edge usage of 65535).
+repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+detailed_placement
+tee -quiet -variable placement_report {check_placement -verbose}
+if {[string trim $placement_report] ne ""} {
+    puts $placement_report
+    error "placement is not legal after repair"
+}
+global_connect
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+    save_stage 5_groute_failed
+    error "global route overflows after repair, see $congestion_report"
+}
+estimate_parasitics -global_routing
+report_corner_timing 5_groute
+
+save_stage 5_1_groute
