@@ -161,6 +161,8 @@ signoff: $(FLOW_BUILD)/7_eco.gds
 	    signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full || status=1; \
 	    $(MAKE) --no-print-directory check-final-floorplan || status=1; \
 	    $(MAKE) --no-print-directory check-final-512x64 || status=1; \
+	    $(MAKE) --no-print-directory scan-sim || status=1; \
+	    $(MAKE) --no-print-directory xcheck || status=1; \
 	    exit $$status
 
 clean-flow:

@@ -71,5 +71,36 @@ macros (608,572 um2) included.
      - 1,324,265 (55%)
      - ``placement-closure.rst``
 
+   * - R1
+     - 1c4298d and the clock tree stage
+     - clock tree, stopped
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - ``route-1.rst``
+   * - R2
+     - 1c4298d and the first routing stages
+     - global route
+     - -3.393
+     - -353.2
+     - -1.307 at slow
+     - 0
+     - not run
+     - 1,385,701
+     - ``route-1.rst``
+   * - R3
+     - 40bbd17
+     - routed, GDS, full sign-off
+     - -2.457
+     - -598.8
+     - -0.194 at fast
+     - 0
+     - 0 (router), deck clean
+     - 1,403,676 (59%)
+     - ``route-1.rst``
+
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.

@@ -18,24 +18,30 @@ The specification is `doc/interface.rst` (ports, registers, behaviour) and
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints and the flow
-through placement and global route are done, and placed setup timing at the
-slow corner is met. The clock tree, routing, GDS and the full sign-off run
-are the next work, so every layout, timing and deck check of `signoff` is
-still open. Known design weaknesses are listed at the end.
+The design is **not signed off**. One full pass reached GDS (run R3): the
+clock tree with early macro clocks, routing with no router violations, DRC
+and LVS clean. The full `signoff run` fails on setup (-2.46 ns at slow, on
+nets that leave the macro channels), hold (-0.19 ns at fast), 15 antenna nets,
+clock slew and port skew, slew and capacitance on the same long nets, six
+unbuffered `scan_out` ports and gate-level simulation. Each miss is a row of
+`signoff/pending` with its figure and cause, and `runs/route-1.rst` has the
+diagnosis. The outline for RTL freeze is not derived yet.
+
+![Routed design, run R3](runs/route-1.png)
 
 | Target | Measured | Where |
 |---|---|---|
-| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | placed setup WNS +0.075 ns, TNS 0 (ideal clocks, placement parasitics) | run P5, commit 7e8b5ce |
-| Hold at slow and fast, 50 ps uncertainty | not judged yet (no clock tree) | |
-| Fabric clock 50 MHz, asynchronous | placed, met | run P5 |
+| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | signed-off setup WNS -2.457 ns, TNS -598.8 ns (placed: +0.075 ns) | run R3, commit 40bbd17 (placed: P5, 7e8b5ce) |
+| Hold at slow and fast, 50 ps uncertainty | -0.194 ns at fast, 19 endpoints, all scan paths under one late clock net | run R3 |
+| Fabric clock 50 MHz, asynchronous | met in the full sign-off run | run R3 |
 | Scan shift at 25 MHz on both clocks, full scan, clock gating | 8 chains (7 x 921 flops on the core clock, 103 on the fabric clock) shift correctly in a gate-level simulation at 40 ns; clock gates take `scan_en` as test enable; shift timing not run yet | `make scan-sim` on the placed netlist |
 | No unknown control output after reset | none in a four-state Icarus simulation, idle and enabled | `make xcheck`, CI |
 | Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | SDC held to them by `signoff --early`: sdc, constrained and exceptions pass | CI |
 | 3:2 outline from 52% utilization | trial outline 1,950 x 1,300 um die, 54.8% after placement; the RTL-freeze outline is not derived yet | run P5 |
 | Monitor keep-out, a tenth of the outline at 40% of the width | 504 um square at (780, 650) um; no row, cell or Metal1 to Metal3 shape inside | floorplan check, CI |
 | Signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, supply pins on TopMetal1 | floorplan check, CI |
-| Static IR drop within 3% per rail | not measured | |
+| Static IR drop within 3% per rail | 0.41% at 52.7 mW of workload power (block pins as feeds) | run R3 |
+| DRC and LVS with the kit's decks | clean | run R3 |
 | No 512x64 instance | none in the synthesized netlist or the placed database | 512x64 check, CI |
 | One 8 KB PDU every 1,060 cycles | 1,054 cycles | bench `workload` |
 | Replay latency at most 5 cycles | 5 cycles, also with a marker at BHS byte 0 and 4 | bench `replay_latency` |
@@ -71,9 +77,14 @@ shown failing on a bad case.
 
 ## Open items
 
-- Clock tree, hold repair, routing, GDS, hand-off views and the full
-  sign-off run.
-- The outline for RTL freeze, from the measured cell area.
+- Every row of `signoff/pending`: routed setup and hold, antennas, clock
+  slew and port skew, slew and capacitance, `scan_out` port buffers, gate
+  simulation and the run record. The next step is a fence per macro channel
+  for its read and write logic, as `runs/route-1.rst` explains.
+- The outline for RTL freeze, from the measured cell area, and the hand-off
+  views (LEF, Liberty, SPEF, SDC).
+- The floorplan check cannot read routed wires yet, so `make signoff` runs
+  it on the routed database and it fails there.
 - A replay of a PDU whose record is still being written is dropped and
   reported, even when part of the PDU has already been sent. Replaying the
   part already sent is not implemented.
