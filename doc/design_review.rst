@@ -125,7 +125,7 @@ testbench.
      - major
      - Every iSCSI length and offset counts tuples, and with dif every cut is
        rounded down to whole 520-byte sectors.
-     - bench ``mixed`` (``MRDSL`` 8,192 with dif) and ``workload``
+     - bench ``mixed`` (random ``MRDSL`` with dif) and ``workload`` (``MRDSL`` 8,320)
    * - S5
      - A fabric reset clears the request toggle, which can reach the core
        before the reset does and start a phantom access.
