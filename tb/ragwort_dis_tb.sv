@@ -879,19 +879,11 @@ module ragwort_dis_tb;
     return rst_core_n && enable_model && cycle >= enable_settle && !mbist_active;
   endfunction
 
-  // Netlist runs start from random flop values, so the ports are judged only
-  // once the first core reset has acted.
-  bit reset_acted;
-
   function automatic void check_ports();
     bit in_reset;
     bit closed;
     string why;
     in_reset = !rst_core_n && core_reset_edges >= 2;
-    if (in_reset)
-      reset_acted = 1;
-    if (!reset_acted)
-      return;
     closed = in_reset || (rst_core_n && !enable_model && cycle >= enable_settle) || mbist_active;
     why = in_reset ? "in reset" : (mbist_active ? "in memory test" : "disabled");
     if (closed) begin
@@ -1213,8 +1205,14 @@ module ragwort_dis_tb;
     end
   endfunction
 
+  // Netlist runs start from random flop values, so the core side is judged
+  // only once the first core reset has acted.
+  bit reset_acted;
+
   always @(negedge clk_core) begin
-    if (run_started) begin
+    if (!rst_core_n && core_reset_edges >= 2)
+      reset_acted = 1;
+    if (run_started && reset_acted) begin
       check_ports();
       tcp_step();
       request_step();

@@ -78,8 +78,8 @@ shown failing on a bad case.
 ## Open items
 
 - Every row of `signoff/pending`: routed setup and hold, antennas, clock
-  slew and port skew, slew and capacitance, `scan_out` port buffers, gate
-  simulation and the run record. The next step is a fence per macro channel
+  slew and port skew, slew and capacitance, `scan_out` port buffers and the
+  run record. The next step is a fence per macro channel
   for its read and write logic, as `runs/route-1.rst` explains.
 - The outline for RTL freeze, from the measured cell area, and the hand-off
   views (LEF, Liberty, SPEF, SDC).
