@@ -22,8 +22,10 @@ The design is **not signed off**. One full pass reached GDS (run R3): the
 clock tree with early macro clocks, routing with no router violations, DRC
 and LVS clean. The full `signoff run` fails on setup (-2.46 ns at slow, on
 nets that leave the macro channels), hold (-0.19 ns at fast), 15 antenna nets,
-clock slew and port skew, slew and capacitance on the same long nets, six
-unbuffered `scan_out` ports and gate-level simulation. Each miss is a row of
+clock slew and port skew, slew and capacitance on the same long nets, and six
+unbuffered `scan_out` ports. It also failed gate-level simulation, which the
+bench caused by judging ports before the first reset; with that fixed, all 24
+gate-level runs pass on the synthesized and the routed netlist. Each miss is a row of
 `signoff/pending` with its figure and cause, and `runs/route-1.rst` has the
 diagnosis. The outline for RTL freeze is not derived yet.
 
