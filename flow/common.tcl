@@ -1,4 +1,4 @@
-# OpenROAD session helpers shared by the stages
+# OpenROAD session procedures used by every stage
 
 source flow/setup.tcl
 set_thread_count $threads

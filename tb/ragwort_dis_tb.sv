@@ -1739,7 +1739,7 @@ module ragwort_dis_tb;
     register_op(OP_CHECK_COUNTERS, 0, 12'd0, 3'd2, 32'd0, 0, 2'b10, context_text);
   endtask
 
-  // Scenario helpers
+  // Scenario tasks
 
   task automatic core_cycles(int count);
     repeat (count)
