@@ -395,9 +395,12 @@ While no slot is free the segmenter stops before the next PDU's header, and
 A slot is free, written, complete, queued for replay or replaying. It is
 written from the PDU's header until its record is complete, which is when the
 PDU's last byte has been sent and the last word of its record has reached its
-bank, a few cycles later at most. A request is a slot and an operation, accepted when
-``rtx_valid`` and ``rtx_ready`` are high at a rising edge. ``rtx_ready`` is high
-whenever the block is enabled, out of reset and not in memory test.
+bank, a few cycles later at most. A written slot is *sent* once the first word
+of its PDU's header chunk has been transferred on ``tcp_*``; from then on the
+TCP engine knows the slot and may ask for a replay of it. A request is a slot
+and an operation, accepted when ``rtx_valid`` and ``rtx_ready`` are high at a
+rising edge. ``rtx_ready`` is high whenever the block is enabled, out of reset
+and not in memory test.
 
 .. list-table:: Retransmit requests
    :header-rows: 1
@@ -408,8 +411,12 @@ whenever the block is enabled, out of reset and not in memory test.
    * - free
      - dropped, ``REPLAY_DROPPED`` set, ``DROP_COUNT`` incremented
      - ignored
-   * - written
+   * - written, header chunk not yet started
      - dropped and reported as above
+     - the slot is freed when its record is complete
+   * - written and sent
+     - queued, and sent as a partial replay if the record is still not
+       complete when the replay starts
      - the slot is freed when its record is complete
    * - complete
      - queued
@@ -417,13 +424,14 @@ whenever the block is enabled, out of reset and not in memory test.
    * - queued
      - merged with the queued replay (one replay is sent), also in the
        cycle in which that replay starts
-     - the queued replay is removed and the slot freed, also in the cycle
-       in which it would have started, so nothing is sent
+     - the queued replay is removed, also in the cycle in which it would have
+       started, so nothing is sent; the slot is freed at once if complete,
+       else when its record is complete
    * - replaying
      - queued again, to run after the current replay, or dropped and
        reported if a release is pending
-     - the slot is freed when the replay ends (at once if the replay ends
-       in the same cycle)
+     - the slot is freed when the replay has ended and the record is
+       complete, whichever comes later (at once if both hold in that cycle)
 
 The TCP engine sends one release for each PDU it has seen, and no request
 for that slot after the release until it has seen the slot's next PDU. A
@@ -432,9 +440,10 @@ from a correct release.
 
 Replays run one at a time, oldest request first. The slot check is made when
 the replay starts, so a replay queued for a slot that is freed before it
-starts is removed at the release and is never started.
+starts is removed at the release and is never started. Whether a replay is full
+or partial is also decided when it starts.
 
-A replay sends:
+A full replay, of a complete slot, sends:
 
 1. The stored BHS and, when the PDU had one, the stored header digest, as one
    chunk of their own on the PDU's connection with ``tcp_tuser[5]`` set.
@@ -447,6 +456,32 @@ A replay sends:
    stored data digest at the end, in chunks that end at replay burst ends and
    at the PDU's end. As on the live stream, a tuple or data digest that
    follows a burst's last word goes out in that burst's chunk.
+
+A partial replay, of a slot that is written and sent, sends exactly the part
+of the PDU that had been transferred on ``tcp_*`` when the replay started: the
+header chunk as above, then the payload up to the live send offset with the
+tuples that went out inside it. Its request on ``host_replay_req`` names that
+payload length, which is 0 when no payload had been sent (the header chunk is
+then the whole replay, and no request is raised). Because a live PDU is only
+suspended at a chunk end, the live send offset is always a whole number of
+payload bytes up to a host burst end, and a tuple that followed the burst's
+last word is part of it. The data digest is sent only when it had been sent
+live, which makes the replay full in every other respect. The last chunk of a
+partial replay ends with ``tcp_tlast`` like every other chunk, but without
+``tcp_tuser[7]``, because the PDU's last byte is not in it.
+
+For example, an 8 KB PDU with DIF whose live burst ended after 4,096 payload
+bytes has sent 4,096 bytes and 8 tuples. A partial replay of its slot sends the
+BHS and header digest, requests 4,096 bytes, and sends them with the same 8
+tuples and no data digest.
+
+The live PDU is not held by its own partial replay. When its connection's
+next host burst comes while the replay runs, the live chunks and the replay's
+chunks share the output by the arbitration rules below, the live PDU goes on
+from its own offset, and its later record writes wait for the bank as usual.
+The replay never sends beyond the length fixed when it started. A later replay
+of the same slot sends what has been sent by then, or the whole PDU once the
+record is complete.
 
 Markers of a replay fall where they fell in the original PDU, with the same
 pointers, because the slot stores the marker count at the PDU's start. A
@@ -623,14 +658,15 @@ Fabric reset alone:
   its registers, and a core access already started completes inside the core
   only once, or not at all, never as a later phantom access.
 - ``ahb_hreadyout`` is high during the reset, as AHB-Lite requires. The
-  reset is released through the block's own synchronizer, so the slave
-  samples its first address phase at the third rising edge of ``clk_fab``
-  after ``rst_fab_n`` rises. A transfer whose address phase comes earlier is
-  not seen: it ends with OKAY and no wait state, a write changes nothing and a
-  read returns 0. Firmware (or the fabric's reset sequencer) therefore waits
-  two ``clk_fab`` cycles after the reset before the first access, which is
-  served normally, with up to twelve wait states while the handshake
-  settles.
+  reset is released through the block's own synchronizer, two ``clk_fab``
+  edges after ``rst_fab_n`` rises. The slave's address-phase registers have
+  no reset, so a transfer whose address phase is sampled at any rising edge
+  after ``rst_fab_n`` rises, the first included, is taken. Its data phase is
+  held with wait states (``ahb_hreadyout`` low) until the slave has left
+  reset, and the transfer is then served normally: a write reaches its
+  register and a read returns the register's value. Such a first access ends
+  after at most fourteen wait states, while the handshake settles. No wait by
+  firmware is needed.
 
 The handshake halves treat each other as absent while the other domain's
 synchronized reset is asserted, reload their record of the incoming toggle
