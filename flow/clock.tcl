@@ -28,57 +28,9 @@ foreach inst [$block getInsts] {
     dict set macro_pins $inst $pins
 }
 
-# Trees
-# The kit's Liberty allows a fanout of 8, clock nets included, so leaf
-# clusters hold 8 sinks at most and the root is repeated every 100 um.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load
-repair_clock_nets
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Early macro clock
-# Each macro hangs on a chain of buffers from a tree net that runs well ahead
-# of the leaves. The chain's length sets the arrival: it starts with a buffer
-# every 150 um and is lengthened or shortened by measurement until the macro
-# sees the clock about 0.5 ns before the mean register at slow.
-set macro_lead 0.5
-set tolerance 0.06
-set register_arrival [mean_clock_arrival $core_clock slow]
-set target [expr {$register_arrival - $macro_lead}]
-
-proc rise_arrival {pin_name corner} {
-    # Arrivals are read from the timer's paths, which a netlist change leaves stale
-    sta::worst_slack_cmd max
-    set times [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0] rise]
-    if {![dict exists $times $::core_clock $corner]} { return "" }
-    return [sta::time_sta_ui [dict get $times $::core_clock $corner]]
-}
-
-# Taps come from the ungated part of the core clock's tree, so that no clock
-# gate can stop a macro's clock, and from nets with room for one more load
-set taps {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set output ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { set output $iterm }
-    }
-    if {$output eq "" || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    if {![string match "clknet_*_${core_clock}_*" [$net getName]]} continue
-    set arrival [rise_arrival "[$inst getName]/[[$output getMTerm] getName]" slow]
-    if {$arrival eq ""} continue
-    lassign [$inst getLocation] x y
-    lappend taps [list $net $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-puts [format "macro clock: %d tree nets to tap, registers at %.3f ns, macros aimed at %.3f ns" \
-    [llength $taps] $register_arrival $target]
-
-# Chains run on paths that a router can follow without detours: straight
-# legs that keep clear of the macros and the monitor keep-out, and into a
-# macro channel only through one of its mouths. A leg across a macro or the
+# Clock chains run on paths that a router can follow without detours:
+# straight legs that keep clear of the macros and the monitor keep-out, and
+# into a macro channel only through one of its mouths. A leg across a macro or the
 # keep-out would look short to the placement estimate and route long.
 set obstacles {}
 foreach inst [$block getInsts] {
@@ -89,6 +41,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
     lappend obstacles [list [expr {[$box xMin] / double($dbu) - 10.0}] [expr {[$box yMin] / double($dbu) - 10.0}] \
         [expr {[$box xMax] / double($dbu) + 10.0}] [expr {[$box yMax] / double($dbu) + 10.0}]]
@@ -117,7 +70,7 @@ proc leg_clear {x0 y0 x1 y1} {
         set f [expr {double($i) / $steps}]
         set x [expr {$x0 + ($x1 - $x0) * $f}]
         set y [expr {$y0 + ($y1 - $y0) * $f}]
-        if {abs($x - $::tap_x) + abs($y - $::tap_y) < 30.0} continue
+        if {abs($x - $::clear_from_x) + abs($y - $::clear_from_y) < 30.0} continue
         if {[blocked $x $y]} { return 0 }
     }
     return 1
@@ -193,8 +146,8 @@ proc chain_route {x y} {
     set entries [mouths $x $y]
     foreach tap $::taps {
         lassign $tap net arrival tap_x tap_y
-        set ::tap_x $tap_x
-        set ::tap_y $tap_y
+        set ::clear_from_x $tap_x
+        set ::clear_from_y $tap_y
         if {$arrival > $::target - 0.4 || [llength [$net getITerms]] > 8} continue
         if {abs($tap_x - $x) + abs($tap_y - $y) > $best_length} continue
         if {[llength $entries]} {
@@ -235,14 +188,13 @@ proc along {points distance} {
 }
 
 # A chain of count buffers spaced evenly along the path; the last one
-# stands at the path's end, in front of the pin edge. Nets take a suffix,
-# because Yosys can't read a netlist in which a net and a cell share a name.
+# stands at the path's end. Nets take a suffix, because Yosys can't read a
+# netlist in which a net and a cell share a name.
 set chain_master [[ord::get_db] findMaster sg13g2_buf_8]
-proc build_chain {index tap points count pins} {
-    set driver_net [lindex $tap 0]
+proc build_chain {prefix driver_net points count pins} {
     set length [path_length $points]
     for {set stage 0} {$stage < $count} {incr stage} {
-        set name clock_macro_${index}_$stage
+        set name ${prefix}_$stage
         lassign [along $points [expr {$length * ($stage + 1.0) / $count}]] x y
         set buffer [odb::dbInst_create $::block $::chain_master $name]
         $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
@@ -257,16 +209,358 @@ proc build_chain {index tap points count pins} {
         $iterm connect $driver_net
     }
 }
-proc remove_chain {index count pins} {
+proc remove_chain {prefix count pins} {
     foreach iterm $pins {
         $iterm disconnect
     }
     for {set stage 0} {$stage < $count} {incr stage} {
-        set name clock_macro_${index}_$stage
+        set name ${prefix}_$stage
         odb::dbInst_destroy [$::block findInst $name]
         odb::dbNet_destroy [$::block findNet ${name}_net]
     }
 }
+
+# Clock gate clones
+# A clock gate whose registers are spread out needs a deep tree below it,
+# and its enable then has to settle that much earlier than the registers'
+# clock. Such a gate is cloned, with the same enable and test enable, once
+# for each compact group of its registers, and each clone stands among its
+# group. Groups are cut in halves across their longer side until they hold
+# 16 registers or fewer within 120 um.
+proc sink_groups {sinks} {
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= 16 && $width + $height <= 120.0 * $::dbu} {
+        return [list $sinks]
+    }
+    set keyed {}
+    foreach iterm $sinks x $xs y $ys {
+        lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
+    }
+    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+}
+
+set clones 0
+foreach gate [$block getInsts] {
+    if {![string match *gcp* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks [lmap iterm [$gated getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+    set groups [sink_groups $sinks]
+    if {[llength $groups] < 2} continue
+    foreach group [lrange $groups 1 end] {
+        set name "[$gate getName]_clone_$clones"
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach iterm [$gate getITerms] {
+            if {[$iterm getNet] eq "NULL" || [$iterm isOutputSignal]} continue
+            [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+        set clone_net [odb::dbNet_create $block ${name}_gclk]
+        $clone_net setSigType CLOCK
+        [$clone findITerm GCLK] connect $clone_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] ok x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [lindex $groups 0] {
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $gate setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
+}
+puts "clock gates: $clones clones"
+
+# Core clock structure
+# The core clock enters on the south edge, right below the keep-out. A root
+# buffer stands at the pin and drives one trunk to each region: the four
+# bands round the keep-out, with the west and east bands split at mid-height,
+# and each macro channel. A trunk is a chain of buffers on a path clear of
+# the macros and the keep-out, and ends in the region's tap buffer, below
+# which the tree builder makes the region's leaf tree. Channel taps stand at
+# a mouth of the channel, so that no tree wire goes round a macro to reach
+# the registers inside. The trunks are then lengthened until every region
+# sees the clock at the same mean time.
+set clock_port [$block findBTerm $core_clock]
+set clock_net [$clock_port getNet]
+set keepout ""
+set channel_boxes {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set corners [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    if {[$blockage isSoft]} {
+        lappend channel_boxes $corners
+    } else {
+        set keepout $corners
+    }
+}
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
+
+proc region_of {x y} {
+    set index 0
+    foreach box $::channel_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return channel_$index }
+        incr index
+    }
+    if {$x < $::keepout_x0} { return [expr {$y < $::middle_y ? "west_south" : "west_north"}] }
+    if {$x > $::keepout_x1} { return [expr {$y < $::middle_y ? "east_south" : "east_north"}] }
+    return [expr {$y < $::keepout_y0 ? "south" : "north"}]
+}
+
+# Sinks by region
+set region_sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [$iterm getAvgXY] ok x y
+    dict lappend region_sinks [region_of [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] $iterm
+}
+
+# Root buffer at the pin
+set port_box [$clock_port getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {$core_y0 + 5.0}]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_root]
+$root setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
+$root setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clock_root_net]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $clock_net
+[$root findITerm X] connect $root_net
+
+# The trunks leave the root in two groups, west and east of the pin, each
+# from a buffer of its own, so that no net exceeds the fanout limit
+foreach side {west east} offset {-10.0 10.0} {
+    set half [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_root_$side]
+    $half setLocation [expr {round(($root_x + $offset) * $dbu)}] [expr {round(($root_y + 5.0) * $dbu)}]
+    $half setPlacementStatus PLACED
+    set half_net($side) [odb::dbNet_create $block clock_root_${side}_net]
+    $half_net($side) setSigType CLOCK
+    [$half findITerm A] connect $root_net
+    [$half findITerm X] connect $half_net($side)
+}
+
+# Region taps: at a channel's outer mouth, elsewhere at the register nearest
+# the region's centre that stands clear of the macros and the keep-out
+set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
+set regions {}
+dict for {region sinks} $region_sinks {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x / double($dbu)}]
+        set sum_y [expr {$sum_y + $y / double($dbu)}]
+    }
+    set centre_x [expr {$sum_x / [llength $sinks]}]
+    set centre_y [expr {$sum_y / [llength $sinks]}]
+    if {[string match channel_* $region]} {
+        # The mouth that the root reaches by the shorter clear path
+        lassign [lindex $channel_boxes [string range $region 8 end]] x0 y0 x1 y1
+        set tap_y [expr {($y0 + $y1) / 2.0}]
+        set ::clear_from_x $root_x
+        set ::clear_from_y $root_y
+        set best 1e9
+        foreach mouth_x [list [expr {$x0 - 15.0}] [expr {$x1 + 15.0}]] {
+            set points [clear_path $root_x $root_y $mouth_x $tap_y]
+            if {[llength $points] && [path_length $points] < $best} {
+                set best [path_length $points]
+                set tap_x $mouth_x
+            }
+        }
+        if {$best == 1e9} {
+            error "neither mouth of $region can be reached from the clock root"
+        }
+    } else {
+        set candidates {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] ok x y
+            set x [expr {$x / double($dbu)}]
+            set y [expr {$y / double($dbu)}]
+            lappend candidates [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $x $y]
+        }
+        set tap_x ""
+        set ::clear_from_x $root_x
+        set ::clear_from_y $root_y
+        foreach candidate [lsort -real -index 0 $candidates] {
+            lassign $candidate distance x y
+            if {[blocked $x $y] || ![llength [clear_path $root_x $root_y $x $y]]} continue
+            set tap_x $x
+            set tap_y $y
+            break
+        }
+        if {$tap_x eq ""} {
+            error "no register of region $region can be reached from the clock root"
+        }
+    }
+    set tap [odb::dbInst_create $block $tap_master clock_tap_$region]
+    $tap setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block clock_tap_${region}_net]
+    $tap_net setSigType CLOCK
+    [$tap findITerm X] connect $tap_net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    dict set regions $region [list $tap $tap_net $tap_x $tap_y]
+    puts [format "clock region %-11s %5d sinks, tap at %.0f %.0f" $region [llength $sinks] $tap_x $tap_y]
+}
+
+# Trunks from the root, one stage every 150 um at first
+set trunk_spacing 150.0
+set ::clear_from_x $root_x
+set ::clear_from_y $root_y
+set trunks {}
+set index 0
+dict for {region entry} $regions {
+    lassign $entry tap tap_net tap_x tap_y
+    set points [clear_path $root_x $root_y $tap_x $tap_y]
+    if {![llength $points]} {
+        error "no clear path from the clock root to the tap of region $region"
+    }
+    set count [expr {max(1, int(ceil([path_length $points] / $trunk_spacing)))}]
+    set driver $half_net([expr {$tap_x < $root_x ? "west" : "east"}])
+    build_chain clock_trunk_$index $driver $points $count [list [$tap findITerm A]]
+    dict set trunks $region [list $index $count $points $driver]
+    puts [format "clock trunk %-11s %.0f um, %d buffers, through %s" $region [path_length $points] $count \
+        [join [lmap value $points {format %.0f $value}] " "]]
+    incr index
+}
+
+# Leaf trees below the taps and the clock gates, and the fabric clock's tree.
+# The kit's Liberty allows a fanout of 8, clock nets included, so leaf
+# clusters hold 8 sinks at most and the roots are repeated every 100 um.
+set tree_nets [lmap {region entry} $regions {[lindex $entry 1] getName}]
+foreach inst [$block getInsts] {
+    if {![string match *gcp* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend tree_nets [$gated getName] }
+}
+lappend tree_nets [[[$block findBTerm $fabric_clock] getNet] getName]
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+    -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load -balance_levels
+repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc rise_arrival {pin_name corner} {
+    # Arrivals are read from the timer's paths, which a netlist change leaves stale
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0] rise]
+    if {![dict exists $times $::core_clock $corner]} { return "" }
+    return [sta::time_sta_ui [dict get $times $::core_clock $corner]]
+}
+
+# Mean arrival of each region's registers at slow
+proc region_arrivals {} {
+    sta::worst_slack_cmd max
+    set sums {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock] || [string match *gcp* [[$inst getMaster] getName]]} continue
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $times $::core_clock slow]} continue
+        lassign [$inst getLocation] x y
+        set region [region_of [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+        dict lappend sums $region [sta::time_sta_ui [dict get $times $::core_clock slow]]
+    }
+    set means {}
+    dict for {region times} $sums {
+        dict set means $region [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+
+# Balance: each trunk gains or loses buffers on its path until its region's
+# mean arrival is within 40 ps of the latest region's first arrival. The
+# delay of one stage is measured on the trunk itself.
+set balance_tolerance 0.04
+set means [region_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+dict for {region mean} $means {
+    puts [format "clock region %-11s first mean arrival %.3f ns at slow" $region $mean]
+}
+for {set round 0} {$round < 6} {incr round} {
+    set changed 0
+    dict for {region entry} $trunks {
+        lassign $entry index count points driver
+        set error [expr {[dict get $means $region] - $latest}]
+        if {abs($error) < $balance_tolerance} continue
+        set tap [lindex [dict get $regions $region] 0]
+        set trunk_delay [expr {[rise_arrival [$tap getName]/A slow] - [rise_arrival clock_root/X slow]}]
+        set stage_delay [expr {$trunk_delay / $count}]
+        set new_count [expr {max(1, $count - int(round($error / $stage_delay)))}]
+        if {$new_count == $count} continue
+        remove_chain clock_trunk_$index $count [list [$tap findITerm A]]
+        build_chain clock_trunk_$index $driver $points $new_count [list [$tap findITerm A]]
+        dict set trunks $region [list $index $new_count $points $driver]
+        set changed 1
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+    set means [region_arrivals]
+}
+set means [region_arrivals]
+dict for {region entry} $trunks {
+    puts [format "clock trunk %-11s %2d buffers, region mean arrival %.3f ns at slow" $region [lindex $entry 1] \
+        [dict get $means $region]]
+}
+
+# Early macro clock
+# Each macro hangs on a chain of buffers from a tree net that runs well ahead
+# of the leaves. The chain's length sets the arrival: it starts with a buffer
+# every 150 um and is lengthened or shortened by measurement until the macro
+# sees the clock about 0.5 ns before the mean register at slow.
+set macro_lead 0.5
+set tolerance 0.06
+set register_arrival [mean_clock_arrival $core_clock slow]
+set target [expr {$register_arrival - $macro_lead}]
+
+
+# Taps come from the ungated part of the core clock's tree (the trunks and
+# the leaf trees below the region taps), so that no clock gate can stop a
+# macro's clock, and from nets with room for one more load
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match clock_t* [$inst getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {![string match "clknet_*clock_tap_*" [$net getName]] && ![string match "clock_t*" [$net getName]]} continue
+    set arrival [rise_arrival "[$inst getName]/[[$output getMTerm] getName]" slow]
+    if {$arrival eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend taps [list $net $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts [format "macro clock: %d tree nets to tap, registers at %.3f ns, macros aimed at %.3f ns" \
+    [llength $taps] $register_arrival $target]
 
 set chain_spacing 150.0
 set index 0
@@ -290,7 +584,7 @@ dict for {inst pins} $macro_pins {
     }
     lassign $route tap points
     set count [expr {max(2, int(ceil([path_length $points] / $chain_spacing)))}]
-    build_chain $index $tap $points $count $pins
+    build_chain clock_macro_$index [lindex $tap 0] $points $count $pins
     dict set chains $inst [list $index $tap $count $points]
     puts [format "macro clock: [$inst getName] from [[lindex $tap 0] getName], %.0f um through %s" \
         [path_length $points] [join [lmap value $points {format %.0f $value}] " "]]
@@ -311,8 +605,8 @@ for {set round 0} {$round < 6} {incr round} {
             set new_count [expr {$error > 0 ? $count - 1 : $count + 1}]
         }
         if {$new_count < 1} continue
-        remove_chain $index $count [dict get $macro_pins $inst]
-        build_chain $index $tap $points $new_count [dict get $macro_pins $inst]
+        remove_chain clock_macro_$index $count [dict get $macro_pins $inst]
+        build_chain clock_macro_$index [lindex $tap 0] $points $new_count [dict get $macro_pins $inst]
         dict set chains $inst [list $index $tap $new_count $points]
         set changed 1
     }

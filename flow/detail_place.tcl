@@ -6,7 +6,7 @@ open_stage 3_1_global_place
 
 # Slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_connect
 
 # Setup repair on the placed wires, before legalization, so that the placed

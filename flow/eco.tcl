@@ -1,9 +1,13 @@
-# Timing fixes on the routed database, with extracted parasitics
+# One round of timing fixes on the routed database, with the parasitics
+# extracted from the previous round's wires. ECO_FROM and ECO_TO name the
+# stages read and written.
 
 source flow/common.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-open_stage 6_final
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+open_stage $eco_from
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 set_global_routing_layer_adjustment Metal2 0.3
@@ -15,9 +19,9 @@ set_global_routing_layer_adjustment Metal5 0.15
 # router's patches from the wires, and the router then reads them back as
 # hundreds of thousands of violations.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/6_final.$corner.spef
+    read_spef -corner $corner $build_dir/$eco_from.$corner.spef
 }
-report_corner_timing 7_eco_before
+report_corner_timing ${eco_to}_before
 
 # Cells as routed
 set routed [dict create]
@@ -97,18 +101,22 @@ dict for {name net} $touched {
 }
 puts "eco: $changed cells new, moved or resized, $stubs nets with bare stubs, [dict size $touched] nets routed again"
 global_connect
-global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/$eco_to.congestion.rpt
 
-detailed_route -output_drc $build_dir/reports/7_eco.drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/$eco_to.drc.rpt -verbose 1
 
 # Antennas on the new wires, as in the first route
-tee -variable antenna_report {check_antennas -report_file $build_dir/reports/7_eco.antenna.rpt}
-if {[regexp {Found (\d+) net violations} $antenna_report -> antenna_nets] && $antenna_nets > 0} {
+# Antennas on the new wires, in up to three rounds of diodes and routing
+for {set round 0} {$round < 3} {incr round} {
+    tee -variable antenna_report {check_antennas -report_file $build_dir/reports/$eco_to.antenna.rpt}
+    if {![regexp {Found (\d+) net violations} $antenna_report -> antenna_nets]} {
+        error "antenna report has no count of nets"
+    }
+    if {$antenna_nets == 0} break
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     detailed_placement
     global_connect
-    detailed_route -output_drc $build_dir/reports/7_eco.drc.rpt -verbose 1
-    check_antennas -report_file $build_dir/reports/7_eco.antenna.rpt
+    detailed_route -output_drc $build_dir/reports/$eco_to.drc.rpt -verbose 1
 }
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -125,10 +133,23 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed nets renamed"
 
-save_stage 7_eco
-write_def $build_dir/7_eco.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/7_eco.v
+save_stage $eco_to
+write_def $build_dir/$eco_to.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/$eco_to.v
 
-read_extracted_parasitics 7_eco
-report_corner_timing 7_eco
-tee -quiet -file $build_dir/reports/7_eco.design.txt {report_design_area}
+read_extracted_parasitics $eco_to
+report_corner_timing $eco_to
+tee -quiet -file $build_dir/reports/$eco_to.design.txt {report_design_area}
+
+# What is left for another round: setup and hold slack, and slew and
+# capacitance misses
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/$eco_to.electrical.txt
+set electrical 0
+set handle [open $build_dir/reports/$eco_to.electrical.txt]
+while {[gets $handle line] >= 0} {
+    if {[regexp {\(VIOLATED\)} $line]} { incr electrical }
+}
+close $handle
+puts [format "%s: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $eco_to \
+    [sta::worst_slack -max -corner slow] [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}] \
+    $electrical]

@@ -103,12 +103,11 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_1_groute.odb $(FLOW_STAMPS)/route.sha
 	@grep -E "^\[INFO DRT-0199\]" $(FLOW_LOGS)/5_route.log || true
 	@head -n 2 $(FLOW_BUILD)/reports/6_final.timing.txt
 
-# Fixes on the routed database
-$(eval $(call flow_stamp,eco,$(FLOW_COMMON) flow/eco.tcl flow/report.tcl))
+# Fixes on the routed database, in rounds
+$(eval $(call flow_stamp,eco,$(FLOW_COMMON) flow/eco.tcl flow/eco.sh flow/report.tcl))
 eco: $(FLOW_BUILD)/7_eco.odb
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_final.odb $(FLOW_STAMPS)/eco.sha256 | $(FLOW_LOGS)
-	$(call flow_openroad,flow/eco.tcl,7_eco)
-	@grep -E "^eco:|^7_eco" $(FLOW_LOGS)/7_eco.log
+	@OPENROAD="$(OPENROAD)" flow/eco.sh
 
 # GDS, streamed by KLayout
 $(eval $(call flow_stamp,gds,flow/setup.tcl flow/gds.tcl flow/gds.py scripts/check_no_512x64.py $(MEMORY_LIST)))

@@ -28,13 +28,17 @@ proc hold_at {inst x y} {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     lappend ::held_cells $inst
+    dict set ::away_from_pins $inst $::away_sign
 }
 
 set held_cells {}
+set away_from_pins {}
+set away_sign 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set box [$macro getBBox]
     set pins_down [expr {[$macro getOrient] eq "R0"}]
+    set away_sign [expr {$pins_down ? -1 : 1}]
     foreach iterm [$macro getITerms] {
         if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
         set net [$iterm getNet]
@@ -50,18 +54,162 @@ foreach macro [$block getInsts] {
                 continue
             }
             hold_at $gate $pin_x $first
-            foreach output [$gate getITerms] {
-                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-                foreach next [[$output getNet] getITerms] {
-                    if {[$next isInputSignal] && [clocked [$next getInst]]} {
-                        hold_at [$next getInst] $pin_x $second
+            # Up to two gates stand between the pin and its register (the
+            # read strobe's gate and the hold mux), and both stay at the pin
+            set front [list $gate]
+            for {set depth 0} {$depth < 2 && [llength $front]} {incr depth} {
+                set next_front {}
+                foreach cell $front {
+                    foreach output [$cell getITerms] {
+                        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                        set fanout [$output getNet]
+                        if {[llength [$fanout getITerms]] > 3} continue
+                        foreach next [$fanout getITerms] {
+                            if {![$next isInputSignal]} continue
+                            set cell_next [$next getInst]
+                            if {[[$cell_next getMaster] isBlock]} continue
+                            if {[clocked $cell_next]} {
+                                hold_at $cell_next $pin_x $second
+                            } elseif {$depth == 0} {
+                                hold_at $cell_next [expr {$pin_x + round(2.0 * $dbu)}] $first
+                                lappend next_front $cell_next
+                            }
+                        }
                     }
                 }
+                set front $next_front
             }
         }
     }
 }
 puts "read-data registers: [llength $held_cells] cells held at their macro pins"
+
+# A register that drives the other inputs of those gates (the read strobe of
+# a macro, such as read_done) has its loads spread along the pin edge. It is
+# held at their middle, three rows from the pins, so that its buffer tree
+# runs along the channel and not in from the far side of a mouth.
+set strobes 0
+foreach gate $held_cells {
+    if {[clocked $gate]} continue
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![clocked $driver] || [$driver getPlacementStatus] eq "FIRM"} continue
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach other [$net getITerms] {
+            if {![$other isInputSignal]} continue
+            lassign [[$other getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        set away_sign [dict get $away_from_pins $gate]
+        hold_at $driver $x [expr {$y + $away_sign * 2 * $row_height}]
+        incr strobes
+    }
+}
+puts "read strobes: $strobes registers held along their pin edges"
+
+# Macro channels
+# A channel lies between two macros of one column, less than 150 um apart,
+# whose facing edge carries pins. It is kept for the cells that serve those
+# pins: a soft blockage keeps the global placer's other cells out of it, while
+# legalization, repair and hold buffers may still use its rows.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set halo [expr {round(10.0 * $dbu)}]
+set channels {}
+foreach upper $macros {
+    foreach lower $macros {
+        set top [$upper getBBox]
+        set bottom [$lower getBBox]
+        if {[$bottom yMax] >= [$top yMin] || [$top yMin] - [$bottom yMax] > round(150.0 * $dbu)} continue
+        set x0 [expr {max([$top xMin], [$bottom xMin])}]
+        set x1 [expr {min([$top xMax], [$bottom xMax])}]
+        if {$x1 - $x0 < round(100.0 * $dbu)} continue
+        set facing {}
+        if {[$upper getOrient] eq "R0"} { lappend facing $upper }
+        if {[$lower getOrient] eq "MX"} { lappend facing $lower }
+        if {![llength $facing]} continue
+        set y0 [expr {[$bottom yMax] + $halo}]
+        set y1 [expr {[$top yMin] - $halo}]
+        set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+        $blockage setSoft
+        lappend channels [list $x0 $y0 $x1 $y1 $facing]
+        puts [format "channel: %.1f %.1f %.1f %.1f for %s" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+            [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [join [lmap inst $facing {$inst getName}] " "]]
+    }
+}
+
+# Write side of the channels
+# Every net into a channel's macro pins gets a buffer at the channel's mouth,
+# held there through global placement, so that its driver is drawn to the
+# mouth and its wire enters the channel there instead of going round a
+# macro. Functional nets leave by the outer mouth, toward the die edge beside
+# the macros. The task context pair's memory test bus comes up over the
+# keep-out, so it enters by the pair's inner mouth.
+set die_centre_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set mouth_master [[ord::get_db] findMaster sg13g2_buf_4]
+set mouth_width [$mouth_master getWidth]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set mouth_buffers 0
+foreach channel $channels {
+    lassign $channel x0 y0 x1 y1 facing
+    set outer_west [expr {($x0 + $x1) / 2 < $die_centre_x}]
+    set loads {}
+    foreach macro $facing {
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+            set constant 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                    set constant 1
+                }
+            }
+            if {$constant} continue
+            set test [string match A_BIST_* [[$iterm getMTerm] getName]]
+            set west [expr {[string match u_seg* [$macro getName]] && $test ? !$outer_west : $outer_west}]
+            dict lappend loads [list [$net getName] $west] $iterm
+        }
+    }
+    set placed(0) 0
+    set placed(1) 0
+    set rows_per_column [expr {($y1 - $y0) / $row_height - 1}]
+    dict for {key pins} $loads {
+        lassign $key net_name west
+        set index $placed($west)
+        incr placed($west)
+        set column [expr {$index / $rows_per_column}]
+        set row [expr {$index % $rows_per_column}]
+        set step [expr {($mouth_width / $site_width + 2) * $site_width}]
+        set x [expr {$west ? $x0 - 2 * $halo - ($column + 1) * $step : $x1 + 2 * $halo + $column * $step}]
+        set y [expr {$y0 + ($row + 1) * $row_height}]
+        set name "channel_buffer_$mouth_buffers"
+        set buffer [odb::dbInst_create $block $mouth_master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect [$block findNet $net_name]
+        [$buffer findITerm X] connect $output
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        hold_at $buffer $x $y
+        incr mouth_buffers
+    }
+}
+puts "channel mouths: $mouth_buffers write-side buffers held at the mouths"
 
 # The cells take a little over 40% of the free rows. A moderate density keeps
 # each unit's cells together without crowding the channel mouths.
@@ -131,8 +279,10 @@ foreach inst [$block getInsts] {
     odb::dbNet_destroy $net
 }
 
-# Stitching moves each scan_out port onto its chain's last flop, after the
-# port buffers were placed, so each gets its own buffer now
+# Scan port buffers
+# Stitching connects each scan_in port to its chain's first flop and moves
+# each scan_out port onto its chain's last flop, after buffer_ports has run,
+# so every scan port gets its own buffer here, beside its pin.
 set scan_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 for {set chain 0} {$chain < 8} {incr chain} {
     set port [$block findBTerm "scan_out\[$chain\]"]
@@ -152,6 +302,24 @@ for {set chain 0} {$chain < 8} {incr chain} {
     $port connect $port_net
     [$buffer findITerm A] connect $chain_net
     [$buffer findITerm X] connect $port_net
+    set port_box [$port getBBox]
+    $buffer setLocation [$port_box xMin] [expr {[$port_box yMin] + round(20.0 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$port getNet]
+    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads]} {
+        error "scan_in\[$chain\] reaches no flop after stitching"
+    }
+    set buffer [odb::dbInst_create $block $scan_buffer scan_in_buffer_$chain]
+    set chain_net [odb::dbNet_create $block scan_chain_start_$chain]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $chain_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $chain_net
     set port_box [$port getBBox]
     $buffer setLocation [$port_box xMin] [expr {[$port_box yMin] + round(20.0 * $dbu)}]
     $buffer setPlacementStatus PLACED

@@ -16,10 +16,25 @@ set outlines $build_dir/3_place.outlines
 set handle [open $outlines w]
 puts $handle [box_line die [$block getDieArea]]
 foreach blockage [$block getBlockages] {
-    puts $handle [box_line keepout [$blockage getBBox]]
+    puts $handle [box_line [expr {[$blockage isSoft] ? "channel" : "keepout"}] [$blockage getBBox]]
 }
+
+# Cells by unit. Flat synthesis keeps the unit in register names only, so
+# gates without one are drawn grey, and the flow's own buffers by kind.
 foreach inst [$block getInsts] {
-    puts $handle [box_line [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}] [$inst getBBox]]
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+        set kind macro
+    } elseif {[regexp {^(u_[a-z]+)[./]} $name -> unit]} {
+        set kind $unit
+    } elseif {[string match clkbuf* $name] || [string match clock_* $name]} {
+        set kind clock
+    } elseif {[string match channel_buffer* $name]} {
+        set kind mouth
+    } else {
+        set kind cell
+    }
+    puts $handle [box_line $kind [$inst getBBox]]
 }
 foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] {

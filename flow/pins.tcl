@@ -82,14 +82,18 @@ set east [ports_in_order {
 place_edge east $east [expr {$south_second + $height + $pin_margin}] [expr {$north_second - $pin_margin}]
 
 # South, between the burst state macro and bank 3: registers on the fabric
-# clock, then the clocks and resets below the keep-out, then the memory test bus
+# clock with their clock and reset, the memory test bus, then the core clock
+# and reset at the east end of the keep-out. The core clock's root stands at
+# its pin, and from there its trunks to the east half, which holds most of
+# the registers and bank 0's channel, are as long as those to the west.
 set south [ports_in_order {
     scan_in* scan_en scan_mode
     ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*
     ahb_hreadyout ahb_hresp ahb_hrdata* ahb_irq
-    clk_fab rst_fab_n clk_core rst_core_n
+    clk_fab rst_fab_n
     mbist_en mbist_sel* mbist_addr* mbist_wen mbist_ren mbist_din* mbist_bm* mbist_dout*
     scan_out*
+    rst_core_n clk_core
 }]
 set burst_x1 [expr {[[$burst getBBox] xMax] / double($dbu)}]
 place_edge south $south [expr {$burst_x1 + $pin_margin}] [expr {$bank_x - $pin_margin}]
