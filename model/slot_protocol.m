@@ -1,11 +1,15 @@
--- Retransmit slot protocol as messages between the segmenter, the TCP engine,
--- the retransmit controller and the host
+-- Retransmit slot protocol as messages between the segmenter, the record
+-- write queue, the TCP engine, the retransmit controller and the host. A PDU
+-- is a header and two payload halves, so a replay can find its PDU unsent,
+-- half sent or all sent, with some of its record still in the write queue.
 
 const
-  SLOT_COUNT : 3;
-  PDU_COUNT : 5;
+  SLOT_COUNT : 2;
+  PDU_COUNT : 4;
+  PART_COUNT : 2;
   HEADER_AHEAD : 2;
   CHANNEL_DEPTH : 2;
+  WRITE_DEPTH : 2;
 
   -- The request register takes one request a cycle and never holds one
   -- back, so one place on the rtx channel is enough.
@@ -23,20 +27,31 @@ type
   pdu_t : 0..PDU_COUNT-1;
   pdu_index_t : 0..PDU_COUNT;
 
+  -- Part 0 is the header chunk, parts 1 and 2 the payload halves. Record
+  -- word p holds what part p adds: the BHS and header digest, the first
+  -- half's tuple, and the second half's tuple with the data digest.
+  part_t : 0..PART_COUNT;
+  half_t : 1..PART_COUNT;
+
   kind_t : enum {
     REQ_REPLAY, REQ_RELEASE,
-    RECORD_DONE,
-    LIVE_WORD, PAYLOAD,
+    RECORD_WRITE,
+    BURST, PAYLOAD,
     FETCH,
-    LIVE_FIRST, LIVE_LAST, REPLAY_HEADER, REPLAY_DATA
+    LIVE, REPLAY
   };
 
-  -- pdu is the PDU that the sender means (request), whose record is carried
-  -- (output) or whose payload is carried (host streams)
+  -- pdu is the PDU that the sender means (request), writes (record), sends
+  -- (output) or whose payload is carried (host streams). part is the part
+  -- written or sent, or the number of halves fetched. A replay part carries
+  -- the record word it read and the host payload it was sent with.
   message_t : record
     kind : kind_t;
     slot : slot_t;
     pdu : pdu_t;
+    part : part_t;
+    last : boolean;
+    stored : pdu_t;
     payload : pdu_t;
   end;
 
@@ -45,10 +60,19 @@ type
     entry : array [0..CHANNEL_DEPTH-1] of message_t;
   end;
 
+  write_queue_t : record
+    count : 0..WRITE_DEPTH;
+    entry : array [0..WRITE_DEPTH-1] of message_t;
+  end;
+
   slot_state_t : enum { FREE, WRITTEN, COMPLETE };
 
+  -- sent is set when the header chunk starts on the output, and parts is
+  -- the number of payload halves sent live since then.
   slot_entry_t : record
     state : slot_state_t;
+    sent : boolean;
+    parts : part_t;
     queued : boolean;
     release_pending : boolean;
     pdu : pdu_t;
@@ -64,9 +88,11 @@ type
     busy : boolean;
     slot : slot_t;
     pdu : pdu_t;
+    length : part_t;
+    next : half_t;
   end;
 
-  open_phase_t : enum { BUILT, SENDING, SENT };
+  open_phase_t : enum { BUILT, HEADER_SENT, HALF_SENT };
 
   open_pdu_t : record
     slot : slot_t;
@@ -77,21 +103,33 @@ type
   tcp_slot_t : record
     seen : pdu_t;
     held : boolean;
-    whole : boolean;
+    parts : part_t;
     want : boolean;
   end;
+
+  -- the replay on the output stream, as the TCP engine follows it
+  tcp_replay_t : record
+    busy : boolean;
+    slot : slot_t;
+    next : half_t;
+    limit : part_t;
+  end;
+
+  scenario_t : enum { ACKNOWLEDGE, ABORT, SUSPEND };
+  task_t : enum { RUNNING, SUSPENDED, RESUMED };
 
 var
   -- channels
   rtx : channel_t;
-  record_done : channel_t;
+  writes : write_queue_t;
   output : channel_t;
   fetch : channel_t;
   host_live : channel_t;
   host_replay : channel_t;
 
-  -- retransmit controller
+  -- retransmit controller and banks
   slots : array [slot_t] of slot_entry_t;
+  bank : array [slot_t] of array [part_t] of pdu_t;
   queue : queue_t;
   engine : engine_t;
 
@@ -101,12 +139,17 @@ var
   open_count : 0..HEADER_AHEAD;
 
   -- host
-  host_next_live : pdu_index_t;
+  host_pdu : pdu_index_t;
+  host_half : half_t;
+  task : task_t;
 
-  -- TCP engine
+  -- TCP engine and its peer
+  scenario : scenario_t;
   tcp : array [slot_t] of tcp_slot_t;
-  tcp_may_abort : boolean;
+  tcp_replay : tcp_replay_t;
   tcp_abort : boolean;
+  window_full : boolean;
+  lost_pdu : pdu_t;
 
 -- channel access
 
@@ -118,10 +161,10 @@ end;
 procedure push(var c : channel_t; kind : kind_t; slot : slot_t; pdu : pdu_t);
 begin
   assert c.count < CHANNEL_DEPTH "channel overflow";
+  undefine c.entry[c.count];
   c.entry[c.count].kind := kind;
   c.entry[c.count].slot := slot;
   c.entry[c.count].pdu := pdu;
-  undefine c.entry[c.count].payload;
   c.count := c.count + 1;
 end;
 
@@ -139,6 +182,12 @@ begin
   return c.count > 0 & c.entry[0].kind = kind;
 end;
 
+function head_is_burst(pdu : pdu_t; half : half_t) : boolean;
+begin
+  return head_is(host_live, BURST)
+    & host_live.entry[0].pdu = pdu & host_live.entry[0].part = half;
+end;
+
 function payload_stream_ready() : boolean;
 begin
   if ONE_HOST_STREAM then
@@ -148,19 +197,61 @@ begin
   end;
 end;
 
+-- record write queue
+
+procedure push_write(s : slot_t; pdu : pdu_t; part : part_t; last : boolean);
+begin
+  assert writes.count < WRITE_DEPTH "record write queue overflow";
+  undefine writes.entry[writes.count];
+  writes.entry[writes.count].kind := RECORD_WRITE;
+  writes.entry[writes.count].slot := s;
+  writes.entry[writes.count].pdu := pdu;
+  writes.entry[writes.count].part := part;
+  writes.entry[writes.count].last := last;
+  writes.count := writes.count + 1;
+end;
+
+function writes_queued(s : slot_t) : boolean;
+begin
+  return exists i : 0..WRITE_DEPTH-1 do
+    i < writes.count & writes.entry[i].slot = s
+  end;
+end;
+
 -- slot table
 
 procedure free_slot(s : slot_t);
 begin
   slots[s].state := FREE;
+  slots[s].sent := false;
+  undefine slots[s].parts;
   slots[s].queued := false;
   slots[s].release_pending := false;
   undefine slots[s].pdu;
+  undefine bank[s];
 end;
 
 function engine_on(s : slot_t) : boolean;
 begin
   return engine.busy & engine.slot = s;
+end;
+
+-- A release that met the replay frees the slot now if the record is
+-- complete, and otherwise when its last write lands.
+procedure end_replay();
+var s : slot_t;
+begin
+  s := engine.slot;
+  undefine engine;
+  engine.busy := false;
+  if slots[s].release_pending & slots[s].state = COMPLETE then
+    free_slot(s);
+  end;
+end;
+
+function replayable(s : slot_t) : boolean;
+begin
+  return slots[s].state = COMPLETE | (slots[s].state = WRITTEN & slots[s].sent);
 end;
 
 procedure enqueue(s : slot_t; meant : pdu_t);
@@ -206,18 +297,20 @@ begin
   end;
 end;
 
--- Two TCP engines: one that only acknowledges, so every PDU must be freed by
--- ordinary releases, and one that may also abort its connection.
-ruleset may_abort : boolean do startstate
+-- Three peers: a TCP engine that only acknowledges, so every PDU must be
+-- freed by ordinary releases; one that may also abort its connection; and
+-- one whose peer window fills while the host suspends a task after the
+-- first half of a PDU, so only a replay of that half can reopen it.
+ruleset start_scenario : scenario_t do startstate
 begin
   undefine rtx;
-  undefine record_done;
+  undefine writes;
   undefine output;
   undefine fetch;
   undefine host_live;
   undefine host_replay;
   rtx.count := 0;
-  record_done.count := 0;
+  writes.count := 0;
   output.count := 0;
   fetch.count := 0;
   host_live.count := 0;
@@ -225,35 +318,65 @@ begin
 
   for s : slot_t do
     free_slot(s);
-    undefine tcp[s].seen;
+    undefine tcp[s];
     tcp[s].held := false;
-    tcp[s].whole := false;
     tcp[s].want := false;
   end;
   undefine queue;
   queue.count := 0;
+  undefine engine;
   engine.busy := false;
-  undefine engine.slot;
-  undefine engine.pdu;
 
   next_pdu := 0;
   undefine open;
   open_count := 0;
-  host_next_live := 0;
-  tcp_may_abort := may_abort;
+  host_pdu := 0;
+  host_half := 1;
+  task := RUNNING;
+
+  scenario := start_scenario;
+  undefine tcp_replay;
+  tcp_replay.busy := false;
   tcp_abort := false;
+  window_full := false;
+  undefine lost_pdu;
 end; end;
 
 -- host
 
-rule "host offers the first word of the next live PDU"
-  host_next_live < PDU_COUNT & host_live.count = 0
+rule "host offers the next live burst"
+  host_pdu < PDU_COUNT & host_live.count = 0 & task != SUSPENDED
 ==>
 begin
-  host_live.entry[0].kind := LIVE_WORD;
-  host_live.entry[0].pdu := host_next_live;
+  undefine host_live.entry[0];
+  host_live.entry[0].kind := BURST;
+  host_live.entry[0].pdu := host_pdu;
+  host_live.entry[0].part := host_half;
   host_live.count := 1;
-  host_next_live := host_next_live + 1;
+  if host_half = PART_COUNT then
+    host_pdu := host_pdu + 1;
+    host_half := 1;
+  else
+    host_half := host_half + 1;
+  end;
+end;
+
+-- The peer stops acknowledging after a lost segment, the window fills, and
+-- the host suspends the task before its second half until the window opens.
+rule "host suspends the task after a first half"
+  scenario = SUSPEND & task = RUNNING & host_pdu < PDU_COUNT & host_half = 2
+==>
+begin
+  task := SUSPENDED;
+  window_full := true;
+  lost_pdu := host_pdu;
+end;
+
+rule "host resumes the task"
+  task = SUSPENDED & !window_full
+==>
+begin
+  task := RESUMED;
 end;
 
 rule "host answers a fetch request"
@@ -265,8 +388,10 @@ begin
   pop(fetch);
   if ONE_HOST_STREAM then
     push(host_live, PAYLOAD, request.slot, request.pdu);
+    host_live.entry[host_live.count-1].part := request.part;
   else
     push(host_replay, PAYLOAD, request.slot, request.pdu);
+    host_replay.entry[host_replay.count-1].part := request.part;
   end;
 end;
 
@@ -274,11 +399,9 @@ end;
 
 ruleset s : slot_t do
   rule "segmenter builds a header and takes a free slot"
-    next_pdu < PDU_COUNT & open_count < HEADER_AHEAD
-    & head_is(host_live, LIVE_WORD) & slots[s].state = FREE
+    next_pdu < PDU_COUNT & open_count < HEADER_AHEAD & slots[s].state = FREE
   ==>
   begin
-    assert host_live.entry[0].pdu = next_pdu "host word of another PDU";
     assert !engine_on(s) "slot given away during its replay";
     assert forall i : 0..CHANNEL_DEPTH-1 do
       i < rtx.count -> rtx.entry[i].slot != s
@@ -291,36 +414,56 @@ ruleset s : slot_t do
     open[open_count].phase := BUILT;
     open_count := open_count + 1;
     next_pdu := next_pdu + 1;
-    pop(host_live);
   end;
 end;
 
-ruleset i : 0..HEADER_AHEAD-1 do
-  rule "segmenter sends the first word of a PDU"
-    i < open_count & open[i].phase = BUILT & room(output)
-    & (i = 0 | open[i-1].phase = SENT)
-  ==>
-  begin
-    open[i].phase := SENDING;
-    push(output, LIVE_FIRST, open[i].slot, open[i].pdu);
-  end;
-
-  rule "segmenter sends the last byte of a PDU"
-    i < open_count & open[i].phase = SENDING & room(output)
-  ==>
-  begin
-    open[i].phase := SENT;
-    push(output, LIVE_LAST, open[i].slot, open[i].pdu);
-  end;
-end;
-
--- The last record write (data digest) lands after the last byte has left,
--- and records complete in PDU order because the write queue is a FIFO.
-rule "segmenter's last record write lands"
-  open_count > 0 & open[0].phase = SENT & room(record_done)
+-- Only the oldest open PDU is sent. Each part's record write is queued as
+-- the part leaves, so the TCP engine can see a part whose record word is
+-- still on its way to the bank.
+rule "segmenter sends the header chunk"
+  open_count > 0 & open[0].phase = BUILT & head_is_burst(open[0].pdu, 1)
+  & room(output) & writes.count < WRITE_DEPTH
 ==>
+var s : slot_t;
 begin
-  push(record_done, RECORD_DONE, open[0].slot, open[0].pdu);
+  s := open[0].slot;
+  open[0].phase := HEADER_SENT;
+  slots[s].sent := true;
+  slots[s].parts := 0;
+  push_write(s, open[0].pdu, 0, false);
+  push(output, LIVE, s, open[0].pdu);
+  output.entry[output.count-1].part := 0;
+end;
+
+rule "segmenter sends the first half"
+  open_count > 0 & open[0].phase = HEADER_SENT & head_is_burst(open[0].pdu, 1)
+  & room(output) & writes.count < WRITE_DEPTH
+==>
+var s : slot_t;
+begin
+  s := open[0].slot;
+  pop(host_live);
+  open[0].phase := HALF_SENT;
+  slots[s].parts := 1;
+  push_write(s, open[0].pdu, 1, false);
+  push(output, LIVE, s, open[0].pdu);
+  output.entry[output.count-1].part := 1;
+end;
+
+rule "segmenter sends the second half and the data digest"
+  open_count > 0 & open[0].phase = HALF_SENT & head_is_burst(open[0].pdu, 2)
+  & room(output) & writes.count < WRITE_DEPTH
+==>
+var s : slot_t;
+begin
+  s := open[0].slot;
+  pop(host_live);
+  slots[s].parts := 2;
+  push_write(s, open[0].pdu, 2, true);
+  push(output, LIVE, s, open[0].pdu);
+  output.entry[output.count-1].part := 2;
+  output.entry[output.count-1].last := true;
+
   for i := 0 to HEADER_AHEAD-2 do
     open[i] := open[i+1];
   end;
@@ -328,22 +471,36 @@ begin
   open_count := open_count - 1;
 end;
 
--- retransmit controller
+-- record write queue and banks
 
-rule "controller marks a record complete"
-  record_done.count > 0
+-- A write lands in a bank in its own time, and the last one completes the
+-- record. The cycle model bounds the wait.
+rule "record write lands"
+  writes.count > 0
 ==>
-var s : slot_t;
+var w : message_t;
+    s : slot_t;
 begin
-  s := record_done.entry[0].slot;
-  pop(record_done);
-  assert slots[s].state = WRITTEN "record completed on a slot that is not written";
-  if slots[s].release_pending then
-    free_slot(s);
-  else
-    slots[s].state := COMPLETE;
+  w := writes.entry[0];
+  s := w.slot;
+  for i := 0 to WRITE_DEPTH-2 do
+    writes.entry[i] := writes.entry[i+1];
+  end;
+  undefine writes.entry[WRITE_DEPTH-1];
+  writes.count := writes.count - 1;
+
+  bank[s][w.part] := w.pdu;
+  if w.last then
+    assert slots[s].state = WRITTEN "record completed on a slot that is not written";
+    if slots[s].release_pending & !engine_on(s) then
+      free_slot(s);
+    else
+      slots[s].state := COMPLETE;
+    end;
   end;
 end;
+
+-- retransmit controller
 
 -- rtx_ready is high whenever the block is enabled, so a request is taken
 -- whatever the controller is doing
@@ -358,12 +515,13 @@ begin
   pop(rtx);
 
   if request.kind = REQ_REPLAY then
-    if FETCH_ON_ACCEPT then
+    if FETCH_ON_ACCEPT & replayable(s) then
       assert room(fetch) "fetch queue full, rtx_ready would fall";
       push(fetch, FETCH, s, request.pdu);
+      fetch.entry[fetch.count-1].part := slots[s].parts;
     end;
 
-    if slots[s].state != COMPLETE | slots[s].release_pending then
+    if !replayable(s) | slots[s].release_pending then
       -- dropped and reported (REPLAY_DROPPED)
     elsif slots[s].queued then
       assert queue.meant[queue_position(s)] = request.pdu "merged replays of two PDUs";
@@ -373,14 +531,12 @@ begin
   else
     if slots[s].state = FREE then
       -- ignored
-    elsif slots[s].state = WRITTEN then
-      slots[s].release_pending := true;
     else
       if slots[s].queued then
         dequeue_at(queue_position(s));
         slots[s].queued := false;
       end;
-      if engine_on(s) then
+      if slots[s].state = WRITTEN | engine_on(s) then
         slots[s].release_pending := true;
       else
         free_slot(s);
@@ -389,8 +545,13 @@ begin
   end;
 end;
 
+-- The slot's record writes that are still queued belong to parts already
+-- sent, and a replay that read the bank now would find old words there. So
+-- a replay waits at the head of the queue until its slot has no write
+-- queued. The live PDU's later writes go to words beyond the replay's length.
 rule "controller starts the oldest queued replay"
   !engine.busy & queue.count > 0 & room(output) & room(fetch)
+  & !writes_queued(queue.slot[0])
 ==>
 var s : slot_t;
     meant : pdu_t;
@@ -400,55 +561,95 @@ begin
   dequeue_at(0);
   slots[s].queued := false;
 
-  assert slots[s].state = COMPLETE "queued replay of a slot that is not complete";
+  assert replayable(s) "queued replay of a slot that is not sent";
   assert slots[s].pdu = meant "replay would send the record of another PDU";
 
+  -- full or partial, fixed here
   engine.busy := true;
   engine.slot := s;
   engine.pdu := meant;
-  push(output, REPLAY_HEADER, s, slots[s].pdu);
-  if !FETCH_ON_ACCEPT then
-    push(fetch, FETCH, s, slots[s].pdu);
+  if slots[s].state = COMPLETE then
+    engine.length := PART_COUNT;
+  else
+    engine.length := slots[s].parts;
+  end;
+  engine.next := 1;
+
+  push(output, REPLAY, s, slots[s].pdu);
+  output.entry[output.count-1].part := 0;
+  if !isundefined(bank[s][0]) then
+    output.entry[output.count-1].stored := bank[s][0];
+  end;
+
+  if engine.length = 0 then
+    output.entry[output.count-1].last := true;
+    end_replay();
+  else
+    output.entry[output.count-1].last := false;
+    if !FETCH_ON_ACCEPT then
+      push(fetch, FETCH, s, slots[s].pdu);
+      fetch.entry[fetch.count-1].part := engine.length;
+    end;
   end;
 end;
 
-procedure finish_replay(var stream : channel_t);
+procedure send_replay_half(var stream : channel_t);
 var s : slot_t;
-    payload : pdu_t;
+    half : half_t;
+    payload : message_t;
 begin
   s := engine.slot;
-  payload := stream.entry[0].pdu;
-  assert stream.entry[0].slot = s "payload tagged with another slot";
-  assert payload = engine.pdu "payload of another PDU";
-  assert slots[s].state = COMPLETE & slots[s].pdu = engine.pdu
+  half := engine.next;
+  payload := stream.entry[0];
+  assert payload.slot = s "payload tagged with another slot";
+  assert payload.pdu = engine.pdu "payload of another PDU";
+  assert slots[s].state != FREE & slots[s].pdu = engine.pdu
     "record changed during its replay";
-  pop(stream);
 
-  push(output, REPLAY_DATA, s, slots[s].pdu);
-  output.entry[output.count-1].payload := payload;
+  push(output, REPLAY, s, slots[s].pdu);
+  output.entry[output.count-1].part := half;
+  output.entry[output.count-1].payload := payload.pdu;
+  if !isundefined(bank[s][half]) then
+    output.entry[output.count-1].stored := bank[s][half];
+  end;
 
-  engine.busy := false;
-  undefine engine.slot;
-  undefine engine.pdu;
-  if slots[s].release_pending then
-    free_slot(s);
+  if half < engine.length then
+    output.entry[output.count-1].last := false;
+    engine.next := half + 1;
+  else
+    output.entry[output.count-1].last := true;
+    pop(stream);
+    end_replay();
   end;
 end;
 
-rule "controller sends the replay payload and ends the replay"
+rule "controller sends the next half of the replay"
   engine.busy & room(output)
   & (ONE_HOST_STREAM -> head_is(host_live, PAYLOAD))
   & (!ONE_HOST_STREAM -> head_is(host_replay, PAYLOAD))
 ==>
 begin
   if ONE_HOST_STREAM then
-    finish_replay(host_live);
+    send_replay_half(host_live);
   else
-    finish_replay(host_replay);
+    send_replay_half(host_replay);
   end;
 end;
 
 -- TCP engine
+
+procedure tcp_replay_ends(s : slot_t; half : part_t);
+begin
+  undefine tcp_replay;
+  tcp_replay.busy := false;
+  if tcp[s].held then
+    tcp[s].want := false;
+    if window_full & tcp[s].seen = lost_pdu & half > 0 then
+      window_full := false;
+      undefine lost_pdu;
+    end;
+  end;
+end;
 
 rule "TCP engine receives a word"
   output.count > 0
@@ -461,56 +662,83 @@ begin
   pop(output);
 
   switch word.kind
-  case LIVE_FIRST:
-    assert !tcp[s].held "slot given to a new PDU while the TCP engine holds it";
-    tcp[s].seen := word.pdu;
-    tcp[s].held := true;
-    tcp[s].whole := false;
-    tcp[s].want := false;
-  case LIVE_LAST:
-    if tcp[s].held then
-      assert tcp[s].seen = word.pdu "last byte of another PDU";
-      tcp[s].whole := true;
+  case LIVE:
+    if word.part = 0 then
+      assert !tcp[s].held "slot given to a new PDU while the TCP engine holds it";
+      tcp[s].seen := word.pdu;
+      tcp[s].held := true;
+      tcp[s].parts := 0;
+      tcp[s].want := false;
+    elsif tcp[s].held then
+      assert tcp[s].seen = word.pdu "live half of another PDU";
+      assert word.part = tcp[s].parts + 1 "output words out of order";
+      tcp[s].parts := word.part;
     end;
-  case REPLAY_HEADER:
-    if tcp[s].held then
-      assert tcp[s].seen = word.pdu "replayed header of another PDU";
+
+  case REPLAY:
+    if word.part = 0 then
+      assert !tcp_replay.busy "output words out of order";
+      if tcp[s].held then
+        assert !isundefined(word.stored) & word.stored = tcp[s].seen
+          "replay sends a stale header, tuple or digest";
+        assert word.last -> tcp[s].parts = 0
+          "replay ends short of what was sent live when it started";
+      end;
+      if word.last then
+        tcp_replay_ends(s, 0);
+      else
+        tcp_replay.busy := true;
+        tcp_replay.slot := s;
+        tcp_replay.next := 1;
+        if tcp[s].held then
+          tcp_replay.limit := tcp[s].parts;
+        end;
+      end;
+    else
+      assert tcp_replay.busy & tcp_replay.slot = s & tcp_replay.next = word.part
+        "output words out of order";
+      if tcp[s].held & !isundefined(tcp_replay.limit) then
+        assert word.part <= tcp_replay.limit
+          "replay sends beyond what was sent live when it started";
+        assert word.last -> word.part = tcp_replay.limit
+          "replay ends short of what was sent live when it started";
+        assert !isundefined(word.stored) & word.stored = tcp[s].seen
+          "replay sends a stale header, tuple or digest";
+        assert word.payload = tcp[s].seen "replayed payload of another PDU";
+      end;
+      if word.last then
+        tcp_replay_ends(s, word.part);
+      elsif word.part < PART_COUNT then
+        tcp_replay.next := word.part + 1;
+      end;
     end;
-  case REPLAY_DATA:
-    if tcp[s].held then
-      assert tcp[s].seen = word.pdu "replayed tuples or digest of another PDU";
-    end;
-    assert word.payload = word.pdu "replayed payload of another PDU";
-    tcp[s].want := false;
+
   else
     error "unexpected word on the output stream";
   end;
 end;
 
 ruleset s : slot_t do
-  -- Replays may repeat, and may name a PDU whose last byte has not been seen.
-  -- Only a replay of a whole PDU is waited for.
+  -- Replays may repeat, and may name a PDU that has been sent only in part.
   rule "TCP engine asks for a replay"
     tcp[s].held & rtx.count < REQUEST_DEPTH
   ==>
   begin
     push(rtx, REQ_REPLAY, s, tcp[s].seen);
-    if tcp[s].whole then
-      tcp[s].want := true;
-    end;
+    tcp[s].want := true;
   end;
 
-  -- Cumulative acknowledgement releases the oldest PDU first, and only once
-  -- any replay it waits for has arrived. After an abort every PDU the engine
-  -- holds may be released at once, whole or not.
+  -- Cumulative acknowledgement releases the oldest PDU first, once it has
+  -- been seen whole and any replay it waits for has arrived. After an abort
+  -- every PDU the engine holds may be released at once, whole or not.
   rule "TCP engine releases a PDU"
     tcp[s].held & rtx.count < REQUEST_DEPTH
-    & (tcp_abort | (tcp[s].whole & !tcp[s].want & oldest_held(s)))
+    & (tcp_abort | (tcp[s].parts = PART_COUNT & !tcp[s].want & oldest_held(s)))
   ==>
   begin
     push(rtx, REQ_RELEASE, s, tcp[s].seen);
     tcp[s].held := false;
-    tcp[s].whole := false;
+    undefine tcp[s].parts;
     tcp[s].want := false;
     if !STALE_RELEASES then
       undefine tcp[s].seen;
@@ -526,7 +754,7 @@ ruleset s : slot_t do
 end;
 
 rule "TCP engine aborts the connection"
-  tcp_may_abort & !tcp_abort
+  scenario = ABORT & !tcp_abort
 ==>
 begin
   tcp_abort := true;
@@ -536,10 +764,10 @@ end;
 
 function finished() : boolean;
 begin
-  return next_pdu = PDU_COUNT & open_count = 0
-    & rtx.count = 0 & record_done.count = 0 & output.count = 0
+  return next_pdu = PDU_COUNT & open_count = 0 & host_pdu = PDU_COUNT
+    & rtx.count = 0 & writes.count = 0 & output.count = 0
     & fetch.count = 0 & host_live.count = 0 & host_replay.count = 0
-    & !engine.busy & queue.count = 0
+    & !engine.busy & queue.count = 0 & !tcp_replay.busy & !window_full
     & (forall s : slot_t do slots[s].state = FREE & !tcp[s].held end);
 end;
 
@@ -564,9 +792,18 @@ invariant "one queue place per slot"
     end
   end;
 
-invariant "only complete slots are queued or replayed"
+invariant "record writes and replay reads only in a slot their PDU holds"
+  (forall i : 0..WRITE_DEPTH-1 do
+     i < writes.count
+     -> (slots[writes.entry[i].slot].state = WRITTEN
+         & slots[writes.entry[i].slot].pdu = writes.entry[i].pdu)
+   end)
+  & (engine.busy -> (slots[engine.slot].state != FREE
+                     & slots[engine.slot].pdu = engine.pdu));
+
+invariant "only sent slots are queued or replayed"
   forall s : slot_t do
-    ((slots[s].queued | engine_on(s)) -> slots[s].state = COMPLETE)
+    ((slots[s].queued | engine_on(s)) -> replayable(s))
     & (slots[s].queued -> !slots[s].release_pending)
   end;
 
@@ -593,10 +830,12 @@ invariant "the live stream holds no payload but the running replay's"
 
 cover "live burst stalls with every slot taken while a replay runs"
   (forall s : slot_t do slots[s].state != FREE end)
-  & head_is(host_live, LIVE_WORD) & open_count < HEADER_AHEAD & engine.busy;
+  & head_is(host_live, BURST) & open_count = 0 & engine.busy;
 
-cover "release arrives during a replay"
-  exists s : slot_t do engine_on(s) & slots[s].release_pending end;
+cover "release arrives during a full replay"
+  exists s : slot_t do
+    engine_on(s) & slots[s].state = COMPLETE & slots[s].release_pending
+  end;
 
 cover "release arrives while the record is written"
   exists s : slot_t do slots[s].state = WRITTEN & slots[s].release_pending end;
@@ -604,10 +843,34 @@ cover "release arrives while the record is written"
 cover "replay queued behind the running replay of the same slot"
   exists s : slot_t do engine_on(s) & slots[s].queued end;
 
-cover "replay of a written slot is dropped"
+cover "replay of a header chunk alone"
   exists i : 0..CHANNEL_DEPTH-1 do
-    i < rtx.count & rtx.entry[i].kind = REQ_REPLAY
-    & slots[rtx.entry[i].slot].state = WRITTEN
+    i < output.count & output.entry[i].kind = REPLAY
+    & output.entry[i].part = 0 & output.entry[i].last
   end;
+
+cover "replay waits for a queued tuple write of its slot"
+  !engine.busy & queue.count > 0
+  & (exists i : 0..WRITE_DEPTH-1 do
+       i < writes.count & writes.entry[i].slot = queue.slot[0]
+       & writes.entry[i].part > 0
+     end);
+
+cover "live PDU goes on during its own partial replay"
+  engine.busy & engine.length < slots[engine.slot].parts;
+
+cover "record completes during its own partial replay"
+  engine.busy & engine.length < PART_COUNT
+  & slots[engine.slot].state = COMPLETE;
+
+cover "release arrives during a partial replay while the record is written"
+  engine.busy & engine.length < PART_COUNT
+  & slots[engine.slot].state = WRITTEN & slots[engine.slot].release_pending;
+
+cover "second replay queued behind a partial replay of the same slot"
+  engine.busy & engine.length < PART_COUNT & slots[engine.slot].queued;
+
+cover "partial replay reopens the window while the task is suspended"
+  task = SUSPENDED & !window_full;
 
 liveness "every run can finish" finished();
