@@ -2,7 +2,7 @@
 
 BUILD ?= ../build/model
 THREADS ?= 2
-TIME_LIMIT ?= 600
+TIME_LIMIT ?= 300
 
 RUMUR ?= rumur
 CC ?= cc
@@ -29,7 +29,7 @@ expect_FREE_AT_LAST_BYTE := a free slot has no record write in flight
 expect_LANDING_MISSES_RELEASE := a release waits only for the last write or the running replay
 expect_END_MISSES_RELEASE := a release waits only for the last write or the running replay
 expect_FIRST_READ_ALWAYS_WINS := record write waits too long for its bank
-expect_QUEUE_AFTER_RELEASE := only complete slots are queued or replayed
+expect_QUEUE_AFTER_RELEASE := only sent slots are queued or replayed
 
 variants := $(slot_protocol_variants:%=slot_protocol-%) \
   $(replay_pipeline_variants:%=replay_pipeline-%)

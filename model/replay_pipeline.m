@@ -6,7 +6,9 @@ const
   SLOTS_PER_BANK : 2;
   SLOT_COUNT : 4;
   WRITE_DEPTH : 4;
-  HEADER_AHEAD : 2;
+  -- One PDU is written at a time, so the write queue holds the writes of
+  -- one slot. Two written slots take the run past five minutes.
+  HEADER_AHEAD : 1;
   HEADER_READS : 6;
   TUPLE_READS : 1;
   LATENCY : 5;
@@ -35,10 +37,13 @@ type
 
   -- Record words as a replay reads them: word 7, then word 24 and words 2
   -- to 5 (HEADER), word 6 with the digests, and a tuple during the payload.
-  -- The segmenter writes word 6 last, when the PDU's last byte leaves, and
-  -- all the others before it.
+  -- The segmenter writes them in three steps as the PDU leaves: the header
+  -- words with the header digest, the tuple, and the data digest into word
+  -- 6 with the PDU's last byte. A slot is sent once its first write is
+  -- queued, so a replay may find the other two still to come.
   word_t : enum { CONTEXT, HEADER, DIGEST, TUPLE };
-  write_count_t : 0..2;
+  write_word_t : enum { HEADER_WRITE, TUPLE_WRITE, LAST_WRITE };
+  write_count_t : 0..3;
 
   request_op_t : enum { REPLAY, RELEASE };
   segmenter_op_t : enum { ALLOCATE, WRITE };
@@ -68,7 +73,7 @@ type
 
   write_t : record
     slot : slot_t;
-    last : boolean;
+    word : write_word_t;
   end;
 
   write_queue_t : record
@@ -76,9 +81,11 @@ type
     entry : array [0..WRITE_DEPTH-1] of write_t;
   end;
 
+  -- A partial replay (full false) reads the tuples sent when it started.
   engine_t : record
     phase : phase_t;
     slot : slot_t;
+    full : boolean;
     step : step_t;
     tuples_left : 0..TUPLE_READS;
   end;
@@ -107,8 +114,8 @@ var
   output_first : boolean;
   live_busy : boolean;
   latency_running : boolean;
-  latency_target : LATENCY..LATENCY+1;
-  latency : 0..LATENCY+1;
+  latency_target : LATENCY..LATENCY+WRITE_DEPTH;
+  latency : 0..LATENCY+WRITE_DEPTH;
 
 -- functions on the current state
 
@@ -125,6 +132,15 @@ end;
 function replaying(s : slot_t) : boolean;
 begin
   return engine.phase != IDLE & engine.slot = s;
+end;
+
+-- A write lands only in record words that no replay of its slot still has
+-- to read. Writes past a partial replay's length are expected.
+function write_hits_replay(e : engine_t; head : write_t) : boolean;
+begin
+  return e.phase != IDLE & e.slot = head.slot
+    & (e.full | head.word = HEADER_WRITE
+       | (head.word = TUPLE_WRITE & e.tuples_left > 0));
 end;
 
 function written_count() : 0..SLOT_COUNT;
@@ -162,12 +178,53 @@ begin
   end;
 end;
 
-function write_pending(s : slot_t; w : word_t) : boolean;
+function slot_write_queued(s : slot_t) : boolean;
 begin
   return exists i : 0..WRITE_DEPTH-1 do
     i < write_queue.count & write_queue.entry[i].slot = s
-    & write_queue.entry[i].last = (w = DIGEST)
   end;
+end;
+
+-- one more than the place of the slot's last queued write, 0 for none
+function slot_write_depth(s : slot_t) : 0..WRITE_DEPTH;
+var depth : 0..WRITE_DEPTH;
+begin
+  depth := 0;
+  for i := 0 to WRITE_DEPTH-1 do
+    if i < write_queue.count then
+      if write_queue.entry[i].slot = s then
+        depth := i + 1;
+      end;
+    end;
+  end;
+  return depth;
+end;
+
+-- whether a read of word w by a replay (full or partial) needs write v
+function reads_write(w : word_t; full : boolean; v : write_word_t) : boolean;
+begin
+  switch w
+  case CONTEXT, HEADER:
+    return v = HEADER_WRITE;
+  case DIGEST:
+    return v = HEADER_WRITE | (full & v = LAST_WRITE);
+  else
+    return v = TUPLE_WRITE;
+  end;
+end;
+
+function write_pending(s : slot_t; w : word_t; full : boolean) : boolean;
+begin
+  return exists i : 0..WRITE_DEPTH-1 do
+    i < write_queue.count & write_queue.entry[i].slot = s
+    & reads_write(w, full, write_queue.entry[i].word)
+  end;
+end;
+
+-- complete, or written with its header chunk started
+function replayable_entry(e : slot_entry_t) : boolean;
+begin
+  return e.state = COMPLETE | (e.state = WRITTEN & e.writes > 0);
 end;
 
 function releasing(r : request_t; s : slot_t) : boolean;
@@ -274,10 +331,15 @@ begin
   -- which costs one cycle.
   if old_request.valid & old_request.op = REPLAY & queue.count = 0
      & engine.phase = IDLE & !live_busy & !replay_claim
-     & state_of(old_request.slot) = COMPLETE & !pending_of(old_request.slot) then
+     & replayable_entry(old_slots[old_request.slot.bank][old_request.slot.index])
+     & !pending_of(old_request.slot) then
     latency_running := true;
     latency := 0;
-    if head_in_bank(old_request.slot.bank) & !FIRST_READ_ALWAYS_WINS then
+    if slot_write_queued(old_request.slot) then
+      -- The start waits for the slot's own writes, one landing a cycle, and
+      -- then pops from the queue.
+      latency_target := LATENCY + slot_write_depth(old_request.slot);
+    elsif head_in_bank(old_request.slot.bank) & !FIRST_READ_ALWAYS_WINS then
       latency_target := LATENCY + 1;
     else
       latency_target := LATENCY;
@@ -286,17 +348,24 @@ begin
 
   -- replay start, from the queue or straight from the request register
   if old_engine.phase = IDLE & !live_busy & !replay_claim then
+    -- A replay does not start while its slot has a record write queued,
+    -- because the bank would still hold the old PDU's word there and the
+    -- replay's reads win the bank. The oldest replay waits, and so does
+    -- every replay behind it.
     if queue.count > 0 then
-      start := true;
-      read_slot := queue.slot[0];
-      remove(read_slot);
-      -- A release in the request register wins over the start of the same
-      -- slot's queued replay, whose first read is then discarded.
-      check_ok := old_slots[read_slot.bank][read_slot.index].state = COMPLETE
-                  & !old_slots[read_slot.bank][read_slot.index].release_pending
-                  & !releasing(old_request, read_slot);
+      if !slot_write_queued(queue.slot[0]) then
+        start := true;
+        read_slot := queue.slot[0];
+        remove(read_slot);
+        -- A release in the request register wins over the start of the same
+        -- slot's queued replay, whose first read is then discarded.
+        check_ok := replayable_entry(old_slots[read_slot.bank][read_slot.index])
+                    & !old_slots[read_slot.bank][read_slot.index].release_pending
+                    & !releasing(old_request, read_slot);
+      end;
     elsif old_request.valid & old_request.op = REPLAY
-          & (FIRST_READ_ALWAYS_WINS | !head_in_bank(old_request.slot.bank)) then
+          & (FIRST_READ_ALWAYS_WINS | !head_in_bank(old_request.slot.bank))
+          & !slot_write_queued(old_request.slot) then
       -- The first read leaves before the slot check result is known, to
       -- keep the table lookup out of the east edge to bank address path.
       -- It yields to a waiting record write, or a run of replay requests
@@ -304,7 +373,7 @@ begin
       start := true;
       speculative := true;
       read_slot := old_request.slot;
-      check_ok := old_slots[read_slot.bank][read_slot.index].state = COMPLETE
+      check_ok := replayable_entry(old_slots[read_slot.bank][read_slot.index])
                   & !old_slots[read_slot.bank][read_slot.index].release_pending;
     end;
   end;
@@ -315,10 +384,18 @@ begin
     bank_read.word := CONTEXT;
     bank_read.first := true;
     if check_ok then
+      -- full or partial, fixed here from the table before the edge
       engine.phase := HEADER_PHASE;
       engine.slot := read_slot;
       engine.step := 1;
-      engine.tuples_left := TUPLE_READS;
+      alias old : old_slots[read_slot.bank][read_slot.index] do
+      engine.full := old.state = COMPLETE;
+      if old.state = COMPLETE | old.writes > 1 then
+        engine.tuples_left := TUPLE_READS;
+      else
+        engine.tuples_left := 0;
+      end;
+      end;
     else
       latency_running := false;
     end;
@@ -352,16 +429,26 @@ begin
     else
       engine.phase := IDLE;
       undefine engine.slot;
+      undefine engine.full;
       engine.tuples_left := 0;
-      if old_slots[old_engine.slot.bank][old_engine.slot.index].release_pending then
+      -- A partial replay that ends before its record is complete leaves a
+      -- pending release to the landing of the slot's word 6 write.
+      alias old : old_slots[old_engine.slot.bank][old_engine.slot.index] do
+      if old.release_pending & old.state = COMPLETE then
         free_slot(old_engine.slot);
+      end;
       end;
     end;
   end;
 
   if bank_read.valid & !bank_read.discard then
-    assert !write_pending(read_slot, bank_read.word)
-      "replay reads a record word that is still in the write queue";
+    if start then
+      assert !write_pending(read_slot, bank_read.word, engine.full)
+        "replay reads a record word that is still in the write queue";
+    else
+      assert !write_pending(read_slot, bank_read.word, old_engine.full)
+        "replay reads a record word that is still in the write queue";
+    end;
   end;
 
   -- request register, accepted at the previous edge
@@ -371,7 +458,7 @@ begin
     if old_request.op = REPLAY then
       if start & speculative then
         -- taken by the start above, or dropped by its slot check
-      elsif old.state != COMPLETE | (old.release_pending & !QUEUE_AFTER_RELEASE) then
+      elsif !replayable_entry(old) | (old.release_pending & !QUEUE_AFTER_RELEASE) then
         -- dropped and reported
       elsif old.queued then
         -- merged, also with a replay that starts in this cycle
@@ -379,9 +466,14 @@ begin
         append(s);
       end;
     else
+      -- the measured replay is taken out of the queue
+      if latency_running & old.queued then
+        latency_running := false;
+      end;
       switch old.state
       case FREE:
       case WRITTEN:
+        remove(s);
         slots[s.bank][s.index].release_pending := true;
       case COMPLETE:
         -- Look at the engine after this edge: a replay that ends in this
@@ -407,8 +499,8 @@ begin
       assert head_wait < WAIT_BOUND "record write waits too long for its bank";
       head_wait := head_wait + 1;
     else
-      assert !replaying(head.slot) & !(old_engine.phase != IDLE & old_engine.slot = head.slot)
-        "record write lands in a slot that is being replayed";
+      assert !write_hits_replay(engine, head) & !write_hits_replay(old_engine, head)
+        "record write lands in a word that the running replay reads";
       for i := 0 to WRITE_DEPTH-2 do
         if i + 1 < write_queue.count then
           write_queue.entry[i] := write_queue.entry[i+1];
@@ -421,10 +513,13 @@ begin
       -- A release that came while the record was written takes effect
       -- here, not at the last byte, because the digest write is still
       -- queued then and would land in the slot's next PDU.
-      if head.last
+      -- A release waits here also for a partial replay of the slot that
+      -- still runs after the edge, which then frees the slot at its end.
+      if head.word = LAST_WRITE
          & old_slots[head.slot.bank][head.slot.index].state = WRITTEN then
-        if old_slots[head.slot.bank][head.slot.index].release_pending
-           | (!LANDING_MISSES_RELEASE & releasing(old_request, head.slot)) then
+        if (old_slots[head.slot.bank][head.slot.index].release_pending
+            | (!LANDING_MISSES_RELEASE & releasing(old_request, head.slot)))
+           & !replaying(head.slot) then
           free_slot(head.slot);
         else
           slots[head.slot.bank][head.slot.index].state := COMPLETE;
@@ -444,12 +539,24 @@ begin
       slots[t.bank][t.index].writes := 0;
     else
       write_queue.entry[write_queue.count].slot := t;
-      write_queue.entry[write_queue.count].last := old_slots[t.bank][t.index].writes = 1;
+      switch old_slots[t.bank][t.index].writes
+      case 0:
+        write_queue.entry[write_queue.count].word := HEADER_WRITE;
+      case 1:
+        write_queue.entry[write_queue.count].word := TUPLE_WRITE;
+      else
+        write_queue.entry[write_queue.count].word := LAST_WRITE;
+      end;
       write_queue.count := write_queue.count + 1;
       slots[t.bank][t.index].writes := old_slots[t.bank][t.index].writes + 1;
-      if FREE_AT_LAST_BYTE & old_slots[t.bank][t.index].writes = 1
-         & old_slots[t.bank][t.index].release_pending then
+      if FREE_AT_LAST_BYTE & old_slots[t.bank][t.index].writes = 2
+         & old_slots[t.bank][t.index].release_pending & !replaying(t) then
         free_slot(t);
+      end;
+      -- a later record write is live traffic, not the quiet case that the
+      -- latency figure is for
+      if latency_running then
+        latency_running := false;
       end;
     end;
     end;
@@ -457,11 +564,11 @@ begin
 
   -- output register; tcp_tready is held high, so it empties every edge
   if output_source = REPLAY_HEADER & output_first & latency_running then
-    assert latency + 1 = latency_target "replay latency is not 5 cycles (6 behind a write)";
+    assert latency + 1 = latency_target "replay latency is not 5 cycles, 6 behind a write, 5 plus its own queued writes";
     latency_running := false;
   end;
   if latency_running then
-    assert latency + 1 < latency_target "replay latency above 5 cycles (6 behind a write)";
+    assert latency + 1 < latency_target "replay latency above 5 cycles, 6 behind a write, 5 plus its own queued writes";
     latency := latency + 1;
   end;
 
@@ -517,6 +624,7 @@ begin
   head_wait := 0;
   engine.phase := IDLE;
   undefine engine.slot;
+  undefine engine.full;
   engine.step := 0;
   engine.tuples_left := 0;
   clear_read(read_address);
@@ -547,7 +655,7 @@ begin
     return slots[b][i].state = FREE & written_count() < HEADER_AHEAD;
   else
     -- the live path stalls while the write queue is full
-    return slots[b][i].state = WRITTEN & slots[b][i].writes < 2
+    return slots[b][i].state = WRITTEN & slots[b][i].writes < 3
       & write_queue.count < WRITE_DEPTH;
   end;
 end;
@@ -631,11 +739,11 @@ invariant "queued bit matches the queue"
        end)
   end end;
 
-invariant "only complete slots are queued or replayed"
+invariant "only sent slots are queued or replayed"
   forall b : bank_t do forall i : index_t do
     ((slots[b][i].queued
       | (engine.phase != IDLE & engine.slot.bank = b & engine.slot.index = i))
-      -> slots[b][i].state = COMPLETE)
+      -> replayable_entry(slots[b][i]))
     & (slots[b][i].queued -> !slots[b][i].release_pending)
   end end;
 
@@ -658,6 +766,23 @@ cover "uncontended replay reaches the output in 5 cycles"
 cover "replay behind a record write reaches the output in 6 cycles"
   output_source = REPLAY_HEADER & output_first & latency_running
   & latency_target = LATENCY + 1;
+
+cover "replay behind two of its own queued writes reaches the output in 7 cycles"
+  output_source = REPLAY_HEADER & output_first & latency_running
+  & latency_target = LATENCY + 2;
+
+cover "replay waits for its slot's queued writes"
+  engine.phase = IDLE & queue.count > 0 & slot_write_queued(queue.slot[0]);
+
+cover "live record write queued during its own partial replay"
+  engine.phase != IDLE & !engine.full & slot_write_queued(engine.slot);
+
+cover "release during a partial replay while the record is written"
+  engine.phase != IDLE & !engine.full & state_of(engine.slot) = WRITTEN
+  & pending_of(engine.slot);
+
+cover "record completes during its own partial replay"
+  engine.phase != IDLE & !engine.full & state_of(engine.slot) = COMPLETE;
 
 cover "record write waits behind a replay read"
   head_wait > 0;
