@@ -156,7 +156,13 @@ check-flow-cases: $(FLOW_BUILD)/3_1_global_place.odb
 	    && grep -q "ahb_hsel has a wire on Metal2 in the keep-out" $(FLOW_BUILD)/cases/flow_bad_floorplan.out \
 	    && grep -q "tcp_tready is routed on TopMetal1" $(FLOW_BUILD)/cases/flow_bad_floorplan.out \
 	    && grep -q "tcp_tready has a Metal5 to TopMetal1 via (TopVia1EWNS)" $(FLOW_BUILD)/cases/flow_bad_floorplan.out
-	@echo "check-flow-cases: both checks fail on their bad cases"
+	@scripts/check_lef_keepout.py tests/cases/views_bad_keepout.lef > $(FLOW_BUILD)/cases/views_bad_keepout.out; \
+	    status=$$?; cat $(FLOW_BUILD)/cases/views_bad_keepout.out; \
+	    test $$status -eq 1 \
+	    && test $$(grep -c "^FAIL" $(FLOW_BUILD)/cases/views_bad_keepout.out) -eq 2 \
+	    && grep -q "PIN ahb_hsel has a Metal2 shape" $(FLOW_BUILD)/cases/views_bad_keepout.out \
+	    && grep -q "OBS on Metal2 at 780.000 640.000 800.000 660.000" $(FLOW_BUILD)/cases/views_bad_keepout.out
+	@echo "check-flow-cases: the 512x64, floorplan and LEF keep-out checks fail on their bad cases"
 
 # Full sign-off: every stage to GDS, the sign-off command, the hand-off views,
 # and the flow's own checks on the routed design. Every part runs even when an
