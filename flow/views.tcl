@@ -45,7 +45,92 @@ if {$view eq "abstract"} {
     # reached only from outside the outline, which is why the check below
     # wants each one on the edge.
     set lef $views_dir/$design.lef
-    write_abstract_lef -bloat_occupied_layers $lef.tmp
+    write_abstract_lef -bloat_occupied_layers $lef.bloated
+
+    # The bloated obstructions also cover the monitor keep-out on Metal1 to
+    # Metal3, which the chip's monitor needs. The block's own routing blockage
+    # keeps those layers empty there, so its boxes are cut out of the
+    # obstructions on the same layer. An OVERLAP outline with the same hole
+    # lets the chip's placer put the monitor there.
+    set dbu [$block getDbUnitsPerMicron]
+    set keepout {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni {Metal1 Metal2 Metal3}} continue
+        dict lappend keepout $layer [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+    if {[llength [dict keys $keepout]] != 3} {
+        error "the database has no keep-out blockage on each of Metal1 to Metal3"
+    }
+
+    # Rectangles of box less the holes: south and north strips at full
+    # width, west and east ones beside each hole
+    proc cut_holes {box holes} {
+        set pieces [list $box]
+        foreach hole $holes {
+            lassign $hole hx0 hy0 hx1 hy1
+            set remaining {}
+            foreach piece $pieces {
+                lassign $piece px0 py0 px1 py1
+                if {$px1 <= $hx0 || $px0 >= $hx1 || $py1 <= $hy0 || $py0 >= $hy1} {
+                    lappend remaining $piece
+                    continue
+                }
+                foreach candidate [list \
+                    [list $px0 $py0 $px1 [expr {min($py1, $hy0)}]] \
+                    [list $px0 [expr {max($py0, $hy1)}] $px1 $py1] \
+                    [list $px0 [expr {max($py0, $hy0)}] [expr {min($px1, $hx0)}] [expr {min($py1, $hy1)}]] \
+                    [list [expr {max($px0, $hx1)}] [expr {max($py0, $hy0)}] $px1 [expr {min($py1, $hy1)}]]] {
+                    lassign $candidate cx0 cy0 cx1 cy1
+                    if {$cx1 > $cx0 && $cy1 > $cy0} {
+                        lappend remaining $candidate
+                    }
+                }
+            }
+            set pieces $remaining
+        }
+        return $pieces
+    }
+
+    set die [$block getDieArea]
+    set outline [list 0.0 0.0 [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+    set input [open $lef.bloated]
+    set output [open $lef.tmp w]
+    set in_obstructions 0
+    set layer ""
+    set cut 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstructions 1
+        } elseif {$in_obstructions && [regexp {^(\s*)END\s*$} $line -> indent]} {
+            puts $output "$indent  LAYER OVERLAP ;"
+            foreach piece [cut_holes $outline [dict get $keepout Metal1]] {
+                puts $output [format "%s   RECT  %.3f %.3f %.3f %.3f ;" $indent {*}$piece]
+            }
+            set in_obstructions 0
+        }
+        regexp {^\s*LAYER (\S+) ;} $line -> layer
+        if {!$in_obstructions || ![dict exists $keepout $layer]
+            || ![regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1]} {
+            puts $output $line
+            continue
+        }
+        set pieces [cut_holes [list $x0 $y0 $x1 $y1] [dict get $keepout $layer]]
+        if {$pieces ne [list [list $x0 $y0 $x1 $y1]]} {
+            incr cut
+        }
+        foreach piece $pieces {
+            puts $output [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$piece]
+        }
+    }
+    close $input
+    close $output
+    file delete $lef.bloated
+    if {!$cut} {
+        error "no Metal1 to Metal3 obstruction of [file tail $lef] covered the keep-out"
+    }
 
     # Check the abstract against the database
     set macros {}
@@ -105,15 +190,22 @@ if {$view eq "abstract"} {
             lappend problems "PIN $name is no port of $design"
         }
     }
-    finish_view $lef $problems
-    puts [format "views: %s has MACRO %s, %g x %g um, %d pins on their own layers" \
-        [file tail $lef] $design $width $height [dict size $pin_layers]]
 
-    # Constraints
-    # Copied by content, because file copy keeps the source's time
-    set handle [open $views_dir/$design.sdc w]
-    puts -nonewline $handle [read_text $sdc_func]
-    close $handle
+    # Keep-out, judged from the LEF alone
+    if {[catch {exec python3 scripts/check_lef_keepout.py $lef.tmp} keepout_report]} {
+        set keepout_problems {}
+        foreach {line problem} [regexp -all -inline -line {^FAIL \S+: (.*)$} $keepout_report] {
+            lappend keepout_problems $problem
+        }
+        if {![llength $keepout_problems]} {
+            set keepout_problems [list "the keep-out check did not run"]
+        }
+        lappend problems {*}$keepout_problems
+    }
+    puts $keepout_report
+    finish_view $lef $problems
+    puts [format "views: %s has MACRO %s, %g x %g um, %d pins on their own layers, nothing on Metal1 to Metal3 in the keep-out" \
+        [file tail $lef] $design $width $height [dict size $pin_layers]]
     exit
 }
 
