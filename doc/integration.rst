@@ -3,15 +3,17 @@ Ragwort-DIS integration notes
 
 Ragwort-DIS is delivered as one hardened block, ``ragwort_dis``, for the
 adapter chip in IHP SG13G2. These notes cover what the chip team needs to
-place it, feed it, clock it and test it. The ports and registers are
+place it, feed it, clock it, reset it and test it. The ports and registers are
 specified in ``interface.rst``, and the structure and budgets in
 ``plan.rst``.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed database into
-``build/views``. ``make signoff`` builds them too, after the sign-off run.
+``make views`` builds every view from the routed database
+(``build/flow/7_eco.odb``) into ``build/views``. ``make signoff`` builds them
+too, after the sign-off run. Each view is written in its own OpenROAD session
+and renamed into place only once its check passes.
 
 .. list-table::
    :header-rows: 1
@@ -21,16 +23,17 @@ Hand-off views
      - Notes
    * - layout
      - ``ragwort_dis.gds``
-     - streamed with the kit's cell and SRAM layouts merged in
+     - streamed with the kit's cell and SRAM layouts merged in, no metal fill
    * - abstract
      - ``ragwort_dis.lef``
-     - every pin on its own layer at the die edge, obstructions on Metal1
-       to TopMetal1 over the whole block
+     - every pin on its own layer at the die edge; obstructions on Metal1 to
+       TopMetal1 over the whole block, except the monitor keep-out on Metal1
+       to Metal3
    * - timing
      - ``ragwort_dis_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
        ``_fast_1p32V_m40C.lib``
-     - each written in an OpenROAD session of its own, with only that
-       corner loaded, from the extracted parasitics
+     - each written with only its own corner loaded, from the extracted
+       parasitics, without on-chip variation
    * - parasitics
      - ``ragwort_dis_<corner>.spef``
      - capacitance scaled by 1.12 at slow and 0.88 at fast, as in sign-off
@@ -38,61 +41,278 @@ Hand-off views
      - ``ragwort_dis.v``
      - the routed netlist, fill cells left out
    * - constraints
-     - ``ragwort_dis.sdc``
-     - the functional mode, as signed off
+     - ``ragwort_dis_<corner>.sdc``
+     - the functional mode, one file for each corner, port delays as plain
+       numbers
 
-The timing models carry no on-chip variation. Sign-off applies 5% early and
-late derates inside the block, so the chip must apply its own on the paths
-that meet the block's pins. ``host_tkeep``, ``host_replay_tkeep`` and
-``ahb_htrans[0]`` are read by nothing and have no arc. The SDC sources the
-sign-off tool's helper for port delays that count from the mean clock
-arrival, so the chip reads the models rather than this file.
+Each view's check is part of the build:
 
-The memory list is written at build time by ``scripts/memory_list.tcl``. It
-names every SRAM view of the installed kit except the withdrawn 512x64
-shape, and the flow takes every macro view from it. ``scripts/check_no_512x64.py``
-finds no instance of the 512x64 in the synthesized and routed netlists, the
-DEF or the GDS.
+.. list-table::
+   :header-rows: 1
 
-Outline, pins and keep-out
---------------------------
+   * - View
+     - The build fails when
+   * - abstract
+     - the macro's name or size differs from the database, a port has no pin
+       or a pin is on another layer than in the database, a signal pin does not
+       reach the edge, or ``scripts/check_lef_keepout.py`` finds a Metal1 to
+       Metal3 shape or a signal pin in the keep-out
+   * - timing
+     - a port has no pin, or an output has no arc from its clock
+   * - parasitics
+     - the SPEF names another design or lacks its scaled capacitance unit
+   * - constraints
+     - the file still sources anything or names a reference pin, OpenSTA reads
+       it with any message, or the worst setup or hold slack, overall or on a
+       port path, differs by more than 5 ps from the flow's own session
 
-The die is 1,968 x 1,312 um, with the core 20 um inside it on every side.
-The command and host ports are on the west edge, the TCP stream and
-retransmit requests on the east edge, and AHB-Lite, scan, memory test,
-clocks and resets on the south edge. Pins are on Metal2 (south edge) and
-Metal3 (west and east edges).
+The last check reads the corner's SDC in OpenSTA (``sta``) with only
+``ragwort_dis.v``, the corner's SPEF and the kit's Liberty files, and compares
+six slacks with those that OpenROAD gives on the routed database with the
+flow's functional SDC and the same SPEF.
 
-The monitor keep-out is a square of 508.1 um centred at (787.2, 656.0) um in
-the block's coordinates. The block has no cell, row, rail or Metal1 to Metal3
-shape inside it. The block's own signal wires cross it on Metal4 and Metal5,
-so the monitor's wiring must stay on Metal1 to Metal3 there.
+Constraints
+~~~~~~~~~~~
+
+The flow's functional SDC counts the port budgets from the mean clock
+arrival at the block's registers. It gets that arrival from a helper of the
+sign-off tool, which picks the register nearest the mean and names it as the
+reference pin of every input and output delay. The chip team does not have
+that helper, so the hand-off SDC is written from the routed block instead:
+the views flow reads the functional SDC on the routed database, writes the
+constraints back with ``write_sdc``, and adds the reference register's clock
+arrival to each port delay. An input delay takes the late arrival for
+``-max`` and the early one for ``-min``, and an output delay has them taken
+off, which is how OpenSTA applies a reference pin. The arrival differs by
+corner, so each corner has its own file, and its header gives the arrivals
+and the register. For example, a ``cmd_data`` input at slow gets
+``-max`` 3.8 ns plus the late core clock arrival.
+
+Timing models and on-chip variation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty models carry no on-chip variation, and we give the derate here
+rather than in the arcs. ``write_timing_model`` does not apply a
+``set_timing_derate`` that is active in its session. At slow, a model
+written with the 5% early and late derates in force and one written in the
+same session after ``unset_timing_derate`` came out identical, although the
+session's own worst setup slack changed between the two. A Liberty arc also
+has one delay for early and late analysis alike, so it could not carry both
+derates.
+
+The chip must therefore apply the block's OCV itself:
+
+- On the block's delay arcs (clock to output, and the clock tree arcs of
+  ``clk_core`` and ``clk_fab``), ``set_timing_derate -cell_delay -late 1.05``
+  and ``-early 0.95`` on the block's instance. Every delay inside those arcs
+  is a cell or net delay that sign-off derates by the same 5%, so this
+  reproduces the block's own figure.
+- On the block's inputs, the setup and hold arcs are a data path less a
+  clock path inside the block, and no factor on the arc reproduces 5% on
+  each. The chip meets the port budgets of the SDC instead, which the block
+  meets with 5% OCV inside. A chip path that reaches an input within its
+  budget of the reference clock arrival is covered.
+
+``host_tkeep``, ``host_replay_tkeep`` and ``ahb_htrans[0]`` are read by
+nothing and have no arc.
+
+Outline and pins
+----------------
+
+The die is 1,968 x 1,312 um, with the core 20 um inside it on every side. The
+pins are placed by ``flow/pins.tcl`` in data-flow order, each 0.2 um wide and
+0.8 um deep, and they stay where the floorplan puts them. Positions are
+along the edge, from the south-west corner, in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Ports
+     - Layer
+     - Position
+   * - west
+     - host replay stream
+     - ``host_replay_tvalid``, ``_tready``, ``_tdata[63:0]``,
+       ``_tkeep[7:0]``, ``_tlast``, ``_tid[4:0]``
+     - Metal3
+     - y 162.5 to 337.7
+   * - west
+     - replay fetch request
+     - ``host_replay_req_length[13:0]``, ``_offset[23:0]``, ``_ready``,
+       ``_slot[4:0]``, ``_task[7:0]``, ``_valid``
+     - Metal3
+     - y 339.8 to 455.3
+   * - west
+     - live host stream
+     - ``host_tvalid``, ``host_tready``, ``host_tdata[63:0]``,
+       ``host_tkeep[7:0]``, ``host_tlast``, ``host_tid[7:0]``
+     - Metal3
+     - y 457.4 to 639.2
+   * - west
+     - command descriptors
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data[127:0]``
+     - Metal3
+     - y 641.8 to 927.8
+   * - east
+     - TCP engine stream, low half
+     - ``tcp_tdata[31:0]``, ``tcp_tkeep[7:0]``, ``tcp_tlast``,
+       ``tcp_tvalid``, ``tcp_tready``
+     - Metal3
+     - y 383.5 to 625.8
+   * - east
+     - retransmit requests
+     - ``rtx_valid``, ``rtx_ready``, ``rtx_op``, ``rtx_slot[4:0]``
+     - Metal3
+     - y 631.7 to 672.0
+   * - east
+     - TCP engine stream, high half
+     - ``tcp_tid[3:0]``, ``tcp_tuser[7:0]``, ``tcp_tdata[63:32]``
+     - Metal3
+     - y 677.9 to 926.1
+   * - south
+     - scan inputs and controls
+     - ``scan_in[7:0]``, ``scan_en``, ``scan_mode``
+     - Metal2
+     - x 457.4 to 472.8
+   * - south
+     - AHB-Lite
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hready``,
+       ``ahb_hwdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``,
+       ``ahb_hrdata[31:0]``, ``ahb_irq``
+     - Metal2
+     - x 474.7 to 620.2
+   * - south
+     - clocks and resets
+     - ``clk_fab``, ``rst_fab_n``, ``clk_core``, ``rst_core_n``
+     - Metal2
+     - x 621.6 to 626.9
+   * - south
+     - memory test
+     - ``mbist_en``, ``mbist_sel[6:0]``, ``mbist_addr[7:0]``,
+       ``mbist_wen``, ``mbist_ren``, ``mbist_din[63:0]``,
+       ``mbist_bm[63:0]``, ``mbist_dout[63:0]``
+     - Metal2
+     - x 628.8 to 982.1
+   * - south
+     - scan outputs
+     - ``scan_out[7:0]``
+     - Metal2
+     - x 984.0 to 996.0
+
+Bits go in ascending order within each bus. The abstract obstructs every
+layer over the block, so a pin can be reached only from outside the outline,
+on its own layer.
+
+Monitor keep-out
+----------------
+
+The keep-out for the chip's process and temperature monitor is a square of
+508.1 um centred at (787.2, 656.0) um in the block's coordinates, from
+(533.132, 401.932) to (1041.268, 910.068) um. The floorplan derives it as a
+tenth of the die area at 40% of the width and half the height. The block
+has no row, cell, rail or Metal1 to Metal3 shape inside it, which the
+floorplan check confirms on the routed database.
+
+Over the keep-out the block uses:
+
+- Metal4 and Metal5 for signal wires that cross it without a repeater,
+  among them the memory test bus of the task context pair,
+- Metal5 straps and TopMetal1 stripes of the power grid, with the vias
+  between them.
+
+In the abstract, Metal1 to Metal3 and the OVERLAP layer are obstructed over
+the block less the keep-out, so the chip's placer sees a block with a square
+hole and may place the monitor in it. Metal4, Metal5 and TopMetal1 stay
+obstructed over the hole. The monitor's own wiring in the hole must
+therefore stay on Metal1 to Metal3, and any connection that has to leave the
+hole upwards needs the block's layout over the keep-out, since the abstract
+does not show the free tracks between the block's Metal4 and Metal5 wires
+there.
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on the block's TopMetal1 stripes, which run
 north-south, 2.2 um wide, one pair every 75.6 um. TopMetal2 is left to the
-chip, which joins the stripes where its own straps cross them. The block's
-share of the static IR-drop limit is 3% per rail, measured with the feed
-points at TopMetal2 straps running east-west, one for each net every 150 um,
-``VSS`` half a pitch above ``VDD``. A chip grid with a coarser TopMetal2 pitch
-raises the block's drop, and the figure must be measured again on it.
+chip, which joins the stripes where its own straps cross them.
+
+The block's share of the static IR-drop limit is 3% per rail. It was measured
+with the block fed only where we expect the chip's TopMetal2 straps to cross
+the stripes: straps running east-west over the whole block, one for each net
+every 150 um, the first ``VDD`` strap at y = 50 um and each ``VSS`` strap half
+a pitch (75 um) above its ``VDD`` one. ``scripts/power_sources.tcl`` writes
+those crossings (225 on ``VDD`` and 210 on ``VSS``) into
+``signoff/ragwort_dis.power.toml``. A chip grid with a coarser TopMetal2
+pitch, or with straps that miss part of the block, raises the block's drop,
+and the figure must then be measured again on that grid.
+
+Metal fill
+----------
+
+The block is delivered without metal fill. The chip's fill may cover it on
+every metal layer, Metal1 to TopMetal2, because the density rules apply over
+the block as elsewhere. Fill on Metal1 to Metal3 must be kept out of the
+monitor keep-out unless the chip's monitor wants it there. The block's
+timing was closed without fill, and neither the SPEF nor the timing models
+contain it, so the chip's timing with fill must include the block's nets
+with the fill extracted around them.
 
 Clocks and resets
 -----------------
 
 ``clk_core`` runs at 133 MHz (7.5 ns) and ``clk_fab`` at 50 MHz, asynchronous
-to each other. The port budgets count from the mean clock arrival at the
-block's registers, so the chip must launch and capture the block's ports
-with the insertion delay that the timing models give. The macros take the
-core clock about 0.5 ns ahead of the registers at slow, inside the block.
+to each other. Both enter on the south edge below the keep-out. The macros
+take the core clock about 0.5 ns ahead of the registers at slow, inside the
+block.
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. In run R4's sign-off the core clock's mean arrival
+at slow was 2.502 ns, and its port registers reached the clock up to
+0.679 ns later than that (``u_cmd.entry[0][47]``, against a limit of
+0.5 ns). The chip must launch and capture the block's ports against this
+arrival, which the timing models give as the clock tree arcs of each clock
+pin. The SDC of each corner names its reference register and gives its late
+and early arrival in the header.
+
+Resets
+~~~~~~
 
 Each domain has its own active-low reset, asserted asynchronously and
-released inside the block through a synchronizer. A transfer on AHB-Lite in
-the first two ``clk_fab`` cycles after ``rst_fab_n`` rises is not seen, so
-firmware waits. After a core reset, firmware must follow the restart
-sequence of ``interface.rst`` before it sets ENABLE.
+released inside the block through a two-stage synchronizer on its own clock.
+No port accepts a transfer while the logic behind it is in reset.
+
+After a core reset alone (``rst_core_n``), every core register is back at its
+default, every slot is free and every PDU in flight is lost. ENABLE is 0, so
+every ready output and ``tcp_tvalid`` stay low until firmware restarts the
+block:
+
+1. Wait until ``FAB_STATUS.CORE_IN_RESET`` reads 0. Core registers answer
+   ERROR for up to ten ``clk_fab`` cycles after ``rst_core_n`` rises.
+2. Clear ``FAB_STATUS.CORE_RESET_SEEN`` (write 1).
+3. Program the registers again: ``MAX_BURST``, ``MARKER_INT``,
+   ``IRQ_ENABLE`` and, for each connection, ``CONN_CFG``, ``EXP_CMDSN`` and
+   ``MAX_CMDSN``.
+4. Reset the host DMA engine's live and replay streams and the descriptor
+   source, so that no burst or descriptor from before the reset is still
+   offered.
+5. Clear the TCP engine's references to retransmit slots.
+6. Set ``CTRL.ENABLE``.
+
+Step 4 is what keeps an old host burst, held valid across the reset, from
+being taken by the restarted block as the data of a new task.
+
+After a fabric reset alone (``rst_fab_n``), the AHB-Lite slave and its half of
+the register handshake are back at idle, and the core runs on with all its
+registers. An access in flight is abandoned with no response, and firmware
+issues it again if it still needs it. No restart is needed. A
+transfer may be issued from the first rising edge after ``rst_fab_n`` rises.
+The slave holds its data phase with wait states until it has left reset and
+serves it normally, with at most fourteen wait states for that first access.
+
+A core and a fabric reset together need the core restart above.
 
 Scan and memory test
 --------------------
@@ -105,19 +325,117 @@ disabled and bypasses the reset synchronizers. Both clocks shift at 25 MHz.
 Each ``scan_out`` port has its own buffer.
 
 The chip's memory test controller reaches the seven macros through the
-``mbist_*`` ports, registered at the south edge and again beside each macro
-group. The test runs with ENABLE clear, and the block clears its slot table
-and task state when ``mbist_en`` falls.
+``mbist_*`` ports on ``clk_core``. The bus is registered at the south edge and
+again beside each macro group, and drives the macros' own ``A_BIST_*`` pins.
+An access is sampled at a rising edge E, reaches the macro two cycles later,
+and read data is on ``mbist_dout`` after edge E + 4. The test runs with ENABLE
+at 0, and the block clears its slot table and task state when ``mbist_en``
+falls. ``interface.rst`` gives the full sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mbist_sel`` bit
+     - Macro
+     - Instance
+     - Type
+     - Address
+     - Data
+   * - 0
+     - task context, low word
+     - ``u_seg/u_ctx0/u_mem``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 8 bits
+     - 64 bits
+   * - 1
+     - task context, high word
+     - ``u_seg/u_ctx1/u_mem``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 8 bits
+     - 64 bits
+   * - 2
+     - burst state
+     - ``u_seg/u_burst/u_mem``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 8 bits
+     - 32 bits (``mbist_din``, ``mbist_bm`` and ``mbist_dout`` bits 31:0)
+   * - 3
+     - retransmit bank 0
+     - ``u_rbuf/u_bank0/u_mem``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 8 bits
+     - 64 bits
+   * - 4
+     - retransmit bank 1
+     - ``u_rbuf/u_bank1/u_mem``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 8 bits
+     - 64 bits
+   * - 5
+     - retransmit bank 2
+     - ``u_rbuf/u_bank2/u_mem``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 8 bits
+     - 64 bits
+   * - 6
+     - retransmit bank 3
+     - ``u_rbuf/u_bank3/u_mem``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 8 bits
+     - 64 bits
+
+An access writes every selected macro and reads the lowest selected one, so
+the controller can write all seven at once and read them back one by one.
 
 Rebank record
 -------------
 
-The retransmit buffer was built on two 512x64 banks, which the kit's memory
-release withdraws. It now uses four ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-banks. Capacity stays at 32 slots of 32 words, and slot ``s`` lives in bank
-``s mod 4``. The first replay read leaves straight from the request register
-and reads record word 7 first, so the latency from an accepted retransmit
-request to the first replayed word stays at 5 cycles without contention.
+The retransmit buffer was built on two ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+banks, a shape that the kit's new memory release withdraws. It now uses four
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` banks (``u_rbuf/u_bank0`` to
+``u_bank3``). Capacity stays at 32 slots of 32 words, or 1,024 words, and so
+does every latency that firmware and the TCP engine were designed against.
+
+What changed:
+
+- Slot ``s`` lives in bank ``s mod 4``, at rows ``(s div 4) x 32`` to
+  ``(s div 4) x 32 + 31``. Slot 13, for example, is in bank 1 at rows 96 to
+  127. Four consecutive slots spread over the four banks, so the record
+  writes of back-to-back PDUs rarely meet in one bank.
+- The bank mux grew from two to four banks and sits in the stage after the
+  read-data registers, beside the output register.
+- The first replay read leaves straight from the request register and reads
+  record word 7 first, because the first output word needs the connection
+  and the marker position in it.
+- Record writes go through a four-entry write queue. A replay's first read
+  yields to a record write waiting for the same bank, and every later
+  replay read wins its bank.
+
+.. list-table:: Replay stages
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - E0
+     - request accepted into the request register at the east edge
+   * - E1
+     - bank captures the address of record word 7, issued from the request
+       register
+   * - E2
+     - bank captures the address of word 24, and word 7 is in the read-data
+       register
+   * - E3
+     - BHS word 0, rebuilt from word 7, and the connection and marker state
+       of word 7 are registered
+   * - E4
+     - bank mux, source select, marker merge and realignment into the output
+       register
+   * - E5
+     - first word transferred (``tcp_tvalid`` and ``tcp_tready`` high)
+
+The testbench measures both figures on the RTL. The results below are from
+the bench runs ``replay_latency`` and ``workload`` (``tb/run.sh replay_latency
+workload``) at commit cf7915b.
 
 .. list-table::
    :header-rows: 1
@@ -128,13 +446,41 @@ request to the first replayed word stays at 5 cycles without contention.
      - Bench run
    * - replay latency, no contention
      - at most 5 cycles
-     - exactly 5, also with a marker at BHS byte 0 and 4
+     - 5 cycles (``replay_latency_cycles``), also with a marker at byte 0 and
+       at byte 4 of the BHS
      - ``replay_latency``
    * - replay latency, record write waiting for the same bank
-     - one cycle more, as specified
-     - exactly 6, and 5 for another bank in the same cycle
+     - 6 cycles, as specified
+     - 6 cycles for slot 0 with a write to slot 4 waiting, and 5 with a write
+       to slot 5 (another bank)
      - ``replay_latency``
    * - one 8 KB PDU with both digests and DIF, back to back
      - at most 1,060 cycles
-     - 1,054 cycles
+     - 1,054 cycles (``pdu_interval_cycles``)
      - ``workload``
+
+Memory list and the 512x64 check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow never reads the kit's SRAM folder directly. ``scripts/memory_list.tcl``
+writes, at build time, every SRAM view of the installed kit except the
+withdrawn 512x64 shape, one ``macro view path`` line each, into
+``build/flow/memory_list.txt``, and every stage takes its macro views from
+that list. ``scripts/check_no_512x64.py`` fails on any instance of the 512x64
+in the Verilog netlists, DEF, database or GDS that it is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make memory-list``
+     - writes the list from ``$PDK_ROOT`` (also run by every flow stage)
+   * - ``make check-512x64``
+     - checks the synthesized netlist and the placed database (CI)
+   * - ``make check-final-512x64``
+     - checks the synthesized and routed netlists, the routed DEF and the GDS
+       (``make signoff``)
+   * - ``make check-flow-cases``
+     - shows the check failing on ``tests/cases/flow_bad_512x64.v``, beside
+       the floorplan and LEF keep-out checks on their bad cases

@@ -77,7 +77,7 @@ shown failing on a bad case.
 | `make checks` | the floorplan, 512x64 and four-state checks, and their bad cases |
 | `make scan-sim check-scan-cases` | the scan shift simulation of the placed netlist, and its bad case |
 | `make cts groute route eco gds` | the clock tree, global route with repair, detailed route, the ECO on the routed database, and the GDS |
-| `make views` | the hand-off views (LEF, Liberty and SPEF per corner, netlist, GDS, SDC) into `build/views` |
+| `make views` | the hand-off views (LEF, netlist, GDS, and Liberty, SPEF and SDC per corner) into `build/views`, each with its check |
 | `make signoff` | every stage to GDS, the full `signoff run`, the views, and the floorplan, 512x64, scan shift and four-state checks on the result |
 | `make power-sources` | rewrites the IR-drop feed points of `signoff/ragwort_dis.power.toml` from the floorplan |
 
