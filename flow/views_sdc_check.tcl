@@ -41,19 +41,25 @@ foreach lib [macro_views lib_$view] {
 }
 read_verilog $views_dir/$design.v
 link_design $design
-read_spef $views_dir/${design}_$corner.spef
 
-# Any message while reading counts as a problem, such as a name that matches nothing
-sta::redirect_string_begin
-set failed [catch {read_sdc $sdc.tmp} error_text]
-set messages [string trim [sta::redirect_string_end]]
-if {$failed} {
-    lappend problems "read_sdc stopped: $error_text"
+# Any message while reading counts as a problem, such as a name in the SPEF
+# that the netlist lacks or a name in the SDC that matches nothing
+proc read_quietly {command file} {
+    sta::redirect_string_begin
+    set failed [catch {$command $file} error_text]
+    set messages [string trim [sta::redirect_string_end]]
+    if {$failed} {
+        lappend ::problems "$command stopped: $error_text"
+    }
+    if {$messages ne ""} {
+        set lines [split $messages \n]
+        puts [join [lrange $lines 0 9] \n]
+        lappend ::problems "$command [file tail $file] gave [llength $lines] message line(s)"
+    }
+    return [expr {!$failed}]
 }
-if {$messages ne ""} {
-    puts $messages
-    lappend problems "read_sdc gave [llength [split $messages \n]] message line(s)"
-}
+read_quietly read_spef $views_dir/${design}_$corner.spef
+set failed [expr {![read_quietly read_sdc $sdc.tmp]}]
 
 proc worst_port_slack {direction delay} {
     set ports [expr {$direction eq "from" ? [all_inputs] : [all_outputs]}]
@@ -100,7 +106,7 @@ foreach problem $problems {
     puts "FAIL [file tail $sdc]: $problem"
 }
 if {[llength $problems]} {
-    error "[file tail $sdc] does not stand alone: [llength $problems] problem(s)"
+    error "[file tail $sdc] fails its check: [llength $problems] problem(s)"
 }
 file rename -force $sdc.tmp $sdc
 puts [format "views: %s reads alone in OpenSTA with %s.v and its SPEF; setup WNS %.4f, hold WNS %.4f ns, within %g ps of the flow" \
