@@ -275,7 +275,10 @@ at slow was 2.502 ns, and its port registers reached the clock up to
 0.5 ns). The chip must launch and capture the block's ports against this
 arrival, which the timing models give as the clock tree arcs of each clock
 pin. The SDC of each corner names its reference register and gives its late
-and early arrival in the header.
+and early arrival in the header. Those arrivals include the
+``sg13g2_buf_4`` that the SDC sets as the driver of every input, the clock
+ports included, while the models' arcs start at the clock pin with the slew
+that the chip gives it.
 
 Resets
 ~~~~~~
