@@ -382,6 +382,19 @@ netlist's cells alone would need a wider die than the frozen one.
    * - monitor keep-out, a tenth of the die area
      - 508.1 x 508.1 um, centred at (787.2, 656.0) um
 
+The 5,060 ties are constants that the cells or macros ask for and the
+design leaves unused. 4,883 hold the reset pin of a scan flop high: the kit's
+only scan flop has a reset (``sg13g2_sdfrbpq_1``), and the datapath registers
+(payload pipeline, CRC state, descriptor queue, connection table) need none,
+because they are always written before they are read. 160 hold the byte-mask
+pins of the two task context macros and the burst state macro high, because
+the segmenter writes whole words. Seven hold ``A_DLY`` high, as the macro
+datasheet asks. Two are the inputs of the reset synchronizers' first stages,
+which load 1 once the reset is released, and the last eight drive the
+``scan_out`` ports until the chains are stitched, when they are removed. None
+stands for logic that serves no function. One tie cell drives each pin today,
+and nearby loads could share one.
+
 The cell figure counts no hold or repair buffers. The trial estimate carried
 about 1,800 delay cells for hold, but the early macro clock leaves far fewer
 (597 in the first routed run), so the frozen outline has a little less room

@@ -224,10 +224,11 @@ proc remove_chain {prefix count pins} {
 # A clock gate whose registers are spread out needs a deep tree below it,
 # and its enable then has to settle that much earlier than the registers'
 # clock. Such a gate is cloned, with the same enable and test enable, once
-# for each compact group of its registers, and each clone stands among its
-# group. Groups are cut in halves across their longer side until they hold
-# 16 registers or fewer within 120 um.
-proc sink_groups {sinks} {
+# for each group of its registers, and each clone stands among its group.
+# Groups are cut in halves across their longer side, at most twice, until
+# they hold 16 registers or fewer or lie within 250 um. More clones would
+# load the enable, which has to reach every one of them in time.
+proc sink_groups {sinks {depth 0}} {
     set xs {}
     set ys {}
     foreach iterm $sinks {
@@ -237,7 +238,7 @@ proc sink_groups {sinks} {
     }
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= 16 && $width + $height <= 120.0 * $::dbu} {
+    if {$depth == 2 || [llength $sinks] <= 16 || $width + $height <= 250.0 * $::dbu} {
         return [list $sinks]
     }
     set keyed {}
@@ -246,7 +247,8 @@ proc sink_groups {sinks} {
     }
     set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+    incr depth
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $depth] [sink_groups [lrange $sorted $half end] $depth]]
 }
 
 set clones 0
