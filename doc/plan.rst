@@ -482,7 +482,11 @@ Left to the placer, which sees no macro in a net's way, the task context
 registers went to the far side of a macro and their read nets routed 1.7 mm
 around it. The AHB
 bridge and the memory test bus registers sit in the south band beside their
-pins.
+pins. The register that forces the functional macro enables off in memory
+test has one copy for each bank in ``u_rbuf`` and one each for the task
+context pair and the burst state macro in ``u_seg``, all loaded from the same
+next-state value. A single copy in the south band missed the banks' ``A_MEN``
+pins by 0.69 ns at slow in run R4.
 
 Pins
 ~~~~

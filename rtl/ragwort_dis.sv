@@ -260,6 +260,7 @@ module ragwort_dis
 
   // rg_mbist
   logic mb_active;
+  logic mb_active_next;
   logic mb_bist_en;
   logic mb_clear;
   logic [2:0] mb_ctx_men;

@@ -1,7 +1,8 @@
 // Memory test bus: south-edge input registers, the functional-to-test switch
 // sequencing, one bus copy beside each macro group, and the read-back mux.
-// mb_active forces the functional enables off from the first stage of mbist_en
-// and A_BIST_EN (mb_bist_en) follows a cycle later. An access is passed to the
+// The functional enables are forced off from the first stage of mbist_en, by
+// copies of mb_active that the macro groups load from mb_active_next, and
+// A_BIST_EN (mb_bist_en) follows a cycle later. An access is passed to the
 // macros only while A_BIST_EN is steady on both sides of it, which keeps
 // A_BIST_MEN low for a cycle on each side of every A_BIST_EN change.
 module rg_mbist
@@ -20,6 +21,7 @@ module rg_mbist
   output logic [63:0]          mbist_dout,
 
   output logic                 mb_active,
+  output logic                 mb_active_next,
   output logic                 mb_bist_en,
   output logic                 mb_clear,
 
@@ -45,7 +47,6 @@ module rg_mbist
 
   logic        enable_q;
   logic        enable_hold_q;
-  logic        active_next;
   logic [6:0]  access_q;
   logic [6:0]  read_first;
   logic [6:0]  read_select_q;
@@ -64,21 +65,30 @@ module rg_mbist
   // first stage, so that the last access sampled with mbist_en high still
   // finds A_BIST_EN steady in the cycle after it. mb_active covers mb_bist_en
   // one cycle on each side.
-  assign active_next = mbist_en | enable_q | mb_bist_en;
+  assign mb_active_next = mbist_en | enable_q | mb_bist_en;
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       enable_q <= 1'b0;
       enable_hold_q <= 1'b0;
       mb_bist_en <= 1'b0;
-      mb_active <= 1'b0;
       mb_clear <= 1'b0;
     end else begin
       enable_q <= mbist_en;
       enable_hold_q <= enable_q;
       mb_bist_en <= enable_q | enable_hold_q;
-      mb_active <= active_next;
-      mb_clear <= mb_active & ~active_next;
+      mb_clear <= mb_active & ~mb_active_next;
+    end
+  end
+
+  // This copy stays with the register file and the clearing pulse. keep
+  // holds it apart from the macro groups' copies, which have the same input.
+  (* keep *)
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      mb_active <= 1'b0;
+    end else begin
+      mb_active <= mb_active_next;
     end
   end
 

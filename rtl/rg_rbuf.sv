@@ -1,6 +1,7 @@
 // Retransmit buffer: four record banks and the replay bank mux
 module rg_rbuf (
   input  logic             clk_core,
+  input  logic             rst_core_sync_n,
   input  logic             scan_mode,
 
   // Record writes and replay reads
@@ -14,7 +15,7 @@ module rg_rbuf (
   output logic [63:0]      rb_rdata,
 
   // Memory test
-  input  logic             mb_active,
+  input  logic             mb_active_next,
   input  logic             mb_bist_en,
   input  logic [3:0]       mb_bank_men,
   input  logic             mb_bank_wen,
@@ -26,6 +27,26 @@ module rg_rbuf (
 );
 
   logic [3:0][7:0] bank_addr;
+  logic [3:0]      bank_off;
+
+  // Functional enable copies
+  // Every bank gets its own copy of mb_active, placed beside its pins, because
+  // one register cannot reach all four banks in a cycle. Each copy is a process
+  // of its own with keep, since synthesis merges equal registers otherwise.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_off
+    logic off;
+
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+      if (!rst_core_sync_n) begin
+        off <= 1'b0;
+      end else begin
+        off <= mb_active_next;
+      end
+    end
+
+    assign bank_off[bank] = off;
+  end
 
   // A replay read always has its bank, so a write only gets the banks that
   // are not read in that cycle.
@@ -38,7 +59,7 @@ module rg_rbuf (
   rg_sram_256x64 u_bank0 (
     .clk       (clk_core),
     .scan_mode (scan_mode),
-    .func_off  (mb_active),
+    .func_off  (bank_off[0]),
     .men       (rb_rd_bank[0] | rb_wr_bank[0]),
     .wen       (rb_wr_bank[0]),
     .ren       (rb_rd_bank[0]),
@@ -58,7 +79,7 @@ module rg_rbuf (
   rg_sram_256x64 u_bank1 (
     .clk       (clk_core),
     .scan_mode (scan_mode),
-    .func_off  (mb_active),
+    .func_off  (bank_off[1]),
     .men       (rb_rd_bank[1] | rb_wr_bank[1]),
     .wen       (rb_wr_bank[1]),
     .ren       (rb_rd_bank[1]),
@@ -78,7 +99,7 @@ module rg_rbuf (
   rg_sram_256x64 u_bank2 (
     .clk       (clk_core),
     .scan_mode (scan_mode),
-    .func_off  (mb_active),
+    .func_off  (bank_off[2]),
     .men       (rb_rd_bank[2] | rb_wr_bank[2]),
     .wen       (rb_wr_bank[2]),
     .ren       (rb_rd_bank[2]),
@@ -98,7 +119,7 @@ module rg_rbuf (
   rg_sram_256x64 u_bank3 (
     .clk       (clk_core),
     .scan_mode (scan_mode),
-    .func_off  (mb_active),
+    .func_off  (bank_off[3]),
     .men       (rb_rd_bank[3] | rb_wr_bank[3]),
     .wen       (rb_wr_bank[3]),
     .ren       (rb_rd_bank[3]),

@@ -14,7 +14,7 @@ module rg_seg
   input  logic                          mb_clear,
 
   // Memory test bus
-  input  logic                          mb_active,
+  input  logic                          mb_active_next,
   input  logic                          mb_bist_en,
   input  logic [2:0]                    mb_ctx_men,
   input  logic                          mb_ctx_wen,
@@ -251,10 +251,36 @@ module rg_seg
 
   assign sg_fetch = fetch_issue;
 
+  // Functional enable copies
+  // The context pair and the burst state macro each get their own copy of
+  // mb_active, placed beside them, because one register cannot reach every
+  // macro on the die in a cycle. Each copy is a process of its own with keep,
+  // since synthesis merges equal registers otherwise.
+  logic ctx_off;
+  logic burst_off;
+
+  (* keep *)
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      ctx_off <= 1'b0;
+    end else begin
+      ctx_off <= mb_active_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      burst_off <= 1'b0;
+    end else begin
+      burst_off <= mb_active_next;
+    end
+  end
+
   rg_sram_256x64 u_ctx0 (
     .clk       (clk_core),
     .scan_mode (scan_mode),
-    .func_off  (mb_active),
+    .func_off  (ctx_off),
     .men       (desc_write | fetch_issue),
     .wen       (desc_write),
     .ren       (fetch_issue),
@@ -274,7 +300,7 @@ module rg_seg
   rg_sram_256x64 u_ctx1 (
     .clk       (clk_core),
     .scan_mode (scan_mode),
-    .func_off  (mb_active),
+    .func_off  (ctx_off),
     .men       (desc_write | fetch_issue),
     .wen       (desc_write),
     .ren       (fetch_issue),
@@ -294,7 +320,7 @@ module rg_seg
   rg_sram_256x32 u_burst (
     .clk       (clk_core),
     .scan_mode (scan_mode),
-    .func_off  (mb_active),
+    .func_off  (burst_off),
     .men       (burst_write | fetch_issue),
     .wen       (burst_write),
     .ren       (fetch_issue),
