@@ -89,9 +89,11 @@ with the insertion delay that the timing models give. The macros take the
 core clock about 0.5 ns ahead of the registers at slow, inside the block.
 
 Each domain has its own active-low reset, asserted asynchronously and
-released inside the block through a synchronizer. A transfer on AHB-Lite in
-the first two ``clk_fab`` cycles after ``rst_fab_n`` rises is not seen, so
-firmware waits. After a core reset, firmware must follow the restart
+released inside the block through a synchronizer. An AHB-Lite transfer may
+start at the first ``clk_fab`` edge after ``rst_fab_n`` rises. The slave holds
+it with wait states until its own reset is over, so firmware need not wait,
+but the fabric's masters must drive IDLE while ``rst_fab_n`` is low, as
+AHB-Lite requires. After a core reset, firmware must follow the restart
 sequence of ``interface.rst`` before it sets ENABLE.
 
 Scan and memory test

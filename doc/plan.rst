@@ -269,6 +269,15 @@ and the surviving half reloads its record of the toggle while the reset is
 seen. Without this a fabric reset after an odd number of accesses could reach
 the core as a phantom access.
 
+The slave's reset is released two ``clk_fab`` edges after ``rst_fab_n``, but
+an address phase may come at the first edge. We keep it in address-phase
+registers that have no reset and load while the slave is in reset, and
+``ahb_hreadyout`` is the slave's ready register gated low by that held
+transfer. The slave then takes the held transfer at its first edge out of
+reset, as if it had just arrived. During reset the bus is IDLE, so the held
+transfer is empty and ``ahb_hreadyout`` stays high. No reset port reaches any
+flop but the synchronizers.
+
 Port budgets
 ~~~~~~~~~~~~
 

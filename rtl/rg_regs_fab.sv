@@ -3,6 +3,8 @@
 // register access holds its address, write data and write flag in flops, flips
 // request_toggle, and waits for the core's acknowledge toggle. The core is taken
 // as absent while core_up_seen is low, which ends any access to it with ERROR.
+// An address phase that comes while the slave is still in reset is held in
+// registers without reset and served, with wait states, once the reset is over.
 module rg_regs_fab
   import ragwort_pkg::*;
 (
@@ -62,6 +64,15 @@ module rg_regs_fab
   logic        core_reset_seen_next;
   logic        status_write_q;
   logic        address_phase;
+  logic        early_valid;
+  logic        early_write;
+  logic [11:0] early_address;
+  logic [2:0]  early_size;
+  logic        take_valid;
+  logic        take_write;
+  logic [11:0] take_address;
+  logic [2:0]  take_size;
+  logic        ready_q;
   logic        size_ok;
   logic        is_fab_status;
   logic        is_global;
@@ -111,12 +122,43 @@ module rg_regs_fab
   assign core_down = link_known & ~core_up_seen;
   assign ack_event = ack_sync ^ ack_seen_q;
 
-  // Address decode
   assign address_phase = ahb_hsel & ahb_hready & (ahb_htrans == HTRANS_NONSEQ || ahb_htrans == HTRANS_SEQ);
-  assign size_ok = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0);
-  assign is_fab_status = ahb_haddr[11:2] == 10'h3FF;
-  assign is_global = (ahb_haddr[11:8] == 4'h0) & (ahb_haddr[7:2] <= 6'd9);
-  assign is_conn = (ahb_haddr[11:8] == 4'h1) & (ahb_haddr[7:4] < 4'(NUM_CONN)) & (ahb_haddr[3:2] != 2'd3);
+
+  // Address phase taken during reset
+  // These registers have no reset and load whenever the slave is in reset and
+  // the bus is ready, so an address phase at the first edge after rst_fab_n
+  // rises is kept. AHB-Lite masters drive IDLE during reset, which leaves
+  // early_valid low and ahb_hreadyout high until then. early_valid is written
+  // as an AND with the reset so that it is known from the first edge, even
+  // while the synchronizer output is still unknown in simulation.
+  always_ff @(posedge clk_fab) begin
+    if (ahb_hready) begin
+      early_valid <= address_phase & ~rst_fab_sync_n;
+    end else begin
+      early_valid <= early_valid & ~rst_fab_sync_n;
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (ahb_hready && !rst_fab_sync_n) begin
+      early_write <= ahb_hwrite;
+      early_address <= ahb_haddr;
+      early_size <= ahb_hsize;
+    end
+  end
+
+  // The held address phase stands in for the bus at the first edge out of
+  // reset, when the bus shows no new one because its data phase still waits.
+  assign take_valid = early_valid | address_phase;
+  assign take_write = early_valid ? early_write : ahb_hwrite;
+  assign take_address = early_valid ? early_address : ahb_haddr;
+  assign take_size = early_valid ? early_size : ahb_hsize;
+
+  // Address decode
+  assign size_ok = (take_size == 3'd2) & (take_address[1:0] == 2'd0);
+  assign is_fab_status = take_address[11:2] == 10'h3FF;
+  assign is_global = (take_address[11:8] == 4'h0) & (take_address[7:2] <= 6'd9);
+  assign is_conn = (take_address[11:8] == 4'h1) & (take_address[7:4] < 4'(NUM_CONN)) & (take_address[3:2] != 2'd3);
   assign is_core = is_global | is_conn;
 
   // Transfer state
@@ -127,7 +169,7 @@ module rg_regs_fab
     case (state_q)
       IDLE, ERROR_LAST: begin
         state_next = IDLE;
-        if (address_phase) begin
+        if (take_valid) begin
           if (!size_ok || !(is_core || is_fab_status)) begin
             state_next = ERROR_FIRST;
           end else if (is_core && core_down) begin
@@ -163,12 +205,12 @@ module rg_regs_fab
   always_ff @(posedge clk_fab or negedge rst_fab_sync_n) begin
     if (!rst_fab_sync_n) begin
       state_q <= IDLE;
-      ahb_hreadyout <= 1'b1;
+      ready_q <= 1'b1;
       ahb_hresp <= 1'b0;
       request_toggle <= 1'b0;
     end else begin
       state_q <= state_next;
-      ahb_hreadyout <= (state_next == IDLE) | (state_next == ERROR_LAST);
+      ready_q <= (state_next == IDLE) | (state_next == ERROR_LAST);
       ahb_hresp <= (state_next == ERROR_FIRST) | (state_next == ERROR_LAST);
       if (issue) begin
         request_toggle <= ~request_toggle;
@@ -176,15 +218,18 @@ module rg_regs_fab
     end
   end
 
+  // Wait states for an address phase held across the reset release
+  assign ahb_hreadyout = ready_q & ~early_valid;
+
   // Held request
   // The held flops load only at the edge that flips the toggle, which never
   // happens in reset, and they have no reset, so neither an address phase seen
   // during a fabric reset nor the reset itself can change a request that the
   // core may still be sampling.
   always_ff @(posedge clk_fab) begin
-    if ((state_q == IDLE || state_q == ERROR_LAST) && address_phase && is_core) begin
-      staged_write <= ahb_hwrite;
-      staged_address <= ahb_haddr[8:2];
+    if ((state_q == IDLE || state_q == ERROR_LAST) && take_valid && is_core) begin
+      staged_write <= take_write;
+      staged_address <= take_address[8:2];
     end
   end
 
@@ -206,8 +251,8 @@ module rg_regs_fab
       status_write_q <= 1'b0;
     end else begin
       core_reset_seen_q <= core_reset_seen_next;
-      status_write_q <= (state_q == IDLE || state_q == ERROR_LAST) & address_phase & size_ok
-                        & is_fab_status & ahb_hwrite;
+      status_write_q <= (state_q == IDLE || state_q == ERROR_LAST) & take_valid & size_ok
+                        & is_fab_status & take_write;
     end
   end
 
@@ -215,7 +260,7 @@ module rg_regs_fab
   always_ff @(posedge clk_fab or negedge rst_fab_sync_n) begin
     if (!rst_fab_sync_n) begin
       ahb_hrdata <= '0;
-    end else if ((state_q == IDLE || state_q == ERROR_LAST) && address_phase && size_ok && is_fab_status) begin
+    end else if ((state_q == IDLE || state_q == ERROR_LAST) && take_valid && size_ok && is_fab_status) begin
       ahb_hrdata <= status_word;
     end else if (state_q == WAIT_ACK && core_up_seen && ack_event && !request_write) begin
       ahb_hrdata <= core_rdata;
