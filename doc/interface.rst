@@ -441,7 +441,11 @@ from a correct release.
 Replays run one at a time, oldest request first. The slot check is made when
 the replay starts, so a replay queued for a slot that is freed before it
 starts is removed at the release and is never started. Whether a replay is full
-or partial is also decided when it starts.
+or partial, and the length of a partial one, is decided when the first word of
+its header chunk is transferred, so the part sent live is whatever the TCP
+engine has received of the PDU before that word. A PDU whose last byte has
+been sent by then is replayed in full, also while its record is not yet
+complete.
 
 A full replay, of a complete slot, sends:
 
@@ -723,8 +727,8 @@ Where requests meet
 - Replay against a record write on one bank: a replay's first read yields
   to a record write waiting for that bank, and every later read of the replay
   wins the bank. A record write therefore waits at most for the reads of one
-  header chunk, however the TCP engine behaves. A write to a slot being
-  replayed cannot happen, since that slot is complete.
+  header chunk, however the TCP engine behaves. A record write to a slot under
+  a partial replay only fills words and tuples that the replay does not send.
 - Replay against release on one slot: as in the slot table above. A release
   and a replay of one slot in consecutive requests leave the slot free and
   nothing sent, unless the replay had already started.

@@ -177,6 +177,23 @@ write back for ever, as the pipeline model showed (``models.rst``). A slot
 becomes complete when its last byte has been sent and its last record write
 has reached the bank.
 
+A slot can also be replayed while its PDU is still being sent, once the first
+word of its header chunk has left. The framer counts, for each connection, the
+payload bytes of the PDU in progress as its items are taken, together with
+that PDU's slot. We keep this count by connection in flops rather than by
+slot, because only the PDU in progress on a connection can be partly sent,
+and a record word would have to be read back through the bank queue in the
+cycle that needs it. The replay reads the count through its connection from
+record word 7 in the cycle after its header chunk starts. Its output stage is
+then busy with the header chunk, so no live word of that connection can
+leave in between. Three rules keep the replay on the values that were sent.
+A replay of a partly sent PDU starts only once its header record (BHS words
+and header digest) has reached the bank. Its tuple and data digest reads wait
+until the record writes queued before the snapshot have reached the bank. A
+release frees the slot only when the replay has ended and the last record
+write has landed, so the slot is never given to a new PDU while the old one
+still writes.
+
 Replay stages
 ~~~~~~~~~~~~~
 

@@ -208,6 +208,9 @@ module ragwort_dis
   logic [15:0] rec_mark_interval;
   logic rep_take;
   logic rep_chunk_start;
+  logic rep_open;
+  logic [LEN_W-1:0] rep_sent;
+  logic ev_pdu_start;
   logic ev_pdu_done;
   logic [SLOT_W-1:0] ev_pdu_slot;
 
@@ -234,6 +237,7 @@ module ragwort_dis
   logic rep_bank_ready;
   logic [CONN_W-1:0] rep_conn;
   logic [SLOT_W-1:0] rep_slot;
+  logic rep_partial;
   logic [3:0] rb_rd_bank;
   logic [3:0] rb_wr_bank;
   logic [7:0] rb_rd_addr;

@@ -4,7 +4,9 @@
 // One item at a time is taken from that queue or from the replay head, and its
 // lanes, the lane held back from the previous item and any marker lanes are
 // packed in pairs into the output register. The source changes only between
-// chunks, and a waiting replay item goes first.
+// chunks, and a waiting replay item goes first. For each connection it also
+// counts the payload bytes of the PDU in progress, which a partial replay of
+// that PDU takes as its length when its header chunk starts.
 module rg_frm
   import ragwort_pkg::*;
 (
@@ -23,6 +25,7 @@ module rg_frm
   input  logic                lv_valid,
   output logic                lv_ready,
   input  logic [63:0]         lv_data,
+  input  logic [2:0]          lv_kind,
   input  logic                lv_half,
   input  logic [CONN_W-1:0]   lv_conn,
   input  logic [SLOT_W-1:0]   lv_slot,
@@ -52,8 +55,11 @@ module rg_frm
   input  logic                rep_bank_ready,
   input  logic [CONN_W-1:0]   rep_conn,
   input  logic [SLOT_W-1:0]   rep_slot,
+  input  logic                rep_partial,
   output logic                rep_take,
   output logic                rep_chunk_start,
+  output logic                rep_open,
+  output logic [LEN_W-1:0]    rep_sent,
   input  logic [63:0]         rb_rdata,
 
   // TCP engine stream
@@ -66,6 +72,7 @@ module rg_frm
   output logic [7:0]          tcp_tuser,
 
   // Events
+  output logic                ev_pdu_start,
   output logic                ev_pdu_done,
   output logic [SLOT_W-1:0]   ev_pdu_slot
 );
@@ -78,6 +85,7 @@ module rg_frm
     logic [LEN_W-1:0]  pointer;
     logic [CONN_W-1:0] conn;
     logic [SLOT_W-1:0] slot;
+    logic              payload;
     logic              pdu_first;
     logic              pdu_last;
     logic              chunk_last;
@@ -187,7 +195,8 @@ module rg_frm
   logic       head_clk;
   logic       next_clk;
 
-  assign live_in = {lv_data, lv_half, live_mark_lane0, live_mark_lane1, live_pointer, lv_conn, lv_slot, lv_pdu_first, lv_pdu_last, lv_chunk_last};
+  assign live_in = {lv_data, lv_half, live_mark_lane0, live_mark_lane1, live_pointer, lv_conn, lv_slot,
+                    lv_kind == KIND_DATA, lv_pdu_first, lv_pdu_last, lv_chunk_last};
 
   assign live_count_next = live_count + {1'b0, live_push} - {1'b0, live_take};
   assign head_load = (live_push & (live_count == 2'd0)) | (live_take & (live_count == 2'd2 | live_push));
@@ -407,7 +416,57 @@ module rg_frm
     end
   end
 
+  // Live progress per connection
+  // Counted when an item is taken into the output register. A replay header
+  // chunk starts only between chunks, when every taken word has also been
+  // transferred, so there the count is what the TCP engine has received.
+  logic [NUM_CONN-1:0]              sent_open;
+  logic [NUM_CONN-1:0][SLOT_W-1:0]  sent_slot;
+  logic [NUM_CONN-1:0][LEN_W-1:0]   sent_bytes;
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      sent_open <= '0;
+    end else if (mb_clear) begin
+      sent_open <= '0;
+    end else if (live_take) begin
+      for (int conn = 0; conn < NUM_CONN; conn++) begin
+        if (live_head.conn == CONN_W'(conn)) begin
+          sent_open[conn] <= ~live_head.pdu_last & (live_head.pdu_first | sent_open[conn]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (live_take) begin
+      for (int conn = 0; conn < NUM_CONN; conn++) begin
+        if (live_head.conn == CONN_W'(conn)) begin
+          if (live_head.pdu_first) begin
+            sent_slot[conn] <= live_head.slot;
+            sent_bytes[conn] <= '0;
+          end else if (live_head.payload) begin
+            sent_bytes[conn] <= sent_bytes[conn] + (live_head.half ? LEN_W'(4) : LEN_W'(8));
+          end
+        end
+      end
+    end
+  end
+
+  // The replayed PDU is partly sent while it is open on its connection.
+  always_comb begin
+    rep_open = 1'b0;
+    rep_sent = '0;
+    for (int conn = 0; conn < NUM_CONN; conn++) begin
+      if (rep_conn == CONN_W'(conn)) begin
+        rep_open = sent_open[conn] & (sent_slot[conn] == rep_slot);
+        rep_sent = sent_bytes[conn];
+      end
+    end
+  end
+
   // Output register
+  logic out_live_first;
   logic out_live_last;
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
@@ -417,14 +476,19 @@ module rg_frm
       tcp_tlast <= 1'b0;
       tcp_tid <= '0;
       tcp_tuser <= '0;
+      out_live_first <= 1'b0;
       out_live_last <= 1'b0;
+      ev_pdu_start <= 1'b0;
       ev_pdu_done <= 1'b0;
       ev_pdu_slot <= '0;
     end else if (mb_clear) begin
       tcp_tvalid <= 1'b0;
+      out_live_first <= 1'b0;
       out_live_last <= 1'b0;
+      ev_pdu_start <= 1'b0;
       ev_pdu_done <= 1'b0;
     end else begin
+      ev_pdu_start <= tcp_tvalid & tcp_tready & out_live_first;
       ev_pdu_done <= tcp_tvalid & tcp_tready & out_live_last;
       ev_pdu_slot <= tcp_tuser[SLOT_W-1:0];
       if (advance && emit) begin
@@ -432,10 +496,13 @@ module rg_frm
         tcp_tkeep <= emit_pair ? 8'hFF : 8'h0F;
         tcp_tlast <= finish & item_chunk_last;
         tcp_tid <= item_conn;
-        tcp_tuser <= {item_pdu_last & finish, word_bhs_start, from_replay, item_slot};
+        // A partial replay does not hold the PDU's last byte.
+        tcp_tuser <= {item_pdu_last & finish & ~(from_replay & rep_partial), word_bhs_start, from_replay, item_slot};
+        out_live_first <= ~from_replay & item_pdu_first & (step == 2'd0);
         out_live_last <= ~from_replay & item_pdu_last & finish;
       end else if (tcp_tready) begin
         tcp_tvalid <= 1'b0;
+        out_live_first <= 1'b0;
         out_live_last <= 1'b0;
       end
     end

@@ -5,7 +5,10 @@
 // rebuilds BHS words 0 and 1 from them, and hands the framer its items in wire
 // order, with marker positions from its own context, while the payload arrives
 // on the replay stream. A replay read always has its bank, so a record write
-// waits when its bank is being read.
+// waits when its bank is being read. A slot whose PDU is still being sent can
+// be replayed once its header record is in the bank. Such a replay sends what
+// the framer had sent of the PDU when the replay's header chunk started, and
+// reads its tuples only after the writes queued before that point.
 module rg_rtx
   import ragwort_pkg::*;
 (
@@ -66,6 +69,7 @@ module rg_rtx
   input  logic [15:0]         rec_mark_left,
   input  logic [15:0]         rec_mark_interval,
   output logic                rec_room,
+  input  logic                ev_pdu_start,
   input  logic                ev_pdu_done,
   input  logic [SLOT_W-1:0]   ev_pdu_slot,
 
@@ -84,8 +88,11 @@ module rg_rtx
   output logic                rep_bank_ready,
   output logic [CONN_W-1:0]   rep_conn,
   output logic [SLOT_W-1:0]   rep_slot,
+  output logic                rep_partial,
   input  logic                rep_take,
   input  logic                rep_chunk_start,
+  input  logic                rep_open,
+  input  logic [LEN_W-1:0]    rep_sent,
 
   // Banks
   output logic [3:0]          rb_rd_bank,
@@ -130,6 +137,7 @@ module rg_rtx
     logic [4:0]        word;
     logic [SLOT_W-1:0] slot;
     logic              write;
+    logic              header_last;
     logic              last;
   } record_write_t;
 
@@ -171,17 +179,29 @@ module rg_rtx
   end
 
   // Slot table
+  // A slot is started once its header chunk's first word has been transferred
+  // and finished once its last byte has. Its header is written once the last
+  // header word of its record is in the bank.
   logic [NUM_SLOTS-1:0] busy;
   logic [NUM_SLOTS-1:0] written;
-  logic [NUM_SLOTS-1:0] sent;
+  logic [NUM_SLOTS-1:0] header_written;
+  logic [NUM_SLOTS-1:0] started;
+  logic [NUM_SLOTS-1:0] finished;
   logic [NUM_SLOTS-1:0] release_pending;
+  logic [NUM_SLOTS-1:0] record_done;
   logic [NUM_SLOTS-1:0] complete;
+  logic [NUM_SLOTS-1:0] replayable;
+  logic [NUM_SLOTS-1:0] startable;
+  logic [NUM_SLOTS-1:0] replay_holds;
   logic [NUM_SLOTS-1:0] release_done;
 
-  // A slot with a release waiting is never complete, so no replay can start
+  // A slot with a release waiting is never replayable, so no replay can start
   // in the cycle before it is freed.
-  assign complete = busy & written & sent & ~release_pending;
-  assign release_done = busy & written & sent & release_pending;
+  assign record_done = written & finished;
+  assign complete = busy & record_done & ~release_pending;
+  assign replayable = busy & started & ~release_pending;
+  assign startable = complete | (replayable & header_written);
+  assign release_done = busy & record_done & release_pending & ~replay_holds;
   assign st_slots_busy = busy;
 
   // Replay queue, one place per slot, packed from position 0 (the oldest).
@@ -204,10 +224,16 @@ module rg_rtx
   phase_t            phase;
   logic              replay_active;
   logic [SLOT_W-1:0] replay_slot;
-  logic              replay_release;
   logic              replay_end;
 
   assign replay_active = phase != PHASE_IDLE;
+
+  // A running replay keeps its slot until the cycle in which it ends.
+  always_comb begin
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      replay_holds[slot] = replay_active & ~replay_end & (replay_slot == SLOT_W'(slot));
+    end
+  end
 
   // Request decode
   logic request_replay;
@@ -217,11 +243,11 @@ module rg_rtx
   logic start;
   logic [SLOT_W-1:0] start_slot;
   logic slot_busy;
-  logic slot_complete;
+  logic slot_record_done;
+  logic slot_replayable;
+  logic slot_startable;
   logic slot_queued;
-  logic slot_replaying;
   logic free_now;
-  logic free_at_end;
   logic pending_set;
   logic queue_remove;
   logic replay_drop;
@@ -248,25 +274,33 @@ module rg_rtx
   // A pop waits for a cycle with no removal, so the queue moves by at most
   // one place per cycle. The removal is found from a flag per slot rather
   // than by comparing every place, which keeps the 32 slot compares out of the
-  // path to the bank enables and the record clock gates. A queued slot is
-  // always complete, so a release of it always removes it.
-  assign pop_start = ~replay_active & queue_valid[0] & run & ~(request_release & queued[request_slot]);
+  // path to the bank enables and the record clock gates. A release of a
+  // queued slot always removes it. The head also waits until its slot's
+  // header record is in the bank, because a partly sent PDU's header words
+  // may still be on their way.
+  assign pop_start = ~replay_active & queue_valid[0] & run & ~(request_release & queued[request_slot])
+                   & startable[queue_slot[0]];
   assign start_slot = pop_start ? queue_slot[0] : request_slot;
 
+  // The started flag of a header chunk whose first word left at the edge
+  // that took this request is still on its way, so it is bypassed here.
   assign slot_busy = busy[request_slot];
-  assign slot_complete = complete[request_slot];
+  assign slot_record_done = record_done[request_slot];
+  assign slot_replayable = replayable[request_slot]
+                         | (slot_busy & ~release_pending[request_slot] & ev_pdu_start & (ev_pdu_slot == request_slot));
+  assign slot_startable = startable[request_slot];
   // A repeat of a replay that starts in this cycle merges with it, since the
   // whole PDU still goes out after the request.
   assign slot_queued = queue_match != '0;
-  assign slot_replaying = (replay_active & (replay_slot == request_slot)) | (pop_start & queue_match[0]);
 
-  assign free_now = request_release & slot_complete & ~slot_replaying;
-  assign free_at_end = request_release & slot_complete & slot_replaying;
-  assign pending_set = request_release & slot_busy & ~slot_complete;
-  assign queue_remove = request_release & slot_complete;
-  assign replay_drop = request_replay & ~slot_complete;
-  assign replay_append = request_replay & slot_complete & ~fast_start & ~slot_queued;
-  assign start = pop_start | (fast_start & slot_complete);
+  // A release frees the slot at once when its record is complete and no
+  // replay keeps it after this cycle, and otherwise when both hold.
+  assign free_now = request_release & slot_busy & slot_record_done & ~replay_holds[request_slot];
+  assign pending_set = request_release & slot_busy & ~free_now;
+  assign queue_remove = request_release;
+  assign replay_drop = request_replay & ~slot_replayable;
+  assign replay_append = request_replay & slot_replayable & ~(fast_start & slot_startable) & ~slot_queued;
+  assign start = pop_start | (fast_start & slot_startable);
 
   // Queue movement
   assign remove_hit = queue_remove & (queue_match != '0);
@@ -339,6 +373,7 @@ module rg_rtx
   record_write_t             record_head;
   record_write_t [QUEUE_DEPTH-1:0] record_entry;
   logic [2:0]                record_count;
+  logic [2:0]                record_ahead;
   logic [2:0]                record_count_next;
   logic                      record_push;
   logic                      record_pop;
@@ -364,6 +399,7 @@ module rg_rtx
   always_comb begin
     record_in.slot = lv_slot;
     record_in.last = lv_pdu_last;
+    record_in.header_last = (lv_kind == KIND_HDIGEST) | (lv_kind == KIND_BHS & lv_index == 5'd5 & ~lv_hd_en);
     record_in.write = 1'b1;
     record_in.mask = MASK_FULL;
     record_in.word = lv_index;
@@ -452,7 +488,13 @@ module rg_rtx
   logic [3:0]        read_bank;
   logic [3:0]        write_bank;
 
-  assign sequence_read = replay_active & (read_stage != READ_NONE) & ~read_inflight & ~rdata_full;
+  // Tuples and the data digest are read only once the record writes queued
+  // before the header chunk started are in the bank, as those hold the
+  // words that a partly sent PDU has sent.
+  logic record_wait;
+
+  assign record_wait = (record_ahead != 3'd0) & (read_stage == READ_TUPLE | read_stage == READ_DDIGEST);
+  assign sequence_read = replay_active & (read_stage != READ_NONE) & ~read_inflight & ~rdata_full & ~record_wait;
 
   always_comb begin
     read_go = 1'b1;
@@ -497,9 +539,7 @@ module rg_rtx
       if (slot_take && slot_id == SLOT_W'(slot)) begin
         busy_next[slot] = 1'b1;
       end
-      if (release_done[slot]
-          || (free_now && request_slot == SLOT_W'(slot))
-          || (replay_end && (replay_release || free_at_end) && replay_slot == SLOT_W'(slot))) begin
+      if (release_done[slot] || (free_now && request_slot == SLOT_W'(slot))) begin
         busy_next[slot] = 1'b0;
       end
     end
@@ -545,14 +585,18 @@ module rg_rtx
     if (!rst_core_sync_n) begin
       busy <= '0;
       written <= '0;
-      sent <= '0;
+      header_written <= '0;
+      started <= '0;
+      finished <= '0;
       release_pending <= '0;
       slot_avail <= 1'b0;
       slot_id <= '0;
     end else if (mb_clear) begin
       busy <= '0;
       written <= '0;
-      sent <= '0;
+      header_written <= '0;
+      started <= '0;
+      finished <= '0;
       release_pending <= '0;
       slot_avail <= 1'b0;
       slot_id <= '0;
@@ -563,14 +607,22 @@ module rg_rtx
       for (int slot = 0; slot < NUM_SLOTS; slot++) begin
         if (slot_take && slot_id == SLOT_W'(slot)) begin
           written[slot] <= 1'b0;
-          sent[slot] <= 1'b0;
+          header_written[slot] <= 1'b0;
+          started[slot] <= 1'b0;
+          finished[slot] <= 1'b0;
           release_pending[slot] <= 1'b0;
         end else begin
           if (record_pop && record_head.last && record_head.slot == SLOT_W'(slot)) begin
             written[slot] <= 1'b1;
           end
+          if (record_pop && record_head.header_last && record_head.slot == SLOT_W'(slot)) begin
+            header_written[slot] <= 1'b1;
+          end
+          if (ev_pdu_start && ev_pdu_slot == SLOT_W'(slot)) begin
+            started[slot] <= 1'b1;
+          end
           if (ev_pdu_done && ev_pdu_slot == SLOT_W'(slot)) begin
-            sent[slot] <= 1'b1;
+            finished[slot] <= 1'b1;
           end
           if (pending_set && request_slot == SLOT_W'(slot)) begin
             release_pending[slot] <= 1'b1;
@@ -662,6 +714,26 @@ module rg_rtx
   logic              waiting;
   logic              fetch_started;
   logic              fetch_armed;
+  logic              fetch_needed;
+  logic              replay_tuples;
+  logic              replay_partial;
+  logic              replay_empty;
+  logic              payload_done;
+
+  assign rep_partial = replay_partial;
+
+  // Writes ahead of the replay's tuple reads
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      record_ahead <= '0;
+    end else if (mb_clear) begin
+      record_ahead <= '0;
+    end else if (fetch_armed) begin
+      record_ahead <= record_count - {2'b00, record_pop};
+    end else if (record_pop && record_ahead != 3'd0) begin
+      record_ahead <= record_ahead - 3'd1;
+    end
+  end
 
   assign rep_conn = replay_conn;
 
@@ -681,7 +753,6 @@ module rg_rtx
   logic             payload_half;
   logic             payload_host_end;
   logic             payload_sector_end;
-  logic             last_tuple;
   logic             item_half;
   logic             marker_on;
   logic [15:0]      marker_left;
@@ -696,7 +767,7 @@ module rg_rtx
   assign payload_half = payload_left == LEN_W'(4);
   assign payload_host_end = payload_left <= LEN_W'(8);
   assign payload_sector_end = replay_dif & (sector_words == 6'd63);
-  assign last_tuple = {1'b0, tuple_index} == tuple_total - 5'd1;
+  assign fetch_needed = ~rep_open | (rep_sent != '0);
 
   always_comb begin
     item_push = 1'b0;
@@ -716,13 +787,14 @@ module rg_rtx
         item_in.bank = 1'b1;
         item_in.half = header_word == 3'd6;
         item_in.chunk_last = header_word == 3'd6 || (header_word == 3'd5 && !replay_hd);
+        item_in.pdu_last = item_in.chunk_last & replay_empty;
       end
       PHASE_PAYLOAD: begin
         if (insert_tuple) begin
           item_push = item_room;
           item_in.bank = 1'b1;
-          item_in.pdu_last = last_tuple & ~replay_dd;
-          item_in.chunk_last = (tuple_chunk_end & ~(last_tuple & replay_dd)) | (last_tuple & ~replay_dd);
+          item_in.pdu_last = payload_done & ~replay_dd;
+          item_in.chunk_last = (tuple_chunk_end & ~(payload_done & replay_dd)) | (payload_done & ~replay_dd);
         end else if (insert_ddigest) begin
           item_push = item_room;
           item_in.bank = 1'b1;
@@ -734,8 +806,9 @@ module rg_rtx
           item_push = payload_take;
           item_in.data = rp_data;
           item_in.half = payload_half;
-          item_in.pdu_last = payload_host_end & ~replay_dif & ~replay_dd;
-          item_in.chunk_last = (payload_host_end & ~replay_dif & ~replay_dd)
+          // A partial replay may end inside a sector, with no tuple after it.
+          item_in.pdu_last = payload_host_end & ~payload_sector_end & ~replay_dd;
+          item_in.chunk_last = (payload_host_end & ~payload_sector_end & ~replay_dd)
                              | (rp_last & ~payload_sector_end & ~(payload_host_end & replay_dd));
         end
       end
@@ -782,12 +855,14 @@ module rg_rtx
     if (!rst_core_sync_n) begin
       phase <= PHASE_IDLE;
       replay_slot <= '0;
-      replay_release <= 1'b0;
       rb_sel <= '0;
       replay_conn <= '0;
       replay_hd <= 1'b0;
       replay_dd <= 1'b0;
       replay_dif <= 1'b0;
+      replay_tuples <= 1'b0;
+      replay_partial <= 1'b0;
+      replay_empty <= 1'b0;
       replay_on <= 1'b0;
       header_word <= '0;
       insert_tuple <= 1'b0;
@@ -806,7 +881,8 @@ module rg_rtx
       ev_replay_stray <= 1'b0;
     end else if (mb_clear) begin
       phase <= PHASE_IDLE;
-      replay_release <= 1'b0;
+      replay_partial <= 1'b0;
+      replay_empty <= 1'b0;
       insert_tuple <= 1'b0;
       insert_ddigest <= 1'b0;
       waiting <= 1'b0;
@@ -821,20 +897,29 @@ module rg_rtx
       ev_replay_drop <= replay_drop;
       ev_replay_stray <= rp_valid & rp_ready & ~payload_take;
 
-      if (free_at_end) begin
-        replay_release <= 1'b1;
-      end
-
       // Payload fetch request, raised in the cycle after the header chunk starts
       fetch_armed <= rep_chunk_start & ~fetch_started;
       if (rep_chunk_start) begin
         fetch_started <= 1'b1;
       end
       if (fetch_armed) begin
-        host_replay_req_valid <= 1'b1;
-        waiting <= 1'b1;
+        host_replay_req_valid <= fetch_needed;
+        waiting <= fetch_needed;
       end else if (host_replay_req_ready) begin
         host_replay_req_valid <= 1'b0;
+      end
+
+      // Full or partial, decided a cycle after the header chunk starts. No
+      // live word of the connection can leave in between, since the output
+      // is busy with the header chunk.
+      if (fetch_armed) begin
+        replay_partial <= rep_open;
+        replay_empty <= rep_open & ~fetch_needed;
+        if (rep_open) begin
+          host_replay_req_length <= rep_sent;
+          replay_dd <= 1'b0;
+          replay_tuples <= replay_dif & (rep_sent[13:9] != 5'd0);
+        end
       end
       if (payload_take && payload_host_end) begin
         waiting <= 1'b0;
@@ -845,7 +930,8 @@ module rg_rtx
           if (start) begin
             phase <= PHASE_FETCH_READ;
             replay_slot <= start_slot;
-            replay_release <= 1'b0;
+            replay_partial <= 1'b0;
+            replay_empty <= 1'b0;
             rb_sel <= 4'b0001 << start_slot[1:0];
             fetch_started <= 1'b0;
           end
@@ -859,6 +945,7 @@ module rg_rtx
           replay_hd <= rb_rdata[18];
           replay_dd <= rb_rdata[19];
           replay_dif <= rb_rdata[20];
+          replay_tuples <= rb_rdata[20];
           replay_on <= rb_rdata[21];
           header_word <= 3'd2;
         end
@@ -872,7 +959,9 @@ module rg_rtx
         PHASE_HEADER: begin
           if (item_push) begin
             header_word <= header_word + 3'd1;
-            if (header_word == 3'd6 || (header_word == 3'd5 && !replay_hd)) begin
+            if (item_in.pdu_last) begin
+              phase <= PHASE_TAIL;
+            end else if (item_in.chunk_last) begin
               phase <= PHASE_PAYLOAD;
             end
           end
@@ -881,7 +970,7 @@ module rg_rtx
           if (item_push) begin
             if (insert_tuple) begin
               insert_tuple <= 1'b0;
-              insert_ddigest <= last_tuple & replay_dd;
+              insert_ddigest <= payload_done & replay_dd;
             end else if (insert_ddigest) begin
               insert_ddigest <= 1'b0;
             end else begin
@@ -897,7 +986,6 @@ module rg_rtx
         PHASE_TAIL: begin
           if (replay_end) begin
             phase <= PHASE_IDLE;
-            replay_release <= 1'b0;
           end
         end
         default: begin
@@ -921,10 +1009,15 @@ module rg_rtx
       tuple_total <= rb_rdata[45:41];
       sector_words <= '0;
       tuple_index <= '0;
+      payload_done <= 1'b0;
     end else begin
-      if (payload_take) begin
+      if (fetch_armed && rep_open) begin
+        payload_left <= rep_sent;
+        tuple_total <= rep_sent[13:9];
+      end else if (payload_take) begin
         payload_left <= payload_left - (payload_half ? LEN_W'(4) : LEN_W'(8));
         sector_words <= sector_words + 6'd1;
+        payload_done <= payload_host_end;
       end
       if (phase == PHASE_PAYLOAD && insert_tuple && item_push) begin
         tuple_index <= tuple_index + 4'd1;
@@ -961,11 +1054,11 @@ module rg_rtx
         case (read_stage)
           READ_HEADER: begin
             if (read_word == 5'd5) begin
-              read_stage <= read_stage_t'(replay_hd ? READ_HDIGEST : replay_dif ? READ_TUPLE : replay_dd ? READ_DDIGEST : READ_NONE);
+              read_stage <= read_stage_t'(replay_hd ? READ_HDIGEST : replay_tuples ? READ_TUPLE : replay_dd ? READ_DDIGEST : READ_NONE);
             end
           end
           READ_HDIGEST: begin
-            read_stage <= read_stage_t'(replay_dif ? READ_TUPLE : replay_dd ? READ_DDIGEST : READ_NONE);
+            read_stage <= read_stage_t'(replay_tuples ? READ_TUPLE : replay_dd ? READ_DDIGEST : READ_NONE);
           end
           READ_TUPLE: begin
             if ({1'b0, tuple_read} == tuple_total - 5'd1) begin
@@ -987,10 +1080,10 @@ module rg_rtx
     end else if (sequence_read) begin
       case (read_stage)
         READ_HEADER: begin
-          read_word <= (read_word == 5'd5) ? (replay_hd ? 5'(REC_DIGESTS) : replay_dif ? 5'(REC_TUPLE0) : 5'(REC_DIGESTS)) : read_word + 5'd1;
+          read_word <= (read_word == 5'd5) ? (replay_hd ? 5'(REC_DIGESTS) : replay_tuples ? 5'(REC_TUPLE0) : 5'(REC_DIGESTS)) : read_word + 5'd1;
         end
         READ_HDIGEST: begin
-          read_word <= replay_dif ? 5'(REC_TUPLE0) : 5'(REC_DIGESTS);
+          read_word <= replay_tuples ? 5'(REC_TUPLE0) : 5'(REC_DIGESTS);
         end
         READ_TUPLE: begin
           tuple_read <= tuple_read + 4'd1;
@@ -1014,12 +1107,45 @@ module rg_rtx
     queue_valid == NUM_SLOTS'((64'd1 << queue_count) - 64'd1));
   queued_flag: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
     queued[request_slot] == slot_queued);
-  queued_complete: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
-    (queued & ~complete) == '0);
+  queued_replayable: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    (queued & ~replayable) == '0);
   record_queue_bound: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
     !(record_push) || (record_count != 3'(QUEUE_DEPTH) || record_pop));
   item_queue_bound: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
     !(item_push) || (item_room || rep_take));
+  // A replay read that is used never finds a write of its word still queued,
+  // and a queued write always belongs to a taken slot. The data digest half
+  // of word 6 may be queued while the header digest half is read.
+  logic read_used;
+  logic read_stale;
+  logic write_orphan;
+
+  assign read_used = start | (phase == PHASE_FETCH_READ) | sequence_read;
+
+  always_comb begin
+    read_stale = 1'b0;
+    write_orphan = 1'b0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (3'(entry) < record_count) begin
+        if (record_entry[entry].write && record_entry[entry].slot == read_slot && record_entry[entry].word == read_address_word
+            && !(record_entry[entry].mask == MASK_HIGH && read_stage == READ_HDIGEST)) begin
+          read_stale = 1'b1;
+        end
+        if (!busy[record_entry[entry].slot]) begin
+          write_orphan = 1'b1;
+        end
+      end
+    end
+  end
+
+  replay_reads_written: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    !(read_used && read_stale));
+  writes_of_taken_slots: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    !write_orphan);
+  header_end_after_snapshot: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    !(phase == PHASE_HEADER && item_push && item_in.chunk_last) || (fetch_started && !fetch_armed));
+  tuples_after_snapshot: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    !(sequence_read && (read_stage == READ_TUPLE || read_stage == READ_DDIGEST)) || (fetch_started && !fetch_armed));
   rebuilt_bhs_word0: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
     !((tap && lv_kind == KIND_BHS && lv_index == 5'd0)) || (lv_data[7:0] == OPCODE_DATA_IN && lv_data[39:16] == 24'h0));
 
