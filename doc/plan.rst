@@ -179,14 +179,14 @@ has reached the bank.
 
 A slot can also be replayed while its PDU is still being sent, once the first
 word of its header chunk has left. The framer counts, for each connection, the
-payload bytes of the PDU in progress as its items are taken, together with
-that PDU's slot. We keep this count by connection in flops rather than by
-slot, because only the PDU in progress on a connection can be partly sent,
-and a record word would have to be read back through the bank queue in the
-cycle that needs it. The replay reads the count through its connection from
-record word 7 in the cycle after its header chunk starts. Its output stage is
-then busy with the header chunk, so no live word of that connection can
-leave in between. Three rules keep the replay on the values that were sent.
+payload of the PDU in progress as its items are taken. We keep this count by
+connection in flops rather than by slot, because only the PDU in progress on
+a connection can be partly sent (10 counters of 12 bits instead of 32), and a
+record word would have to be read back through the bank queue in the cycle
+that needs it. The replay reads the count through its connection from record
+word 7 in the cycle after its header chunk starts, and takes it as its own
+when its slot has not finished. Its output stage is then busy with the header
+chunk, so no live word of that connection can leave in between. Three rules keep the replay on the values that were sent.
 A replay of a partly sent PDU starts only once its header record (BHS words
 and header digest) has reached the bank. Its tuple and data digest reads wait
 until the record writes queued before the snapshot have reached the bank. A

@@ -417,12 +417,11 @@ module rg_frm
   end
 
   // Live progress per connection
-  // Counted when an item is taken into the output register. A replay header
-  // chunk starts only between chunks, when every taken word has also been
-  // transferred, so there the count is what the TCP engine has received.
+  // Counted in lanes when an item is taken into the output register. A replay
+  // header chunk starts only between chunks, when every taken word has also
+  // been transferred, so there the count is what the TCP engine has received.
   logic [NUM_CONN-1:0]              sent_open;
-  logic [NUM_CONN-1:0][SLOT_W-1:0]  sent_slot;
-  logic [NUM_CONN-1:0][LEN_W-1:0]   sent_bytes;
+  logic [NUM_CONN-1:0][LEN_W-3:0]   sent_lanes;
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
@@ -443,24 +442,23 @@ module rg_frm
       for (int conn = 0; conn < NUM_CONN; conn++) begin
         if (live_head.conn == CONN_W'(conn)) begin
           if (live_head.pdu_first) begin
-            sent_slot[conn] <= live_head.slot;
-            sent_bytes[conn] <= '0;
+            sent_lanes[conn] <= '0;
           end else if (live_head.payload) begin
-            sent_bytes[conn] <= sent_bytes[conn] + (live_head.half ? LEN_W'(4) : LEN_W'(8));
+            sent_lanes[conn] <= sent_lanes[conn] + (live_head.half ? (LEN_W-2)'(1) : (LEN_W-2)'(2));
           end
         end
       end
     end
   end
 
-  // The replayed PDU is partly sent while it is open on its connection.
+  // Progress of the replayed PDU's connection
   always_comb begin
     rep_open = 1'b0;
     rep_sent = '0;
     for (int conn = 0; conn < NUM_CONN; conn++) begin
       if (rep_conn == CONN_W'(conn)) begin
-        rep_open = sent_open[conn] & (sent_slot[conn] == rep_slot);
-        rep_sent = sent_bytes[conn];
+        rep_open = sent_open[conn];
+        rep_sent = {sent_lanes[conn], 2'b00};
       end
     end
   end

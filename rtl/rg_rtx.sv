@@ -715,6 +715,7 @@ module rg_rtx
   logic              fetch_started;
   logic              fetch_armed;
   logic              fetch_needed;
+  logic              replay_open;
   logic              replay_tuples;
   logic              replay_partial;
   logic              replay_empty;
@@ -767,7 +768,12 @@ module rg_rtx
   assign payload_half = payload_left == LEN_W'(4);
   assign payload_host_end = payload_left <= LEN_W'(8);
   assign payload_sector_end = replay_dif & (sector_words == 6'd63);
-  assign fetch_needed = ~rep_open | (rep_sent != '0);
+  // The connection's open PDU is the replayed one exactly when the replayed
+  // slot has not finished. A later PDU of the connection cannot have started
+  // before the replayed one's finished flag is set, because that PDU's first
+  // chunk would still be on the output.
+  assign replay_open = rep_open & ~finished[replay_slot];
+  assign fetch_needed = ~replay_open | (rep_sent != '0);
 
   always_comb begin
     item_push = 1'b0;
@@ -913,9 +919,9 @@ module rg_rtx
       // live word of the connection can leave in between, since the output
       // is busy with the header chunk.
       if (fetch_armed) begin
-        replay_partial <= rep_open;
-        replay_empty <= rep_open & ~fetch_needed;
-        if (rep_open) begin
+        replay_partial <= replay_open;
+        replay_empty <= replay_open & ~fetch_needed;
+        if (replay_open) begin
           host_replay_req_length <= rep_sent;
           replay_dd <= 1'b0;
           replay_tuples <= replay_dif & (rep_sent[13:9] != 5'd0);
@@ -1011,7 +1017,7 @@ module rg_rtx
       tuple_index <= '0;
       payload_done <= 1'b0;
     end else begin
-      if (fetch_armed && rep_open) begin
+      if (fetch_armed && replay_open) begin
         payload_left <= rep_sent;
         tuple_total <= rep_sent[13:9];
       end else if (payload_take) begin
