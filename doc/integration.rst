@@ -314,6 +314,8 @@ issues it again if it still needs it. No restart is needed. A
 transfer may be issued from the first rising edge after ``rst_fab_n`` rises.
 The slave holds its data phase with wait states until it has left reset and
 serves it normally, with at most fourteen wait states for that first access.
+The fabric's masters must drive IDLE while ``rst_fab_n`` is low, as AHB-Lite
+requires, because an address phase seen during the reset is held for service.
 
 A core and a fabric reset together need the core restart above.
 

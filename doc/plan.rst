@@ -177,6 +177,23 @@ write back for ever, as the pipeline model showed (``models.rst``). A slot
 becomes complete when its last byte has been sent and its last record write
 has reached the bank.
 
+A slot can also be replayed while its PDU is still being sent, once the first
+word of its header chunk has left. The framer counts, for each connection, the
+payload of the PDU in progress as its items are taken. We keep this count by
+connection in flops rather than by slot, because only the PDU in progress on
+a connection can be partly sent (10 counters of 12 bits instead of 32), and a
+record word would have to be read back through the bank queue in the cycle
+that needs it. The replay reads the count through its connection from record
+word 7 in the cycle after its header chunk starts, and takes it as its own
+when its slot has not finished. Its output stage is then busy with the header
+chunk, so no live word of that connection can leave in between. Three rules keep the replay on the values that were sent.
+A replay of a partly sent PDU starts only once its header record (BHS words
+and header digest) has reached the bank. Its tuple and data digest reads wait
+until the record writes queued before the snapshot have reached the bank. A
+release frees the slot only when the replay has ended and the last record
+write has landed, so the slot is never given to a new PDU while the old one
+still writes.
+
 Replay stages
 ~~~~~~~~~~~~~
 
@@ -268,6 +285,15 @@ indication, so a toggle that a reset clears is always seen after the reset,
 and the surviving half reloads its record of the toggle while the reset is
 seen. Without this a fabric reset after an odd number of accesses could reach
 the core as a phantom access.
+
+The slave's reset is released two ``clk_fab`` edges after ``rst_fab_n``, but
+an address phase may come at the first edge. We keep it in address-phase
+registers that have no reset and load while the slave is in reset, and
+``ahb_hreadyout`` is the slave's ready register gated low by that held
+transfer. The slave then takes the held transfer at its first edge out of
+reset, as if it had just arrived. During reset the bus is IDLE, so the held
+transfer is empty and ``ahb_hreadyout`` stays high. No reset port reaches any
+flop but the synchronizers.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -495,7 +521,11 @@ Left to the placer, which sees no macro in a net's way, the task context
 registers went to the far side of a macro and their read nets routed 1.7 mm
 around it. The AHB
 bridge and the memory test bus registers sit in the south band beside their
-pins.
+pins. The register that forces the functional macro enables off in memory
+test has one copy for each bank in ``u_rbuf`` and one each for the task
+context pair and the burst state macro in ``u_seg``, all loaded from the same
+next-state value. A single copy in the south band missed the banks' ``A_MEN``
+pins by 0.69 ns at slow in run R4.
 
 Pins
 ~~~~
