@@ -42,6 +42,10 @@ module ragwort_dis_tb;
   // the record is complete whatever the write queue does.
   localparam int SETTLE_CYCLES = 8;
 
+  // A replay accepted with the queue empty and no replay running starts
+  // within this many edges, which fixes how much of a written slot it sends.
+  localparam int START_EDGES = 3;
+
   // Ports
   logic clk_core;
   logic rst_core_n;
@@ -193,6 +197,7 @@ module ragwort_dis_tb;
   longint bytes_checked;
   int pdus_checked;
   int replays_checked;
+  int partial_replays_checked;
   int words_checked;
 
   // Counters as the registers should show them, since the last core reset
@@ -217,6 +222,9 @@ module ragwort_dis_tb;
   int slot_pdu[NUM_SLOTS];
   bit slot_release_pending[NUM_SLOTS];
   bit slot_requeued[NUM_SLOTS];
+  bit slot_writing[NUM_SLOTS];
+  longint window_from[NUM_SLOTS];
+  longint window_to[NUM_SLOTS];
   longint slot_done_cycle[NUM_SLOTS];
   longint slot_release_due[NUM_SLOTS];
   longint replay_accept_cycle[NUM_SLOTS];
@@ -225,6 +233,7 @@ module ragwort_dis_tb;
   int replay_split_count[NUM_SLOTS];
   int replay_queue[$];
   replay_run active_replay;
+  replay_run last_replay;
 
   // Output checker
   lane_stream live[NUM_CONN];
@@ -239,6 +248,7 @@ module ragwort_dis_tb;
   bit tcp_prev_last;
   bit [3:0] tcp_prev_tid;
   bit [7:0] tcp_prev_user;
+  longint tcp_load_edge;
   longint pdu_start_cycles[$];
   int replay_latencies[$];
   longint output_words_during_fab_reset;
@@ -260,7 +270,9 @@ module ragwort_dis_tb;
   int release_delay_min;
   int release_delay_max;
   int replay_permille;
+  int partial_percent;
   bit replay_random_split;
+  bit tcp_hold_low;
   bit tcp_model_on;
   bit inputs_frozen;
 
@@ -421,6 +433,9 @@ module ragwort_dis_tb;
       slot_pdu[s] = -1;
       slot_release_pending[s] = 0;
       slot_requeued[s] = 0;
+      slot_writing[s] = 0;
+      window_from[s] = -1;
+      window_to[s] = -1;
       slot_done_cycle[s] = 0;
       slot_release_due[s] = -1;
       replay_accept_cycle[s] = -1;
@@ -430,6 +445,7 @@ module ragwort_dis_tb;
     end
     replay_queue.delete();
     active_replay = null;
+    last_replay = null;
     last_replay_end = 0;
     last_replay_word = 0;
     payload_waiting_since = -1;
@@ -469,26 +485,37 @@ module ragwort_dis_tb;
       irq_settle = fab_cycle + 16;
   endfunction
 
-  // A request on rtx as the table of the interface specification handles it
+  // A request on rtx as the table of the interface specification handles it.
+  // The bench learns a slot from the first word of its PDU, so a slot whose
+  // header chunk has not started is free here, and a written slot is sent.
   function automatic void apply_request(rtx_request_t request, longint edge_cycle);
     int s;
+    bit uncontended;
     s = request.slot;
     if (trace)
-      $display("trace %0d: rtx %s slot %0d (%s)", edge_cycle, request.op ? "release" : "replay", s,
-               slot_state_name(slot_state[s]));
+      $display("trace %0d: rtx %s slot %0d (%s%s)", edge_cycle, request.op ? "release" : "replay", s,
+               slot_state_name(slot_state[s]), slot_writing[s] ? ", record being written" : "");
+    uncontended = replay_queue.size() == 0 && replay_idle();
     if (request.op == 1'b0) begin
       case (slot_state[s])
-        SLOT_FREE, SLOT_WRITTEN:
+        SLOT_FREE:
           note_drop();
-        SLOT_COMPLETE: begin
-          slot_state[s] = SLOT_QUEUED;
-          replay_queue.push_back(s);
-          replay_accept_cycle[s] = edge_cycle;
-          slot_replays[s]++;
-        end
+        SLOT_WRITTEN, SLOT_COMPLETE:
+          if (slot_release_pending[s]) begin
+            note_drop();
+          end else begin
+            slot_state[s] = SLOT_QUEUED;
+            replay_queue.push_back(s);
+            replay_accept_cycle[s] = edge_cycle;
+            window_from[s] = edge_cycle;
+            window_to[s] = uncontended ? edge_cycle + START_EDGES : -1;
+            slot_replays[s]++;
+          end
         SLOT_QUEUED: ;
         default:
-          if (!slot_requeued[s]) begin
+          if (slot_release_pending[s]) begin
+            note_drop();
+          end else if (!slot_requeued[s]) begin
             slot_requeued[s] = 1;
             replay_queue.push_back(s);
             slot_replays[s]++;
@@ -503,7 +530,12 @@ module ragwort_dis_tb;
           slot_state[s] = SLOT_FREE;
         SLOT_QUEUED: begin
           remove_queued(s);
-          slot_state[s] = SLOT_FREE;
+          if (slot_writing[s]) begin
+            slot_state[s] = SLOT_WRITTEN;
+            slot_release_pending[s] = 1;
+          end else begin
+            slot_state[s] = SLOT_FREE;
+          end
         end
         default: begin
           slot_release_pending[s] = 1;
@@ -552,6 +584,9 @@ module ragwort_dis_tb;
       if (slot_replays[s] >= 3)
         continue;
       if (slot_state[s] == SLOT_COMPLETE && slot_done_cycle[s] + SETTLE_CYCLES <= cycle)
+        candidates.push_back(s);
+      else if (slot_state[s] == SLOT_WRITTEN && !slot_release_pending[s] && partial_percent > 0
+               && random.chance(partial_percent))
         candidates.push_back(s);
       else if (slot_state[s] == SLOT_QUEUED && !queue_head(s))
         candidates.push_back(s);
@@ -647,6 +682,7 @@ module ragwort_dis_tb;
         fail($sformatf("%s: PDU %0d takes slot %0d, which is %s with PDU %0d", source, p.id, s,
                        slot_state_name(slot_state[s]), slot_pdu[s]));
       slot_state[s] = SLOT_WRITTEN;
+      slot_writing[s] = 1;
       slot_pdu[s] = p.id;
       slot_release_pending[s] = 0;
       slot_requeued[s] = 0;
@@ -671,6 +707,9 @@ module ragwort_dis_tb;
     bytes_checked += 4 * lane_count;
     if (tcp_tlast) begin
       int order;
+      p.boundary_lanes.push_back(p.sent_lanes);
+      p.boundary_edges.push_back(edge_cycle);
+      p.boundary_loads.push_back(tcp_load_edge);
       order = t.burst_order[taken[taken.size() - 1].burst];
       if (order < last_live_burst)
         fail($sformatf("%s: chunk fed by host burst %0d leaves after one fed by burst %0d", source, order,
@@ -683,12 +722,15 @@ module ragwort_dis_tb;
       s = p.slot;
       pdus_done++;
       pdus_checked++;
-      slot_done_cycle[s] = edge_cycle;
-      if (slot_release_pending[s]) begin
+      slot_writing[s] = 0;
+      if (slot_state[s] == SLOT_WRITTEN)
+        slot_done_cycle[s] = edge_cycle;
+      if (slot_release_pending[s] && slot_state[s] == SLOT_WRITTEN) begin
         slot_state[s] = SLOT_FREE;
         slot_release_pending[s] = 0;
-      end else begin
-        slot_state[s] = SLOT_COMPLETE;
+      end else if (!slot_release_pending[s]) begin
+        if (slot_state[s] == SLOT_WRITTEN)
+          slot_state[s] = SLOT_COMPLETE;
         if (auto_release)
           slot_release_due[s] = edge_cycle + random.range(release_delay_min, release_delay_max);
       end
@@ -715,37 +757,93 @@ module ragwort_dis_tb;
     r.present_cycle = present;
     r.header_cycle = -1;
     r.payload_ends.delete();
-    if (replay_split_count[s] > 0) begin
-      for (int k = 0; k < replay_split_count[s]; k++)
-        r.payload_ends.push_back(replay_split[s][k]);
-    end else if (replay_random_split) begin
-      random_ends(p.host_length, 3, r.payload_ends);
+    r.decided = 0;
+    r.pdu_end_sent = 0;
+
+    // Lanes the live PDU may have sent when the replay started: its own at
+    // the window's start, then those of every chunk end inside the window.
+    // A chunk end counts from the edge that loaded its last word into the
+    // output register, because that word is then bound to go out first.
+    r.choices.delete();
+    r.choices.push_back(model.sent_part(p, window_from[s]));
+    foreach (p.boundary_edges[k])
+      if (p.boundary_edges[k] > window_from[s] && (window_to[s] < 0 || p.boundary_loads[k] <= window_to[s]))
+        if (model.part_payload(p, p.boundary_lanes[k]) != model.part_payload(p, r.choices[r.choices.size() - 1]))
+          r.choices.push_back(p.boundary_lanes[k]);
+    if (trace)
+      $display("trace %0d: replay of slot %0d starts, window %0d to %0d, payload choices %p", present, s, window_from[s],
+               window_to[s], r.choices);
+    if (r.choices.size() == 1) begin
+      decide_replay(r, r.choices[0]);
     end else begin
-      r.payload_ends.push_back(p.host_length);
+      model.replay_part(p, '{p.host_length}, model.header_part(p), r.stream.lanes);
     end
-    model.replay_lanes(p, r.payload_ends, r.stream.lanes);
     slot_state[s] = SLOT_REPLAYING;
     active_replay = r;
+  endfunction
+
+  // Fixes the lanes of a replay once its length is known
+  function automatic void decide_replay(replay_run r, int count);
+    pdu_model p;
+    lane_t lanes[$];
+    int s;
+    p = r.pdu;
+    s = r.slot;
+    r.decided = 1;
+    r.lane_count = count;
+    r.length = model.part_payload(p, count);
+    r.partial = count < p.lanes.size();
+    r.tuple_lanes = model.part_kind_lanes(p, count, LANE_TUPLE);
+    r.digest_lanes = model.part_kind_lanes(p, count, LANE_DDIGEST);
+    r.payload_ends.delete();
+    if (r.length > 0) begin
+      if (replay_split_count[s] > 0) begin
+        for (int k = 0; k < replay_split_count[s]; k++)
+          if (replay_split[s][k] < r.length)
+            r.payload_ends.push_back(replay_split[s][k]);
+        r.payload_ends.push_back(r.length);
+      end else if (replay_random_split) begin
+        random_ends(r.length, 3, r.payload_ends);
+      end else begin
+        r.payload_ends.push_back(r.length);
+      end
+    end
+    model.replay_part(p, r.payload_ends, count, lanes);
+    for (int i = 0; i < r.sent_lanes; i++)
+      void'(lanes.pop_front());
+    r.stream.lanes = lanes;
+    if (trace)
+      $display("trace %0d: replay of slot %0d sends %0d of %0d lanes, %0d payload bytes", cycle, s, count, p.lanes.size(),
+               r.length);
   endfunction
 
   function automatic void finish_replay(longint edge_cycle);
     int s;
     s = active_replay.slot;
-    if (!active_replay.requested)
+    if (!active_replay.requested && active_replay.length > 0)
       fail($sformatf("replay of slot %0d ended without its fetch request", s));
     replays_done++;
     replays_checked++;
+    if (active_replay.partial)
+      partial_replays_checked++;
     if (slot_release_pending[s]) begin
-      slot_state[s] = SLOT_FREE;
-      slot_release_pending[s] = 0;
+      if (slot_writing[s]) begin
+        slot_state[s] = SLOT_WRITTEN;
+      end else begin
+        slot_state[s] = SLOT_FREE;
+        slot_release_pending[s] = 0;
+      end
     end else if (slot_requeued[s]) begin
       slot_state[s] = SLOT_QUEUED;
       slot_requeued[s] = 0;
+      window_from[s] = edge_cycle;
+      window_to[s] = -1;
     end else begin
-      slot_state[s] = SLOT_COMPLETE;
+      slot_state[s] = slot_writing[s] ? SLOT_WRITTEN : SLOT_COMPLETE;
     end
     slot_done_cycle[s] = edge_cycle;
     last_replay_end = edge_cycle;
+    last_replay = active_replay;
     active_replay = null;
   endfunction
 
@@ -783,7 +881,9 @@ module ragwort_dis_tb;
     r.sent_lanes += lane_count;
     bytes_checked += 4 * lane_count;
     last_replay_word = edge_cycle;
-    if (taken[taken.size() - 1].pdu_last)
+    if (tcp_tuser[7])
+      r.pdu_end_sent = 1;
+    if (r.decided && r.stream.lanes.size() == 0)
       finish_replay(edge_cycle);
   endfunction
 
@@ -921,6 +1021,8 @@ module ragwort_dis_tb;
     bit taken;
     bit closed;
     ready = (tcp_ready_pct >= 100) ? 1'b1 : random.chance(tcp_ready_pct);
+    if (tcp_hold_low)
+      ready = 1'b0;
     if (rst_core_n && tcp_prev_valid && !tcp_prev_taken) begin
       if (!tcp_tvalid || tcp_tdata != tcp_prev_data || tcp_tkeep != tcp_prev_keep || tcp_tlast != tcp_prev_last
           || tcp_tid != tcp_prev_tid || tcp_tuser != tcp_prev_user)
@@ -928,6 +1030,8 @@ module ragwort_dis_tb;
                        tcp_prev_tid, tcp_prev_user, tcp_prev_data, tcp_tvalid, word_text(cycle)));
     end
     update_payload_waiting();
+    if (rst_core_n && tcp_tvalid && !(tcp_prev_valid && !tcp_prev_taken))
+      tcp_load_edge = cycle;
     if (rst_core_n && tcp_tvalid && !(tcp_prev_valid && !tcp_prev_taken) && !chunk_open)
       check_chunk_source();
     if (rst_core_n && tcp_tvalid && tcp_tuser[5] && !chunk_open && replay_idle())
@@ -965,10 +1069,10 @@ module ragwort_dis_tb;
     end
     p = r.pdu;
     if (host_replay_req_slot != 5'(r.slot) || host_replay_req_task != 8'(p.task_index)
-        || host_replay_req_offset != 24'(p.host_offset) || host_replay_req_length != 14'(p.host_length))
+        || host_replay_req_offset != 24'(p.host_offset) || host_replay_req_length != 14'(r.length))
       fail($sformatf("fetch request slot %0d task %0d offset %0d length %0d, expected slot %0d task %0d offset %0d length %0d",
                      host_replay_req_slot, host_replay_req_task, host_replay_req_offset, host_replay_req_length,
-                     r.slot, p.task_index, p.host_offset, p.host_length));
+                     r.slot, p.task_index, p.host_offset, r.length));
     r.requested = 1;
     first = 0;
     foreach (r.payload_ends[k]) begin
@@ -981,6 +1085,28 @@ module ragwort_dis_tb;
       replay_host_queue.push_back(b);
       first = r.payload_ends[k];
     end
+  endfunction
+
+  // The request names the length that the block fixed when the replay
+  // started, which must be one that the live PDU stood at in that window.
+  function automatic void decide_by_request(replay_run r);
+    foreach (r.choices[k]) begin
+      if (model.part_payload(r.pdu, r.choices[k]) == int'(host_replay_req_length)) begin
+        decide_replay(r, r.choices[k]);
+        return;
+      end
+    end
+    fail($sformatf("replay of slot %0d: fetch request for %0d bytes, but the PDU had sent %s of its %0d bytes around the replay's start",
+                   r.slot, host_replay_req_length, choice_text(r), r.pdu.host_length));
+    decide_replay(r, r.choices[r.choices.size() - 1]);
+  endfunction
+
+  function automatic string choice_text(replay_run r);
+    string text;
+    text = "";
+    foreach (r.choices[k])
+      text = {text, (k == 0) ? "" : " or ", $sformatf("%0d", model.part_payload(r.pdu, r.choices[k]))};
+    return text;
   endfunction
 
   function automatic void request_step();
@@ -1013,13 +1139,30 @@ module ragwort_dis_tb;
         if (cycle <= r.present_cycle)
           fail($sformatf("replay of slot %0d: fetch request raised before the cycle after its header chunk started",
                          r.slot));
+        if (!r.decided)
+          decide_by_request(r);
+        else if (r.length == 0)
+          fail($sformatf("replay of slot %0d: fetch request of %0d bytes for a replay of the header alone", r.slot,
+                         host_replay_req_length));
       end
     end
     if (r != null) begin
       if (!r.request_seen && r.header_cycle >= 0 && cycle > r.header_cycle + 1) begin
-        fail($sformatf("replay of slot %0d: no fetch request in the cycle after its header chunk started (edge %0d)",
-                       r.slot, r.header_cycle));
+        if (!r.decided) begin
+          if (model.part_payload(r.pdu, r.choices[0]) == 0) begin
+            decide_replay(r, r.choices[0]);
+          end else begin
+            fail($sformatf("replay of slot %0d: no fetch request in the cycle after its header chunk started (edge %0d)",
+                           r.slot, r.header_cycle));
+            decide_replay(r, r.choices[0]);
+          end
+        end else if (r.length > 0) begin
+          fail($sformatf("replay of slot %0d: no fetch request in the cycle after its header chunk started (edge %0d)",
+                         r.slot, r.header_cycle));
+        end
         r.request_seen = 1;
+        if (r.stream.lanes.size() == 0)
+          finish_replay(last_replay_word);
       end
     end
     host_replay_req_ready = ready;
@@ -1205,6 +1348,67 @@ module ragwort_dis_tb;
     end
   endfunction
 
+  // First transfers after a restart. The bench holds one side of each
+  // handshake (valid of an input port, ready of an output port) and the
+  // block answers with the other.
+  localparam int WATCHED_PORTS = 6;
+  localparam string WATCHED_NAMES[WATCHED_PORTS] = '{"cmd", "host", "host_replay", "rtx", "tcp", "host_replay_req"};
+  bit watch_armed;
+  longint first_offer_edge[WATCHED_PORTS];
+  longint first_answer_edge[WATCHED_PORTS];
+  longint answer_after_offer_edge[WATCHED_PORTS];
+  longint first_transfer_edge[WATCHED_PORTS];
+
+  function automatic void arm_watch();
+    watch_armed = 1;
+    for (int i = 0; i < WATCHED_PORTS; i++) begin
+      first_offer_edge[i] = -1;
+      first_answer_edge[i] = -1;
+      answer_after_offer_edge[i] = -1;
+      first_transfer_edge[i] = -1;
+    end
+  endfunction
+
+  function automatic void watch_step();
+    bit offers[WATCHED_PORTS];
+    bit answers[WATCHED_PORTS];
+    if (!watch_armed || !rst_core_n)
+      return;
+    offers = '{cmd_valid, host_tvalid, host_replay_tvalid, rtx_valid, tcp_tready, host_replay_req_ready};
+    answers = '{cmd_ready, host_tready, host_replay_tready, rtx_ready, tcp_tvalid, host_replay_req_valid};
+    for (int i = 0; i < WATCHED_PORTS; i++) begin
+      if (first_offer_edge[i] < 0 && offers[i])
+        first_offer_edge[i] = cycle + 1;
+      if (first_answer_edge[i] < 0 && answers[i])
+        first_answer_edge[i] = cycle + 1;
+      if (answer_after_offer_edge[i] < 0 && first_offer_edge[i] >= 0 && answers[i])
+        answer_after_offer_edge[i] = cycle + 1;
+      if (first_transfer_edge[i] < 0 && offers[i] && answers[i])
+        first_transfer_edge[i] = cycle + 1;
+    end
+  endfunction
+
+  // Each watched port must have moved, at the first edge at which the block
+  // answered the held side. Ports named in held_early were offered before
+  // the block could answer, so the block's first answer is that edge.
+  function automatic void check_watch(string what, bit [WATCHED_PORTS-1:0] ports, bit [WATCHED_PORTS-1:0] held_early);
+    for (int i = 0; i < WATCHED_PORTS; i++) begin
+      if (!ports[i])
+        continue;
+      $display("%s: %s offered at edge %0d, answered at edge %0d, first transfer at edge %0d", what, WATCHED_NAMES[i],
+               first_offer_edge[i], first_answer_edge[i], first_transfer_edge[i]);
+      if (first_transfer_edge[i] < 0)
+        fail($sformatf("%s: no transfer on %s", what, WATCHED_NAMES[i]));
+      else if (first_transfer_edge[i] != answer_after_offer_edge[i])
+        fail($sformatf("%s: first transfer on %s at edge %0d, but the block answered the held offer at edge %0d", what,
+                       WATCHED_NAMES[i], first_transfer_edge[i], answer_after_offer_edge[i]));
+      else if (held_early[i] && first_offer_edge[i] >= first_answer_edge[i])
+        fail($sformatf("%s: %s was not offered before the block first answered (edges %0d and %0d)", what,
+                       WATCHED_NAMES[i], first_offer_edge[i], first_answer_edge[i]));
+    end
+    watch_armed = 0;
+  endfunction
+
   // Netlist runs start from random flop values, so the core side is judged
   // only once the first core reset has acted.
   bit reset_acted;
@@ -1223,6 +1427,7 @@ module ragwort_dis_tb;
         replay_host_step();
       end
       mbist_step();
+      watch_step();
     end
   end
 
@@ -1330,8 +1535,8 @@ module ragwort_dis_tb;
     if (!error && trans[1] && size == 3'd2 && address[1:0] == 2'b00 && core_register(address)) begin
       if (fab_cycle >= ahb_settle && waits != 6)
         fail($sformatf("access to %s took %0d wait states, not 6", register_name(address), waits));
-      if (waits > 12)
-        fail($sformatf("access to %s took %0d wait states after a reset, more than 12", register_name(address), waits));
+      if (waits > 14)
+        fail($sformatf("access to %s took %0d wait states after a reset, more than 14", register_name(address), waits));
     end
   endtask
 
@@ -1552,8 +1757,8 @@ module ragwort_dis_tb;
     end else begin
       if (fab_cycle >= ahb_settle && waits != 6)
         fail($sformatf("%s took %0d wait states, not 6", what, waits));
-      if (waits > 12)
-        fail($sformatf("%s took %0d wait states, more than 12", what, waits));
+      if (waits > 14)
+        fail($sformatf("%s took %0d wait states, more than 14", what, waits));
     end
     if (t.write) begin
       register_written(t.address, t.wdata);
@@ -2290,14 +2495,42 @@ module ragwort_dis_tb;
     configure_conn(1, 1000, 0, 1, 1);
     reset_upstream();
     core_cycles(10);
-    set_enable(1);
+
+    // Descriptors, a replay of a free slot and a stray replay payload word
+    // are held valid from before ENABLE is written, and the output is ready,
+    // so each port moves at the first edge at which the block answers. The
+    // first host word can only follow its descriptor.
+    set_streams(100, 0, 0, 100);
     for (int i = 0; i < 4; i++) begin
       int ends[$];
       void'(simple_task(0, 1, 4096));
       random_ends(2004, 3, ends);
       void'(start_task(1, 0, 2004, ends));
     end
+    push_request(0, 9);
+    begin
+      replay_burst_t b;
+      b.run = null;
+      b.first = 0;
+      b.last = 8;
+      b.stray = 1;
+      b.tid = 5'd9;
+      replay_host_queue.push_back(b);
+    end
+    arm_watch();
+    core_cycles(4);
+    set_enable(1);
+    waited = 0;
+    while (first_transfer_edge[4] < 0 && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    set_streams(90, 5, 0, 100);
     wait_quiet(40000, "traffic after the core reset");
+    check_watch("first transfers after the core reset", 6'b011111, 6'b011101);
+    if (strays_accepted != 1)
+      fail($sformatf("core reset: %0d stray replay words accepted after the restart, 1 was offered", strays_accepted));
+    fab_cycles(16);
     check_counters(" after the restart");
     check_all_registers(" after the restart");
 
@@ -2347,23 +2580,30 @@ module ragwort_dis_tb;
     reset_upstream();
     replay_bursts_allowed = -1;
     core_cycles(10);
-    set_enable(1);
     // Dif PDUs suspended with an even and an odd count of tuples sent, and
-    // resumed after the other connections' chunks
+    // resumed after the other connections' chunks. Their descriptors and a
+    // replay of a free slot wait from before ENABLE is written.
     for (int c = NUM_CONN - 1; c >= 0; c--)
       suspended[c] = start_task(c, 1, 2048, '{200, 1104, 2048}, 0);
     for (int k = 0; k < 3; k++)
       for (int c = NUM_CONN - 1; c >= 0; c--)
         queue_burst(suspended[c], k);
+    push_request(0, 21);
+    arm_watch();
+    core_cycles(4);
+    set_enable(1);
     wait_quiet(40000, "traffic after the second core reset");
 
-    // Replays of those PDUs read the tuples that each resumed PDU stored
+    // Replays of those PDUs read the tuples that each resumed PDU stored. The
+    // first fetch request is taken at once and the host answers it at once.
     core_cycles(SETTLE_CYCLES);
     for (int c = 0; c < NUM_CONN; c++)
       foreach (suspended[c].pdus[i])
         push_request(0, model.pdus[suspended[c].pdus[i]].slot);
     wait_replay_done(40000, "replays after the second core reset");
     wait_quiet(4000, "replays after the second core reset");
+    check_watch("first transfers after the second core reset", 6'b111111, 6'b111001);
+    fab_cycles(16);
     check_counters(" after the second core reset");
     release_all();
 
@@ -2389,6 +2629,7 @@ module ragwort_dis_tb;
     bit aborted;
     bit [31:0] old_value;
     bit [31:0] new_value;
+    bit [31:0] first_value;
     longint words_before;
     bring_up();
     reg_write(REG_MARKER_INT, 32'd1000);
@@ -2427,27 +2668,32 @@ module ragwort_dis_tb;
     if (output_words_during_fab_reset == words_before)
       fail("fabric reset: the core sent nothing while the fabric was in reset");
 
-    // Release, with an access in the first fabric cycle after it, which the
-    // slave does not see yet, and one at the third edge, which it serves
+    // Release, with a write whose address phase is sampled at the first
+    // rising edge after it, then back-to-back transfers
+    first_value = ~model.conns[6].exp_cmdsn;
     @(negedge clk_fab);
     #0.2;
     rst_fab_n = 1'b1;
     ahb_settle = fab_cycle + 30;
     #0.2;
-    ahb_access(0, reg_max_cmdsn(5), 3'd2, 32'd0, value, error, aborted, 1);
-    if (aborted || error || value != 0 || ahb_last_waits != 0)
-      fail($sformatf("fabric reset: read in the first cycle after the reset gave %s %08h after %0d wait states, expected OKAY 0 with none",
-                     aborted ? "nothing" : (error ? "ERROR" : "OKAY"), value, ahb_last_waits));
-    // The first served access still waits for the handshake, and the next
-    // address phase is on the bus all that time
-    pipe_push(0, reg_max_cmdsn(5), 3'd2, 32'd0);
+    if (!ahb_hreadyout)
+      fail("fabric reset: ahb_hreadyout low as the reset ends, so no address phase is taken at the first edge");
+    ahb_access(1, reg_exp_cmdsn(6), 3'd2, first_value, value, error, aborted, 1);
+    $display("write in the first cycle after the fabric reset: %s after %0d wait states",
+             aborted ? "aborted" : (error ? "ERROR" : "OKAY"), ahb_last_waits);
+    if (aborted || error || ahb_last_waits > 14)
+      fail($sformatf("fabric reset: write in the first cycle after the reset ended %s after %0d wait states, expected OKAY after at most 14",
+                     aborted ? "with no response" : (error ? "with ERROR" : "with OKAY"), ahb_last_waits));
+    else
+      register_written(reg_exp_cmdsn(6), first_value);
+    pipe_push(0, reg_exp_cmdsn(6), 3'd2, 32'd0);
     pipe_push(1, reg_exp_cmdsn(4), 3'd2, ~model.conns[4].exp_cmdsn);
     pipe_push(0, reg_exp_cmdsn(5), 3'd2, 32'd0);
     pipe_push(0, reg_exp_cmdsn(4), 3'd2, 32'd0);
     pipe_push(1, reg_max_cmdsn(4), 3'd2, random.next());
     pipe_push(0, reg_conn_cfg(5), 3'd2, 32'd0);
     pipe_push(0, reg_max_cmdsn(4), 3'd2, 32'd0);
-    run_pipeline(" at the third edge after the fabric reset");
+    run_pipeline(" after the fabric reset");
     reg_read(reg_max_cmdsn(7), value);
     if (value != old_value && value != new_value)
       fail($sformatf("fabric reset: MAX_CMDSN[7] reads %08h, neither the old %08h nor the written %08h", value,
@@ -2456,7 +2702,8 @@ module ragwort_dis_tb;
     check_all_registers(" after the first fabric reset");
     reg_check(REG_FAB_STATUS, 32'h0, " after the fabric reset");
 
-    // Second reset with nothing in flight after an odd count
+    // Second reset with nothing in flight after an odd count, and a read of
+    // the register written above in the first cycle after it
     if (core_access_count % 2 == 0)
       check_register(reg_exp_cmdsn(6));
     words_before = output_words_during_fab_reset;
@@ -2470,11 +2717,15 @@ module ragwort_dis_tb;
     rst_fab_n = 1'b1;
     ahb_settle = fab_cycle + 30;
     #0.2;
-    ahb_access(1, reg_exp_cmdsn(6), 3'd2, 32'hA5C3_0F96, value, error, aborted, 1);
-    if (aborted || error || ahb_last_waits != 0)
-      fail("fabric reset: write in the first cycle after the second reset did not end with OKAY and no wait state");
-    check_register(reg_exp_cmdsn(6), " after a write the slave could not see");
-    reg_write(reg_exp_cmdsn(6), 32'hA5C3_0F96);
+    if (!ahb_hreadyout)
+      fail("fabric reset: ahb_hreadyout low as the second reset ends");
+    ahb_access(0, reg_exp_cmdsn(6), 3'd2, 32'd0, value, error, aborted, 1);
+    $display("read in the first cycle after the second fabric reset: %s %08h after %0d wait states",
+             aborted ? "aborted" : (error ? "ERROR" : "OKAY"), value, ahb_last_waits);
+    if (aborted || error || ahb_last_waits > 14 || value != model.conns[6].exp_cmdsn)
+      fail($sformatf("fabric reset: read of EXP_CMDSN[6] in the first cycle after the reset ended %s with %08h after %0d wait states, expected OKAY with %08h after at most 14",
+                     aborted ? "with no response" : (error ? "with ERROR" : "with OKAY"), value, ahb_last_waits,
+                     model.conns[6].exp_cmdsn));
     check_all_registers(" after the second fabric reset");
     wait_quiet(60000, "traffic across the fabric resets");
     check_counters(" after the fabric resets");
@@ -2588,6 +2839,293 @@ module ragwort_dis_tb;
     check_counters(" after the task of 16408 PDUs");
   endtask
 
+  // What the last replay sent, against what the directed case planned
+  function automatic void check_replay(string what, int slot, int length, int tuples, bit digest, bit pdu_end);
+    replay_run r;
+    r = last_replay;
+    if (r == null) begin
+      fail($sformatf("%s: no replay of slot %0d was seen", what, slot));
+      return;
+    end
+    if (r.slot != slot || r.length != length || r.tuple_lanes != 2 * tuples || (r.digest_lanes > 0) != digest
+        || r.pdu_end_sent != pdu_end)
+      fail($sformatf("%s: replay of slot %0d sent %0d bytes, %0d tuples, %0s data digest, %0s PDU end; expected slot %0d, %0d bytes, %0d tuples, %0s data digest, %0s PDU end",
+                     what, r.slot, r.length, r.tuple_lanes / 2, (r.digest_lanes > 0) ? "a" : "no",
+                     r.pdu_end_sent ? "the" : "not the", slot, length, tuples, digest ? "a" : "no",
+                     pdu_end ? "the" : "not the"));
+    if ((length > 0) != r.requested)
+      fail($sformatf("%s: fetch request %0s, expected %0s", what, r.requested ? "raised" : "not raised",
+                     (length > 0) ? "one" : "none"));
+  endfunction
+
+  task automatic wait_pdu_start(pdu_model p, int limit, input string what);
+    int waited;
+    waited = 0;
+    while (p.sent_lanes == 0) begin
+      @(negedge clk_core);
+      if (++waited > limit) begin
+        fail($sformatf("%s: PDU %0d did not start in %0d cycles: %s", what, p.id, limit, stream_state()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_requests();
+    while (rtx_queue.size() > 0 || rtx_hold)
+      @(negedge clk_core);
+  endtask
+
+  // An 8 KB dif PDU stops after its first 4,096 bytes and the host turns to
+  // another task. A replay then sends the header chunk and those 4,096 bytes
+  // with their 8 tuples, and once the PDU has ended, all of it.
+  task automatic partial_half_sent();
+    task_model half_task;
+    task_model other_task;
+    pdu_model p;
+    int s;
+    half_task = start_task(2, 1, 8192, '{4096, 8192}, 0);
+    other_task = start_task(5, 0, 1024, '{1024}, 0);
+    queue_burst(half_task, 0);
+    queue_burst(other_task, 0);
+    wait_settled(8000, "first half of the 8 KB PDU");
+    p = model.pdus[half_task.pdus[0]];
+    s = p.slot;
+    if (s < 0 || slot_state[s] != SLOT_WRITTEN || model.part_payload(p, p.sent_lanes) != 4096
+        || model.part_kind_lanes(p, p.sent_lanes, LANE_TUPLE) != 16) begin
+      fail("partial replay: the 8 KB PDU did not stop after 4,096 bytes and 8 tuples");
+      return;
+    end
+    check_counters(" with the 8 KB PDU half sent");
+
+    push_request(0, s);
+    wait_replay_done(8000, "partial replay of the 8 KB PDU");
+    wait_settled(4000, "partial replay of the 8 KB PDU");
+    check_replay("partial replay of the half-sent 8 KB PDU", s, 4096, 8, 0, 0);
+    check_counters(" after the partial replay");
+
+    queue_burst(half_task, 1);
+    wait_quiet(8000, "second half of the 8 KB PDU");
+    if (slot_state[s] != SLOT_COMPLETE)
+      fail($sformatf("partial replay: slot %0d is %s after its PDU ended", s, slot_state_name(slot_state[s])));
+    core_cycles(SETTLE_CYCLES);
+    push_request(0, s);
+    wait_replay_done(8000, "full replay of the 8 KB PDU");
+    wait_quiet(4000, "full replay of the 8 KB PDU");
+    check_replay("full replay of the 8 KB PDU", s, 8192, 16, 1, 1);
+    check_counters(" after the full replay");
+    release_all();
+  endtask
+
+  // A replay of a slot whose first word waits in the output register, so
+  // its header chunk has not started, is dropped and the PDU goes out as
+  // usual
+  task automatic partial_before_header();
+    task_model other_task;
+    int s;
+    int waited;
+    int replays_before;
+    int drops_before;
+    tcp_hold_low = 1;
+    other_task = start_task(5, 0, 1024, '{1024}, 1);
+    waited = 0;
+    while (!(tcp_tvalid && !tcp_tuser[5])) begin
+      @(negedge clk_core);
+      if (++waited > 2000) begin
+        fail("partial replay: the next PDU's first word never came");
+        tcp_hold_low = 0;
+        return;
+      end
+    end
+    s = tcp_tuser[4:0];
+    if (slot_state[s] != SLOT_FREE)
+      fail($sformatf("partial replay: the waiting PDU shows slot %0d, which is %s", s, slot_state_name(slot_state[s])));
+    replays_before = replays_done;
+    drops_before = drops;
+    push_request(0, s);
+    wait_requests();
+    core_cycles(20);
+    tcp_hold_low = 0;
+    wait_quiet(4000, "PDU after the dropped replay");
+    if (replays_done != replays_before || drops != drops_before + 1)
+      fail($sformatf("partial replay: the replay of slot %0d before its header chunk started was not dropped", s));
+    fab_cycles(16);
+    check_counters(" after a replay of a slot whose header chunk had not started");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    fab_cycles(12);
+    check_counters(" after clearing REPLAY_DROPPED");
+    release_all();
+  endtask
+
+  // A replay accepted while the PDU's first chunk is still going out sends
+  // the header alone and asks the host for nothing
+  task automatic partial_header_only();
+    task_model other_task;
+    pdu_model p;
+    int waited;
+    other_task = start_task(5, 0, 2048, '{1024, 2048}, 0);
+    queue_burst(other_task, 0);
+    p = model.pdus[other_task.pdus[0]];
+    waited = 0;
+    while (p.sent_lanes < 16 && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!chunk_open || p.sent_lanes >= 100) begin
+      fail("partial replay: the first chunk of the PDU was not in flight as planned");
+    end else begin
+      push_request(0, p.slot);
+      wait_replay_done(4000, "partial replay of the header alone");
+      wait_settled(4000, "partial replay of the header alone");
+      check_replay("partial replay of a PDU in its first chunk", p.slot, 0, 0, 0, 0);
+    end
+    queue_burst(other_task, 1);
+    wait_quiet(4000, "PDU after the header-only replay");
+    check_counters(" after the header-only replay");
+    release_all();
+  endtask
+
+  // The live PDU resumes while its own partial replay waits for payload,
+  // and the two share the output
+  task automatic partial_resumed();
+    task_model half_task;
+    pdu_model p;
+    int s;
+    half_task = start_task(2, 1, 8192, '{2048, 5120, 8192}, 0);
+    queue_burst(half_task, 0);
+    wait_settled(4000, "first burst of the resumed PDU");
+    p = model.pdus[half_task.pdus[0]];
+    s = p.slot;
+    replay_bursts_allowed = 0;
+    set_replay_split(s, 2, '{1024, 2048, 0});
+    push_request(0, s);
+    wait_replay_header(s, 400);
+    core_cycles(10);
+    queue_burst(half_task, 1);
+    replay_bursts_allowed = 1;
+    wait_settled(8000, "live and replay bursts together");
+    queue_burst(half_task, 2);
+    replay_bursts_allowed = -1;
+    wait_quiet(8000, "PDU resumed during its partial replay");
+    check_replay("partial replay with its PDU resumed", s, 2048, 4, 0, 0);
+    core_cycles(SETTLE_CYCLES);
+    push_request(0, s);
+    wait_quiet(8000, "full replay after the resumed PDU");
+    check_replay("full replay after the resumed PDU", s, 8192, 16, 1, 1);
+    check_counters(" after the PDU resumed during its partial replay");
+    release_all();
+  endtask
+
+  // A release meets a partial replay, first with the replay ending before
+  // the record is complete, then the other way round. Every other slot is
+  // held, so a new PDU shows whether the slot is freed early.
+  task automatic partial_release();
+    task_model half_task;
+    task_model filler_task;
+    task_model stalled_task;
+    pdu_model p;
+    pdu_model stalled;
+    int s;
+    int filler_slot;
+    half_task = start_task(2, 1, 8192, '{4096, 8192}, 0);
+    queue_burst(half_task, 0);
+    wait_settled(4000, "half-sent PDU before the slots fill");
+    p = model.pdus[half_task.pdus[0]];
+    s = p.slot;
+    filler_task = start_task(7, 0, 31 * 512, '{31 * 512}, 1);
+    wait_settled(20000, "31 PDUs to fill the other slots");
+    if (slots_busy_model() != 32'hFFFF_FFFF) begin
+      fail($sformatf("partial replay: slots %08h busy, expected all", slots_busy_model()));
+      return;
+    end
+    reg_check(REG_SLOTS_BUSY, 32'hFFFF_FFFF, " with every slot held");
+    replay_bursts_allowed = 0;
+    push_request(0, s);
+    wait_replay_header(s, 400);
+    core_cycles(10);
+    push_request(1, s);
+    wait_requests();
+    stalled_task = start_task(5, 0, 1024, '{1024}, 1);
+    stalled = model.pdus[stalled_task.pdus[0]];
+    core_cycles(200);
+    replay_bursts_allowed = -1;
+    wait_replay_done(4000, "released partial replay");
+    core_cycles(200);
+    if (stalled.sent_lanes != 0)
+      fail($sformatf("partial replay: a new PDU started with slot %0d while slot %0d's record was still being written",
+                     stalled.slot, s));
+    reg_check(REG_SLOTS_BUSY, 32'hFFFF_FFFF, $sformatf(" with the released replay of slot %0d ended and its record incomplete", s));
+    filler_slot = model.pdus[filler_task.pdus[0]].slot;
+    push_request(1, filler_slot);
+    wait_pdu_start(stalled, 2000, "PDU after a release");
+    if (stalled.slot != filler_slot)
+      fail($sformatf("partial replay: the new PDU took slot %0d, the only free one was %0d", stalled.slot, filler_slot));
+    wait_settled(4000, "PDU in the released slot");
+    queue_burst(half_task, 1);
+    wait_quiet(8000, "end of the PDU whose slot was released");
+    if (slot_state[s] != SLOT_FREE)
+      fail($sformatf("partial replay: slot %0d is %s after its record was completed", s, slot_state_name(slot_state[s])));
+    check_counters(" after a release met a partial replay");
+
+    half_task = start_task(2, 1, 8192, '{4096, 8192}, 0);
+    queue_burst(half_task, 0);
+    wait_settled(4000, "half-sent PDU in the last free slot");
+    p = model.pdus[half_task.pdus[0]];
+    if (p.slot != s)
+      fail($sformatf("partial replay: PDU took slot %0d, the only free one was %0d", p.slot, s));
+    s = p.slot;
+    replay_bursts_allowed = 0;
+    push_request(0, s);
+    wait_replay_header(s, 400);
+    core_cycles(10);
+    push_request(1, s);
+    wait_requests();
+    queue_burst(half_task, 1);
+    wait_settled(8000, "end of the live PDU during its partial replay");
+    stalled_task = start_task(5, 0, 1024, '{1024}, 1);
+    stalled = model.pdus[stalled_task.pdus[0]];
+    core_cycles(300);
+    if (stalled.sent_lanes != 0)
+      fail($sformatf("partial replay: a new PDU started with slot %0d while the released replay of slot %0d waited",
+                     stalled.slot, s));
+    reg_check(REG_SLOTS_BUSY, 32'hFFFF_FFFF, $sformatf(" with the record of slot %0d complete and its replay waiting", s));
+    replay_bursts_allowed = -1;
+    wait_pdu_start(stalled, 4000, "PDU after the released replay");
+    if (stalled.slot != s)
+      fail($sformatf("partial replay: the new PDU took slot %0d, the only free one was %0d", stalled.slot, s));
+    wait_quiet(8000, "PDU after the released replay");
+    check_replay("released partial replay", s, 4096, 8, 0, 0);
+    check_counters(" after a release met a partial replay of a completed record");
+    release_all();
+  endtask
+
+  // The cases run in turn, or one alone with +case=N
+  task automatic run_partial_replay();
+    int only;
+    only = 0;
+    void'($value$plusargs("case=%d", only));
+    bring_up();
+    reg_write(REG_MARKER_INT, 32'd1000);
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    configure_conn(2, 8320, 1, 1, 1);
+    configure_conn(5, 2048, 1, 1, 0);
+    configure_conn(7, 512, 0, 0, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    if (only == 0 || only == 1)
+      partial_half_sent();
+    if (only == 0 || only == 2)
+      partial_before_header();
+    if (only == 0 || only == 3)
+      partial_header_only();
+    if (only == 0 || only == 4)
+      partial_resumed();
+    if (only == 0 || only == 5)
+      partial_release();
+    check_counters(" at the end");
+  endtask
+
   task automatic run_slots_full();
     task_model last_task;
     pdu_model stalled;
@@ -2681,6 +3219,7 @@ module ragwort_dis_tb;
     task_model ordered_task;
     int complete_slot;
     int waited;
+    int partials_before;
     bring_up();
     reg_write(REG_MARKER_INT, 32'd64);
     configure_conn(1, 1024, 1, 1, 1);
@@ -2769,7 +3308,8 @@ module ragwort_dis_tb;
     wait_quiet(4000, "replay of a released slot");
     check_counters(" after the release of a running replay");
 
-    // A replay and a release of a slot still being written
+    // A replay of a slot still being written, which starts as a partial
+    // replay, and a release in the next cycle, which removes it
     held_task = start_task(1, 0, 2048, '{1536, 2048}, 0);
     queue_burst(held_task, 0);
     wait_settled(4000, "held PDU");
@@ -2813,12 +3353,14 @@ module ragwort_dis_tb;
     check_counters(" after a replay between live PDUs");
     release_all();
 
-    // Random requests with back-pressure everywhere
+    // Random requests with back-pressure everywhere, some of them replays of
+    // slots still being written
     set_streams(70, 10, 10, 60);
     auto_release = 1;
     release_delay_min = 0;
     release_delay_max = 200;
     replay_permille = 12;
+    partial_percent = 20;
     replay_random_split = 1;
     for (int i = 0; i < 24; i++) begin
       int ends[$];
@@ -2834,6 +3376,39 @@ module ragwort_dis_tb;
     replay_permille = 0;
     wait_quiet(8000, "random requests");
     check_counters(" after random requests");
+
+    // Partial replays at random points: PDUs fed by short bursts, the two
+    // connections' bursts interleaved, and replays of written slots preferred
+    set_streams(80, 30, 10, 70);
+    replay_permille = 25;
+    partial_percent = 100;
+    partials_before = partial_replays_checked;
+    for (int i = 0; i < 16; i++) begin
+      int ends[$];
+      int length;
+      task_model plain_task;
+      task_model dif_task;
+      length = 8 * random.range(100, 500);
+      random_ends(length, 8, ends);
+      plain_task = start_task(1, 0, length, ends, 0);
+      length = 512 * random.range(2, 8);
+      random_ends(length, 8, ends);
+      dif_task = start_task(3, 1, length, ends, 0);
+      for (int k = 0; k < plain_task.burst_end.size() || k < dif_task.burst_end.size(); k++) begin
+        if (k < plain_task.burst_end.size())
+          queue_burst(plain_task, k);
+        if (k < dif_task.burst_end.size())
+          queue_burst(dif_task, k);
+      end
+    end
+    wait_quiet(120000, "random partial replays");
+    replay_permille = 0;
+    partial_percent = 0;
+    wait_quiet(8000, "random partial replays");
+    check_counters(" after random partial replays");
+    $display("FIGURE partial_replays %0d", partial_replays_checked - partials_before);
+    if (partial_replays_checked - partials_before < 10)
+      fail($sformatf("rtx stress: only %0d partial replays in the random phase", partial_replays_checked - partials_before));
   endtask
 
   function automatic int macro_width(int m);
@@ -3341,6 +3916,7 @@ module ragwort_dis_tb;
     bytes_checked = 0;
     pdus_checked = 0;
     replays_checked = 0;
+    partial_replays_checked = 0;
     words_checked = 0;
     pdus_done = 0;
     replays_done = 0;
@@ -3375,9 +3951,12 @@ module ragwort_dis_tb;
     release_delay_min = 0;
     release_delay_max = 0;
     replay_permille = 0;
+    partial_percent = 0;
     replay_random_split = 0;
+    tcp_hold_low = 0;
     tcp_model_on = 0;
     inputs_frozen = 0;
+    watch_armed = 0;
     cmd_queue.delete();
     next_task_index = 0;
     for (int i = 0; i < 256; i++)
@@ -3483,6 +4062,10 @@ module ragwort_dis_tb;
       "suspend": run_suspend();
       "slots_full": run_slots_full();
       "rtx_stress": run_rtx_stress();
+      "partial_replay": begin
+        run_partial_replay();
+        minimum_pdus = 1;
+      end
       "mbist": run_mbist();
       "registers": run_registers();
       "mixed": begin
@@ -3492,8 +4075,8 @@ module ragwort_dis_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(20);
-    $display("checked %0d PDUs, %0d replays, %0d words, %0d bytes in %0d core cycles", pdus_checked, replays_checked,
-             words_checked, bytes_checked, cycle);
+    $display("checked %0d PDUs, %0d replays (%0d partial), %0d words, %0d bytes in %0d core cycles", pdus_checked,
+             replays_checked, partial_replays_checked, words_checked, bytes_checked, cycle);
     if (pdus_checked < minimum_pdus)
       fail($sformatf("only %0d PDUs checked", pdus_checked));
     if (errors == 0)

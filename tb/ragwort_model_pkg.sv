@@ -204,6 +204,9 @@ package ragwort_model_pkg;
     int sent_lanes;
     int slot;
     longint start_cycle;
+    int boundary_lanes[$];
+    longint boundary_edges[$];
+    longint boundary_loads[$];
   endclass
 
   class conn_model;
@@ -554,14 +557,63 @@ package ragwort_model_pkg;
     // Lanes of a replay: the original lanes, chunked at the header end, the
     // replay burst ends (offsets into the PDU's host data) and the PDU end.
     function void replay_lanes(pdu_model p, int payload_ends[$], ref lane_t lanes[$]);
+      replay_part(p, payload_ends, p.lanes.size(), lanes);
+    endfunction
+
+    // The first count lanes of a replay. A partial replay stops where the
+    // live PDU stood when the replay started, and its last burst ends there.
+    function void replay_part(pdu_model p, int payload_ends[$], int count, ref lane_t lanes[$]);
       int ends[$];
       lanes = p.lanes;
       foreach (payload_ends[k])
         ends.push_back(p.host_offset + payload_ends[k]);
       apply_cuts(lanes, ends, 1, p.dif, p.host_offset + p.host_length);
+      while (lanes.size() > count)
+        void'(lanes.pop_back());
+      if (count < p.lanes.size() && count > 0)
+        lanes[count - 1].cut = 1;
       // Header lanes, and a marker ahead of them, need no payload
       foreach (lanes[i])
         lanes[i].need = (lanes[i].need == p.host_offset + 1) ? 0 : lanes[i].need - p.host_offset;
+    endfunction
+
+    // Lanes up to the end of the header, markers inside it included
+    function int header_part(pdu_model p);
+      foreach (p.lanes[i])
+        if (p.lanes[i].header_last)
+          return i + 1;
+      return 0;
+    endfunction
+
+    // Lanes that the live PDU had sent at the given edge, counted at chunk
+    // ends only, since a live PDU stops nowhere else. The header always
+    // counts, because a replay sends it from the record.
+    function int sent_part(pdu_model p, longint at_edge);
+      int count;
+      count = header_part(p);
+      foreach (p.boundary_edges[k])
+        if (p.boundary_edges[k] <= at_edge && p.boundary_lanes[k] > count)
+          count = p.boundary_lanes[k];
+      return count;
+    endfunction
+
+    // Host data bytes in the first count lanes
+    function int part_payload(pdu_model p, int count);
+      int bytes;
+      bytes = 0;
+      for (int i = 0; i < count && i < p.lanes.size(); i++)
+        if (p.lanes[i].kind == LANE_DATA && p.lanes[i].host_end - p.host_offset > bytes)
+          bytes = p.lanes[i].host_end - p.host_offset;
+      return bytes;
+    endfunction
+
+    function int part_kind_lanes(pdu_model p, int count, lane_kind_e kind);
+      int lanes;
+      lanes = 0;
+      for (int i = 0; i < count && i < p.lanes.size(); i++)
+        if (p.lanes[i].kind == kind)
+          lanes++;
+      return lanes;
     endfunction
   endclass
 
@@ -668,7 +720,10 @@ package ragwort_model_pkg;
     lane_t lanes[$];
   endclass
 
-  // One replay as the TCP engine sees it, from its header chunk to its end
+  // One replay as the TCP engine sees it, from its header chunk to its end.
+  // The lanes that it may send are known from the live PDU's chunk ends
+  // around its start. Where they leave more than one length, the fetch
+  // request (or its absence) tells which one the block took.
   class replay_run;
     int slot;
     pdu_model pdu;
@@ -680,6 +735,14 @@ package ragwort_model_pkg;
     bit request_seen;
     longint present_cycle;
     longint header_cycle;
+    int choices[$];
+    bit decided;
+    int lane_count;
+    int length;
+    bit partial;
+    int tuple_lanes;
+    int digest_lanes;
+    bit pdu_end_sent;
   endclass
 
 endpackage
