@@ -108,7 +108,8 @@ testbench.
      - major
      - None yet: the replay is dropped and reported in ``REPLAY_DROPPED``.
        Replaying only the bytes already sent is listed as open.
-     - bench ``rtx_stress`` checks the drop as specified
+     - bench ``partial_replay``; ``rtx_stress`` (partial replays at random
+       points)
    * - S2
      - The host cannot know which replay runs, so a dropped or merged replay
        leaves payload at the head of the replay stream and stops every later
