@@ -712,6 +712,34 @@ package ragwort_model_pkg;
       $display("model self-test: tuple layout");
       failures++;
     end
+
+    // Partial replay example: an 8 KB dif PDU whose live burst ended after
+    // 4,096 bytes has sent 4,096 bytes and 8 tuples, and a replay then sends
+    // the header chunk and those, without the data digest
+    model = new();
+    model.write_conn_cfg(2, 32'h0003_2080);
+    t = model.add_task(3, 2, 1, 8192, 32'h3, 32'h0, 16'h0, 8'h0, '{4096, 8192});
+    p = model.pdus[0];
+    foreach (p.lanes[i])
+      if (p.lanes[i].cut && p.boundary_lanes.size() == 0) begin
+        p.boundary_lanes.push_back(i + 1);
+        p.boundary_edges.push_back(10);
+        p.boundary_loads.push_back(10);
+      end
+    begin
+      lane_t replay[$];
+      int count;
+      count = model.sent_part(p, 10);
+      model.replay_part(p, '{4096}, count, replay);
+      if (model.sent_part(p, 9) != 13 || model.part_payload(p, count) != 4096
+          || model.part_kind_lanes(p, count, LANE_TUPLE) != 16 || model.part_kind_lanes(p, count, LANE_DDIGEST) != 0
+          || !replay[12].cut || !replay[replay.size() - 1].cut || replay[replay.size() - 1].kind != LANE_TUPLE
+          || replay[replay.size() - 1].pdu_last || replay.size() != 13 + 1024 + 16) begin
+        $display("model self-test: partial replay example gives %0d lanes, %0d bytes", replay.size(),
+                 model.part_payload(p, count));
+        failures++;
+      end
+    end
     return failures;
   endfunction
 
