@@ -269,6 +269,15 @@ and the surviving half reloads its record of the toggle while the reset is
 seen. Without this a fabric reset after an odd number of accesses could reach
 the core as a phantom access.
 
+The slave's reset is released two ``clk_fab`` edges after ``rst_fab_n``, but
+an address phase may come at the first edge. We keep it in address-phase
+registers that have no reset and load while the slave is in reset, and
+``ahb_hreadyout`` is the slave's ready register gated low by that held
+transfer. The slave then takes the held transfer at its first edge out of
+reset, as if it had just arrived. During reset the bus is IDLE, so the held
+transfer is empty and ``ahb_hreadyout`` stays high. No reset port reaches any
+flop but the synchronizers.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -482,7 +491,11 @@ Left to the placer, which sees no macro in a net's way, the task context
 registers went to the far side of a macro and their read nets routed 1.7 mm
 around it. The AHB
 bridge and the memory test bus registers sit in the south band beside their
-pins.
+pins. The register that forces the functional macro enables off in memory
+test has one copy for each bank in ``u_rbuf`` and one each for the task
+context pair and the burst state macro in ``u_seg``, all loaded from the same
+next-state value. A single copy in the south band missed the banks' ``A_MEN``
+pins by 0.69 ns at slow in run R4.
 
 Pins
 ~~~~
