@@ -2623,6 +2623,12 @@ module ragwort_dis_tb;
     check_counters(" after a short core reset");
   endtask
 
+  function automatic string response_text(bit aborted, bit error);
+    if (aborted)
+      return "no response";
+    return error ? "ERROR" : "OKAY";
+  endfunction
+
   task automatic run_fabric_reset();
     bit [31:0] value;
     bit error;
@@ -2679,11 +2685,11 @@ module ragwort_dis_tb;
     if (!ahb_hreadyout)
       fail("fabric reset: ahb_hreadyout low as the reset ends, so no address phase is taken at the first edge");
     ahb_access(1, reg_exp_cmdsn(6), 3'd2, first_value, value, error, aborted, 1);
-    $display("write in the first cycle after the fabric reset: %s after %0d wait states",
-             aborted ? "aborted" : (error ? "ERROR" : "OKAY"), ahb_last_waits);
+    $display("write in the first cycle after the fabric reset: %s after %0d wait states", response_text(aborted, error),
+             ahb_last_waits);
     if (aborted || error || ahb_last_waits > 14)
-      fail($sformatf("fabric reset: write in the first cycle after the reset ended %s after %0d wait states, expected OKAY after at most 14",
-                     aborted ? "with no response" : (error ? "with ERROR" : "with OKAY"), ahb_last_waits));
+      fail($sformatf("fabric reset: write in the first cycle after the reset ended with %s after %0d wait states, expected OKAY after at most 14",
+                     response_text(aborted, error), ahb_last_waits));
     else
       register_written(reg_exp_cmdsn(6), first_value);
     pipe_push(0, reg_exp_cmdsn(6), 3'd2, 32'd0);
@@ -2721,11 +2727,10 @@ module ragwort_dis_tb;
       fail("fabric reset: ahb_hreadyout low as the second reset ends");
     ahb_access(0, reg_exp_cmdsn(6), 3'd2, 32'd0, value, error, aborted, 1);
     $display("read in the first cycle after the second fabric reset: %s %08h after %0d wait states",
-             aborted ? "aborted" : (error ? "ERROR" : "OKAY"), value, ahb_last_waits);
+             response_text(aborted, error), value, ahb_last_waits);
     if (aborted || error || ahb_last_waits > 14 || value != model.conns[6].exp_cmdsn)
-      fail($sformatf("fabric reset: read of EXP_CMDSN[6] in the first cycle after the reset ended %s with %08h after %0d wait states, expected OKAY with %08h after at most 14",
-                     aborted ? "with no response" : (error ? "with ERROR" : "with OKAY"), value, ahb_last_waits,
-                     model.conns[6].exp_cmdsn));
+      fail($sformatf("fabric reset: read of EXP_CMDSN[6] in the first cycle after the reset ended with %s, %08h after %0d wait states, expected OKAY, %08h after at most 14",
+                     response_text(aborted, error), value, ahb_last_waits, model.conns[6].exp_cmdsn));
     check_all_registers(" after the second fabric reset");
     wait_quiet(60000, "traffic across the fabric resets");
     check_counters(" after the fabric resets");
