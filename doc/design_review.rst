@@ -106,8 +106,12 @@ testbench.
      - A replay of a partly sent PDU (its record still being written) is
        dropped, and the TCP engine waits for bytes that never come.
      - major
-     - None yet: the replay is dropped and reported in ``REPLAY_DROPPED``.
-       Replaying only the bytes already sent is listed as open.
+     - A replay of a written slot whose header chunk has started is queued,
+       and when its record is still incomplete it sends exactly what the TCP
+       engine had received live (header chunk, payload to the live send
+       offset with its tuples, the data digest only if sent), fetching that
+       length from the host. The slot is freed only when the replay has ended
+       and the record is complete.
      - bench ``partial_replay``; ``rtx_stress`` (partial replays at random
        points)
    * - S2

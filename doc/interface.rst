@@ -438,9 +438,14 @@ for that slot after the release until it has seen the slot's next PDU. A
 second release would free the next PDU's slot, which the block cannot tell
 from a correct release.
 
-Replays run one at a time, oldest request first. The slot check is made when
-the replay starts, so a replay queued for a slot that is freed before it
-starts is removed at the release and is never started. Whether a replay is full
+Replays run one at a time, oldest request first. A replay starts at the edge
+after it is accepted when the replay queue is empty and no replay runs, and
+otherwise when the replay ahead of it ends. From its start to its last word
+the slot is replaying, so a release in that time meets a running replay. The
+slot check is made when the replay starts, so a replay queued for a slot that
+is freed before it starts is removed at the release and is never started. A
+replay of a written slot starts only once the slot's header record has reached
+its bank. Whether a replay is full
 or partial, and the length of a partial one, is decided when the first word of
 its header chunk is transferred, so the part sent live is whatever the TCP
 engine has received of the PDU before that word. A PDU whose last byte has
@@ -465,11 +470,10 @@ A partial replay, of a slot that is written and sent, sends exactly the part
 of the PDU that had been transferred on ``tcp_*`` when the replay started: the
 header chunk as above, then the payload up to the live send offset with the
 tuples that went out inside it. Its request on ``host_replay_req`` names that
-payload length, which is 0 when no payload had been sent (the header chunk is
-then the whole replay, and no request is raised). Because a live PDU is only
-suspended at a chunk end, the live send offset is always a whole number of
-payload bytes up to a host burst end, and a tuple that followed the burst's
-last word is part of it. The data digest is sent only when it had been sent
+payload length. The header chunk only takes the output between chunks, so the
+live send offset is always at a live chunk end, and a tuple that followed the
+burst's last word is part of it. A live header chunk always carries payload,
+so the length is never 0. The data digest is sent only when it had been sent
 live, which makes the replay full in every other respect. The last chunk of a
 partial replay ends with ``tcp_tlast`` like every other chunk, but without
 ``tcp_tuser[7]``, because the PDU's last byte is not in it.
