@@ -54,30 +54,13 @@ foreach macro [$block getInsts] {
                 continue
             }
             hold_at $gate $pin_x $first
-            # Up to two gates stand between the pin and its register (the
-            # read strobe's gate and the hold mux), and both stay at the pin
-            set front [list $gate]
-            for {set depth 0} {$depth < 2 && [llength $front]} {incr depth} {
-                set next_front {}
-                foreach cell $front {
-                    foreach output [$cell getITerms] {
-                        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-                        set fanout [$output getNet]
-                        if {[llength [$fanout getITerms]] > 3} continue
-                        foreach next [$fanout getITerms] {
-                            if {![$next isInputSignal]} continue
-                            set cell_next [$next getInst]
-                            if {[[$cell_next getMaster] isBlock]} continue
-                            if {[clocked $cell_next]} {
-                                hold_at $cell_next $pin_x $second
-                            } elseif {$depth == 0} {
-                                hold_at $cell_next [expr {$pin_x + round(2.0 * $dbu)}] $first
-                                lappend next_front $cell_next
-                            }
-                        }
+            foreach output [$gate getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach next [[$output getNet] getITerms] {
+                    if {[$next isInputSignal] && [clocked [$next getInst]]} {
+                        hold_at [$next getInst] $pin_x $second
                     }
                 }
-                set front $next_front
             }
         }
     }
