@@ -5,7 +5,10 @@ The plan was read against the requirements by readers who had no part in it,
 each working concrete cases through it to break it. Every finding below was
 fixed in the plan or in the specification, and each names the bench run or
 flow run that covers it. Bench runs are the ``+test=`` names of the top-level
-testbench.
+testbench. Rows R come from the review of the plan, S from cases met while
+the specification was written, M from the protocol models, and P from a
+second review of the partial replay change, by one reader who had only the
+requirements, the plan and the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +152,53 @@ testbench.
      - The restart sequence resets the host DMA engine's streams and the
        descriptor source before ENABLE is set.
      - bench ``core_reset``
+   * - P1
+     - A replay accepted while the PDU's live chunk is still in flight waits
+       260 cycles for the chunk end, by which the last byte has gone out: the
+       table called it partial (record incomplete at the start), another
+       paragraph full (last byte sent before its first header word).
+     - major
+     - One rule everywhere: full exactly when the PDU's last byte went out
+       before the replay's first header word, otherwise partial with its
+       length fixed at that word, as the RTL decides.
+     - bench ``partial_replay``; ``rtx_stress``
+   * - P2
+     - A release of a half-sent slot waits for its record, and a replay of
+       that slot then queued would run and send after the release.
+     - minor
+     - A replay of a written, sent slot with a release pending is dropped and
+       reported, as for a replaying slot.
+     - bench ``rtx_stress``
+   * - P3
+     - A slot replaying with a repeat queued, whose record completes, took
+       the queued row's free-at-once on a release while the first replay
+       still read it.
+     - minor
+     - The replaying row decides when the slot is freed; the release removes
+       the queued repeat.
+     - slot protocol model (ownership invariant); bench ``rtx_stress``
+   * - P4
+     - The header record that a partial replay waits for was not defined, and
+       words 7 and 24, read first, could be stale.
+     - minor
+     - The header record is defined as words 7 and 24 (from BHS words 0 and
+       1), BHS words 2 to 5 and the header digest, written in that order
+       through the in-order write queue; the start waits for the last.
+     - replay pipeline model (landing check); RTL assertion
+   * - P5
+     - In the throughput workload the 45th PDU holds two marker words, so
+       the 12-cycle PDU-to-PDU budget is 11 there.
+     - major
+     - The specification counts the marker words; the workload run sends
+       48 PDUs so that it includes one with two markers.
+     - bench ``workload`` (``pdu_interval_cycles``)
+   * - P6
+     - A memory test during a replay that waits for payload clears the slots,
+       the payload then arrives as stray, and the TCP engine waits for ever.
+     - minor
+     - After a memory test firmware resets the host streams and clears the
+       TCP engine's slot references before ENABLE, as after a core reset.
+     - specification only; no bench case
    * - M1
      - A release of a written slot frees it at the PDU's last byte while its
        last record write is still queued, so the old write marks the next

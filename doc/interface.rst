@@ -415,8 +415,9 @@ and not in memory test.
      - dropped and reported as above
      - the slot is freed when its record is complete
    * - written and sent
-     - queued, and sent as a partial replay if the record is still not
-       complete when the replay starts
+     - queued, or dropped and reported if a release is pending; sent as a
+       partial replay unless the PDU's last byte has been transferred
+       before the replay's first header word
      - the slot is freed when its record is complete
    * - complete
      - queued
@@ -425,13 +426,17 @@ and not in memory test.
      - merged with the queued replay (one replay is sent), also in the
        cycle in which that replay starts
      - the queued replay is removed, also in the cycle in which it would have
-       started, so nothing is sent; the slot is freed at once if complete,
-       else when its record is complete
+       started, so nothing is sent; the slot is freed at once if complete and
+       not replaying, else as in the other rows
    * - replaying
      - queued again, to run after the current replay, or dropped and
        reported if a release is pending
      - the slot is freed when the replay has ended and the record is
        complete, whichever comes later (at once if both hold in that cycle)
+
+A slot can be replaying, with a repeat queued, while its record is still
+written. A release then removes the repeat, and the replaying row decides
+when the slot is freed.
 
 The TCP engine sends one release for each PDU it has seen, and no request
 for that slot after the release until it has seen the slot's next PDU. A
@@ -445,14 +450,18 @@ the slot is replaying, so a release in that time meets a running replay. The
 slot check is made when the replay starts, so a replay queued for a slot that
 is freed before it starts is removed at the release and is never started. A
 replay of a written slot starts only once the slot's header record has reached
-its bank. Whether a replay is full
+its bank. The header record is every record word that the live header chunk
+writes: the connection and marker word (7) and the fetch word (24), which come
+from BHS words 0 and 1, BHS words 2 to 5 and the header digest, written in
+that order. Whether a replay is full
 or partial, and the length of a partial one, is decided when the first word of
 its header chunk is transferred, so the part sent live is whatever the TCP
 engine has received of the PDU before that word. A PDU whose last byte has
 been sent by then is replayed in full, also while its record is not yet
 complete.
 
-A full replay, of a complete slot, sends:
+A full replay, of a PDU whose last byte was transferred before the replay's
+first header word, sends:
 
 1. The stored BHS and, when the PDU had one, the stored header digest, as one
    chunk of their own on the PDU's connection with ``tcp_tuser[5]`` set.
@@ -466,8 +475,9 @@ A full replay, of a complete slot, sends:
    at the PDU's end. As on the live stream, a tuple or data digest that
    follows a burst's last word goes out in that burst's chunk.
 
-A partial replay, of a slot that is written and sent, sends exactly the part
-of the PDU that had been transferred on ``tcp_*`` when the replay started: the
+A partial replay, of a PDU whose last byte had not been transferred by then,
+sends exactly the part of the PDU that had been transferred on ``tcp_*``
+before the replay's first header word: the
 header chunk as above, then the payload up to the live send offset with the
 tuples that went out inside it. Its request on ``host_replay_req`` names that
 payload length. The header chunk only takes the output between chunks, so the
@@ -487,9 +497,9 @@ The live PDU is not held by its own partial replay. When its connection's
 next host burst comes while the replay runs, the live chunks and the replay's
 chunks share the output by the arbitration rules below, the live PDU goes on
 from its own offset, and its later record writes wait for the bank as usual.
-The replay never sends beyond the length fixed when it started. A later replay
-of the same slot sends what has been sent by then, or the whole PDU once the
-record is complete.
+The replay never sends beyond the length fixed at its first header word. A
+later replay of the same slot sends what has been sent by then, or the whole
+PDU once its last byte has gone out.
 
 Markers of a replay fall where they fell in the original PDU, with the same
 pointers, because the slot stores the marker count at the PDU's start. A
@@ -524,8 +534,10 @@ Throughput
 
 With 8 KB tasks of one connection, each sent as one host burst, dif on, both
 digests on, ``MRDSL`` 8,320, ``MARKER_INT`` 8,192, the host never stalling and
-``tcp_tready`` held high, a PDU is 1,047 words plus at most one marker word,
-and the first words of successive PDUs are at most 1,060 cycles apart.
+``tcp_tready`` held high, a PDU is 1,047 words plus its marker words, and the
+first words of successive PDUs are at most 1,060 cycles apart. Each PDU moves
+184 counted bytes along the marker grid, so most PDUs hold one marker and
+about one in 45 holds two (the 45th PDU of a run, for example).
 
 Registers
 ---------
@@ -701,6 +713,11 @@ follows one cycle later, and ``A_BIST_MEN`` is held low for one cycle on each
 side of the change, as the macro datasheet requires. Lowering ``mbist_en``
 does the same in reverse. The end of a test frees every slot and clears every
 task and connection state, as a core reset does, but keeps the registers.
+Before ENABLE is set again, firmware resets the host DMA engine's live and
+replay streams and the descriptor source and clears the TCP engine's slot
+references, as in the restart after a core reset, because a replay's payload or a
+slot reference from before the test would otherwise meet the cleared
+state.
 
 .. list-table:: Macro select
    :header-rows: 1
