@@ -421,6 +421,14 @@ which load 1 once the reset is released, and the last eight drive the
 stands for logic that serves no function. One tie cell drives each pin today,
 and nearby loads could share one.
 
+Three RTL changes after the freeze, each with its reason in the review
+table or a run record (partial replays, review case S1; AHB transfers taken
+from the first edge after a fabric reset; one copy of the memory test's
+enable register beside each macro group, run R4's -0.69 ns on the bank
+enables), grew the cells at the floorplan to 688,657 um2 (30,056 logic cells,
+6,809 scan flops, 5,200 ties, run R6). The outline stays frozen, as the
+specification's limits hold it, so the core starts at 52.9% used instead of 51.7%.
+
 The cell figure counts no hold or repair buffers. The trial estimate carried
 about 1,800 delay cells for hold, but the early macro clock leaves far fewer
 (597 in the first routed run), so the frozen outline has a little less room
