@@ -24,10 +24,12 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 set congestion_report $build_dir/reports/5_groute.congestion.rpt
 file delete $congestion_report
+# A few overflowing edges here are left to the repair and the second route,
+# which must be clean, because the repair moves cells and routes every net again
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-    save_stage 5_groute_failed
-    error "global route overflows, see $congestion_report"
+    file rename -force $congestion_report $build_dir/reports/5_groute_before_repair.congestion.rpt
+    utl::warn FLW 3 "global route before repair overflows, see 5_groute_before_repair.congestion.rpt"
 }
 estimate_parasitics -global_routing
 report_corner_timing 5_groute_before_repair
