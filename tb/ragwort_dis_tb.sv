@@ -42,9 +42,6 @@ module ragwort_dis_tb;
   // the record is complete whatever the write queue does.
   localparam int SETTLE_CYCLES = 8;
 
-  // A replay accepted with the queue empty and no replay running starts
-  // within this many edges, which fixes how much of a written slot it sends.
-  localparam int START_EDGES = 3;
 
   // Ports
   logic clk_core;
@@ -223,8 +220,7 @@ module ragwort_dis_tb;
   bit slot_release_pending[NUM_SLOTS];
   bit slot_requeued[NUM_SLOTS];
   bit slot_writing[NUM_SLOTS];
-  longint window_from[NUM_SLOTS];
-  longint window_to[NUM_SLOTS];
+  longint replay_start_edge[NUM_SLOTS];
   longint slot_done_cycle[NUM_SLOTS];
   longint slot_release_due[NUM_SLOTS];
   longint replay_accept_cycle[NUM_SLOTS];
@@ -248,7 +244,6 @@ module ragwort_dis_tb;
   bit tcp_prev_last;
   bit [3:0] tcp_prev_tid;
   bit [7:0] tcp_prev_user;
-  longint tcp_load_edge;
   longint pdu_start_cycles[$];
   int replay_latencies[$];
   longint output_words_during_fab_reset;
@@ -434,8 +429,7 @@ module ragwort_dis_tb;
       slot_release_pending[s] = 0;
       slot_requeued[s] = 0;
       slot_writing[s] = 0;
-      window_from[s] = -1;
-      window_to[s] = -1;
+      replay_start_edge[s] = -1;
       slot_done_cycle[s] = 0;
       slot_release_due[s] = -1;
       replay_accept_cycle[s] = -1;
@@ -463,9 +457,11 @@ module ragwort_dis_tb;
     return replay_queue.size() > 0 && replay_queue[0] == s;
   endfunction
 
+  // The last entry, since a replay that has started unseen still heads the
+  // queue when its slot is queued again behind it
   function automatic void remove_queued(int s);
     int found[$];
-    found = replay_queue.find_first_index(x) with (x == s);
+    found = replay_queue.find_last_index(x) with (x == s);
     if (found.size() > 0)
       replay_queue.delete(found[0]);
   endfunction
@@ -485,19 +481,50 @@ module ragwort_dis_tb;
       irq_settle = fab_cycle + 16;
   endfunction
 
+  // The header record of a written slot is in its bank once the PDU's first
+  // chunk, which holds the whole header, has been out for SETTLE_CYCLES.
+  function automatic bit header_recorded(int s, longint edge_cycle);
+    pdu_model p;
+    if (!slot_writing[s])
+      return 1;
+    p = model.pdus[slot_pdu[s]];
+    return p.boundary_edges.size() > 0 && p.boundary_edges[0] + SETTLE_CYCLES <= edge_cycle;
+  endfunction
+
+  // A replay at the head of the queue has started unseen when its start edge
+  // is known and has passed. The bench knows that edge only for a replay
+  // accepted with the queue empty, no replay running and its header record
+  // in the bank. Otherwise the start depends on the bank or on the end of
+  // the replay ahead, and a request for the slot could meet either state.
+  function automatic bit replay_started_unseen(int s, longint edge_cycle);
+    return slot_state[s] == SLOT_QUEUED && queue_head(s) && replay_start_edge[s] >= 0
+           && edge_cycle >= replay_start_edge[s];
+  endfunction
+
+  function automatic bit replay_start_unknown(int s);
+    return slot_state[s] == SLOT_QUEUED && queue_head(s) && replay_idle() && replay_start_edge[s] < 0;
+  endfunction
+
   // A request on rtx as the table of the interface specification handles it.
   // The bench learns a slot from the first word of its PDU, so a slot whose
   // header chunk has not started is free here, and a written slot is sent.
   function automatic void apply_request(rtx_request_t request, longint edge_cycle);
     int s;
+    int state;
     bit uncontended;
     s = request.slot;
     if (trace)
       $display("trace %0d: rtx %s slot %0d (%s%s)", edge_cycle, request.op ? "release" : "replay", s,
                slot_state_name(slot_state[s]), slot_writing[s] ? ", record being written" : "");
+    if (replay_start_unknown(s))
+      fail($sformatf("bench: %s of slot %0d at edge %0d, whose queued replay may have started", request.op ? "release" : "replay",
+                     s, edge_cycle));
     uncontended = replay_queue.size() == 0 && replay_idle();
+
+    // A replay that has started is running, even before its first word shows
+    state = replay_started_unseen(s, edge_cycle) ? SLOT_REPLAYING : slot_state[s];
     if (request.op == 1'b0) begin
-      case (slot_state[s])
+      case (state)
         SLOT_FREE:
           note_drop();
         SLOT_WRITTEN, SLOT_COMPLETE:
@@ -507,8 +534,7 @@ module ragwort_dis_tb;
             slot_state[s] = SLOT_QUEUED;
             replay_queue.push_back(s);
             replay_accept_cycle[s] = edge_cycle;
-            window_from[s] = edge_cycle;
-            window_to[s] = uncontended ? edge_cycle + START_EDGES : -1;
+            replay_start_edge[s] = (uncontended && header_recorded(s, edge_cycle)) ? edge_cycle + 1 : -1;
             slot_replays[s]++;
           end
         SLOT_QUEUED: ;
@@ -522,7 +548,7 @@ module ragwort_dis_tb;
           end
       endcase
     end else begin
-      case (slot_state[s])
+      case (state)
         SLOT_FREE: ;
         SLOT_WRITTEN:
           slot_release_pending[s] = 1;
@@ -709,7 +735,6 @@ module ragwort_dis_tb;
       int order;
       p.boundary_lanes.push_back(p.sent_lanes);
       p.boundary_edges.push_back(edge_cycle);
-      p.boundary_loads.push_back(tcp_load_edge);
       order = t.burst_order[taken[taken.size() - 1].burst];
       if (order < last_live_burst)
         fail($sformatf("%s: chunk fed by host burst %0d leaves after one fed by burst %0d", source, order,
@@ -757,27 +782,16 @@ module ragwort_dis_tb;
     r.present_cycle = present;
     r.header_cycle = -1;
     r.payload_ends.delete();
-    r.decided = 0;
     r.pdu_end_sent = 0;
+    replay_start_edge[s] = -1;
 
-    // Lanes the live PDU may have sent when the replay started: its own at
-    // the window's start, then those of every chunk end inside the window.
-    // A chunk end counts from the edge that loaded its last word into the
-    // output register, because that word is then bound to go out first.
-    r.choices.delete();
-    r.choices.push_back(model.sent_part(p, window_from[s]));
-    foreach (p.boundary_edges[k])
-      if (p.boundary_edges[k] > window_from[s] && (window_to[s] < 0 || p.boundary_loads[k] <= window_to[s]))
-        if (model.part_payload(p, p.boundary_lanes[k]) != model.part_payload(p, r.choices[r.choices.size() - 1]))
-          r.choices.push_back(p.boundary_lanes[k]);
+    // The replay sends what the live PDU had sent before the first word of
+    // its header chunk. That word holds the output from here, so the count
+    // cannot move before it is transferred.
     if (trace)
-      $display("trace %0d: replay of slot %0d starts, window %0d to %0d, payload choices %p", present, s, window_from[s],
-               window_to[s], r.choices);
-    if (r.choices.size() == 1) begin
-      decide_replay(r, r.choices[0]);
-    end else begin
-      model.replay_part(p, '{p.host_length}, model.header_part(p), r.stream.lanes);
-    end
+      $display("trace %0d: replay of slot %0d starts, live PDU %0d has sent %0d of %0d lanes", present, s, p.id,
+               p.sent_lanes, p.lanes.size());
+    decide_replay(r, model.sent_part(p, present));
     slot_state[s] = SLOT_REPLAYING;
     active_replay = r;
   endfunction
@@ -789,9 +803,11 @@ module ragwort_dis_tb;
     int s;
     p = r.pdu;
     s = r.slot;
-    r.decided = 1;
     r.lane_count = count;
     r.length = model.part_payload(p, count);
+    if (r.length == 0)
+      fail($sformatf("replay of slot %0d starts with no payload of PDU %0d sent, but a live header chunk carries payload",
+                     s, p.id));
     r.partial = count < p.lanes.size();
     r.tuple_lanes = model.part_kind_lanes(p, count, LANE_TUPLE);
     r.digest_lanes = model.part_kind_lanes(p, count, LANE_DDIGEST);
@@ -836,8 +852,6 @@ module ragwort_dis_tb;
     end else if (slot_requeued[s]) begin
       slot_state[s] = SLOT_QUEUED;
       slot_requeued[s] = 0;
-      window_from[s] = edge_cycle;
-      window_to[s] = -1;
     end else begin
       slot_state[s] = slot_writing[s] ? SLOT_WRITTEN : SLOT_COMPLETE;
     end
@@ -866,6 +880,9 @@ module ragwort_dis_tb;
         fail($sformatf("%s: header starts inside a chunk", source));
       r.header_cycle = edge_cycle;
       last_header_edge[r.slot] = edge_cycle;
+      if (model.sent_part(r.pdu, edge_cycle - 1) != r.lane_count)
+        fail($sformatf("%s: live PDU had sent %0d lanes before the header's first word, the replay was fixed at %0d",
+                       source, model.sent_part(r.pdu, edge_cycle - 1), r.lane_count));
       if (replay_accept_cycle[r.slot] >= 0)
         replay_latencies.push_back(int'(edge_cycle - replay_accept_cycle[r.slot]));
       replay_accept_cycle[r.slot] = -1;
@@ -883,7 +900,7 @@ module ragwort_dis_tb;
     last_replay_word = edge_cycle;
     if (tcp_tuser[7])
       r.pdu_end_sent = 1;
-    if (r.decided && r.stream.lanes.size() == 0)
+    if (r.stream.lanes.size() == 0)
       finish_replay(edge_cycle);
   endfunction
 
@@ -1030,8 +1047,6 @@ module ragwort_dis_tb;
                        tcp_prev_tid, tcp_prev_user, tcp_prev_data, tcp_tvalid, word_text(cycle)));
     end
     update_payload_waiting();
-    if (rst_core_n && tcp_tvalid && !(tcp_prev_valid && !tcp_prev_taken))
-      tcp_load_edge = cycle;
     if (rst_core_n && tcp_tvalid && !(tcp_prev_valid && !tcp_prev_taken) && !chunk_open)
       check_chunk_source();
     if (rst_core_n && tcp_tvalid && tcp_tuser[5] && !chunk_open && replay_idle())
@@ -1087,28 +1102,6 @@ module ragwort_dis_tb;
     end
   endfunction
 
-  // The request names the length that the block fixed when the replay
-  // started, which must be one that the live PDU stood at in that window.
-  function automatic void decide_by_request(replay_run r);
-    foreach (r.choices[k]) begin
-      if (model.part_payload(r.pdu, r.choices[k]) == int'(host_replay_req_length)) begin
-        decide_replay(r, r.choices[k]);
-        return;
-      end
-    end
-    fail($sformatf("replay of slot %0d: fetch request for %0d bytes, but the PDU had sent %s of its %0d bytes around the replay's start",
-                   r.slot, host_replay_req_length, choice_text(r), r.pdu.host_length));
-    decide_replay(r, r.choices[r.choices.size() - 1]);
-  endfunction
-
-  function automatic string choice_text(replay_run r);
-    string text;
-    text = "";
-    foreach (r.choices[k])
-      text = {text, (k == 0) ? "" : " or ", $sformatf("%0d", model.part_payload(r.pdu, r.choices[k]))};
-    return text;
-  endfunction
-
   function automatic void request_step();
     bit ready;
     bit taken;
@@ -1139,30 +1132,13 @@ module ragwort_dis_tb;
         if (cycle <= r.present_cycle)
           fail($sformatf("replay of slot %0d: fetch request raised before the cycle after its header chunk started",
                          r.slot));
-        if (!r.decided)
-          decide_by_request(r);
-        else if (r.length == 0)
-          fail($sformatf("replay of slot %0d: fetch request of %0d bytes for a replay of the header alone", r.slot,
-                         host_replay_req_length));
       end
     end
     if (r != null) begin
       if (!r.request_seen && r.header_cycle >= 0 && cycle > r.header_cycle + 1) begin
-        if (!r.decided) begin
-          if (model.part_payload(r.pdu, r.choices[0]) == 0) begin
-            decide_replay(r, r.choices[0]);
-          end else begin
-            fail($sformatf("replay of slot %0d: no fetch request in the cycle after its header chunk started (edge %0d)",
-                           r.slot, r.header_cycle));
-            decide_replay(r, r.choices[0]);
-          end
-        end else if (r.length > 0) begin
-          fail($sformatf("replay of slot %0d: no fetch request in the cycle after its header chunk started (edge %0d)",
-                         r.slot, r.header_cycle));
-        end
+        fail($sformatf("replay of slot %0d: no fetch request in the cycle after its header chunk started (edge %0d)",
+                       r.slot, r.header_cycle));
         r.request_seen = 1;
-        if (r.stream.lanes.size() == 0)
-          finish_replay(last_replay_word);
       end
     end
     host_replay_req_ready = ready;

@@ -206,7 +206,6 @@ package ragwort_model_pkg;
     longint start_cycle;
     int boundary_lanes[$];
     longint boundary_edges[$];
-    longint boundary_loads[$];
   endclass
 
   class conn_model;
@@ -585,9 +584,9 @@ package ragwort_model_pkg;
       return 0;
     endfunction
 
-    // Lanes that the live PDU had sent at the given edge, counted at chunk
-    // ends only, since a live PDU stops nowhere else. The header always
-    // counts, because a replay sends it from the record.
+    // Lanes that the live PDU had sent by the given edge, counted at chunk
+    // ends only, since a replay's header chunk takes the output nowhere else.
+    // The header always counts, because a replay sends it from the record.
     function int sent_part(pdu_model p, longint at_edge);
       int count;
       count = header_part(p);
@@ -724,7 +723,6 @@ package ragwort_model_pkg;
       if (p.lanes[i].cut && p.boundary_lanes.size() == 0) begin
         p.boundary_lanes.push_back(i + 1);
         p.boundary_edges.push_back(10);
-        p.boundary_loads.push_back(10);
       end
     begin
       lane_t replay[$];
@@ -749,9 +747,8 @@ package ragwort_model_pkg;
   endclass
 
   // One replay as the TCP engine sees it, from its header chunk to its end.
-  // The lanes that it may send are known from the live PDU's chunk ends
-  // around its start. Where they leave more than one length, the fetch
-  // request (or its absence) tells which one the block took.
+  // Its lanes are the part of the PDU that had been sent before the first
+  // word of its header chunk, or all of them once the PDU's last byte is out.
   class replay_run;
     int slot;
     pdu_model pdu;
@@ -763,8 +760,6 @@ package ragwort_model_pkg;
     bit request_seen;
     longint present_cycle;
     longint header_cycle;
-    int choices[$];
-    bit decided;
     int lane_count;
     int length;
     bit partial;
