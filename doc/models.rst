@@ -305,8 +305,8 @@ interface specification and has a bench case.
 
 Partial replays brought the rules below. The interface specification states
 the last two, apart from the release in the landing cycle, and the first
-three are not yet in it. None of them has a bench case yet, so the second
-column gives the sequence that one should run.
+three are not yet in it. The bench runs the third in ``rtx_stress``. For the
+others, the second column gives the sequence that one should run.
 
 .. list-table::
    :header-rows: 1

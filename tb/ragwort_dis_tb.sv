@@ -2937,9 +2937,10 @@ module ragwort_dis_tb;
     release_all();
   endtask
 
-  // A replay accepted while the PDU's first chunk is still going out sends
-  // the header alone and asks the host for nothing
-  task automatic partial_header_only();
+  // A replay accepted while the PDU's first chunk is still going out waits
+  // for that chunk to end, then sends its header and the 1,024 bytes that
+  // the chunk carried
+  task automatic partial_first_chunk();
     task_model other_task;
     pdu_model p;
     int waited;
@@ -2955,13 +2956,16 @@ module ragwort_dis_tb;
       fail("partial replay: the first chunk of the PDU was not in flight as planned");
     end else begin
       push_request(0, p.slot);
-      wait_replay_done(4000, "partial replay of the header alone");
-      wait_settled(4000, "partial replay of the header alone");
-      check_replay("partial replay of a PDU in its first chunk", p.slot, 0, 0, 0, 0);
+      wait_replay_done(4000, "partial replay after the first chunk");
+      wait_settled(4000, "partial replay after the first chunk");
+      check_replay("partial replay of a PDU in its first chunk", p.slot, 1024, 0, 0, 0);
+      if (p.boundary_edges.size() == 0 || last_header_edge[p.slot] <= p.boundary_edges[0])
+        fail($sformatf("partial replay: header of slot %0d at edge %0d, before the live first chunk ended",
+                       p.slot, last_header_edge[p.slot]));
     end
     queue_burst(other_task, 1);
-    wait_quiet(4000, "PDU after the header-only replay");
-    check_counters(" after the header-only replay");
+    wait_quiet(4000, "PDU after the replay of its first chunk");
+    check_counters(" after the replay of a PDU's first chunk");
     release_all();
   endtask
 
@@ -3099,7 +3103,7 @@ module ragwort_dis_tb;
     if (only == 0 || only == 2)
       partial_before_header();
     if (only == 0 || only == 3)
-      partial_header_only();
+      partial_first_chunk();
     if (only == 0 || only == 4)
       partial_resumed();
     if (only == 0 || only == 5)
@@ -3201,6 +3205,7 @@ module ragwort_dis_tb;
     int complete_slot;
     int waited;
     int partials_before;
+    int replays_before;
     bring_up();
     reg_write(REG_MARKER_INT, 32'd64);
     configure_conn(1, 1024, 1, 1, 1);
@@ -3289,8 +3294,9 @@ module ragwort_dis_tb;
     wait_quiet(4000, "replay of a released slot");
     check_counters(" after the release of a running replay");
 
-    // A replay of a slot still being written, which starts as a partial
-    // replay, and a release in the next cycle, which removes it
+    // A replay of a slot still being written starts at the next edge as a
+    // partial replay, so a release in that cycle meets it running. The slot
+    // is freed once the replay has ended and the PDU is complete.
     held_task = start_task(1, 0, 2048, '{1536, 2048}, 0);
     queue_burst(held_task, 0);
     wait_settled(4000, "held PDU");
@@ -3298,15 +3304,62 @@ module ragwort_dis_tb;
     if (written.sent_lanes == 0 || slot_state[written.slot] != SLOT_WRITTEN) begin
       fail("rtx stress: the held PDU is not being written");
     end else begin
+      replays_before = replays_done;
       push_request(0, written.slot);
       push_request(1, written.slot);
       core_cycles(20);
       queue_burst(held_task, 1);
       wait_quiet(4000, "held PDU");
+      if (replays_done != replays_before + 1)
+        fail($sformatf("rtx stress: %0d replays of written slot %0d released in its first cycle, expected 1",
+                       replays_done - replays_before, written.slot));
+      else
+        check_replay("replay of a written slot released in its first cycle", written.slot, 512, 0, 0, 0);
+      if (slot_state[written.slot] != SLOT_FREE)
+        fail($sformatf("rtx stress: released slot %0d is %s after its replay and PDU ended", written.slot,
+                       slot_state_name(slot_state[written.slot])));
       push_request(0, written.slot);
       wait_quiet(4000, "replay of the freed slot");
     end
     check_counters(" after replays of written and freed slots");
+
+    // A replay of a slot still being written, queued behind the running
+    // replay of another slot, is removed by a release and sends nothing. The
+    // slot is freed when its PDU ends.
+    complete_slot = -1;
+    for (int s = NUM_SLOTS - 1; s >= 0; s--)
+      if (slot_state[s] == SLOT_COMPLETE)
+        complete_slot = s;
+    held_task = start_task(1, 0, 2048, '{1536, 2048}, 0);
+    queue_burst(held_task, 0);
+    wait_settled(4000, "held PDU behind a replay");
+    written = model.pdus[held_task.pdus[1]];
+    if (complete_slot < 0 || written.sent_lanes == 0 || slot_state[written.slot] != SLOT_WRITTEN) begin
+      fail("rtx stress: no complete slot, or the held PDU is not being written");
+    end else begin
+      replays_before = replays_done;
+      replay_bursts_allowed = 0;
+      push_request(0, complete_slot);
+      wait_replay_header(complete_slot, 200);
+      push_request(0, written.slot);
+      push_request(1, written.slot);
+      core_cycles(20);
+      replay_bursts_allowed = -1;
+      wait_replay_done(4000, "replay ahead of the removed one");
+      wait_settled(4000, "replay ahead of the removed one");
+      if (replays_done != replays_before + 1 || last_replay.slot != complete_slot)
+        fail($sformatf("rtx stress: queued replay of written slot %0d was not removed by its release", written.slot));
+      if (slot_state[written.slot] != SLOT_WRITTEN)
+        fail($sformatf("rtx stress: released slot %0d is %s while its PDU is still open", written.slot,
+                       slot_state_name(slot_state[written.slot])));
+      reg_check(REG_SLOTS_BUSY, slots_busy_model(), " with a released slot still being written");
+      queue_burst(held_task, 1);
+      wait_quiet(4000, "held PDU after its release");
+      if (slot_state[written.slot] != SLOT_FREE)
+        fail($sformatf("rtx stress: released slot %0d is %s after its PDU ended", written.slot,
+                       slot_state_name(slot_state[written.slot])));
+    end
+    check_counters(" after a queued replay of a written slot was released");
 
     // A replay requested while a live PDU is in flight goes out at the next
     // chunk boundary, ahead of the live PDUs behind it
