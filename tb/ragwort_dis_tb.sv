@@ -42,7 +42,6 @@ module ragwort_dis_tb;
   // the record is complete whatever the write queue does.
   localparam int SETTLE_CYCLES = 8;
 
-
   // Ports
   logic clk_core;
   logic rst_core_n;
@@ -2969,6 +2968,35 @@ module ragwort_dis_tb;
     release_all();
   endtask
 
+  // The same with dif and a first chunk of one sector: the replay's header
+  // takes the output as the chunk's tuple goes out, so the tuple's record
+  // write may still be queued when the replay reads it back
+  task automatic partial_first_sector();
+    task_model dif_task;
+    pdu_model p;
+    int waited;
+    dif_task = start_task(2, 1, 2048, '{512, 2048}, 0);
+    queue_burst(dif_task, 0);
+    p = model.pdus[dif_task.pdus[0]];
+    waited = 0;
+    while (p.sent_lanes < 16 && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!chunk_open || p.sent_lanes >= 100) begin
+      fail("partial replay: the first sector of the dif PDU was not in flight as planned");
+    end else begin
+      push_request(0, p.slot);
+      wait_replay_done(4000, "partial replay after the first sector");
+      wait_settled(4000, "partial replay after the first sector");
+      check_replay("partial replay of a dif PDU in its first sector", p.slot, 512, 1, 0, 0);
+    end
+    queue_burst(dif_task, 1);
+    wait_quiet(4000, "PDU after the replay of its first sector");
+    check_counters(" after the replay of a dif PDU's first sector");
+    release_all();
+  endtask
+
   // The live PDU resumes while its own partial replay waits for payload,
   // and the two share the output
   task automatic partial_resumed();
@@ -3108,6 +3136,8 @@ module ragwort_dis_tb;
       partial_resumed();
     if (only == 0 || only == 5)
       partial_release();
+    if (only == 0 || only == 6)
+      partial_first_sector();
     check_counters(" at the end");
   endtask
 
