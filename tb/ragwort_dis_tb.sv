@@ -2252,9 +2252,10 @@ module ragwort_dis_tb;
     release_delay_max = 0;
     tcp_model_on = 1;
     set_enable(1);
-    for (int i = 0; i < 24; i++)
+    // 48 PDUs, because about one in 45 holds two marker words
+    for (int i = 0; i < 48; i++)
       void'(simple_task(0, 1, 8192));
-    wait_quiet(60000, "workload");
+    wait_quiet(120000, "workload");
     check_counters(" after the workload");
     largest = 0;
     for (int i = 3; i < pdu_start_cycles.size(); i++) begin
@@ -2605,6 +2606,7 @@ module ragwort_dis_tb;
   endfunction
 
   task automatic run_fabric_reset();
+    int synchronized_waits;
     bit [31:0] value;
     bit error;
     bit aborted;
@@ -2667,6 +2669,7 @@ module ragwort_dis_tb;
                      response_text(aborted, error), ahb_last_waits));
     else
       register_written(reg_exp_cmdsn(6), first_value);
+    synchronized_waits = ahb_last_waits;
     pipe_push(0, reg_exp_cmdsn(6), 3'd2, 32'd0);
     pipe_push(1, reg_exp_cmdsn(4), 3'd2, ~model.conns[4].exp_cmdsn);
     pipe_push(0, reg_exp_cmdsn(5), 3'd2, 32'd0);
@@ -2731,6 +2734,14 @@ module ragwort_dis_tb;
                      aborted ? "nothing" : (error ? "ERROR" : "OKAY"), ahb_last_waits));
     else
       register_written(reg_exp_cmdsn(3), new_value);
+
+    // Straight from the port, the slave is out of reset at that first edge and
+    // takes no wait for its own synchronizer
+    $display("write in the first cycle after a fabric reset in scan mode: %0d wait states, %0d through the synchronizer",
+             ahb_last_waits, synchronized_waits);
+    if (ahb_last_waits >= synchronized_waits)
+      fail($sformatf("fabric reset in scan mode: %0d wait states, no fewer than the %0d after a reset through the synchronizer",
+                     ahb_last_waits, synchronized_waits));
     @(negedge clk_fab);
     scan_mode = 1'b0;
     check_register(reg_exp_cmdsn(3), " after a write in the first cycle after a fabric reset in scan mode");
