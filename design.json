@@ -71,7 +71,6 @@
       "+test=suspend",
       "+test=slots_full",
       "+test=rtx_stress",
-      "+test=partial_replay",
       "+test=mbist",
       "+test=registers",
       "+test=mixed +seed=1",

@@ -115,7 +115,7 @@ requirements, the plan and the interface specification.
        offset with its tuples, the data digest only if sent), fetching that
        length from the host. The slot is freed only when the replay has ended
        and the record is complete.
-     - bench ``partial_replay``; ``rtx_stress`` (partial replays at random
+     - bench ``suspend`` (its partial replay cases); ``rtx_stress`` (partial replays at random
        points)
    * - S2
      - The host cannot know which replay runs, so a dropped or merged replay
@@ -161,7 +161,7 @@ requirements, the plan and the interface specification.
      - One rule everywhere: full exactly when the PDU's last byte went out
        before the replay's first header word, otherwise partial with its
        length fixed at that word, as the RTL decides.
-     - bench ``partial_replay``; ``rtx_stress``
+     - bench ``suspend`` (partial replay cases); ``rtx_stress``
    * - P2
      - A release of a half-sent slot waits for its record, and a replay of
        that slot then queued would run and send after the release.

@@ -227,3 +227,75 @@ Not checked
 
 None of these runs was routed; they judged placement and global route only.
 The per-region figures rest on placement parasitics.
+
+Run R6
+------
+
+R6 is the first run of the RTL with partial replays, the AHB change and the
+memory test enable copies, with the flow that came out of C1 to C6: channel
+blockages and mouth buffers, the read cone one gate deep with the read
+strobes held along their pin edges, the descriptor queue bounded, and the
+designed tree with the pin at x = 996 um and no clock gate clones. It ran
+from an empty build folder at commit c038371 (global route from 17d1ebc), at
+8 threads, and stopped at global route.
+
+The cells at the floorplan grew to 688,657 um2 (30,056 logic cells, 6,809
+scan flops, 5,200 ties), so the frozen core starts at 52.9% used. The
+placement picture with the units coloured is ``placement-3.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS, slow (ns)
+     - Hold WNS, slow / fast (ns)
+     - Overflow
+   * - clock tree (placement parasitics)
+     - -0.114 / -2.8
+     - +0.048 / +0.039
+     - 0 (placement's map not run)
+   * - global route, before repair
+     - -1.854 / -174.3
+     - -1.383 / -1.422
+     - 2 (Metal3, Metal5)
+   * - global route, after repair
+     - not reported
+     - not reported
+     - 1 (Metal5, one gcell)
+
+After the tree the core clock's mean arrival was 2.683 ns at slow, the worst
+port register stood 0.328 ns early (``mbist_dout[25]``, bar 0.5), and every
+region's worst clock slew at typical was at most 135 ps (bar 150), all on
+placement parasitics:
+
+.. code-block:: text
+
+   4_cts, typ corner, placement parasitics
+   region        sinks      min     mean      max     skew     slew
+   channel 0        59    1.675    1.753    1.761    0.085    0.103
+   channel 1        39    1.697    1.706    1.717    0.020    0.044
+   channel 2        12    1.679    1.693    1.703    0.023    0.075
+   east           2697    1.609    1.723    1.836    0.227    0.135
+   north band      185    1.677    1.693    1.746    0.069    0.066
+   south band     1084    1.484    1.691    1.875    0.391    0.052
+   west           2613    1.599    1.749    1.880    0.281    0.067
+
+The first global route overflowed on two edges. The stage stopped on that in
+its first attempt, and was changed to leave an overflow before repair to the
+repair and the second route, which must be clean. The second route then
+overflowed on one edge of Metal5 at (180, 1080) um, the west end of the task
+context channel, where 20 nets want 19 tracks:
+
+.. code-block:: text
+
+   srcs: ... channel_buffer_674_net channel_buffer_655_net channel_buffer_654_net
+         ctx1_rdata[5] ... clknet_1_0_0_clock_tap_channel_2_net
+   comment: capacity:19 usage:20 overflow:1
+   bbox = (180.0000, 1080.0000) - (187.2000, 1087.2000) on Layer -
+
+The stage took 58 minutes, most of it in setup and hold repair from -1.85 and
+-1.42 ns. The flow does not route detailed with an overflow, so R6 ends
+here. The next step is at that corner: the 268 write buffers of the west
+mouth are packed into the channel's own 80 um of height, and they can be
+spread over the whole height beside the two macros (about 340 um), which
+takes their wires off the channel's first gcells.

@@ -122,6 +122,26 @@ macros (608,572 um2) included.
      - 0 (router)
      - 1,405,990 (58%)
      - ``route-2.rst``
+   * - C1 to C6
+     - f414f58 with flow changes (see the record)
+     - clock tree or global route
+     - C3: -0.649 after global-route repair
+     - C3: -5.4
+     - C3: -0.026 at fast
+     - C3: 0; C5, C6b: 3,751
+     - not run
+     - not measured
+     - ``closure-3.rst``
+   * - R6
+     - c038371 (global route 17d1ebc)
+     - global route, stopped on 1 overflow after repair
+     - -0.114 (tree), -1.854 (global route before repair)
+     - -2.8, -174.3
+     - -1.422 at fast before repair
+     - 1
+     - not run
+     - 1,443,078 after the tree (59%)
+     - ``closure-3.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.

@@ -4134,7 +4134,15 @@ module ragwort_dis_tb;
       "replay_latency": run_replay_latency();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
-      "suspend": run_suspend();
+      // The sign-off bench allows 12 runs, so the partial replays, which
+      // replay suspended tasks, follow the suspend run in the same simulation
+      "suspend": begin
+        run_suspend();
+        set_enable(0);
+        core_cycles(20);
+        core_reset_lost();
+        run_partial_replay();
+      end
       "slots_full": run_slots_full();
       "rtx_stress": run_rtx_stress();
       "partial_replay": begin

@@ -70,7 +70,7 @@ shown failing on a bad case.
 | Target | What it does |
 |---|---|
 | `make test` | lock, design, bench, coverage and mutants through `signoff` |
-| `make bench` | the thirteen bench runs in Verilator, outside `signoff` |
+| `make bench` | the twelve bench runs in Verilator, outside `signoff` |
 | `make model` | the Murphi models of the retransmit protocol and pipeline |
 | `make synth floorplan place dplace groute` | the flow, stage by stage, into `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
