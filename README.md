@@ -7,7 +7,7 @@ the result to the TCP offload engine. A retransmit buffer of four 256x64
 SRAM banks keeps the header, digests and tuples of every unacknowledged PDU,
 so a retransmission re-fetches only payload from the host. The block is one
 flat level, `ragwort_dis`, in IHP SG13G2 at 133 MHz, with seven SRAM macros
-and about 36,000 cells.
+and about 38,000 cells.
 
 ![Routed design, run R4](runs/route-2.png)
 
@@ -19,17 +19,21 @@ described in `doc/models.rst`. Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. Run R4 (commit 0f8def1) goes from the
-outline frozen at RTL freeze to a routed and ECO-repaired GDS. In the full
-`signoff run` it passes 25 checks, among them DRC, LVS, routing, IR drop,
-gate-level simulation, mutants and hold at every corner in both modes. It
-misses setup by 1.37 ns at slow on 73 endpoints, port skew and clock slew on
-the descriptor queue's registers, slew and capacitance on nets into the
-macro channels, one unbuffered `scan_in` port and two antenna nets. Each
-miss is a row of `signoff/pending` with its figure and cause, and
-`runs/route-2.rst` has the diagnosis. Most of what is left comes from the
-clock tree, whose root the tree builder puts in the monitor keep-out: one
-of its nets reaches the task context channel round a macro.
+The design is **not signed off**. The last full sign-off is run R4 (commit
+0f8def1), which passed 25 checks and missed setup by 1.37 ns, port skew,
+clock slew, slew and capacitance on channel nets, one `scan_in` buffer and
+two antenna nets (each a row of `signoff/pending`). Since then the RTL gained
+partial replays (review case S1), AHB transfers from the first edge after a
+fabric reset, and a copy of the memory test enable beside each macro group,
+and the flow gained kept macro channels with write buffers at their mouths,
+a designed core clock tree, a bounded descriptor queue, buffers on every scan
+port and an ECO in timed rounds. Run R6 (commit c038371) took that design
+through the clock tree (setup -0.114 ns, hold met, port registers within
+0.33 ns of the mean, clock slew at most 135 ps at typical, all on placement
+parasitics) and stopped at global route, with one overflowing gcell at the
+task context channel's west end after repair. It was not routed, so no
+routed or sign-off figure exists for this RTL; the table below still quotes
+R4 where it needs a layout. `runs/closure-3.rst` has the experiments and R6.
 
 | Target | Measured | Where |
 |---|---|---|
@@ -38,17 +42,17 @@ of its nets reaches the task context channel round a macro.
 | Fabric clock 50 MHz, asynchronous | met | run R4 sign-off |
 | Scan shift at 25 MHz on both clocks, full scan, clock gating | shift mode met at every corner; 8 chains (7 of 923 to 926 flops on the core clock, 103 on the fabric clock) shift correctly in a gate-level simulation; clock gates take `scan_en` as test enable | run R4 sign-off, `make scan-sim` |
 | No unknown control output after reset | none in a four-state Icarus simulation, idle and enabled | `make xcheck`, CI |
-| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC (`signoff --early`); port skew 0.679 ns at slow against 0.5 | CI, run R4 sign-off |
+| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC (`signoff --early`); port skew 0.679 ns at slow against 0.5 in R4; 0.328 ns after the tree in R6, not routed | CI, run R4 sign-off, run R6 |
 | 3:2 outline from 52% utilization | 660,102 um2 of cells at the floorplan and 608,572 um2 of macros give a die of 1,968 x 1,312 um (2,582,016 um2) at 51.7% of the core; 57.6% after routing | `doc/plan.rst`, run R4 |
 | Monitor keep-out, a tenth of the outline at 40% of the width | 508.1 um square at (787.2, 656.0) um; no row, cell or Metal1 to Metal3 shape or wire inside | floorplan check, CI and routed |
 | Signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, supply pins on TopMetal1 | floorplan check on the routed database |
 | Static IR drop within 3% per rail | 0.31% (3.7 mV) at 52.2 mW of workload power, fed at the chip grid's expected TopMetal2 crossings | run R4 sign-off |
 | DRC and LVS with the kit's decks | clean (density not checked by the command) | run R4 sign-off |
 | No 512x64 instance | none in the synthesized and routed netlists, the DEF or the GDS | 512x64 check, CI and routed |
-| One 8 KB PDU every 1,060 cycles | 1,054 cycles | bench `workload` |
-| Replay latency at most 5 cycles | 5 cycles, also with a marker at BHS byte 0 and 4; 6 with a record write waiting for the same bank, as specified | bench `replay_latency` |
+| One 8 KB PDU every 1,060 cycles | 1,055 cycles over 48 PDUs, one of them with two marker words | bench `workload` |
+| Replay latency at most 5 cycles | 5 cycles, also with a marker at BHS byte 0 and 4; 6 with a record write waiting for the same bank, as specified; partial replays checked word for word (196 in `rtx_stress`) | bench `replay_latency`, `rtx_stress`, `suspend` |
 | Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | `make test` |
-| Mutants | 29 of 30 caught, 20 of 20 in control; the survivor cannot reach a port | `make test` |
+| Mutants | 26 of 30 caught (bar 85%), 20 of 20 in control | `make test` |
 
 ## Tools
 
@@ -83,21 +87,21 @@ shown failing on a bad case.
 
 ## Open items
 
-- Every row of `signoff/pending`: setup, port skew and clock slew on the
-  descriptor queue's registers, slew and capacitance on the macro channel
-  nets, the `scan_in[5]` port buffer and two antenna nets.
-- Run R5 hung the tree's channel leaves on chains of their own through the
-  channel mouths. Its global route came out better than R4's (hold met,
-  setup TNS -6.2 against -38.6 ns), but the routed setup was -2.60 ns on the
-  task context read-data registers, and its ECO stopped in the incremental
-  global route. That flow is not in this repository; `runs/route-2.rst`
-  describes it.
-- `signoff` does not check metal density; the kit's fill was not run.
-- A replay of a PDU whose record is still being written is dropped and
-  reported, even when part of the PDU has already been sent. Replaying the
-  part already sent is not implemented.
-- A transfer on AHB-Lite in the first two `clk_fab` cycles after a fabric
-  reset is not seen, because the block releases its own reset through a
-  synchronizer. The specification states it, and firmware waits.
-- Mutant 26 (`u_seg.pend_pdu_end` never reset) survives: the register is
-  always written on the edge that makes it read, so no port can show it.
+- Every row of `signoff/pending`. The R4 figures there are from the layout
+  before this RTL; R6 reached the clock tree with setup -0.114 ns and stopped
+  at global route (one overflowing gcell after repair). Next: spread the
+  task context mouth's write buffers over the full height beside the two
+  macros, route, run the ECO rounds and a full `make signoff`.
+- The hand-off views (`make views`, with the standalone SDC per corner and
+  the LEF keep-out check) were exercised on a scratch route of an earlier
+  database, not on a signed-off one. Release 1.0 has not been made.
+- The timing models carry no OCV, because `write_timing_model` ignores the
+  session's derate; `doc/integration.rst` gives the derate the chip applies.
+- `signoff` does not check metal density; the block is delivered without
+  metal fill (see `doc/integration.rst`).
+- Mutants 5 (`staged_write` held inverted between load and use), 25 (a
+  record write queue entry's bit stuck), 27 (`pend_pdu_end` never reset) and
+  30 (the tuple read wait dropped) survive. 27 is written on the edge that
+  makes it read; 30's wait never acts in any bench run.
+- The RTL assertions do not run in `make bench` (Verilator without
+  `--assert`).
