@@ -185,22 +185,27 @@ along the edge, from the south-west corner, in um.
      - Metal2
      - x 474.7 to 620.2
    * - south
-     - clocks and resets
-     - ``clk_fab``, ``rst_fab_n``, ``clk_core``, ``rst_core_n``
+     - fabric clock and reset
+     - ``clk_fab``, ``rst_fab_n``
      - Metal2
-     - x 621.6 to 626.9
+     - x 621.5 to 623.4
    * - south
      - memory test
      - ``mbist_en``, ``mbist_sel[6:0]``, ``mbist_addr[7:0]``,
        ``mbist_wen``, ``mbist_ren``, ``mbist_din[63:0]``,
        ``mbist_bm[63:0]``, ``mbist_dout[63:0]``
      - Metal2
-     - x 628.8 to 982.1
+     - x 624.9 to 978.6
    * - south
      - scan outputs
      - ``scan_out[7:0]``
      - Metal2
-     - x 984.0 to 996.0
+     - x 980.5 to 992.5
+   * - south
+     - core reset and clock
+     - ``rst_core_n``, ``clk_core``
+     - Metal2
+     - x 994.0 and 995.9
 
 Bits go in ascending order within each bus. The abstract obstructs every
 layer over the block, so a pin can be reached only from outside the outline,
