@@ -6,7 +6,7 @@ each working concrete cases through it to break it. Every finding below was
 fixed in the plan or in the specification, and each names the bench run or
 flow run that covers it. Bench runs are the ``+test=`` names of the top-level
 testbench. Rows R come from the review of the plan, S from cases met while
-the specification was written, M from the protocol models, and P from a
+the specification was written or in gate-level runs, M from the protocol models, and P from a
 second review of the partial replay change, by one reader who had only the
 requirements, the plan and the interface specification.
 
@@ -152,6 +152,20 @@ requirements, the plan and the interface specification.
      - The restart sequence resets the host DMA engine's streams and the
        descriptor source before ENABLE is set.
      - bench ``core_reset``
+   * - S7
+     - At power-up the slave's address-phase registers, which have no reset,
+       hold a taken address phase. On a bus with this one slave its own wait
+       state holds ``ahb_hready`` low, so the phase stays held through the
+       whole fabric reset (``ahb_hreadyout`` low) and is served as a transfer
+       of unknown address once the reset ends. Seen in every gate-level run
+       that starts flops at 1 or at random (run R7).
+     - major
+     - A held address phase is dropped after one wait state in reset, since a
+       real one is served by then, so a power-up value is gone from the second
+       edge of a reset on. ``rst_fab_n`` must be low for at least three
+       ``clk_fab`` edges.
+     - gate-level runs from flops at 1 and at random (``signoff`` gatesim);
+       bench ``fabric_reset`` for transfers taken in the reset's last cycles
    * - P1
      - A replay accepted while the PDU's live chunk is still in flight waits
        260 cycles for the chunk end, by which the last byte has gone out: the

@@ -687,6 +687,12 @@ Fabric reset alone:
   register and a read returns the register's value. Such a first access ends
   after at most fourteen wait states, while the handshake settles. No wait by
   firmware is needed.
+- A held address phase is served at most two edges after it was taken, so
+  one that has already waited an edge in reset is dropped at the next edge in
+  reset. Whatever the address-phase registers hold at power-up is therefore
+  gone, and ``ahb_hreadyout`` high, from the second ``clk_fab`` edge of a
+  reset on. ``rst_fab_n`` must be held low for at least three ``clk_fab``
+  edges.
 
 The handshake halves treat each other as absent while the other domain's
 synchronized reset is asserted, reload their record of the incoming toggle

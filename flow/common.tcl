@@ -34,6 +34,11 @@ proc read_constraints {} {
     }
     source $::platform_dir/setRC.tcl
 
+    # The kit's Liberty limits fanout to 8 by default_max_fanout, which
+    # repair_design did not apply in run R7: it left channel mouth buffers and
+    # a memory test mask repeater with 32 loads each.
+    set_max_fanout 8 [current_design]
+
     # The platform's estimate gives each signal via 2 ohm, a tenth of what the
     # technology LEF's vias and the extraction give it. The routed timing then
     # came out far worse than the estimate on nets with many vias, so the

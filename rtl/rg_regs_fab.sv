@@ -65,6 +65,7 @@ module rg_regs_fab
   logic        status_write_q;
   logic        address_phase;
   logic        early_valid;
+  logic        early_waited;
   logic        early_write;
   logic [11:0] early_address;
   logic [2:0]  early_size;
@@ -127,15 +128,18 @@ module rg_regs_fab
   // Address phase taken during reset
   // These registers have no reset and load whenever the slave is in reset and
   // the bus is ready, so an address phase at the first edge after rst_fab_n
-  // rises is kept. AHB-Lite masters drive IDLE during reset, which leaves
-  // early_valid low and ahb_hreadyout high until then. early_valid is written
-  // as an AND with the reset so that it is known from the first edge, even
-  // while the synchronizer output is still unknown in simulation.
+  // rises is kept. Such a phase is served at most two edges after it was
+  // taken, so a held phase that has already waited one edge in reset is
+  // dropped. That clears a power-up value within two edges of any reset,
+  // which a single-slave bus could not do, because there our own wait state
+  // holds ahb_hready low.
   always_ff @(posedge clk_fab) begin
     if (ahb_hready) begin
       early_valid <= address_phase & ~rst_fab_sync_n;
+      early_waited <= 1'b0;
     end else begin
-      early_valid <= early_valid & ~rst_fab_sync_n;
+      early_valid <= early_valid & ~early_waited & ~rst_fab_sync_n;
+      early_waited <= 1'b1;
     end
   end
 

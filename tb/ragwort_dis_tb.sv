@@ -2713,6 +2713,47 @@ module ragwort_dis_tb;
     wait_quiet(60000, "traffic across the fabric resets");
     check_counters(" after the fabric resets");
 
+    // A write taken at the first edge after a release, with rst_fab_n low
+    // again before the slave is out of reset. The access is abandoned, the
+    // register keeps its value, and the held address phase must not keep
+    // ahb_hreadyout low through the new reset (the protocol monitor checks
+    // it from the second edge of the reset).
+    old_value = model.conns[2].exp_cmdsn;
+    @(posedge clk_fab);
+    #1.0;
+    rst_fab_n = 1'b0;
+    core_access_count = 0;
+    fab_cycles(20);
+    @(negedge clk_fab);
+    #0.2;
+    rst_fab_n = 1'b1;
+    ahb_settle = fab_cycle + 30;
+    #0.2;
+    background_done = 0;
+    fork
+      begin
+        bit [31:0] ignored;
+        ahb_access(1, reg_exp_cmdsn(2), 3'd2, ~old_value, ignored, background_error, background_aborted, 1);
+        background_done = 1;
+      end
+    join_none
+    @(posedge clk_fab);
+    #1.0;
+    rst_fab_n = 1'b0;
+    core_access_count = 0;
+    wait_background();
+    if (!background_aborted)
+      fail("fabric reset: a write taken in the first cycle after a release and cut by a new reset was not abandoned");
+    fab_cycles(20);
+    if (!ahb_hreadyout)
+      fail("fabric reset: ahb_hreadyout still low 20 cycles into a reset that cut a held address phase");
+    @(negedge clk_fab);
+    #0.2;
+    rst_fab_n = 1'b1;
+    ahb_settle = fab_cycle + 30;
+    fab_cycles(20);
+    check_register(reg_exp_cmdsn(2), " after a write cut by a fabric reset in its first cycle");
+
     // In scan mode the reset comes straight from its port, so the slave
     // serves an address phase at the first edge after the release
     scan_mode = 1'b1;
