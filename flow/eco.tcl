@@ -35,6 +35,70 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Useful skew at failing registers
+# Most registers that missed setup in run R7 launch paths with a nanosecond
+# or more to spare, and their clock came no later than the mean. Such a
+# register gets its clock later by one or two buffers at its clock pin, as
+# far as what it launches and the hold at its inputs allow. A register on a
+# port path stays within 0.3 ns of the mean arrival, inside the port skew bar
+# of 0.5 ns. The tree builder ignores latency set on pins, so the delay is
+# built from cells.
+set port_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+    if {[$bterm getName] in {clk_core clk_fab rst_core_n rst_fab_n scan_en scan_mode}} continue
+    foreach pin [port_registers $bterm] { dict set port_pins $pin 1 }
+}
+set mean_arrival [mean_clock_arrival $core_clock slow]
+set skew_stage 0.1
+set skew_needs [dict create]
+foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= 0} continue
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    set need [expr {0.03 - $slack}]
+    if {![dict exists $skew_needs $inst] || [lindex [dict get $skew_needs $inst] 0] < $need} {
+        dict set skew_needs $inst [list $need $cell]
+    }
+}
+set skewed 0
+dict for {inst entry} $skew_needs {
+    lassign $entry need cell
+    set clock_pin ""
+    set launch_room ""
+    set hold_room 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        set port [get_property $pin lib_pin_name]
+        if {$port eq "CLK"} {
+            set clock_pin $pin
+        } elseif {$port eq "Q"} {
+            set launch_room [expr {[get_property $pin slack_max] - 0.05}]
+        } elseif {[get_property $pin direction] eq "input"} {
+            set hold [get_property $pin slack_min]
+            if {$hold ne "INF"} { set hold_room [expr {min($hold_room, $hold - 0.05)}] }
+        }
+    }
+    if {$clock_pin eq "" || $launch_room eq ""} continue
+    set times [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+    if {![dict exists $times $core_clock slow]} continue
+    set arrival [sta::time_sta_ui [dict get $times $core_clock slow]]
+    set delay [expr {min($need, $launch_room, $hold_room)}]
+    if {[dict exists $port_pins "[$inst getName]/CLK"]} {
+        set delay [expr {min($delay, $mean_arrival + 0.3 - $arrival)}]
+    }
+    set stages [expr {min(2, int(($delay + 0.02) / $skew_stage))}]
+    if {$stages < 1} continue
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin -location $location \
+            -buffer_name useful_skew -net_name useful_skew_net
+    }
+    incr skewed
+}
+puts "eco: [dict size $skew_needs] registers miss setup, $skewed of them clocked later by buffers at their clock pins"
+
 # Weak drivers of long routed nets
 # repair_design judges a net by its placement estimate, so a net that the
 # router took round the keep-out or a macro keeps its weak driver, and its
