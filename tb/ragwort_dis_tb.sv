@@ -323,6 +323,8 @@ module ragwort_dis_tb;
   // Memory test
   typedef struct {
     longint from;
+    int macro;
+    bit [7:0] address;
     bit [63:0] data;
     bit [63:0] mask;
   } mbist_expect_t;
@@ -331,6 +333,9 @@ module ragwort_dis_tb;
   bit mbist_current_valid;
   bit mbist_active;
   bit [63:0] macro_shadow[7][256];
+  localparam string MACRO_NAMES[7] = '{"task context low word", "task context high word", "burst state",
+                                       "retransmit bank 0", "retransmit bank 1", "retransmit bank 2",
+                                       "retransmit bank 3"};
   int mbist_reads_checked;
 
   // Back-to-back AHB transfers
@@ -1316,8 +1321,17 @@ module ragwort_dis_tb;
     end
     if (mbist_current_valid && rst_core_n) begin
       if ((mbist_dout & mbist_current.mask) != (mbist_current.data & mbist_current.mask)) begin
-        fail($sformatf("mbist_dout %016h, expected %016h under mask %016h", mbist_dout, mbist_current.data,
-                       mbist_current.mask));
+        string holder;
+        holder = "";
+
+        // Address whose word came back
+        for (int a = 0; a < 256 && holder == ""; a++)
+          if (a != mbist_current.address &&
+              (macro_shadow[mbist_current.macro][a] & mbist_current.mask) == (mbist_dout & mbist_current.mask))
+            holder = $sformatf(", the word written at address %02h", a);
+        fail($sformatf("memory test: %s address %02h read %016h, expected %016h under mask %016h%s",
+                       MACRO_NAMES[mbist_current.macro], mbist_current.address, mbist_dout, mbist_current.data,
+                       mbist_current.mask, holder));
         mbist_current_valid = 0;
       end
     end
@@ -3690,6 +3704,8 @@ module ragwort_dis_tb;
         if (sel[m])
           lowest = m;
       expect_value.from = cycle + 1 + 4;
+      expect_value.macro = lowest;
+      expect_value.address = address;
       expect_value.data = macro_shadow[lowest][address];
       expect_value.mask = macro_mask(lowest);
       mbist_pending.push_back(expect_value);
@@ -3710,6 +3726,7 @@ module ragwort_dis_tb;
 
   task automatic run_mbist();
     bit [7:0] addresses[6] = '{8'h00, 8'h01, 8'h55, 8'hAA, 8'hFE, 8'hFF};
+    bit [7:0] walk[$];
     bit [31:0] pdu_count;
     task_model dropped[NUM_CONN];
     bring_up();
@@ -3756,6 +3773,25 @@ module ragwort_dis_tb;
     for (int m = 0; m < 7; m++)
       foreach (addresses[a])
         mbist_access(0, 1, 7'(1 << m), addresses[a], 64'd0, 64'd0);
+    mbist_idle();
+    core_cycles(6);
+
+    // Address walk
+    // Each address one bit away from 00 or FF is written after its base and
+    // read back only once all are written. A test address bit stuck at either
+    // value then puts two of these words in one row, and a read returns the
+    // other word.
+    for (int base = 0; base < 256; base += 255) begin
+      walk.push_back(8'(base));
+      for (int k = 0; k < 8; k++)
+        walk.push_back(8'(base ^ (1 << k)));
+    end
+    for (int m = 0; m < 7; m++) begin
+      foreach (walk[a])
+        mbist_access(1, 0, 7'(1 << m), walk[a], pattern(m, walk[a], 6), 64'hFFFF_FFFF_FFFF_FFFF);
+      foreach (walk[a])
+        mbist_access(0, 1, 7'(1 << m), walk[a], 64'd0, 64'd0);
+    end
     mbist_idle();
     core_cycles(6);
 
