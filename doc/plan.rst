@@ -347,10 +347,8 @@ the 6,550 flops, so it gets seven chains of 921 and the fabric one chain of
 103. Chains are stitched by location after global placement, and none ends on
 a synchronizer's first stage, whose output must feed only the second stage. Clock gates are
 ``sg13g2_slgcp_1`` cells behind ``rg_clock_gate``, with ``scan_en`` on their test
-enable. They gate the per-connection state entries, the per-connection
-configuration registers and the read-data register of each 256x64 macro,
-which loads only after a read. A hold mux there put two gates between
-``A_DOUT`` and the register, and run R7 missed setup on that path by 0.43 ns. While ``scan_mode`` is 1 the macros are disabled and
+enable. They gate the per-connection state entries and the per-connection
+configuration registers. While ``scan_mode`` is 1 the macros are disabled and
 the reset synchronizers are bypassed from the reset ports.
 
 Macro clock and hold
@@ -525,9 +523,8 @@ The west region holds the command and host ingress, the segmenter, the DIF
 unit and the digest engines. The 64-bit datapath runs east through the south
 band under the keep-out into the centre-east region, which holds the
 retransmit controller, the bank mux, the framer and the output register beside
-the east pins. Every read-data register (and the gate in front of it, in
-the 256x32 wrapper) is placed beside its ``A_DOUT`` pin and held there
-through global placement.
+the east pins. Every read-data register and the gate in front of it are
+placed beside their ``A_DOUT`` pin and held there through global placement.
 Left to the placer, which sees no macro in a net's way, the task context
 registers went to the far side of a macro and their read nets routed 1.7 mm
 around it. The AHB

@@ -323,6 +323,19 @@ foreach blockage [$block getBlockages] {
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
 
+# The north macro row splits the northern regions. Sinks beside those macros
+# (the west and east mouth columns and the gap between the two pairs) form
+# regions of their own, tapped just below the row: in one tree with the
+# rows below, the tree builder put buffers over the macros, legalization
+# moved them into the task context channel, and the north tap's first net
+# routed round ctx1 (1.0 ns at the fast corner after global route).
+set upper_row_y 1e9
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro_y0 [expr {[[$inst getBBox] yMin] / double($dbu)}]
+    if {$macro_y0 > $middle_y} { set upper_row_y [expr {min($upper_row_y, $macro_y0)}] }
+}
+
 proc region_of {x y} {
     set index 0
     foreach box $::channel_boxes {
@@ -330,9 +343,10 @@ proc region_of {x y} {
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return channel_$index }
         incr index
     }
-    if {$x < $::keepout_x0} { return [expr {$y < $::middle_y ? "west_south" : "west_north"}] }
-    if {$x > $::keepout_x1} { return [expr {$y < $::middle_y ? "east_south" : "east_north"}] }
-    return [expr {$y < $::keepout_y0 ? "south" : "north"}]
+    set upper [expr {$y >= $::upper_row_y ? "_upper" : ""}]
+    if {$x < $::keepout_x0} { return [expr {$y < $::middle_y ? "west_south" : "west_north$upper"}] }
+    if {$x > $::keepout_x1} { return [expr {$y < $::middle_y ? "east_south" : "east_north$upper"}] }
+    return [expr {$y < $::keepout_y0 ? "south" : "north$upper"}]
 }
 
 # Sinks by region
@@ -397,6 +411,21 @@ dict for {region sinks} $region_sinks {
         }
         if {$best == 1e9} {
             error "neither mouth of $region can be reached from the clock root"
+        }
+    } elseif {[string match *_upper $region]} {
+        # Below the macro row, under the middle of the region's sinks
+        set tap_x ""
+        set tap_y [expr {$upper_row_y - 20.0}]
+        set ::clear_from_x $root_x
+        set ::clear_from_y $root_y
+        foreach offset {0 10 -10 20 -20 40 -40 80 -80} {
+            set x [expr {$centre_x + $offset}]
+            if {[blocked $x $tap_y] || ![llength [clear_path $root_x $root_y $x $tap_y]]} continue
+            set tap_x $x
+            break
+        }
+        if {$tap_x eq ""} {
+            error "no clear place below the macro row for the tap of region $region"
         }
     } else {
         set candidates {}

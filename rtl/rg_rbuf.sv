@@ -2,7 +2,6 @@
 module rg_rbuf (
   input  logic             clk_core,
   input  logic             rst_core_sync_n,
-  input  logic             scan_en,
   input  logic             scan_mode,
 
   // Record writes and replay reads
@@ -59,7 +58,6 @@ module rg_rbuf (
 
   rg_sram_256x64 u_bank0 (
     .clk       (clk_core),
-    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .func_off  (bank_off[0]),
     .men       (rb_rd_bank[0] | rb_wr_bank[0]),
@@ -80,7 +78,6 @@ module rg_rbuf (
 
   rg_sram_256x64 u_bank1 (
     .clk       (clk_core),
-    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .func_off  (bank_off[1]),
     .men       (rb_rd_bank[1] | rb_wr_bank[1]),
@@ -101,7 +98,6 @@ module rg_rbuf (
 
   rg_sram_256x64 u_bank2 (
     .clk       (clk_core),
-    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .func_off  (bank_off[2]),
     .men       (rb_rd_bank[2] | rb_wr_bank[2]),
@@ -122,7 +118,6 @@ module rg_rbuf (
 
   rg_sram_256x64 u_bank3 (
     .clk       (clk_core),
-    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .func_off  (bank_off[3]),
     .men       (rb_rd_bank[3] | rb_wr_bank[3]),

@@ -9,7 +9,6 @@ module rg_seg
 (
   input  logic                          clk_core,
   input  logic                          rst_core_sync_n,
-  input  logic                          scan_en,
   input  logic                          scan_mode,
   input  logic                          run,
   input  logic                          mb_clear,
@@ -280,7 +279,6 @@ module rg_seg
 
   rg_sram_256x64 u_ctx0 (
     .clk       (clk_core),
-    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .func_off  (ctx_off),
     .men       (desc_write | fetch_issue),
@@ -301,7 +299,6 @@ module rg_seg
 
   rg_sram_256x64 u_ctx1 (
     .clk       (clk_core),
-    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .func_off  (ctx_off),
     .men       (desc_write | fetch_issue),
