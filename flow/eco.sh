@@ -13,6 +13,7 @@ max_rounds=${ECO_MAX_ROUNDS:-3}
 from=6_final
 best=""
 best_setup=""
+best_hold=""
 best_misses=""
 for round in $(seq 1 $max_rounds); do
     to=7_eco_$round
@@ -37,12 +38,16 @@ for round in $(seq 1 $max_rounds); do
         exit 1
     fi
 
-    # Better means more setup slack, or as much with fewer misses
+    # Better means hold met where the best round missed it, or hold alike
+    # and more setup slack, or as much with fewer misses
     if [ -z "$best" ] || awk -v a="$setup" -v b="$best_setup" -v m="$misses" -v n="$best_misses" \
-            'BEGIN { exit !(a > b + 0.005 || (a >= b - 0.005 && m < n)) }'; then
+            -v h="$hold" -v g="$best_hold" \
+            'BEGIN { met = (h >= 0); was = (g >= 0)
+                     exit !((met && !was) || (met == was && (a > b + 0.005 || (a >= b - 0.005 && m < n)))) }'; then
         improved=1
         best=$to
         best_setup=$setup
+        best_hold=$hold
         best_misses=$misses
     else
         improved=0
