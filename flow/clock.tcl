@@ -509,13 +509,41 @@ proc rise_arrival {pin_name corner} {
     return [sta::time_sta_ui [dict get $times $::core_clock $corner]]
 }
 
-# Mean arrival of each region's registers at slow
+# Registers below a clock gate, found through the buffers of its tree
+proc gated_registers {} {
+    set gated {}
+    foreach inst [$::block getInsts] {
+        if {![string match *gcp* [[$inst getMaster] getName]]} continue
+        set nets [list [[$inst findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets end]
+            set nets [lrange $nets 0 end-1]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set sink [$iterm getInst]
+                if {[string match sg13g2_buf_* [[$sink getMaster] getName]]} {
+                    lappend nets [[$sink findITerm X] getNet]
+                } else {
+                    dict set gated [$sink getName] 1
+                }
+            }
+        }
+    }
+    return $gated
+}
+
+# Mean arrival of each region's free registers at slow. Registers below a
+# clock gate come later by the gate and its tree: counted in, they made the
+# east mouth column's mean 0.8 ns later than its free registers, and the
+# other regions were lengthened to match it.
 proc region_arrivals {} {
     sta::worst_slack_cmd max
     set sums {}
     foreach pin [sta::all_registers -clock_pins] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {[[$inst getMaster] isBlock] || [string match *gcp* [[$inst getMaster] getName]]} continue
+        if {[dict exists $::gated_sinks [$inst getName]]} continue
         set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
         if {![dict exists $times $::core_clock slow]} continue
         lassign [$inst getLocation] x y
@@ -533,6 +561,7 @@ proc region_arrivals {} {
 # mean arrival is within 40 ps of the latest region's first arrival. The
 # delay of one stage is measured on the trunk itself.
 set balance_tolerance 0.04
+set gated_sinks [gated_registers]
 set means [region_arrivals]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 dict for {region mean} $means {
@@ -542,6 +571,7 @@ for {set round 0} {$round < 6} {incr round} {
     set changed 0
     dict for {region entry} $trunks {
         lassign $entry index count points driver
+        if {![dict exists $means $region]} continue
         set error [expr {[dict get $means $region] - $latest}]
         if {abs($error) < $balance_tolerance} continue
         set tap [lindex [dict get $regions $region] 0]
@@ -560,6 +590,7 @@ for {set round 0} {$round < 6} {incr round} {
 }
 set means [region_arrivals]
 dict for {region entry} $trunks {
+    if {![dict exists $means $region]} continue
     puts [format "clock trunk %-11s %2d buffers, region mean arrival %.3f ns at slow" $region [lindex $entry 1] \
         [dict get $means $region]]
 }
