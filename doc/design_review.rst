@@ -165,7 +165,8 @@ requirements, the plan and the interface specification.
        edge of a reset on. ``rst_fab_n`` must be low for at least three
        ``clk_fab`` edges.
      - gate-level runs from flops at 1 and at random (``signoff`` gatesim);
-       bench ``fabric_reset`` for transfers taken in the reset's last cycles
+       bench ``fabric_reset`` (a write taken at the first edge after a release
+       and cut by a new reset)
    * - P1
      - A replay accepted while the PDU's live chunk is still in flight waits
        260 cycles for the chunk end, by which the last byte has gone out: the

@@ -1,0 +1,156 @@
+Fabric reset fault, read-data clock gates and the northern clock regions (runs C10 and R8)
+=========================================================================================
+
+Run R7 left an RTL fault found by the gate-level runs and four classes of
+timing miss. These runs fix the fault first and then take the next step on
+the clock tree and the ECO. Both start from synthesis, at 8 threads.
+
+RTL fault: the held address phase
+---------------------------------
+
+In every gate-level run of R7 that starts its flops at 1 or at random,
+``ahb_hreadyout`` stayed low through the first fabric reset. The AHB
+slave's ``early_valid`` has no reset, holds while ``ahb_hready`` is low, and
+on a bus with this one slave its own wait state is ``ahb_hready``, so a
+power-up 1 held itself through the reset and was then served as a transfer
+of unknown address. A real held phase is served at most two edges after it
+was taken, so ``early_waited`` now drops one that has already waited an
+edge in reset, and a power-up value is gone from the second edge of any
+reset. The rule is in ``doc/interface.rst`` (``rst_fab_n`` low for at least
+three ``clk_fab`` edges) and in row S7 of ``doc/design_review.rst``. The
+``fabric_reset`` bench run gained a write taken at the first edge after a
+release and cut by a new reset. That is the RTL way into the same state (a
+held phase in a long reset), and on the old ``rg_regs_fab`` it fails:
+
+.. code-block:: text
+
+   test=fabric_reset  FAIL  BENCH FAIL: 84581300, core cycle 11278: ahb_hreadyout low during the fabric reset
+
+With Verilator's flops started at 1 (``--x-initial unique``,
+``+verilator+rand+reset+1``, assertions off), the ``fabric_reset``,
+``registers`` and ``core_reset`` runs pass on the new RTL. The sign-off
+command's gate-level check (``signoff run --only gatesim``, with flops
+started in several states, among them all ones and two random seeds) then
+passed all 12 runs on the synthesized netlist of the new RTL. Its 12 runs on
+the routed netlist failed as before, because that netlist was still R7's.
+
+C10: read-data registers behind a clock gate
+--------------------------------------------
+
+R7's worst path was ``A_DOUT[50]`` of ``u_ctx0`` through the two gates of the
+read-data register's hold mux. C10 (commit fbf942e) loaded the 256x64
+wrapper's read-data register through a clock gate instead, so that the
+register takes ``A_DOUT`` directly and is the cell held at the pin. The
+flow also applies the Liberty fanout limit of 8 in repair
+(``set_max_fanout``), which ``repair_design`` had not applied unaided in R7.
+
+.. code-block:: text
+
+   5_groute_before_repair, slow corner: setup WNS -3.042 ns, hold WNS -1.749 ns
+   5_groute_before_repair, fast corner: hold WNS -1.585 ns
+   Total          1588773        669458           42.14%             6 /  2 / 275
+   Error: route_global.tcl, 59 global route overflows after repair
+
+The stage stopped with 275 overflowing gcells after repair, at both ends of
+the task context channel. The cells in that channel (159 to 943 um, 1,068 to
+1,168 um) after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cell area in the channel (um2)
+     - Flops
+     - Clock buffers
+     - Other cells
+   * - R7
+     - 3,919
+     - 9
+     - 31
+     - 252
+   * - C10
+     - 12,314
+     - 128
+     - 92
+     - 81
+
+The 128 read-data registers brought their scan chain, scan enable and
+gated clock trees into the channel, as the two-deep hold mux did in C7. The
+wrapper keeps R7's hold mux.
+
+Hold after global route, in C10 as in R7, came from the clock tree. The
+north region's sinks sit both below the north macro row and in the gap
+column between the two macro pairs above it, so the tree builder's H-tree
+spanned (553, 913) to (1003, 1283) um, over ``u_ctx1``. Its root buffer and
+the tap ended up in the channel at (773, 1100) um, not at the tap's chosen
+site below the macro (876, 936), and the trunk's last net routed round the
+macro:
+
+.. code-block:: text
+
+   clock_trunk_0_17/X (sg13g2_buf_8)      0.425 pF             0.070 ns
+   clock_tap_north/X (sg13g2_buf_16)                           1.022 ns  (fast)
+   clkbuf_2_0_0_clock_tap_north_net/X     0.383 pF             0.078 ns
+   clkbuf_5_2_0_clock_tap_north_net/X                          0.775 ns
+   ck_ref[21]$_DFFE_PP_/CLK                                    3.162 ns  (fast, mean 1.42)
+
+The sinks beside the north macros (the west and east mouth columns and the
+gap) now form regions of their own, each tapped just below the macro row,
+so no H-tree spans a macro. R7's database shows the same tap in the channel
+at (788, 1100) um.
+
+R8: the northern regions split, and the balance on free registers
+-----------------------------------------------------------------
+
+R8 runs from commit 818ba42: R7's wrapper, the ``early_waited`` fix, the
+fanout limit, and the clock tree with the northern regions split. A first
+tree with the split (commit d9f0846) balanced the trunks on each region's
+mean arrival, gated registers included. In the east mouth column the gated
+``u_conn`` registers come about 1 ns after the free ones, so that region read
+3.16 ns, every other trunk was lengthened to match, and the column's own
+free registers stood 0.78 ns before the port registers' mean
+(``mb_bank_bm[59]``). The balance now reads free registers only, and that
+run was stopped after its tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Region means after the balance (ns, slow)
+     - Setup after the tree (ns)
+     - Worst port register after the tree (ns, slow)
+     - Global route before repair: setup / hold slow / hold fast (ns)
+     - After repair: setup / hold slow / hold fast (ns)
+     - Overflow before / after repair
+   * - R7
+     - not kept
+     - -0.293
+     - +0.424 (``u_conn.crc[310]``)
+     - -2.886 / not kept / -0.921
+     - -1.785 / not kept / -0.179
+     - 0 / 0
+   * - C10
+     - 3.14 to 3.19
+     - -0.338
+     - +0.448 (``u_conn.crc[211]``)
+     - -3.042 / -1.749 / -1.585
+     - -0.487 / -0.987 (hold repair gave up) / not reached
+     - 170 / 275
+   * - R8
+     - 2.52 to 2.59
+     - -0.445
+     - +0.800 (``u_conn.crc[137]``)
+     - -1.910 / -0.285 / -0.250
+     - -1.705 / -0.075 / -0.143
+     - 0 / 0
+
+With the split, hold after global route is within 0.3 ns before repair, and
+the whole stage took 30 minutes (70 in C10, most of it hold repair). The
+insertion delay fell by 0.6 ns, since no trunk is lengthened to a gated
+mean any more. The price is that the gated registers now stand out: the
+``u_conn`` datapath registers come 0.8 ns after the mean at slow, against
+the port skew bar of 0.5.
+
+The worst path after the stage is the task context read path again: the
+``nand2_1`` at ``A_DOUT[56]`` drives 0.313 pF with a 2.93 ns slew to the
+register. The ECO's first pass puts a ``buf_8`` beside such drivers.
