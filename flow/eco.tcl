@@ -108,6 +108,12 @@ puts "eco: [dict size $skew_needs] registers miss setup, $skewed of them clocked
 # buf_8, any other driver gets a buf_8 beside it, and this round's repair
 # uses no buffer smaller than buf_4.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+
+# Delay cells are for hold alone. In the first round of run R8 the fanout
+# repair took a dlygate4sd3_1 as a buffer for eight loads of the memory test
+# enable (2.35 ns slew, setup -1.26 ns).
+set delay_cells [get_lib_cells {*/sg13g2_dlygate*}]
+set_dont_use $delay_cells
 set violators $build_dir/reports/${eco_to}_before.electrical.txt
 report_check_types -max_slew -max_capacitance -violators > $violators
 set weak_nets [dict create]
@@ -159,6 +165,7 @@ puts "eco: [dict size $weak_nets] nets over their slew or capacitance limit, $re
 # global-route repair apply here too.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -setup_margin 0.05 -repair_tns 100
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -154,3 +154,58 @@ the port skew bar of 0.5.
 The worst path after the stage is the task context read path again: the
 ``nand2_1`` at ``A_DOUT[56]`` drives 0.313 pF with a 2.93 ns slew to the
 register. The ECO's first pass puts a ``buf_8`` beside such drivers.
+
+Routing and the ECO (run R8)
+----------------------------
+
+Detailed routing ended with no violation in about 45 minutes, and the
+flow's antenna pass took 50 nets to 3. Each ECO round now starts with
+useful skew: a register that misses setup gets one or two ``buf_4`` at its
+clock pin where the paths it launches and the hold at its inputs leave room,
+and a port register stays within 0.3 ns of the mean. On R7's database, with
+no reroute, that took the worst slack from -0.429 to -0.262 ns.
+
+A second version of the round, with a clock step written against R7's
+database (a ``buf_8`` among the sinks of a leaf net that routes round a
+macro, and ``buf_16`` drivers below the clock gate of a late port
+register), ran beside the first round from the same database. On R7 alone
+it had cleared the clock slew (314 to 118 ps at typical) and the port skew
+(1.080 to 0.433 ns at slow), but left hold misses, and so it did here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup WNS / TNS, slow (ns)
+     - Hold WNS slow / fast (ns)
+     - Slew and capacitance misses
+   * - routed (``6_final``)
+     - -2.533 / -138.8
+     - -0.141 / -0.040
+     - not counted
+   * - round 1 (``7_eco_1``)
+     - -1.258 / -29.7
+     - +0.103 / +0.016
+     - 11
+   * - round 1 with the clock step (``7_eco_c1``)
+     - -1.294
+     - -0.290 (worst corner)
+     - 18
+   * - round 2 (``7_eco_2``, final)
+     - -0.834 / -51.7
+     - +0.094 / +0.021
+     - 1
+
+Round 1 used 213 useful-skew registers and 92 strong drivers. Its worst
+path was the memory test enable: the fanout repair (the flow now applies
+the fanout limit of 8) took a ``dlygate4sd3_1`` as the buffer for eight
+loads, 2.35 ns of slew. The round now bars the delay cells from every repair
+but hold, and round 2 ran with that change (so a clean ``make`` runs both
+rounds with it, and its first round will differ from R8's). The clock step
+is not in the flow.
+
+What is left after round 2 is the logic from ``tcp_tready``: 20 levels to
+``u_rtx.release_pending`` and to ``u_frm.sent_lanes``, after a 3.4 ns input
+budget (-0.834 ns). The registers there already carry three useful-skew
+buffers, and the reference register of the port budget (the register
+nearest the mean arrival) is one of them.
