@@ -209,3 +209,51 @@ What is left after round 2 is the logic from ``tcp_tready``: 20 levels to
 budget (-0.834 ns). The registers there already carry three useful-skew
 buffers, and the reference register of the port budget (the register
 nearest the mean arrival) is one of them.
+
+Sign-off (run R8)
+-----------------
+
+``signoff run --record`` ran on R8's final database (36 minutes), and the
+views were built beside it with their checks:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ragwort_dis (not signed off): 25 passed; failed: gatesim;
+   open: slack, clocks, electrical
+
+   fail setup/func/slow_1p08V_125C: -0.61957 ns, tcp_tready to
+        u_rtx.release_pending[22]$_DFFE_PN0P_/D; 104 of 15346 endpoints miss
+   fail port_skew/func/slow_1p08V_125C/clk_core: 1.1726 ns (at most 0.5),
+        u_conn.crc[137]$_DFF_P_/CLK at 4.022, mean 2.85
+   fail slew/func/typ_1p20V_25C: 286.94 ps (at most 150),
+        u_conn.g_entry[5].guard_q[6]$_DFF_P_/CLK; 48 of 6810 pins over
+   fail fanout/func/slow_1p08V_125C: 4 pins over; channel_buffer_221/X 32
+
+The gate-level check passed all 24 runs. It is listed as failed only because
+its pending row had nothing left to cover, and the row is removed. Hold is
+met at every corner (+0.034 ns at fast), DRC and LVS are clean, IR drop is
+0.157% (1.9 mV) at 59.0 mW, and the bench, coverage (98.9% of lines, 98.4% of
+branches) and mutants (28 of 30, survivors 27 and 30 as before) passed. The
+standalone SDC of each corner gives the flow's slack in OpenSTA within 5 ps
+(slow -0.6195 ns, fast hold +0.0336 ns), and the LEF keeps Metal1 to Metal3
+out of the keep-out.
+
+Sign-off reads -0.620 ns where the flow's extraction read -0.834, on the
+same ``tcp_tready`` paths.
+
+What is left, and the next step for each:
+
+- ``tcp_tready`` logic (-0.620 ns): the output handshake feeds 20 levels to
+  the slot table and to the framer's per-connection counts. That needs a
+  change in the RTL, such as registering the TCP engine's ready behind a
+  skid stage, with the replay latency held at 5 cycles.
+- ``u_conn`` gated trees (port skew 1.17 ns, clock slew 287 ps): their
+  clock gates stand in bank 0's channel, and their leaves route round
+  bank 1. Hanging each gate on an earlier tree net took the worst port
+  register after the tree from +0.800 to +0.660 ns on R8's placement (branch
+  ``gate-early``, not in R8); the ECO clock step cleared both misses on R7
+  but left hold misses. A gate per side of the macro, or the gated registers
+  kept out of the channel, is the structural fix.
+- Fanout: the channel mouth buffers are held through repair, so the fanout
+  limit never reaches them. They should be split by eight loads when they
+  are placed.

@@ -182,6 +182,26 @@ macros (608,572 um2) included.
      - 0 (router), clean (kit's deck)
      - 1,471,898 (60%)
      - ``closure-4.rst``
+   * - C10
+     - fbf942e (read-data registers behind a clock gate)
+     - global route
+     - -0.487 after global-route repair
+     - -39.6
+     - -0.987 at slow (hold repair gave up)
+     - 170 before repair, 275 after
+     - not run
+     - not measured
+     - ``closure-5.rst``
+   * - R8
+     - 818ba42, ECO d3e6827 (two rounds, the first without the delay-cell bar)
+     - sign-off
+     - -0.620 (sign-off)
+     - -30.3
+     - met, worst +0.034 at fast
+     - 0
+     - 0 (router), clean (kit's deck)
+     - 1,462,102 (60%)
+     - ``closure-5.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.

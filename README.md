@@ -9,7 +9,7 @@ so a retransmission re-fetches only payload from the host. The block is one
 flat level, `ragwort_dis`, in IHP SG13G2 at 133 MHz, with seven SRAM macros
 and about 30,000 logic cells (44,000 with scan, ties and repair).
 
-![Routed design, run R7](runs/route-4.png)
+![Routed design, run R8](runs/route-5.png)
 
 The specification is `doc/interface.rst` (ports, registers, behaviour) and
 `doc/plan.rst` (structure, budgets, floorplan, clocking). Integration notes,
@@ -20,34 +20,29 @@ described in `doc/models.rst`. Run records are in `runs/`.
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made. The
-last full sign-off is run R7 (flow commit 821ced9, ECO commit 38df80f, one
-ECO round), the first routed layout of the current RTL, made with `make
-signoff`. It passed lock, design, size, placement, structure, equivalence,
-crossings, grid, parasitics, corners, routing, LVS, bench, RTL, coverage,
-power, IR drop, mutants, macros, constraints, exceptions and SDC. Open, each
-a row of `signoff/pending`: setup at slow (-0.429 ns, 141 endpoints, the task
-context read path and the logic behind `tcp_tready`), port skew (1.08 ns on
-one `u_conn` register behind a clock gate), clock slew at typical (314 ps on
-35 pins), slew, capacitance and fanout on a few memory test and mouth buffer
-nets, and the gate-level simulation, which found an RTL fault: the AHB
-slave's `early_valid` has no reset and can lock `ahb_hreadyout` low through
-a fabric reset after power-up. Hold is met at every corner. Two rows of the
-previous list (antenna, scan port buffers) passed and were removed. The
-experiments and R7 are in `runs/closure-4.rst`, the table in `runs/runs.rst`.
+last full sign-off is run R8 (flow commit 818ba42, ECO commit d3e6827, two
+ECO rounds), recorded in `runs/closure-5.rst` and `runs/runs.rst`. It passed
+25 checks, among them the gate-level runs (24 of 24, after the fabric reset
+fix of row S7 in `doc/design_review.rst`), hold at every corner, DRC, LVS and
+IR drop. Open, each a row of `signoff/pending`: setup at slow (-0.620 ns,
+104 endpoints, all behind `tcp_tready`), port skew (1.17 ns on one `u_conn`
+register behind a clock gate), clock slew at typical (287 ps on 48 pins of
+the `u_conn` gated trees), one slew and one capacitance pin, and the fanout
+of two channel mouth buffers.
 
 | Target | Measured | Where |
 |---|---|---|
-| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS -0.429 ns, TNS -30.7 ns, 141 of 15,344 endpoints | run R7 sign-off |
-| Hold at slow and fast, 50 ps uncertainty | met at every corner and mode | run R7 sign-off |
-| Fabric clock 50 MHz, asynchronous | met | run R7 sign-off |
-| Scan shift at 25 MHz on both clocks, full scan, clock gating | shift mode met at every corner; 8 chains (six of 956 and one of 953 flops on the core clock, 120 on the fabric clock) shift correctly in a gate-level simulation of the placed netlist; clock gates take `scan_en` as test enable | run R7 sign-off, `make scan-sim` |
+| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS -0.620 ns, TNS -30.3 ns, 104 of 15,346 endpoints | run R8 sign-off |
+| Hold at slow and fast, 50 ps uncertainty | met at every corner and mode, worst +0.034 ns at fast | run R8 sign-off |
+| Fabric clock 50 MHz, asynchronous | met | run R8 sign-off |
+| Scan shift at 25 MHz on both clocks, full scan, clock gating | shift mode met at every corner; 8 chains (six of 956 and one of 953 flops on the core clock, 120 on the fabric clock) shift correctly in a gate-level simulation of the placed netlist; clock gates take `scan_en` as test enable | run R8 sign-off, `make scan-sim` |
 | No unknown control output after reset | none in a four-state Icarus simulation, idle and enabled | `make xcheck`, CI |
-| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC (`signoff --early`); port register skew 1.080 ns at slow against 0.5, on one `u_conn` register behind a clock gate | CI, run R7 sign-off |
-| 3:2 outline from 52% utilization | frozen at 1,968 x 1,312 um (2,582,016 um2) from 660,102 um2 of cells; the RTL since grew to 688,657 um2 at the floorplan (52.9% of the core); 60% after routing | `doc/plan.rst`, run R7 |
+| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC (`signoff --early`); port register skew 1.173 ns at slow against 0.5, on one `u_conn` register behind a clock gate | CI, run R8 sign-off |
+| 3:2 outline from 52% utilization | frozen at 1,968 x 1,312 um (2,582,016 um2) from 660,102 um2 of cells; the RTL since grew to 688,657 um2 at the floorplan (52.9% of the core); 60% after routing | `doc/plan.rst`, run R8 |
 | Monitor keep-out, a tenth of the outline at 40% of the width | 508.1 um square at (787.2, 656.0) um; no row, cell or Metal1 to Metal3 shape or wire inside | floorplan check, CI and routed |
 | Signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, supply pins on TopMetal1 | floorplan check on the routed database |
-| Static IR drop within 3% per rail | 0.18% (2.2 mV) on VDD and 0.17% on VSS at 58.8 mW of workload power, fed at the chip grid's expected TopMetal2 crossings | run R7 sign-off |
-| DRC and LVS with the kit's decks | clean (density not checked by the command) | run R7 sign-off |
+| Static IR drop within 3% per rail | 0.157% (1.9 mV) at 59.0 mW of workload power, fed at the chip grid's expected TopMetal2 crossings | run R8 sign-off |
+| DRC and LVS with the kit's decks | clean (density not checked by the command) | run R8 sign-off |
 | No 512x64 instance | none in the synthesized and routed netlists, the DEF or the GDS | 512x64 check, CI and routed |
 | One 8 KB PDU every 1,060 cycles | 1,055 cycles over 48 PDUs, one of them with two marker words | bench `workload` |
 | Replay latency at most 5 cycles | 5 cycles, also with a marker at BHS byte 0 and 4; 6 with a record write waiting for the same bank, as specified; partial replays checked word for word (196 in `rtx_stress`) | bench `replay_latency`, `rtx_stress`, `suspend` |
@@ -87,19 +82,15 @@ shown failing on a bad case.
 
 ## Open items
 
-- Every row of `signoff/pending`, all from run R7. First, the AHB slave's
-  `early_valid` needs a known value after power-up that still keeps an
-  address phase taken during reset while its own wait states hold
-  `ahb_hready` low. That changes the RTL and needs a new run. Then the
-  remaining setup paths: hold the task context read-data registers at their
-  pins without crowding the channel (two gates deep overflowed global route
-  in runs C6b and C7), and shorten the logic after `tcp_tready`; balance the
-  `u_conn` gated trees; split the mouth buffers that drive 32 pins; run the
-  ECO for more than one round (R7 used one, for time).
-- The ECO script, `flow/eco.sh`, ran its rounds end to end only on the
-  experiment C8; R7's database is its first round, copied as the script
-  does (as `ECO_MAX_ROUNDS=1` gives).
-- The hand-off views were built from R7's database by `make signoff`, and
+- Every row of `signoff/pending`, all from run R8. The next steps are in
+  `runs/closure-5.rst`: the `tcp_tready` logic needs an RTL change (its
+  registers already carry useful-skew buffers), the `u_conn` clock gates
+  need a structure that keeps their trees out of bank 0's channel (hanging
+  the gates on earlier tree nets helped at the tree, branch `gate-early`,
+  not yet routed), and the mouth buffers need splitting by eight loads.
+- R8's first ECO round ran without the bar on delay cells that its second
+  round had, so a clean `make signoff` will not repeat R8 exactly.
+- The hand-off views were built from R8's database by `make signoff`, and
   each passed its check (the standalone SDC of each corner gives the
   sign-off's slack in OpenSTA within 5 ps, and the LEF keeps Metal1 to
   Metal3 out of the keep-out). As the block is not signed off, they are the
