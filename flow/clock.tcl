@@ -265,6 +265,61 @@ set gates {}
 foreach inst [$block getInsts] {
     if {[string match *gcp* [[$inst getMaster] getName]]} { lappend gates [$inst getName] }
 }
+
+# Clock gates split at a macro's lower edge
+# A connection's datapath gate drives registers below bank 1 and up the east
+# strip beside banks 1 and 0. With one gate, the tree builder stood the
+# gated tree's buffers in bank 0's channel, and their leaf nets reached the
+# registers below bank 1 round the macro (run R8: 287 ps of clock slew at
+# typical). Where a gate has registers under a macro's span below its lower
+# edge and others beside or above the macro, a second gate with the same
+# clock, enable and test enable takes the registers above that edge.
+set split_minimum 8
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box yMin] [$box xMin] [$box xMax] [$box yMax]]
+}
+set macro_boxes [lsort -integer -index 0 $macro_boxes]
+set split_count 0
+foreach name [lsort $gates] {
+    set inst [$block findInst $name]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+    foreach box $macro_boxes {
+        lassign $box edge_y macro_x0 macro_x1 macro_y1
+        set under 0
+        set upper {}
+        foreach iterm $sinks {
+            lassign [[$iterm getInst] getLocation] x y
+            if {$y < $edge_y && $x >= $macro_x0 && $x <= $macro_x1} { incr under }
+            if {$y >= $edge_y} { lappend upper $iterm }
+        }
+        if {$under < $split_minimum || [llength $upper] < $split_minimum} continue
+        set copy_name ${name}_upper
+        set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block ${copy_name}_net]
+        $copy_net setSigType [$gated_net getSigType]
+        [$copy findITerm GCLK] connect $copy_net
+        foreach iterm $upper {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+        lappend gates $copy_name
+        incr split_count
+        puts [format "clock gate %s split at y = %.1f um: %d registers below, %d above" $name \
+            [expr {$edge_y / double($dbu)}] [expr {[llength $sinks] - [llength $upper]}] [llength $upper]]
+        break
+    }
+}
+puts "clock gates: $split_count split at a macro's lower edge"
 set gate_moves {}
 foreach name [lsort $gates] {
     set inst [$block findInst $name]
