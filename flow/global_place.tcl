@@ -53,26 +53,14 @@ foreach macro [$block getInsts] {
                 hold_at $gate $pin_x $second
                 continue
             }
-            # The read-data path may hold a second gate before its register
-            # (the hold mux), which stands beside the first. In run R10 that
-            # gate and its register were left to the placer, and the first
-            # gate drove 0.25 pF to them (-0.793 ns after global route).
-            set stage $gate
-            for {set depth 0} {$depth < 2 && $stage ne ""} {incr depth} {
-                hold_at $stage $pin_x $first
-                set following ""
-                foreach output [$stage getITerms] {
-                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-                    foreach next [[$output getNet] getITerms] {
-                        if {![$next isInputSignal]} continue
-                        if {[clocked [$next getInst]]} {
-                            hold_at [$next getInst] $pin_x $second
-                        } elseif {[llength [[$output getNet] getITerms]] == 2} {
-                            set following [$next getInst]
-                        }
+            hold_at $gate $pin_x $first
+            foreach output [$gate getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach next [[$output getNet] getITerms] {
+                    if {[$next isInputSignal] && [clocked [$next getInst]]} {
+                        hold_at [$next getInst] $pin_x $second
                     }
                 }
-                set stage $following
             }
         }
     }
