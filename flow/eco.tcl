@@ -160,6 +160,59 @@ dict for {name net} $weak_nets {
     }
 }
 puts "eco: [dict size $weak_nets] nets over their slew or capacitance limit, $resized drivers made buf_8, $inserted buf_8 inserted, $failed not buffered"
+
+# Long nets on failing paths
+# After two rounds of run R13 the worst paths still ran from a macro pin
+# through a small gate that drives a long net out of its channel
+# (A_DOUT[47] of u_ctx0 into a nand2_2 with 0.34 pF, then an o21ai_1 with
+# 0.10 pF, -0.672 ns), within the slew and capacitance limits, and the
+# setup repair left them. On every failing path, each driver of more than
+# 60 fF that is not a large buffer gets the same treatment as a weak driver.
+set long_load 0.06
+set long_nets [dict create]
+foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0 -corner slow] {
+    foreach pin [[$end path] pins] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell]} continue
+        if {![$pin is_driver]} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock]} break
+        set net [$pin net]
+        if {$net eq "NULL"} continue
+        set load [sta::capacitance_sta_ui [$net capacitance [sta::find_scene slow] max]]
+        set db_net [sta::sta_to_db_net $net]
+        if {$load > $long_load && ![dict exists $weak_nets [$db_net getName]]} {
+            dict set long_nets [$db_net getName] [list $db_net $load]
+        }
+        if {[[$inst getMaster] findMTerm CLK] ne "NULL"} break
+    }
+}
+set resized 0
+set inserted 0
+set failed 0
+dict for {name entry} $long_nets {
+    lassign $entry net load
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
+        $driver swapMaster $buffer_8
+        incr resized
+    } elseif {![regexp {^sg13g2_buf_} $master]} {
+        lassign [$driver getLocation] x y
+        if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_drive -net_name eco_drive_net} message]} {
+            puts "eco: no buffer on $name: $message"
+            incr failed
+        } else {
+            incr inserted
+        }
+    }
+}
+puts "eco: [dict size $long_nets] nets over [expr {round($long_load * 1000)}] fF on failing paths, $resized drivers made buf_8, $inserted buf_8 inserted, $failed not buffered"
 # New buffers are timed on estimated wires until the next route, which came
 # out longer on the channel and memory test nets, so the margins of the
 # global-route repair apply here too.
