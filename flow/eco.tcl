@@ -104,9 +104,12 @@ puts "eco: [dict size $skew_needs] registers miss setup, $skewed of them clocked
 # router took round the keep-out or a macro keeps its weak driver, and its
 # own repeaters came out as buf_1: after the first round of run R7, 86 nets
 # missed their slew or capacitance limit on extracted wires, most of them
-# driven by such repeaters. A buffer driving one of those nets becomes a
-# buf_8, any other driver gets a buf_8 beside it, and this round's repair
-# uses no buffer smaller than buf_4.
+# driven by such repeaters. Each such driver gets a buf_8 beside it, and
+# this round's repair uses no buffer smaller than buf_4. A driver is not
+# made larger in place, because its larger input then loads the net before
+# it: in run R13 a buf_2 driving 1.2 mm into a buffer made buf_8 went over
+# its own limit in the next round. Where the driver is already a buf_8 or
+# larger, the new buf_8 stands at the middle of the net's loads.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 
 # Delay cells are for hold alone. In the first round of run R8 the fanout
@@ -135,31 +138,38 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 set buffer_8 [[ord::get_db] findMaster sg13g2_buf_8]
-set resized 0
 set inserted 0
 set failed 0
 dict for {name net} $weak_nets {
     set driver ""
+    set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || [[$driver getMaster] isBlock]} continue
-    set master [[$driver getMaster] getName]
-    if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
-        $driver swapMaster $buffer_8
-        incr resized
-    } elseif {![regexp {^sg13g2_buf_} $master]} {
-        lassign [$driver getLocation] x y
-        if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name eco_drive -net_name eco_drive_net} message]} {
-            puts "eco: no buffer on $name: $message"
-            incr failed
-        } else {
-            incr inserted
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found load_x load_y
+            lappend loads [list $load_x $load_y]
         }
     }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || ![llength $loads]} continue
+    lassign [$driver getLocation] x y
+    if {[regexp {^sg13g2_buf_(8|16)$} [[$driver getMaster] getName]]} {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    }
+    if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_drive -net_name eco_drive_net} message]} {
+        puts "eco: no buffer on $name: $message"
+        incr failed
+    } else {
+        incr inserted
+    }
 }
-puts "eco: [dict size $weak_nets] nets over their slew or capacitance limit, $resized drivers made buf_8, $inserted buf_8 inserted, $failed not buffered"
+puts "eco: [dict size $weak_nets] nets over their slew or capacitance limit, $inserted buf_8 inserted, $failed not buffered"
 
 # Long nets on failing paths
 # After two rounds of run R13 the worst paths still ran from a macro pin
@@ -167,7 +177,8 @@ puts "eco: [dict size $weak_nets] nets over their slew or capacitance limit, $re
 # (A_DOUT[47] of u_ctx0 into a nand2_2 with 0.34 pF, then an o21ai_1 with
 # 0.10 pF, -0.672 ns), within the slew and capacitance limits, and the
 # setup repair left them. On every failing path, each driver of more than
-# 60 fF that is not a large buffer gets the same treatment as a weak driver.
+# 60 fF becomes a buf_8 if it is a smaller buffer, and any other gets a
+# buf_8 beside it. Making the buffer larger adds no stage to the path.
 set long_load 0.06
 set long_nets [dict create]
 foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0 -corner slow] {
