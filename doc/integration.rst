@@ -274,13 +274,11 @@ take the core clock about 0.5 ns ahead of the registers at slow, inside the
 block.
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pin. In run R8's sign-off the core clock's mean arrival
-at the port registers was 2.850 ns at slow, 1.776 ns at typical and 1.191 ns
-at fast, and one port register reached the clock 1.173 ns later than that at
-slow (``u_conn.crc[137]``, the last flop of a scan chain, behind a clock
-gate, against a limit of 0.5 ns). Scan chains now end on a flop of the
-ungated clock, which a later run must confirm. The chip must launch and capture the block's ports against this
-arrival, which the timing models give as the clock tree arcs of each clock
+not from the clock pin. In run R15's sign-off the core clock's mean arrival
+at its 1,281 port registers was 2.765 ns at slow, 1.726 ns at typical and
+1.163 ns at fast, and no port register was more than 0.274 ns from it at
+slow (``hs_data[10]``, early), against a limit of 0.5 ns. The chip must
+launch and capture the block's ports against this arrival, which the timing models give as the clock tree arcs of each clock
 pin. The SDC of each corner names its reference register and gives its late
 and early arrival in the header. Those arrivals include the
 ``sg13g2_buf_4`` that the SDC sets as the driver of every input, the clock

@@ -222,6 +222,56 @@ macros (608,572 um2) included.
      - 0 (router)
      - not measured
      - ``closure-6.rst``
+   * - R11
+     - abad686 (second gate and register of each read-data path held at the pin, read strobes held)
+     - global route, stopped for overflow
+     - -3.049 before repair
+     - -280.3
+     - -1.129 at slow before repair
+     - 3,528
+     - not run
+     - not measured
+     - ``closure-7.rst``
+   * - R12
+     - 5d08240 (R11 with the clock gates split at bank 1)
+     - global route, stopped for overflow
+     - -3.302 before repair
+     - -295.5
+     - -0.095 at fast before repair
+     - 3,112
+     - not run
+     - not measured
+     - ``closure-7.rst``
+   * - R13
+     - d2244ca (hold mux back to the placer, split clock gates)
+     - sign-off
+     - -0.632 (sign-off, ECO round 3)
+     - -1.6
+     - met, worst +0.032 at fast
+     - 0
+     - 0 (router), clean (kit's deck)
+     - 1,468,659 (60%)
+     - ``closure-7.rst``
+   * - R14
+     - 7fc63f2 (R13 with the long-net step in the ECO)
+     - sign-off
+     - -0.003 (sign-off, ECO round 3)
+     - -0.003
+     - met, worst +0.032 at fast
+     - 0
+     - 0 (router), clean (kit's deck)
+     - 1,472,134 (60%)
+     - ``closure-7.rst``
+   * - R15
+     - 7078b29 (R14's databases to detailed routing, the ECO with buf_8 beside weak drivers)
+     - sign-off
+     - -0.053 (sign-off, ECO round 3)
+     - -0.053
+     - met, worst +0.032 at fast
+     - 0
+     - 0 (router), clean (kit's deck)
+     - 1,472,535 (60%)
+     - ``closure-7.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.
