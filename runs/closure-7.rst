@@ -261,9 +261,12 @@ one endpoint under setup:
 The path runs through the slot table logic into the enable of a record
 clock gate, whose clock pin sees the edge at 1.89 ns, about 0.9 ns before
 the mean register (2.76 ns at slow in R14). Its
-last stage drives 54 fF, just under the long-net step's 60 fF. Setup is the
-one row of ``signoff/pending``, with R14's -0.003 ns at the same class of
-endpoint as its best figure.
+last stage drives 54 fF, just under the long-net step's 60 fF. R15's
+sign-off started with an empty ``signoff/pending`` and ended
+``SIGNOFF FAIL ... 28 passed; failed: slack``. Setup is now the one row of
+the list, with R14's -0.003 ns at the same class of endpoint as its best
+figure, and ``signoff run --only slack`` on R15's build then gives
+``OPEN  slack  38 of 39 items passed``.
 
 What is next
 ------------

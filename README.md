@@ -23,7 +23,9 @@ The design is **not signed off**, and release 1.0 has not been made. The
 last full sign-off is run R15 (commit 7078b29, three ECO rounds), recorded
 in `runs/closure-7.rst` and `runs/runs.rst`, and the table below quotes it.
 It misses setup at slow by 0.053 ns at one endpoint, the enable of a record
-clock gate in `u_rtx`, which is the one row of `signoff/pending`. Every
+clock gate in `u_rtx`, which is the one row of `signoff/pending`. The run
+started with an empty pending list and so ended SIGNOFF FAIL; with that row,
+`signoff run --only slack` on the same build gives OPEN. Every
 other check passed or had nothing to judge, among them hold at every corner,
 port skew and clock slew, slew, capacitance and fanout, the gate-level runs,
 equivalence, DRC, LVS and IR drop. Run R14 (commit 7fc63f2, from a clean
