@@ -22,6 +22,20 @@ set_global_routing_layer_adjustment Metal5 0.15
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/$eco_from.$corner.spef
 }
+
+# Setup is judged and repaired with scan_en and scan_mode at 0, as in
+# functional operation, because shift runs at 40 ns. With them free, the
+# scan enable paths to the SCE pins (-0.22 ns in run R15) set the round's
+# figure and drew the repair, while a functional miss of -0.05 ns stayed.
+# Hold is repaired with them free, so that shift paths keep their repair.
+set scan_controls [get_ports {scan_en scan_mode}]
+proc functional_view {} { set_case_analysis 0 $::scan_controls }
+proc shift_free_view {} { unset_case_analysis $::scan_controls }
+set hold_before [dict create]
+foreach pin [all_registers -data_pins] {
+    dict set hold_before [get_full_name $pin] [get_property $pin slack_min]
+}
+functional_view
 report_corner_timing ${eco_to}_before
 
 # Cells as routed
@@ -74,8 +88,8 @@ dict for {inst entry} $skew_needs {
             set clock_pin $pin
         } elseif {$port eq "Q"} {
             set launch_room [expr {[get_property $pin slack_max] - 0.05}]
-        } elseif {[get_property $pin direction] eq "input"} {
-            set hold [get_property $pin slack_min]
+        } elseif {[dict exists $hold_before [get_full_name $pin]]} {
+            set hold [dict get $hold_before [get_full_name $pin]]
             if {$hold ne "INF"} { set hold_room [expr {min($hold_room, $hold - 0.05)}] }
         }
     }
@@ -118,7 +132,9 @@ set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 set delay_cells [get_lib_cells {*/sg13g2_dlygate*}]
 set_dont_use $delay_cells
 set violators $build_dir/reports/${eco_to}_before.electrical.txt
+shift_free_view
 report_check_types -max_slew -max_capacitance -violators > $violators
+functional_view
 set weak_nets [dict create]
 set handle [open $violators]
 while {[gets $handle line] >= 0} {
@@ -171,17 +187,22 @@ dict for {name net} $weak_nets {
 }
 puts "eco: [dict size $weak_nets] nets over their slew or capacitance limit, $inserted buf_8 inserted, $failed not buffered"
 
-# Long nets on failing paths
+# Long nets and slow edges on failing paths
 # After two rounds of run R13 the worst paths still ran from a macro pin
 # through a small gate that drives a long net out of its channel
 # (A_DOUT[47] of u_ctx0 into a nand2_2 with 0.34 pF, then an o21ai_1 with
 # 0.10 pF, -0.672 ns), within the slew and capacitance limits, and the
-# setup repair left them. On every failing path, each driver of more than
-# 60 fF becomes a buf_8 if it is a smaller buffer, and any other gets a
-# buf_8 beside it. Making the buffer larger adds no stage to the path.
+# setup repair left them. On every path within the repair's margin of
+# failing, each driver of more than 60 fF becomes a buf_8 if it is a
+# smaller buffer, and any other gets a buf_8 beside it. Making the buffer
+# larger adds no stage to the path. A driver with a slower edge than 0.4 ns
+# is treated alike, whatever its load: in run R15 the last miss ended in an
+# o21ai_1 with 54 fF and a 0.84 ns edge at a clock gate enable, which cost
+# 0.70 ns in the gate and 0.37 ns of setup time at the clock gate.
 set long_load 0.06
+set slow_edge 0.4
 set long_nets [dict create]
-foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0 -corner slow] {
+foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.05 -corner slow] {
     foreach pin [[$end path] pins] {
         set cell [get_cells -quiet -of_objects $pin]
         if {![llength $cell]} continue
@@ -192,7 +213,8 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_
         if {$net eq "NULL"} continue
         set load [sta::capacitance_sta_ui [$net capacitance [sta::find_scene slow] max]]
         set db_net [sta::sta_to_db_net $net]
-        if {$load > $long_load && ![dict exists $weak_nets [$db_net getName]]} {
+        set edge [get_property $pin slew_max]
+        if {($load > $long_load || $edge > $slow_edge) && ![dict exists $weak_nets [$db_net getName]]} {
             dict set long_nets [$db_net getName] [list $db_net $load]
         }
         if {[[$inst getMaster] findMTerm CLK] ne "NULL"} break
@@ -223,13 +245,14 @@ dict for {name entry} $long_nets {
         }
     }
 }
-puts "eco: [dict size $long_nets] nets over [expr {round($long_load * 1000)}] fF on failing paths, $resized drivers made buf_8, $inserted buf_8 inserted, $failed not buffered"
+puts "eco: [dict size $long_nets] nets over [expr {round($long_load * 1000)}] fF or $slow_edge ns on failing paths, $resized drivers made buf_8, $inserted buf_8 inserted, $failed not buffered"
 # New buffers are timed on estimated wires until the next route, which came
 # out longer on the channel and memory test nets, so the margins of the
 # global-route repair apply here too.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -setup_margin 0.05 -repair_tns 100
 unset_dont_use $delay_cells
+shift_free_view
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -333,11 +356,14 @@ write_def $build_dir/$eco_to.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/$eco_to.v
 
 read_extracted_parasitics $eco_to
+set hold_worst [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+functional_view
 report_corner_timing $eco_to
 tee -quiet -file $build_dir/reports/$eco_to.design.txt {report_design_area}
 
 # What is left for another round: setup and hold slack, and slew and
 # capacitance misses
+shift_free_view
 report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/$eco_to.electrical.txt
 set electrical 0
 set handle [open $build_dir/reports/$eco_to.electrical.txt]
@@ -346,5 +372,4 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 puts [format "%s: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $eco_to \
-    [sta::worst_slack -max -corner slow] [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}] \
-    $electrical]
+    [sta::worst_slack -max -corner slow] $hold_worst $electrical]
