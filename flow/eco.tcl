@@ -7,7 +7,22 @@ source flow/report.tcl
 set ::clock_tree_built 1
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
-open_stage $eco_from
+
+# Parasitics as extracted after the route. Extracting here would drop the
+# router's patches from the wires, and the router then reads them back as
+# hundreds of thousands of violations. They are read before the
+# constraints, as in sign-off, because the port delays count from the
+# register nearest the mean clock arrival, chosen when the constraints are
+# read. Chosen without wires, it was a register that the previous round's
+# useful skew had delayed by 0.29 ns, and every input port path lost that
+# much. The useful skew below leaves the chosen registers alone.
+read_db $build_dir/$eco_from.odb
+read_libs
+set_dont_use $dont_use
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$eco_from.$corner.spef
+}
+read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
@@ -15,13 +30,6 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-
-# Parasitics as extracted after the route. Extracting here would drop the
-# router's patches from the wires, and the router then reads them back as
-# hundreds of thousands of violations.
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$eco_from.$corner.spef
-}
 
 # Setup is judged and repaired with scan_en and scan_mode at 0, as in
 # functional operation, because shift runs at 40 ns. With them free, the
@@ -64,6 +72,10 @@ foreach bterm [$block getBTerms] {
     foreach pin [port_registers $bterm] { dict set port_pins $pin 1 }
 }
 set mean_arrival [mean_clock_arrival $core_clock slow]
+set references [dict create]
+foreach label [array names ::clock_arrival::chosen] {
+    dict set references [regsub {/[^/]+$} [lindex [split $label ,] 1] ""] 1
+}
 set skew_stage 0.1
 set skew_needs [dict create]
 foreach pin [all_registers -data_pins] {
@@ -79,6 +91,7 @@ foreach pin [all_registers -data_pins] {
 set skewed 0
 dict for {inst entry} $skew_needs {
     lassign $entry need cell
+    if {[dict exists $references [$inst getName]]} continue
     set clock_pin ""
     set launch_room ""
     set hold_room 1e9
@@ -358,6 +371,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 read_extracted_parasitics $eco_to
 set hold_worst [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 functional_view
+set setup_worst [sta::worst_slack -max -corner slow]
 report_corner_timing $eco_to
 tee -quiet -file $build_dir/reports/$eco_to.design.txt {report_design_area}
 
@@ -372,4 +386,4 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 puts [format "%s: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $eco_to \
-    [sta::worst_slack -max -corner slow] $hold_worst $electrical]
+    $setup_worst $hold_worst $electrical]
