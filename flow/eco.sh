@@ -39,11 +39,16 @@ for round in $(seq 1 $max_rounds); do
     fi
 
     # Better means hold met where the best round missed it, or hold alike
-    # and more setup slack, or as much with fewer misses
+    # and nothing left where the best round left something, or both alike
+    # and more setup slack, or as much with fewer misses. A round that is
+    # clean beats one with a little more setup slack and a slew miss, which
+    # sign-off would fail.
     if [ -z "$best" ] || awk -v a="$setup" -v b="$best_setup" -v m="$misses" -v n="$best_misses" \
             -v h="$hold" -v g="$best_hold" \
             'BEGIN { met = (h >= 0); was = (g >= 0)
-                     exit !((met && !was) || (met == was && (a > b + 0.005 || (a >= b - 0.005 && m < n)))) }'; then
+                     clean = (a >= 0 && m == 0); wasclean = (b >= 0 && n == 0)
+                     exit !((met && !was) || (met == was && clean && !wasclean) ||
+                            (met == was && clean == wasclean && (a > b + 0.005 || (a >= b - 0.005 && m < n)))) }'; then
         improved=1
         best=$to
         best_setup=$setup
