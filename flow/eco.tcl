@@ -144,28 +144,98 @@ set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 # enable (2.35 ns slew, setup -1.26 ns).
 set delay_cells [get_lib_cells {*/sg13g2_dlygate*}]
 set_dont_use $delay_cells
-set violators $build_dir/reports/${eco_to}_before.electrical.txt
+# Slew and capacitance limits from the Liberty files. The -violators list
+# of report_check_types leaves out an overshoot inside its rounding: after a
+# trial round on R15's database it listed nothing while sign-off failed
+# place21702/X at 300.13 fF against 300. Pins are therefore compared with
+# their limits here, and a net within 2% of a limit is treated as a miss.
+# A limit stands on its pin, on the pin's bus, or as the file's default.
+proc read_limits {limits file attribute} {
+    upvar $limits found
+    set groups {}
+    set default ""
+    set cells {}
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        set opens [regexp -all {\{} $line]
+        if {[regexp {^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{} $line -> group name]} {
+            if {$group eq "cell"} { lappend cells $name }
+            lappend groups [list $group $name [lindex $cells end]]
+            incr opens -1
+        } elseif {[regexp "^\\s*(default_)?$attribute\\s*:\\s*\"?(\[0-9.eE+-\]+)\"?" $line -> prefix value]} {
+            lassign [lindex $groups end] group name cell
+            if {$prefix ne ""} {
+                set default $value
+            } elseif {$group in {pin bus}} {
+                dict set found $cell/$name $value
+            }
+        }
+        for {} {$opens > 0} {incr opens -1} { lappend groups {} }
+        set groups [lrange $groups 0 end-[regexp -all {\}} $line]]
+    }
+    close $handle
+    if {$default ne ""} {
+        foreach cell $cells { dict set found $cell/* $default }
+    }
+}
+
+proc pin_limit {limits cell port} {
+    foreach key [list $cell/$port $cell/[regsub {\[.*$} $port ""] $cell/*] {
+        if {[dict exists $limits $key]} { return [dict get $limits $key] }
+    }
+    return ""
+}
+
+set capacitance_limits [dict create]
+set slew_limits [dict create]
+read_limits capacitance_limits $cell_lib(slow) max_capacitance
+read_limits slew_limits $cell_lib(slow) max_transition
+foreach lib [macro_views lib_slow] {
+    read_limits capacitance_limits $lib max_capacitance
+    read_limits slew_limits $lib max_transition
+}
+if {![dict exists $capacitance_limits sg13g2_buf_1/*] || ![dict exists $slew_limits sg13g2_buf_1/*]} {
+    error "the cell Liberty gives no default slew or capacitance limit"
+}
+
+# Pins over a fraction of their limit: capacitance at outputs, slew at
+# inputs, at slow. Tie cell outputs are constant and not checked.
+proc limit_misses {fraction} {
+    set misses {}
+    set scene [sta::find_scene slow]
+    foreach pin [get_pins -hierarchical *] {
+        set port [$pin liberty_port]
+        set net [$pin net]
+        if {$port eq "NULL" || $net eq "NULL"} continue
+        set cell [[$port cell] name]
+        set direction [get_property $pin direction]
+        if {$direction eq "output" && [$port function] ni {0 1}} {
+            set limit [pin_limit $::capacitance_limits $cell [$port name]]
+            set value [sta::capacitance_sta_ui [$net capacitance $scene max]]
+        } elseif {$direction eq "input"} {
+            set limit [pin_limit $::slew_limits $cell [$port name]]
+            set value [get_property $pin slew_max]
+        } else {
+            continue
+        }
+        if {$limit ne "" && $value > $fraction * $limit} {
+            lappend misses [list [get_full_name $pin] $net $value $limit]
+        }
+    }
+    return $misses
+}
+
 shift_free_view
-report_check_types -max_slew -max_capacitance -violators > $violators
-functional_view
+set handle [open $build_dir/reports/${eco_to}_before.electrical.txt w]
 set weak_nets [dict create]
-set handle [open $violators]
-while {[gets $handle line] >= 0} {
-    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-        set slash [string last / $name]
-        set escaped [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
-        set pin [get_pins -quiet "$escaped[string range $name $slash end]"]
-    }
-    if {![llength $pin]} {
-        close $handle
-        error "no pin $name from the slew and capacitance report"
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+foreach miss [limit_misses 0.98] {
+    lassign $miss name net value limit
+    puts $handle [format "%s %.4f %.4f" $name $value $limit]
+    set net [sta::sta_to_db_net $net]
     if {[$net getSigType] eq "SIGNAL"} { dict set weak_nets [$net getName] $net }
 }
 close $handle
+functional_view
 set buffer_8 [[ord::get_db] findMaster sg13g2_buf_8]
 set inserted 0
 set failed 0
@@ -198,7 +268,7 @@ dict for {name net} $weak_nets {
         incr inserted
     }
 }
-puts "eco: [dict size $weak_nets] nets over their slew or capacitance limit, $inserted buf_8 inserted, $failed not buffered"
+puts "eco: [dict size $weak_nets] nets over or within 2% of their slew or capacitance limit, $inserted buf_8 inserted, $failed not buffered"
 
 # Long nets and slow edges on failing paths
 # After two rounds of run R13 the worst paths still ran from a macro pin
@@ -378,11 +448,12 @@ tee -quiet -file $build_dir/reports/$eco_to.design.txt {report_design_area}
 # What is left for another round: setup and hold slack, and slew and
 # capacitance misses
 shift_free_view
-report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/$eco_to.electrical.txt
 set electrical 0
-set handle [open $build_dir/reports/$eco_to.electrical.txt]
-while {[gets $handle line] >= 0} {
-    if {[regexp {\(VIOLATED\)} $line]} { incr electrical }
+set handle [open $build_dir/reports/$eco_to.electrical.txt w]
+foreach miss [limit_misses 1.0] {
+    lassign $miss name net value limit
+    puts $handle [format "%s %.4f %.4f" $name $value $limit]
+    incr electrical
 }
 close $handle
 puts [format "%s: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $eco_to \
