@@ -3742,6 +3742,106 @@ module ragwort_dis_tb;
     return {host_word32(1000 + m, address + 256 * round), host_word32(2000 + m, address + 256 * round)};
   endfunction
 
+  // The end of a test frees every slot and clears task and connection state,
+  // and firmware restarts the streams before it sets ENABLE again.
+  task automatic leave_memory_test();
+    @(negedge clk_core);
+    mbist_en = 1'b0;
+    core_cycles(10);
+    mbist_current_valid = 0;
+    mbist_active = 0;
+    model.restart_markers();
+    reset_upstream();
+    for (int c = 0; c < NUM_CONN; c++)
+      live[c] = new();
+    for (int i = 0; i < 256; i++)
+      index_owner[i] = -1;
+  endtask
+
+  // Record write queue filled to its last place over a test pattern. The
+  // queue fills only while a replay's first reads hold back the record writes
+  // of a live header chunk in the same bank, and the write that then takes
+  // the last place is the header's sixth, BHS word 5. Its upper lane, the
+  // residual count, is 0 in every PDU, so a write that leaves that lane out
+  // shows only over a row that the memory test wrote. Each round writes word 5
+  // of every slot in a test and fills all slots but one, so the slot of the
+  // next PDU, which the specification leaves open, is known before its
+  // header. That PDU goes out while a replay of another slot in its bank
+  // starts. The request time is swept across the PDU's header chunk, and each
+  // PDU is then replayed.
+  task automatic record_word_over_test_pattern();
+    $display("record write queue: BHS word 5 through its last place over a memory test pattern, checked on replay");
+    configure_conn(1, 8192, 1, 1, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    for (int delay = 6; delay <= 14; delay++) begin
+      task_model t;
+      pdu_model p;
+      int free_slot;
+      int replayed;
+      int waited;
+
+      // Word 5 of every slot holds a pattern
+      wait_quiet(4000, "traffic before the pattern");
+      set_enable(0);
+      core_cycles(20);
+      @(negedge clk_core);
+      mbist_en = 1'b1;
+      mbist_active = 1;
+      core_cycles(8);
+      for (int row = 0; row < NUM_SLOTS / 4; row++)
+        mbist_access(1, 0, 7'b111_1000, 8'(32 * row + 5), pattern(9, row, 7), 64'hFFFF_FFFF_FFFF_FFFF);
+      mbist_idle();
+      core_cycles(6);
+      leave_memory_test();
+      set_enable(1);
+
+      // Every slot busy but one
+      for (int i = 0; i < NUM_SLOTS - 1; i++)
+        void'(simple_task(1, 0, 64));
+      wait_quiet(8000, "PDUs in all slots but one");
+      free_slot = -1;
+      replayed = -1;
+      for (int s = 0; s < NUM_SLOTS; s++)
+        if (slot_state[s] == SLOT_FREE)
+          free_slot = s;
+      for (int s = 0; s < NUM_SLOTS; s++)
+        if (free_slot >= 0 && slot_state[s] == SLOT_COMPLETE && s % 4 == free_slot % 4 && replayed < 0)
+          replayed = s;
+      if (free_slot < 0 || replayed < 0) begin
+        fail($sformatf("record queue over a test pattern: no free slot (%0d) or no complete slot in its bank (%0d)",
+                       free_slot, replayed));
+        return;
+      end
+
+      // The PDU into the free slot, with the replay requested during its header
+      t = start_task(1, 0, 64, '{64}, 0);
+      waited = 0;
+      while (!t.desc_accepted && waited < 200) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      queue_burst(t, 0);
+      while (t.accepted == 0 && waited < 400) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (t.accepted == 0) begin
+        fail("record queue over a test pattern: the host burst was not taken");
+        return;
+      end
+      core_cycles(delay);
+      push_request(0, replayed);
+      wait_quiet(4000, "PDU written behind a replay in its bank");
+      p = model.pdus[t.pdus[0]];
+      if (p.slot != free_slot)
+        fail($sformatf("record queue over a test pattern: PDU %0d took slot %0d, the only free slot was %0d", p.id,
+                       p.slot, free_slot));
+      push_request(0, p.slot);
+      wait_quiet(4000, "replay of the PDU written over a test pattern");
+    end
+  endtask
+
   task automatic run_mbist();
     bit [7:0] addresses[6] = '{8'h00, 8'h01, 8'h55, 8'hAA, 8'hFE, 8'hFF};
     bit [7:0] walk[$];
@@ -3889,17 +3989,7 @@ module ragwort_dis_tb;
     mbist_access(0, 1, 7'b010_0000, 8'h77, 64'd0, 64'd0);
     mbist_idle();
     core_cycles(8);
-    @(negedge clk_core);
-    mbist_en = 1'b0;
-    core_cycles(10);
-    mbist_current_valid = 0;
-    mbist_active = 0;
-    model.restart_markers();
-    reset_upstream();
-    for (int c = 0; c < NUM_CONN; c++)
-      live[c] = new();
-    for (int i = 0; i < 256; i++)
-      index_owner[i] = -1;
+    leave_memory_test();
     check_counters(" after the memory test");
     check_all_registers(" after the memory test");
 
@@ -3915,6 +4005,8 @@ module ragwort_dis_tb;
     wait_quiet(30000, "traffic after the memory test");
     check_counters(" after the memory test traffic");
     release_all();
+    check_counters(" after the traffic");
+    record_word_over_test_pattern();
     check_counters(" at the end");
     if (mbist_reads_checked < 40)
       fail("memory test: too few reads checked");

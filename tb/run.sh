@@ -53,7 +53,8 @@ verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
   "$root/tb/sg13g2_slgcp_1.v" \
   "${rtl_files[@]}" \
   "$root/tb/ragwort_model_pkg.sv" \
-  "$root/tb/ragwort_dis_tb.sv" > "$out/build.log" 2>&1 || {
+  "$root/tb/ragwort_dis_tb.sv" \
+  "$root/tb/record_queue_cover.sv" > "$out/build.log" 2>&1 || {
     grep -E '%Error' "$out/build.log" | head -40
     echo "run.sh: build failed, see $out/build.log" >&2
     exit 1
@@ -77,6 +78,13 @@ for plusargs in "${runs[@]}"; do
     status=1
   fi
   printf '%-28s %-4s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$(grep -m1 -E 'BENCH FAIL|FIGURE' "$log" || true)"
+
+  # Coverage that the ports cannot show
+  loads=$(grep -c '^COVER record write queue last place' "$log" || true)
+  full=$(grep -c '^COVER record write queue last place.*full width' "$log" || true)
+  if [ "$loads" -gt 0 ]; then
+    printf '%-28s record write queue last place loaded %d times, %d of them full width\n' "" "$loads" "$full"
+  fi
 done
 printf 'total %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
 exit $status

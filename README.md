@@ -59,7 +59,7 @@ R11 and R12), so it stays with the placer.
 | One 8 KB PDU every 1,060 cycles | 1,055 cycles over 48 PDUs, one of them with two marker words | bench `workload` |
 | Replay latency at most 5 cycles | 5 cycles, also with a marker at BHS byte 0 and 4; 6 with a record write waiting for the same bank, as specified; partial replays checked word for word (209 in `rtx_stress`) | bench `replay_latency`, `rtx_stress`, `suspend` |
 | Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | `make test` |
-| Mutants | 27 of 30 caught (bar 85%), one set aside, 20 of 20 in control; survivors under open items | `make test` |
+| Mutants | 28 of 30 caught (bar 85%), one set aside, 20 of 20 in control; survivors under open items | `make test` |
 
 ## Tools
 
@@ -81,7 +81,7 @@ shown failing on a bad case.
 | Target | What it does |
 |---|---|
 | `make test` | lock, design, bench, coverage and mutants through `signoff` |
-| `make bench` | the thirteen bench runs in Verilator, outside `signoff` |
+| `make bench` | the thirteen bench runs in Verilator, outside `signoff`, with the loads of the record write queue's last place |
 | `make model` | the Murphi models of the retransmit protocol and pipeline |
 | `make synth floorplan place dplace groute` | the flow, stage by stage, into `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
@@ -121,16 +121,20 @@ shown failing on a bad case.
   session's derate; `doc/integration.rst` gives the derate the chip applies.
 - `signoff` does not check metal density; the block is delivered without
   metal fill (see `doc/integration.rst`).
-- Mutants 25 (`u_rtx.record_entry[250]` stuck at 1), 27 (`pend_pdu_end`
-  never reset) and 29 (the tuple read wait dropped from `record_wait`)
-  survive, and mutant 28 is set aside by the command (27 of 30 caught, bar
-  85%). The mutants were drawn again after the framer's skid entry changed
-  the RTL. 27 and 29 are the old survivors 27 and 30: `pend_pdu_end` is
-  read only while `tuple_due` is set, and the edge that sets `tuple_due`
-  also loads it, so its reset value is never used; a replay's first tuple
-  read comes at least eleven cycles after the write queue is sampled, behind
-  three header reads that are each at least three cycles apart, so every
-  write ahead of it (four at most) has reached its bank and the wait never
-  acts. Mutant 25 has not been analysed and has no better test yet.
+- Mutants 27 (`pend_pdu_end` never reset) and 29 (the tuple read wait
+  dropped from `record_wait`) survive, and mutant 28 is set aside by the
+  command (28 of 30 caught, bar 85%). The mutants were drawn again after the
+  framer's skid entry changed the RTL. 27 and 29 are the old survivors 27
+  and 30: `pend_pdu_end` is read only while `tuple_due` is set, and the edge
+  that sets `tuple_due` also loads it, so its reset value is never used; a
+  replay's first tuple read comes at least eleven cycles after the write
+  queue is sampled, behind three header reads that are each at least three
+  cycles apart, so every write ahead of it (four at most) has reached its
+  bank and the wait never acts. Mutant 25 (`u_rtx.record_entry[250]` stuck
+  at 1) makes a full-width write in the last place of the record write queue
+  a low-half write. Only BHS word 5 reaches that place as a full-width
+  write, and its upper lane (the residual count) is 0 in every PDU, so the
+  `mbist` run catches it over a pattern that a memory test leaves in word 5
+  of every slot.
 - The RTL assertions do not run in `make bench` (Verilator without
   `--assert`).
