@@ -274,10 +274,10 @@ take the core clock about 0.5 ns ahead of the registers at slow, inside the
 block.
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pin. In run R15's sign-off the core clock's mean arrival
-at its 1,281 port registers was 2.765 ns at slow, 1.726 ns at typical and
-1.163 ns at fast, and no port register was more than 0.274 ns from it at
-slow (``hs_data[10]``, early), against a limit of 0.5 ns. The chip must
+not from the clock pin. In run R16's sign-off the core clock's mean arrival
+at its registers was 2.761 ns at slow, 1.724 ns at typical and 1.161 ns at
+fast, and none of its 1,281 port registers was more than 0.269 ns from it
+at slow (``hs_data[10]``, early), against a limit of 0.5 ns. The chip must
 launch and capture the block's ports against this arrival, which the timing models give as the clock tree arcs of each clock
 pin. The SDC of each corner names its reference register and gives its late
 and early arrival in the header. Those arrivals include the
@@ -445,7 +445,9 @@ What changed:
 
 The testbench measures both figures on the RTL. The results below are from
 the bench runs ``replay_latency`` and ``workload`` (``tb/run.sh replay_latency
-workload``) at commit 2a25d5f.
+workload``) at commit 2a25d5f, and the sign-off command's bench gave the
+same two figures in run R16 (``bench_replay_latency_cycles`` 5,
+``bench_pdu_interval_cycles`` 1,055).
 
 .. list-table::
    :header-rows: 1

@@ -272,6 +272,36 @@ macros (608,572 um2) included.
      - 0 (router), clean (kit's deck)
      - 1,472,535 (60%)
      - ``closure-7.rst``
+   * - T2
+     - e76befa (R15's databases to detailed routing; ECO judged in the functional view)
+     - ECO
+     - +0.023 (flow, round 3; round 2 kept)
+     - 0
+     - met, worst +0.026 at fast
+     - 0
+     - not run
+     - not recorded
+     - ``closure-8.rst``
+   * - T3
+     - e6ae1a9 (as T2, with Liberty limits and a 2% margin in the ECO)
+     - ECO, sign-off timing checks
+     - +0.050 (sign-off, ECO round 3)
+     - 0
+     - met, worst +0.030 at fast
+     - 0
+     - not run
+     - 1,472,685 (60%)
+     - ``closure-8.rst``
+   * - R16
+     - e6ae1a9 (clean checkout, empty build folder)
+     - sign-off, SIGNOFF PASS
+     - +0.050 (sign-off, ECO round 3)
+     - 0
+     - met, worst +0.030 at fast
+     - 0
+     - 0 (router), clean (kit's deck)
+     - 1,472,685 (60%)
+     - ``closure-8.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.

@@ -9,7 +9,7 @@ so a retransmission re-fetches only payload from the host. The block is one
 flat level, `ragwort_dis`, in IHP SG13G2 at 133 MHz, with seven SRAM macros
 and about 30,000 logic cells (44,000 with scan, ties and repair).
 
-![Routed design, run R15](runs/route-7.png)
+![Routed design, run R16](runs/route-8.png)
 
 The specification is `doc/interface.rst` (ports, registers, behaviour) and
 `doc/plan.rst` (structure, budgets, floorplan, clocking). Integration notes,
@@ -19,47 +19,62 @@ described in `doc/models.rst`. Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. The
-last full sign-off is run R15 (commit 7078b29, three ECO rounds), recorded
-in `runs/closure-7.rst` and `runs/runs.rst`, and the table below quotes it.
-It misses setup at slow by 0.053 ns at one endpoint, the enable of a record
-clock gate in `u_rtx`, which is the one row of `signoff/pending`. The run
-started with an empty pending list and so ended SIGNOFF FAIL; with that row,
-`signoff run --only slack` on the same build gives OPEN. Every
-other check passed or had nothing to judge, among them hold at every corner,
-port skew and clock slew, slew, capacitance and fanout, the gate-level runs,
-equivalence, DRC, LVS and IR drop. Run R14 (commit 7fc63f2, from a clean
-checkout) came within 0.003 ns of setup at the same kind of endpoint but
-left one output buffer 7 fF over its capacitance limit. R15 took R14's
-databases up to detailed routing, whose inputs are the same, and ran the
-changed ECO and the sign-off again.
+The block is **signed off**. Run R16, `make signoff` from a clean checkout
+of commit e6ae1a9 into an empty build folder, gave SIGNOFF PASS (29 checks
+passed, five had nothing to judge), and the floorplan, 512x64, scan shift
+and four-state checks passed on its result. `signoff/pending` is empty.
+The run is recorded in `runs/closure-8.rst` and `runs/runs.rst`, and the
+table below quotes it. The hand-off views were built from R16 by the same
+command, and each passed its check.
 
-Since R8, the `u_conn` datapath clock gates are split at bank 1's lower
-edge (clock slew 84 ps at typical in R13, was 287), scan chains end on
-ungated flops (port skew 0.27 ns, was 1.17), the framer's skid entry took
-`tcp_tready` off the critical paths, and the ECO buffers every long net on
-a failing path and puts a buf_8 beside each weak driver. Holding each
-read-data path's hold mux at its macro pins overflowed global route (runs
-R11 and R12), so it stays with the placer.
+R15 had missed setup by 0.053 ns at one record clock gate enable. The ECO
+now repairs and judges setup with the scan controls at 0, as sign-off does
+in functional mode, buffers drivers with slow edges on near-failing paths,
+reads the parasitics before the constraints (the port budgets count from a
+register chosen when the constraints are read), compares every pin with its
+Liberty limit with a 2% margin, and keeps a clean round over one that
+leaves a miss.
 
 | Target | Measured | Where |
 |---|---|---|
-| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS -0.053 ns at 1 of 15,518 endpoints (a record clock gate's enable); best R14 -0.003 ns | run R15 sign-off |
-| Hold at slow and fast, 50 ps uncertainty | met at every corner and mode, worst +0.032 ns at fast | run R15 sign-off |
-| Fabric clock 50 MHz, asynchronous | met | run R15 sign-off |
-| Scan shift at 25 MHz on both clocks, full scan, clock gating | shift mode met at every corner; 8 chains (seven of 962 to 969 flops on the core clock, 121 on the fabric clock) shift correctly in a gate-level simulation of the placed netlist; clock gates take `scan_en` as test enable | run R15 sign-off, `make scan-sim` |
+| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS +0.050 ns, 33,441 endpoints timed | run R16 sign-off |
+| Hold at slow and fast, 50 ps uncertainty | met at every corner and mode, worst +0.030 ns at fast | run R16 sign-off |
+| Fabric clock 50 MHz, asynchronous | met | run R16 sign-off |
+| Scan shift at 25 MHz on both clocks, full scan, clock gating | shift mode met at every corner; 8 chains (seven of 962 to 969 flops on the core clock, 121 on the fabric clock) shift correctly in a gate-level simulation of the routed netlist; clock gates take `scan_en` as test enable | run R16 sign-off and `make signoff` |
 | No unknown control output after reset | none in a four-state Icarus simulation, idle and enabled | `make xcheck`, CI |
-| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC (`signoff --early`); port register skew 0.274 ns at slow against 0.5; clock slew 84 ps at typical against 150 | CI, run R15 sign-off |
-| 3:2 outline from 52% utilization | frozen at 1,968 x 1,312 um (2,582,016 um2) from 660,102 um2 of cells; the RTL since grew to 688,657 um2 at the floorplan (52.9% of the core); 60.3% after routing | `doc/plan.rst`, run R15 |
+| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC (`signoff --early`); port register skew 0.269 ns at slow against 0.5; clock slew 88 ps at typical against 150 | CI, run R16 sign-off |
+| 3:2 outline from 52% utilization | frozen at 1,968 x 1,312 um (2,582,016 um2) from 660,102 um2 of cells; the RTL since grew to 688,657 um2 at the floorplan (52.9% of the core); 60.3% after routing | `doc/plan.rst`, run R16 |
 | Monitor keep-out, a tenth of the outline at 40% of the width | 508.1 um square at (787.2, 656.0) um; no row, cell or Metal1 to Metal3 shape or wire inside | floorplan check, CI and routed |
 | Signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, supply pins on TopMetal1 | floorplan check on the routed database |
-| Static IR drop within 3% per rail | 0.172% (2.06 mV) at 58.6 mW of workload power, fed at the chip grid's expected TopMetal2 crossings | run R15 sign-off |
-| DRC and LVS with the kit's decks | clean (density not checked by the command) | run R15 sign-off |
+| Static IR drop within 3% per rail | 0.172% (2.06 mV) at 58.1 mW of workload power, fed at the chip grid's expected TopMetal2 crossings | run R16 sign-off |
+| DRC and LVS with the kit's decks | clean (density not checked by the command) | run R16 sign-off |
 | No 512x64 instance | none in the synthesized and routed netlists, the DEF or the GDS | 512x64 check, CI and routed |
 | One 8 KB PDU every 1,060 cycles | 1,055 cycles over 48 PDUs, one of them with two marker words | bench `workload` |
 | Replay latency at most 5 cycles | 5 cycles, also with a marker at BHS byte 0 and 4; 6 with a record write waiting for the same bank, as specified; partial replays checked word for word (209 in `rtx_stress`) | bench `replay_latency`, `rtx_stress`, `suspend` |
 | Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | `make test` |
-| Mutants | 28 of 30 caught (bar 85%), one set aside, 20 of 20 in control; survivors under open items | `make test` |
+| Mutants | 28 of 30 caught (bar 85%), one set aside, 20 of 20 in control; survivors under open items (R16's own check, before the mutant 25 case, caught 27) | `make test` |
+
+## Hand-off
+
+`make views` builds the views from the final database into `build/views`,
+and `make signoff` builds them too. `doc/integration.rst` tells the chip
+team how to use them.
+
+| View | File |
+|---|---|
+| GDS, streamed from the final database | `ragwort_dis.gds` |
+| LEF abstract, supply pins on TopMetal1 | `ragwort_dis.lef` |
+| Netlist | `ragwort_dis.v` |
+| Liberty timing model, per corner | `ragwort_dis_slow_1p08V_125C.lib`, `_typ_1p20V_25C`, `_fast_1p32V_m40C` |
+| SPEF, per corner | `ragwort_dis_slow_1p08V_125C.spef` and the same two others |
+| SDC that stands alone, per corner | `ragwort_dis_slow_1p08V_125C.sdc` and the same two others |
+| Memory list, without the 512x64 | `scripts/memory_list.tcl`, checked by `scripts/check_no_512x64.py` |
+
+Release 1.0 is the git tag `v1.0`. Its RTL, constraints and flow are those
+of run R16 (commit e6ae1a9), and the bench gained the directed case for
+mutant 25 after it. The release bars were checked by
+`signoff run signoff/ragwort_dis.toml --release` on R16's build at the
+tagged commit, and its verdict is recorded in `runs/closure-8.rst`.
 
 ## Tools
 
@@ -94,15 +109,12 @@ shown failing on a bad case.
 
 ## Open items
 
-- Every row of `signoff/pending`, from run R15 (see the status above and
-  `runs/closure-7.rst`).
-- The flow's own setup figure counts paths from `scan_en` into the scan
-  data inputs, which sign-off holds at 0 in functional mode, so the ECO
-  rounds spend effort there and judge a round by a figure up to 0.2 ns
-  worse than sign-off's.
 - Every ECO round routes again about 2,600 nets whose wires end in a bare
   stub (the router stops on them otherwise), so each round moves some nets
-  that were just inside their slew or capacitance limit.
+  that were just inside their slew or capacitance limit. The rounds
+  converge because each repairs what the one before left (run R16: -0.230,
+  +0.031, +0.050 ns), and a 2% margin on every slew and capacitance limit
+  keeps most nets out of reach.
 - The hold mux of each read-data path still stands away from its macro
   pins: holding it at the pins overflowed global route (runs R11 and R12),
   and the ECO buffers the first gate's long net instead.
@@ -112,11 +124,10 @@ shown failing on a bad case.
   queue's registers lie outside it.
 - In sign-off the `arbitration` bench run goes with `replay_latency`
   (`+then=arbitration`), because the command takes at most twelve runs.
-- The hand-off views were built from R15's database by `make signoff`, and
+- The hand-off views were built from R16's database by `make signoff`, and
   each passed its check (the standalone SDC of each corner gives the
   sign-off's slack in OpenSTA within 5 ps, and the LEF keeps Metal1 to
-  Metal3 out of the keep-out). As the block is not signed off, they are the
-  best routed database, not a release.
+  Metal3 out of the keep-out).
 - The timing models carry no OCV, because `write_timing_model` ignores the
   session's derate; `doc/integration.rst` gives the derate the chip applies.
 - `signoff` does not check metal density; the block is delivered without
@@ -136,5 +147,6 @@ shown failing on a bad case.
   write, and its upper lane (the residual count) is 0 in every PDU, so the
   `mbist` run catches it over a pattern that a memory test leaves in word 5
   of every slot.
-- The RTL assertions do not run in `make bench` (Verilator without
-  `--assert`).
+- The RTL assertions run in `make bench`, because this Verilator enables
+  them by default. Whether the sign-off command's bench runs them has not
+  been checked.
