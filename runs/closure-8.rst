@@ -177,3 +177,22 @@ decided anything, when the trials found the faults above (at ad406bb and
 7795642). The bench gained a directed case for mutant 25 after R16's
 checkout, so R16's own mutation check caught 27 of 30; the release run
 below repeats it with that case.
+
+Release 1.0
+-----------
+
+``signoff run signoff/ragwort_dis.toml --release`` ran on R16's build from a
+checkout of commit 080f2fd (tag ``v1.0``), whose RTL, constraints and flow
+are e6ae1a9's and whose bench has the mutant 25 case:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+           note: survivor 27 (all): rtl/rg_seg.sv:536: u_seg.pend_pdu_end is never reset
+           note: survivor 29 (all): rtl/rg_rtx.sv:496: 'read_stage == READ_TUPLE' stuck at 0 ...
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS ragwort_dis: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures are R16's (setup +0.050 ns, hold +0.030 ns), the bench and
+gate-level runs passed with the new case (16 of 16 and 24 of 24 items), and
+the mutation check caught 28 of 30 (93%), with mutant 28 set aside.

@@ -70,11 +70,11 @@ team how to use them.
 | SDC that stands alone, per corner | `ragwort_dis_slow_1p08V_125C.sdc` and the same two others |
 | Memory list, without the 512x64 | `scripts/memory_list.tcl`, checked by `scripts/check_no_512x64.py` |
 
-Release 1.0 is the git tag `v1.0`. Its RTL, constraints and flow are those
-of run R16 (commit e6ae1a9), and the bench gained the directed case for
-mutant 25 after it. The release bars were checked by
-`signoff run signoff/ragwort_dis.toml --release` on R16's build at the
-tagged commit, and its verdict is recorded in `runs/closure-8.rst`.
+Release 1.0 is commit 080f2fd, tagged `v1.0`. Its RTL, constraints and flow
+are those of run R16 (commit e6ae1a9), and the bench gained the directed case
+for mutant 25 after it. `signoff run signoff/ragwort_dis.toml --release` on
+R16's build at that commit gave SIGNOFF PASS (30 checks passed, the recorded
+figures among them), as recorded in `runs/closure-8.rst`.
 
 ## Tools
 
