@@ -349,9 +349,10 @@ Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
 Registers are fully scanned in 8 chains, split between the domains in
-proportion to their flops, and no chain mixes clocks. The core has 6,447 of
-the 6,550 flops, so it gets seven chains of 921 and the fabric one chain of
-103. Chains are stitched by location after global placement, and none ends on
+proportion to their flops, and no chain mixes clocks. At the RTL freeze the
+core had 6,447 of the 6,550 flops, which gave seven chains of 921 and a
+fabric chain of 103. In run R16, after the changes below, the seven core
+chains hold 962 to 969 flops and the fabric chain 121 (6,891 in all). Chains are stitched by location after global placement, and none ends on
 a synchronizer's first stage, whose output must feed only the second stage. Clock gates are
 ``sg13g2_slgcp_1`` cells behind ``rg_clock_gate``, with ``scan_en`` on their test
 enable. They gate the per-connection state entries and the per-connection
