@@ -10,7 +10,11 @@ the specification was written or in gate-level runs, M from the protocol models,
 second review of the partial replay change, by one reader who had only the
 requirements, the plan and the interface specification, and Q from a review
 of the output skid entry (row S8) by one reader who had those and the
-change.
+change. Rows V come from a review of the spare cell and metal-only change
+plan by one reader who had the requirements, the plan and the interface
+specification, and worked a fix beside bank 3, a fix on a data digest path
+west of the keep-out, a fix that needs a flop and a revision bump through
+it. Where no run covers a row yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +293,76 @@ change.
      - None in the block, which cannot tell it from a correct release; the
        specification binds the TCP engine to one release per PDU.
      - slot protocol model (``STALE_RELEASES``)
+   * - V1
+     - A fix at a read-data register in the middle of bank 3's channel:
+       spares are kept out of channels and mouth corridors, so the nearest
+       group is about 452 um away, and the 904 um detour costs over 1 ns on
+       a read path with 2.5 ns left for wire and setup.
+     - major
+     - The plan states that the grid bound does not hold in channels and pin
+       bands, gives the channel figure, and has such fixes made on the shared
+       signal in front of the mouth.
+     - spare check on run R17's routed database (no group in a channel, a
+       group at each mouth); no channel fix has been made
+   * - V2
+     - The detour table used the rising-edge drive of a ``nand2_1`` (4.3
+       kohm, 6.8 on the falling edge) and left out the cell's own delay and
+       the wire term, which gave 155 ps where a stage takes 0.50 ns.
+     - major
+     - The table is recomputed from the slow Liberty's tables on the slower
+       edge, wire term included, with the 904 um channel case.
+     - recomputation only; no spare has been used on a timed path yet
+   * - V3
+     - The plan's 0.15 ns for a fix through the group's ``buf_8`` left out
+       the original driver's outward leg and the spare gate, about 0.5 ns in
+       the west and 0.65 ns in the centre-east, and a fix between the bank
+       mux select register and the mux would break stage E4.
+     - major
+     - The plan gives 0.5 to 0.65 ns, puts select fixes in front of the
+       register, and has every fix timed at slow and fast on the ECO's
+       database before it is committed.
+     - not covered by a run; the functional ECO script times its result
+   * - V4
+     - A fix that needs a flop: the plan gave no way to clock the spare flop,
+       and a tap on a leaf moves that leaf's sinks 20 to 30 ps, near the
+       50 ps hold uncertainty, with no delay cell in the group for hold.
+     - major
+     - A flop fix procedure in the plan (tap within 50 um of the leaf's
+       driver, hold timed at fast), and a ``dlygate4sd3_1`` in every group.
+     - spare check (delay cell in every group of run R17); no flop fix has
+       been made
+   * - V5
+     - A spare flop used outside the scan chains leaves the block without
+       full scan and its output unknown in capture.
+     - major
+     - The change list stitches the flop into the nearest chain on its
+       clock, with ``SCE`` on ``scan_en``, and the scan shift simulation and
+       shift-mode hold run again.
+     - not covered by a run; ``make scan-sim`` is the check to run
+   * - V6
+     - The spare flop's reset is tied low and the group has no constant 1,
+       so a flop that needs no reset has no way to be released.
+     - minor
+     - The plan names the group's inverter on its tie as the constant 1, and
+       the domain's synchronized reset net for a flop that needs a reset.
+     - not covered by a run
+   * - V7
+     - The interface specification gave ``ID`` a reset value of
+       ``0x52440100`` and no fields, so a testbench written from it fails on
+       release 1.1 and after every revision bump.
+     - major
+     - ``ID`` is specified field by field, reads ``0x52440101`` in release
+       1.1, and its minor field follows a metal-only bump.
+     - bench ``registers``; gate-level read of ``ID`` on the bumped copy
+   * - V8
+     - A bump from ``0x0101`` to ``0x0102`` moves two nets (bits 0 and 1)
+       between their pair's cells, which is metal-only, but without an RTL
+       patch the equivalence check and the testbench would fail on the
+       bumped layout, and "below Metal1" is no order that GDS layer numbers
+       give.
+     - minor
+     - A bump comes with its change list and a patch of the wrapper's
+       parameter, and the GDS check names every layer it compares and every
+       metal or via layer that changed.
+     - the revision bump on run R17's database (run E1): base-layer check,
+       spare check and gate-level read of ``ID``

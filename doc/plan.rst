@@ -572,3 +572,215 @@ The flow never reads the kit's SRAM folder directly. A setup script writes,
 at build time, the list of the kit's SRAM views without the withdrawn 512x64
 shape, and the flow takes every macro view from that list. A check fails on
 any instance of the 512x64 in any netlist or layout.
+
+Spare cells and metal-only changes
+----------------------------------
+
+A late fix after the chip's base layers are made can change only the metal.
+The block therefore carries groups of spare cells that such a fix can wire
+in, and the revision field of the ``ID`` register is set by cells that a
+metal change can rewire. The rule for such a change is that no instance is
+added, removed, moved, resized or turned, fill included. Wells, implants,
+active, poly and contacts then stay as made, and only wires and vias on
+Metal1 and above change. The power grid's TopMetal1 and its vias are not
+touched either, since a functional fix needs no supply change.
+
+Spare groups
+~~~~~~~~~~~~
+
+The mix follows what the design's logic and its repairs use. Run R16's routed
+netlist has these counts among its most used cells:
+
+.. list-table:: Cells of run R16's routed netlist
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Cell
+     - Count
+   * - ``sdfrbpq_1``
+     - 6,776
+     - ``xnor2_1``
+     - 1,964
+   * - ``buf_1``
+     - 6,231
+     - ``a22oi_1``
+     - 1,804
+   * - ``nand2_1``
+     - 4,285
+     - ``buf_4``
+     - 1,426
+   * - ``inv_1``
+     - 2,609
+     - ``nand3_1``
+     - 957
+   * - ``nor2_1``
+     - 2,461
+     - ``mux2_1``
+     - 719
+   * - ``a21oi_1``
+     - 2,433
+     - ``buf_2``
+     - 622
+   * - ``o21ai_1``
+     - 2,389
+     - ``dlygate4sd3_1``
+     - 597
+   * - ``buf_8``
+     - 2,314
+     - ``slgcp_1``
+     - 78
+
+A group holds 19 cells: two ``inv_1``, one ``inv_4``, one ``buf_2``, one
+``buf_8``, two ``nand2_1``, one ``nand3_1``, two ``nor2_1``, one ``a21oi_1``,
+one ``o21ai_1``, one ``a22oi_1``, one ``xor2_1``, one ``xnor2_1``, one
+``mux2_1``, one hold delay cell ``dlygate4sd3_1``, one scan flop
+``sdfrbpq_1`` and one clock gate ``slgcp_1``. Their 42 inputs are tied low
+through six ``tielo`` cells, each shared by at most 8 inputs because the
+kit's fanout limit is 8. Outputs are left open. An open output drives no
+gate, so it cannot float an input, and a tied input holds its cell in one
+state, so the cell draws only leakage. The flop's reset is tied low as well,
+which holds it cleared. The cells sit abutted in two rows 44.2 um long, 323.0
+um2 with the ties.
+
+There are 40 groups, 12,919 um2, which is 1.5% of the 864,113 um2 of standard
+cells in run R16's routed design. With the 32 revision cells they raise the
+core's use at the floorplan from 53.2% (run R16's 696,704 um2 of cells and
+ties and 608,572 um2 of macros in 2,452,416 um2) to 53.8%, and after routing
+from 60.0% to about 60.6%.
+
+Six groups stand at the channel mouths, one per mouth, outside the channel
+and outside a 60 um corridor in front of it, where the mouth's buffers and
+the wires to the macro pins run. In the gap between the north macro pairs
+the mouth buffers fill every row, so the two inner mouths' groups stand at
+the gap's south end, above the keep-out. No group goes inside a channel, the
+keep-out, a macro's halo, or the 30 um in front of a macro's pin edge, where
+the read-data registers and hold buffers of its pins sit.
+
+The other 34 groups are shared between the zones in proportion to the cell
+area of the units that the floorplan puts there, so that spares are densest
+where the logic is. The west zone (command and host ingress, segmenter, DIF,
+header builder, digests and connection table, 163,539 um2 at placement) gets
+19, the centre-east zone (retransmit controller, banks' logic and framer,
+103,140 um2) 12, and the south band under the keep-out (registers and memory
+test bus, 28,789 um2) 3. In each zone the groups stand on an even grid whose
+pitch is chosen so that the zone's count of grid points finds a place: about
+146 um in the west and 259 um in the centre-east.
+
+Detours
+~~~~~~~
+
+The pitch bounds the detour that a fix makes to reach a spare. On a square
+grid of pitch P no point is further than P from a group, so the new wire,
+there and back, is at most 2P. A stage that drives a wire of length L costs
+about 0.7 R c L + 0.4 r c L², with R the driver's resistance and r and c the
+wire's per unit length ("Technology and Reliability Constrained Future Copper
+Interconnects, Part II: Performance Implications", section II-A, the stage
+delay with its switching constants 0.4 and 0.7). The first term is taken
+here from the slow Liberty's tables on the slower edge, at a 0.15 ns input
+edge, with the wire's capacitance lumped at the output. The second uses the
+flow's wire model (2.07 ohm and 0.173 fF per um).
+
+.. list-table:: One stage driving a detour at slow
+   :header-rows: 1
+
+   * - Case
+     - Detour
+     - Wire term 0.4 r c L²
+     - ``nand2_1`` stage
+     - ``buf_8`` stage
+   * - west grid, 2P
+     - 292 um
+     - 12 ps
+     - 0.50 ns
+     - 0.20 ns
+   * - centre-east grid, 2P
+     - 518 um
+     - 38 ps
+     - 0.79 ns
+     - 0.25 ns
+   * - middle of a bank's channel to its mouth group and back
+     - 904 um
+     - 117 ps
+     - 1.32 ns
+     - 0.37 ns
+
+The wire's own term equals a ``buf_8``'s drive term at 0.7 R / (0.4 r), about
+465 um, so a detour on the grid needs no repeater if the group's ``buf_8``
+drives its long leg, which is why each group has one. A fix made this way
+costs about 0.5 ns in the west and 0.65 ns in the centre-east: the original
+driver's stage with the outward leg, the spare gate, and the ``buf_8``. A
+fix with a small gate driving the detour directly costs 0.5 to 0.8 ns on
+its own.
+
+The grid bound does not hold inside the channels and the pin bands, which
+stay free for the cells of the macro pins. A read-data register in the
+middle of a bank's channel is about 452 um from the nearest group, and its
+fix would cost well over a nanosecond, more than the 2.5 ns left on the read
+path for wire and setup can spare. Such a fix is made on the shared signal
+in front of the mouth (a read strobe or a select before it enters the
+channel), not at the pin. The bank mux select of stage E4 is registered a
+cycle ahead, so a fix to it goes in front of its register, in E3, and not
+between the register and the mux. Before a fix is committed, its path is
+timed at slow and fast on the ECO's database with the new wires extracted.
+
+Spares are fixed and marked ``dont_touch`` before global placement, so the
+placer works round them. Scan stitching skips them (the stitcher takes no
+``dont_touch`` cell, and the spare flop's clock pin is tied), the clock tree
+never reaches them, and repair, hold fixing and the timing ECO can neither
+resize nor reuse them or their tie nets. Only a functional ECO, from its
+change list, may connect them, and the spare check reads the final database
+and fails on a group that is missing, moved, partly used outside such a
+list, or has an input left open.
+
+A fix that needs a flop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop has no clock, reset or scan connection of its own, so its
+change list makes all of them:
+
+- Clock. ``CLK`` joins the clock net of a register that it works with: an
+  ungated ``clk_core`` leaf net for a pipeline register, or the output net of
+  the clock gate of the state it belongs to. A leaf driven by a ``buf_4``
+  tap moves its other sinks 20 to 30 ps later for every 20 fF added (100 um
+  of wire), which the clock tree never balanced, so the tap stays within
+  50 um of the leaf's driver and the fix is timed for hold at fast with the
+  new wires. The group's delay cell closes a hold miss that the new flop
+  causes.
+- Reset. A register that needs none gets ``RESET_B`` from one of the group's
+  inverters fed by its tie, which gives a constant 1. One that needs a reset
+  joins the synchronized reset net of its domain, as the register beside it
+  has it.
+- Scan. The flop joins the nearest chain on the same clock: its ``SCD`` takes
+  the ``Q`` net of the flop before it in that chain, the next flop's ``SCD``
+  moves to the spare's ``Q``, and ``SCE`` joins ``scan_en``. That chain
+  becomes one flop longer, and the scan shift simulation and shift-mode hold
+  are run again with the chain report updated. A spare clock gate's ``SCE``
+  joins ``scan_en`` as well.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+``ID[15:0]`` is the revision, the major release in ``ID[15:8]`` and the minor
+in ``ID[7:0]``. Each of its 16 bits is a ``tiehi`` and a ``tielo`` placed side
+by side, and the bit's net reaches one of them. The RTL wrapper,
+``rg_revision``, takes the value as a parameter, and synthesis keeps both
+cells of every pair. The floorplan stage marks them ``dont_touch`` before the
+tie cells are separated, and the pairs stand fixed in two rows of eight just
+north of the ``ahb_hrdata`` pins, beside the register read-back logic.
+Changing a bit moves its net from one cell's output to the other's, a change
+on Metal1 and the vias and wires above it. Release 1.1 reads ``0x52440101``.
+A metal-only revision bump comes with its RTL patch of the wrapper's
+parameter, so that the equivalence check and the testbench expect the new
+value.
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+A functional change is a change list applied to the routed database: pins to
+disconnect, pins to connect to a net, and the spare cells that it uses. The
+ECO script moves and adds no instance, routes again only the nets that the
+list touched, and writes the database and GDS that sign-off reads. A check
+then compares the new GDS with the release's layer by layer. It names every
+layer that it compares, fails on any difference on a layer that is not a
+metal or via layer, and lists the metal and via layers that changed.
