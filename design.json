@@ -5,6 +5,7 @@
     "rtl/rg_sync.sv",
     "rtl/rg_reset_sync.sv",
     "rtl/rg_clock_gate.sv",
+    "rtl/rg_revision.sv",
     "rtl/rg_sram_256x64.sv",
     "rtl/rg_sram_256x32.sv",
     "rtl/rg_skid.sv",

@@ -39,7 +39,7 @@ module rg_regs_core
   output logic [NUM_CONN-1:0]           cfg_conn_write
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5244_0100;
+  localparam logic [15:0] BLOCK_CODE = 16'h5244;
 
   localparam logic [5:0] ADDR_CTRL = 6'd0;
   localparam logic [5:0] ADDR_IRQ_STATUS = 6'd1;
@@ -77,6 +77,14 @@ module rg_regs_core
   logic [NUM_CONN-1:0]   cfg_write;
   logic [NUM_CONN-1:0]   exp_write;
   logic [NUM_CONN-1:0]   max_write;
+  logic [15:0]           revision;
+
+  // Revision, major in [15:8] and minor in [7:0]
+  rg_revision #(
+    .VALUE (16'h0101)
+  ) u_revision (
+    .value (revision)
+  );
 
   // Fabric link and request synchronizers
   // Neither has a reset, so that both still show the fabric side right after a
@@ -310,7 +318,7 @@ module rg_regs_core
         ADDR_PDU_COUNT: read_word = pdu_count_q;
         ADDR_REPLAY_COUNT: read_word = replay_count_q;
         ADDR_DROP_COUNT: read_word = drop_count_q;
-        ADDR_ID: read_word = BLOCK_ID;
+        ADDR_ID: read_word = {BLOCK_CODE, revision};
         default: read_word = '0;
       endcase
     end
