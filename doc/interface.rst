@@ -609,8 +609,9 @@ state.
    * - ``0x024``
      - ``ID``
      - ro
-     - ``0x52440100``
-     - block identity and revision
+     - ``0x52440101``
+     - ``[31:16]`` block code ``0x5244``, ``[15:8]`` major revision,
+       ``[7:0]`` minor revision
    * - ``0x100 + 16c``
      - ``CONN_CFG[c]``
      - rw
@@ -637,6 +638,11 @@ Connection c ranges over 0 to ``NUM_CONN - 1``. The other addresses between
 read 0, and writes to read-only registers are ignored without error.
 ``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0, seen through a
 two-stage synchronizer on ``clk_fab``.
+
+``ID`` identifies the block by the code ``0x5244`` in its upper half and gives
+the revision in its lower half, major in ``[15:8]`` and minor in ``[7:0]``. The
+revision field is set by metal-programmable revision cells, so a change to the
+metal layers alone can raise it.
 
 A replay whose header chunk has started when ENABLE is cleared still raises
 its fetch request, in the cycle after its first word, even if that is after
