@@ -3378,9 +3378,14 @@ module ragwort_dis_tb;
     if (replayed < 0)
       return;
 
-    // Fillers on connection 2 leave DataSN 0 and another ExpCmdSN in every
-    // free record before each task. The second PDU of the task differs in
-    // both, so a header word that is only half written shows on its replay.
+    // Fillers on connection 2 leave DataSN 0, buffer offset 0 and another
+    // ExpCmdSN in every free record before each task, and the replays of both
+    // PDUs are checked against the model. A header lane that is not written
+    // shows only where it differs from the filler's: ExpCmdSN, MaxCmdSN and
+    // ITT in both PDUs, DataSN and buffer offset in the second. The write that
+    // takes the queue's last place is BHS word 5, whose upper lane, the
+    // residual count, is 0 in every record, so a write that drops that lane
+    // passes here. record_word_over_test_pattern in the mbist run covers it.
     reg_write(reg_exp_cmdsn(1), ~model.conns[2].exp_cmdsn);
     for (int stall_at = 4; stall_at <= 6; stall_at++) begin
       for (int delay = 0; delay < 6; delay++) begin
