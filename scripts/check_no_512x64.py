@@ -8,7 +8,6 @@ import os
 import re
 import subprocess
 import sys
-import tempfile
 
 WITHDRAWN = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -53,20 +52,20 @@ def gds_instances(path):
     return found
 
 
+# The script goes in on standard input, so that no file is written. OpenROAD
+# then goes on after an error, so DONE is printed only at the end of the proc.
 def odb_instances(path):
     script = (
-        "read_db $::env(CHECK_ODB)\n"
-        "foreach inst [[ord::get_db_block] getInsts] {\n"
-        f"    if {{[[$inst getMaster] getName] eq \"{WITHDRAWN}\"}} {{ puts \"INSTANCE [$inst getName]\" }}\n"
+        "proc list_withdrawn {} {\n"
+        "    read_db $::env(CHECK_ODB)\n"
+        "    foreach inst [[ord::get_db_block] getInsts] {\n"
+        f"        if {{[[$inst getMaster] getName] eq \"{WITHDRAWN}\"}} {{ puts \"INSTANCE [$inst getName]\" }}\n"
+        "    }\n"
+        "    puts DONE\n"
         "}\n"
-        "puts DONE\n")
-    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
-        handle.write(script)
-    try:
-        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", handle.name],
-                                env=dict(os.environ, CHECK_ODB=path), capture_output=True, text=True)
-    finally:
-        os.unlink(handle.name)
+        "list_withdrawn\n")
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit"], input=script,
+                            env=dict(os.environ, CHECK_ODB=path), capture_output=True, text=True)
     if result.returncode != 0 or "DONE" not in result.stdout:
         raise RuntimeError(f"{path}: openroad could not read it\n{result.stdout}{result.stderr}")
     return [line.split(None, 1)[1] for line in result.stdout.splitlines() if line.startswith("INSTANCE ")]

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=${RAGWORT_TB_OUT:-/var/cache/ragwort/tb}
+out=${RAGWORT_TB_OUT:-$root/build/tb}
 threads=${RAGWORT_TB_THREADS:-2}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
