@@ -1,4 +1,4 @@
-# Scan shift simulation and four-state reset check, with their bad cases
+# Scan shift simulation, four-state reset check and gate-level ID read, with their bad cases
 
 CHECKS_BUILD := build/checks
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
@@ -6,8 +6,9 @@ SCAN_REPORT := $(FLOW_BUILD)/reports/3_1_scan_chains.txt
 SCAN_NETLIST := $(CHECKS_BUILD)/scan/ragwort_dis_place.v
 SCAN_CASE := $(CHECKS_BUILD)/scan_cases
 XCHECK_CASE := $(CHECKS_BUILD)/xcheck_cases
+REVISION_CASE := $(CHECKS_BUILD)/revision_cases
 
-.PHONY: scan-sim xcheck check-scan-cases check-xcheck-cases
+.PHONY: scan-sim xcheck check-scan-cases check-xcheck-cases revision-sim check-revision-cases
 
 # Netlist of the placed database
 $(SCAN_NETLIST): $(FLOW_BUILD)/3_place.odb scripts/scan_shift.tcl
@@ -57,3 +58,28 @@ check-xcheck-cases:
 	    test $$(grep -c "^xcheck: control output" $(XCHECK_CASE)/xcheck.out) -eq 1 \
 	        || { echo "check-xcheck-cases: other control outputs failed as well"; exit 1; }
 	@echo "check-xcheck-cases: xcheck fails on tcp_tid without its reset"
+
+# ID register of a netlist after reset: make revision-sim EXPECTED=52440101 [NETLIST=...]
+NETLIST ?= $(FLOW_BUILD)/7_eco.v
+EXPECTED ?=
+expected_hex = $(patsubst 0x%,%,$(EXPECTED))
+
+revision-sim:
+	@test -n "$(EXPECTED)" || { echo "revision-sim: set EXPECTED to the ID in hex"; exit 1; }
+	scripts/revision_sim.sh $(NETLIST) $(EXPECTED) $(CHECKS_BUILD)/revision
+
+# The same netlist asked for its ID with bit 1 inverted, which must fail on
+# the value alone after reading the true ID
+check-revision-cases:
+	@test -n "$(EXPECTED)" || { echo "check-revision-cases: set EXPECTED to the netlist's ID in hex"; exit 1; }
+	@rm -rf $(REVISION_CASE)
+	@mkdir -p $(REVISION_CASE)
+	@wrong=$$(printf '%08x' $$(( 0x$(expected_hex) ^ 2 ))); \
+	    scripts/revision_sim.sh $(NETLIST) $$wrong $(REVISION_CASE)/run > $(REVISION_CASE)/revision_sim.out 2>&1; \
+	    status=$$?; grep -E "^revision_sim: ID|FAIL|PASS" $(REVISION_CASE)/revision_sim.out; \
+	    test $$status -eq 1 || { echo "check-revision-cases: asking for 0x$$wrong did not fail"; exit 1; }; \
+	    grep -qix "revision_sim: ID 0x$(expected_hex)" $(REVISION_CASE)/revision_sim.out \
+	        || { echo "check-revision-cases: the netlist did not read 0x$(expected_hex)"; exit 1; }; \
+	    grep -qi "is not the expected 0x$$wrong" $(REVISION_CASE)/revision_sim.out \
+	        || { echo "check-revision-cases: the failure was not the ID mismatch"; exit 1; }
+	@echo "check-revision-cases: the ID read fails when asked for another value"

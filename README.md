@@ -102,6 +102,7 @@ shown failing on a bad case.
 | `make early` | `signoff run --early` on the placed database |
 | `make checks` | the floorplan, 512x64 and four-state checks, and their bad cases |
 | `make scan-sim check-scan-cases` | the scan shift simulation of the placed netlist, and its bad case |
+| `make revision-sim check-revision-cases EXPECTED=52440101` | reads `ID` from a gate netlist after reset (`NETLIST`, default `build/flow/7_eco.v`) in Icarus, and fails when asked for another value |
 | `make cts groute route eco gds` | the clock tree, global route with repair, detailed route, the ECO on the routed database, and the GDS |
 | `make views` | the hand-off views (LEF, netlist, GDS, and Liberty, SPEF and SDC per corner) into `build/views`, each with its check |
 | `make signoff` | every stage to GDS, the full `signoff run`, the views, and the floorplan, 512x64, scan shift and four-state checks on the result |
