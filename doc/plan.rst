@@ -427,7 +427,8 @@ datasheet asks. Two are the inputs of the reset synchronizers' first stages,
 which load 1 once the reset is released, and the last eight drive the
 ``scan_out`` ports until the chains are stitched, when they are removed. None
 stands for logic that serves no function. One tie cell drives each pin today,
-and nearby loads could share one.
+and nearby loads could share one. The revision cells and the spare groups'
+ties, added for release 1.1, are described under spare cells below.
 
 Three RTL changes after the freeze, each with its reason in the review
 table or a run record (partial replays, review case S1; AHB transfers taken

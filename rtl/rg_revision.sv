@@ -5,7 +5,6 @@ module rg_revision #(
   output logic [15:0] value
 );
 
-`ifdef SYNTHESIS
   // Both cells of a bit stay in the layout, so a bit is changed by moving its
   // wire to the other cell, on metal alone. The unused output has no net at
   // all, because the flow deletes a tie-low cell left driving a net of its own.
@@ -32,8 +31,5 @@ module rg_revision #(
       );
     end
   end
-`else
-  assign value = VALUE;
-`endif
 
 endmodule

@@ -42,11 +42,11 @@ srams=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 for model in "${srams[@]}"; do
   [ -f "$model" ] || fail "$model is missing"
 done
-python3 "$root/scripts/scan_shift_cells.py" "$out/sg13g2_slgcp_1.v" --only sg13g2_slgcp_1 \
+python3 "$root/scripts/scan_shift_cells.py" "$out/sg13g2_slgcp_1.v" --only sg13g2_slgcp_1 sg13g2_tiehi sg13g2_tielo \
   > "$out/cells.log" 2>&1 || fail "$(cat "$out/cells.log")"
 
 echo "xcheck: ${#rtl_files[@]} RTL files from $file_list"
-echo "xcheck: SRAM models from $sram (FUNCTIONAL), sg13g2_slgcp_1 from the kit's stdcell Verilog"
+echo "xcheck: SRAM models from $sram (FUNCTIONAL), sg13g2_slgcp_1 and the tie cells from the kit's stdcell Verilog"
 
 # Build
 iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s xcheck_tb -o "$out/xcheck.vvp" \

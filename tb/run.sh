@@ -51,6 +51,8 @@ verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$root/tb/sg13g2_slgcp_1.v" \
+  "$root/tb/sg13g2_tiehi.v" \
+  "$root/tb/sg13g2_tielo.v" \
   "${rtl_files[@]}" \
   "$root/tb/ragwort_model_pkg.sv" \
   "$root/tb/ragwort_dis_tb.sv" \
