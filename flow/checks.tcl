@@ -1,12 +1,43 @@
 # Checks that stop a stage: unconstrained endpoints, illegal macros, unconnected supplies
 
 proc check_endpoints {} {
-    tee -quiet -variable report {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+    tee -quiet -variable report {check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks}
     if {[string trim $report] ne ""} {
         puts $report
         error "timing setup is not clean"
     }
-    puts "check: every endpoint is constrained"
+
+    # Every register is clocked, except spare flops, whose clock pin is tied
+    set clocked {}
+    foreach clock [all_clocks] {
+        foreach register [all_registers -clock $clock] {
+            dict set clocked [get_full_name $register] 1
+        }
+    }
+    set tied 0
+    set unclocked {}
+    foreach register [all_registers] {
+        set name [get_full_name $register]
+        if {[dict exists $clocked $name]} continue
+        set inst [sta::sta_to_db_inst $register]
+        set clock_net [[$inst findITerm CLK] getNet]
+        set driver ""
+        if {$clock_net ne "NULL"} {
+            foreach iterm [$clock_net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+            }
+        }
+        if {$driver ne "" && [string match sg13g2_tie* [$driver getName]]} {
+            incr tied
+        } else {
+            lappend unclocked $name
+        }
+    }
+    if {[llength $unclocked]} {
+        puts "unclocked registers: [join $unclocked { }]"
+        error "timing setup is not clean"
+    }
+    puts "check: every endpoint is constrained, and every register but $tied with a tied clock pin is clocked"
 }
 
 proc check_macros {} {

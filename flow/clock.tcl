@@ -231,7 +231,13 @@ set row_boxes [lmap row [$block getRows] {
     set box [$row getBBox]
     list [$box xMin] [$box yMin] [$box xMax] [[$row getSite] getWidth]
 }]
+# Spare and revision cells are fixed, so their sites are taken from the start
 set taken {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend taken [list [$box yMin] [$box xMin] [$box xMax]]
+}
 proc free_site {inst} {
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
@@ -263,7 +269,7 @@ proc free_site {inst} {
 }
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match *gcp* [[$inst getMaster] getName]]} { lappend gates [$inst getName] }
+    if {[string match *gcp* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} { lappend gates [$inst getName] }
 }
 
 # Clock gates split at a macro's lower edge

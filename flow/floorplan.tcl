@@ -8,10 +8,21 @@ link_design $design
 set_dont_use $dont_use
 read_constraints
 
-# Ties and synthesis buffers
+# Ties and synthesis buffers. The revision cells stay as synthesized, a
+# tie-high and tie-low pair per bit, so that a bit can later be changed on
+# metal alone.
+set revision_cells [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match *u_revision.* [$inst getName]] ? $inst : [continue]}
+}]
+foreach inst $revision_cells {
+    $inst setDoNotTouch 1
+}
 foreach {cell port} [concat $tie_low $tie_high] {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
     repair_tie_fanout -separation 0 $library/$cell/$port
+}
+foreach inst $revision_cells {
+    $inst setDoNotTouch 0
 }
 remove_buffers
 

@@ -31,6 +31,24 @@ proc hold_at {inst x y} {
     dict set ::away_from_pins $inst $::away_sign
 }
 
+# A second gate between the first and the register (the read-data hold mux
+# of the task context) stands beside the first. Left free in run R16, it was
+# drawn toward its select logic, and the gate at the pin drove 0.2 pF to it.
+proc hold_mux {gate x first second} {
+    set registers {}
+    foreach output [$gate getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach next [[$output getNet] getITerms] {
+            if {[$next isInputSignal] && [clocked [$next getInst]]} { lappend registers [$next getInst] }
+        }
+    }
+    if {![llength $registers]} return
+    hold_at $gate $x $first
+    foreach register $registers {
+        hold_at $register $x $second
+    }
+}
+
 set held_cells {}
 set away_from_pins {}
 set away_sign 0
@@ -57,8 +75,11 @@ foreach macro [$block getInsts] {
             foreach output [$gate getITerms] {
                 if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
                 foreach next [[$output getNet] getITerms] {
-                    if {[$next isInputSignal] && [clocked [$next getInst]]} {
+                    if {![$next isInputSignal]} continue
+                    if {[clocked [$next getInst]]} {
                         hold_at [$next getInst] $pin_x $second
+                    } else {
+                        hold_mux [$next getInst] [expr {$pin_x + [[$gate getMaster] getWidth]}] $first $second
                     }
                 }
             }
@@ -219,48 +240,8 @@ foreach channel $channels {
 }
 puts "channel mouths: $mouth_buffers write-side buffers held at the mouths"
 
-# Descriptor queue
-# The placer draws the descriptor queue toward the task context's west mouth,
-# which it crowds, and where its registers sit far from every tree tap. Its
-# registers are bounded to the open rows between the command pins and the
-# segmenter: west of the keep-out, from below the lowest command pin to the
-# task context macros' halo.
-set command_low 1e9
-set command_high 0
-foreach bterm [$block getBTerms] {
-    if {![string match cmd_* [$bterm getName]]} continue
-    set box [$bterm getBBox]
-    set command_low [expr {min($command_low, [$box yMin])}]
-    set command_high [expr {max($command_high, [$box yMax])}]
-}
-set keepout_box ""
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} { set keepout_box [$blockage getBBox] }
-}
-set lowest_macro 1e12
-foreach macro $macros {
-    if {[string match u_seg?u_ctx* [$macro getName]]} {
-        set lowest_macro [expr {min($lowest_macro, [[$macro getBBox] yMin])}]
-    }
-}
-set core_box [$block getCoreArea]
-set queue_region [odb::dbRegion_create $block command_queue]
-$queue_region setRegionType INCLUSIVE
-set queue_x0 [$core_box xMin]
-set queue_y0 [expr {$command_low - round(100.0 * $dbu)}]
-set queue_x1 [expr {[$keepout_box xMin] - $halo}]
-set queue_y1 [expr {$lowest_macro - 2 * $halo}]
-odb::dbBox_create $queue_region $queue_x0 $queue_y0 $queue_x1 $queue_y1
-set queue_cells 0
-foreach inst [$block getInsts] {
-    if {[string match u_cmd.* [$inst getName]]} {
-        $queue_region addInst $inst
-        incr queue_cells
-    }
-}
-puts [format "descriptor queue: %d registers bounded to %.0f %.0f %.0f %.0f" $queue_cells \
-    [expr {$queue_x0 / double($dbu)}] [expr {$queue_y0 / double($dbu)}] \
-    [expr {$queue_x1 / double($dbu)}] [expr {$queue_y1 / double($dbu)}]]
+# Spare cells and revision cells, fixed here so that the placer works round them
+source flow/spares.tcl
 
 # The cells take a little over 40% of the free rows. A moderate density keeps
 # each unit's cells together without crowding the channel mouths.

@@ -6,8 +6,9 @@ colours = {"die": 0x404040, "keepout": 0xd03030, "channel": 0xe0a000, "macro": 0
            "u_cmd": 0xe41a1c, "u_host": 0x377eb8, "u_seg": 0x4daf4a, "u_dif": 0x984ea3,
            "u_hdr": 0xff7f00, "u_hdg": 0xa65628, "u_ddg": 0xf781bf, "u_conn": 0x1b9e77,
            "u_frm": 0xd95f02, "u_rtx": 0x7570b3, "u_rbuf": 0xe7298a, "u_regs": 0x66a61e,
-           "u_mbist": 0xe6ab02, "clock": 0x000000, "mouth": 0x00c0c0}
-units = [kind for kind in colours if kind.startswith("u_")] + ["clock", "mouth"]
+           "u_mbist": 0xe6ab02, "clock": 0x000000, "mouth": 0x00c0c0, "spare": 0xff00ff,
+           "revision": 0x000080}
+units = [kind for kind in colours if kind.startswith("u_")] + ["clock", "mouth", "spare", "revision"]
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("ragwort_dis")

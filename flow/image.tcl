@@ -25,6 +25,10 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock]} {
         set kind macro
+    } elseif {[string match spare_g* $name]} {
+        set kind spare
+    } elseif {[string match *u_revision.* $name]} {
+        set kind revision
     } elseif {[regexp {^(u_[a-z]+)[./]} $name -> unit]} {
         set kind $unit
     } elseif {[string match clkbuf* $name] || [string match clock_* $name]} {
