@@ -111,3 +111,15 @@ proc read_extracted_parasitics {name} {
         read_spef -corner $corner $::build_dir/$name.$corner.spef
     }
 }
+
+# A net's wire as its encoding, to tell which nets a route changed. The
+# router leaves a net that it does not route exactly as it was.
+proc wire_encoding {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return "" }
+    set encoding {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend encoding [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $encoding
+}

@@ -8,9 +8,11 @@ set ::clock_tree_built 1
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
 
-# Parasitics as extracted after the route. Extracting here would drop the
-# router's patches from the wires, and the router then reads them back as
-# hundreds of thousands of violations. They are read before the
+# Parasitics as extracted after the route. Extracting here would reorder
+# every net's wires into long paths and drop the router's patches, and the
+# router then reads them back as hundreds of thousands of violations, and
+# stops with DRT-1010 where such a path turns into an end point with no
+# extension. They are read before the
 # constraints, as in sign-off, because the port delays count from the
 # register nearest the mean clock arrival, chosen when the constraints are
 # read. Chosen without wires, it was a register that the previous round's
@@ -340,7 +342,8 @@ repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $routed $name]
-        && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        && [$inst getPlacementStatus] ne "FIRM"} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -375,34 +378,21 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The detailed router stops on some of its own wires when it reads them back
-# (DRT-1010, a non-orthogonal wire, on stubs that end in a point with no
-# extension at a pin), so those nets are routed again as well
-set decoder [odb::dbWireDecoder]
-set stubs 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode != $odb::dbWireDecoder_POINT_EXT} continue
-        lassign [$decoder getPoint_ext] x y extension
-        if {$extension == 0} {
-            dict set touched [$net getName] $net
-            incr stubs
-            break
-        }
-    }
-}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: $changed cells new, moved or resized, $stubs nets with bare stubs, [dict size $touched] nets routed again"
+puts "eco: $changed cells new, moved or resized, [dict size $touched] nets routed again"
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/reports/$eco_to.congestion.rpt
+set wires_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched [$net getName]]} {
+        dict set wires_before [$net getName] [wire_encoding $net]
+    }
+}
 
 detailed_route -output_drc $build_dir/reports/$eco_to.drc.rpt -verbose 1
 
@@ -419,6 +409,14 @@ for {set round 0} {$round < 3} {incr round} {
     global_connect
     detailed_route -output_drc $build_dir/reports/$eco_to.drc.rpt -verbose 1
 }
+
+# The router also reroutes some neighbours of the nets that it routes
+set neighbours 0
+dict for {name shapes} $wires_before {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [wire_encoding $net] ne $shapes} { incr neighbours }
+}
+puts "eco: $neighbours other nets changed by the router"
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
