@@ -21,12 +21,14 @@ model:
 include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
+include scripts/base_layers.mk
+include flow/functional_eco.mk
 
 # constraints and taps of the placed database
 early: $(FLOW_BUILD)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(OUT)/early
 
-checks: check-floorplan check-512x64 check-flow-cases xcheck check-xcheck-cases
+checks: check-floorplan check-512x64 check-spares check-flow-cases xcheck check-xcheck-cases
 
 ci: test place early checks scan-sim check-scan-cases
 

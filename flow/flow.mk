@@ -16,7 +16,7 @@ FLOW_COMMON := flow/setup.tcl flow/common.tcl flow/ragwort_dis.func.sdc
 MEMORY_LIST := $(FLOW_BUILD)/memory_list.txt
 
 .PHONY: memory-list synth floorplan place dplace groute cts route eco gds place-image check-floorplan check-512x64 check-flow-cases
-.PHONY: route-image signoff check-final-floorplan check-final-512x64 clean-flow
+.PHONY: route-image signoff check-final-floorplan check-final-512x64 check-spares check-final-spares clean-flow
 .PHONY: FLOW_FORCE
 FLOW_FORCE:
 
@@ -138,6 +138,8 @@ check-floorplan: $(FLOW_BUILD)/3_1_global_place.odb
 	scripts/check_floorplan.sh $<
 check-512x64: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/3_1_global_place.odb
 	scripts/check_no_512x64.py $^
+check-spares: $(FLOW_BUILD)/3_1_global_place.odb
+	SPARE_DB=$< SPARE_REFERENCE=$< $(OPENROAD) scripts/check_spares.tcl
 
 # Each check fails on its bad case in tests/cases
 check-flow-cases: $(FLOW_BUILD)/3_1_global_place.odb
@@ -161,7 +163,19 @@ check-flow-cases: $(FLOW_BUILD)/3_1_global_place.odb
 	    && test $$(grep -c "^FAIL" $(FLOW_BUILD)/cases/views_bad_keepout.out) -eq 2 \
 	    && grep -q "PIN ahb_hsel has a Metal2 shape" $(FLOW_BUILD)/cases/views_bad_keepout.out \
 	    && grep -q "OBS on Metal2 at 780.000 640.000 800.000 660.000" $(FLOW_BUILD)/cases/views_bad_keepout.out
-	@echo "check-flow-cases: the 512x64, floorplan and LEF keep-out checks fail on their bad cases"
+	@CASE_DB=$< CASE_OUT=$(FLOW_BUILD)/cases/spares_bad.odb $(OPENROAD) tests/cases/spares_bad.tcl > $(FLOW_BUILD)/cases/spares_bad.log 2>&1 \
+	    || (tail -n 20 $(FLOW_BUILD)/cases/spares_bad.log; exit 1)
+	@SPARE_DB=$(FLOW_BUILD)/cases/spares_bad.odb SPARE_REFERENCE=$< $(OPENROAD) scripts/check_spares.tcl \
+	    > $(FLOW_BUILD)/cases/spares_bad.out 2>&1; \
+	    status=$$?; grep -E "^FAIL|^check_spares" $(FLOW_BUILD)/cases/spares_bad.out; \
+	    test $$status -eq 1 \
+	    && grep -q "spare_g03_mux2_1_0 of spare_g03 is sg13g2_mux2_1 .* placed as" $(FLOW_BUILD)/cases/spares_bad.out \
+	    && grep -q "spare_g07_inv_1_0/A of spare_g07 is left open" $(FLOW_BUILD)/cases/spares_bad.out \
+	    && grep -q "spare_g11_xor2_1_0 of spare_g11 is missing" $(FLOW_BUILD)/cases/spares_bad.out \
+	    && grep -q "spare_g15_nand2_1_0/A of spare_g15 is on .*, not on one of its group's ties" $(FLOW_BUILD)/cases/spares_bad.out \
+	    && grep -q "spare_g19_buf_8_0/X of spare_g19 drives spares_bad_used without a change list" $(FLOW_BUILD)/cases/spares_bad.out \
+	    && grep -q "^check_spares: FAIL (10 failures, 5 of 40 groups broken)" $(FLOW_BUILD)/cases/spares_bad.out
+	@echo "check-flow-cases: the 512x64, floorplan, LEF keep-out and spare checks fail on their bad cases"
 
 # Full sign-off: every stage to GDS, the sign-off command, the hand-off views,
 # and the flow's own checks on the routed design. Every part runs even when an
@@ -170,6 +184,8 @@ check-final-floorplan: $(FLOW_BUILD)/7_eco.odb
 	scripts/check_floorplan.sh $<
 check-final-512x64: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/7_eco.v $(FLOW_BUILD)/7_eco.def $(FLOW_BUILD)/7_eco.gds
 	scripts/check_no_512x64.py $^
+check-final-spares: $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/3_1_global_place.odb
+	SPARE_DB=$< SPARE_REFERENCE=$(FLOW_BUILD)/3_1_global_place.odb $(OPENROAD) scripts/check_spares.tcl
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW_BUILD)/7_eco.gds
@@ -178,6 +194,11 @@ signoff: $(FLOW_BUILD)/7_eco.gds
 	    $(MAKE) --no-print-directory views || status=1; \
 	    $(MAKE) --no-print-directory check-final-floorplan || status=1; \
 	    $(MAKE) --no-print-directory check-final-512x64 || status=1; \
+	    $(MAKE) --no-print-directory check-final-spares || status=1; \
+	    $(MAKE) --no-print-directory revision-sim EXPECTED=52440101 || status=1; \
+	    $(MAKE) --no-print-directory check-revision-cases EXPECTED=52440101 || status=1; \
+	    $(MAKE) --no-print-directory check-base-layers-cases || status=1; \
+	    $(MAKE) --no-print-directory functional-eco || status=1; \
 	    $(MAKE) --no-print-directory scan-sim || status=1; \
 	    $(MAKE) --no-print-directory xcheck || status=1; \
 	    exit $$status
