@@ -397,6 +397,80 @@ falls. ``interface.rst`` gives the full sequence.
 An access writes every selected macro and reads the lowest selected one, so
 the controller can write all seven at once and read them back one by one.
 
+Spare cells and the revision field
+----------------------------------
+
+From release 1.1 the block carries 40 groups of spare cells for a late,
+metal-only fix, and the revision field of ``ID`` (``ID[15:0]``) is set by
+metal-programmable cells. The plan's section on spare cells derives the mix,
+the group count and the places.
+
+Every group holds the same 19 cells and six ``tielo`` cells, in two abutted
+rows 44.2 um long. Their names are ``spare_gNN_CELL_K``, with ``NN`` the
+group, ``CELL`` the kit's cell name without ``sg13g2_`` and ``K`` counting
+equal cells from 0, and the ties are ``spare_gNN_tie_K`` on nets
+``spare_gNN_tie_K_net``.
+
+.. list-table:: Mix of one group
+   :header-rows: 1
+
+   * - Cells
+     - Use
+   * - ``inv_1_0``, ``inv_1_1``, ``inv_4_0``, ``buf_2_0``, ``buf_8_0``
+     - inversion and drive; the ``buf_8`` drives a detour's long leg
+   * - ``nand2_1_0``, ``nand2_1_1``, ``nand3_1_0``, ``nor2_1_0``, ``nor2_1_1``
+     - gating terms
+   * - ``a21oi_1_0``, ``o21ai_1_0``, ``a22oi_1_0``, ``mux2_1_0``
+     - AND-OR and OR-AND terms, selects
+   * - ``xor2_1_0``, ``xnor2_1_0``
+     - parity and CRC terms
+   * - ``dlygate4sd3_1_0``
+     - hold delay
+   * - ``sdfrbpq_1_0``, ``slgcp_1_0``
+     - a scan flop and a clock gate
+
+.. list-table:: Groups by zone, lower left corner of the group in um
+   :header-rows: 1
+
+   * - Zone
+     - Groups
+   * - channel mouths
+     - g00 (960.96, 941.22) and g05 (906.72, 929.88) at the south end of the
+       gap between the north macro pairs; g04 (74.40, 1168.02) beside the task
+       context channel's west mouth; g01 (1845.12, 1168.02) and g03
+       (1845.12, 241.92) beside the east mouths of banks 0 and 3; g02
+       (960.96, 241.92) beside bank 3's west mouth
+   * - west (ingress, segmenter, DIF, header, digests, connection table)
+     - g06 to g24, on a grid of about 146 um from (93.12, 302.40) to
+       (386.40, 888.30)
+   * - south band (registers, memory test bus)
+     - g25 (649.92, 147.42), g26 (901.92, 147.42), g27 (649.92, 393.12)
+   * - centre-east (retransmit controller, bank logic, framer)
+     - g28 to g39, on a grid of about 259 um from (1170.72, 151.20) to
+       (1903.20, 899.64)
+
+The places are those of the flow's report ``3_1_spares.txt``, from the
+placement of release 1.1's netlist in the spare trial (run S9), and the
+routed database's own report is the one to use. ``scripts/check_spares.tcl``
+prints every group with its place, mix and state.
+
+Every spare and tie is fixed and ``dont_touch``, and so are the tie nets.
+A fix is a change list for ``flow/functional_eco.tcl`` (``make
+functional-eco ECO_NAME=...``): ``use`` names each spare it takes,
+``connect`` and ``disconnect`` rewire pins, and ``move`` moves a net from one
+pin to another. The script refuses a change that adds, removes or moves a
+cell, routes only the nets it touched, and the checks that follow compare
+the GDS with the release's below the metal, run the spare check with the
+change list, and read ``ID`` from the new netlist.
+
+Each bit of ``ID[15:0]`` is a pair
+``u_regs.u_core.u_revision.g_bit[N].g_tie.u_high`` (``sg13g2_tiehi``) and
+``...u_low`` (``sg13g2_tielo``), with the bit's net on one of them. Release
+1.1 reads ``0x52440101`` (major 1 in ``ID[15:8]``, minor 1 in ``ID[7:0]``).
+``eco/revision_0102`` is the bump to ``0x0102``: it moves bit 0's net from its
+tie-high to its tie-low and bit 1's from its tie-low to its tie-high, with the
+RTL patch of the wrapper's parameter that goes with it.
+
 Rebank record
 -------------
 

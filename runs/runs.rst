@@ -302,6 +302,17 @@ macros (608,572 um2) included.
      - 0 (router), clean (kit's deck)
      - 1,472,685 (60%)
      - ``closure-8.rst``
+   * - S9
+     - 420e4a3 without the revision cells and the hold mux step, on R16's
+       synthesized netlist
+     - global route with repair (trial)
+     - -0.592 (global route, after repair; R16 -0.964)
+     - -4.1 (R16 -5.2)
+     - met, worst +0.007 at fast
+     - 0 (38.27% used; R16's placement 37.99%)
+     - not routed
+     - 1,392,641 (57%) at placement; R16 1,381,455
+     - ``closure-9.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.

@@ -27,6 +27,17 @@ The run is recorded in `runs/closure-8.rst` and `runs/runs.rst`, and the
 table below quotes it. The hand-off views were built from R16 by the same
 command, and each passed its check.
 
+Release 1.1 is in progress and is **not signed off**. It adds 40 groups of
+spare cells (1.5% of the standard-cell area) fixed before placement and kept
+out of scan, the clock tree and every repair, a metal-programmable revision
+field in `ID` (`0x52440101`), an ECO stage that routes again only the nets
+whose cells changed, a functional ECO script driven by a change list with a
+metal-only revision bump to `0x0102` as its first use, and checks of the
+spare groups and of the GDS below the metal. The spare placement was judged
+at global route on a trial (run S9, `runs/closure-9.rst`), but no clean
+`make signoff` of the 1.1 design has finished yet, so the table below still
+quotes release 1.0. `v1.0` (commit 080f2fd) still builds from its tag.
+
 R15 had missed setup by 0.053 ns at one record clock gate enable. The ECO
 now repairs and judges setup with the scan controls at 0, as sign-off does
 in functional mode, buffers drivers with slow edges on near-failing paths,
@@ -100,29 +111,33 @@ shown failing on a bad case.
 | `make model` | the Murphi models of the retransmit protocol and pipeline |
 | `make synth floorplan place dplace groute` | the flow, stage by stage, into `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
-| `make checks` | the floorplan, 512x64 and four-state checks, and their bad cases |
+| `make checks` | the floorplan, 512x64, spare and four-state checks, and their bad cases |
+| `make check-spares` | every spare group and the revision cells of the placed database against their places |
+| `make functional-eco ECO_NAME=revision_0102` | the change list of `eco/NAME` on a copy of the final database, its GDS, the base-layer and spare checks, the RTL patch and the `ID` read |
+| `make check-base-layers RELEASE_GDS=... CHANGED_GDS=...` | fails on any difference below the metal between two GDS files and lists the metal and via layers that changed; `check-base-layers-cases` shows it failing |
 | `make scan-sim check-scan-cases` | the scan shift simulation of the placed netlist, and its bad case |
 | `make revision-sim check-revision-cases EXPECTED=52440101` | reads `ID` from a gate netlist after reset (`NETLIST`, default `build/flow/7_eco.v`) in Icarus, and fails when asked for another value |
 | `make cts groute route eco gds` | the clock tree, global route with repair, detailed route, the ECO on the routed database, and the GDS |
 | `make views` | the hand-off views (LEF, netlist, GDS, and Liberty, SPEF and SDC per corner) into `build/views`, each with its check |
-| `make signoff` | every stage to GDS, the full `signoff run`, the views, and the floorplan, 512x64, scan shift and four-state checks on the result |
+| `make signoff` | every stage to GDS, the full `signoff run`, the views, and the floorplan, 512x64, spare, scan shift, four-state, `ID` and base-layer checks on the result, with the revision bump |
 | `make power-sources` | rewrites the IR-drop feed points of `signoff/ragwort_dis.power.toml` from the floorplan |
 
 ## Open items
 
-- Every ECO round routes again about 2,600 nets whose wires end in a bare
-  stub (the router stops on them otherwise), so each round moves some nets
-  that were just inside their slew or capacitance limit. The rounds
-  converge because each repairs what the one before left (run R16: -0.230,
-  +0.031, +0.050 ns), and a 2% margin on every slew and capacitance limit
-  keeps most nets out of reach.
-- The hold mux of each read-data path still stands away from its macro
-  pins: holding it at the pins overflowed global route (runs R11 and R12),
-  and the ECO buffers the first gate's long net instead.
-- The descriptor queue's placement region has never bounded the queue: the
-  global placer honours a region only through a group, and with a group this
-  one stops the placer (utilization 117% in the region). About half the
-  queue's registers lie outside it.
+- The ECO no longer routes again the 2,600 nets whose wires end in a bare
+  stub. The router reported DRT-1010 on such wires only after an
+  extraction in the same session had reordered them, and the ECO no longer
+  extracts before routing (`runs/closure-9.rst`). A round on run R16's
+  database then routed 1,331 nets again instead of 3,851; the router still
+  moved 489 neighbours. This has not been through a clean run.
+- The task context's read-data hold mux now stands beside the first gate at
+  its macro pin. It was the worst path at global route in run R16 and in the
+  trial; the change has not yet been through a clean run. Holding it at the
+  pins had overflowed global route in runs R11 and R12, with a different
+  placement of the channel buffers.
+- The descriptor queue's placement region never bounded the queue and is
+  taken out of the flow. The queue's input paths keep more than 1.5 ns of
+  slack at typical in run R16.
 - In sign-off the `arbitration` bench run goes with `replay_latency`
   (`+then=arbitration`), because the command takes at most twelve runs.
 - The hand-off views were built from R16's database by `make signoff`, and
@@ -148,6 +163,15 @@ shown failing on a bad case.
   write, and its upper lane (the residual count) is 0 in every PDU, so the
   `mbist` run catches it over a pattern that a memory test leaves in word 5
   of every slot.
-- The RTL assertions run in `make bench`, because this Verilator enables
-  them by default. Whether the sign-off command's bench runs them has not
-  been checked.
+- The RTL assertions run in `make bench` and in the sign-off command's
+  bench, because Verilator 5.046 enables them by default and neither passes
+  `--no-assert`. The command's build line in its `bench/build.log.cmd`
+  reads `verilator --timing --timescale 1ns/1ps -Wno-fatal ... -DFUNCTIONAL
+  -DUNIT_DELAY= ... --cc --main --exe --prefix Vbench --top-module
+  ragwort_dis_tb ...`, and a failing assertion built with the same options
+  printed `Assertion failed`. All 24 `assert property` statements of the RTL
+  are compiled in, and none fired.
+- No spare has been used on a timed path, and no flop fix has been made;
+  the plan's procedure for one (clock tap, reset, scan stitching) is
+  untested (review rows V2 to V6).
+- Release 1.1 has no clean sign-off run, no release run and no tag yet.
