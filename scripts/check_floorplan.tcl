@@ -438,12 +438,17 @@ proc scan_loads {net} {
     return $loads
 }
 
+# Spare flops stay out of the chains until a change list uses them, and the
+# spare check holds them to that
 set flops 0
 set plain 0
+set spare_flops 0
 set scan_enable_open 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
+    if {[string match spare_g* [$inst getName]]} {
+        incr spare_flops [string match sg13g2_sdf* $master]
+    } elseif {[string match sg13g2_sdf* $master]} {
         incr flops
         if {[source_of [[$inst findITerm SCE] getNet]] ne "scan_en"} { incr scan_enable_open }
     } elseif {[string match sg13g2_df* $master]} {
@@ -489,6 +494,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 if {$chained != $flops} {
     fail "$chained of $flops scan flops are in the chains"
 }
+puts "scan flops: $chained in the chains, $spare_flops spare flops outside them"
 
 if {[llength $failures]} {
     puts "floorplan check: [llength $failures] failures"
