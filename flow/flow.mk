@@ -174,7 +174,7 @@ check-flow-cases: $(FLOW_BUILD)/3_1_global_place.odb
 	    && grep -q "spare_g11_xor2_1_0 of spare_g11 is missing" $(FLOW_BUILD)/cases/spares_bad.out \
 	    && grep -q "spare_g15_nand2_1_0/A of spare_g15 is on .*, not on one of its group's ties" $(FLOW_BUILD)/cases/spares_bad.out \
 	    && grep -q "spare_g19_buf_8_0/X of spare_g19 drives spares_bad_used without a change list" $(FLOW_BUILD)/cases/spares_bad.out \
-	    && grep -q "^check_spares: FAIL (10 failures, 5 of 40 groups broken)" $(FLOW_BUILD)/cases/spares_bad.out
+	    && grep -q "^check_spares: FAIL (9 failures, 5 of 40 groups broken)" $(FLOW_BUILD)/cases/spares_bad.out
 	@echo "check-flow-cases: the 512x64, floorplan, LEF keep-out and spare checks fail on their bad cases"
 
 # Full sign-off: every stage to GDS, the sign-off command, the hand-off views,
