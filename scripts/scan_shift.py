@@ -195,7 +195,9 @@ def clock_root(netlist, net):
 # held against the report. The flow may reorder a chain after writing the
 # report, so an order that differs is only noted.
 def trace_chains(report, netlist):
-    scan_cells = {name for name, (cell, pins) in netlist.instances.items() if "SCD" in pins}
+    # Spare flops stay out of the chains until a change list uses them
+    scan_cells = {name for name, (cell, pins) in netlist.instances.items()
+                  if "SCD" in pins and not name.startswith("spare_g")}
     plain = sorted(name for name, (cell, pins) in netlist.instances.items()
                    if "CLK" in pins and "SCD" not in pins and not cell.startswith(("sg13g2_slgcp", "sg13g2_lgcp"))
                    and cell not in netlist.unknown_cells)
