@@ -31,24 +31,6 @@ proc hold_at {inst x y} {
     dict set ::away_from_pins $inst $::away_sign
 }
 
-# A second gate between the first and the register (the read-data hold mux
-# of the task context) stands beside the first. Left free in run R16, it was
-# drawn toward its select logic, and the gate at the pin drove 0.2 pF to it.
-proc hold_mux {gate x first second} {
-    set registers {}
-    foreach output [$gate getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach next [[$output getNet] getITerms] {
-            if {[$next isInputSignal] && [clocked [$next getInst]]} { lappend registers [$next getInst] }
-        }
-    }
-    if {![llength $registers]} return
-    hold_at $gate $x $first
-    foreach register $registers {
-        hold_at $register $x $second
-    }
-}
-
 set held_cells {}
 set away_from_pins {}
 set away_sign 0
@@ -75,11 +57,8 @@ foreach macro [$block getInsts] {
             foreach output [$gate getITerms] {
                 if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
                 foreach next [[$output getNet] getITerms] {
-                    if {![$next isInputSignal]} continue
-                    if {[clocked [$next getInst]]} {
+                    if {[$next isInputSignal] && [clocked [$next getInst]]} {
                         hold_at [$next getInst] $pin_x $second
-                    } else {
-                        hold_mux [$next getInst] [expr {$pin_x + [[$gate getMaster] getWidth]}] $first $second
                     }
                 }
             }
