@@ -75,10 +75,11 @@ The worst paths after repair are the task context's read data in both,
 
 The first gate stands at the pin, but the hold mux behind it (the
 ``o21ai``) was free and drawn toward its select logic, so the gate drove
-0.27 pF with a 1.36 ns edge. The flow now holds that second gate beside the
-first and its register behind them (``hold_mux`` in
-``flow/global_place.tcl``: 1,027 cells held at the pins instead of 635).
-This has not yet been through a clean run.
+0.27 pF with a 1.36 ns edge. Holding that second gate beside the first and
+its register behind them (1,027 cells held at the pins instead of 635) was
+tried in run R17, the first clean run of the 1.1 design, which then
+overflowed global route after repair with setup at -3.261 ns before repair,
+so the step was taken out again and the cause stays open.
 
 Three flow steps had to learn about fixed spares: the floorplan's tie
 separation would have replaced the revision cells (they are ``dont_touch``
@@ -141,8 +142,10 @@ What failed or was not checked
 
 - No clean ``make signoff`` of the 1.1 design has finished, so nothing of
   this record is signed off, and the figures above are a trial's.
-- The hold mux step, the revision cells and the ECO without the stub nets
-  have been run only as parts: the trial had none of them, and the ECO round
-  was a scratch copy.
+- Run R17 (clean checkout of e8035c2) stopped at global route with repair:
+  ``global route overflows after repair``. The revision cells and the ECO
+  without the stub nets have been run only as parts: R17 placed the
+  revision cells and passed the placement checks, and the ECO round was a
+  scratch copy.
 - The revision bump (``make functional-eco``) has not run on a routed 1.1
   database.

@@ -130,11 +130,11 @@ shown failing on a bad case.
   extracts before routing (`runs/closure-9.rst`). A round on run R16's
   database then routed 1,331 nets again instead of 3,851; the router still
   moved 489 neighbours. This has not been through a clean run.
-- The task context's read-data hold mux now stands beside the first gate at
-  its macro pin. It was the worst path at global route in run R16 and in the
-  trial; the change has not yet been through a clean run. Holding it at the
-  pins had overflowed global route in runs R11 and R12, with a different
-  placement of the channel buffers.
+- The task context's read-data hold mux still stands away from its macro
+  pins, and its first gate drives about 0.27 pF to it (the worst path at
+  global route in run R16 and in trial S9). Holding it beside the first gate
+  at the pin made run R17 overflow global route after repair (setup before
+  repair -3.261 ns against -1.975 ns in S9), so the step was taken out again.
 - The descriptor queue's placement region never bounded the queue and is
   taken out of the flow. The queue's input paths keep more than 1.5 ns of
   slack at typical in run R16.
@@ -174,4 +174,6 @@ shown failing on a bad case.
 - No spare has been used on a timed path, and no flop fix has been made;
   the plan's procedure for one (clock tap, reset, scan stitching) is
   untested (review rows V2 to V6).
-- Release 1.1 has no clean sign-off run, no release run and no tag yet.
+- Release 1.1 has no clean sign-off run, no release run and no tag yet. Run
+  R17, the first clean run of the 1.1 design, stopped at global route on the
+  overflow above.
