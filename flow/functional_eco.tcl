@@ -146,7 +146,18 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $released]} {
     error "the change list removed cells"
 }
-puts "functional eco: [dict size $touched] nets touched, [llength $used] spares used, no cell added or moved"
+# A net left with its driver alone is removed, and the driver's output stays
+# open as a spare's does. The router stops on a one-pin net (DRT-0222).
+set removed 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+    foreach iterm [$net getITerms] { $iterm disconnect }
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    incr removed
+}
+puts "functional eco: [dict size $touched] nets touched, $removed left open, [llength $used] spares used, no cell added or moved"
 
 # Route the touched nets again. Every other net keeps its wires, unless the
 # router moves a neighbour to make room.
