@@ -469,7 +469,12 @@ Each bit of ``ID[15:0]`` is a pair
 1.1 reads ``0x52440101`` (major 1 in ``ID[15:8]``, minor 1 in ``ID[7:0]``).
 ``eco/revision_0102`` is the bump to ``0x0102``: it moves bit 0's net from its
 tie-high to its tie-low and bit 1's from its tie-low to its tie-high, with the
-RTL patch of the wrapper's parameter that goes with it.
+patch of the wrapper's parameter and of the value that the testbench
+expects. ``make eco-signoff`` synthesizes the patched RTL in the copy and
+signs the copy off with ``signoff/ragwort_dis_revision_0102.toml``, whose
+``[frozen]`` table holds placement, clock tree, pins and every layer below
+Metal1 to the release database, and whose goals allow no added, moved or
+resized cell.
 
 Rebank record
 -------------

@@ -198,7 +198,7 @@ signoff: $(FLOW_BUILD)/7_eco.gds
 	    $(MAKE) --no-print-directory revision-sim EXPECTED=52440101 || status=1; \
 	    $(MAKE) --no-print-directory check-revision-cases EXPECTED=52440101 || status=1; \
 	    $(MAKE) --no-print-directory check-base-layers-cases || status=1; \
-	    $(MAKE) --no-print-directory functional-eco || status=1; \
+	    $(MAKE) --no-print-directory eco-signoff || status=1; \
 	    $(MAKE) --no-print-directory scan-sim || status=1; \
 	    $(MAKE) --no-print-directory xcheck || status=1; \
 	    exit $$status

@@ -6,7 +6,7 @@ ECO_REVISION ?= 0x0102
 ECO_ID ?= 52440102
 ECO_BUILD = build/eco/$(ECO_NAME)
 
-.PHONY: functional-eco
+.PHONY: functional-eco eco-signoff
 
 functional-eco: $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.gds $(FLOW_BUILD)/3_1_global_place.odb
 	@rm -rf $(ECO_BUILD)
@@ -22,8 +22,20 @@ functional-eco: $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.gds $(FLOW_BUILD)/3_
 	SPARE_DB=$(ECO_BUILD)/ragwort_dis.odb SPARE_REFERENCE=$(FLOW_BUILD)/3_1_global_place.odb \
 	    SPARE_CHANGES=eco/$(ECO_NAME)/changes.txt SPARE_REVISION=$(ECO_REVISION) \
 	    $(OPENROAD) scripts/check_spares.tcl | grep -v ", intact$$"
-	@rm -rf $(ECO_BUILD)/rtl
-	@cp -r rtl $(ECO_BUILD)/rtl
-	patch -s -d $(ECO_BUILD) -p1 < eco/$(ECO_NAME)/rtl.patch
+	@rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
+	@cp -r rtl tb $(ECO_BUILD)/
+	patch -s -d $(ECO_BUILD) -p1 < eco/$(ECO_NAME)/source.patch
 	grep -q "16'h$(patsubst 0x%,%,$(ECO_REVISION))" $(ECO_BUILD)/rtl/rg_regs_core.sv
 	scripts/revision_sim.sh $(ECO_BUILD)/ragwort_dis.v $(ECO_ID) $(ECO_BUILD)/sim
+
+# Sign-off of the copy, against the patched RTL and bench and a netlist
+# synthesized from them in the copy's own build folder
+eco-signoff: functional-eco
+	$(PYTHON_EXE) scripts/eco_design.py design.json $(ECO_BUILD) > $(ECO_BUILD)/design.json
+	@mkdir -p $(ECO_BUILD)/build/flow
+	@cp $(FLOW_BUILD)/memory_list.txt $(ECO_BUILD)/build/flow/
+	@ln -sfn $(CURDIR)/flow $(ECO_BUILD)/flow
+	@echo "flow/synth.tcl (eco/$(ECO_NAME)) > $(ECO_BUILD)/build/flow/1_synth.log"
+	@cd $(ECO_BUILD) && $(YOSYS) -l build/flow/1_synth.log -c flow/synth.tcl > /dev/null \
+	    || (tail -n 25 build/flow/1_synth.log; exit 1)
+	signoff run signoff/ragwort_dis_$(ECO_NAME).toml -j $(NUM_CORES) --out build/signoff/$(ECO_NAME)

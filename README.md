@@ -113,13 +113,14 @@ shown failing on a bad case.
 | `make early` | `signoff run --early` on the placed database |
 | `make checks` | the floorplan, 512x64, spare and four-state checks, and their bad cases |
 | `make check-spares` | every spare group and the revision cells of the placed database against their places |
-| `make functional-eco ECO_NAME=revision_0102` | the change list of `eco/NAME` on a copy of the final database, its GDS, the base-layer and spare checks, the RTL patch and the `ID` read |
+| `make functional-eco ECO_NAME=revision_0102` | the change list of `eco/NAME` on a copy of the final database, its GDS, the base-layer and spare checks, the source patch and the `ID` read |
+| `make eco-signoff ECO_NAME=revision_0102` | the above, then the patched RTL synthesized in the copy and `signoff run signoff/ragwort_dis_NAME.toml` on the copy, with its `[frozen]` table against the release database |
 | `make check-base-layers RELEASE_GDS=... CHANGED_GDS=...` | fails on any difference below the metal between two GDS files and lists the metal and via layers that changed; `check-base-layers-cases` shows it failing |
 | `make scan-sim check-scan-cases` | the scan shift simulation of the placed netlist, and its bad case |
 | `make revision-sim check-revision-cases EXPECTED=52440101` | reads `ID` from a gate netlist after reset (`NETLIST`, default `build/flow/7_eco.v`) in Icarus, and fails when asked for another value |
 | `make cts groute route eco gds` | the clock tree, global route with repair, detailed route, the ECO on the routed database, and the GDS |
 | `make views` | the hand-off views (LEF, netlist, GDS, and Liberty, SPEF and SDC per corner) into `build/views`, each with its check |
-| `make signoff` | every stage to GDS, the full `signoff run`, the views, and the floorplan, 512x64, spare, scan shift, four-state, `ID` and base-layer checks on the result, with the revision bump |
+| `make signoff` | every stage to GDS, the full `signoff run`, the views, and the floorplan, 512x64, spare, scan shift, four-state, `ID` and base-layer checks on the result, and the revision bump with its own sign-off |
 | `make power-sources` | rewrites the IR-drop feed points of `signoff/ragwort_dis.power.toml` from the floorplan |
 
 ## Open items
