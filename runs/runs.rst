@@ -313,6 +313,17 @@ macros (608,572 um2) included.
      - not routed
      - 1,392,641 (57%) at placement; R16 1,381,455
      - ``closure-9.rst``
+   * - R17
+     - e8035c2 (clean checkout, empty build folder), with the revision cells
+       and the hold mux step
+     - global route, stopped: overflow after repair
+     - -3.261 (global route, before repair)
+     - -354.5
+     - -0.341 at fast, before repair
+     - 3,103 (44.79% used)
+     - not routed
+     - not recorded
+     - ``closure-9.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.
