@@ -648,7 +648,10 @@ There are 40 groups, 12,919 um2, which is 1.5% of the 864,113 um2 of standard
 cells in run R16's routed design. With the 32 revision cells they raise the
 core's use at the floorplan from 53.2% (run R16's 696,704 um2 of cells and
 ties and 608,572 um2 of macros in 2,452,416 um2) to 53.8%, and after routing
-from 60.0% to about 60.6%.
+from 60.0% to about 60.6%. The spares are placed at global placement, so
+the floorplan's own figure does not change. Run R18 measured 56.5% at
+global placement (R16 56.0%) and 60.8% after routing (R16 60.3%), of the
+2,441,021 um2 core that the sign-off command counts.
 
 Six groups stand at the channel mouths, one per mouth, outside the channel
 and outside a 60 um corridor in front of it, where the mouth's buffers and

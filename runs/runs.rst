@@ -324,6 +324,27 @@ macros (608,572 um2) included.
      - not routed
      - not recorded
      - ``closure-9.rst``
+   * - R18
+     - 36ee92e (clean checkout, empty build folder), release 1.1
+     - sign-off, SIGNOFF PASS
+     - +0.055 (sign-off, ECO round 2)
+     - 0
+     - met, worst +0.031 at fast
+     - 0 (39.68% used)
+     - 0 (router), clean (kit's deck)
+     - 1,483,660 (60.8%)
+     - ``closure-10.rst``
+   * - E1
+     - revision bump on a copy of R18's database, in its make signoff
+       (36ee92e) and again with its own sign-off (cdca221)
+     - functional ECO, 2 nets routed again
+     - +0.055
+     - 0
+     - met, worst +0.031 at fast
+     - not run
+     - 0 (router)
+     - 1,483,660 (60.8%)
+     - ``closure-10.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.
