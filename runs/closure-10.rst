@@ -149,7 +149,11 @@ and in the trial S9:
 A query of the database shows the cause. The ``nand2_1`` stands at its pin
 at (719.0, 1152.9) um, but the hold mux (``_53862_``) and the read-data
 register stand at (478.1, 676.6) and (477.1, 669.1), about 720 um of
-Manhattan wire away, and repair put its buffer at the far end. The ECO's
+Manhattan wire away, and repair put its buffer at the far end. The
+registers' loads are split between the west region and the logic east of
+the keep-out (in the placed database, 34 of the 125 loads of the 60 low-word
+registers found there and 56 of the 138 of the high word's 64 lie east of
+it), so the placer puts each register between them. The ECO's
 round 1 buffered these nets, and the path ends at +0.059 ns. The register
 and its mux are still away from the pins, which is the open cause: holding
 them at the pins in run R17 (1,027 held cells instead of 635) overflowed
