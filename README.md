@@ -7,9 +7,9 @@ the result to the TCP offload engine. A retransmit buffer of four 256x64
 SRAM banks keeps the header, digests and tuples of every unacknowledged PDU,
 so a retransmission re-fetches only payload from the host. The block is one
 flat level, `ragwort_dis`, in IHP SG13G2 at 133 MHz, with seven SRAM macros
-and about 30,000 logic cells (44,000 with scan, ties and repair).
+and about 30,000 logic cells (49,000 with scan, ties, spares and repair).
 
-![Routed design, run R16](runs/route-8.png)
+![Routed design, run R18](runs/route-10.png)
 
 The specification is `doc/interface.rst` (ports, registers, behaviour) and
 `doc/plan.rst` (structure, budgets, floorplan, clocking). Integration notes,
@@ -19,51 +19,56 @@ described in `doc/models.rst`. Run records are in `runs/`.
 
 ## Status
 
-The block is **signed off**. Run R16, `make signoff` from a clean checkout
-of commit e6ae1a9 into an empty build folder, gave SIGNOFF PASS (29 checks
-passed, five had nothing to judge), and the floorplan, 512x64, scan shift
-and four-state checks passed on its result. `signoff/pending` is empty.
-The run is recorded in `runs/closure-8.rst` and `runs/runs.rst`, and the
-table below quotes it. The hand-off views were built from R16 by the same
-command, and each passed its check.
+Release 1.1 is **signed off**. Run R18, `make signoff` from a clean checkout
+of commit 36ee92e into an empty build folder, gave SIGNOFF PASS (29 checks
+passed, five had nothing to judge), and the floorplan, 512x64, spare, scan
+shift, four-state, `ID` and base-layer checks passed on its result, as did
+the hand-off views' own checks. `signoff/pending` is empty. `signoff run
+signoff/ragwort_dis.toml --release` from a checkout of commit cdca221,
+tagged `v1.1`, on R18's build gave SIGNOFF PASS (30 checks passed, the
+recorded figures among them, and four had nothing to judge). The runs are
+recorded in `runs/closure-10.rst` and `runs/runs.rst`, and the
+table below quotes them.
 
-Release 1.1 is in progress and is **not signed off**. It adds 40 groups of
-spare cells (1.5% of the standard-cell area) fixed before placement and kept
-out of scan, the clock tree and every repair, a metal-programmable revision
-field in `ID` (`0x52440101`), an ECO stage that routes again only the nets
-whose cells changed, a functional ECO script driven by a change list with a
-metal-only revision bump to `0x0102` as its first use, and checks of the
-spare groups and of the GDS below the metal. The spare placement was judged
-at global route on a trial (run S9, `runs/closure-9.rst`), but no clean
-`make signoff` of the 1.1 design has finished yet, so the table below still
-quotes release 1.0. `v1.0` (commit 080f2fd) still builds from its tag.
+Release 1.1 adds to 1.0:
 
-R15 had missed setup by 0.053 ns at one record clock gate enable. The ECO
-now repairs and judges setup with the scan controls at 0, as sign-off does
-in functional mode, buffers drivers with slow edges on near-failing paths,
-reads the parasitics before the constraints (the port budgets count from a
-register chosen when the constraints are read), compares every pin with its
-Liberty limit with a 2% margin, and keeps a clean round over one that
-leaves a miss.
+- 40 groups of spare cells (12,919 um2, 1.5% of the standard-cell area),
+  fixed and `dont_touch` before global placement, kept out of the scan
+  chains, the clock tree and every repair, with a group at each channel
+  mouth and a check of every group (`make check-spares`), mapped in
+  `doc/integration.rst`;
+- a metal-programmable revision field, `ID[15:0]` from 16 tie-high and
+  tie-low pairs, reading `0x52440101`;
+- an ECO whose rounds route again only the nets whose cells changed (1,515
+  and 31 nets in R18's two rounds, where R16's routed 3,851, 2,691 and
+  2,637);
+- a functional ECO driven by a change list, with the metal-only revision
+  bump to `0x0102` as its first use (run E1): no layer below Metal1
+  changes, the copy reads `0x52440102` at gate level, and the copy has its
+  own sign-off configuration, `signoff/ragwort_dis_revision_0102.toml`.
+
+`v1.0` (commit 080f2fd) still builds from its tag. Its own checkout ran
+synthesis, floorplan and global placement with their checks (`make place`)
+on the tools that built 1.1, and it was last built in full as run R16.
 
 | Target | Measured | Where |
 |---|---|---|
-| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS +0.050 ns, 33,441 endpoints timed | run R16 sign-off |
-| Hold at slow and fast, 50 ps uncertainty | met at every corner and mode, worst +0.030 ns at fast | run R16 sign-off |
-| Fabric clock 50 MHz, asynchronous | met | run R16 sign-off |
-| Scan shift at 25 MHz on both clocks, full scan, clock gating | shift mode met at every corner; 8 chains (seven of 962 to 969 flops on the core clock, 121 on the fabric clock) shift correctly in a gate-level simulation of the routed netlist; clock gates take `scan_en` as test enable | run R16 sign-off and `make signoff` |
+| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS +0.055 ns, 33,441 endpoints timed | release run on run R18 |
+| Hold at slow and fast, 50 ps uncertainty | met at every corner and mode, worst +0.031 ns at fast | release run on run R18 |
+| Fabric clock 50 MHz, asynchronous | met | release run on run R18 |
+| Scan shift at 25 MHz on both clocks, full scan, clock gating | shift mode met at every corner; 8 chains (seven of 961 to 969 flops on the core clock, 121 on the fabric clock) shift correctly in a gate-level simulation; clock gates take `scan_en` as test enable; the 40 spare flops are outside the chains | release run and `make signoff`, run R18 |
 | No unknown control output after reset | none in a four-state Icarus simulation, idle and enabled | `make xcheck`, CI |
-| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC (`signoff --early`); port register skew 0.269 ns at slow against 0.5; clock slew 88 ps at typical against 150 | CI, run R16 sign-off |
-| 3:2 outline from 52% utilization | frozen at 1,968 x 1,312 um (2,582,016 um2) from 660,102 um2 of cells; the RTL since grew to 688,657 um2 at the floorplan (52.9% of the core); 60.3% after routing | `doc/plan.rst`, run R16 |
+| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC (`signoff --early`); port register skew 0.267 ns at slow against 0.5; clock slew 75 ps at typical against 150 | CI, release run on run R18 |
+| 3:2 outline from 52% utilization | frozen at 1,968 x 1,312 um (2,582,016 um2) from 660,102 um2 of cells; the RTL since grew to 688,657 um2 at the floorplan (52.9% of the core); 56.5% at global placement with the spares, 60.8% after routing | `doc/plan.rst`, run R18 |
 | Monitor keep-out, a tenth of the outline at 40% of the width | 508.1 um square at (787.2, 656.0) um; no row, cell or Metal1 to Metal3 shape or wire inside | floorplan check, CI and routed |
 | Signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, supply pins on TopMetal1 | floorplan check on the routed database |
-| Static IR drop within 3% per rail | 0.172% (2.06 mV) at 58.1 mW of workload power, fed at the chip grid's expected TopMetal2 crossings | run R16 sign-off |
-| DRC and LVS with the kit's decks | clean (density not checked by the command) | run R16 sign-off |
+| Static IR drop within 3% per rail | 0.154% (1.85 mV) at 58.4 mW of workload power, fed at the chip grid's expected TopMetal2 crossings | release run on run R18 |
+| DRC and LVS with the kit's decks | clean (density not checked by the command) | release run on run R18 |
 | No 512x64 instance | none in the synthesized and routed netlists, the DEF or the GDS | 512x64 check, CI and routed |
 | One 8 KB PDU every 1,060 cycles | 1,055 cycles over 48 PDUs, one of them with two marker words | bench `workload` |
 | Replay latency at most 5 cycles | 5 cycles, also with a marker at BHS byte 0 and 4; 6 with a record write waiting for the same bank, as specified; partial replays checked word for word (209 in `rtx_stress`) | bench `replay_latency`, `rtx_stress`, `suspend` |
 | Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | `make test` |
-| Mutants | 28 of 30 caught (bar 85%), one set aside, 20 of 20 in control; survivors under open items (R16's own check, before the mutant 25 case, caught 27) | `make test` |
+| Mutants | 28 of 30 caught (bar 85%), one set aside, 20 of 20 in control; survivors under open items | `make test`, run R18 |
 
 ## Hand-off
 
@@ -80,6 +85,11 @@ team how to use them.
 | SPEF, per corner | `ragwort_dis_slow_1p08V_125C.spef` and the same two others |
 | SDC that stands alone, per corner | `ragwort_dis_slow_1p08V_125C.sdc` and the same two others |
 | Memory list, without the 512x64 | `scripts/memory_list.tcl`, checked by `scripts/check_no_512x64.py` |
+
+Release 1.1 is commit cdca221, tagged `v1.1`. Its RTL, constraints and
+flow up to the routed database are those of run R18 (commit 36ee92e), whose
+stage stamps match; the later commits change only the functional ECO and
+the sign-off configurations. The views of 1.1 were built from R18.
 
 Release 1.0 is commit 080f2fd, tagged `v1.0`. Its RTL, constraints and flow
 are those of run R16 (commit e6ae1a9), and the bench gained the directed case
@@ -125,23 +135,20 @@ shown failing on a bad case.
 
 ## Open items
 
-- The ECO no longer routes again the 2,600 nets whose wires end in a bare
-  stub. The router reported DRT-1010 on such wires only after an
-  extraction in the same session had reordered them, and the ECO no longer
-  extracts before routing (`runs/closure-9.rst`). A round on run R16's
-  database then routed 1,331 nets again instead of 3,851; the router still
-  moved 489 neighbours. This has not been through a clean run.
-- The task context's read-data hold mux still stands away from its macro
-  pins, and its first gate drives about 0.27 pF to it (the worst path at
-  global route in run R16 and in trial S9). Holding it beside the first gate
-  at the pin made run R17 overflow global route after repair (setup before
-  repair -3.261 ns against -1.975 ns in S9), so the step was taken out again.
+- The task context's read-data register and its hold mux stand about 720 um
+  from their macro pins, so the first gate at the pin drives the whole wire.
+  This path was the worst before the ECO in R16, S9 and R18 (-1.687 ns at
+  `6_final` in R18), and the ECO's buffers repair it (+0.059 ns at
+  sign-off, 4 ps behind the worst path). Holding the mux and register at
+  the pins made run R17 overflow global route in the task context's channel,
+  so the step was taken out again and the cause stays open
+  (`runs/closure-10.rst`).
 - The descriptor queue's placement region never bounded the queue and is
-  taken out of the flow. The queue's input paths keep more than 1.5 ns of
-  slack at typical in run R16.
+  taken out of the flow. The queue's input paths are no longer the worst at
+  typical in R18 (`mbist_en` to the bank offset registers, +1.507 ns).
 - In sign-off the `arbitration` bench run goes with `replay_latency`
   (`+then=arbitration`), because the command takes at most twelve runs.
-- The hand-off views were built from R16's database by `make signoff`, and
+- The hand-off views were built from R18's database by `make signoff`, and
   each passed its check (the standalone SDC of each corner gives the
   sign-off's slack in OpenSTA within 5 ps, and the LEF keeps Metal1 to
   Metal3 out of the keep-out).
@@ -175,6 +182,6 @@ shown failing on a bad case.
 - No spare has been used on a timed path, and no flop fix has been made;
   the plan's procedure for one (clock tap, reset, scan stitching) is
   untested (review rows V2 to V6).
-- Release 1.1 has no clean sign-off run, no release run and no tag yet. Run
-  R17, the first clean run of the 1.1 design, stopped at global route on the
-  overflow above.
+- The router still moves neighbours of the nets that an ECO round routes
+  again (858 in R18's first round, 21 in its second); they are counted in
+  each round's log.
