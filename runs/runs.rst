@@ -336,7 +336,7 @@ macros (608,572 um2) included.
      - ``closure-10.rst``
    * - E1
      - revision bump on a copy of R18's database, in its make signoff
-       (36ee92e) and again with its own sign-off (cdca221)
+       (36ee92e), and on R19's with its own sign-off, SIGNOFF PASS (cefe1ae)
      - functional ECO, 2 nets routed again
      - +0.055
      - 0
@@ -345,6 +345,28 @@ macros (608,572 um2) included.
      - 0 (router)
      - 1,483,660 (60.8%)
      - ``closure-10.rst``
+   * - R19
+     - cefe1ae (clean checkout, empty build folder, new machine), release
+       1.1 as R18
+     - sign-off, SIGNOFF PASS
+     - +0.055 (sign-off, ECO round 2)
+     - 0
+     - met, worst +0.031 at fast
+     - 0 (39.68% used)
+     - 0 (router), clean (kit's deck)
+     - 1,483,660 (60.8%)
+     - ``closure-11.rst``
+   * - S10
+     - cefe1ae with the memory test read-back split and the hold mux step,
+       6 threads
+     - global route of the congestion map, stopped: overflow
+     - +0.027 (placement; R19 +0.047)
+     - 0
+     - not judged
+     - 3,237 (42.84% used)
+     - not routed
+     - not recorded (synthesis 698,145 um2 of cells, R19 697,414)
+     - ``closure-11.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.
