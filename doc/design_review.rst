@@ -302,7 +302,7 @@ it. Where no run covers a row yet, the row says so.
      - The plan states that the grid bound does not hold in channels and pin
        bands, gives the channel figure, and has such fixes made on the shared
        signal in front of the mouth.
-     - spare check on run R18's routed database (no group in a channel, a
+     - spare check on the routed databases of R18 and R19 (no group in a channel, a
        group at each mouth); no channel fix has been made
    * - V2
      - The detour table used the rising-edge drive of a ``nand2_1`` (4.3
@@ -329,7 +329,7 @@ it. Where no run covers a row yet, the row says so.
      - major
      - A flop fix procedure in the plan (tap within 50 um of the leaf's
        driver, hold timed at fast), and a ``dlygate4sd3_1`` in every group.
-     - spare check (delay cell in every group of run R18); no flop fix has
+     - spare check (delay cell in every group of R18 and R19); no flop fix has
        been made
    * - V5
      - A spare flop used outside the scan chains leaves the block without
@@ -364,5 +364,6 @@ it. Where no run covers a row yet, the row says so.
      - A bump comes with its change list and a patch of the wrapper's
        parameter, and the GDS check names every layer it compares and every
        metal or via layer that changed.
-     - the revision bump on run R18's database (run E1): base-layer check,
-       spare check and gate-level read of ``ID``
+     - the revision bump on the databases of runs R18 and R19 (run E1):
+       base-layer check, spare check, gate-level read of ``ID``, and the
+       copy's own sign-off on R19

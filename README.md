@@ -19,16 +19,17 @@ described in `doc/models.rst`. Run records are in `runs/`.
 
 ## Status
 
-Release 1.1 is **signed off**. Run R18, `make signoff` from a clean checkout
-of commit 36ee92e into an empty build folder, gave SIGNOFF PASS (29 checks
-passed, five had nothing to judge), and the floorplan, 512x64, spare, scan
-shift, four-state, `ID` and base-layer checks passed on its result, as did
-the hand-off views' own checks. `signoff/pending` is empty. `signoff run
-signoff/ragwort_dis.toml --release` from a checkout of commit cdca221,
-tagged `v1.1`, on R18's build gave SIGNOFF PASS (30 checks passed, the
-recorded figures among them, and four had nothing to judge). The runs are
-recorded in `runs/closure-10.rst` and `runs/runs.rst`, and the
-table below quotes them.
+Release 1.1 is **signed off**. Run R19, `make signoff` from a clean checkout
+of commit cefe1ae into an empty build folder on a new machine, gave SIGNOFF
+PASS (29 checks passed, five had nothing to judge), and the floorplan,
+512x64, spare, scan shift, four-state, `ID` and base-layer checks passed on
+its result, as did the hand-off views' own checks. It repeats run R18
+(commit 36ee92e, the same flow inputs) exactly, figure for figure.
+`signoff/pending` is empty. `signoff run signoff/ragwort_dis.toml
+--release` from a checkout of commit cdca221, tagged `v1.1`, on R19's build
+gave SIGNOFF PASS (30 checks passed, the recorded figures among them, and
+four had nothing to judge). The runs are recorded in `runs/closure-10.rst`,
+`runs/closure-11.rst` and `runs/runs.rst`, and the table below quotes them.
 
 Release 1.1 adds to 1.0:
 
@@ -40,12 +41,14 @@ Release 1.1 adds to 1.0:
 - a metal-programmable revision field, `ID[15:0]` from 16 tie-high and
   tie-low pairs, reading `0x52440101`;
 - an ECO whose rounds route again only the nets whose cells changed (1,515
-  and 31 nets in R18's two rounds, where R16's routed 3,851, 2,691 and
+  and 31 nets in the two rounds of R18 and R19, where R16's routed 3,851, 2,691 and
   2,637);
 - a functional ECO driven by a change list, with the metal-only revision
   bump to `0x0102` as its first use (run E1): no layer below Metal1
   changes, the copy reads `0x52440102` at gate level, and the copy has its
-  own sign-off configuration, `signoff/ragwort_dis_revision_0102.toml`.
+  own sign-off configuration, `signoff/ragwort_dis_revision_0102.toml`,
+  which gave SIGNOFF PASS on R19's copy (31 checks passed, the `[frozen]`
+  table with no change to the base layers, placement, clock tree or pins).
 
 `v1.0` (commit 080f2fd) still builds from its tag. Its own checkout ran
 synthesis, floorplan and global placement with their checks (`make place`)
@@ -53,22 +56,22 @@ on the tools that built 1.1, and it was last built in full as run R16.
 
 | Target | Measured | Where |
 |---|---|---|
-| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS +0.055 ns, 33,441 endpoints timed | release run on run R18 |
-| Hold at slow and fast, 50 ps uncertainty | met at every corner and mode, worst +0.031 ns at fast | release run on run R18 |
-| Fabric clock 50 MHz, asynchronous | met | release run on run R18 |
-| Scan shift at 25 MHz on both clocks, full scan, clock gating | shift mode met at every corner; 8 chains (seven of 961 to 969 flops on the core clock, 121 on the fabric clock) shift correctly in a gate-level simulation; clock gates take `scan_en` as test enable; the 40 spare flops are outside the chains | release run and `make signoff`, run R18 |
+| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS +0.055 ns, 33,441 endpoints timed | release run on run R19 |
+| Hold at slow and fast, 50 ps uncertainty | met at every corner and mode, worst +0.031 ns at fast | release run on run R19 |
+| Fabric clock 50 MHz, asynchronous | met | release run on run R19 |
+| Scan shift at 25 MHz on both clocks, full scan, clock gating | shift mode met at every corner; 8 chains (seven of 961 to 969 flops on the core clock, 121 on the fabric clock) shift correctly in a gate-level simulation; clock gates take `scan_en` as test enable; the 40 spare flops are outside the chains | release run and `make signoff`, run R19 |
 | No unknown control output after reset | none in a four-state Icarus simulation, idle and enabled | `make xcheck`, CI |
-| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC (`signoff --early`); port register skew 0.267 ns at slow against 0.5; clock slew 75 ps at typical against 150 | CI, release run on run R18 |
-| 3:2 outline from 52% utilization | frozen at 1,968 x 1,312 um (2,582,016 um2) from 660,102 um2 of cells; the RTL since grew to 688,657 um2 at the floorplan (52.9% of the core); 56.5% at global placement with the spares, 60.8% after routing | `doc/plan.rst`, run R18 |
+| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC (`signoff --early`); port register skew 0.267 ns at slow against 0.5; clock slew 75 ps at typical against 150 | CI, release run on run R19 |
+| 3:2 outline from 52% utilization | frozen at 1,968 x 1,312 um (2,582,016 um2) from 660,102 um2 of cells; the RTL since grew to 688,657 um2 at the floorplan (52.9% of the core); 56.5% at global placement with the spares, 60.8% after routing | `doc/plan.rst`, run R19 |
 | Monitor keep-out, a tenth of the outline at 40% of the width | 508.1 um square at (787.2, 656.0) um; no row, cell or Metal1 to Metal3 shape or wire inside | floorplan check, CI and routed |
 | Signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, supply pins on TopMetal1 | floorplan check on the routed database |
-| Static IR drop within 3% per rail | 0.154% (1.85 mV) at 58.4 mW of workload power, fed at the chip grid's expected TopMetal2 crossings | release run on run R18 |
-| DRC and LVS with the kit's decks | clean (density not checked by the command) | release run on run R18 |
+| Static IR drop within 3% per rail | 0.154% (1.85 mV) at 58.4 mW of workload power, fed at the chip grid's expected TopMetal2 crossings | release run on run R19 |
+| DRC and LVS with the kit's decks | clean, with the kit's extra rules in the full run (the release run leaves them out above 10,000 cells); density not checked by the command | release run on run R19 |
 | No 512x64 instance | none in the synthesized and routed netlists, the DEF or the GDS | 512x64 check, CI and routed |
 | One 8 KB PDU every 1,060 cycles | 1,055 cycles over 48 PDUs, one of them with two marker words | bench `workload` |
 | Replay latency at most 5 cycles | 5 cycles, also with a marker at BHS byte 0 and 4; 6 with a record write waiting for the same bank, as specified; partial replays checked word for word (209 in `rtx_stress`) | bench `replay_latency`, `rtx_stress`, `suspend` |
 | Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | `make test` |
-| Mutants | 28 of 30 caught (bar 85%), one set aside, 20 of 20 in control; survivors under open items | `make test`, run R18 |
+| Mutants | 28 of 30 caught (bar 85%), one set aside, 20 of 20 in control; survivors under open items | `make test`, run R19 |
 
 ## Hand-off
 
@@ -87,9 +90,10 @@ team how to use them.
 | Memory list, without the 512x64 | `scripts/memory_list.tcl`, checked by `scripts/check_no_512x64.py` |
 
 Release 1.1 is commit cdca221, tagged `v1.1`. Its RTL, constraints and
-flow up to the routed database are those of run R18 (commit 36ee92e), whose
-stage stamps match; the later commits change only the functional ECO and
-the sign-off configurations. The views of 1.1 were built from R18.
+flow up to the routed database are those of runs R18 (commit 36ee92e) and
+R19 (commit cefe1ae), whose stage stamps match; the later commits change
+only the functional ECO, the sign-off configurations and the documents. The
+views of 1.1 were built from R19, as they had been from R18.
 
 Release 1.0 is commit 080f2fd, tagged `v1.0`. Its RTL, constraints and flow
 are those of run R16 (commit e6ae1a9), and the bench gained the directed case
@@ -137,18 +141,22 @@ shown failing on a bad case.
 
 - The task context's read-data register and its hold mux stand about 720 um
   from their macro pins, so the first gate at the pin drives the whole wire.
-  This path was the worst before the ECO in R16, S9 and R18 (-1.687 ns at
-  `6_final` in R18), and the ECO's buffers repair it (+0.059 ns at
-  sign-off, 4 ps behind the worst path). Holding the mux and register at
-  the pins made run R17 overflow global route in the task context's channel,
-  so the step was taken out again and the cause stays open
-  (`runs/closure-10.rst`).
+  This path was the worst before the ECO in R16, S9, R18 and R19 (-1.687 ns
+  at `6_final` in R18 and R19), and the ECO's buffers repair it (+0.059 ns at sign-off,
+  4 ps behind the worst path). Two attempts at the cause overflowed global
+  route in the task context's channel and its mouths: holding the mux and
+  register at the pins (run R17, 3,103 overflows), and the same with the
+  memory test read-back mux split so that no load draws the registers east
+  (trial S10, 3,237). The registers' own nets and those of the gates they
+  drive then leave the channel beside the write-side nets, which lose their
+  tracks. A third attempt needs more room in the channel's mouths or the
+  registers' first loads held beyond them (`runs/closure-11.rst`).
 - The descriptor queue's placement region never bounded the queue and is
   taken out of the flow. The queue's input paths are no longer the worst at
-  typical in R18 (`mbist_en` to the bank offset registers, +1.507 ns).
+  typical in R18 and R19 (`mbist_en` to the bank offset registers, +1.507 ns).
 - In sign-off the `arbitration` bench run goes with `replay_latency`
   (`+then=arbitration`), because the command takes at most twelve runs.
-- The hand-off views were built from R18's database by `make signoff`, and
+- The hand-off views were built from R19's database by `make signoff`, and
   each passed its check (the standalone SDC of each corner gives the
   sign-off's slack in OpenSTA within 5 ps, and the LEF keeps Metal1 to
   Metal3 out of the keep-out).
