@@ -1,5 +1,5 @@
-Release 1.1 rebuilt on a new machine (run R19), and the task context read path (trial S10)
-==========================================================================================
+Release 1.1 rebuilt on a new machine (run R19), and the task context read path (trials S10, S11)
+=================================================================================================
 
 The build folder of R18 was lost with its machine. Run R19 is ``make
 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit cefe1ae
@@ -182,19 +182,64 @@ overflowing gcell, by their driver and region, shows what fills them:
      - 142
      - 1,532
 
-In R18 one net per bit left the channel, the first gate's output, and the
-write side had its tracks. In S10 the register's output leaves it, and so
-do the outputs of the inverters that the placer put beside the registers
-inside the channel. The registers' nets and those of the gates they drive
-make up 2,482 of the 5,149 entries over the pair and in its mouths, and
-the write-side nets, clean in R18, overflow beside them. So the hold step
-fails on the channel's tracks, not on the east load. Two attempts at the
-cause (R17, S10) have now overflowed. A third must give the channel room,
-either with a wider west mouth (a floorplan change, which needs its own
-review and a new outline check) or by holding the registers' first loads
-beyond the mouth, so that one net per bit leaves the channel. Until then
-the ECO's buffers carry the path, as in R18 and R19. Neither change of S10
-is in the flow or the RTL.
+A query of the registers' loads in S10 shows why. The hold mux is an
+``o21ai`` whose feedback input takes the register's output through an
+inverter, and that inverter also feeds the segmenter. The placer put 88 of
+the 117 inverters south of the task context pair with the segmenter's
+loads, while 111 of the hold muxes they feed stand at the pins:
+
+.. code-block:: text
+
+   ctx0_rdata[19] -> _54596_ (inv_1) -> _54599_ (o21ai_1/A2) at 385,1153
+   ctx0_rdata[12] -> _54612_ (inv_1) -> _54614_ (o21ai_1/A2) at 306,1153
+
+So each bit crosses a mouth twice, out on the register's output and back
+on the inverted feedback, where R18 had one net per bit (the first gate's
+output). The extra 128 or so nets take the tracks that the write side had
+in R18. The east load of the read-back mux was not the cause of the
+overflow, and neither change of S10 is in the flow or the RTL. 
+
+Trial S11: the hold mux's own inverter
+---------------------------------------
+
+S11 is S10 with one more step in ``flow/global_place.tcl``, after the hold
+step: every held register's output inverter that feeds a held gate is
+copied, and the copy (``hold_feedback_N``, an ``inv_1``) takes the held
+gate's input and is held beside it. The original inverter keeps its other
+loads. It ran in the same scratch checkout at 6 threads:
+
+.. code-block:: text
+
+   read-data registers: 1093 cells held at their macro pins
+   hold feedback: 261 inverters beside their hold mux
+   3_place, slow corner
+   setup WNS 0.079 ns
+   Metal2          307702        153062           49.74%             0 /  1 / 469
+   Total          1588773        641892           40.40%             7 /  3 / 890
+   congestion: 847 overflowing gcells, 68 of them in the macro rows' mouths and gaps
+   Error: global_route.tcl, 69 global route overflows at a channel mouth
+
+The 261 copies cover the banks' hold muxes as well. The overflow fell from
+3,237 to 890, and setup at placement rose to +0.079 ns, with the context
+path no longer the worst. The feedback nets are gone from the overflowing
+gcells (2 entries), but the registers' own nets (886 entries, 718 of them
+over the pair and in its mouths) and the write-side nets (945) still
+overflow the two mouths. One net per bit out of the channel plus the write
+side is more than the mouths carry once the registers stand at the pins,
+where R18 had the same count with the first gate's output. The likely difference
+left is that each register's output now has several loads outside the
+channel, in the segmenter and the read-back mux, whose Steiner trees leave
+by both mouths.
+
+Three attempts at the cause (R17, S10, S11) have missed, so the path stays
+an open item, carried by the ECO's buffers. A further attempt would need
+room in the mouths, which is a floorplan change with its own review.
+Neither trial's changes are in the flow or the RTL.
+
+.. image:: placement-11b.png
+
+The placement picture of S11 looks like S10's. The task context registers
+stand along both pin edges of the channel.
 
 .. image:: placement-11.png
 
@@ -203,11 +248,12 @@ with its registers along both pin edges.
 What failed or went unchecked
 -----------------------------
 
-- S10 overflowed global route, like R17, and its two changes are not in
+- S10 and S11 overflowed global route, like R17, and their changes are not in
   the flow or the RTL. The task context read path stays repaired by the
-  ECO's buffers.
-- S10 ran at 6 threads, not the flow's 8, so its figures are not exactly
-  repeatable from a checkout at 8.
+  ECO's buffers. S11, the third attempt, took the overflow to 890 but not
+  to 0.
+- S10 and S11 ran at 6 threads, not the flow's 8, so their figures are not
+  exactly repeatable from a checkout at 8.
 - The release run's DRC left out the kit's extra rules, which R19's full
   run ran. Neither checks metal density.
 - No spare cell has been used in a fix, so rows V2 to V6 of the review

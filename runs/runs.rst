@@ -367,6 +367,16 @@ macros (608,572 um2) included.
      - not routed
      - not recorded (synthesis 698,145 um2 of cells, R19 697,414)
      - ``closure-11.rst``
+   * - S11
+     - as S10, with an inverter of its own beside each hold mux, 6 threads
+     - global route of the congestion map, stopped: overflow
+     - +0.079 (placement; R19 +0.047)
+     - 0
+     - not judged
+     - 890 (40.40% used)
+     - not routed
+     - not recorded
+     - ``closure-11.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.
