@@ -41,8 +41,8 @@ Release 1.1 adds to 1.0:
 - a metal-programmable revision field, `ID[15:0]` from 16 tie-high and
   tie-low pairs, reading `0x52440101`;
 - an ECO whose rounds route again only the nets whose cells changed (1,515
-  and 31 nets in the two rounds of R18 and R19, where R16's routed 3,851, 2,691 and
-  2,637);
+  and 31 nets in the two rounds of R18 and R19, where R16's routed 3,851,
+  2,691 and 2,637);
 - a functional ECO driven by a change list, with the metal-only revision
   bump to `0x0102` as its first use (run E1): no layer below Metal1
   changes, the copy reads `0x52440102` at gate level, and the copy has its
@@ -52,7 +52,8 @@ Release 1.1 adds to 1.0:
 
 `v1.0` (commit 080f2fd) still builds from its tag. Its own checkout ran
 synthesis, floorplan and global placement with their checks (`make place`)
-on the tools that built 1.1, and it was last built in full as run R16.
+on the tools that built 1.1, last on the machine of run R19, and it was
+last built in full as run R16.
 
 | Target | Measured | Where |
 |---|---|---|
@@ -143,14 +144,15 @@ shown failing on a bad case.
   from their macro pins, so the first gate at the pin drives the whole wire.
   This path was the worst before the ECO in R16, S9, R18 and R19 (-1.687 ns
   at `6_final` in R18 and R19), and the ECO's buffers repair it (+0.059 ns at sign-off,
-  4 ps behind the worst path). Two attempts at the cause overflowed global
-  route in the task context's channel and its mouths: holding the mux and
-  register at the pins (run R17, 3,103 overflows), and the same with the
-  memory test read-back mux split so that no load draws the registers east
-  (trial S10, 3,237). The registers' own nets and those of the gates they
-  drive then leave the channel beside the write-side nets, which lose their
-  tracks. A third attempt needs more room in the channel's mouths or the
-  registers' first loads held beyond them (`runs/closure-11.rst`).
+  4 ps behind the worst path). Three attempts at the cause overflowed global
+  route in the task context's channel mouths: holding the mux and register
+  at the pins (run R17, 3,103 overflows); the same with the memory test
+  read-back mux split, so that no load draws the registers east (trial S10,
+  3,237); and S10 with an inverter of its own beside each hold mux, whose
+  feedback had crossed a mouth twice per bit (trial S11, 890, the best).
+  What is left is the registers' own nets beside the write-side nets in the
+  mouths. A further attempt needs room in the mouths, a floorplan change
+  (`runs/closure-11.rst`).
 - The descriptor queue's placement region never bounded the queue and is
   taken out of the flow. The queue's input paths are no longer the worst at
   typical in R18 and R19 (`mbist_en` to the bank offset registers, +1.507 ns).
