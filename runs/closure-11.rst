@@ -234,7 +234,10 @@ by both mouths.
 Three attempts at the cause (R17, S10, S11) have missed, so the path stays
 an open item, carried by the ECO's buffers. A further attempt would need
 room in the mouths, which is a floorplan change with its own review.
-Neither trial's changes are in the flow or the RTL.
+Neither trial's changes are in the flow or the RTL. S11's are kept as
+``trial-s11.patch`` in this folder, written by ``git diff`` in the trial's
+checkout. It applies to commit cefe1ae, and S10 is the same without the
+hold feedback step.
 
 .. image:: placement-11b.png
 
