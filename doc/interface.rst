@@ -290,7 +290,8 @@ multiple of 4 bytes.
    * - 0
      - ``0x25``
    * - 1
-     - ``0x80`` on the last PDU of a sequence (F), else ``0x00``
+     - flags: ``0x80`` (F) on the last PDU of a sequence, with ``0x40`` (A)
+       added while DATA_ACK is set, else ``0x00``
    * - 2 to 3
      - 0
    * - 4
@@ -317,7 +318,19 @@ multiple of 4 bytes.
      - 0 (Residual Count)
 
 The registers are sampled when the PDU's header is built, which is before its
-first word leaves.
+first word leaves. DATA_ACK is read a few cycles later than the others, in the
+cycle in which BHS word 0 is built and the PDU takes its retransmit slot.
+
+Byte 1 is therefore ``0xC0`` on every PDU that ends a sequence while DATA_ACK
+is set, ``0x80`` on such a PDU while it is clear, and ``0x00`` on every other
+PDU. A is never set without F. With DATA_ACK set, it asks the initiator for a
+DataACK SNACK, with which it can release the sequence's retransmit slots early
+(RFC 3720, iSCSI, section 10.7.2). For example, with MaxBurstLength 16,384 and
+MaxRecvDataSegmentLength 8,192, a 32 KB task without dif is sent as four PDUs,
+and with DATA_ACK set their byte 1 is ``0x00``, ``0xC0``, ``0x00``, ``0xC0``.
+The header digest covers byte 1 as sent, and the retransmit record keeps it,
+so a replay repeats the flags of the PDU as it was first built, whatever
+DATA_ACK holds by then.
 
 Both digests are CRC32C (polynomial ``0x1EDC6F41``, reflected, initial value
 ``0xFFFFFFFF``, final XOR ``0xFFFFFFFF``). The header digest covers the 48
@@ -565,7 +578,7 @@ state.
      - ``CTRL``
      - rw
      - 0
-     - ``[0]`` ENABLE
+     - ``[0]`` ENABLE, ``[1]`` DATA_ACK
    * - ``0x004``
      - ``IRQ_STATUS``
      - rw1c
@@ -609,7 +622,7 @@ state.
    * - ``0x024``
      - ``ID``
      - ro
-     - ``0x52440101``
+     - ``0x52440102``
      - ``[31:16]`` block code ``0x5244``, ``[15:8]`` major revision,
        ``[7:0]`` minor revision
    * - ``0x100 + 16c``
@@ -643,6 +656,11 @@ two-stage synchronizer on ``clk_fab``.
 the revision in its lower half, major in ``[15:8]`` and minor in ``[7:0]``. The
 revision field is set by metal-programmable revision cells, so a change to the
 metal layers alone can raise it.
+
+DATA_ACK sets A in byte 1 of each PDU that ends a sequence (see the BHS
+table). It is one setting for the whole block, so firmware may set it only
+while every connection belongs to a session at ErrorRecoveryLevel 1 or higher,
+because the RFC forbids A at level 0.
 
 A replay whose header chunk has started when ENABLE is cleared still raises
 its fetch request, in the cycle after its first word, even if that is after

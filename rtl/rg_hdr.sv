@@ -18,6 +18,7 @@ module rg_hdr
   input  logic                          tk_dif,
   input  logic [31:0]                   tk_itt,
   input  logic [7:0]                    tk_lun,
+  input  logic                          cfg_data_ack,
   input  logic [NUM_CONN-1:0][31:0]     cfg_exp_cmdsn,
   input  logic [NUM_CONN-1:0][31:0]     cfg_max_cmdsn,
 
@@ -63,9 +64,15 @@ module rg_hdr
     return {value[7:0], value[15:8], value[23:16], value[31:24]};
   endfunction
 
+  // DataACK request: A goes out only with F, and DATA_ACK is read as word 0
+  // is built, when the PDU takes its slot
+  logic ack_flag;
+
+  assign ack_flag = final_flag & cfg_data_ack;
+
   always_comb begin
     case (hd_index)
-      3'd0: hd_word = {wire_order({18'h0, lv_dsl}), 8'h00, 8'h00, final_flag, 7'h00, OPCODE_DATA_IN};
+      3'd0: hd_word = {wire_order({18'h0, lv_dsl}), 8'h00, 8'h00, final_flag, ack_flag, 6'h00, OPCODE_DATA_IN};
       3'd1: hd_word = {48'h0, tk_lun, 8'h00};
       3'd2: hd_word = {RESERVED_TTT, wire_order(tk_itt)};
       3'd3: hd_word = {wire_order(exp_cmdsn), 32'h0};

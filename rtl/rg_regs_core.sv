@@ -28,6 +28,7 @@ module rg_regs_core
   input  logic                          ev_replay_stray,
 
   output logic                          run,
+  output logic                          cfg_data_ack,
   output logic [23:0]                   cfg_max_burst,
   output logic [15:0]                   cfg_marker_int,
   output logic [NUM_CONN-1:0][13:0]     cfg_mrdsl,
@@ -67,6 +68,7 @@ module rg_regs_core
   logic [CONN_W-1:0]     conn_index;
   logic [5:0]            global_index;
   logic                  enable_q;
+  logic                  data_ack_q;
   logic [1:0]            irq_status_q;
   logic [1:0]            irq_enable_q;
   logic [13:0]           marker_int_q;
@@ -81,7 +83,7 @@ module rg_regs_core
 
   // Revision, major in [15:8] and minor in [7:0]
   rg_revision #(
-    .VALUE (16'h0101)
+    .VALUE (16'h0102)
   ) u_revision (
     .value (revision)
   );
@@ -181,6 +183,7 @@ module rg_regs_core
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       enable_q <= 1'b0;
+      data_ack_q <= 1'b0;
       irq_status_q <= '0;
       irq_enable_q <= '0;
       cfg_max_burst <= 24'h04_0000;
@@ -190,6 +193,7 @@ module rg_regs_core
     end else begin
       if (global_write && global_index == ADDR_CTRL) begin
         enable_q <= request_wdata[0];
+        data_ack_q <= request_wdata[1];
       end
       if (global_write && global_index == ADDR_IRQ_ENABLE) begin
         irq_enable_q <= request_wdata[1:0];
@@ -212,6 +216,7 @@ module rg_regs_core
   end
 
   assign cfg_marker_int = {marker_int_q, 2'b00};
+  assign cfg_data_ack = data_ack_q;
 
   // Per-connection registers, each under its own clock gate
   for (genvar c = 0; c < NUM_CONN; c++) begin : g_conn
@@ -309,7 +314,7 @@ module rg_regs_core
       end
     end else begin
       case (global_index)
-        ADDR_CTRL: read_word = {31'b0, enable_q};
+        ADDR_CTRL: read_word = {30'b0, data_ack_q, enable_q};
         ADDR_IRQ_STATUS: read_word = {30'b0, irq_status_q};
         ADDR_IRQ_ENABLE: read_word = {30'b0, irq_enable_q};
         ADDR_MAX_BURST: read_word = {8'b0, cfg_max_burst};
