@@ -20,9 +20,9 @@ model:
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/release.mk
 include flow/views.mk
 include scripts/base_layers.mk
-include flow/functional_eco.mk
 
 # constraints and taps of the placed database
 early: $(FLOW_BUILD)/3_1_global_place.odb

@@ -16,7 +16,7 @@ FLOW_COMMON := flow/setup.tcl flow/common.tcl flow/ragwort_dis.func.sdc
 MEMORY_LIST := $(FLOW_BUILD)/memory_list.txt
 
 .PHONY: memory-list synth floorplan place dplace groute cts route eco gds place-image check-floorplan check-512x64 check-flow-cases
-.PHONY: route-image signoff check-final-floorplan check-final-512x64 check-spares check-final-spares clean-flow
+.PHONY: route-image check-spares clean-flow
 .PHONY: FLOW_FORCE
 FLOW_FORCE:
 
@@ -176,32 +176,6 @@ check-flow-cases: $(FLOW_BUILD)/3_1_global_place.odb
 	    && grep -q "spare_g19_buf_8_0/X of spare_g19 drives spares_bad_used without a change list" $(FLOW_BUILD)/cases/spares_bad.out \
 	    && grep -q "^check_spares: FAIL (9 failures, 5 of 40 groups broken)" $(FLOW_BUILD)/cases/spares_bad.out
 	@echo "check-flow-cases: the 512x64, floorplan, LEF keep-out and spare checks fail on their bad cases"
-
-# Full sign-off: every stage to GDS, the sign-off command, the hand-off views,
-# and the flow's own checks on the routed design. Every part runs even when an
-# earlier one fails, and the target fails if any did.
-check-final-floorplan: $(FLOW_BUILD)/7_eco.odb
-	scripts/check_floorplan.sh $<
-check-final-512x64: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/7_eco.v $(FLOW_BUILD)/7_eco.def $(FLOW_BUILD)/7_eco.gds
-	scripts/check_no_512x64.py $^
-check-final-spares: $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/3_1_global_place.odb
-	SPARE_DB=$< SPARE_REFERENCE=$(FLOW_BUILD)/3_1_global_place.odb $(OPENROAD) scripts/check_spares.tcl
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
-SIGNOFF_FLAGS ?=
-signoff: $(FLOW_BUILD)/7_eco.gds
-	@status=0; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	    $(MAKE) --no-print-directory views || status=1; \
-	    $(MAKE) --no-print-directory check-final-floorplan || status=1; \
-	    $(MAKE) --no-print-directory check-final-512x64 || status=1; \
-	    $(MAKE) --no-print-directory check-final-spares || status=1; \
-	    $(MAKE) --no-print-directory revision-sim EXPECTED=52440101 || status=1; \
-	    $(MAKE) --no-print-directory check-revision-cases EXPECTED=52440101 || status=1; \
-	    $(MAKE) --no-print-directory check-base-layers-cases || status=1; \
-	    $(MAKE) --no-print-directory eco-signoff || status=1; \
-	    $(MAKE) --no-print-directory scan-sim || status=1; \
-	    $(MAKE) --no-print-directory xcheck || status=1; \
-	    exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

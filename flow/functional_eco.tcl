@@ -1,7 +1,8 @@
 # Functional ECO on a routed database from a change list: pins are
 # disconnected and connected, spares are used, and no instance is added,
 # removed or moved. ECO_DB is read, ECO_CHANGES applied, and the result is
-# written to ECO_DIR as ragwort_dis.odb, .def and .v.
+# written to ECO_DIR as ragwort_dis.odb, .def and .v. With ECO_NETLIST_ONLY
+# set, only the netlist is written, unrouted.
 
 source flow/common.tcl
 source flow/report.tcl
@@ -41,6 +42,15 @@ proc find_pin {text} {
     return $iterm
 }
 
+# Nets by name, with or without the escapes of bus indices
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $net
+}
+
 # Spares and their tie nets are dont_touch, and so are the revision cells,
 # so each pin that the list names is released first and marked again after
 proc release {iterm} {
@@ -61,7 +71,9 @@ proc release {iterm} {
 # connect INSTANCE/PIN NET (a new net is made when none has the name)
 # move INSTANCE/PIN INSTANCE/PIN (the first pin's net moves to the second)
 # use SPARE (a spare that the list may connect)
+# chain FLOP SPARE (the spare flop follows FLOP in its scan chain)
 set held_insts {}
+set chain_inserts {}
 set held_nets {}
 set touched [dict create]
 set used {}
@@ -82,7 +94,7 @@ foreach line [split [read $handle] \n] {
         connect {
             set iterm [find_pin [lindex $words 1]]
             release $iterm
-            set net [$block findNet [lindex $words 2]]
+            set net [find_net [lindex $words 2]]
             if {$net eq "NULL"} { set net [odb::dbNet_create $block [lindex $words 2]] }
             if {[$net isDoNotTouch]} {
                 lappend held_nets $net
@@ -113,6 +125,12 @@ foreach line [split [read $handle] \n] {
                 error "change list line $number: [lindex $words 1] is no spare"
             }
             lappend used [lindex $words 1]
+        }
+        chain {
+            if {[$block findInst [lindex $words 2]] eq "NULL"} {
+                error "change list line $number: no flop [lindex $words 2]"
+            }
+            lappend chain_inserts [lindex $words 1] [lindex $words 2]
         }
         default {
             error "change list line $number: cannot read '$line'"
@@ -158,6 +176,42 @@ foreach name [dict keys $touched] {
     incr removed
 }
 puts "functional eco: [dict size $touched] nets touched, $removed left open, [llength $used] spares used, no cell added or moved"
+
+# Scan chain report with the spare flops in their places, from the
+# placed design's report
+if {[llength $chain_inserts]} {
+    set handle [open $::env(ECO_SCAN_REPORT)]
+    set lines [split [string trimright [read $handle] \n] \n]
+    close $handle
+    foreach {after flop} $chain_inserts {
+        set escaped [string map {[ \\[ ] \\]} $after]
+        set index -1
+        for {set line 0} {$line < [llength $lines]} {incr line} {
+            if {[string trim [lindex $lines $line]] in [list $after $escaped]} {
+                set index $line
+                break
+            }
+        }
+        if {$index < 0} { error "the scan report has no flop $after" }
+        set lines [linsert $lines [expr {$index + 1}] "  $flop"]
+        for {set header $index} {$header >= 0} {incr header -1} {
+            if {[regexp {^Scan chain '(\S+)' has (\d+) cells \((\d+) bits\)} [lindex $lines $header] -> chain cells bits]} {
+                lset lines $header "Scan chain '$chain' has [incr cells] cells ([incr bits] bits)"
+                puts "functional eco: $flop joins $chain after $after, now $cells flops"
+                break
+            }
+        }
+    }
+    set handle [open $eco_dir/scan_chains.txt w]
+    puts $handle [join $lines \n]
+    close $handle
+}
+
+if {[info exists ::env(ECO_NETLIST_ONLY)]} {
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $eco_dir/ragwort_dis.v
+    puts "functional eco: netlist only, not routed"
+    exit
+}
 
 # Route the touched nets again. Every other net keeps its wires, unless the
 # router moves a neighbour to make room.
@@ -210,3 +264,45 @@ read_constraints
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 puts [format "functional eco: setup %.3f ns at slow, hold %.3f ns at slow and %.3f ns at fast" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+
+# The touched nets' paths: setup at slow and hold at fast through each
+# signal net, and at the data pins of each clock net's registers, which is
+# where a new sink moves the leaf's other registers
+proc sta_net {net} {
+    set name [$net getName]
+    set found [get_nets -quiet $name]
+    if {[llength $found] == 1} { return $found }
+    error "functional eco: timing finds no net [$net getName]"
+}
+proc worst {args} {
+    tee -quiet -variable text [list report_checks {*}$args -group_path_count 1 -format end -digits 3]
+    set slacks [lmap {match slack} [regexp -all -inline {(-?[0-9]+\.[0-9]+)\s+\((?:MET|VIOLATED)\)} $text] {set slack}]
+    if {[llength $slacks]} { return [tcl::mathfunc::min {*}$slacks] }
+    if {[string match "*No paths found*" $text]} { return "no path" }
+    error "functional eco: cannot read the slack of report_checks $args"
+}
+set handle [open $eco_dir/new_paths.txt w]
+puts $handle [format "%-48s %10s %10s" "net" "setup slow" "hold fast"]
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            foreach data {D SCD SCE RESET_B} {
+                set pin [get_pins -quiet "[[$iterm getInst] getName]/$data"]
+                if {$pin ne ""} { lappend pins $pin }
+            }
+        }
+        set setup [worst -to $pins -path_delay max -corner slow]
+        set hold [worst -to $pins -path_delay min -corner fast]
+        puts $handle [format "%-48s %10s %10s  (registers of the clock net)" $name $setup $hold]
+    } else {
+        set through [sta_net $net]
+        puts $handle [format "%-48s %10s %10s" $name [worst -through $through -path_delay max -corner slow] \
+            [worst -through $through -path_delay min -corner fast]]
+    }
+}
+close $handle
+puts "functional eco: new paths in $eco_dir/new_paths.txt"

@@ -1,4 +1,4 @@
-# Hand-off views of the routed block, from the repository root into build/views
+# Hand-off views of the released database, from the repository root into build/views
 
 VIEWS_BUILD := build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -14,24 +14,26 @@ views: $(VIEW_FILES)
 $(VIEWS_BUILD):
 	mkdir -p $@
 
+$(VIEW_FILES): export VIEW_DB := $(ECO_DB)
+
 $(eval $(call flow_stamp,views,flow/setup.tcl flow/views.tcl flow/views_sdc.tcl flow/views_sdc_check.tcl \
     scripts/check_lef_keepout.py flow/ragwort_dis.func.sdc $(MEMORY_LIST)))
 
 # Abstract, with its keep-out check
 $(VIEWS_BUILD)/ragwort_dis.lef: export VIEW := abstract
-$(VIEWS_BUILD)/ragwort_dis.lef: $(FLOW_BUILD)/7_eco.odb $(FLOW_STAMPS)/views.sha256 | $(FLOW_LOGS)
+$(VIEWS_BUILD)/ragwort_dis.lef: $(ECO_DB) $(FLOW_STAMPS)/views.sha256 | $(FLOW_LOGS)
 	$(call flow_openroad,flow/views.tcl,8_views_abstract)
 
 # Parasitics and timing model, one session for each corner. VIEW is the
 # corner's short name, the first word of its full one.
 $(VIEWS_BUILD)/ragwort_dis_%.lib $(VIEWS_BUILD)/ragwort_dis_%.spef: export VIEW = $(firstword $(subst _, ,$*))
-$(VIEWS_BUILD)/ragwort_dis_%.lib $(VIEWS_BUILD)/ragwort_dis_%.spef: $(FLOW_BUILD)/7_eco.odb $(FLOW_STAMPS)/views.sha256 | $(FLOW_LOGS)
+$(VIEWS_BUILD)/ragwort_dis_%.lib $(VIEWS_BUILD)/ragwort_dis_%.spef: $(ECO_DB) $(FLOW_STAMPS)/views.sha256 | $(FLOW_LOGS)
 	$(call flow_openroad,flow/views.tcl,8_views_$*)
 
 # Constraints of each corner, written in OpenROAD from the functional SDC and
 # then timed alone in OpenSTA on the hand-off netlist and SPEF
 $(VIEWS_BUILD)/ragwort_dis_%.sdc: export VIEW = $(firstword $(subst _, ,$*))
-$(VIEWS_BUILD)/ragwort_dis_%.sdc: $(FLOW_BUILD)/7_eco.odb $(VIEWS_BUILD)/ragwort_dis_%.spef $(VIEWS_BUILD)/ragwort_dis.v \
+$(VIEWS_BUILD)/ragwort_dis_%.sdc: $(ECO_DB) $(VIEWS_BUILD)/ragwort_dis_%.spef $(VIEWS_BUILD)/ragwort_dis.v \
     $(FLOW_STAMPS)/views.sha256 | $(FLOW_LOGS)
 	$(call flow_openroad,flow/views_sdc.tcl,8_views_sdc_$*)
 	@echo "flow/views_sdc_check.tcl > $(FLOW_LOGS)/8_views_sdc_check_$*.log"
@@ -39,7 +41,7 @@ $(VIEWS_BUILD)/ragwort_dis_%.sdc: $(FLOW_BUILD)/7_eco.odb $(VIEWS_BUILD)/ragwort
 	    || (tail -n 25 $(FLOW_LOGS)/8_views_sdc_check_$*.log; exit 1)
 
 # Netlist and layout, as written with the routed database
-$(VIEWS_BUILD)/ragwort_dis.v: $(FLOW_BUILD)/7_eco.odb | $(VIEWS_BUILD)
-	cp $(FLOW_BUILD)/7_eco.v $@
-$(VIEWS_BUILD)/ragwort_dis.gds: $(FLOW_BUILD)/7_eco.gds | $(VIEWS_BUILD)
+$(VIEWS_BUILD)/ragwort_dis.v: $(ECO_NETLIST) | $(VIEWS_BUILD)
+	cp $< $@
+$(VIEWS_BUILD)/ragwort_dis.gds: $(ECO_GDS) | $(VIEWS_BUILD)
 	cp $< $@

@@ -10,7 +10,7 @@ set view $::env(VIEW)
 set views_dir build/views
 file mkdir $views_dir
 
-read_db $build_dir/7_eco.odb
+read_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/7_eco.odb"}]
 set block [ord::get_db_block]
 
 # Ports

@@ -14,7 +14,7 @@ set corner [regsub {^sg13g2_stdcell_} [file rootname [file tail $cell_lib($view)
 set views_dir build/views
 file mkdir $build_dir/reports
 
-read_db $build_dir/7_eco.odb
+read_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/7_eco.odb"}]
 define_corners $view
 read_liberty -corner $view $cell_lib($view)
 foreach lib [macro_views lib_$view] {

@@ -195,9 +195,11 @@ def clock_root(netlist, net):
 # held against the report. The flow may reorder a chain after writing the
 # report, so an order that differs is only noted.
 def trace_chains(report, netlist):
-    # Spare flops stay out of the chains until a change list uses them
+    # Spare flops stay out of the chains until a change list puts them in,
+    # and the report then lists them
+    listed = {flop for chain in report for flop in chain["flops"]}
     scan_cells = {name for name, (cell, pins) in netlist.instances.items()
-                  if "SCD" in pins and not name.startswith("spare_g")}
+                  if "SCD" in pins and (not name.startswith("spare_g") or name in listed)}
     plain = sorted(name for name, (cell, pins) in netlist.instances.items()
                    if "CLK" in pins and "SCD" not in pins and not cell.startswith(("sg13g2_slgcp", "sg13g2_lgcp"))
                    and cell not in netlist.unknown_cells)
