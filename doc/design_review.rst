@@ -14,7 +14,12 @@ change. Rows V come from a review of the spare cell and metal-only change
 plan by one reader who had the requirements, the plan and the interface
 specification, and worked a fix beside bank 3, a fix on a data digest path
 west of the keep-out, a fix that needs a flop and a revision bump through
-it. Where no run covers a row yet, the row says so.
+it. Rows D come from a review of the release 1.2 change list by one reader
+who had the requirements, the plan, the interface specification, the change
+list and release 1.1's routed database, and worked the header bit, the
+read-back, the flop's write, clock, reset and scan, the timing estimates and
+the list's connections through it. Where no run covers a row yet, the row
+says so.
 
 .. list-table::
    :header-rows: 1
@@ -367,3 +372,47 @@ it. Where no run covers a row yet, the row says so.
      - the revision bump on the databases of runs R18 and R19 (run E1):
        base-layer check, spare check, gate-level read of ``ID``, and the
        copy's own sign-off on R19
+   * - D1
+     - The plan had the change list proved against the RTL's synthesis, but
+       the make targets of that proof had no rule, so ``make signoff`` would
+       have counted them as passed.
+     - major
+     - The equivalence check of the ECO's netlist against the synthesized
+       RTL is a project check with its rule, and its bad case (the change
+       list without the ``CTRL[1]`` read-back term) must fail.
+     - ``make eco-equiv check-eco-equiv-cases`` in run R20
+   * - D2
+     - The release 1.1 slacks quoted for the insertion points were timed
+       with ideal clocks, 0.01 to 0.21 ns better than with the clock tree.
+     - minor
+     - The figures are timed again with propagated clocks, and the estimate
+       for the BHS select path falls from 1.7 to 1.46 ns.
+     - the new paths' slacks on the ECO's database (``new_paths.txt``) and
+       sign-off, run R20
+   * - D3
+     - The plan said that ``hd_index`` rests at 0 during host data. It is 6
+       or 7 then, and 0 only before the first header after a core reset or
+       a memory test, while ``final_flag`` may still hold 1.
+     - minor
+     - The reason is corrected. The select term in the A bit covers that
+       case.
+     - the equivalence check in run R20; bench ``core_reset`` and ``mbist``
+       at gate level in sign-off
+   * - D4
+     - The read-back term's connection to ``request_address[6]`` was
+       redundant, because that bit already forces the bit's global NAND4
+       high, and it took ``net20630`` to the fanout limit and 80 um more
+       wire.
+     - minor
+     - The AOI's ``B1`` stays on its tie.
+     - the equivalence check in run R20; bench ``registers`` and
+       ``data_ack`` at gate level in sign-off
+   * - D5
+     - The detour table left out the reset net's 160 um extension and the
+       ``scan_en`` branch's 45 um, and the flop's reset was not the net of
+       the registers beside it, against the plan's own rule.
+     - minor
+     - Both extensions are listed, and the plan gives the reason for the
+       reset net (the neighbours' net has eight loads).
+     - sign-off's slew, capacitance and fanout checks, and recovery and
+       removal timing, in run R20

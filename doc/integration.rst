@@ -455,10 +455,10 @@ routed database's own report is the one to use. ``scripts/check_spares.tcl``
 prints every group with its place, mix and state.
 
 Every spare and tie is fixed and ``dont_touch``, and so are the tie nets.
-A fix is a change list for ``flow/functional_eco.tcl`` (``make
-functional-eco ECO_NAME=...``): ``use`` names each spare it takes,
-``connect`` and ``disconnect`` rewire pins, and ``move`` moves a net from one
-pin to another. The script refuses a change that adds, removes or moves a
+A fix is a change list for ``flow/functional_eco.tcl``: ``use`` names each
+spare it takes, ``connect`` and ``disconnect`` rewire pins, ``move`` moves a
+net from one pin to another, and ``chain`` puts a spare flop into a scan
+chain's report after the flop it follows. The script refuses a change that adds, removes or moves a
 cell, routes only the nets it touched, and the checks that follow compare
 the GDS with the release's below the metal, run the spare check with the
 change list, and read ``ID`` from the new netlist.
@@ -466,15 +466,30 @@ change list, and read ``ID`` from the new netlist.
 Each bit of ``ID[15:0]`` is a pair
 ``u_regs.u_core.u_revision.g_bit[N].g_tie.u_high`` (``sg13g2_tiehi``) and
 ``...u_low`` (``sg13g2_tielo``), with the bit's net on one of them. Release
-1.1 reads ``0x52440101`` (major 1 in ``ID[15:8]``, minor 1 in ``ID[7:0]``).
-``eco/revision_0102`` is the bump to ``0x0102``: it moves bit 0's net from its
-tie-high to its tie-low and bit 1's from its tie-low to its tie-high, with the
-patch of the wrapper's parameter and of the value that the testbench
-expects. ``make eco-signoff`` synthesizes the patched RTL in the copy and
-signs the copy off with ``signoff/ragwort_dis_revision_0102.toml``, whose
-``[frozen]`` table holds placement, clock tree, pins and every layer below
-Metal1 to the release database, and whose goals allow no added, moved or
-resized cell.
+1.1 read ``0x52440101`` (major 1 in ``ID[15:8]``, minor 1 in ``ID[7:0]``).
+Release 1.2 reads ``0x52440102``: its change list moves bit 0's net from its
+tie-high to its tie-low and bit 1's from its tie-low to its tie-high.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's base layers with new metal. Its change list,
+``eco/data_ack/changes.txt``, wires nine spare cells of groups g25, g17 and
+g21 into the DataACK request and moves two revision nets. No cell was added,
+moved or resized, so the chip can take 1.2 by changing metal and via masks
+only. ``make base`` rebuilds release 1.1's routed database from the RTL of
+record with ``eco/data_ack/source.patch`` taken back out, and ``make
+functional-eco`` applies the change list to it.
+
+DATA_ACK (``CTRL[1]``) is one setting for the whole block. Firmware may set
+it only while every connection belongs to a session at ErrorRecoveryLevel 1
+or higher, because RFC 3720 forbids the A bit at level 0. A setting per
+connection would take ten spare flops and a ten-way mux, which belong in new
+base layers, so it is left for the next base-layer revision.
+
+The DATA_ACK register is a spare scan flop in ``chain_1``, after
+``u_regs.u_core.irq_enable_q[0]``, so ``chain_1`` is one flop longer than in
+release 1.1 (see the chain table above).
 
 Rebank record
 -------------

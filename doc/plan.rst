@@ -788,3 +788,164 @@ list touched, and writes the database and GDS that sign-off reads. A check
 then compares the new GDS with the release's layer by layer. It names every
 layer that it compares, fails on any difference on a layer that is not a
 metal or via layer, and lists the metal and via layers that changed.
+
+Release 1.2 change list
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the DataACK request (``CTRL[1]`` DATA_ACK and the A bit of
+BHS byte 1) and reads ``0x52440102``, as a change list on release 1.1's
+routed database (``eco/data_ack/changes.txt``). Its RTL is the RTL of record,
+and synthesis of it is what the change list is proved against. The points
+where it goes in were found by query in release 1.1's routed netlist, whose
+names are those of runs R18 and R19.
+
+.. list-table:: Insertion points in release 1.1's routed netlist
+   :header-rows: 1
+
+   * - Function
+     - Net or pin
+     - Where
+   * - F of BHS word 0 (``final_flag`` with ``hd_index`` 0)
+     - ``_24463_``, the ``nor2_1`` ``_55275_``
+     - (474, 601) um, west
+   * - BHS word selected over host data
+     - ``_24096_``, the ``nor2_1`` ``_54860_``
+     - (454, 601) um
+   * - byte 1 bit 6 of the BHS word, inverted and ORed with the host select,
+       upstream of ``sg_data[14]`` and so of the header digest and the record
+       write
+     - ``_24481_`` into pin ``B2`` of the ``a22oi_1`` ``_55295_`` that feeds
+       ``sg_data[14]``
+     - (513, 730) um
+   * - ``CTRL`` write enable, low in the cycle of the write
+     - ``_23855_``, the ``nand2_1`` ``_54561_``
+     - (705, 144) um, south band
+   * - write data bit 1
+     - ``net20589``, a buffered copy of ``u_regs.request_wdata[1]``, whose
+       own net has eight loads already
+     - (680, 166) um
+   * - read-back lane of ``CTRL[1]``
+     - pin ``C`` of the ``nand4_1`` ``_62963_``, which collects the global
+       read terms of ``core_rdata[1]``, with ``net18806`` (address 0) for
+       the term
+     - (717, 132) um
+
+The A bit is F of word 0 ANDed with DATA_ACK and with the BHS select, put in
+at the ``B2`` input of the ``sg_data[14]`` register's AOI22. The select term
+keeps host data beats unchanged. ``hd_index`` rests at 6 or 7 during them,
+but it is 0 before the first header after a core reset or a memory test,
+while ``final_flag``, which has no reset, may still hold 1. The read-back
+term is ``~(addr0 & DATA_ACK)``, and it joins the bit's NAND4 through an AND
+with the input that it takes from. ``request_address[6]`` already forces
+that NAND4's output high through ``_62960_``, and the stage after it selects
+between the global and the per-connection terms, so the term needs no
+address bit 6 of its own. The flop's ``D`` is a ``mux2_1`` that holds ``Q``
+unless the write enable is low.
+
+.. list-table:: Spares by group, and the detour of each new net
+   :header-rows: 1
+
+   * - Group
+     - Spares
+     - New nets (Manhattan length)
+   * - g25, south band (652, 147) um
+     - ``sdfrbpq_1``, ``mux2_1``, ``a21oi_1``, ``nand2_1``, ``inv_1``,
+       ``buf_8``
+     - ``data_ack_q`` to the mux, the read term and the ``buf_8`` (under
+       40 um), and to ``irq_enable_q[1]/SCD`` (15 um); ``data_ack_d``
+       (30 um); ``_23855_`` extended 60 um; ``net20589`` 50 um;
+       ``net18806`` 80 um; the read term's three nets to ``_62963_`` 70 um;
+       the reset net ``net19768`` extended about 160 um from the ``ENABLE``
+       register; ``net22596`` (``scan_en``) about 45 um
+   * - g17, west (491, 597) um
+     - ``nand3_1``
+     - ``data_ack_west`` from the g25 ``buf_8``, 611 um; ``_24463_`` and
+       ``_24096_`` extended 35 and 55 um
+   * - g21, west (491, 745) um
+     - ``nand2_1``, ``inv_1``
+     - ``bhs_ack_n`` from g17, 150 um; ``_24481_`` extended 35 um; the new
+       ``B2`` net 35 um
+
+Nine spares are used, seven of them from two groups, and no group loses its
+flop or clock gate but g25's. The 611 um leg crosses the keep-out on Metal4
+or Metal5 or goes round it. It is driven by the group's ``buf_8``, as the
+detour rule asks for a leg longer than 465 um.
+
+Each new path's slack is estimated from release 1.1's timing at its
+insertion point (run R19's routed database and parasitics, propagated
+clocks) less the delay of the new stages, taken from the slow Liberty's tables on the slower edge at a 0.15 ns
+input edge, with the flow's wire model (``scripts/stage_delay.py``). A stage
+that adds delay only raises hold slack, so hold at fast is estimated for the
+new flop's own paths and for the leaf that gains it.
+
+.. list-table:: New paths, estimated before the change
+   :header-rows: 1
+
+   * - Path
+     - Release 1.1 slack
+     - Added at slow
+     - Setup estimate
+     - Hold estimate at fast
+   * - ``_24481_`` to ``sg_data[14]`` through the g21 ``nand2_1`` and
+       ``inv_1``
+     - 2.937 ns
+     - 0.265 ns
+     - 2.67 ns
+     - above release 1.1's 0.360 ns
+   * - BHS select ``_24096_`` to ``sg_data[14]`` through all three gates
+     - 2.168 ns (its worst, to ``sg_data[1]``)
+     - 0.71 ns against the path it replaces
+     - 1.46 ns
+     - above 0.3 ns
+   * - ``data_ack_q`` to ``sg_data[14]`` (``buf_8``, 611 um, ``nand3_1``,
+       150 um, ``nand2_1``, ``inv_1``)
+     - new
+     - 0.97 ns after clock to Q
+     - about 5 ns
+     - not a hold path of concern (a register that changes only on a write)
+   * - ``_31190_`` and ``net18806`` to ``core_rdata[1]`` through the read
+       term
+     - 1.997 and 1.893 ns (maximum delay from the fabric side)
+     - 0.265 and 0.45 ns
+     - 1.73 and 1.44 ns
+     - above release 1.1's 0.265 ns
+   * - ``_23855_`` to the DATA_ACK flop through the ``mux2_1``
+     - 3.112 ns (to ``enable_q``, the same enable)
+     - 0.35 ns against the ``o21ai_1`` it parallels
+     - 2.8 ns
+     - about 0.15 ns (``Q`` through the mux back to ``D``)
+   * - scan, ``irq_enable_q[0]`` to the flop and the flop to
+       ``irq_enable_q[1]``, on one leaf
+     - 0.200 ns (the pair that the flop goes between)
+     - none
+     - shift mode, 40 ns
+     - about 0.19 ns each
+   * - other sinks of ``clknet_leaf_5_clock_tap_south_net_regs``
+     - 0.265 to 0.586 ns hold
+     - the flop's ``CLK`` and 15 um, about 6 fF on a ``buf_8`` leaf, a few
+       ps later
+     - unchanged
+     - above 0.25 ns
+
+The DATA_ACK flop follows the procedure for a flop fix:
+
+- Clock. ``CLK`` joins ``clknet_leaf_5_clock_tap_south_net_regs``, an
+  ungated ``clk_core`` leaf whose ``buf_8`` stands 13 um from the flop, inside
+  the 50 um rule. The leaf has four sinks, so it stays under the fanout limit
+  of 8, and its other registers are timed again for hold at fast on the ECO's
+  database.
+- Reset. ``RESET_B`` joins ``net19768``, the synchronized core reset net of
+  the ``ENABLE`` register, which then has eight loads. The registers beside
+  the flop share ``net19835``, which has eight already. DATA_ACK resets to 0
+  with the core.
+- Scan. The flop goes into ``chain_1`` between ``irq_enable_q[0]`` and
+  ``irq_enable_q[1]``, which stand beside it on the same leaf. ``SCD`` takes
+  ``irq_enable_q[0]``, ``irq_enable_q[1]/SCD`` moves to ``data_ack_q``, and
+  ``SCE`` joins ``net22596``, the nearest branch of the ``scan_en`` tree with
+  room (six loads). ``chain_1`` grows from 968 to 969 flops, and the change
+  list's ``chain`` line writes the chain report that the scan shift
+  simulation of the ECO's netlist reads.
+
+Before the result is committed, its new paths are timed at slow and fast on
+the ECO's database with the new wires extracted (``new_paths.txt`` of the
+ECO's build folder), and sign-off runs on it.
