@@ -851,8 +851,8 @@ unless the write enable is low.
    * - g25, south band (652, 147) um
      - ``sdfrbpq_1``, ``mux2_1``, ``a21oi_1``, ``nand2_1``, ``inv_1``,
        ``buf_8``
-     - ``data_ack_q`` to the mux, the read term and the ``buf_8`` (under
-       40 um), and to ``irq_enable_q[1]/SCD`` (15 um); ``data_ack_d``
+     - ``cfg_data_ack`` to the mux, the read term and the ``buf_8`` (under
+       40 um), and to ``irq_enable_q[1]/SCD`` (15 um); ``cfg_data_ack_next``
        (30 um); ``_23855_`` extended 60 um; ``net20589`` 50 um;
        ``net18806`` 80 um; the read term's three nets to ``_62963_`` 70 um;
        the reset net ``net19768`` extended about 160 um from the ``ENABLE``
@@ -897,7 +897,7 @@ new flop's own paths and for the leaf that gains it.
      - 0.71 ns against the path it replaces
      - 1.46 ns
      - above 0.3 ns
-   * - ``data_ack_q`` to ``sg_data[14]`` (``buf_8``, 611 um, ``nand3_1``,
+   * - ``cfg_data_ack`` to ``sg_data[14]`` (``buf_8``, 611 um, ``nand3_1``,
        150 um, ``nand2_1``, ``inv_1``)
      - new
      - 0.97 ns after clock to Q
@@ -940,11 +940,15 @@ The DATA_ACK flop follows the procedure for a flop fix:
   with the core.
 - Scan. The flop goes into ``chain_1`` between ``irq_enable_q[0]`` and
   ``irq_enable_q[1]``, which stand beside it on the same leaf. ``SCD`` takes
-  ``irq_enable_q[0]``, ``irq_enable_q[1]/SCD`` moves to ``data_ack_q``, and
+  ``irq_enable_q[0]``, ``irq_enable_q[1]/SCD`` moves to ``cfg_data_ack``, and
   ``SCE`` joins ``net22596``, the nearest branch of the ``scan_en`` tree with
   room (six loads). ``chain_1`` grows from 968 to 969 flops, and the change
   list's ``chain`` line writes the chain report that the scan shift
   simulation of the ECO's netlist reads.
+
+The flop's output net is named ``cfg_data_ack``, the name that synthesis
+of the RTL of record gives the register, so that both equivalence checks
+pair the two by name.
 
 Before the result is committed, its new paths are timed at slow and fast on
 the ECO's database with the new wires extracted (``new_paths.txt`` of the

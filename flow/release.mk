@@ -125,6 +125,24 @@ signoff: synth $(ECO_DB)
 	    exit $$status
 
 # Equivalence of the copy's netlist with the RTL of record, synthesized by
-# the flow's own script
-eco-equiv check-eco-equiv-cases:
-	@echo "$@: the equivalence check has no script yet"; exit 1
+# the flow's own script, in functional mode
+eco-equiv: $(FLOW_BUILD)/1_synth.v $(ECO_NETLIST)
+	scripts/eco_equiv.sh $(FLOW_BUILD)/1_synth.v $(ECO_NETLIST) $(ECO_BUILD)/equiv
+
+# The change list without the CTRL[1] read-back term, applied to the base's
+# netlist alone, must fail at core_rdata[1] and nowhere else
+check-eco-equiv-cases: $(FLOW_BUILD)/1_synth.v $(BASE_FLOW)/7_eco.odb $(MEMORY_LIST)
+	@rm -rf $(ECO_CASE) && mkdir -p $(ECO_CASE)
+	@sed '/^# CTRL read-back, bit 1/,/^$$/d' eco/$(ECO_NAME)/changes.txt > $(ECO_CASE)/changes.txt
+	@! grep -q "_62963_" $(ECO_CASE)/changes.txt \
+	    || { echo "check-eco-equiv-cases: the bad change list still has the read-back term"; exit 1; }
+	@ECO_DB=$(BASE_FLOW)/7_eco.odb ECO_CHANGES=$(ECO_CASE)/changes.txt ECO_DIR=$(ECO_CASE) ECO_NETLIST_ONLY=1 \
+	    ECO_SCAN_REPORT=$(BASE_FLOW)/reports/3_1_scan_chains.txt \
+	    $(OPENROAD) flow/functional_eco.tcl > $(ECO_CASE)/functional_eco.log 2>&1 \
+	    || (tail -n 25 $(ECO_CASE)/functional_eco.log; exit 1)
+	@scripts/eco_equiv.sh $(FLOW_BUILD)/1_synth.v $(ECO_CASE)/ragwort_dis.v $(ECO_CASE)/equiv > $(ECO_CASE)/equiv.out 2>&1; \
+	    status=$$?; cat $(ECO_CASE)/equiv.out; \
+	    test $$status -eq 1 || { echo "check-eco-equiv-cases: the change list without the read-back term passed"; exit 1; }; \
+	    grep -q "^eco equivalence: FAIL, 1 failures, .*: u_regs.core_rdata\[1\]\$$_DFFE_PP_.cut_next$$" $(ECO_CASE)/equiv.out \
+	        || { echo "check-eco-equiv-cases: the failure was not core_rdata[1] alone"; exit 1; }
+	@echo "check-eco-equiv-cases: the equivalence check fails on the change list without the read-back term"

@@ -18,10 +18,10 @@ use spare_g21_inv_1_0
 # copy of request_wdata[1], whose own net is at the fanout limit.
 connect spare_g25_mux2_1_0/S _23855_
 connect spare_g25_mux2_1_0/A0 net20589
-connect spare_g25_mux2_1_0/A1 u_regs.u_core.data_ack_q
-connect spare_g25_mux2_1_0/X u_regs.u_core.data_ack_d
-connect spare_g25_sdfrbpq_1_0/D u_regs.u_core.data_ack_d
-connect spare_g25_sdfrbpq_1_0/Q u_regs.u_core.data_ack_q
+connect spare_g25_mux2_1_0/A1 cfg_data_ack
+connect spare_g25_mux2_1_0/X cfg_data_ack_next
+connect spare_g25_sdfrbpq_1_0/D cfg_data_ack_next
+connect spare_g25_sdfrbpq_1_0/Q cfg_data_ack
 
 # Clock, reset and scan
 # The leaf buffer stands 13 um from the flop. The reset net is the one of
@@ -32,7 +32,7 @@ connect spare_g25_sdfrbpq_1_0/CLK clknet_leaf_5_clock_tap_south_net_regs
 connect spare_g25_sdfrbpq_1_0/RESET_B net19768
 connect spare_g25_sdfrbpq_1_0/SCE net22596
 connect spare_g25_sdfrbpq_1_0/SCD u_regs.u_core.irq_enable_q[0]
-connect u_regs.u_core.irq_enable_q[1]$_DFFE_PN0P_/SCD u_regs.u_core.data_ack_q
+connect u_regs.u_core.irq_enable_q[1]$_DFFE_PN0P_/SCD cfg_data_ack
 chain u_regs.u_core.irq_enable_q[0]$_DFFE_PN0P_ spare_g25_sdfrbpq_1_0
 
 # CTRL read-back, bit 1
@@ -40,7 +40,7 @@ chain u_regs.u_core.irq_enable_q[0]$_DFFE_PN0P_ spare_g25_sdfrbpq_1_0
 # at the NAND4 that collects them, whose output request_address[6] already
 # forces high, so the AOI's B1 stays on its tie.
 connect spare_g25_a21oi_1_0/A1 net18806
-connect spare_g25_a21oi_1_0/A2 u_regs.u_core.data_ack_q
+connect spare_g25_a21oi_1_0/A2 cfg_data_ack
 connect spare_g25_a21oi_1_0/Y ctrl_read_ack_n
 connect spare_g25_nand2_1_0/A _31190_
 connect spare_g25_nand2_1_0/B ctrl_read_ack_n
@@ -54,7 +54,7 @@ connect _62963_/C ctrl_read_bit1_terms
 # BHS word over host data, and _24481_ is the inverted BHS word's bit 14
 # ORed with the host select. Their product goes in at the register's
 # AOI22, upstream of the header digest and the record write.
-connect spare_g25_buf_8_0/A u_regs.u_core.data_ack_q
+connect spare_g25_buf_8_0/A cfg_data_ack
 connect spare_g25_buf_8_0/X data_ack_west
 connect spare_g17_nand3_1_0/A _24463_
 connect spare_g17_nand3_1_0/B data_ack_west
