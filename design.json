@@ -73,7 +73,7 @@
       "+test=slots_full",
       "+test=rtx_stress",
       "+test=mbist",
-      "+test=registers",
+      "+test=registers +then=data_ack",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=mixed +seed=3"

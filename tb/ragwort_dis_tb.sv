@@ -17,7 +17,7 @@ module ragwort_dis_tb;
   localparam bit [11:0] REG_DROP_COUNT = 12'h020;
   localparam bit [11:0] REG_ID = 12'h024;
   localparam bit [11:0] REG_FAB_STATUS = 12'hFFC;
-  localparam bit [31:0] ID_VALUE = 32'h5244_0101;
+  localparam bit [31:0] ID_VALUE = 32'h5244_0102;
 
   function automatic bit [11:0] reg_conn_cfg(int c);
     return 12'h100 + 12'(16 * c);
@@ -203,6 +203,7 @@ module ragwort_dis_tb;
 
   // Register shadow
   bit enable_model;
+  bit data_ack_model;
   longint enable_settle;
   bit closed_since_reset;
   bit tcp_drained;
@@ -253,6 +254,23 @@ module ragwort_dis_tb;
   int replay_latencies[$];
   longint output_words_during_fab_reset;
 
+  // DATA_ACK writes, each with the edges at which it was issued and answered,
+  // and the build order of the PDUs that show it
+  bit ack_values[$];
+  longint ack_issued[$];
+  longint ack_done[$];
+  int ack_old_rank[$];
+  int ack_new_rank[$];
+  int build_rank_next;
+
+  // BHS byte 1 as seen on live PDUs
+  int flags_acked;
+  int flags_final;
+  int flags_plain;
+  int flags_either;
+  int flags_acked_required;
+  int flags_final_required;
+
   // Chunk order at the output
   longint open_since;
   longint last_replay_end;
@@ -293,6 +311,7 @@ module ragwort_dis_tb;
   int host_offset;
   int live_bursts_allowed;
   int burst_sequence;
+  longint host_previous_edge;
   longint host_ready_high_cycle;
 
   // Replay host stream
@@ -638,6 +657,142 @@ module ragwort_dis_tb;
     return 1;
   endfunction
 
+  // DATA_ACK history
+
+  function automatic void note_data_ack(bit value, longint issued, longint done);
+    ack_values.push_back(value);
+    ack_issued.push_back(issued);
+    ack_done.push_back(done);
+    ack_old_rank.push_back(-1);
+    ack_new_rank.push_back(32'h7FFF_FFFF);
+    data_ack_model = value;
+    model.data_ack = value;
+  endfunction
+
+  // Values that DATA_ACK can have held at some edge from first to last. A
+  // value holds from the issue of its write to the response of the next one.
+  // When exactly two values overlap the span, change names the later write.
+  function automatic void ack_possible(longint first, longint last, output bit can_clear, output bit can_set,
+                                       output int change);
+    int overlaps;
+    can_clear = 0;
+    can_set = 0;
+    change = -1;
+    overlaps = 0;
+    for (int k = 0; k < ack_values.size(); k++) begin
+      longint held_until;
+      held_until = (k + 1 < ack_values.size()) ? ack_done[k + 1] : 64'h7FFF_FFFF_FFFF_FFFF;
+      if (ack_issued[k] <= last && held_until >= first) begin
+        if (ack_values[k])
+          can_set = 1;
+        else
+          can_clear = 1;
+        overlaps++;
+        change = k;
+      end
+    end
+    if (overlaps != 2 || !(can_set && can_clear))
+      change = -1;
+  endfunction
+
+  // Byte 1 of a live BHS, judged when the lane that holds it is transferred.
+  // Word 0 is built after the task's descriptor and the host word ahead of
+  // the PDU's first were accepted, and before this edge. Inside a DATA_ACK
+  // write either value may show, but the PDUs of one write must switch only
+  // once in build order. The flags seen are kept, so the header digest and
+  // every replay are checked against the byte as sent.
+  function automatic void check_bhs_flags(int c, int lane_count, longint edge_cycle, string source);
+    for (int k = 0; k < lane_count && k < live[c].lanes.size(); k++) begin
+      lane_t lane;
+      pdu_model p;
+      bit [7:0] flags;
+      bit can_clear;
+      bit can_set;
+      bit good;
+      int change;
+      string expected;
+      string held;
+      string position;
+      lane = live[c].lanes[k];
+      if (lane.kind != LANE_BHS || lane.index != 0)
+        continue;
+      p = model.pdus[lane.pdu];
+      flags = tcp_tdata[32 * k + 8 +: 8];
+      ack_possible(p.build_after, edge_cycle, can_clear, can_set, change);
+      if (!p.final_pdu) begin
+        good = flags == 8'h00;
+        expected = "00";
+      end else begin
+        good = (flags == 8'h80 && can_clear) || (flags == 8'hC0 && can_set);
+        if (can_clear && can_set)
+          expected = "80 or C0";
+        else if (can_set)
+          expected = "C0";
+        else
+          expected = "80";
+      end
+      if (!good) begin
+        // A ?: between string literals is padded to the longer one in Verilator
+        if (can_clear && can_set)
+          held = "changing";
+        else if (can_set)
+          held = "set";
+        else
+          held = "clear";
+        if (p.final_pdu)
+          position = "last of its sequence";
+        else
+          position = "not last of its sequence";
+        fail($sformatf("%s: PDU %0d (DataSN %0d, %s) has BHS byte 1 %02h, expected %s, with DATA_ACK %s between edges %0d and %0d, where its word 0 was built",
+                       source, p.id, p.data_sn, position, flags, expected, held, p.build_after, edge_cycle));
+      end
+      if (flags == 8'hC0)
+        flags_acked++;
+      else if (flags == 8'h80)
+        flags_final++;
+      else if (flags == 8'h00)
+        flags_plain++;
+      if (p.final_pdu && can_clear && can_set)
+        flags_either++;
+      if (good && p.final_pdu && can_set && !can_clear)
+        flags_acked_required++;
+      if (good && p.final_pdu && can_clear && !can_set)
+        flags_final_required++;
+
+      // One switch per write, in build order
+      if (good && p.final_pdu && change >= 0 && p.build_rank >= 0) begin
+        if (flags[6] == ack_values[change]) begin
+          if (p.build_rank < ack_new_rank[change])
+            ack_new_rank[change] = p.build_rank;
+        end else if (p.build_rank > ack_old_rank[change]) begin
+          ack_old_rank[change] = p.build_rank;
+        end
+        if (ack_old_rank[change] > ack_new_rank[change])
+          fail($sformatf("%s: PDU %0d has BHS byte 1 %02h, but a PDU built before it already showed DATA_ACK %0d from the write issued at edge %0d",
+                         source, p.id, flags, ack_values[change], ack_issued[change]));
+      end
+
+      model.set_flags(p, flags);
+      p.flags_sent = flags;
+
+      // The header lanes still to go take the new words. The stream is
+      // written through a handle of its own, because Verilator writes a
+      // queue reached through live[c] back from a stale copy.
+      begin
+        lane_stream stream;
+        stream = live[c];
+        for (int i = 0; i < stream.lanes.size(); i++) begin
+          if (stream.lanes[i].pdu != p.id || stream.lanes[i].index > 12)
+            break;
+          if (stream.lanes[i].kind == LANE_BHS && stream.lanes[i].index == 0)
+            stream.lanes[i].data = lane_word(p.bytes, 0);
+          if (stream.lanes[i].kind == LANE_HDIGEST)
+            stream.lanes[i].data = lane_word(p.bytes, BHS_BYTES);
+        end
+      end
+    end
+  endfunction
+
   // Output checker
 
   function automatic string word_text(longint edge_cycle);
@@ -732,9 +887,13 @@ module ragwort_dis_tb;
     if (tcp_tuser[4:0] != 5'(p.slot))
       fail($sformatf("%s: %s carries slot %0d, PDU %0d has slot %0d", source, word_text(edge_cycle), tcp_tuser[4:0], p.id,
                      p.slot));
+    check_bhs_flags(c, lane_count, edge_cycle, source);
     if (!take_lanes(live[c], lane_count, source, word_text(edge_cycle), tcp_tdata, tcp_tlast, taken))
       return;
     check_flags(source, edge_cycle, taken);
+    foreach (taken[k])
+      if (taken[k].kind == LANE_HDIGEST)
+        p.digest_sent = tcp_tdata[32 * k +: 32];
     foreach (taken[k]) begin
       if (t.accepted < taken[k].need)
         fail($sformatf("%s: %s sends %s before its host data (%0d of %0d bytes accepted)", source, word_text(edge_cycle),
@@ -901,6 +1060,14 @@ module ragwort_dis_tb;
     if (!take_lanes(r.stream, lane_count, source, word_text(edge_cycle), tcp_tdata, tcp_tlast, taken))
       return;
     check_flags(source, edge_cycle, taken);
+    foreach (taken[k]) begin
+      if (taken[k].kind == LANE_BHS && taken[k].index == 0) begin
+        r.pdu.replays_seen++;
+        r.pdu.replay_flags = tcp_tdata[32 * k + 8 +: 8];
+      end
+      if (taken[k].kind == LANE_HDIGEST)
+        r.pdu.replay_digest = tcp_tdata[32 * k +: 32];
+    end
     foreach (taken[k]) begin
       if (r.accepted < taken[k].need)
         fail($sformatf("%s: %s sends %s before its payload (%0d of %0d bytes accepted)", source, word_text(edge_cycle),
@@ -1233,6 +1400,20 @@ module ragwort_dis_tb;
     host_offset += 8;
     t.accepted = (host_offset < last) ? host_offset : last;
     host_hold = 0;
+
+    // The segmenter takes host words in order and stops ahead of each
+    // header, so PDUs are built in the order of their first host words, each
+    // after the host word ahead of its first was accepted
+    while (t.pdus_ranked < t.pdus.size()) begin
+      pdu_model p;
+      p = model.pdus[t.pdus[t.pdus_ranked]];
+      if (p.host_offset >= t.accepted)
+        break;
+      p.build_rank = build_rank_next++;
+      p.build_after = (host_previous_edge > t.desc_cycle) ? host_previous_edge : t.desc_cycle;
+      t.pdus_ranked++;
+    end
+    host_previous_edge = cycle + 1;
     if (host_offset >= last) begin
       void'(host_queue.pop_front());
       host_in_burst = 0;
@@ -1608,7 +1789,7 @@ module ragwort_dis_tb;
     c = (int'(address) - 'h100) / 16;
     value = 0;
     case (address)
-      REG_CTRL: value = {31'd0, enable_model};
+      REG_CTRL: value = {30'd0, data_ack_model, enable_model};
       REG_IRQ_STATUS: value = {30'd0, irq_status_model};
       REG_IRQ_ENABLE: value = {30'd0, irq_enable_model};
       REG_MAX_BURST: value = 32'(model.max_burst);
@@ -1673,8 +1854,10 @@ module ragwort_dis_tb;
     bit [31:0] unused;
     bit error;
     bit aborted;
+    longint issued;
     if (trace)
       $display("trace fab %0d: write %s %08h", fab_cycle, register_name(address), value);
+    issued = cycle;
     // The core applies a write before its response crosses back, so the
     // ports and the interrupt may change while the access is still open.
     if (address == REG_CTRL)
@@ -1685,6 +1868,8 @@ module ragwort_dis_tb;
     if (aborted || error)
       fail($sformatf("write of %s: %s", register_name(address), aborted ? "aborted" : "ERROR response"));
     register_written(address, value);
+    if (address == REG_CTRL && !aborted && !error)
+      note_data_ack(value[1], issued, cycle);
     if (address == REG_CTRL) begin
       enable_model = value[0];
       enable_settle = cycle + 6;
@@ -2047,8 +2232,13 @@ module ragwort_dis_tb;
     reg_write(reg_max_cmdsn(c), random.next());
   endtask
 
+  // A CTRL write carries both fields
   task automatic set_enable(bit value);
-    reg_write(REG_CTRL, {31'd0, value});
+    reg_write(REG_CTRL, {30'd0, data_ack_model, value});
+  endtask
+
+  task automatic set_data_ack(bit value);
+    reg_write(REG_CTRL, {30'd0, value, enable_model});
   endtask
 
   function automatic bit streams_busy();
@@ -2229,6 +2419,7 @@ module ragwort_dis_tb;
     irq_enable_model = 0;
     irq_settle = fab_cycle + 12;
     model.reset_core();
+    note_data_ack(0, cycle, cycle);
     mbist_pending.delete();
     mbist_current_valid = 0;
     tcp_prev_valid = 0;
@@ -2432,6 +2623,7 @@ module ragwort_dis_tb;
     release_delay_min = 0;
     release_delay_max = 40;
     tcp_model_on = 1;
+    set_data_ack(1);
     set_enable(1);
     for (int i = 0; i < 6; i++) begin
       int ends[$];
@@ -2657,6 +2849,7 @@ module ragwort_dis_tb;
     release_delay_min = 0;
     release_delay_max = 20;
     tcp_model_on = 1;
+    set_data_ack(1);
     set_enable(1);
     for (int i = 0; i < 10; i++) begin
       void'(simple_task(0, 0, 4096));
@@ -3461,6 +3654,7 @@ module ragwort_dis_tb;
     set_streams(100, 0, 0, 100);
     auto_release = 0;
     tcp_model_on = 1;
+    set_data_ack(1);
     set_enable(1);
     for (int i = 0; i < 5; i++)
       void'(simple_task(1, 0, 2048));
@@ -3636,6 +3830,7 @@ module ragwort_dis_tb;
 
     // Random requests with back-pressure everywhere, some of them replays of
     // slots still being written
+    set_data_ack(0);
     set_streams(70, 10, 10, 60);
     auto_release = 1;
     release_delay_min = 0;
@@ -3660,6 +3855,7 @@ module ragwort_dis_tb;
 
     // Partial replays at random points: PDUs fed by short bursts, the two
     // connections' bursts interleaved, and replays of written slots preferred
+    set_data_ack(1);
     set_streams(80, 30, 10, 70);
     replay_permille = 25;
     partial_percent = 100;
@@ -3859,6 +4055,7 @@ module ragwort_dis_tb;
     set_streams(90, 5, 0, 100);
     auto_release = 0;
     tcp_model_on = 1;
+    set_data_ack(1);
     set_enable(1);
     for (int i = 0; i < 4; i++) begin
       void'(simple_task(0, 1, 4096));
@@ -4087,8 +4284,18 @@ module ragwort_dis_tb;
       fail($sformatf("%0d back-to-back transfers completed, 72 were issued", pipe_transfers_checked));
     check_all_registers(" after back-to-back transfers");
 
+    // Both CTRL fields, each alone and together, with the unused bits set
+    begin
+      bit [31:0] written[6] = '{32'h1, 32'h3, 32'h2, 32'h0, 32'hFFFF_FFFD, 32'hFFFF_FFFC};
+      bit [31:0] read_back[6] = '{32'h1, 32'h3, 32'h2, 32'h0, 32'h1, 32'h0};
+      foreach (written[i]) begin
+        reg_write(REG_CTRL, written[i]);
+        reg_check(REG_CTRL, read_back[i], $sformatf(" after writing %08h", written[i]));
+      end
+    end
     reg_write(REG_CTRL, 32'hFFFF_FFFE);
     check_register(REG_CTRL, " after writing FFFFFFFE");
+    reg_check(REG_CTRL, 32'h2, " after writing FFFFFFFE");
 
     // Read-only registers ignore writes
     reg_write(REG_SLOTS_BUSY, 32'hFFFF_FFFF);
@@ -4178,22 +4385,43 @@ module ragwort_dis_tb;
     fab_cycles(12);
     check_counters(" after clearing REPLAY_STRAY");
 
-    // A PDU moves the counters
+    // A PDU moves the counters. DATA_ACK is still set from the write of
+    // FFFFFFFE, so the PDU and its replay carry A.
+    reg_check(REG_CTRL, 32'h3, " with ENABLE and DATA_ACK set");
     t = simple_task(0, 0, 1020);
     wait_quiet(4000, "one PDU");
     check_counters(" after one PDU");
     push_request(0, model.pdus[t.pdus[0]].slot);
     wait_quiet(4000, "one replay");
     check_counters(" after one replay");
+    if (model.pdus[t.pdus[0]].flags_sent != 8'hC0 || model.pdus[t.pdus[0]].replays_seen != 1
+        || model.pdus[t.pdus[0]].replay_flags != 8'hC0)
+      fail($sformatf("registers: PDU with DATA_ACK set sent byte 1 %02h and replayed %0d times with %02h, expected C0 once with C0",
+                     model.pdus[t.pdus[0]].flags_sent, model.pdus[t.pdus[0]].replays_seen,
+                     model.pdus[t.pdus[0]].replay_flags));
     release_all();
     check_counters(" after the release");
 
-    // Clearing ENABLE closes every port
+    // Clearing ENABLE closes every port and keeps DATA_ACK
     set_enable(0);
+    reg_check(REG_CTRL, 32'h2, " after clearing ENABLE");
     core_cycles(40);
     set_enable(1);
-    void'(simple_task(0, 0, 2000));
+    t = simple_task(0, 0, 2000);
     wait_quiet(4000, "PDU after re-enable");
+    if (model.pdus[t.pdus[0]].flags_sent != 8'h00 || model.pdus[t.pdus[1]].flags_sent != 8'hC0)
+      fail($sformatf("registers: PDUs after re-enable sent byte 1 %02h and %02h, expected 00 and C0",
+                     model.pdus[t.pdus[0]].flags_sent, model.pdus[t.pdus[1]].flags_sent));
+    release_all();
+
+    // DATA_ACK cleared alone
+    set_data_ack(0);
+    reg_check(REG_CTRL, 32'h1, " after clearing DATA_ACK");
+    t = simple_task(0, 0, 1020);
+    wait_quiet(4000, "PDU after clearing DATA_ACK");
+    if (model.pdus[t.pdus[0]].flags_sent != 8'h80)
+      fail($sformatf("registers: PDU after clearing DATA_ACK sent byte 1 %02h, expected 80",
+                     model.pdus[t.pdus[0]].flags_sent));
     release_all();
     check_counters(" at the end");
     check_all_registers(" at the end");
@@ -4203,6 +4431,10 @@ module ragwort_dis_tb;
     int conns[$];
     int phase_tasks;
     bit dif_ok[NUM_CONN];
+    rng ack_random;
+    // DATA_ACK draws come from a generator of their own, so that the traffic
+    // of a seed is drawn as before
+    ack_random = new(32'(seed) ^ 32'h0DA7_AC4B);
     bring_up();
     reg_write(REG_MARKER_INT, random.chance(50) ? 32'd64 : 32'd260);
     reg_write(REG_MAX_BURST, 32'(random.range(1040, 20000)));
@@ -4227,6 +4459,7 @@ module ragwort_dis_tb;
     replay_permille = 2;
     replay_random_split = 1;
     tcp_model_on = 1;
+    set_data_ack(ack_random.chance(50));
     set_enable(1);
 
     for (int phase = 0; phase < 3; phase++) begin
@@ -4280,6 +4513,8 @@ module ragwort_dis_tb;
         core_cycles(200);
         set_enable(1);
       end
+      core_cycles(ack_random.range(100, 6000));
+      set_data_ack(!data_ack_model);
       wait_quiet(400000, $sformatf("mixed phase %0d", phase));
       check_counters($sformatf(" after mixed phase %0d", phase));
       if (phase < 2) begin
@@ -4458,6 +4693,155 @@ module ragwort_dis_tb;
     check_counters(" at the end");
   endtask
 
+  // DATA_ACK set and cleared while a task runs. Every second PDU of 512
+  // bytes ends a sequence of MAX_BURST 1,024. The PDUs between a write and
+  // the next one must include at least one whose word 0 was certainly built
+  // under the new value, so the case cannot pass on PDUs inside the windows.
+  // Each write starts a little later after a PDU end than the one before, so
+  // that some writes meet the build of a last PDU.
+  task automatic data_ack_mid_task(int c, bit hd, bit mk);
+    task_model t;
+    int acked_before;
+    int final_before;
+    int waited;
+    int done_before;
+    int counts_before[4];
+    string config_text;
+    config_text = $sformatf("connection %0d, HD_EN %0d, MK_EN %0d", c, hd, mk);
+    counts_before = '{flags_acked, flags_final, flags_plain, flags_either};
+    configure_conn(c, 512, hd, !hd, mk);
+    done_before = pdus_done;
+    final_before = flags_final_required;
+    t = simple_task(c, 0, 65536);
+    for (int step = 0; step < 8; step++) begin
+      waited = 0;
+      while (pdus_done < done_before + 12 * (step + 1)) begin
+        @(negedge clk_core);
+        if (++waited > 20000) begin
+          fail($sformatf("DATA_ACK in mid-task (%s): only %0d PDUs sent", config_text, pdus_done - done_before));
+          return;
+        end
+      end
+      core_cycles(19 * step);
+      if (step % 2 == 0) begin
+        if (flags_final_required == final_before)
+          fail($sformatf("DATA_ACK in mid-task (%s): no PDU with byte 1 80 seen %s", config_text,
+                         (step == 0) ? "before the first set" : "after the clear"));
+        acked_before = flags_acked_required;
+        set_data_ack(1);
+      end else begin
+        if (flags_acked_required == acked_before)
+          fail($sformatf("DATA_ACK in mid-task (%s): no PDU with byte 1 C0 seen after the set", config_text));
+        final_before = flags_final_required;
+        set_data_ack(0);
+      end
+    end
+    wait_quiet(40000, $sformatf("DATA_ACK in mid-task (%s)", config_text));
+    if (flags_final_required == final_before)
+      fail($sformatf("DATA_ACK in mid-task (%s): no PDU with byte 1 80 seen after the last clear", config_text));
+    $display("DATA_ACK in mid-task (%s): %0d PDUs, byte 1 C0 on %0d, 80 on %0d, 00 on %0d, %0d last PDUs built during a write",
+             config_text, t.pdus.size(), flags_acked - counts_before[0], flags_final - counts_before[1],
+             flags_plain - counts_before[2], flags_either - counts_before[3]);
+  endtask
+
+  // Replays, requested after DATA_ACK was cleared, of PDUs built while it was
+  // set: each repeats byte 1 C0 and the header digest that first went out.
+  // PDUs of 256 bytes and one digest are 308 bytes long, so with MARKER_INT 8
+  // the markers fall at BHS byte 0 and byte 4 in turn, and the sequences of
+  // MAX_BURST 768 end on PDUs 2, 5 and 7, of both kinds.
+  task automatic data_ack_replay(int c, bit hd, bit mk);
+    task_model acked_task;
+    task_model plain_task;
+    int marker_at_0;
+    int marker_at_4;
+    int replayed;
+    string config_text;
+    config_text = $sformatf("connection %0d, HD_EN %0d, MK_EN %0d", c, hd, mk);
+    configure_conn(c, 256, hd, !hd, mk);
+    set_data_ack(1);
+    acked_task = simple_task(c, 0, 2048);
+    wait_quiet(8000, $sformatf("PDUs with DATA_ACK set (%s)", config_text));
+    set_data_ack(0);
+    plain_task = simple_task(c, 0, 768);
+    wait_quiet(8000, $sformatf("PDUs with DATA_ACK clear (%s)", config_text));
+    core_cycles(SETTLE_CYCLES);
+    foreach (acked_task.pdus[i])
+      push_request(0, model.pdus[acked_task.pdus[i]].slot);
+    wait_replay_done(20000, $sformatf("replays after DATA_ACK was cleared (%s)", config_text));
+    wait_quiet(8000, $sformatf("replays after DATA_ACK was cleared (%s)", config_text));
+
+    marker_at_0 = 0;
+    marker_at_4 = 0;
+    replayed = 0;
+    foreach (acked_task.pdus[i]) begin
+      pdu_model p;
+      bit [7:0] flags;
+      p = model.pdus[acked_task.pdus[i]];
+      flags = p.final_pdu ? 8'hC0 : 8'h00;
+      if (p.flags_sent != flags)
+        fail($sformatf("DATA_ACK replay (%s): PDU %0d sent byte 1 %02h with DATA_ACK set, expected %02h", config_text,
+                       p.id, p.flags_sent, flags));
+      if (p.replays_seen != 1) begin
+        fail($sformatf("DATA_ACK replay (%s): PDU %0d in slot %0d was replayed %0d times, expected once", config_text,
+                       p.id, p.slot, p.replays_seen));
+        continue;
+      end
+      if (p.replay_flags != p.flags_sent)
+        fail($sformatf("DATA_ACK replay (%s): replay of PDU %0d in slot %0d has byte 1 %02h after DATA_ACK was cleared, the PDU went out with %02h",
+                       config_text, p.id, p.slot, p.replay_flags, p.flags_sent));
+      if (hd && p.replay_digest != p.digest_sent)
+        fail($sformatf("DATA_ACK replay (%s): replay of PDU %0d in slot %0d has header digest %08h, the PDU went out with %08h",
+                       config_text, p.id, p.slot, p.replay_digest, p.digest_sent));
+      if (p.final_pdu) begin
+        replayed++;
+        if (p.lanes[0].kind == LANE_MARKER)
+          marker_at_0++;
+        if (p.lanes[0].kind == LANE_BHS && p.lanes[1].kind == LANE_MARKER)
+          marker_at_4++;
+      end
+    end
+    foreach (plain_task.pdus[i]) begin
+      pdu_model p;
+      p = model.pdus[plain_task.pdus[i]];
+      if (p.final_pdu && p.flags_sent != 8'h80)
+        fail($sformatf("DATA_ACK replay (%s): PDU %0d sent byte 1 %02h after DATA_ACK was cleared, expected 80",
+                       config_text, p.id, p.flags_sent));
+    end
+    if (replayed != 3)
+      fail($sformatf("DATA_ACK replay (%s): %0d PDUs with A replayed, expected 3", config_text, replayed));
+    if (mk && (marker_at_0 == 0 || marker_at_4 == 0))
+      fail($sformatf("DATA_ACK replay (%s): markers at BHS byte 0 in %0d and byte 4 in %0d of the replayed PDUs with A, expected both",
+                     config_text, marker_at_0, marker_at_4));
+    $display("DATA_ACK replay (%s): %0d PDUs with A replayed after the clear, markers at BHS byte 0 in %0d, byte 4 in %0d",
+             config_text, replayed, marker_at_0, marker_at_4);
+    release_all();
+  endtask
+
+  task automatic run_data_ack();
+    bring_up();
+    reg_write(REG_MARKER_INT, 32'd8);
+    reg_write(REG_MAX_BURST, 32'd1024);
+    set_streams(100, 0, 0, 100);
+    auto_release = 1;
+    release_delay_min = 0;
+    release_delay_max = 20;
+    tcp_model_on = 1;
+    set_enable(1);
+    data_ack_mid_task(2, 1, 0);
+    data_ack_mid_task(3, 0, 1);
+    check_counters(" after DATA_ACK changes in mid-task");
+
+    // Replays, with every slot held until its replay is done
+    auto_release = 0;
+    reg_write(REG_MAX_BURST, 32'd768);
+    data_ack_replay(4, 1, 0);
+    data_ack_replay(5, 0, 0);
+    data_ack_replay(6, 1, 1);
+    data_ack_replay(7, 0, 1);
+    check_counters(" after the replays of PDUs with A");
+    check_all_registers(" at the end");
+  endtask
+
   // Main
 
   task automatic init_bench();
@@ -4476,6 +4860,7 @@ module ragwort_dis_tb;
     replays_done = 0;
     drops = 0;
     enable_model = 0;
+    data_ack_model = 0;
     enable_settle = 0;
     closed_since_reset = 1;
     tcp_drained = 0;
@@ -4497,6 +4882,18 @@ module ragwort_dis_tb;
     tcp_prev_taken = 0;
     chunk_starts.delete();
     output_words_during_fab_reset = 0;
+    ack_values.delete();
+    ack_issued.delete();
+    ack_done.delete();
+    ack_old_rank.delete();
+    ack_new_rank.delete();
+    build_rank_next = 0;
+    flags_acked = 0;
+    flags_final = 0;
+    flags_plain = 0;
+    flags_either = 0;
+    flags_acked_required = 0;
+    flags_final_required = 0;
     open_since = 0;
     tcp_drained_cycle = 0;
     pipe_transfers.delete();
@@ -4523,6 +4920,7 @@ module ragwort_dis_tb;
     host_offset = 0;
     live_bursts_allowed = -1;
     burst_sequence = 0;
+    host_previous_edge = 0;
     host_ready_high_cycle = 0;
     replay_host_queue.delete();
     replay_in_burst = 0;
@@ -4602,6 +5000,7 @@ module ragwort_dis_tb;
     trace = $test$plusargs("trace");
     random = new(32'(seed) ^ 32'h5A17_C0DE);
     model = new();
+    note_data_ack(0, 0, 0);
     if (self_test() != 0)
       fail("reference model self-test");
     else
@@ -4641,24 +5040,31 @@ module ragwort_dis_tb;
         run_arbitration();
         minimum_pdus = 1;
       end
+      "data_ack": run_data_ack();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // The sign-off bench allows 12 runs, so there the arbitration cases
-    // follow another run in the same simulation (+then=arbitration)
+    // The sign-off bench allows 12 runs, so there the arbitration and
+    // DATA_ACK cases follow another run in the same simulation
+    // (+then=arbitration, +then=data_ack)
     if ($value$plusargs("then=%s", then_name)) begin
-      if (then_name != "arbitration") begin
+      if (then_name != "arbitration" && then_name != "data_ack") begin
         fail($sformatf("unknown test %s", then_name));
       end else begin
         set_enable(0);
         core_cycles(20);
         core_reset_lost();
-        run_arbitration();
+        if (then_name == "arbitration")
+          run_arbitration();
+        else
+          run_data_ack();
       end
     end
     core_cycles(20);
     $display("checked %0d PDUs, %0d replays (%0d partial), %0d words, %0d bytes in %0d core cycles", pdus_checked,
              replays_checked, partial_replays_checked, words_checked, bytes_checked, cycle);
+    $display("BHS byte 1: C0 on %0d PDUs, 80 on %0d, 00 on %0d, %0d last PDUs built during a DATA_ACK write",
+             flags_acked, flags_final, flags_plain, flags_either);
     if (pdus_checked < minimum_pdus)
       fail($sformatf("only %0d PDUs checked", pdus_checked));
     if (errors == 0)

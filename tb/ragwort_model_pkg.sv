@@ -166,6 +166,7 @@ package ragwort_model_pkg;
     int accepted;
     bit desc_accepted;
     longint desc_cycle;
+    int pdus_ranked;
 
     function bit [127:0] descriptor();
       return {lun, app_tag, ref_tag, 24'(length), itt, 3'b000, dif, 4'(conn), 8'(index)};
@@ -206,6 +207,13 @@ package ragwort_model_pkg;
     longint start_cycle;
     int boundary_lanes[$];
     longint boundary_edges[$];
+    longint build_after;
+    int build_rank;
+    bit [7:0] flags_sent;
+    bit [31:0] digest_sent;
+    int replays_seen;
+    bit [7:0] replay_flags;
+    bit [31:0] replay_digest;
   endclass
 
   class conn_model;
@@ -325,12 +333,14 @@ package ragwort_model_pkg;
     task_model tasks[$];
     int marker_int;
     int max_burst;
+    bit data_ack;
 
     function new();
       foreach (conns[c])
         conns[c] = new();
       marker_int = int'(MARKER_INT_RESET);
       max_burst = int'(MAX_BURST_RESET);
+      data_ack = 0;
     endfunction
 
     // Core reset: registers to their defaults, marker counts from 0
@@ -339,6 +349,7 @@ package ragwort_model_pkg;
         conns[c] = new();
       marker_int = int'(MARKER_INT_RESET);
       max_burst = int'(MAX_BURST_RESET);
+      data_ack = 0;
     endfunction
 
     // End of a memory test: marker counts from 0, registers kept
@@ -375,6 +386,7 @@ package ragwort_model_pkg;
       t.accepted = 0;
       t.desc_accepted = 0;
       t.desc_cycle = 0;
+      t.pdus_ranked = 0;
       tasks.push_back(t);
       if (burst_end.size() == 0 || burst_end[burst_end.size() - 1] != length)
         $fatal(1, "model: bursts of task %0d do not end at its length", t.uid);
@@ -400,6 +412,9 @@ package ragwort_model_pkg;
         p.slot = -1;
         p.sent_lanes = 0;
         p.start_cycle = -1;
+        p.build_after = -1;
+        p.build_rank = -1;
+        p.replays_seen = 0;
         build_bytes(t, p);
         build_lanes(t, p);
         pdus.push_back(p);
@@ -446,7 +461,7 @@ package ragwort_model_pkg;
       for (int i = 0; i < BHS_BYTES; i++)
         bhs.push_back(8'h00);
       bhs[0] = 8'h25;
-      bhs[1] = p.final_pdu ? 8'h80 : 8'h00;
+      bhs[1] = p.final_pdu ? (data_ack ? 8'hC0 : 8'h80) : 8'h00;
       bhs[5] = 8'(p.dsl >> 16);
       bhs[6] = 8'(p.dsl >> 8);
       bhs[7] = 8'(p.dsl);
@@ -550,6 +565,27 @@ package ragwort_model_pkg;
         foreach (t.burst_end[k])
           ends.push_back(t.burst_end[k]);
         apply_cuts(p.lanes, ends, 0, p.dif, p.host_offset + p.host_length);
+      end
+    endfunction
+
+    // Byte 1 as the block built it. DATA_ACK is read only as BHS word 0 is
+    // built, so the bench fixes the flags once it sees them, and the header
+    // digest and every later replay follow.
+    function void set_flags(pdu_model p, bit [7:0] flags);
+      bit [31:0] digest;
+      p.bytes[1] = flags;
+      if (p.hd) begin
+        digest = crc32c(p.bytes, 0, BHS_BYTES);
+        for (int i = 0; i < 4; i++)
+          p.bytes[BHS_BYTES + i] = digest[8 * i +: 8];
+      end
+      foreach (p.lanes[i]) begin
+        if (p.lanes[i].kind == LANE_BHS && p.lanes[i].index == 0)
+          p.lanes[i].data = lane_word(p.bytes, 0);
+        if (p.lanes[i].kind == LANE_HDIGEST)
+          p.lanes[i].data = lane_word(p.bytes, BHS_BYTES);
+        if (p.lanes[i].index > 12)
+          break;
       end
     endfunction
 
@@ -687,6 +723,44 @@ package ragwort_model_pkg;
     if (sizes.size() != 2 || sizes[0] != 7800 || sizes[1] != 520) begin
       $display("model self-test: 8 KB with dif gives %p", sizes);
       failures++;
+    end
+
+    // DataACK example: MBL 16,384, MRDSL 8,192 and a 32 KB task without dif
+    // give byte 1 of 00, C0, 00, C0 with DATA_ACK set
+    model = new();
+    model.max_burst = 16384;
+    model.data_ack = 1;
+    model.write_conn_cfg(3, 32'h0001_2000);
+    t = model.add_task(4, 3, 0, 32768, 32'h4, 32'h0, 16'h0, 8'h0, '{32768});
+    if (t.pdus.size() != 4 || model.pdus[0].bytes[1] != 8'h00 || model.pdus[1].bytes[1] != 8'hC0
+        || model.pdus[2].bytes[1] != 8'h00 || model.pdus[3].bytes[1] != 8'hC0) begin
+      $display("model self-test: DataACK example gives %0d PDUs", t.pdus.size());
+      failures++;
+    end
+
+    // Flags fixed later give the same lanes as flags known at the start
+    begin
+      ragwort_model plain;
+      plain = new();
+      plain.max_burst = 16384;
+      plain.write_conn_cfg(3, 32'h0005_2000);
+      plain.conns[3].count = 8188;
+      model = new();
+      model.max_burst = 16384;
+      model.data_ack = 1;
+      model.write_conn_cfg(3, 32'h0005_2000);
+      model.conns[3].count = 8188;
+      t = plain.add_task(4, 3, 0, 32768, 32'h4, 32'h0, 16'h0, 8'h0, '{32768});
+      t = model.add_task(4, 3, 0, 32768, 32'h4, 32'h0, 16'h0, 8'h0, '{32768});
+      plain.set_flags(plain.pdus[1], 8'hC0);
+      for (int i = 0; i < 16; i++) begin
+        if (plain.pdus[1].lanes[i].data != model.pdus[1].lanes[i].data) begin
+          $display("model self-test: flags set after the build give lane %0d %08h, not %08h", i,
+                   plain.pdus[1].lanes[i].data, model.pdus[1].lanes[i].data);
+          failures++;
+          break;
+        end
+      end
     end
 
     // Marker example: count 8,188 at the start of a PDU with header digest

@@ -7,8 +7,10 @@ out=${RAGWORT_TB_OUT:-$root/build/tb}
 threads=${RAGWORT_TB_THREADS:-2}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-if [ ! -f "$root/rtl/files.f" ]; then
-  echo "run.sh: rtl/files.f is missing" >&2
+# RTL from another folder with the same layout, for a changed copy of the design
+rtl=${RAGWORT_TB_RTL:-$root/rtl}
+if [ ! -f "$rtl/files.f" ]; then
+  echo "run.sh: $rtl/files.f is missing" >&2
   exit 1
 fi
 
@@ -26,6 +28,7 @@ runs=(
   "+test=mixed +seed=2"
   "+test=mixed +seed=3"
   "+test=arbitration"
+  "+test=data_ack"
 )
 if [ $# -gt 0 ]; then
   runs=()
@@ -40,8 +43,8 @@ rtl_files=()
 while read -r line; do
   line=${line%%#*}
   [ -z "${line// /}" ] && continue
-  rtl_files+=("$root/$line")
-done < "$root/rtl/files.f"
+  rtl_files+=("$rtl/${line#rtl/}")
+done < "$rtl/files.f"
 
 cd "$root"
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
