@@ -59,13 +59,13 @@ $(ECO_DB): $(BASE_FLOW)/7_eco.odb $(FLOW_STAMPS)/functional_eco.sha256 $(MEMORY_
 	@ECO_DB=$(BASE_FLOW)/7_eco.odb ECO_CHANGES=eco/$(ECO_NAME)/changes.txt ECO_DIR=$(ECO_BUILD) \
 	    ECO_SCAN_REPORT=$(BASE_FLOW)/reports/3_1_scan_chains.txt \
 	    $(OPENROAD) flow/functional_eco.tcl > $(ECO_BUILD)/functional_eco.log 2>&1 \
-	    || (tail -n 25 $(ECO_BUILD)/functional_eco.log; exit 1)
+	    || (tail -n 25 $(ECO_BUILD)/functional_eco.log; rm -f $@; exit 1)
 	@grep "^functional eco:" $(ECO_BUILD)/functional_eco.log
 	@cat $(ECO_BUILD)/new_paths.txt
-	@GDS_DEF=$(ECO_BUILD)/ragwort_dis.def GDS_OUT=$(ECO_GDS).tmp tclsh flow/gds.tcl > $(ECO_BUILD)/gds.log 2>&1 \
-	    || (tail -n 25 $(ECO_BUILD)/gds.log; exit 1)
-	@mv $(ECO_GDS).tmp $(ECO_GDS)
-	@cp $(ECO_BUILD)/ragwort_dis.odb $@.tmp && mv $@.tmp $@
+	@GDS_DEF=$(ECO_BUILD)/ragwort_dis.def GDS_OUT=$(ECO_GDS) tclsh flow/gds.tcl > $(ECO_BUILD)/gds.log 2>&1 \
+	    || (tail -n 25 $(ECO_BUILD)/gds.log; rm -f $@; exit 1)
+	@tail -n 1 $(ECO_BUILD)/gds.log
+	@touch $@
 $(ECO_GDS) $(ECO_NETLIST): $(ECO_DB)
 	@test -f $@
 
