@@ -58,6 +58,7 @@ set bad_groups 0
 foreach group [lsort [dict keys $groups]] {
     set names [dict get $groups $group]
     set mix {}
+    set used_lines {}
     set status intact
     set group_x 1e18
     set group_y 1e18
@@ -83,7 +84,15 @@ foreach group [lsort [dict keys $groups]] {
         if {[string match sg13g2_tie* $master]} continue
         dict incr mix [string map {sg13g2_ ""} $master]
         set used [dict exists $allowed $name]
-        if {$used} { set status "used by [dict get $allowed $name]" }
+        if {$used} {
+            set status "used by [dict get $allowed $name]"
+            set pins [lmap iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                string cat [[$iterm getMTerm] getName] = [$net getName]
+            }]
+            lappend used_lines "  $name, used: [join $pins { }]"
+        }
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {
                 set net [$iterm getNet]
@@ -131,6 +140,7 @@ foreach group [lsort [dict keys $groups]] {
         expr {[dict get $mix $cell] > 1 ? "$cell x[dict get $mix $cell]" : $cell}
     }] ", "]
     puts [format "%s at %.2f %.2f: %s, %s" $group [expr {$group_x / double($dbu)}] [expr {$group_y / double($dbu)}] $mix_text $status]
+    foreach line $used_lines { puts $line }
 }
 
 # Revision cells: each bit's net on exactly one cell of its pair
