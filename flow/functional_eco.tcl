@@ -66,6 +66,14 @@ proc release {iterm} {
     }
 }
 
+# The incremental global route starts before the first edit, because it
+# routes only nets that change after it starts: a net that the list creates
+# before then gets no guide, and the detailed router leaves it unrouted
+# without a violation.
+if {![info exists ::env(ECO_NETLIST_ONLY)]} {
+    global_route -start_incremental
+}
+
 # Change list
 # disconnect INSTANCE/PIN
 # connect INSTANCE/PIN NET (a new net is made when none has the name)
@@ -215,7 +223,6 @@ if {[info exists ::env(ECO_NETLIST_ONLY)]} {
 
 # Route the touched nets again. Every other net keeps its wires, unless the
 # router moves a neighbour to make room.
-global_route -start_incremental
 dict for {name flag} $touched {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
@@ -230,6 +237,17 @@ set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 if {![regexp {Found (\d+) net violations} $antenna_report -> antenna_nets]} {
     error "antenna report has no count of nets"
+}
+
+# Every touched net with a load has wires again
+set unrouted {}
+dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted $name }
+}
+if {[llength $unrouted]} {
+    error "functional eco: [llength $unrouted] touched nets have no wires: [join [lrange $unrouted 0 9] { }]"
 }
 
 # What the router changed
