@@ -230,8 +230,12 @@ dict for {name flag} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
+
+# A long new wire can break the antenna rule, and a diode would be a new
+# cell, so the global route takes jumpers to a higher layer instead
+repair_antennas sg13g2_antennanp -jumper_only -iterations 3
 detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
-tee -variable antenna_report {check_antennas -report_file $eco_dir/antenna.rpt}
+tee -variable antenna_report {check_antennas -report_violating_nets -report_file $eco_dir/antenna.rpt}
 set handle [open $eco_dir/drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
@@ -248,6 +252,20 @@ dict for {name flag} $touched {
 }
 if {[llength $unrouted]} {
     error "functional eco: [llength $unrouted] touched nets have no wires: [join [lrange $unrouted 0 9] { }]"
+}
+
+# Routing added and moved no cell either
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $released $name]} {
+        error "routing added $name"
+    }
+    if {[dict get $released $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        error "routing moved or changed $name"
+    }
+}
+if {[llength [$block getInsts]] != [dict size $released]} {
+    error "routing removed cells"
 }
 
 # What the router changed
