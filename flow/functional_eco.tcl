@@ -231,11 +231,8 @@ dict for {name flag} $touched {
 }
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 
-# A long new wire can break the antenna rule, and a diode would be a new
-# cell, so the global route takes jumpers to a higher layer instead
-repair_antennas sg13g2_antennanp -jumper_only -iterations 3
 detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
-tee -variable antenna_report {check_antennas -report_violating_nets -report_file $eco_dir/antenna.rpt}
+tee -variable antenna_report {check_antennas -verbose -report_file $eco_dir/antenna.rpt}
 set handle [open $eco_dir/drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
@@ -285,7 +282,8 @@ if {[llength $others]} {
 }
 puts "functional eco: $violations routing violations, $antenna_nets antenna violations"
 if {$violations || $antenna_nets} {
-    error "functional eco: the new wires break the rules"
+    write_db $eco_dir/failed.odb
+    error "functional eco: the new wires break the rules (failed.odb kept)"
 }
 
 write_db $eco_dir/ragwort_dis.odb

@@ -60,6 +60,13 @@ connect spare_g17_nand3_1_0/A _24463_
 connect spare_g17_nand3_1_0/B data_ack_west
 connect spare_g17_nand3_1_0/C _24096_
 connect spare_g17_nand3_1_0/Y bhs_ack_n
+
+# The 611 um leg alone breaks the antenna rule at the NAND3's input (a
+# cumulative Metal4 ratio of 377 against 200), so the group's inv_4 adds
+# four times that gate area to the net. Its output stays open, as a
+# spare's does.
+use spare_g17_inv_4_0
+connect spare_g17_inv_4_0/A data_ack_west
 connect spare_g21_nand2_1_0/A _24481_
 connect spare_g21_nand2_1_0/B bhs_ack_n
 connect spare_g21_nand2_1_0/Y bhs_bit14_n
