@@ -332,7 +332,11 @@ Every flop is a scan flop. Eight chains run from ``scan_in[n]`` to
 clock, none mixing clocks, so no lockup latch is needed at the block's
 boundary. ``scan_en`` selects shift, and ``scan_mode`` holds the macros
 disabled and bypasses the reset synchronizers. Both clocks shift at 25 MHz.
-Each ``scan_out`` port has its own buffer.
+Each ``scan_out`` port has its own buffer. In release 1.2 the chains hold
+968, 969, 968, 969, 969, 967 and 961 flops (chains 0 to 6) and 121
+(chain 7), 6,892 in all. ``chain_1`` gained the DATA_ACK register, and
+chains 3 and 4 each took one flop from chains 5 and 6 at the end
+after stitching.
 
 The chip's memory test controller reaches the seven macros through the
 ``mbist_*`` ports on ``clk_core``. The bus is registered at the south edge and
@@ -474,7 +478,7 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.1's base layers with new metal. Its change list,
-``eco/data_ack/changes.txt``, wires nine spare cells of groups g25, g17 and
+``eco/data_ack/changes.txt``, wires ten spare cells of groups g25, g17 and
 g21 into the DataACK request and moves two revision nets. No cell was added,
 moved or resized, so the chip can take 1.2 by changing metal and via masks
 only. ``make base`` rebuilds release 1.1's routed database from the RTL of
@@ -489,7 +493,7 @@ base layers, so it is left for the next base-layer revision.
 
 The DATA_ACK register is a spare scan flop in ``chain_1``, after
 ``u_regs.u_core.irq_enable_q[0]``, so ``chain_1`` is one flop longer than in
-release 1.1 (see the chain table above).
+release 1.1.
 
 Rebank record
 -------------

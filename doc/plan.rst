@@ -858,18 +858,29 @@ unless the write enable is low.
        the reset net ``net19768`` extended about 160 um from the ``ENABLE``
        register; ``net22596`` (``scan_en``) about 45 um
    * - g17, west (491, 597) um
-     - ``nand3_1``
-     - ``data_ack_west`` from the g25 ``buf_8``, 611 um; ``_24463_`` and
-       ``_24096_`` extended 35 and 55 um
+     - ``nand3_1``, ``inv_4`` (gate area only)
+     - ``data_ack_west`` from the g25 ``buf_8``, 611 um, to the ``nand3_1``
+       and the ``inv_4``'s input; ``_24463_`` and ``_24096_`` extended 35
+       and 55 um
    * - g21, west (491, 745) um
      - ``nand2_1``, ``inv_1``
      - ``bhs_ack_n`` from g17, 150 um; ``_24481_`` extended 35 um; the new
        ``B2`` net 35 um
 
-Nine spares are used, seven of them from two groups, and no group loses its
-flop or clock gate but g25's. The 611 um leg crosses the keep-out on Metal4
-or Metal5 or goes round it. It is driven by the group's ``buf_8``, as the
-detour rule asks for a leg longer than 465 um.
+Ten spares are used, and no group loses its flop or clock gate but g25's.
+The 611 um leg crosses the keep-out on Metal4 or Metal5 or goes round it.
+It is driven by the group's ``buf_8``, as the detour rule asks for a leg
+longer than 465 um.
+
+The first routing of the list broke the antenna rule on that leg alone: at
+the ``nand3_1`` input (0.242 um2 of gate) its Metal4 gave a cumulative ratio
+of 377 against the kit's 200. A diode would be a new cell, and jumpers in
+the incremental route moved 254 other nets and left two violations. The
+list therefore connects the g17 ``inv_4``'s input (0.967 um2) to the leg as
+well, which brings the ratio to about 75. Its output stays open, as every
+unused spare's does, and it switches only when DATA_ACK is written. A long
+new net into a small gate needs this check at planning time, and the rule
+for a plan is to give such a leg a large gate at its end.
 
 Each new path's slack is estimated from release 1.1's timing at its
 insertion point (run R19's routed database and parasitics, propagated

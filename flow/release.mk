@@ -94,6 +94,11 @@ eco-image: $(ECO_BUILD)/ragwort_dis_route.png
 $(ECO_BUILD)/ragwort_dis_route.png: $(ECO_GDS) flow/gds_image.tcl flow/gds_image.py
 	IMAGE_GDS=$(ECO_GDS) IMAGE_OUT=$@ tclsh flow/gds_image.tcl
 
+# Picture of the change list's wires, the spares and the keep-out
+eco-wires-image: $(ECO_BUILD)/ragwort_dis_eco_wires.png
+$(ECO_BUILD)/ragwort_dis_eco_wires.png: $(ECO_DB) flow/eco_image.tcl flow/eco_image.py
+	ECO_DIR=$(ECO_BUILD) ECO_CHANGES=eco/$(ECO_NAME)/changes.txt IMAGE_OUT=$@ $(OPENROAD) flow/eco_image.tcl
+
 # Flow checks on the released database
 check-final-floorplan: $(ECO_DB)
 	scripts/check_floorplan.sh $<
@@ -105,7 +110,7 @@ check-final-512x64: $(FLOW_BUILD)/1_synth.v $(ECO_NETLIST) $(ECO_DB) $(ECO_GDS)
 # checks. Every part runs even when an earlier one fails, and the target
 # fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff eco-image check-final-floorplan check-final-512x64
+.PHONY: signoff eco-image eco-wires-image check-final-floorplan check-final-512x64
 signoff: synth $(ECO_DB)
 	@status=0; \
 	    signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
@@ -122,6 +127,7 @@ signoff: synth $(ECO_DB)
 	    $(MAKE) --no-print-directory eco-scan-sim || status=1; \
 	    $(MAKE) --no-print-directory xcheck || status=1; \
 	    $(MAKE) --no-print-directory eco-image || status=1; \
+	    $(MAKE) --no-print-directory eco-wires-image || status=1; \
 	    exit $$status
 
 # Equivalence of the copy's netlist with the RTL of record, synthesized by
