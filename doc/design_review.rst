@@ -316,7 +316,9 @@ says so.
      - major
      - The table is recomputed from the slow Liberty's tables on the slower
        edge, wire term included, with the 904 um channel case.
-     - recomputation only; no spare has been used on a timed path yet
+     - the release 1.2 change list (run R21): the plan's estimates from the
+       slow tables against the new paths' slacks on the ECO's database,
+       for example 2.67 ns estimated and 2.722 ns timed on ``_24481_``
    * - V3
      - The plan's 0.15 ns for a fix through the group's ``buf_8`` left out
        the original driver's outward leg and the spare gate, about 0.5 ns in
@@ -326,7 +328,8 @@ says so.
      - The plan gives 0.5 to 0.65 ns, puts select fixes in front of the
        register, and has every fix timed at slow and fast on the ECO's
        database before it is committed.
-     - not covered by a run; the functional ECO script times its result
+     - run R21: the functional ECO script times every touched net's paths
+       at slow and fast (``new_paths.txt``) before sign-off, which passed
    * - V4
      - A fix that needs a flop: the plan gave no way to clock the spare flop,
        and a tap on a leaf moves that leaf's sinks 20 to 30 ps, near the
@@ -334,8 +337,9 @@ says so.
      - major
      - A flop fix procedure in the plan (tap within 50 um of the leaf's
        driver, hold timed at fast), and a ``dlygate4sd3_1`` in every group.
-     - spare check (delay cell in every group of R18 and R19); no flop fix has
-       been made
+     - spare check (delay cell in every group); the DATA_ACK flop in run
+       R21, tapped 13 um from its leaf's ``buf_8``, with the leaf's
+       registers at +0.160 ns hold at fast and no delay cell needed
    * - V5
      - A spare flop used outside the scan chains leaves the block without
        full scan and its output unknown in capture.
@@ -343,14 +347,18 @@ says so.
      - The change list stitches the flop into the nearest chain on its
        clock, with ``SCE`` on ``scan_en``, and the scan shift simulation and
        shift-mode hold run again.
-     - not covered by a run; ``make scan-sim`` is the check to run
+     - run R21: the DATA_ACK flop in ``chain_1`` (969 flops), the scan
+       shift simulation of the ECO's netlist through all 6,892 flops, and
+       shift-mode hold in sign-off
    * - V6
      - The spare flop's reset is tied low and the group has no constant 1,
        so a flop that needs no reset has no way to be released.
      - minor
      - The plan names the group's inverter on its tie as the constant 1, and
        the domain's synchronized reset net for a flop that needs a reset.
-     - not covered by a run
+     - run R21: the DATA_ACK flop on the core's synchronized reset net,
+       bench ``core_reset`` and ``registers`` on the ECO's netlist in
+       sign-off's gate-level runs; the constant-1 case has not been used
    * - V7
      - The interface specification gave ``ID`` a reset value of
        ``0x52440100`` and no fields, so a testbench written from it fails on
