@@ -439,14 +439,18 @@ proc scan_loads {net} {
 }
 
 # Spare flops stay out of the chains until a change list uses them, and the
-# spare check holds them to that
+# spare check holds them to that. A used one has its SCE on scan_en and is
+# counted with the chains' flops.
 set flops 0
 set plain 0
 set spare_flops 0
 set scan_enable_open 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match spare_g* [$inst getName]]} {
+    set spare [string match spare_g* [$inst getName]]
+    if {$spare && [string match sg13g2_sdf* $master] && [source_of [[$inst findITerm SCE] getNet]] eq "scan_en"} {
+        incr flops
+    } elseif {$spare} {
         incr spare_flops [string match sg13g2_sdf* $master]
     } elseif {[string match sg13g2_sdf* $master]} {
         incr flops
