@@ -377,6 +377,51 @@ macros (608,572 um2) included.
      - not routed
      - not recorded
      - ``closure-11.rst``
+   * - R20
+     - 57d34d6, release 1.2: base tree from an empty build folder at
+       eaabb2c (stamps and outputs equal to R19's), change list, sign-off
+     - sign-off, stopped: LVS, 9 opens (the change list's new nets
+       unrouted)
+     - +0.055 (ECO, new nets without parasitics)
+     - 0
+     - not judged
+     - not run
+     - 0 (router), LVS 9 opens
+     - 1,483,660 (60.8%)
+     - ``closure-12.rst``
+   * - E2
+     - e51e979, the change list with the incremental route started first
+     - functional ECO, stopped: 1 antenna violation (``data_ack_west``,
+       Metal4 cumulative ratio 377 against 200)
+     - not timed
+     - 0
+     - not judged
+     - not run
+     - 0 (router), 1 antenna
+     - 1,483,660 (60.8%)
+     - ``closure-12.rst``
+   * - E3
+     - 62cdfdb, as E2 with jumper repair in the incremental route
+     - functional ECO, stopped: 2 antenna violations, 254 untouched nets
+       moved
+     - not timed
+     - 0
+     - not judged
+     - not run
+     - 0 (router), 2 antenna
+     - 1,483,660 (60.8%)
+     - ``closure-12.rst``
+   * - R21
+     - 4474632, release 1.2 on R20's base, the g17 ``inv_4`` on the long
+       leg
+     - sign-off, SIGNOFF PASS (floorplan check corrected at 7e1653c)
+     - +0.055 (sign-off)
+     - 0
+     - met, worst +0.031 at fast
+     - not run (34 nets routed again)
+     - 0 (router), clean (kit's deck)
+     - 1,483,660 (60.8%)
+     - ``closure-12.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.
