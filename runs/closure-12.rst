@@ -202,6 +202,28 @@ DEF over the keep-out (red outline) and the spare groups: the 611 um leg on
 Metal4 from g25 in the south band to g17, west of the keep-out, and the
 short nets in the south band and beside g21.
 
+Release run
+-----------
+
+``signoff run signoff/ragwort_dis.toml --release`` from a checkout of
+commit 7e1653c under the project's parent folder, on R21's build, gave
+SIGNOFF PASS with 31 checks passed, the lock and the 19 recorded figures
+among them:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1856 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ragwort_dis: 31 passed; not applicable: rebuilt, levels, faults
+
+Commit 7e1653c differs from R21's 4474632 in the floorplan check, the ECO
+picture's scripts, the documents and the recorded figures, none of which is
+an input of the released database. CI (``.ci/run`` with an empty HOME on a
+clean clone) passed on commit 3bc1707.
+
 Before and after
 ----------------
 
