@@ -2,6 +2,7 @@
 module rg_rbuf (
   input  logic             clk_core,
   input  logic             rst_core_sync_n,
+  input  logic             scan_en,
   input  logic             scan_mode,
 
   // Record writes and replay reads
@@ -58,6 +59,7 @@ module rg_rbuf (
 
   rg_sram_256x64 u_bank0 (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .func_off  (bank_off[0]),
     .men       (rb_rd_bank[0] | rb_wr_bank[0]),
@@ -78,6 +80,7 @@ module rg_rbuf (
 
   rg_sram_256x64 u_bank1 (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .func_off  (bank_off[1]),
     .men       (rb_rd_bank[1] | rb_wr_bank[1]),
@@ -98,6 +101,7 @@ module rg_rbuf (
 
   rg_sram_256x64 u_bank2 (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .func_off  (bank_off[2]),
     .men       (rb_rd_bank[2] | rb_wr_bank[2]),
@@ -118,6 +122,7 @@ module rg_rbuf (
 
   rg_sram_256x64 u_bank3 (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .func_off  (bank_off[3]),
     .men       (rb_rd_bank[3] | rb_wr_bank[3]),

@@ -9,6 +9,7 @@ module rg_seg
 (
   input  logic                          clk_core,
   input  logic                          rst_core_sync_n,
+  input  logic                          scan_en,
   input  logic                          scan_mode,
   input  logic                          run,
   input  logic                          mb_clear,
@@ -279,6 +280,7 @@ module rg_seg
 
   rg_sram_256x64 u_ctx0 (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .func_off  (ctx_off),
     .men       (desc_write | fetch_issue),
@@ -299,6 +301,7 @@ module rg_seg
 
   rg_sram_256x64 u_ctx1 (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .func_off  (ctx_off),
     .men       (desc_write | fetch_issue),
@@ -319,6 +322,7 @@ module rg_seg
 
   rg_sram_256x32 u_burst (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .func_off  (burst_off),
     .men       (burst_write | fetch_issue),

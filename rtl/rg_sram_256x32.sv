@@ -1,6 +1,7 @@
 // 256x32 single-port SRAM with its read-data register and memory test port
 module rg_sram_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        func_off,
   input  logic        men,
@@ -22,6 +23,7 @@ module rg_sram_256x32 (
   logic        macro_men;
   logic        macro_bist_men;
   logic        read_done;
+  logic        read_clk;
   logic [31:0] macro_dout;
 
   // Both enables are forced low in scan mode, so shifting never touches the array.
@@ -49,16 +51,25 @@ module rg_sram_256x32 (
   );
 
   // Read-data register
-  // A_DOUT settles 5.2 to 5.5 ns after the clock at slow, so this register is
-  // the only load on it and it loads only after a read of either port.
+  // A_DOUT settles 5.2 to 5.5 ns after the clock at slow, so the register
+  // takes it straight into D and stands at the pins. It is clock gated
+  // rather than given a hold mux: with a mux the placer kept the first gate
+  // at the pin and drew the register to its loads, and the long wire between
+  // them was the worst path of release 1.2. The register loads only after a
+  // read of either port.
   always_ff @(posedge clk) begin
     read_done <= bist_en ? (macro_bist_men & bist_ren) : (macro_men & ren);
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      rdata <= macro_dout;
-    end
+  rg_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_done),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_dout;
   end
 
   // Datasheet rule: no access in the cycle before or after A_BIST_EN changes
