@@ -69,17 +69,19 @@ proc mouth_nets {insts test_bus} {
 
 # Mouth widths. The two north rows leave the core width minus two macro
 # widths beside the macros. That space is shared between the west mouth of
-# the task context channel (its functional nets, toward the segmenter), the
-# gap between the pairs (the pair's memory test bus, which comes up over the
-# keep-out on Metal4) and the east mouth of bank 0's channel (all of bank 0's
-# nets). Each gets its net count over the usable track density, and what is
-# left is shared in the same proportion. The south pair stands in the same
-# columns, so bank 3's channel gets an east mouth of the same width.
+# the task context channel (the low word's functional nets, toward the
+# segmenter), the gap between the pairs (the low word's memory test bus,
+# which comes up over the keep-out on Metal4) and the east mouth of bank 0's
+# channel (all of bank 0's nets). Each gets its net count over the usable
+# track density, and what is left is shared in the same proportion. The high
+# word faces south, straight onto the segmenter's region, so none of its nets
+# use the channel. The south pair stands in the same columns, so bank 3's
+# channel gets an east mouth of the same width.
 set wide [expr {[[$ctx0 getMaster] getWidth] / double($dbu)}]
 set height [expr {[[$ctx0 getMaster] getHeight] / double($dbu)}]
 set beside [expr {$core_x1 - $core_x0 - 2 * $wide}]
-set west_nets [mouth_nets [list $ctx0 $ctx1] 0]
-set gap_nets [mouth_nets [list $ctx0 $ctx1] 1]
+set west_nets [mouth_nets [list $ctx0] 0]
+set gap_nets [mouth_nets [list $ctx0] 1]
 set east_nets [mouth_nets [list $bank0] 0]
 incr east_nets [mouth_nets [list $bank0] 1]
 set needed [expr {($west_nets + $gap_nets + $east_nets) / $mouth_tracks_per_um}]
@@ -111,7 +113,11 @@ set bank_x [expr {$core_x0 + floor(($core_x1 - $east_mouth - $wide - $core_x0) /
 
 # R0 has the pins on the bottom edge, MX on the top edge
 place_macro -macro_name [$ctx0 getName] -location [list $context_x $north_edge] -orientation R0 -exact
-place_macro -macro_name [$ctx1 getName] -location [list $context_x $north_second] -orientation MX -exact
+# The high word faces south. Facing the low word across one channel, as in
+# release 1.x, both words' 128 read bits and 128 write bits had to leave by
+# the channel's two mouths, and the read-data registers could not stand at
+# their pins without overflowing them.
+place_macro -macro_name [$ctx1 getName] -location [list $context_x $north_second] -orientation R0 -exact
 place_macro -macro_name [$burst getName] -location [list $core_x0 $south_edge] -orientation MX -exact
 place_macro -macro_name [$bank0 getName] -location [list $bank_x $north_edge] -orientation R0 -exact
 place_macro -macro_name [$bank1 getName] -location [list $bank_x $north_second] -orientation R0 -exact

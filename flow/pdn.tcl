@@ -12,7 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard-cell grid: rails joined to the TopMetal1 stripes by full via stacks
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer $supply_pin_layer -width 2.2 -pitch 75.6 -offset 13.6
+set stripe_pitch 75.6
+add_pdn_stripe -grid core_grid -layer $supply_pin_layer -width 2.2 -pitch $stripe_pitch -offset 13.6
 add_pdn_connect -grid core_grid -layers [list Metal1 $supply_pin_layer]
 
 # SRAM grid. The macros' supply pins run north-south on Metal4, VDD! over
@@ -46,6 +47,9 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
         [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
 }
+# A piece shorter than the stripe pitch may cross no TopMetal1 stripe and
+# would float, as in the 70 um gap between the macro pairs, so it is left out
+set shortest [expr {round($stripe_pitch * $dbu)}]
 foreach net {VDD VSS} first_row [list 0 [expr {$strap_rows / 2}]] {
     set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
     for {set row $first_row} {[$core yMin] + ($row + 1) * $row_pitch <= [$core yMax]} {incr row $strap_rows} {
@@ -56,12 +60,12 @@ foreach net {VDD VSS} first_row [list 0 [expr {$strap_rows / 2}]] {
         foreach box [lsort -integer -index 0 $macro_boxes] {
             lassign $box box_x0 box_y0 box_x1 box_y1
             if {$y1 <= $box_y0 || $y0 >= $box_y1} continue
-            if {$box_x0 > $x} {
+            if {$box_x0 - $x >= $shortest} {
                 odb::dbSBox_create $swire $metal5 $x $y0 $box_x0 $y1 STRIPE
             }
             set x [expr {max($x, $box_x1)}]
         }
-        if {$x < [$core xMax]} {
+        if {[$core xMax] - $x >= $shortest} {
             odb::dbSBox_create $swire $metal5 $x $y0 [$core xMax] $y1 STRIPE
         }
     }

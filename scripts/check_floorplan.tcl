@@ -164,7 +164,7 @@ foreach bterm [$block getBTerms] {
 # core's edge row; second means one channel in from that edge.
 set plan {
     u_seg/u_ctx0/u_mem   north  west R0
-    u_seg/u_ctx1/u_mem   second west MX
+    u_seg/u_ctx1/u_mem   second west R0
     u_seg/u_burst/u_mem  south  west MX
     u_rbuf/u_bank0/u_mem north  east R0
     u_rbuf/u_bank1/u_mem second east R0
