@@ -885,7 +885,7 @@ for a plan is to give such a leg a large gate at its end.
 Each new path's slack is estimated from release 1.1's timing at its
 insertion point (run R19's routed database and parasitics, propagated
 clocks) less the delay of the new stages, taken from the slow Liberty's tables on the slower edge at a 0.15 ns
-input edge, with the flow's wire model (``scripts/stage_delay.py``). A stage
+input edge, with the flow's wire model of release 1.2 (``scripts/stage_delay.py --ohms 2.07 --ff 0.173``). A stage
 that adds delay only raises hold slack, so hold at fast is estimated for the
 new flop's own paths and for the leaf that gains it.
 

@@ -766,34 +766,9 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -repair_tns 100
 
 # The repair can string a run of small buffers along one net, each driving
-# the next, and then stop on that path. Runs of three or more are taken out
-# and a second pass repairs without inserting buffers.
-proc single_load {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
-    }
-    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
-}
-set chained {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set run [list $inst]
-    set next [single_load [[$inst findITerm X] getNet]]
-    while {$next ne "" && [string match rebuffer* [$next getName]]} {
-        lappend run $next
-        set next [single_load [[$next findITerm X] getNet]]
-    }
-    if {[llength $run] >= 3} {
-        foreach member $run { dict set chained [$member getName] 1 }
-    }
-}
-puts "setup repair: [dict size $chained] buffers in runs of three or more"
-if {[dict size $chained]} {
-    remove_buffers {*}[dict keys $chained]
-    estimate_parasitics -placement
-    repair_timing -setup -skip_pin_swap -skip_buffering -repair_tns 100
-}
+# the next, and then stop on that path. Such runs are taken out and a second
+# pass repairs without inserting buffers.
+remove_buffer_runs
 
 # Hold repair at both corners. The macro inputs need up to 1.05 ns of hold
 # at slow, less the macro clock's lead, and a small margin covers the step

@@ -39,6 +39,12 @@ proc read_constraints {} {
     # a memory test mask repeater with 32 loads each.
     set_max_fanout 8 [current_design]
 
+    # The kit allows 2.5 ns edges. A gate whose edge is that slow costs a
+    # path up to 1.7 ns, and setup repair did not take up the ones into clock
+    # gate enables (1.96 ns at a u_conn gate in run T1), so the flow repairs
+    # every edge to 1.5 ns. Sign-off keeps the kit's limit.
+    set_max_transition 1.5 [current_design]
+
     # The platform's estimate gives each signal via 2 ohm, a tenth of what the
     # technology LEF's vias and the extraction give it. The routed timing then
     # came out far worse than the estimate on nets with many vias, so the
@@ -54,6 +60,20 @@ proc read_constraints {} {
             error "the technology LEF gives no via resistance above $bottom"
         }
         set_layer_rc -via $cut -resistance [expr {$ohms / 1000.0}]
+    }
+
+    # Wire RC of the estimates, fitted to the extraction of release 1.2's
+    # routed database (coupling counted as grounded). The platform's figures
+    # give Metal5 0.086 fF/um where the extraction gives 0.196, and the long
+    # nets run half their length on Metal5, so repair at global route left
+    # weak gates on them that lost up to 1.4 ns once routed. The extraction
+    # also gives about 0.44 ohm/um on every signal layer, a half to a sixth
+    # of the platform's. Each corner takes the sign-off extraction's scale.
+    foreach corner {slow fast} scale {1.12 0.88} {
+        foreach {layer capacitance} {Metal2 1.585e-4 Metal3 1.944e-4 Metal4 1.648e-4 Metal5 1.956e-4} {
+            set_layer_rc -corner $corner -layer $layer -resistance 4.4e-4 -capacitance [expr {$capacitance * $scale}]
+        }
+        set_wire_rc -corner $corner -signal -resistance 4.4e-4 -capacitance [expr {1.84e-4 * $scale}]
     }
 }
 
@@ -122,4 +142,37 @@ proc wire_encoding {net} {
         lappend encoding [$wire getOpcode $index] [$wire getData $index]
     }
     return $encoding
+}
+
+# Runs of three or more rebuffer cells, each the only load of the one before,
+# are taken out after a setup repair, and a second pass repairs without
+# inserting buffers
+proc single_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+proc remove_buffer_runs {{estimate -placement} {margin 0.0}} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set run [list $inst]
+        set next [single_load [[$inst findITerm X] getNet]]
+        while {$next ne "" && [string match rebuffer* [$next getName]]} {
+            lappend run $next
+            set next [single_load [[$next findITerm X] getNet]]
+        }
+        if {[llength $run] >= 3} {
+            foreach member $run { dict set chained [$member getName] 1 }
+        }
+    }
+    puts "setup repair: [dict size $chained] buffers in runs of three or more"
+    if {[dict size $chained]} {
+        remove_buffers {*}[dict keys $chained]
+        estimate_parasitics $estimate
+        repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $margin -repair_tns 100
+    }
 }

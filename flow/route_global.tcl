@@ -43,6 +43,7 @@ report_corner_timing 5_groute_before_repair
 # stopped during this repair with GRT-0228 (an edge usage of 65535).
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -setup_margin 0.1 -repair_tns 100
+remove_buffer_runs -global_routing 0.1
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement
 tee -quiet -variable placement_report {check_placement -verbose}

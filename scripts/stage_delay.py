@@ -5,9 +5,9 @@ import argparse
 import re
 import sys
 
-# Flow wire model per um
-WIRE_OHMS = 2.07
-WIRE_FF = 0.173
+# Flow wire model per um at the slow corner, as flow/common.tcl sets it
+WIRE_OHMS = 0.44
+WIRE_FF = 0.206
 
 
 def read_cells(path, names):
@@ -89,6 +89,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("liberty")
     parser.add_argument("--slew", type=float, default=0.15, help="input edge in ns")
+    parser.add_argument("--ohms", type=float, default=WIRE_OHMS, help="wire resistance per um")
+    parser.add_argument("--ff", type=float, default=WIRE_FF, help="wire capacitance per um in fF")
     parser.add_argument("stage", nargs="+",
                         help="CELL:IN:OUT:WIRE_UM:LOAD_CELL/PIN[+LOAD_CELL/PIN...] for each stage")
     args = parser.parse_args()
@@ -102,10 +104,10 @@ def main():
     for cell, pin_in, pin_out, length, loads in stages:
         length = float(length)
         pins = sum(pin_capacitance(cells[load.split("/")[0]], load.split("/")[1]) for load in loads.split("+"))
-        load = pins + WIRE_FF * length / 1000.0
+        load = pins + args.ff * length / 1000.0
         arcs = tables(cells[cell], pin_out, pin_in)
         gate = max(lookup(table, args.slew, load) for table in arcs.values())
-        wire = 0.4 * WIRE_OHMS * WIRE_FF * length * length * 1e-6
+        wire = 0.4 * args.ohms * args.ff * length * length * 1e-6
         total += gate + wire
         print(f"{cell} {pin_in}->{pin_out}: {length:.0f} um, {load * 1000:.1f} fF, "
               f"gate {gate:.3f} ns, wire {wire * 1000:.0f} ps")
