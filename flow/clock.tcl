@@ -597,22 +597,39 @@ proc gated_registers {} {
 # Mean arrival of each region's free registers at slow. Registers below a
 # clock gate come later by the gate and its tree: counted in, they made the
 # east mouth column's mean 0.8 ns later than its free registers, and the
-# other regions were lengthened to match it.
+# other regions were lengthened to match it. A macro channel holds only the
+# read-data registers, all below their read gates, so there the gated
+# registers' mean counts, which brings them to the other regions' arrival.
+# Left out, the channels went unbalanced in run T1, with bank 3's registers
+# at 1.49 ns and the low task context word's at 3.39 ns against a mean of
+# 2.62 ns.
 proc region_arrivals {} {
     sta::worst_slack_cmd max
-    set sums {}
+    set free {}
+    set gated {}
     foreach pin [sta::all_registers -clock_pins] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {[[$inst getMaster] isBlock] || [string match *gcp* [[$inst getMaster] getName]]} continue
-        if {[dict exists $::gated_sinks [$inst getName]]} continue
         set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
         if {![dict exists $times $::core_clock slow]} continue
         lassign [$inst getLocation] x y
         set region [region_of [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
-        dict lappend sums $region [sta::time_sta_ui [dict get $times $::core_clock slow]]
+        set time [sta::time_sta_ui [dict get $times $::core_clock slow]]
+        if {[dict exists $::gated_sinks [$inst getName]]} {
+            dict lappend gated $region $time
+        } else {
+            dict lappend free $region $time
+        }
     }
     set means {}
-    dict for {region times} $sums {
+    set ::gated_regions {}
+    dict for {region times} $gated {
+        if {[string match channel* $region] && ![dict exists $free $region]} {
+            dict set means $region [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            lappend ::gated_regions $region
+        }
+    }
+    dict for {region times} $free {
         dict set means $region [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     }
     return $means
@@ -623,8 +640,11 @@ proc region_arrivals {} {
 # delay of one stage is measured on the trunk itself.
 set balance_tolerance 0.04
 set gated_sinks [gated_registers]
+# The target is the latest region of free registers. A channel's read
+# gate and its tree add a delay that the trunk cannot always take back, and
+# a late channel as the target would lengthen every other region.
 set means [region_arrivals]
-set latest [tcl::mathfunc::max {*}[dict values $means]]
+set latest [tcl::mathfunc::max {*}[dict values [dict remove $means {*}$gated_regions]]]
 dict for {region mean} $means {
     puts [format "clock region %-11s first mean arrival %.3f ns at slow" $region $mean]
 }

@@ -62,8 +62,9 @@ proc read_constraints {} {
         set_layer_rc -via $cut -resistance [expr {$ohms / 1000.0}]
     }
 
-    # Wire RC of the estimates, fitted to the extraction of release 1.2's
-    # routed database (coupling counted as grounded). The platform's figures
+    # Wire RC of the estimates, clock nets included, fitted to the
+    # extraction of release 1.2's routed database (coupling counted as
+    # grounded). The platform's figures
     # give Metal5 0.086 fF/um where the extraction gives 0.196, and the long
     # nets run half their length on Metal5, so repair at global route left
     # weak gates on them that lost up to 1.4 ns once routed. The extraction
@@ -74,6 +75,7 @@ proc read_constraints {} {
             set_layer_rc -corner $corner -layer $layer -resistance 4.4e-4 -capacitance [expr {$capacitance * $scale}]
         }
         set_wire_rc -corner $corner -signal -resistance 4.4e-4 -capacitance [expr {1.84e-4 * $scale}]
+        set_wire_rc -corner $corner -clock -resistance 4.4e-4 -capacitance [expr {1.84e-4 * $scale}]
     }
 }
 

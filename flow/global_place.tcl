@@ -67,43 +67,45 @@ foreach macro [$block getInsts] {
 }
 puts "read-data registers: [llength $held_cells] cells held at their macro pins"
 
-# A register that drives the other inputs of those gates (the read strobe of
-# a macro, such as read_done) has its loads spread along the pin edge. It is
-# held at their middle, three rows from the pins, so that its buffer tree
-# runs along the channel and not in from the far side of a mouth. Only the
-# held gates count, because the strobe's other loads are not yet placed and
-# stand at the origin (until run R10 they drew the task context strobes to
-# the middle of the west region, 550 um from their pins).
-set strobes 0
-foreach gate $held_cells {
-    if {[clocked $gate]} continue
-    foreach iterm [$gate getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver [$other getInst] }
+# Read gates
+# Each macro's read-data registers hang on one clock gate, enabled by the
+# read_done register. The gate is held at the middle of its registers, two
+# rows further from the pins, and read_done beside it, so that neither the
+# gate's tree nor its enable comes in from outside the channel (in run T1 a
+# read_done stood 0.8 mm from its gate).
+set read_gates {}
+foreach register $held_cells {
+    if {![clocked $register]} continue
+    set clock_net [[$register findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} continue
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
+            dict lappend read_gates [[$iterm getInst] getName] $register
         }
-        if {$driver eq "" || ![clocked $driver] || [$driver getPlacementStatus] eq "FIRM"} continue
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach other [$net getITerms] {
-            if {![$other isInputSignal] || [[$other getInst] getPlacementStatus] ne "FIRM"} continue
-            lassign [[$other getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-            incr count
-        }
-        if {$count == 0} continue
-        set x [expr {$sum_x / $count}]
-        set y [expr {$sum_y / $count}]
-        set away_sign [dict get $away_from_pins $gate]
-        hold_at $driver $x [expr {$y + $away_sign * 2 * $row_height}]
-        incr strobes
     }
 }
-puts "read strobes: $strobes registers held along their pin edges"
+dict for {gate_name registers} $read_gates {
+    set gate [$block findInst $gate_name]
+    set sum_x 0
+    set sum_y 0
+    foreach register $registers {
+        lassign [$register getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $registers]}]
+    set y [expr {$sum_y / [llength $registers]}]
+    set away_sign [dict get $away_from_pins [lindex $registers 0]]
+    set gate_y [expr {$y + $away_sign * 2 * $row_height}]
+    hold_at $gate $x $gate_y
+    set enable_net [[$gate findITerm GATE] getNet]
+    foreach iterm [$enable_net getITerms] {
+        if {[$iterm isOutputSignal] && [clocked [$iterm getInst]]} {
+            hold_at [$iterm getInst] [expr {$x + [[$gate getMaster] getWidth]}] $gate_y
+        }
+    }
+}
+puts "read gates: [dict size $read_gates] gates and their enables held beside their registers"
 
 # Macro channels
 # A channel lies between two macros of one column, less than 150 um apart,
