@@ -15,7 +15,7 @@ check-base-layers:
 # and a Metal2 box. Each line of its expected file holds two strings that one
 # line of the check's output must contain, and no other base layer may fail.
 # The metal-only copy adds a Metal2 wire and a Via1 and must pass.
-check-base-layers-cases: $(BASE_FLOW)/7_eco.gds
+check-base-layers-cases: $(RELEASE_GDS)
 	@mkdir -p $(BASE_LAYERS_CASE)
 	$(PYTHON_EXE) tests/cases/base_layers_bad.py $< $(BASE_LAYERS_CASE)/base_layers_bad.gds \
 	    --expected $(BASE_LAYERS_CASE)/base_layers_bad.expected

@@ -60,7 +60,7 @@ check-xcheck-cases:
 	@echo "check-xcheck-cases: xcheck fails on tcp_tid without its reset"
 
 # ID register of a netlist after reset: make revision-sim EXPECTED=52440101 [NETLIST=...]
-NETLIST ?= $(ECO_NETLIST)
+NETLIST ?= $(RELEASE_NETLIST)
 EXPECTED ?=
 expected_hex = $(patsubst 0x%,%,$(EXPECTED))
 
