@@ -476,7 +476,7 @@ every signal of the macros behind them.
    * - task context, high word
      - ``u_seg/u_ctx1/u_mem``
      - second row north, west
-     - MX, pins up into the same channel
+     - R0, pins down to the segmenter's region
    * - burst state
      - ``u_seg/u_burst/u_mem``
      - south edge, west corner
@@ -498,12 +498,16 @@ every signal of the macros behind them.
      - south edge, east
      - MX, pins up into its channel
 
-Channels are 100 um. The two north rows leave 1,928 - 2 x 784.5 = 359 um
-of the core's width beside the macros, shared between three openings. We size
-each from its net count in the synthesized netlist at 2.5 usable tracks per
-um, on Metal2 and Metal4 together (their 0.48 um pitch gives 4.2 tracks per
-um, of which we count 60%). The three need 277 um, and the spare 82 um is
-shared in proportion, which leaves each mouth about 3.2 tracks per um.
+Channels are 100 um. Only bank 0, bank 3 and the task context low word face
+a channel. The high word faces south onto the segmenter's region, so its
+nets never enter the low word's channel (release 1.x faced both words into
+one channel, see "Release 2.0" below). The two north rows leave 1,928 - 2 x
+784.5 = 359 um of the core's width beside the macros, shared between three
+openings. We size each from its net count in the synthesized netlist at 2.5
+usable tracks per um, on Metal2 and Metal4 together (their 0.48 um pitch
+gives 4.2 tracks per um, of which we count 60%). The three need 226 um, and
+the spare 133 um is shared in proportion, which leaves each mouth about 4.0
+tracks per um (run T1).
 
 .. list-table:: Channel mouths
    :header-rows: 1
@@ -512,31 +516,31 @@ shared in proportion, which leaves each mouth about 3.2 tracks per um.
      - Nets
      - Needed
      - Width
-   * - west mouth of the task context channel (data in and out, address
-       and control of both halves)
-     - 268
-     - 107 um
-     - 138.7 um
-   * - gap between the pairs (the pair's memory test bus, arriving on
+   * - west mouth of the task context channel (the low word's data in and
+       out, address and control)
+     - 140
+     - 56 um
+     - 88.8 um
+   * - gap between the pairs (the low word's memory test bus, arriving on
        Metal4 over the keep-out)
-     - 142
-     - 57 um
-     - 73.6 um
+     - 141
+     - 56 um
+     - 90.4 um
    * - east mouth of bank 0's channel (its data, mask, address and
        control)
      - 283
      - 113 um
-     - 146.4 um
+     - 179.5 um
 
 The west region holds the command and host ingress, the segmenter, the DIF
 unit and the digest engines. The 64-bit datapath runs east through the south
 band under the keep-out into the centre-east region, which holds the
 retransmit controller, the bank mux, the framer and the output register beside
-the east pins. Every read-data register and the gate in front of it are
-placed beside their ``A_DOUT`` pin and held there through global placement.
-Left to the placer, which sees no macro in a net's way, the task context
-registers went to the far side of a macro and their read nets routed 1.7 mm
-around it. The AHB
+the east pins. Every read-data register takes ``A_DOUT`` straight into D,
+under a clock gate rather than behind a hold mux, and is placed beside its
+pin and held there through global placement. Left to the placer, which sees
+no macro in a net's way, the task context registers went to the far side of
+a macro and their read nets routed 1.7 mm around it. The AHB
 bridge and the memory test bus registers sit in the south band beside their
 pins. The register that forces the functional macro enables off in memory
 test has one copy for each bank in ``u_rbuf`` and one each for the task
@@ -964,3 +968,154 @@ pair the two by name.
 Before the result is committed, its new paths are timed at slow and fast on
 the ECO's database with the new wires extracted (``new_paths.txt`` of the
 ECO's build folder), and sign-off runs on it.
+
+Release 2.0
+-----------
+
+Release 2.0 is new base layers in the same outline. It closes the task
+context read path at its cause, corrects the wire estimate that hid it until
+detailed route, and adds a DataACK enable for each connection. It reads
+``0x52440200``.
+
+The task context read path
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In runs R19 and R21 the worst path at ``6_final`` runs from the low word's
+``A_DOUT[44]`` to its read-data register, at -1.687 ns. The hold mux of the
+register synthesizes as a ``nand2`` on the macro output and an ``o21ai`` that
+takes the register's output back through an inverter. The flow held the
+``nand2`` at the pin, but the ``o21ai`` and the register went to their loads
+in the segmenter, so the ``nand2_1`` drove 1,611 um of wire (359 fF
+extracted) and its edge took 3.3 ns:
+
+.. code-block:: text
+
+   u_seg.u_ctx0.u_mem/A_DOUT[44]     5.442   7.759 ^
+   _53861_/Y (sg13g2_nand2_1)        2.496  10.255 v   0.362 pF, slew 3.347
+   place19679/X (sg13g2_buf_1)       0.819  11.074 v
+   ctx0_rdata[44]$_DFFE_PP_/D                 11.184     slack -1.687
+
+Both words faced one 100 um channel (low word R0, high word MX), so their
+128 read bits, 128 write bits, address and control (268 nets) left by the
+west mouth of 138.7 um, and the test bus (142 nets) by the gap. Holding the
+mux and register at the pins gave one net per bit out of the channel, plus a
+second one for each bit whose feedback inverter went south with the
+segmenter's loads, and global route overflowed: 3,103 in R17, 3,237 in S10
+and 890 in S11, which copied the inverters. Of S10's overflowing gcells, 1,745
+lay over the pair and in its two mouths.
+
+The fix has two parts, and both attack the net count in the mouths:
+
+- The high word is placed R0, pins down onto the segmenter's region. Its
+  nets never enter the channel, which keeps the low word's 140 functional
+  nets and 141 test nets. The west mouth needs 56 um and gets 88.8 um (4.0
+  tracks per um), where the two words needed 107 um.
+- Every read-data register takes ``A_DOUT`` into D under a clock gate
+  (``sg13g2_slgcp_1``, enabled by ``read_done``, test enable ``scan_en``)
+  instead of a hold mux. There is no feedback net and no first gate to
+  strand, so the register stands at its pin and one net per bit leaves the
+  channel, as in R18, which routed.
+
+A register stage after the read-data register was the third candidate. It
+would put a cycle into every burst start, across which the workload's PDU
+interval (1,055 cycles) is measured, so it was not taken.
+
+.. list-table:: Budgets of the task context read at slow
+   :header-rows: 1
+
+   * - Path
+     - Stages (slow Liberty, flow wire model)
+     - Budget
+   * - ``A_DOUT`` to the read-data register, 15 um
+     - macro clock to output 5.45 ns, wire under 0.01 ns, setup 0.37 ns,
+       uncertainty 0.225 ns, macro clock lead at least 0.25 ns
+     - 1.7 ns of slack
+   * - read-data register to the segmenter, 700 um
+     - clock to Q 0.46 ns, two ``buf_8`` over 350 um each 0.52 ns, 21-bit
+       length arithmetic about 1.5 ns (estimated, not timed alone), setup
+       0.4 ns, and the gated clock's later launch
+     - about 3.5 ns of slack
+
+The stage delays come from ``scripts/stage_delay.py`` at a 0.3 ns input edge.
+At placement the new floorplan's congestion map has no overflow (run T1,
+Metal2 45.4%, Metal3 55.3%), against R17's 3,103 with the same registers at
+the pins.
+
+Why slack dropped from global route to detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the 20 worst ``6_final`` endpoints of release 1.2's base layers
+through the same pins at ``5_1_groute`` (estimate from the global route) and
+at ``6_final`` (extracted SPEF). No cell on those paths was resized or moved
+between the two, clock latency moved each by under 0.07 ns, and the router
+made no detour (routed nets are 2 to 9% shorter than their global routes).
+The loss is load capacitance: 30.9 of the 32.6 ns lost over the 20 paths
+comes from cell delays on heavier loads, and 1.6 ns from slower edges at
+clock gate enables.
+
+.. list-table:: Wire RC per um, estimate against extraction
+   :header-rows: 1
+
+   * - Layer
+     - Platform estimate
+     - Extraction, nominal
+   * - Metal2
+     - 2.54 ohm, 0.169 fF
+     - 0.44 ohm, 0.159 fF
+   * - Metal3
+     - 1.54 ohm, 0.183 fF
+     - 0.44 ohm, 0.194 fF
+   * - Metal4
+     - 0.63 ohm, 0.166 fF
+     - 0.44 ohm, 0.165 fF
+   * - Metal5
+     - 0.68 ohm, 0.086 fF
+     - 0.44 ohm, 0.196 fF
+
+The extracted capacitance counts coupling (61% of it on these nets) as
+grounded, and the slow corner takes it 12% higher. The long nets run 55% of
+their length on Metal5, where the estimate had less than half of the
+capacitance, so a net over 500 um got 64% of its slow capacitance at global
+route. Repair there saw ``nand2_1`` and ``nor2_1`` cells driving 150 to 590
+fF as good enough, and each lost 0.5 to 1.4 ns once extracted. Applied one
+at a time to R21's global route, the extraction's capacitance costs 0.67 ns
+of WNS, the missing slow scale 0.37 ns, and the lower resistance gives 0.09
+ns back, which accounts for the 0.83 ns.
+
+The flow now sets the extraction's values for Metal2 to Metal5 and for the
+placement estimate at each corner, scaled as sign-off's extraction is
+(``read_constraints`` in ``flow/common.tcl``). On R21's global route this
+brings the 20 paths within 0.19 ns of their extracted slack on average
+(1.63 ns before). Short nets come out heavier than extracted, because the
+global route rounds them up to whole gcells, which errs on the safe side for
+repair. Two repair faults showed on the corrected estimate and are fixed
+there too. Setup repair at global route left a run of over 40 ``buf_1``
+rebuffer cells on one path, so runs are removed after it as after the tree's
+repair. A ``nor2_1`` into a clock gate's enable kept a 1.96 ns edge, which
+the kit's 2.5 ns limit allows, so the flow repairs every edge to 1.5 ns.
+Sign-off keeps the kit's limit.
+
+The per-connection DataACK enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``DATA_ACK_EN`` (``0x028``) holds one bit for each connection. A PDU that ends
+a sequence carries A when ``CTRL[1]`` or its connection's bit is set, so
+firmware that writes only ``CTRL[1]`` sees release 1.2. Both are sampled at
+the header load with the other registers, which removes 1.2's read at word
+0. The A flag is one more register beside ``final_flag`` in ``u_hdr``, and
+``DATA_ACK_EN`` ten flops in the register file. A replay sends the stored
+BHS, so it repeats the A of the PDU as built, and the header digest covers
+the byte as sent.
+
+Spares and revision cells of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups and revision cells are placed by the same rule as in 1.1,
+around the new floorplan: 40 groups of 25 cells (12,919 um2, 1.84% of the
+standard cells), six at the channel mouths and the rest on the units'
+grids, and the 16 revision pairs in the south band beside the register file
+(run T1). The revision reads ``0x0200``. The worked late change for 2.0 is
+the revision bump to ``0x0201`` on a copy of the routed database
+(``eco/revision_0201``), which must pass the base-layer XOR, the spare
+check, the equivalence check against the patched RTL and the gate-level
+``ID`` read.
