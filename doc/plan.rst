@@ -476,7 +476,8 @@ every signal of the macros behind them.
    * - task context, high word
      - ``u_seg/u_ctx1/u_mem``
      - second row north, west
-     - R0, pins down to the segmenter's region
+     - R0, pins down to the segmenter's region and the strip above the
+       keep-out
    * - burst state
      - ``u_seg/u_burst/u_mem``
      - south edge, west corner
@@ -506,8 +507,8 @@ one channel, see "Release 2.0" below). The two north rows leave 1,928 - 2 x
 openings. We size each from its net count in the synthesized netlist at 2.5
 usable tracks per um, on Metal2 and Metal4 together (their 0.48 um pitch
 gives 4.2 tracks per um, of which we count 60%). The three need 226 um, and
-the spare 133 um is shared in proportion, which leaves each mouth about 4.0
-tracks per um (run T1).
+the spare 133 um is shared in proportion, so each mouth is 1.59 times as
+wide as its nets need (run T1).
 
 .. list-table:: Channel mouths
    :header-rows: 1
@@ -1006,10 +1007,17 @@ lay over the pair and in its two mouths.
 
 The fix has two parts, and both attack the net count in the mouths:
 
-- The high word is placed R0, pins down onto the segmenter's region. Its
-  nets never enter the channel, which keeps the low word's 140 functional
-  nets and 141 test nets. The west mouth needs 56 um and gets 88.8 um (4.0
-  tracks per um), where the two words needed 107 um.
+- The high word is placed R0, pins down. Its nets never enter the channel,
+  which keeps the low word's 140 functional nets and 141 test nets. The west
+  mouth needs 56 um and gets 88.8 um, where the two words needed 107 um. The
+  word spans x = 109 to 893 um, so its pins west of the keep-out (x below
+  533 um) face the segmenter's region, and the rest face a strip of seven
+  rows (38 um) between the macro and the keep-out. The read-data registers
+  and hold buffers of those pins stand in that strip, and their nets leave
+  it westward on Metal3 and Metal5 or cross the keep-out on Metal4 and
+  Metal5. The strip is 78% full at placement in run T1 (7,403 of 9,522
+  um2), with 91 tie cells and some descriptor queue and memory test flops
+  besides the registers, so little room is left there for repair.
 - Every read-data register takes ``A_DOUT`` into D under a clock gate
   (``sg13g2_slgcp_1``, enabled by ``read_done``, test enable ``scan_en``)
   instead of a hold mux. There is no feedback net and no first gate to

@@ -597,12 +597,12 @@ proc gated_registers {} {
 # Mean arrival of each region's free registers at slow. Registers below a
 # clock gate come later by the gate and its tree: counted in, they made the
 # east mouth column's mean 0.8 ns later than its free registers, and the
-# other regions were lengthened to match it. A macro channel holds only the
-# read-data registers, all below their read gates, so there the gated
-# registers' mean counts, which brings them to the other regions' arrival.
-# Left out, the channels went unbalanced in run T1, with bank 3's registers
-# at 1.49 ns and the low task context word's at 3.39 ns against a mean of
-# 2.62 ns.
+# other regions were lengthened to match it. A macro channel holds the
+# read-data registers below their read gate and only the gate's enable
+# register besides, so there the gated registers' mean counts, which brings
+# them to the other regions' arrival. Left out, the channels went unbalanced
+# in run T1, with bank 3's registers at 1.49 ns and the low task context
+# word's at 3.39 ns against a mean of 2.62 ns.
 proc region_arrivals {} {
     sta::worst_slack_cmd max
     set free {}
@@ -624,12 +624,13 @@ proc region_arrivals {} {
     set means {}
     set ::gated_regions {}
     dict for {region times} $gated {
-        if {[string match channel* $region] && ![dict exists $free $region]} {
+        if {[string match channel* $region]} {
             dict set means $region [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
             lappend ::gated_regions $region
         }
     }
     dict for {region times} $free {
+        if {$region in $::gated_regions} continue
         dict set means $region [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     }
     return $means
