@@ -253,6 +253,7 @@ module ragwort_dis
   // rg_regs
   logic run;
   logic cfg_data_ack;
+  logic [NUM_CONN-1:0] cfg_data_ack_en;
   logic [23:0] cfg_max_burst;
   logic [15:0] cfg_marker_int;
   logic [NUM_CONN-1:0][13:0] cfg_mrdsl;

@@ -19,6 +19,7 @@ module rg_hdr
   input  logic [31:0]                   tk_itt,
   input  logic [7:0]                    tk_lun,
   input  logic                          cfg_data_ack,
+  input  logic [NUM_CONN-1:0]           cfg_data_ack_en,
   input  logic [NUM_CONN-1:0][31:0]     cfg_exp_cmdsn,
   input  logic [NUM_CONN-1:0][31:0]     cfg_max_cmdsn,
 
@@ -35,6 +36,7 @@ module rg_hdr
 );
 
   logic        final_flag;
+  logic        ack_flag;
   logic [21:0] datasn;
   logic [24:0] offset;
   logic [31:0] exp_cmdsn;
@@ -44,6 +46,7 @@ module rg_hdr
   always_ff @(posedge clk_core) begin
     if (hd_load) begin
       final_flag <= pl_final;
+      ack_flag <= pl_final & (cfg_data_ack | cfg_data_ack_en[tk_conn]);
       lv_dsl <= pl_dsl;
       datasn <= pl_datasn;
       offset <= pl_offset;
@@ -63,12 +66,6 @@ module rg_hdr
   function automatic logic [31:0] wire_order(input logic [31:0] value);
     return {value[7:0], value[15:8], value[23:16], value[31:24]};
   endfunction
-
-  // DataACK request: A goes out only with F, and DATA_ACK is read as word 0
-  // is built, when the PDU takes its slot
-  logic ack_flag;
-
-  assign ack_flag = final_flag & cfg_data_ack;
 
   always_comb begin
     case (hd_index)

@@ -31,6 +31,7 @@ module rg_regs
 
   output logic                          run,
   output logic                          cfg_data_ack,
+  output logic [NUM_CONN-1:0]           cfg_data_ack_en,
   output logic [23:0]                   cfg_max_burst,
   output logic [15:0]                   cfg_marker_int,
   output logic [NUM_CONN-1:0][13:0]     cfg_mrdsl,

@@ -29,6 +29,7 @@ module rg_regs_core
 
   output logic                          run,
   output logic                          cfg_data_ack,
+  output logic [NUM_CONN-1:0]           cfg_data_ack_en,
   output logic [23:0]                   cfg_max_burst,
   output logic [15:0]                   cfg_marker_int,
   output logic [NUM_CONN-1:0][13:0]     cfg_mrdsl,
@@ -52,6 +53,7 @@ module rg_regs_core
   localparam logic [5:0] ADDR_REPLAY_COUNT = 6'd7;
   localparam logic [5:0] ADDR_DROP_COUNT = 6'd8;
   localparam logic [5:0] ADDR_ID = 6'd9;
+  localparam logic [5:0] ADDR_DATA_ACK_EN = 6'd10;
 
   localparam logic [1:0] CONN_CFG = 2'd0;
   localparam logic [1:0] CONN_EXP_CMDSN = 2'd1;
@@ -69,6 +71,7 @@ module rg_regs_core
   logic [5:0]            global_index;
   logic                  enable_q;
   logic                  data_ack_q;
+  logic [NUM_CONN-1:0]   data_ack_en_q;
   logic [1:0]            irq_status_q;
   logic [1:0]            irq_enable_q;
   logic [13:0]           marker_int_q;
@@ -83,7 +86,7 @@ module rg_regs_core
 
   // Revision, major in [15:8] and minor in [7:0]
   rg_revision #(
-    .VALUE (16'h0102)
+    .VALUE (16'h0200)
   ) u_revision (
     .value (revision)
   );
@@ -184,6 +187,7 @@ module rg_regs_core
     if (!rst_core_sync_n) begin
       enable_q <= 1'b0;
       data_ack_q <= 1'b0;
+      data_ack_en_q <= '0;
       irq_status_q <= '0;
       irq_enable_q <= '0;
       cfg_max_burst <= 24'h04_0000;
@@ -204,6 +208,9 @@ module rg_regs_core
       if (global_write && global_index == ADDR_MARKER_INT) begin
         marker_int_q <= request_wdata[15:2];
       end
+      if (global_write && global_index == ADDR_DATA_ACK_EN) begin
+        data_ack_en_q <= request_wdata[NUM_CONN-1:0];
+      end
 
       // An event in the cycle of a write-1-to-clear still sets its bit
       irq_status_q <= (irq_status_q & ~(global_write && global_index == ADDR_IRQ_STATUS ? request_wdata[1:0] : 2'b00))
@@ -217,6 +224,7 @@ module rg_regs_core
 
   assign cfg_marker_int = {marker_int_q, 2'b00};
   assign cfg_data_ack = data_ack_q;
+  assign cfg_data_ack_en = data_ack_en_q;
 
   // Per-connection registers, each under its own clock gate
   for (genvar c = 0; c < NUM_CONN; c++) begin : g_conn
@@ -324,6 +332,7 @@ module rg_regs_core
         ADDR_REPLAY_COUNT: read_word = replay_count_q;
         ADDR_DROP_COUNT: read_word = drop_count_q;
         ADDR_ID: read_word = {BLOCK_CODE, revision};
+        ADDR_DATA_ACK_EN: read_word = 32'(data_ack_en_q);
         default: read_word = '0;
       endcase
     end

@@ -161,7 +161,7 @@ module rg_regs_fab
   // Address decode
   assign size_ok = (take_size == 3'd2) & (take_address[1:0] == 2'd0);
   assign is_fab_status = take_address[11:2] == 10'h3FF;
-  assign is_global = (take_address[11:8] == 4'h0) & (take_address[7:2] <= 6'd9);
+  assign is_global = (take_address[11:8] == 4'h0) & (take_address[7:2] <= 6'd10);
   assign is_conn = (take_address[11:8] == 4'h1) & (take_address[7:4] < 4'(NUM_CONN)) & (take_address[3:2] != 2'd3);
   assign is_core = is_global | is_conn;
 
