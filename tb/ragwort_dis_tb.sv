@@ -16,8 +16,9 @@ module ragwort_dis_tb;
   localparam bit [11:0] REG_REPLAY_COUNT = 12'h01C;
   localparam bit [11:0] REG_DROP_COUNT = 12'h020;
   localparam bit [11:0] REG_ID = 12'h024;
+  localparam bit [11:0] REG_DATA_ACK_EN = 12'h028;
   localparam bit [11:0] REG_FAB_STATUS = 12'hFFC;
-  localparam bit [31:0] ID_VALUE = 32'h5244_0102;
+  localparam bit [31:0] ID_VALUE = 32'h5244_0200;
 
   function automatic bit [11:0] reg_conn_cfg(int c);
     return 12'h100 + 12'(16 * c);
@@ -254,22 +255,37 @@ module ragwort_dis_tb;
   int replay_latencies[$];
   longint output_words_during_fab_reset;
 
-  // DATA_ACK writes, each with the edges at which it was issued and answered,
-  // and the build order of the PDUs that show it
-  bit ack_values[$];
-  longint ack_issued[$];
-  longint ack_done[$];
-  int ack_old_rank[$];
-  int ack_new_rank[$];
+  // Registers that a header load samples, as they stood after each write,
+  // with the edges at which the write was issued and answered
+  typedef struct {
+    bit data_ack;
+    bit [NUM_CONN-1:0] data_ack_en;
+    bit [NUM_CONN-1:0][31:0] exp_cmdsn;
+    bit [NUM_CONN-1:0][31:0] max_cmdsn;
+    longint issued;
+    longint done;
+  } sampled_t;
+  sampled_t sampled[$];
+  longint write_issued;
   int build_rank_next;
 
-  // BHS byte 1 as seen on live PDUs
+  // Recent live PDUs in build order, with the states they can have sampled
+  typedef struct {
+    int pdu;
+    int rank;
+    int first;
+    int last;
+  } shown_t;
+  shown_t shown[$];
+
+  // BHS byte 1 as seen on live PDUs, and per connection where only one
+  // value was possible
   int flags_acked;
   int flags_final;
   int flags_plain;
   int flags_either;
-  int flags_acked_required;
-  int flags_final_required;
+  int flags_acked_required[NUM_CONN];
+  int flags_final_required[NUM_CONN];
 
   // Chunk order at the output
   longint open_since;
@@ -370,6 +386,7 @@ module ragwort_dis_tb;
     bit [11:0] address;
     bit [2:0] size;
     bit [31:0] wdata;
+    longint issued;
   } pipe_transfer_t;
   pipe_transfer_t pipe_transfers[$];
   int pipe_transfers_checked;
@@ -657,139 +674,216 @@ module ragwort_dis_tb;
     return 1;
   endfunction
 
-  // DATA_ACK history
+  // Sampled registers
 
-  function automatic void note_data_ack(bit value, longint issued, longint done);
-    ack_values.push_back(value);
-    ack_issued.push_back(issued);
-    ack_done.push_back(done);
-    ack_old_rank.push_back(-1);
-    ack_new_rank.push_back(32'h7FFF_FFFF);
-    data_ack_model = value;
-    model.data_ack = value;
+  function automatic void note_sampled(longint issued, longint done);
+    sampled_t entry;
+    entry.data_ack = model.data_ack;
+    entry.data_ack_en = model.data_ack_en;
+    for (int c = 0; c < NUM_CONN; c++) begin
+      entry.exp_cmdsn[c] = model.conns[c].exp_cmdsn;
+      entry.max_cmdsn[c] = model.conns[c].max_cmdsn;
+    end
+    entry.issued = issued;
+    entry.done = done;
+    sampled.push_back(entry);
   endfunction
 
-  // Values that DATA_ACK can have held at some edge from first to last. A
-  // value holds from the issue of its write to the response of the next one.
-  // When exactly two values overlap the span, change names the later write.
-  function automatic void ack_possible(longint first, longint last, output bit can_clear, output bit can_set,
-                                       output int change);
-    int overlaps;
+  function automatic bit sampled_register(bit [11:0] address);
+    if (address == REG_CTRL || address == REG_DATA_ACK_EN)
+      return 1;
+    return address >= 12'h100 && address < 12'h100 + 16 * NUM_CONN && (address[3:0] == 4'h4 || address[3:0] == 4'h8);
+  endfunction
+
+  // States that can have held at some edge from first to last. A state
+  // holds from the issue of its write to the response of the next one.
+  function automatic void sampled_possible(longint first, longint last, output int states[$]);
+    states.delete();
+    for (int k = sampled.size() - 1; k >= 0; k--) begin
+      longint held_until;
+      held_until = (k + 1 < sampled.size()) ? sampled[k + 1].done : 64'h7FFF_FFFF_FFFF_FFFF;
+      if (held_until < first)
+        break;
+      if (sampled[k].issued <= last)
+        states.push_front(k);
+    end
+  endfunction
+
+  function automatic bit sampled_ack(int k, int c);
+    return sampled[k].data_ack || sampled[k].data_ack_en[c];
+  endfunction
+
+  function automatic bit [31:0] sampled_cmdsn(int k, int c, int index);
+    return (index == 7) ? sampled[k].exp_cmdsn[c] : sampled[k].max_cmdsn[c];
+  endfunction
+
+  function automatic string state_text(int states[$]);
+    string text;
+    if (states.size() == 1)
+      return $sformatf("state %0d", states[0]);
+    text = "states";
+    foreach (states[i]) begin
+      if (i == 0)
+        text = {text, $sformatf(" %0d", states[i])};
+      else
+        text = {text, $sformatf(", %0d", states[i])};
+    end
+    return text;
+  endfunction
+
+  // The header is loaded after the task's descriptor and the host word ahead
+  // of the PDU's first were accepted, and before the PDU's first word leaves.
+  // A write that crosses that span may show either way, but byte 1, ExpCmdSN
+  // and MaxCmdSN come from one load, so together they must match one state,
+  // and PDUs must show states in their build order. The values seen are
+  // kept, so the header digest and every replay are checked against them.
+  function automatic void check_flags_sampled(pdu_model p, bit [7:0] flags, string source);
+    int states[$];
+    bit can_clear;
+    bit can_set;
+    bit good;
+    string expected;
+    string held;
+    string position;
+    sampled_possible(p.build_after, p.start_cycle, states);
     can_clear = 0;
     can_set = 0;
-    change = -1;
-    overlaps = 0;
-    for (int k = 0; k < ack_values.size(); k++) begin
-      longint held_until;
-      held_until = (k + 1 < ack_values.size()) ? ack_done[k + 1] : 64'h7FFF_FFFF_FFFF_FFFF;
-      if (ack_issued[k] <= last && held_until >= first) begin
-        if (ack_values[k])
-          can_set = 1;
-        else
-          can_clear = 1;
-        overlaps++;
-        change = k;
-      end
+    p.sampled.delete();
+    foreach (states[i]) begin
+      if (sampled_ack(states[i], p.conn))
+        can_set = 1;
+      else
+        can_clear = 1;
+      if (bhs_flags(p.final_pdu, sampled_ack(states[i], p.conn)) == flags)
+        p.sampled.push_back(states[i]);
     end
-    if (overlaps != 2 || !(can_set && can_clear))
-      change = -1;
+    good = p.sampled.size() > 0;
+    if (!good) begin
+      // A ?: between string literals is padded to the longer one in Verilator
+      if (!p.final_pdu)
+        expected = "00";
+      else if (can_clear && can_set)
+        expected = "80 or C0";
+      else if (can_set)
+        expected = "C0";
+      else
+        expected = "80";
+      if (can_clear && can_set)
+        held = "changing";
+      else if (can_set)
+        held = "set";
+      else
+        held = "clear";
+      if (p.final_pdu)
+        position = "last of its sequence";
+      else
+        position = "not last of its sequence";
+      fail($sformatf("%s: PDU %0d (DataSN %0d, %s) has BHS byte 1 %02h, expected %s, with DATA_ACK or DATA_ACK_EN[%0d] %s between edges %0d and %0d, where its header was loaded",
+                     source, p.id, p.data_sn, position, flags, expected, p.conn, held, p.build_after, p.start_cycle));
+      p.sampled = states;
+    end
+    if (flags == 8'hC0)
+      flags_acked++;
+    else if (flags == 8'h80)
+      flags_final++;
+    else if (flags == 8'h00)
+      flags_plain++;
+    if (p.final_pdu && can_clear && can_set)
+      flags_either++;
+    if (good && p.final_pdu && can_set && !can_clear)
+      flags_acked_required[p.conn]++;
+    if (good && p.final_pdu && can_clear && !can_set)
+      flags_final_required[p.conn]++;
+    model.set_flags(p, flags);
+    p.flags_sent = flags;
   endfunction
 
-  // Byte 1 of a live BHS, judged when the lane that holds it is transferred.
-  // Word 0 is built after the task's descriptor and the host word ahead of
-  // the PDU's first were accepted, and before this edge. Inside a DATA_ACK
-  // write either value may show, but the PDUs of one write must switch only
-  // once in build order. The flags seen are kept, so the header digest and
-  // every replay are checked against the byte as sent.
-  function automatic void check_bhs_flags(int c, int lane_count, longint edge_cycle, string source);
+  function automatic void check_cmdsn_sampled(pdu_model p, int index, bit [31:0] value, string source);
+    int states[$];
+    int kept[$];
+    int alone[$];
+    string field;
+    if (index == 7)
+      field = "ExpCmdSN";
+    else
+      field = "MaxCmdSN";
+    foreach (p.sampled[i])
+      if (sampled_cmdsn(p.sampled[i], p.conn, index) == value)
+        kept.push_back(p.sampled[i]);
+    if (kept.size() == 0) begin
+      sampled_possible(p.build_after, p.start_cycle, states);
+      foreach (states[i])
+        if (sampled_cmdsn(states[i], p.conn, index) == value)
+          alone.push_back(states[i]);
+      if (alone.size() > 0) begin
+        fail($sformatf("%s: PDU %0d has %s %08h from register %s and BHS byte 1 %02h from %s, so they were not sampled by one header load",
+                       source, p.id, field, value, state_text(alone), p.flags_sent, state_text(p.sampled)));
+        kept = alone;
+      end else begin
+        fail($sformatf("%s: PDU %0d has %s %08h, which the register of connection %0d did not hold between edges %0d and %0d (%08h last)",
+                       source, p.id, field, value, p.conn, p.build_after, p.start_cycle,
+                       sampled_cmdsn(states[states.size() - 1], p.conn, index)));
+        kept = states;
+      end
+    end
+    p.sampled = kept;
+    model.set_bhs_lane(p, index, big_endian_lane(value));
+    if (index == 8)
+      note_shown(p, source);
+  endfunction
+
+  function automatic void note_shown(pdu_model p, string source);
+    shown_t entry;
+    if (p.build_rank < 0 || p.sampled.size() == 0)
+      return;
+    entry.pdu = p.id;
+    entry.rank = p.build_rank;
+    entry.first = p.sampled[0];
+    entry.last = p.sampled[p.sampled.size() - 1];
+    foreach (shown[i]) begin
+      if (shown[i].rank < entry.rank && shown[i].first > entry.last)
+        fail($sformatf("%s: PDU %0d shows register %s, but PDU %0d, built before it, shows state %0d to %0d", source,
+                       p.id, state_text(p.sampled), shown[i].pdu, shown[i].first, shown[i].last));
+      if (shown[i].rank > entry.rank && entry.first > shown[i].last)
+        fail($sformatf("%s: PDU %0d shows register %s, but PDU %0d, built after it, shows state %0d to %0d", source,
+                       p.id, state_text(p.sampled), shown[i].pdu, shown[i].first, shown[i].last));
+    end
+    shown.push_back(entry);
+    if (shown.size() > 64)
+      void'(shown.pop_front());
+  endfunction
+
+  // The header lanes still to go take the values seen. The stream is
+  // written through a handle of its own, because Verilator writes a queue
+  // reached through live[c] back from a stale copy.
+  function automatic void refresh_header(int c, pdu_model p);
+    lane_stream stream;
+    stream = live[c];
+    for (int i = 0; i < stream.lanes.size(); i++) begin
+      if (stream.lanes[i].pdu != p.id || stream.lanes[i].index > 12)
+        break;
+      if (stream.lanes[i].kind == LANE_BHS || stream.lanes[i].kind == LANE_HDIGEST)
+        stream.lanes[i].data = lane_word(p.bytes, 4 * stream.lanes[i].index);
+    end
+  endfunction
+
+  // Byte 1, ExpCmdSN and MaxCmdSN of a live BHS, judged as the lanes that
+  // hold them are transferred
+  function automatic void check_bhs_sampled(int c, int lane_count, string source);
     for (int k = 0; k < lane_count && k < live[c].lanes.size(); k++) begin
       lane_t lane;
       pdu_model p;
-      bit [7:0] flags;
-      bit can_clear;
-      bit can_set;
-      bit good;
-      int change;
-      string expected;
-      string held;
-      string position;
+      bit [31:0] value;
       lane = live[c].lanes[k];
-      if (lane.kind != LANE_BHS || lane.index != 0)
+      if (lane.kind != LANE_BHS || !(lane.index == 0 || lane.index == 7 || lane.index == 8))
         continue;
       p = model.pdus[lane.pdu];
-      flags = tcp_tdata[32 * k + 8 +: 8];
-      ack_possible(p.build_after, edge_cycle, can_clear, can_set, change);
-      if (!p.final_pdu) begin
-        good = flags == 8'h00;
-        expected = "00";
-      end else begin
-        good = (flags == 8'h80 && can_clear) || (flags == 8'hC0 && can_set);
-        if (can_clear && can_set)
-          expected = "80 or C0";
-        else if (can_set)
-          expected = "C0";
-        else
-          expected = "80";
-      end
-      if (!good) begin
-        // A ?: between string literals is padded to the longer one in Verilator
-        if (can_clear && can_set)
-          held = "changing";
-        else if (can_set)
-          held = "set";
-        else
-          held = "clear";
-        if (p.final_pdu)
-          position = "last of its sequence";
-        else
-          position = "not last of its sequence";
-        fail($sformatf("%s: PDU %0d (DataSN %0d, %s) has BHS byte 1 %02h, expected %s, with DATA_ACK %s between edges %0d and %0d, where its word 0 was built",
-                       source, p.id, p.data_sn, position, flags, expected, held, p.build_after, edge_cycle));
-      end
-      if (flags == 8'hC0)
-        flags_acked++;
-      else if (flags == 8'h80)
-        flags_final++;
-      else if (flags == 8'h00)
-        flags_plain++;
-      if (p.final_pdu && can_clear && can_set)
-        flags_either++;
-      if (good && p.final_pdu && can_set && !can_clear)
-        flags_acked_required++;
-      if (good && p.final_pdu && can_clear && !can_set)
-        flags_final_required++;
-
-      // One switch per write, in build order
-      if (good && p.final_pdu && change >= 0 && p.build_rank >= 0) begin
-        if (flags[6] == ack_values[change]) begin
-          if (p.build_rank < ack_new_rank[change])
-            ack_new_rank[change] = p.build_rank;
-        end else if (p.build_rank > ack_old_rank[change]) begin
-          ack_old_rank[change] = p.build_rank;
-        end
-        if (ack_old_rank[change] > ack_new_rank[change])
-          fail($sformatf("%s: PDU %0d has BHS byte 1 %02h, but a PDU built before it already showed DATA_ACK %0d from the write issued at edge %0d",
-                         source, p.id, flags, ack_values[change], ack_issued[change]));
-      end
-
-      model.set_flags(p, flags);
-      p.flags_sent = flags;
-
-      // The header lanes still to go take the new words. The stream is
-      // written through a handle of its own, because Verilator writes a
-      // queue reached through live[c] back from a stale copy.
-      begin
-        lane_stream stream;
-        stream = live[c];
-        for (int i = 0; i < stream.lanes.size(); i++) begin
-          if (stream.lanes[i].pdu != p.id || stream.lanes[i].index > 12)
-            break;
-          if (stream.lanes[i].kind == LANE_BHS && stream.lanes[i].index == 0)
-            stream.lanes[i].data = lane_word(p.bytes, 0);
-          if (stream.lanes[i].kind == LANE_HDIGEST)
-            stream.lanes[i].data = lane_word(p.bytes, BHS_BYTES);
-        end
-      end
+      value = tcp_tdata[32 * k +: 32];
+      if (lane.index == 0)
+        check_flags_sampled(p, value[15:8], source);
+      else
+        check_cmdsn_sampled(p, lane.index, big_endian_lane(value), source);
+      refresh_header(c, p);
     end
   endfunction
 
@@ -887,7 +981,7 @@ module ragwort_dis_tb;
     if (tcp_tuser[4:0] != 5'(p.slot))
       fail($sformatf("%s: %s carries slot %0d, PDU %0d has slot %0d", source, word_text(edge_cycle), tcp_tuser[4:0], p.id,
                      p.slot));
-    check_bhs_flags(c, lane_count, edge_cycle, source);
+    check_bhs_sampled(c, lane_count, source);
     if (!take_lanes(live[c], lane_count, source, word_text(edge_cycle), tcp_tdata, tcp_tlast, taken))
       return;
     check_flags(source, edge_cycle, taken);
@@ -1666,6 +1760,7 @@ module ragwort_dis_tb;
     aborted = 0;
     error = 0;
     rdata = 0;
+    write_issued = cycle;
     if (!immediate)
       @(negedge clk_fab);
     ahb_hsel = 1'b1;
@@ -1758,7 +1853,11 @@ module ragwort_dis_tb;
     int c;
     c = (int'(address) - 'h100) / 16;
     case (address)
-      REG_CTRL: ;
+      REG_CTRL: begin
+        data_ack_model = value[1];
+        model.data_ack = value[1];
+      end
+      REG_DATA_ACK_EN: model.data_ack_en = value[NUM_CONN-1:0];
       REG_IRQ_STATUS: begin
         irq_status_model &= ~value[1:0];
         irq_settle = fab_cycle + 8;
@@ -1782,6 +1881,8 @@ module ragwort_dis_tb;
           endcase
         end
     endcase
+    if (sampled_register(address))
+      note_sampled(write_issued, cycle);
   endfunction
 
   function automatic bit expected_register(bit [11:0] address, output bit [31:0] value);
@@ -1799,6 +1900,7 @@ module ragwort_dis_tb;
       REG_REPLAY_COUNT: value = 32'(replays_done);
       REG_DROP_COUNT: value = 32'(drops);
       REG_ID: value = ID_VALUE;
+      REG_DATA_ACK_EN: value = 32'(model.data_ack_en);
       REG_FAB_STATUS: value = {30'd0, !rst_core_n, core_reset_seen_model};
       default:
         if (address >= 12'h100 && address < 12'h100 + 16 * NUM_CONN) begin
@@ -1827,6 +1929,7 @@ module ragwort_dis_tb;
       REG_REPLAY_COUNT: return "REPLAY_COUNT";
       REG_DROP_COUNT: return "DROP_COUNT";
       REG_ID: return "ID";
+      REG_DATA_ACK_EN: return "DATA_ACK_EN";
       REG_FAB_STATUS: return "FAB_STATUS";
       default: begin
         int c;
@@ -1854,10 +1957,8 @@ module ragwort_dis_tb;
     bit [31:0] unused;
     bit error;
     bit aborted;
-    longint issued;
     if (trace)
       $display("trace fab %0d: write %s %08h", fab_cycle, register_name(address), value);
-    issued = cycle;
     // The core applies a write before its response crosses back, so the
     // ports and the interrupt may change while the access is still open.
     if (address == REG_CTRL)
@@ -1868,8 +1969,6 @@ module ragwort_dis_tb;
     if (aborted || error)
       fail($sformatf("write of %s: %s", register_name(address), aborted ? "aborted" : "ERROR response"));
     register_written(address, value);
-    if (address == REG_CTRL && !aborted && !error)
-      note_data_ack(value[1], issued, cycle);
     if (address == REG_CTRL) begin
       enable_model = value[0];
       enable_settle = cycle + 6;
@@ -1913,6 +2012,7 @@ module ragwort_dis_tb;
     ahb_htrans = 2'b10;
     ahb_hwrite = pipe_transfers[i].write;
     ahb_hsize = pipe_transfers[i].size;
+    pipe_transfers[i].issued = cycle;
     if (mapped_register(pipe_transfers[i].address, pipe_transfers[i].size) && core_register(pipe_transfers[i].address))
       core_access_count++;
   endfunction
@@ -1953,6 +2053,7 @@ module ragwort_dis_tb;
         fail($sformatf("%s took %0d wait states, more than 14", what, waits));
     end
     if (t.write) begin
+      write_issued = t.issued;
       register_written(t.address, t.wdata);
     end else begin
       void'(expected_register(t.address, expected));
@@ -2005,7 +2106,7 @@ module ragwort_dis_tb;
       addresses = '{REG_SLOTS_BUSY, REG_PDU_COUNT, REG_REPLAY_COUNT, REG_DROP_COUNT, REG_IRQ_STATUS};
       return;
     end
-    addresses = '{REG_CTRL, REG_IRQ_ENABLE, REG_MAX_BURST, REG_MARKER_INT, REG_ID};
+    addresses = '{REG_CTRL, REG_IRQ_ENABLE, REG_MAX_BURST, REG_MARKER_INT, REG_ID, REG_DATA_ACK_EN};
     for (int c = 0; c < NUM_CONN; c++) begin
       addresses.push_back(reg_conn_cfg(c));
       addresses.push_back(reg_exp_cmdsn(c));
@@ -2419,7 +2520,9 @@ module ragwort_dis_tb;
     irq_enable_model = 0;
     irq_settle = fab_cycle + 12;
     model.reset_core();
-    note_data_ack(0, cycle, cycle);
+    data_ack_model = 0;
+    note_sampled(cycle, cycle);
+    shown.delete();
     mbist_pending.delete();
     mbist_current_valid = 0;
     tcp_prev_valid = 0;
@@ -2624,6 +2727,7 @@ module ragwort_dis_tb;
     release_delay_max = 40;
     tcp_model_on = 1;
     set_data_ack(1);
+    reg_write(REG_DATA_ACK_EN, 32'h2A5);
     set_enable(1);
     for (int i = 0; i < 6; i++) begin
       int ends[$];
@@ -2838,6 +2942,7 @@ module ragwort_dis_tb;
     bit [31:0] new_value;
     bit [31:0] first_value;
     longint words_before;
+    longint abandoned_issued;
     bring_up();
     reg_write(REG_MARKER_INT, 32'd1000);
     configure_conn(0, 4096, 1, 1, 1);
@@ -2850,6 +2955,7 @@ module ragwort_dis_tb;
     release_delay_max = 20;
     tcp_model_on = 1;
     set_data_ack(1);
+    reg_write(REG_DATA_ACK_EN, 32'h15A);
     set_enable(1);
     for (int i = 0; i < 10; i++) begin
       void'(simple_task(0, 0, 4096));
@@ -2863,6 +2969,7 @@ module ragwort_dis_tb;
     old_value = model.conns[7].max_cmdsn;
     new_value = ~old_value;
     words_before = output_words_during_fab_reset;
+    abandoned_issued = cycle;
     background_access(1, reg_max_cmdsn(7), new_value);
     fab_cycles(3);
     @(posedge clk_fab);
@@ -2908,6 +3015,7 @@ module ragwort_dis_tb;
       fail($sformatf("fabric reset: MAX_CMDSN[7] reads %08h, neither the old %08h nor the written %08h", value,
                      old_value, new_value));
     model.conns[7].max_cmdsn = value;
+    note_sampled(abandoned_issued, cycle);
     check_all_registers(" after the first fabric reset");
     reg_check(REG_FAB_STATUS, 32'h0, " after the fabric reset");
 
@@ -4056,6 +4164,7 @@ module ragwort_dis_tb;
     auto_release = 0;
     tcp_model_on = 1;
     set_data_ack(1);
+    reg_write(REG_DATA_ACK_EN, 32'h0C1);
     set_enable(1);
     for (int i = 0; i < 4; i++) begin
       void'(simple_task(0, 1, 4096));
@@ -4235,9 +4344,10 @@ module ragwort_dis_tb;
     // Reset values
     check_all_registers(" after reset");
     check_counters(" after reset");
+    reg_check(REG_DATA_ACK_EN, 32'h0, " after reset");
 
     // Read and write behaviour of every rw register
-    rw = '{REG_IRQ_ENABLE, REG_MAX_BURST, REG_MARKER_INT};
+    rw = '{REG_IRQ_ENABLE, REG_MAX_BURST, REG_MARKER_INT, REG_DATA_ACK_EN};
     for (int c = 0; c < NUM_CONN; c++) begin
       rw.push_back(reg_conn_cfg(c));
       rw.push_back(reg_exp_cmdsn(c));
@@ -4297,6 +4407,18 @@ module ragwort_dis_tb;
     check_register(REG_CTRL, " after writing FFFFFFFE");
     reg_check(REG_CTRL, 32'h2, " after writing FFFFFFFE");
 
+    // DATA_ACK_EN holds one bit per connection, and bits 31:10 read 0
+    begin
+      bit [31:0] written[7] = '{32'hFFFF_FFFF, 32'hFFFF_FC00, 32'h0000_0155, 32'hAAAA_AEAA, 32'h0000_0200, 32'h0000_0001,
+                                32'h0000_0000};
+      bit [31:0] read_back[7] = '{32'h3FF, 32'h0, 32'h155, 32'h2AA, 32'h200, 32'h1, 32'h0};
+      foreach (written[i]) begin
+        reg_write(REG_DATA_ACK_EN, written[i]);
+        reg_check(REG_DATA_ACK_EN, read_back[i], $sformatf(" after writing %08h", written[i]));
+      end
+    end
+    reg_check(REG_CTRL, 32'h2, " after writes of DATA_ACK_EN");
+
     // Read-only registers ignore writes
     reg_write(REG_SLOTS_BUSY, 32'hFFFF_FFFF);
     reg_write(REG_PDU_COUNT, 32'hFFFF_FFFF);
@@ -4310,7 +4432,7 @@ module ragwort_dis_tb;
     reg_check(REG_FAB_STATUS, 32'h0, " after writing all ones");
 
     // Unmapped addresses and wrong sizes
-    unmapped = '{12'h028, 12'h02C, 12'h0FC, 12'h10C, 12'h11C, 12'h17C, 12'h19C, 12'h1A0, 12'h1F0, 12'h1FC, 12'h200, 12'h7F0,
+    unmapped = '{12'h02C, 12'h030, 12'h0FC, 12'h10C, 12'h11C, 12'h17C, 12'h19C, 12'h1A0, 12'h1F0, 12'h1FC, 12'h200, 12'h7F0,
                  12'hFF8, 12'h001, 12'h102, 12'hFFD};
     foreach (unmapped[i]) begin
       expect_error(0, unmapped[i], 3'd2, "unmapped");
@@ -4342,7 +4464,10 @@ module ragwort_dis_tb;
     fab_cycles(20);
     check_all_registers(" after idle and deselected transfers");
 
-    // Interrupts from a dropped replay and a stray payload word
+    // Interrupts from a dropped replay and a stray payload word. Every
+    // connection but 0 has its DataACK enable, so connection 0 shows DATA_ACK
+    // alone below.
+    reg_write(REG_DATA_ACK_EN, 32'h3FE);
     reg_write(REG_MAX_BURST, 32'h0004_0000);
     configure_conn(0, 1024, 1, 1, 0);
     set_streams(100, 0, 0, 100);
@@ -4417,6 +4542,7 @@ module ragwort_dis_tb;
     // DATA_ACK cleared alone
     set_data_ack(0);
     reg_check(REG_CTRL, 32'h1, " after clearing DATA_ACK");
+    reg_check(REG_DATA_ACK_EN, 32'h3FE, " after clearing DATA_ACK");
     t = simple_task(0, 0, 1020);
     wait_quiet(4000, "PDU after clearing DATA_ACK");
     if (model.pdus[t.pdus[0]].flags_sent != 8'h80)
@@ -4460,6 +4586,7 @@ module ragwort_dis_tb;
     replay_random_split = 1;
     tcp_model_on = 1;
     set_data_ack(ack_random.chance(50));
+    reg_write(REG_DATA_ACK_EN, ack_random.next());
     set_enable(1);
 
     for (int phase = 0; phase < 3; phase++) begin
@@ -4515,6 +4642,10 @@ module ragwort_dis_tb;
       end
       core_cycles(ack_random.range(100, 6000));
       set_data_ack(!data_ack_model);
+      core_cycles(ack_random.range(0, 2000));
+      reg_write(REG_DATA_ACK_EN, ack_random.next());
+      reg_write(reg_exp_cmdsn(conns[ack_random.range(0, conns.size() - 1)]), ack_random.next());
+      reg_write(reg_max_cmdsn(conns[ack_random.range(0, conns.size() - 1)]), ack_random.next());
       wait_quiet(400000, $sformatf("mixed phase %0d", phase));
       check_counters($sformatf(" after mixed phase %0d", phase));
       if (phase < 2) begin
@@ -4693,82 +4824,142 @@ module ragwort_dis_tb;
     check_counters(" at the end");
   endtask
 
-  // DATA_ACK set and cleared while a task runs. Every second PDU of 512
-  // bytes ends a sequence of MAX_BURST 1,024. The PDUs between a write and
-  // the next one must include at least one whose word 0 was certainly built
-  // under the new value, so the case cannot pass on PDUs inside the windows.
-  // Each write starts a little later after a PDU end than the one before, so
-  // that some writes meet the build of a last PDU.
-  task automatic data_ack_mid_task(int c, bit hd, bit mk);
+  // DATA_ACK, or the connection's own DATA_ACK_EN bit
+  task automatic set_ack(int c, bit per_conn, bit value);
+    bit [NUM_CONN-1:0] bits;
+    if (!per_conn) begin
+      set_data_ack(value);
+      return;
+    end
+    bits = model.data_ack_en;
+    bits[c] = value;
+    reg_write(REG_DATA_ACK_EN, 32'(bits));
+  endtask
+
+  function automatic string ack_name(int c, bit per_conn);
+    if (per_conn)
+      return $sformatf("DATA_ACK_EN[%0d]", c);
+    return "DATA_ACK";
+  endfunction
+
+  // DATA_ACK, or with per_conn the DATA_ACK_EN bit of connection c, set and
+  // cleared while a task runs. Every second PDU of 512 bytes ends a sequence
+  // of MAX_BURST 1,024. The PDUs between a write and the next one must
+  // include at least one whose header was certainly loaded under the new
+  // value, so the case cannot pass on PDUs inside the windows. Each write
+  // starts a little later after a PDU end than the one before, so that some
+  // writes meet the header load of a last PDU. With per_conn a task of the
+  // other connection, whose bit stays clear, is interleaved burst by burst,
+  // and bursts end inside PDUs, so headers of both are loaded around every
+  // write.
+  task automatic data_ack_mid_task(int c, bit hd, bit mk, bit per_conn = 0, int other = 0);
     task_model t;
+    task_model other_task;
     int acked_before;
     int final_before;
     int waited;
     int done_before;
+    int step_pdus;
     int counts_before[4];
     string config_text;
-    config_text = $sformatf("connection %0d, HD_EN %0d, MK_EN %0d", c, hd, mk);
+    string name;
+    name = ack_name(c, per_conn);
+    config_text = $sformatf("%s, connection %0d, HD_EN %0d, MK_EN %0d", name, c, hd, mk);
     counts_before = '{flags_acked, flags_final, flags_plain, flags_either};
     configure_conn(c, 512, hd, !hd, mk);
     done_before = pdus_done;
-    final_before = flags_final_required;
-    t = simple_task(c, 0, 65536);
+    final_before = flags_final_required[c];
+    if (per_conn) begin
+      int ends[$];
+      configure_conn(other, 512, !hd, hd, mk);
+      for (int offset = 1496; offset < 65536; offset += 1496)
+        ends.push_back(offset);
+      ends.push_back(65536);
+      t = start_task(c, 0, 65536, ends, 0);
+      other_task = start_task(other, 0, 65536, ends, 0);
+      foreach (ends[k]) begin
+        queue_burst(t, k);
+        queue_burst(other_task, k);
+      end
+      step_pdus = 24;
+    end else begin
+      t = simple_task(c, 0, 65536);
+      step_pdus = 12;
+    end
     for (int step = 0; step < 8; step++) begin
       waited = 0;
-      while (pdus_done < done_before + 12 * (step + 1)) begin
+      while (pdus_done < done_before + step_pdus * (step + 1)) begin
         @(negedge clk_core);
         if (++waited > 20000) begin
-          fail($sformatf("DATA_ACK in mid-task (%s): only %0d PDUs sent", config_text, pdus_done - done_before));
+          fail($sformatf("%s in mid-task (%s): only %0d PDUs sent", name, config_text, pdus_done - done_before));
           return;
         end
       end
       core_cycles(19 * step);
       if (step % 2 == 0) begin
-        if (flags_final_required == final_before)
-          fail($sformatf("DATA_ACK in mid-task (%s): no PDU with byte 1 80 seen %s", config_text,
+        if (flags_final_required[c] == final_before)
+          fail($sformatf("%s in mid-task (%s): no PDU with byte 1 80 seen %s", name, config_text,
                          (step == 0) ? "before the first set" : "after the clear"));
-        acked_before = flags_acked_required;
-        set_data_ack(1);
+        acked_before = flags_acked_required[c];
+        set_ack(c, per_conn, 1);
       end else begin
-        if (flags_acked_required == acked_before)
-          fail($sformatf("DATA_ACK in mid-task (%s): no PDU with byte 1 C0 seen after the set", config_text));
-        final_before = flags_final_required;
-        set_data_ack(0);
+        if (flags_acked_required[c] == acked_before)
+          fail($sformatf("%s in mid-task (%s): no PDU with byte 1 C0 seen after the set", name, config_text));
+        final_before = flags_final_required[c];
+        set_ack(c, per_conn, 0);
       end
     end
-    wait_quiet(40000, $sformatf("DATA_ACK in mid-task (%s)", config_text));
-    if (flags_final_required == final_before)
-      fail($sformatf("DATA_ACK in mid-task (%s): no PDU with byte 1 80 seen after the last clear", config_text));
-    $display("DATA_ACK in mid-task (%s): %0d PDUs, byte 1 C0 on %0d, 80 on %0d, 00 on %0d, %0d last PDUs built during a write",
-             config_text, t.pdus.size(), flags_acked - counts_before[0], flags_final - counts_before[1],
+    wait_quiet(40000, $sformatf("%s in mid-task (%s)", name, config_text));
+    if (flags_final_required[c] == final_before)
+      fail($sformatf("%s in mid-task (%s): no PDU with byte 1 80 seen after the last clear", name, config_text));
+    if (per_conn) begin
+      int others_final;
+      others_final = 0;
+      foreach (other_task.pdus[i]) begin
+        pdu_model p;
+        p = model.pdus[other_task.pdus[i]];
+        if (p.final_pdu && p.flags_sent != 8'h80)
+          fail($sformatf("%s in mid-task (%s): PDU %0d of connection %0d, whose bit stayed clear, sent byte 1 %02h",
+                         name, config_text, p.id, other, p.flags_sent));
+        if (p.final_pdu)
+          others_final++;
+      end
+      $display("%s in mid-task: connection %0d interleaved with its bit clear, byte 1 80 on all %0d of its last PDUs",
+               name, other, others_final);
+    end
+    $display("%s in mid-task (%s): %0d PDUs, byte 1 C0 on %0d, 80 on %0d, 00 on %0d, %0d last PDUs loaded during a write",
+             name, config_text, t.pdus.size(), flags_acked - counts_before[0], flags_final - counts_before[1],
              flags_plain - counts_before[2], flags_either - counts_before[3]);
   endtask
 
-  // Replays, requested after DATA_ACK was cleared, of PDUs built while it was
-  // set: each repeats byte 1 C0 and the header digest that first went out.
-  // PDUs of 256 bytes and one digest are 308 bytes long, so with MARKER_INT 8
-  // the markers fall at BHS byte 0 and byte 4 in turn, and the sequences of
-  // MAX_BURST 768 end on PDUs 2, 5 and 7, of both kinds.
-  task automatic data_ack_replay(int c, bit hd, bit mk);
+  // Replays, requested after DATA_ACK or the connection's DATA_ACK_EN bit
+  // was cleared, of PDUs built while it was set: each repeats byte 1 C0 and
+  // the header digest that first went out. PDUs of 256 bytes and one digest
+  // are 308 bytes long, so with MARKER_INT 8 the markers fall at BHS byte 0
+  // and byte 4 in turn, and the sequences of MAX_BURST 768 end on PDUs 2, 5
+  // and 7, of both kinds.
+  task automatic data_ack_replay(int c, bit hd, bit mk, bit per_conn = 0);
     task_model acked_task;
     task_model plain_task;
     int marker_at_0;
     int marker_at_4;
     int replayed;
     string config_text;
-    config_text = $sformatf("connection %0d, HD_EN %0d, MK_EN %0d", c, hd, mk);
+    string name;
+    name = ack_name(c, per_conn);
+    config_text = $sformatf("%s, connection %0d, HD_EN %0d, MK_EN %0d", name, c, hd, mk);
     configure_conn(c, 256, hd, !hd, mk);
-    set_data_ack(1);
+    set_ack(c, per_conn, 1);
     acked_task = simple_task(c, 0, 2048);
-    wait_quiet(8000, $sformatf("PDUs with DATA_ACK set (%s)", config_text));
-    set_data_ack(0);
+    wait_quiet(8000, $sformatf("PDUs with %s set", config_text));
+    set_ack(c, per_conn, 0);
     plain_task = simple_task(c, 0, 768);
-    wait_quiet(8000, $sformatf("PDUs with DATA_ACK clear (%s)", config_text));
+    wait_quiet(8000, $sformatf("PDUs with %s clear", config_text));
     core_cycles(SETTLE_CYCLES);
     foreach (acked_task.pdus[i])
       push_request(0, model.pdus[acked_task.pdus[i]].slot);
-    wait_replay_done(20000, $sformatf("replays after DATA_ACK was cleared (%s)", config_text));
-    wait_quiet(8000, $sformatf("replays after DATA_ACK was cleared (%s)", config_text));
+    wait_replay_done(20000, $sformatf("replays after %s was cleared", config_text));
+    wait_quiet(8000, $sformatf("replays after %s was cleared", config_text));
 
     marker_at_0 = 0;
     marker_at_4 = 0;
@@ -4779,19 +4970,19 @@ module ragwort_dis_tb;
       p = model.pdus[acked_task.pdus[i]];
       flags = p.final_pdu ? 8'hC0 : 8'h00;
       if (p.flags_sent != flags)
-        fail($sformatf("DATA_ACK replay (%s): PDU %0d sent byte 1 %02h with DATA_ACK set, expected %02h", config_text,
+        fail($sformatf("%s replay (%s): PDU %0d sent byte 1 %02h with the bit set, expected %02h", name, config_text,
                        p.id, p.flags_sent, flags));
       if (p.replays_seen != 1) begin
-        fail($sformatf("DATA_ACK replay (%s): PDU %0d in slot %0d was replayed %0d times, expected once", config_text,
+        fail($sformatf("%s replay (%s): PDU %0d in slot %0d was replayed %0d times, expected once", name, config_text,
                        p.id, p.slot, p.replays_seen));
         continue;
       end
       if (p.replay_flags != p.flags_sent)
-        fail($sformatf("DATA_ACK replay (%s): replay of PDU %0d in slot %0d has byte 1 %02h after DATA_ACK was cleared, the PDU went out with %02h",
-                       config_text, p.id, p.slot, p.replay_flags, p.flags_sent));
+        fail($sformatf("%s replay (%s): replay of PDU %0d in slot %0d has byte 1 %02h after the bit was cleared, the PDU went out with %02h",
+                       name, config_text, p.id, p.slot, p.replay_flags, p.flags_sent));
       if (hd && p.replay_digest != p.digest_sent)
-        fail($sformatf("DATA_ACK replay (%s): replay of PDU %0d in slot %0d has header digest %08h, the PDU went out with %08h",
-                       config_text, p.id, p.slot, p.replay_digest, p.digest_sent));
+        fail($sformatf("%s replay (%s): replay of PDU %0d in slot %0d has header digest %08h, the PDU went out with %08h",
+                       name, config_text, p.id, p.slot, p.replay_digest, p.digest_sent));
       if (p.final_pdu) begin
         replayed++;
         if (p.lanes[0].kind == LANE_MARKER)
@@ -4804,16 +4995,16 @@ module ragwort_dis_tb;
       pdu_model p;
       p = model.pdus[plain_task.pdus[i]];
       if (p.final_pdu && p.flags_sent != 8'h80)
-        fail($sformatf("DATA_ACK replay (%s): PDU %0d sent byte 1 %02h after DATA_ACK was cleared, expected 80",
+        fail($sformatf("%s replay (%s): PDU %0d sent byte 1 %02h after the bit was cleared, expected 80", name,
                        config_text, p.id, p.flags_sent));
     end
     if (replayed != 3)
-      fail($sformatf("DATA_ACK replay (%s): %0d PDUs with A replayed, expected 3", config_text, replayed));
+      fail($sformatf("%s replay (%s): %0d PDUs with A replayed, expected 3", name, config_text, replayed));
     if (mk && (marker_at_0 == 0 || marker_at_4 == 0))
-      fail($sformatf("DATA_ACK replay (%s): markers at BHS byte 0 in %0d and byte 4 in %0d of the replayed PDUs with A, expected both",
-                     config_text, marker_at_0, marker_at_4));
-    $display("DATA_ACK replay (%s): %0d PDUs with A replayed after the clear, markers at BHS byte 0 in %0d, byte 4 in %0d",
-             config_text, replayed, marker_at_0, marker_at_4);
+      fail($sformatf("%s replay (%s): markers at BHS byte 0 in %0d and byte 4 in %0d of the replayed PDUs with A, expected both",
+                     name, config_text, marker_at_0, marker_at_4));
+    $display("%s replay (%s): %0d PDUs with A replayed after the clear, markers at BHS byte 0 in %0d, byte 4 in %0d",
+             name, config_text, replayed, marker_at_0, marker_at_4);
     release_all();
   endtask
 
@@ -4839,6 +5030,218 @@ module ragwort_dis_tb;
     data_ack_replay(6, 1, 1);
     data_ack_replay(7, 0, 1);
     check_counters(" after the replays of PDUs with A");
+    check_all_registers(" at the end");
+  endtask
+
+  // Tasks of connections 1 to 4 under fixed settings, their host bursts
+  // interleaved and ending inside PDUs. Connections 2 and 4 have header
+  // digests, and with MARKER_INT 8 markers fall all through each BHS.
+  task automatic data_ack_interleaved(bit data_ack, bit [NUM_CONN-1:0] enables);
+    task_model tasks[4];
+    int ends[$];
+    string text;
+    text = $sformatf("DATA_ACK %0d, DATA_ACK_EN %03h", data_ack, enables);
+    set_data_ack(data_ack);
+    reg_write(REG_DATA_ACK_EN, 32'(enables));
+    for (int i = 0; i < 4; i++)
+      configure_conn(i + 1, 512, i % 2, i < 2, 1);
+    ends = '{704, 1896, 3000, 4096};
+    for (int i = 0; i < 4; i++)
+      tasks[i] = start_task(i + 1, 0, 4096, ends, 0);
+    foreach (ends[k])
+      for (int i = 0; i < 4; i++)
+        queue_burst(tasks[i], k);
+    wait_quiet(20000, $sformatf("interleaved tasks with %s", text));
+    for (int i = 0; i < 4; i++) begin
+      int acked;
+      int plain_final;
+      bit [7:0] expected;
+      acked = 0;
+      plain_final = 0;
+      foreach (tasks[i].pdus[j]) begin
+        pdu_model p;
+        p = model.pdus[tasks[i].pdus[j]];
+        expected = bhs_flags(p.final_pdu, data_ack || enables[i + 1]);
+        if (p.flags_sent != expected)
+          fail($sformatf("DATA_ACK_EN with %s: PDU %0d (DataSN %0d) of connection %0d sent byte 1 %02h, expected %02h", text,
+                         p.id, p.data_sn, i + 1, p.flags_sent, expected));
+        if (p.flags_sent == 8'hC0)
+          acked++;
+        if (p.flags_sent == 8'h80)
+          plain_final++;
+      end
+      if (acked + plain_final != 4)
+        fail($sformatf("DATA_ACK_EN with %s: connection %0d sent %0d last PDUs of a sequence, expected 4", text, i + 1,
+                       acked + plain_final));
+      $display("DATA_ACK_EN with %s: connection %0d (HD_EN %0d) sent byte 1 C0 on %0d PDUs, 80 on %0d", text, i + 1, i % 2,
+               acked, plain_final);
+    end
+  endtask
+
+  // A PDU whose header is loaded while every slot is busy waits for a slot
+  // before its first word. ExpCmdSN and then DATA_ACK, or the connection's
+  // DATA_ACK_EN bit, are written while it waits, and two slots are then
+  // released. Byte 1 and ExpCmdSN must come from one load, both old or both
+  // new, and the PDU after it shows both new.
+  task automatic data_ack_held_header(int c, bit per_conn);
+    task_model first_task;
+    task_model held_task;
+    pdu_model held;
+    pdu_model next;
+    bit [31:0] old_exp;
+    bit [31:0] new_exp;
+    bit [31:0] seen_exp;
+    int other;
+    int done_before;
+    int waited;
+    string name;
+    string when;
+    name = ack_name(c, per_conn);
+    other = (c + 1) % NUM_CONN;
+    wait_quiet(8000, "traffic before the held header");
+    auto_release = 0;
+    release_all();
+    configure_conn(c, 512, 1, 1, 1);
+    configure_conn(other, 512, 0, 0, 0);
+    set_ack(c, per_conn, 0);
+
+    // One slot to another connection and 31 to this task, whose 32nd PDU
+    // ends a sequence
+    done_before = pdus_done;
+    first_task = simple_task(other, 0, 512);
+    held_task = simple_task(c, 0, 33 * 512);
+    held = model.pdus[held_task.pdus[31]];
+    next = model.pdus[held_task.pdus[32]];
+    waited = 0;
+    while (pdus_done < done_before + 32) begin
+      @(negedge clk_core);
+      if (++waited > 20000) begin
+        fail($sformatf("%s with a held header: only %0d PDUs sent", name, pdus_done - done_before));
+        return;
+      end
+    end
+    core_cycles(100);
+    if (held.sent_lanes != 0 || !held.final_pdu)
+      fail($sformatf("%s with a held header: PDU %0d is not the last of a sequence waiting for a slot", name, held.id));
+    old_exp = model.conns[c].exp_cmdsn;
+    new_exp = ~old_exp;
+    reg_write(reg_exp_cmdsn(c), new_exp);
+    set_ack(c, per_conn, 1);
+    core_cycles(20);
+    if (held.sent_lanes != 0)
+      fail($sformatf("%s with a held header: PDU %0d left with no free slot", name, held.id));
+    push_request(1, model.pdus[first_task.pdus[0]].slot);
+    push_request(1, model.pdus[held_task.pdus[0]].slot);
+    wait_quiet(8000, "PDUs after the held header");
+
+    seen_exp = {held.bytes[28], held.bytes[29], held.bytes[30], held.bytes[31]};
+    if (seen_exp == old_exp)
+      when = "before the writes, when the header was loaded";
+    else
+      when = "after the writes, when the slot was freed";
+    $display("%s with a held header: PDU %0d sent byte 1 %02h and ExpCmdSN %08h (old %08h, new %08h), sampled %s", name,
+             held.id, held.flags_sent, seen_exp, old_exp, new_exp, when);
+    if ((held.flags_sent == 8'hC0) != (seen_exp == new_exp))
+      fail($sformatf("%s with a held header: PDU %0d sent byte 1 %02h with ExpCmdSN %08h, but ExpCmdSN was written first, so A needs the new ExpCmdSN and the new ExpCmdSN needs A",
+                     name, held.id, held.flags_sent, seen_exp));
+    if (next.flags_sent != 8'hC0 || {next.bytes[28], next.bytes[29], next.bytes[30], next.bytes[31]} != new_exp)
+      fail($sformatf("%s with a held header: PDU %0d, loaded after the writes, sent byte 1 %02h and ExpCmdSN %08h, expected C0 and %08h",
+                     name, next.id, next.flags_sent, {next.bytes[28], next.bytes[29], next.bytes[30], next.bytes[31]},
+                     new_exp));
+    set_ack(c, per_conn, 0);
+    release_all();
+  endtask
+
+  // The TCP engine holds tcp_tready low from edges swept across the end of
+  // a PDU, and ExpCmdSN and then the connection's DATA_ACK_EN bit are written
+  // while it does. The segmenter stops wherever the output fills, so the next
+  // PDU, which ends a sequence, has its header loaded before, during or after
+  // the writes, and must show byte 1 and ExpCmdSN from one state. Some of
+  // those PDUs must span both writes, or the case tests nothing.
+  task automatic data_ack_held_output(int c);
+    int spanned;
+    int showed_new;
+    configure_conn(c, 512, 1, 0, 1);
+    spanned = 0;
+    showed_new = 0;
+    for (int offset = -8; offset <= 3; offset++) begin
+      task_model t;
+      pdu_model ahead;
+      pdu_model held;
+      longint boundary;
+      longint first_issued;
+      longint last_done;
+      bit [31:0] new_exp;
+      t = simple_task(c, 0, 8 * 512);
+      ahead = model.pdus[t.pdus[2]];
+      held = model.pdus[t.pdus[3]];
+      wait_pdu_start(ahead, 4000, "PDU before the held output");
+      boundary = ahead.start_cycle + (ahead.lanes.size() + 1) / 2;
+      while (cycle < boundary + offset)
+        @(negedge clk_core);
+      tcp_hold_low = 1;
+      core_cycles(20);
+      first_issued = cycle;
+      new_exp = ~model.conns[c].exp_cmdsn;
+      reg_write(reg_exp_cmdsn(c), new_exp);
+      set_ack(c, 1, offset % 2 == 0);
+      last_done = cycle;
+      tcp_hold_low = 0;
+      wait_quiet(8000, "PDUs after the held output");
+      if (held.build_after < first_issued && held.start_cycle > last_done) begin
+        spanned++;
+        if ({held.bytes[28], held.bytes[29], held.bytes[30], held.bytes[31]} == new_exp)
+          showed_new++;
+      end
+    end
+    $display("DATA_ACK_EN[%0d] with the output held: %0d PDUs waited across both writes, %0d of them showed the new values",
+             c, spanned, showed_new);
+    if (spanned == 0)
+      fail("DATA_ACK_EN with the output held: no PDU waited across the writes, so the case tests nothing");
+    set_ack(c, 1, 0);
+  endtask
+
+  task automatic run_data_ack_conn();
+    bring_up();
+    reg_write(REG_MARKER_INT, 32'd8);
+    reg_write(REG_MAX_BURST, 32'd1024);
+    set_streams(100, 0, 0, 100);
+    auto_release = 1;
+    release_delay_min = 0;
+    release_delay_max = 20;
+    tcp_model_on = 1;
+    set_enable(1);
+
+    // One connection's bit alone, every bit but one, DATA_ACK alone and both
+    data_ack_interleaved(0, 10'b00_0000_0100);
+    data_ack_interleaved(0, 10'b11_1111_0111);
+    data_ack_interleaved(1, 10'b00_0000_0000);
+    data_ack_interleaved(1, 10'b00_0001_0000);
+    set_data_ack(0);
+    reg_write(REG_DATA_ACK_EN, 32'd0);
+    check_counters(" after the interleaved tasks");
+
+    // Changes in mid-task, another connection's task interleaved
+    data_ack_mid_task(2, 1, 0, 1, 1);
+    data_ack_mid_task(3, 0, 1, 1, 4);
+    check_counters(" after DATA_ACK_EN changes in mid-task");
+
+    // Replays after the bit was cleared
+    auto_release = 0;
+    reg_write(REG_MAX_BURST, 32'd768);
+    data_ack_replay(4, 1, 0, 1);
+    data_ack_replay(5, 0, 0, 1);
+    data_ack_replay(6, 1, 1, 1);
+    data_ack_replay(7, 0, 1, 1);
+    check_counters(" after the replays of PDUs with A");
+
+    // Sample point
+    reg_write(REG_MAX_BURST, 32'd1024);
+    data_ack_held_header(8, 1);
+    data_ack_held_header(9, 0);
+    auto_release = 1;
+    data_ack_held_output(6);
+    check_counters(" at the end");
     check_all_registers(" at the end");
   endtask
 
@@ -4882,18 +5285,18 @@ module ragwort_dis_tb;
     tcp_prev_taken = 0;
     chunk_starts.delete();
     output_words_during_fab_reset = 0;
-    ack_values.delete();
-    ack_issued.delete();
-    ack_done.delete();
-    ack_old_rank.delete();
-    ack_new_rank.delete();
+    sampled.delete();
+    write_issued = 0;
+    shown.delete();
     build_rank_next = 0;
     flags_acked = 0;
     flags_final = 0;
     flags_plain = 0;
     flags_either = 0;
-    flags_acked_required = 0;
-    flags_final_required = 0;
+    for (int c = 0; c < NUM_CONN; c++) begin
+      flags_acked_required[c] = 0;
+      flags_final_required[c] = 0;
+    end
     open_since = 0;
     tcp_drained_cycle = 0;
     pipe_transfers.delete();
@@ -5000,7 +5403,7 @@ module ragwort_dis_tb;
     trace = $test$plusargs("trace");
     random = new(32'(seed) ^ 32'h5A17_C0DE);
     model = new();
-    note_data_ack(0, 0, 0);
+    note_sampled(0, 0);
     if (self_test() != 0)
       fail("reference model self-test");
     else
@@ -5041,29 +5444,43 @@ module ragwort_dis_tb;
         minimum_pdus = 1;
       end
       "data_ack": run_data_ack();
+      "data_ack_conn": run_data_ack_conn();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     // The sign-off bench allows 12 runs, so there the arbitration and
-    // DATA_ACK cases follow another run in the same simulation
-    // (+then=arbitration, +then=data_ack)
+    // DataACK cases follow another run in the same simulation, one or more
+    // in turn (+then=arbitration, +then=data_ack,data_ack_conn)
     if ($value$plusargs("then=%s", then_name)) begin
-      if (then_name != "arbitration" && then_name != "data_ack") begin
-        fail($sformatf("unknown test %s", then_name));
-      end else begin
+      string names[$];
+      int from;
+      from = 0;
+      for (int i = 0; i <= then_name.len(); i++) begin
+        if (i == then_name.len() || then_name[i] == ",") begin
+          names.push_back(then_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        if (names[i] != "arbitration" && names[i] != "data_ack" && names[i] != "data_ack_conn") begin
+          fail($sformatf("unknown test %s", names[i]));
+          break;
+        end
         set_enable(0);
         core_cycles(20);
         core_reset_lost();
-        if (then_name == "arbitration")
+        if (names[i] == "arbitration")
           run_arbitration();
-        else
+        else if (names[i] == "data_ack")
           run_data_ack();
+        else
+          run_data_ack_conn();
       end
     end
     core_cycles(20);
     $display("checked %0d PDUs, %0d replays (%0d partial), %0d words, %0d bytes in %0d core cycles", pdus_checked,
              replays_checked, partial_replays_checked, words_checked, bytes_checked, cycle);
-    $display("BHS byte 1: C0 on %0d PDUs, 80 on %0d, 00 on %0d, %0d last PDUs built during a DATA_ACK write",
+    $display("BHS byte 1: C0 on %0d PDUs, 80 on %0d, 00 on %0d, %0d last PDUs loaded during a DATA_ACK or DATA_ACK_EN write",
              flags_acked, flags_final, flags_plain, flags_either);
     if (pdus_checked < minimum_pdus)
       fail($sformatf("only %0d PDUs checked", pdus_checked));

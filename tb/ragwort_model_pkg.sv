@@ -211,6 +211,7 @@ package ragwort_model_pkg;
     int build_rank;
     bit [7:0] flags_sent;
     bit [31:0] digest_sent;
+    int sampled[$];
     int replays_seen;
     bit [7:0] replay_flags;
     bit [31:0] replay_digest;
@@ -290,6 +291,13 @@ package ragwort_model_pkg;
     return {bytes[offset + 3], bytes[offset + 2], bytes[offset + 1], bytes[offset]};
   endfunction
 
+  // Byte 1: F on the last PDU of a sequence, A only with F
+  function automatic bit [7:0] bhs_flags(bit final_pdu, bit acked);
+    if (!final_pdu)
+      return 8'h00;
+    return acked ? 8'hC0 : 8'h80;
+  endfunction
+
   function automatic bit [31:0] big_endian_lane(bit [31:0] value);
     return {value[7:0], value[15:8], value[23:16], value[31:24]};
   endfunction
@@ -334,6 +342,7 @@ package ragwort_model_pkg;
     int marker_int;
     int max_burst;
     bit data_ack;
+    bit [NUM_CONN-1:0] data_ack_en;
 
     function new();
       foreach (conns[c])
@@ -341,6 +350,7 @@ package ragwort_model_pkg;
       marker_int = int'(MARKER_INT_RESET);
       max_burst = int'(MAX_BURST_RESET);
       data_ack = 0;
+      data_ack_en = 0;
     endfunction
 
     // Core reset: registers to their defaults, marker counts from 0
@@ -350,6 +360,7 @@ package ragwort_model_pkg;
       marker_int = int'(MARKER_INT_RESET);
       max_burst = int'(MAX_BURST_RESET);
       data_ack = 0;
+      data_ack_en = 0;
     endfunction
 
     // End of a memory test: marker counts from 0, registers kept
@@ -461,7 +472,7 @@ package ragwort_model_pkg;
       for (int i = 0; i < BHS_BYTES; i++)
         bhs.push_back(8'h00);
       bhs[0] = 8'h25;
-      bhs[1] = p.final_pdu ? (data_ack ? 8'hC0 : 8'h80) : 8'h00;
+      bhs[1] = bhs_flags(p.final_pdu, data_ack || data_ack_en[p.conn]);
       bhs[5] = 8'(p.dsl >> 16);
       bhs[6] = 8'(p.dsl >> 8);
       bhs[7] = 8'(p.dsl);
@@ -568,25 +579,34 @@ package ragwort_model_pkg;
       end
     endfunction
 
-    // Byte 1 as the block built it. DATA_ACK is read only as BHS word 0 is
-    // built, so the bench fixes the flags once it sees them, and the header
-    // digest and every later replay follow.
-    function void set_flags(pdu_model p, bit [7:0] flags);
+    // A BHS lane as the block built it. A register written while the header
+    // is loaded can show either value, so the bench fixes byte 1, ExpCmdSN and
+    // MaxCmdSN once it sees them, and the header digest and every later
+    // replay follow.
+    function void set_bhs_lane(pdu_model p, int index, bit [31:0] value);
       bit [31:0] digest;
-      p.bytes[1] = flags;
+      for (int i = 0; i < 4; i++)
+        p.bytes[4 * index + i] = value[8 * i +: 8];
       if (p.hd) begin
         digest = crc32c(p.bytes, 0, BHS_BYTES);
         for (int i = 0; i < 4; i++)
           p.bytes[BHS_BYTES + i] = digest[8 * i +: 8];
       end
       foreach (p.lanes[i]) begin
-        if (p.lanes[i].kind == LANE_BHS && p.lanes[i].index == 0)
-          p.lanes[i].data = lane_word(p.bytes, 0);
+        if (p.lanes[i].kind == LANE_BHS && p.lanes[i].index == index)
+          p.lanes[i].data = lane_word(p.bytes, 4 * index);
         if (p.lanes[i].kind == LANE_HDIGEST)
           p.lanes[i].data = lane_word(p.bytes, BHS_BYTES);
         if (p.lanes[i].index > 12)
           break;
       end
+    endfunction
+
+    function void set_flags(pdu_model p, bit [7:0] flags);
+      bit [31:0] value;
+      value = lane_word(p.bytes, 0);
+      value[15:8] = flags;
+      set_bhs_lane(p, 0, value);
     endfunction
 
     // Lanes of a replay: the original lanes, chunked at the header end, the
@@ -738,7 +758,24 @@ package ragwort_model_pkg;
       failures++;
     end
 
-    // Flags fixed later give the same lanes as flags known at the start
+    // The same task on a connection with its DATA_ACK_EN bit set, and on its
+    // neighbours without
+    for (int c = 2; c <= 4; c++) begin
+      model = new();
+      model.max_burst = 16384;
+      model.data_ack_en = 10'b00_0000_1000;
+      model.write_conn_cfg(c, 32'h0001_2000);
+      t = model.add_task(4, c, 0, 32768, 32'h4, 32'h0, 16'h0, 8'h0, '{32768});
+      if (model.pdus[0].bytes[1] != 8'h00 || model.pdus[1].bytes[1] != ((c == 3) ? 8'hC0 : 8'h80)
+          || model.pdus[2].bytes[1] != 8'h00 || model.pdus[3].bytes[1] != ((c == 3) ? 8'hC0 : 8'h80)) begin
+        $display("model self-test: DATA_ACK_EN 008 gives byte 1 %02h, %02h on connection %0d", model.pdus[0].bytes[1],
+                 model.pdus[1].bytes[1], c);
+        failures++;
+      end
+    end
+
+    // Flags and ExpCmdSN fixed later give the same lanes as values known at
+    // the start
     begin
       ragwort_model plain;
       plain = new();
@@ -750,12 +787,14 @@ package ragwort_model_pkg;
       model.data_ack = 1;
       model.write_conn_cfg(3, 32'h0005_2000);
       model.conns[3].count = 8188;
+      model.conns[3].exp_cmdsn = 32'h1234_5678;
       t = plain.add_task(4, 3, 0, 32768, 32'h4, 32'h0, 16'h0, 8'h0, '{32768});
       t = model.add_task(4, 3, 0, 32768, 32'h4, 32'h0, 16'h0, 8'h0, '{32768});
       plain.set_flags(plain.pdus[1], 8'hC0);
+      plain.set_bhs_lane(plain.pdus[1], 7, big_endian_lane(32'h1234_5678));
       for (int i = 0; i < 16; i++) begin
         if (plain.pdus[1].lanes[i].data != model.pdus[1].lanes[i].data) begin
-          $display("model self-test: flags set after the build give lane %0d %08h, not %08h", i,
+          $display("model self-test: flags and ExpCmdSN set after the build give lane %0d %08h, not %08h", i,
                    plain.pdus[1].lanes[i].data, model.pdus[1].lanes[i].data);
           failures++;
           break;

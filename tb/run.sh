@@ -29,6 +29,7 @@ runs=(
   "+test=mixed +seed=3"
   "+test=arbitration"
   "+test=data_ack"
+  "+test=data_ack_conn"
 )
 if [ $# -gt 0 ]; then
   runs=()
