@@ -68,11 +68,12 @@ foreach macro [$block getInsts] {
 puts "read-data registers: [llength $held_cells] cells held at their macro pins"
 
 # Read gates
-# Each macro's read-data registers hang on one clock gate, enabled by the
-# read_done register. The gate is held at the middle of its registers, two
-# rows further from the pins, and read_done beside it, so that neither the
-# gate's tree nor its enable comes in from outside the channel (in run T1 a
-# read_done stood 0.8 mm from its gate).
+# Each macro's read-data registers hang on one clock gate, which is held at
+# the middle of its registers, two rows further from the pins, so that its
+# tree stays in the channel. Its enable register, read_done, is left to the
+# placer: held beside the gate in run T4 it took the channel's clock, which
+# the trunk balance set 0.9 ns early for the gated registers' sake, and
+# read_done is a port register of scan_mode in the flow's constraints.
 set read_gates {}
 foreach register $held_cells {
     if {![clocked $register]} continue
@@ -98,14 +99,8 @@ dict for {gate_name registers} $read_gates {
     set away_sign [dict get $away_from_pins [lindex $registers 0]]
     set gate_y [expr {$y + $away_sign * 2 * $row_height}]
     hold_at $gate $x $gate_y
-    set enable_net [[$gate findITerm GATE] getNet]
-    foreach iterm [$enable_net getITerms] {
-        if {[$iterm isOutputSignal] && [clocked [$iterm getInst]]} {
-            hold_at [$iterm getInst] [expr {$x + [[$gate getMaster] getWidth]}] $gate_y
-        }
-    }
 }
-puts "read gates: [dict size $read_gates] gates and their enables held beside their registers"
+puts "read gates: [dict size $read_gates] gates held beside their registers"
 
 # Macro channels
 # A channel lies between two macros of one column, less than 150 um apart,
