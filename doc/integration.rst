@@ -301,8 +301,8 @@ block:
    ERROR for up to ten ``clk_fab`` cycles after ``rst_core_n`` rises.
 2. Clear ``FAB_STATUS.CORE_RESET_SEEN`` (write 1).
 3. Program the registers again: ``MAX_BURST``, ``MARKER_INT``,
-   ``IRQ_ENABLE`` and, for each connection, ``CONN_CFG``, ``EXP_CMDSN`` and
-   ``MAX_CMDSN``.
+   ``IRQ_ENABLE``, ``DATA_ACK_EN`` and, for each connection, ``CONN_CFG``,
+   ``EXP_CMDSN`` and ``MAX_CMDSN``.
 4. Reset the host DMA engine's live and replay streams and the descriptor
    source, so that no burst or descriptor from before the reset is still
    offered.
@@ -481,19 +481,52 @@ Release 1.2 is release 1.1's base layers with new metal. Its change list,
 ``eco/data_ack/changes.txt``, wires ten spare cells of groups g25, g17 and
 g21 into the DataACK request and moves two revision nets. No cell was added,
 moved or resized, so the chip can take 1.2 by changing metal and via masks
-only. ``make base`` rebuilds release 1.1's routed database from the RTL of
-record with ``eco/data_ack/source.patch`` taken back out, and ``make
-functional-eco`` applies the change list to it.
+only. Release 1.2 builds from its own commit (tag ``v1.2``), where ``make
+base`` rebuilds release 1.1's routed database from 1.2's RTL with
+``eco/data_ack/source.patch`` taken back out, and ``make functional-eco``
+applies the change list to it. Release 2.0 has neither file.
 
-DATA_ACK (``CTRL[1]``) is one setting for the whole block. Firmware may set
-it only while every connection belongs to a session at ErrorRecoveryLevel 1
-or higher, because RFC 3720 forbids the A bit at level 0. A setting per
-connection would take ten spare flops and a ten-way mux, which belong in new
-base layers, so it is left for the next base-layer revision.
+In release 1.2, DATA_ACK (``CTRL[1]``) is one setting for the whole block. A
+setting per connection would have taken ten spare flops and a ten-way mux,
+which belong in new base layers, so it was left for release 2.0.
 
 The DATA_ACK register is a spare scan flop in ``chain_1``, after
 ``u_regs.u_core.irq_enable_q[0]``, so ``chain_1`` is one flop longer than in
 release 1.1.
+
+Release 2.0
+-----------
+
+Release 2.0 has new base layers. It adds ``DATA_ACK_EN`` (``0x028``), with one
+DataACK enable per connection, and reads ``0x52440200``. Since nothing is
+done on metal alone, the revision is set in the RTL by the ``VALUE``
+parameter of ``rg_revision``, and the DATA_ACK flop and the A term are
+synthesized with the rest of the registers and the header builder instead of
+taking spare cells. Both cells of every revision bit stay in the layout, so a
+later metal-only fix can still raise the revision. The chain lengths given
+above are those of release 1.2.
+
+The late-change path is kept for 2.0 and shown on a copy of its routed
+database: ``eco/revision_0201`` moves bit 0's net from its tie-low to its
+tie-high, and ``make functional-eco eco-checks`` routes it, compares the
+GDS with the release's below the metal, runs the spare check, proves the
+copy's netlist equivalent to the RTL with ``eco/revision_0201/source.patch``
+applied, and reads ``0x52440201`` from it. ``make eco-signoff`` runs the
+sign-off command on the copy with a ``[frozen]`` table.
+
+A PDU that ends a sequence carries A when ``CTRL[1]`` or its connection's
+bit is set. RFC 3720 forbids A at ErrorRecoveryLevel 0 (section 10.7.2), so
+the rule for firmware is per session:
+
+- Set a connection's bit only when its session runs at ErrorRecoveryLevel 1
+  or higher, and clear it before the connection is given to a session at
+  level 0.
+- Keep ``CTRL[1]`` clear unless every session runs at level 1 or higher.
+
+Firmware written for release 1.2 writes only ``CTRL[1]`` and leaves
+``DATA_ACK_EN`` at its reset value of 0, so it keeps working and gets the
+flags it got from 1.2. Both settings are sampled with the other registers when
+a PDU's header is built, so a change reaches the connection's next PDU header.
 
 Rebank record
 -------------

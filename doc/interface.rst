@@ -206,7 +206,9 @@ Command descriptor
      - task index, also carried by ``host_tid``
    * - ``[11:8]``
      - conn
-     - connection, below ``NUM_CONN`` (10)
+     - connection, below ``NUM_CONN`` (10); a descriptor with a larger
+       value is outside this specification, and its PDUs' headers are
+       undefined
    * - ``[12]``
      - dif
      - insert T10 DIF tuples
@@ -291,7 +293,8 @@ multiple of 4 bytes.
      - ``0x25``
    * - 1
      - flags: ``0x80`` (F) on the last PDU of a sequence, with ``0x40`` (A)
-       added while DATA_ACK is set, else ``0x00``
+       added while DATA_ACK or the connection's DATA_ACK_EN bit is set, else
+       ``0x00``
    * - 2 to 3
      - 0
    * - 4
@@ -318,19 +321,24 @@ multiple of 4 bytes.
      - 0 (Residual Count)
 
 The registers are sampled when the PDU's header is built, which is before its
-first word leaves. DATA_ACK is read a few cycles later than the others, in the
-cycle in which BHS word 0 is built and the PDU takes its retransmit slot.
+first word leaves. DATA_ACK and the connection's DATA_ACK_EN bit are sampled
+in that same cycle, together with ``EXP_CMDSN``, ``MAX_CMDSN`` and
+``CONN_CFG``.
 
 Byte 1 is therefore ``0xC0`` on every PDU that ends a sequence while DATA_ACK
-is set, ``0x80`` on such a PDU while it is clear, and ``0x00`` on every other
-PDU. A is never set without F. With DATA_ACK set, it asks the initiator for a
-DataACK SNACK, with which it can release the sequence's retransmit slots early
-(RFC 3720, iSCSI, section 10.7.2). For example, with MaxBurstLength 16,384 and
-MaxRecvDataSegmentLength 8,192, a 32 KB task without dif is sent as four PDUs,
-and with DATA_ACK set their byte 1 is ``0x00``, ``0xC0``, ``0x00``, ``0xC0``.
+or its connection's DATA_ACK_EN bit is set, ``0x80`` on such a PDU while both
+are clear, and ``0x00`` on every other PDU. A is never set without F. It asks
+the initiator for a DataACK SNACK, with which it can release the sequence's
+retransmit slots early (RFC 3720, iSCSI, section 10.7.2). For example, with
+MaxBurstLength 16,384 and MaxRecvDataSegmentLength 8,192, a 32 KB task without
+dif is sent as four PDUs, and with DATA_ACK set their byte 1 is ``0x00``,
+``0xC0``, ``0x00``, ``0xC0``. With DATA_ACK clear and DATA_ACK_EN at
+``0x004``, the last PDU of a sequence has byte 1 ``0xC0`` on connection 2 and
+``0x80`` on connection 0.
+
 The header digest covers byte 1 as sent, and the retransmit record keeps it,
 so a replay repeats the flags of the PDU as it was first built, whatever
-DATA_ACK holds by then.
+DATA_ACK and DATA_ACK_EN hold by then.
 
 Both digests are CRC32C (polynomial ``0x1EDC6F41``, reflected, initial value
 ``0xFFFFFFFF``, final XOR ``0xFFFFFFFF``). The header digest covers the 48
@@ -402,8 +410,10 @@ Each PDU takes one of 32 slots when its header is built, and holds it until a
 release. The slot stores the BHS, both digests, the DIF tuples and the replay
 bookkeeping of the PDU, so a replay re-fetches only payload from the host.
 Which free slot is taken is not specified: the slot is shown on ``tcp_tuser``.
-While no slot is free the segmenter stops before the next PDU's header, and
-``host_tready`` stays low.
+While no slot is free the segmenter stops before the next PDU's first word
+goes out, and ``host_tready`` stays low. The header is built (and the
+registers sampled) before that wait, so a register write made while a PDU
+waits for its slot reaches the connection's next PDU.
 
 A slot is free, written, complete, queued for replay or replaying. It is
 written from the PDU's header until its record is complete, which is when the
@@ -622,9 +632,14 @@ state.
    * - ``0x024``
      - ``ID``
      - ro
-     - ``0x52440102``
+     - ``0x52440200``
      - ``[31:16]`` block code ``0x5244``, ``[15:8]`` major revision,
        ``[7:0]`` minor revision
+   * - ``0x028``
+     - ``DATA_ACK_EN``
+     - rw
+     - 0
+     - ``[9:0]``, bit c requests DataACK on connection c
    * - ``0x100 + 16c``
      - ``CONN_CFG[c]``
      - rw
@@ -657,10 +672,13 @@ the revision in its lower half, major in ``[15:8]`` and minor in ``[7:0]``. The
 revision field is set by metal-programmable revision cells, so a change to the
 metal layers alone can raise it.
 
-DATA_ACK sets A in byte 1 of each PDU that ends a sequence (see the BHS
-table). It is one setting for the whole block, so firmware may set it only
-while every connection belongs to a session at ErrorRecoveryLevel 1 or higher,
-because the RFC forbids A at level 0.
+Bit c of DATA_ACK_EN sets A in byte 1 of each PDU of connection c that ends a
+sequence, and DATA_ACK does the same for every connection (see the BHS
+table). The two are ORed, so firmware that writes only DATA_ACK sees the
+flags of release 1.2. A write to DATA_ACK_EN in mid-task takes effect at the
+next PDU header of that connection, as for the other configuration registers
+below. The RFC forbids A at ErrorRecoveryLevel 0, and the integration notes
+give the rule by which firmware sets each bit.
 
 A replay whose header chunk has started when ENABLE is cleared still raises
 its fetch request, in the cycle after its first word, even if that is after

@@ -117,6 +117,17 @@ final-revision-sim: $(RELEASE_NETLIST)
 final-scan-sim: $(RELEASE_NETLIST)
 	scripts/scan_shift.py --netlist $< --report $(SCAN_REPORT) --out $(CHECKS_BUILD)/final_scan
 
+# Congestion picture of the global route. The router's map is filled only
+# in a session with the GUI, so it runs under xvfb-run (Debian's xvfb).
+.PHONY: congestion-image
+congestion-image: $(FLOW_BUILD)/ragwort_dis_congestion.png
+$(FLOW_BUILD)/ragwort_dis_congestion.png: $(FLOW_BUILD)/5_1_groute.odb flow/congestion_image.tcl flow/congestion_image.py
+	@echo "flow/congestion_image.tcl > $(FLOW_LOGS)/congestion_image.log"
+	@IMAGE_OUT=$@ PYTHON_EXE=$(PYTHON_EXE) timeout 30m xvfb-run -a $(OPENROAD:-exit=) -gui flow/congestion_image.tcl \
+	    > $(FLOW_LOGS)/congestion_image.log 2>&1 || (tail -n 25 $(FLOW_LOGS)/congestion_image.log; exit 1)
+	@test -s $@ || { echo "congestion-image: no picture written"; exit 1; }
+	@grep "^congestion image:" $(FLOW_LOGS)/congestion_image.log
+
 # Full sign-off: the flow to GDS, the sign-off command on the result, the
 # hand-off views, the project's own checks and the late-change path. Every
 # part runs even when an earlier one fails, and the target fails if any did.
@@ -134,6 +145,8 @@ signoff: synth $(RELEASE_GDS)
 	    $(MAKE) --no-print-directory final-scan-sim || status=1; \
 	    $(MAKE) --no-print-directory xcheck || status=1; \
 	    $(MAKE) --no-print-directory route-image || status=1; \
+	    $(MAKE) --no-print-directory place-image || status=1; \
+	    $(MAKE) --no-print-directory congestion-image || status=1; \
 	    $(MAKE) --no-print-directory functional-eco || status=1; \
 	    $(MAKE) --no-print-directory eco-checks || status=1; \
 	    $(MAKE) --no-print-directory eco-wires-image || status=1; \
