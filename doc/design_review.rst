@@ -18,8 +18,12 @@ it. Rows D come from a review of the release 1.2 change list by one reader
 who had the requirements, the plan, the interface specification, the change
 list and release 1.1's routed database, and worked the header bit, the
 read-back, the flop's write, clock, reset and scan, the timing estimates and
-the list's connections through it. Where no run covers a row yet, the row
-says so.
+the list's connections through it. Rows B come from a review of the release
+2.0 plan by one reader who had the requirements, the plan, the interface
+specification, the RTL and the flow scripts, and worked the gated read
+registers, the new floorplan, the budgets, the wire estimate, the DataACK
+enable and the late-change path through it. Where no run covers a row yet,
+the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -424,3 +428,90 @@ says so.
        reset net (the neighbours' net has eight loads).
      - sign-off's slew, capacitance and fanout checks, and recovery and
        removal timing, in run R20
+   * - B1
+     - Each macro channel now holds only its read gate, and the clock trunk
+       balance left out registers below a gate, so no channel was balanced:
+       in run T1 bank 3's read registers were clocked at 1.49 ns, bank 0's
+       at 3.08 and the low context word's at 3.39 against a mean of 2.62.
+       Bank 3's macro clock came 0.71 ns after its registers, the replay's
+       E3 to E4 path had +0.67 ns where an ungated launch gives 1.38, and
+       the plan's budgets had no E4 row.
+     - major
+     - A channel is balanced on its gated registers' mean, toward the latest
+       region of free registers (``flow/clock.tcl``). The plan gives the E4
+       path with the macro's budgets.
+     - the tree of run T4 (channels at 2.61 to 2.63 ns, the mean 2.62);
+       setup at ``5_groute`` and ``6_final`` and sign-off's port register
+       skew in run T5
+   * - B2
+     - The late change had no sign-off of its own, so a short or spacing
+       fault on the rerouted revision net would pass the base-layer, spare,
+       equivalence and ``ID`` checks.
+     - major
+     - The copy has its own configuration with the release's limits and a
+       ``[frozen]`` table (``signoff/ragwort_dis_revision_0201.toml``), run
+       by ``make eco-signoff`` inside ``make signoff``.
+     - ``make eco-signoff`` in run T5 (not reached in this run's time)
+   * - B3
+     - With every slot busy, a header is loaded before the PDU waits for its
+       slot, so a ``CTRL[1]`` write during that wait reaches the next PDU in
+       2.0 but this one in 1.2, which read DATA_ACK at word 0.
+     - minor
+     - Kept: 2.0 samples DataACK with ``EXP_CMDSN`` and ``MAX_CMDSN``, which
+       removes 1.2's documented exception, and the specification now says
+       that the header and its samples come before the slot wait. Firmware
+       cannot time a write against a header load in either release.
+     - bench ``data_ack_conn`` (sample point under a slot stall and under
+       an output stall)
+   * - B4
+     - ``cfg_data_ack_en[tk_conn]`` reads an unknown value in RTL for
+       connections 10 to 15, which the 4-bit field allows.
+     - minor
+     - No change to the RTL, which indexes ``EXP_CMDSN`` and ``MAX_CMDSN``
+       the same way. The specification says that a descriptor's connection
+       must be below 10 and that other values give undefined headers.
+     - the descriptor table in the interface specification; no run
+   * - B5
+     - The high word's pins east of x = 533 um face a seven-row strip above
+       the keep-out, not the segmenter's region. The strip was 78% full at
+       placement in T1 (tie cells, descriptor queue and memory test flops
+       besides the read registers), which leaves little room for repair.
+     - minor
+     - The plan states the strip and its fill. No cell is kept out of it
+       yet.
+     - no overflow at global route in T1 to T4, and no routing violation
+       after detailed route in T2 and T4
+   * - B6
+     - The read strobe step of global placement held nothing once the hold
+       muxes were gone, and a ``read_done`` landed 0.8 mm from its gate.
+     - minor
+     - The step now holds each read gate beside its registers. ``read_done``
+       is left to the placer, because held beside the gate it took the
+       channel's early clock and became a port register 0.9 ns early (T4).
+       Its path to the gate has over 4 ns of slack.
+     - the placement and tree of run T5
+   * - B7
+     - Clock nets kept the platform's wire estimate, 0.145 fF/um without the
+       corner scale, against 0.206 extracted at slow, and the macro clock's
+       lead is set on that estimate.
+     - minor
+     - Clock nets take the fitted values per corner as signal nets do.
+     - the macro leads in run T4's tree report; hold at sign-off in T5
+   * - B8
+     - The timing ECO picks weak drivers against the kit's 2.5 ns edge,
+       while the flow now repairs edges to 1.5 ns, so edges between the two
+       go to plain resizing.
+     - minor
+     - No change. The ECO's weak-driver step exists for sign-off misses, and
+       the kit's limit is sign-off's. Repair before detailed route now
+       leaves no edge over 1.5 ns, so the ECO sees none between the two
+       from the flow.
+     - the ECO rounds' counts in run T5
+   * - B9
+     - The spare detour table used the old wire model, the mouths' margin
+       was given as tracks per um, and ``ID`` in the interface
+       specification still read ``0x52440102``.
+     - minor
+     - The detour table is marked as release 1.2's with its model, the
+       mouth margin is a ratio, and ``ID`` reads ``0x52440200``.
+     - the plan and the interface specification; bench ``registers``

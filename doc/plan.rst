@@ -1028,23 +1028,37 @@ A register stage after the read-data register was the third candidate. It
 would put a cycle into every burst start, across which the workload's PDU
 interval (1,055 cycles) is measured, so it was not taken.
 
-.. list-table:: Budgets of the task context read at slow
+.. list-table:: Budgets of the read paths at slow
    :header-rows: 1
 
    * - Path
      - Stages (slow Liberty, flow wire model)
      - Budget
+     - Run T4, ``5_groute``
    * - ``A_DOUT`` to the read-data register, 15 um
      - macro clock to output 5.45 ns, wire under 0.01 ns, setup 0.37 ns,
-       uncertainty 0.225 ns, macro clock lead at least 0.25 ns
-     - 1.7 ns of slack
-   * - read-data register to the segmenter, 700 um
-     - clock to Q 0.46 ns, two ``buf_8`` over 350 um each 0.52 ns, 21-bit
-       length arithmetic about 1.5 ns (estimated, not timed alone), setup
-       0.4 ns, and the gated clock's later launch
-     - about 3.5 ns of slack
+       uncertainty 0.225 ns, macro clock lead 0.5 ns
+     - 1.9 ns of slack
+     - +1.78 ns (low word), +2.08 ns (high word), +1.67 to +1.86 ns
+       (banks)
+   * - task context read-data register to the segmenter, 700 um
+     - clock to Q 0.46 ns, two ``buf_8`` over 350 um each 0.52 ns, then
+       the 21-bit length arithmetic of the task load and setup
+     - positive, the arithmetic not timed alone
+     - +0.20 ns (low word), +3.19 ns (high word)
+   * - bank read-data register through the bank mux, marker merge and
+       rotate to the output register (E3 to E4)
+     - clock to Q 0.46 ns, up to 700 um out of the channel for banks 0
+       and 3, the four-way mux and the framer's merge and rotate
+     - positive, with the read registers clocked at the mean register
+       arrival
+     - +0.50 ns
 
-The stage delays come from ``scripts/stage_delay.py`` at a 0.3 ns input edge.
+The read-data registers and the gate clocks are balanced to the mean
+register arrival, so the gated launch adds nothing (row B1 of the review).
+The stage delays come from ``scripts/stage_delay.py`` at a 0.3 ns input edge,
+and the last column from the timing of run T4's global route with the
+corrected estimate described below.
 At placement the new floorplan's congestion map has no overflow (run T1,
 Metal2 45.4%, Metal3 55.3%), against R17's 3,103 with the same registers at
 the pins.
