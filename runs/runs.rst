@@ -422,6 +422,47 @@ macros (608,572 um2) included.
      - 0 (router), clean (kit's deck)
      - 1,483,660 (60.8%)
      - ``closure-12.rst``
+   * - T1
+     - 8a2def8 and 7f5a059 with the estimate of 8e87c3c, without its edge
+       limit and buffer runs
+     - global route with repair
+     - -0.405
+     - -3.2
+     - +0.199 at slow
+     - 0
+     - not routed
+     - 1,466,152 (60%)
+     - ``closure-13.rst``
+   * - T2
+     - 8e87c3c
+     - detailed route (``6_final``, no timing ECO)
+     - -0.200
+     - -0.2
+     - +0.006 at fast
+     - 0
+     - 0 (router)
+     - 1,480,150 (61%)
+     - ``closure-13.rst``
+   * - T3
+     - 503e067 (channels balanced on ``read_done``)
+     - global route with repair
+     - -0.177
+     - -0.5
+     - +0.087 at slow
+     - 0
+     - not routed
+     - 1,469,766 (60%)
+     - ``closure-13.rst``
+   * - T4
+     - c200fb0
+     - detailed route (``6_final``, no timing ECO)
+     - -0.071
+     - -0.1
+     - -0.028 at fast
+     - 0
+     - 0 (router), 7 antenna nets left
+     - 1,480,044 (61%)
+     - ``closure-13.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.

@@ -1,0 +1,183 @@
+Release 2.0: the task context read path and the estimate (trials T1 to T5)
+==========================================================================
+
+Release 2.0 is new base layers. The trials below took the design from
+release 1.2's floorplan to the 2.0 floorplan and flow, judged at placement
+and global route before any detailed route. Each ran from an empty build
+folder at 8 threads, T1 to T4 in a copy of the working tree, T5 as ``make
+signoff`` from a clean clone of commit 417d679. The reference is run R21
+(release 1.2's base layers): 5_groute -0.859 ns, 6_final -1.687 ns and TNS
+-105.6 ns, and an ECO of 874 + 17 cells and 1,515 + 31 nets.
+
+T1: the high word out of the channel, gated read registers
+----------------------------------------------------------
+
+T1 is commit e26e705 with two changes: ``u_ctx1`` placed R0, pins down,
+and every SRAM wrapper's read-data register clock gated with D straight
+from ``A_DOUT`` (commit 8a2def8). Its first floorplan stopped:
+
+.. code-block:: text
+
+   [WARNING PSM-0038] Unconnected shape on net VDD at (903.440um, 976.130um) - (973.520um, 978.130um), layer: Metal5.
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The gap between the macro pairs had narrowed to 70 um, and the Metal5 logic
+strap pieces there crossed no TopMetal1 stripe (75.6 um pitch). Pieces
+shorter than the pitch are now left out (commit 7f5a059). With that, and
+the corrected wire estimate of the next section, T1 placed all 416
+read-data registers at their pins and global route had no overflow, where
+R17, S10 and S11 had 3,103, 3,237 and 890 with the registers at the pins:
+
+.. code-block:: text
+
+   mouths: west 88.8 um for 140 nets, gap 90.4 um for 141 nets, east 179.5 um for 283 nets (3.98 tracks per um available)
+   read-data registers: 416 cells held at their macro pins
+   Metal2          307637        139692           45.41%             0 /  0 /  0
+   Metal3          362508        200451           55.30%             0 /  0 /  0
+   Total          1587269        584233           36.81%             0 /  0 /  0
+   5_groute, slow corner: setup WNS -0.405 ns, TNS -3.170 ns, hold WNS 0.199 ns, TNS 0.000 ns
+
+Three faults showed at T1's global route:
+
+- The worst path (``ctx0_rdata[54]`` to ``u_seg.tk_last_word[5]``) ran
+  through a run of over 40 ``buf_1`` rebuffer cells that the setup repair at
+  global route had strung and left. Runs are now removed there as after the
+  tree's repair.
+- ``lv_ready`` to the ``u_conn`` clock gates' enables missed by 0.40 ns on a
+  ``nor2_1`` with a 1.96 ns edge, which the kit's 2.5 ns limit allows and
+  setup repair did not take up. The flow now repairs every edge to 1.5 ns.
+- The read registers' clocks were far apart (bank 3 at 1.49 ns, the low
+  context word at 3.39 ns, the mean 2.62 ns), because the trunk balance
+  left out registers below a clock gate, and each channel now holds only
+  its read gate (review row B1).
+
+The estimate
+------------
+
+The drop of R21 from global route to detailed route was traced on R21's
+databases (the plan's section "Why slack dropped from global route to
+detailed route"): the platform's estimate gives Metal5 0.086 fF/um against
+the extraction's 0.196, and the 20 worst ``6_final`` paths lost 30.9 of
+their 32.6 ns to load capacitance, none to detours or cell changes. With
+the fitted values for each corner, R21's global route estimates WNS -1.800
+ns against the extracted -1.687, and the 20 paths come within 0.19 ns of
+their extracted slack on average (1.63 ns before). The fitted values are in
+``read_constraints`` from commit 8e87c3c on, for clock nets as well from
+503e067.
+
+T2 to T4: the corrected flow to detailed route
+----------------------------------------------
+
+T2 has the edge limit and the buffer runs removed (commit 8e87c3c). T3
+balances each channel on its gated registers, but its channels took the
+mean of ``read_done``, the only free register there once it was held
+beside its gate. T4 balances on the gated registers (commit c200fb0), and
+T5 leaves ``read_done`` to the placer (commit 417d679), because in T4 it
+took the channel's early clock:
+
+.. code-block:: text
+
+   T4 clk_core slow: 1280 port registers, mean arrival 2.734 ns, worst offset -0.921 ns at u_rbuf.u_bank3.read_done$_DFF_P_/CLK
+   T5 clk_core slow: 1280 port registers, mean arrival 2.708 ns, worst offset -0.276 ns at u_mbist.access_q\[0\]$_DFF_PN0_/CLK
+
+T2 went on to detailed route, the first 2.0 database to do so. Its
+``6_final`` timing, before any timing ECO, is better than its global route,
+so the corrected estimate now errs on the safe side:
+
+.. code-block:: text
+
+   5_groute, slow corner: setup WNS -0.340 ns, TNS -2.412 ns, hold WNS 0.182 ns, TNS 0.000 ns
+   [INFO DRT-0199]   Number of violations = 0.
+   6_final, slow corner: setup WNS -0.200 ns, TNS -0.200 ns, hold WNS 0.150 ns, TNS 0.000 ns
+   6_final, fast corner: setup WNS 2.266 ns, TNS 0.000 ns, hold WNS 0.006 ns, TNS 0.000 ns
+
+T2's one failing endpoint is ``tcp_tdata[41]`` from ``bank_rdata[9]``, the
+replay's E3 to E4 path, launched late from bank 0's unbalanced channel. The
+task context read path has no ECO cell on it and meets setup.
+
+T4 at global route gives the read paths of the plan's budget table:
+
+.. code-block:: text
+
+   u_seg.u_ctx0.u_mem -> read register: slack 1.775250 endpoint ctx0_rdata[42]$_DFF_P_/D
+   u_seg.u_ctx1.u_mem -> read register: slack 2.078834 endpoint ctx1_rdata[42]$_DFF_P_/D
+   u_rbuf.u_bank0.u_mem -> read register: slack 1.856421 endpoint bank_rdata[21]$_DFF_P_/D
+   u_rbuf.u_bank3.u_mem -> read register: slack 1.668203 endpoint bank_rdata[204]$_DFF_P_/D
+   bank_rdata* -> tcp_tdata*: slack 0.495797
+   ctx0_rdata* -> u_seg.tk_*: slack 0.199536
+
+T4's detailed route ended clean, and its ``6_final`` timing before the
+timing ECO is within the target. Three endpoints of the data digest loop
+miss by up to 0.071 ns, and one memory test mask pin of the burst state
+macro misses hold at fast by 0.028 ns. The task context read path meets with
+no ECO cell on it. The router's antenna check left 7 nets after its own
+repair, as R21's left 8, for the timing ECO's antenna rounds:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 7 net violations.
+   6_final, slow corner: setup WNS -0.071 ns, TNS -0.136 ns, hold WNS 0.046 ns, TNS 0.000 ns
+   6_final, fast corner: setup WNS 2.220 ns, TNS 0.000 ns, hold WNS -0.028 ns, TNS -0.029 ns
+   u_ddg.crc[25]$_SDFFCE_PN1P_/D (sg13g2_sdfrbpq_1)    9.378    9.449   -0.071 (VIOLATED)
+   u_seg.u_burst.u_mem/A_BIST_BM[6] (RM_IHPSG13_1P_256x32_c2_bm_bist)    1.409    1.381   -0.028 (VIOLATED)
+
+.. image:: placement-13.png
+
+The placement of T4. The low context word's channel (top left) holds only
+its read registers along the pin edge, the high word's registers stand
+below it, and every channel keeps its mouths.
+
+.. image:: congestion-13.png
+
+The router's congestion map of T4's repaired global route (blue empty,
+green half, yellow 80%, red full; the macros and the keep-out's lower
+layers count as full). No gcell is over its capacity. The busiest logic is
+east of the keep-out and at bank 0's east mouth.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R21 (release 1.2 base)
+     - T2
+     - T4
+     - T5
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+     - 0
+   * - setup WNS / TNS at ``5_groute`` (ns)
+     - -0.859 / -4.1 (platform estimate)
+     - -0.340 / -2.4
+     - -0.231 / -3.5
+     - +0.006 / 0
+   * - setup WNS / TNS at ``6_final`` (ns)
+     - -1.687 / -105.6
+     - -0.200 / -0.2
+     - -0.071 / -0.136
+     - see below
+   * - hold WNS at ``6_final``, fast (ns)
+     - +0.027 at slow, -0.012 at fast
+     - +0.006
+     - -0.028
+     - see below
+   * - task context read path at ``6_final``
+     - -1.687 ns, repaired by the ECO
+     - met, no ECO cell
+     - met, no ECO cell
+     - see below
+   * - routing violations at ``6_final``
+     - 0
+     - 0
+     - 0
+     - see below
+   * - design area at ``6_final``
+     - 1,483,660 um2 (60.8%)
+     - 1,480,150 um2 (61%)
+     - 1,480,044 um2 (61%)
+     - see below

@@ -9,7 +9,7 @@ so a retransmission re-fetches only payload from the host. The block is one
 flat level, `ragwort_dis`, in IHP SG13G2 at 133 MHz, with seven SRAM macros
 and about 30,000 logic cells (49,000 with scan, ties, spares and repair).
 
-![Routed design, release 1.2, run R21](runs/route-12.png)
+![Placed design, release 2.0, trial T4](runs/placement-13.png)
 
 The specification is `doc/interface.rst` (ports, registers, behaviour) and
 `doc/plan.rst` (structure, budgets, floorplan, clocking). Integration notes,
@@ -19,66 +19,37 @@ described in `doc/models.rst`. Run records are in `runs/`.
 
 ## Status
 
-Release 1.2 is **signed off**. It is release 1.1's base layers with new metal:
-the change list `eco/data_ack/changes.txt` wires ten spare cells into the
-DataACK request and moves two revision nets, and adds, moves and resizes no
-cell. Run R21, `make signoff SIGNOFF_FLAGS=--record` at commit 4474632,
-rebuilt release 1.1's base from its stages, applied the change list and
-gave SIGNOFF PASS (29 checks passed, the lock had nothing to compare from
-that build folder, and four had nothing to judge), with `signoff/pending`
-empty. The project's checks in the same run passed, except the floorplan
-check, which counted the DATA_ACK register as a spare outside the chains;
-the check was corrected at commit 7e1653c and passed on R21's database.
-`signoff run signoff/ragwort_dis.toml --release` from a checkout of commit
-7e1653c on R21's build gave SIGNOFF PASS (31 checks passed, the lock and
-the 19 recorded figures among them, and three had nothing to judge); its
-DRC leaves out the kit's extra rules above 10,000 cells, which R21's full
-run ran. The runs are recorded in `runs/closure-12.rst`
-and `runs/runs.rst`, and the table below quotes them.
+`rtl/` and the flow hold release 2.0, which is **not signed off yet**:
+its record run (`make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of the release commit into an empty build folder) and its release
+run have not been made. Release 1.2 (tag `v1.2`, run R21) is the latest
+signed-off release, and it still builds from its own commit.
 
-Release 1.2 adds to 1.1:
+Release 2.0 is new base layers in the same outline. It changes:
 
-- `CTRL[1]` DATA_ACK (rw, reset 0). While it is set, every PDU that ends a
-  sequence carries A as well as F, so BHS byte 1 is `0xC0` there and `0x00`
-  elsewhere, and the header digest and the retransmit record carry the byte
-  as sent (`doc/interface.rst`). DATA_ACK is one setting for the block, so
-  firmware sets it only while every session is at ErrorRecoveryLevel 1 or
-  higher (`doc/integration.rst`).
-- `ID` reads `0x52440102`.
-- The DATA_ACK register is a spare scan flop, clocked from a core clock
-  leaf 13 um away, reset by the core's synchronized reset and stitched into
-  `chain_1` (now 969 flops).
+- `DATA_ACK_EN` (`0x028`), one DataACK enable for each connection. A PDU
+  that ends a sequence carries A when `CTRL[1]` or its connection's bit is
+  set, both sampled at the header load with the other header registers, so
+  firmware that writes only `CTRL[1]` gets release 1.2's flags
+  (`doc/interface.rst`, firmware rule in `doc/integration.rst`).
+- `ID` reads `0x52440200`.
+- The task context read path is closed at its cause. The high context word
+  faces south out of the shared channel, and every read-data register takes
+  `A_DOUT` straight into D under a clock gate instead of a hold mux, so it
+  stands at its pin with one net per bit leaving the channel (plan, section
+  "Release 2.0").
+- The flow's wire estimate takes the extraction's per-layer RC at each
+  corner. The platform's figures gave Metal5 less than half its
+  capacitance, which hid up to 1.4 ns per path until detailed route.
+- The late-change path is kept: the revision bump to `0x0201` runs as a
+  functional ECO on a copy of the 2.0 database, with the base-layer XOR, the
+  spare check, equivalence against the patched RTL, the `ID` read and its
+  own sign-off (`eco/revision_0201`).
 
-`rtl/` holds release 1.2, the RTL of record. Release 1.1's base is rebuilt
-from it by `make base`, which copies the tree to `build/base`, takes the
-generated patch `eco/data_ack/source.patch` (the RTL difference from commit
-cdca221) back out, checks the result against 1.1's RTL checksums
-(`eco/data_ack/base_rtl.sha256`) and runs the flow there, so the base
-stages' stamps equal run R19's. In R21 they did, and the base's netlist and
-DEF were identical to R19's byte for byte.
+The trial runs are recorded in `runs/closure-13.rst`. The table gives
+release 2.0's figures where a trial measured them, and marks the rest.
 
-| Target | Measured | Where |
-|---|---|---|
-| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS +0.055 ns, 33,447 endpoints timed; the change list's new paths +1.812 ns or more | run R21 |
-| Hold at slow and fast, 50 ps uncertainty | met at every corner and mode, worst +0.031 ns at fast; the new paths +0.205 ns or more at fast | run R21 |
-| Fabric clock 50 MHz, asynchronous | met | run R21 |
-| Scan shift at 25 MHz on both clocks, full scan, clock gating | shift mode met at every corner (hold +0.031 ns at fast); 8 chains (968, 969, 968, 969, 969, 967 and 961 flops on the core clock, 121 on the fabric clock, the DATA_ACK register in `chain_1`) shift correctly in a gate-level simulation of the released netlist; clock gates take `scan_en` as test enable; 39 spare flops are outside the chains | run R21 |
-| No unknown control output after reset | none in a four-state Icarus simulation, idle and enabled | `make xcheck`, CI and run R21 |
-| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC (`signoff --early`); port register skew 0.267 ns at slow against 0.5; clock slew 75 ps at typical against 150 | CI, run R21 |
-| 3:2 outline from 52% utilization | frozen at 1,968 x 1,312 um (2,582,016 um2) from 660,102 um2 of cells; 688,657 um2 at release 1.1's floorplan (52.9% of the core); 60.8% after routing, unchanged by 1.2 | `doc/plan.rst`, run R21 |
-| Monitor keep-out, a tenth of the outline at 40% of the width | 508.1 um square at (787.2, 656.0) um; no row, cell or Metal1 to Metal3 shape or wire inside | floorplan check, CI and run R21 |
-| Signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals Metal2 to Metal5, supply pins on TopMetal1 | floorplan check, run R21 |
-| Static IR drop within 3% per rail | 0.154% (1.85 mV) at 58.46 mW of workload power, fed at the chip grid's expected TopMetal2 crossings | run R21 |
-| DRC and LVS with the kit's decks | clean, with the kit's extra rules (862 rules); density not checked by the command | run R21 |
-| Metal-only change of release 1.1 | no cell added, moved or resized (`[frozen]` base layers, placement, clock tree, pins and outline unchanged, the DATA_ACK register's clock aside); the GDS XOR against 1.1's is empty below Metal1 and Metal1 to Metal5 with their vias changed; ten spares used; 34 nets routed again, 5 of them neighbours | run R21 |
-| Equivalence with the RTL of record | 6,892 registers paired by name and 22,997 points proved in functional mode; the change list without the `CTRL[1]` read-back term fails at `core_rdata[1]` alone; the command's own `equiv` and `rtl` checks pass | `make eco-equiv check-eco-equiv-cases`, run R21 |
-| `ID` | `0x52440102` read from the released netlist after reset | `make eco-id`, run R21 |
-| No 512x64 instance | none in the synthesized and released netlists, the DEF or the GDS | 512x64 check, CI and run R21 |
-| One 8 KB PDU every 1,060 cycles | 1,055 cycles over 48 PDUs, one of them with two marker words | bench `workload` |
-| Replay latency at most 5 cycles | 5 cycles, also with a marker at BHS byte 0 and 4; 6 with a record write waiting for the same bank, as specified; partial replays checked word for word (189 in `rtx_stress`) | bench `replay_latency`, `rtx_stress`, `suspend` |
-| BHS byte 1 and the header digest | checked on every PDU and replay against the model, with DATA_ACK set, cleared and switched in mid-task, HD_EN on and off and markers in the BHS, at RTL and on both netlists | bench, every run; `data_ack` |
-| Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | `make test`, run R21 |
-| Mutants | 28 of 30 caught (bar 85%), one set aside, 20 of 20 in control; survivors under open items | `make test`, run R21 |
+TARGETS_TABLE
 
 ## Releases
 
@@ -93,18 +64,19 @@ that stands elsewhere.
 | `v1.1` | `cdca221` | R18, R19 | `0x52440101` |
 | `v1.2` | `7e1653c` | R21 | `0x52440102` |
 
-Release 1.1's RTL, constraints and flow up to the routed database are those
-of runs R18 (commit 36ee92e) and R19 (commit cefe1ae), whose stage stamps
-match; its later commits changed only the functional ECO, the sign-off
-configurations and the documents. Release 1.0's are those of run R16 (commit
-e6ae1a9), and its release run is recorded in `runs/closure-8.rst`. Both
-still build from their commits: R21's base is 1.1's routed database, and
-`make place` at 1.0's commit ran on the machine of run R19
-(`runs/closure-11.rst`).
+Release 2.0 gets its row when its record run has passed. Release 1.2 builds
+from its own commit: there `make signoff` rebuilds release 1.1's base layers
+with `make base` (1.2's RTL with `eco/data_ack/source.patch` taken back out,
+checked against 1.1's RTL checksums) and applies the change list
+`eco/data_ack/changes.txt` to them. Release 2.0 builds straight from `rtl/`,
+and neither file is in its tree. Release 1.1's RTL, constraints and flow up
+to the routed database are those of runs R18 (commit 36ee92e) and R19
+(commit cefe1ae), and release 1.0's those of run R16 (commit e6ae1a9),
+whose release run is recorded in `runs/closure-8.rst`.
 
 ## Hand-off
 
-`make views` builds the views from release 1.2's database into `build/views`,
+`make views` builds the views from the released database (`build/flow/7_eco.odb`) into `build/views`,
 and `make signoff` builds them too. `doc/integration.rst` tells the chip
 team how to use them.
 
@@ -123,7 +95,9 @@ team how to use them.
 The project needs the installed `signoff` command, which is its sign-off,
 and Yosys with `read_slang`, OpenROAD with OpenROAD-flow-scripts
 (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
-`$PDK_ROOT`. `make model` also needs rumur (Debian package `rumur`).
+`$PDK_ROOT`. `make model` also needs rumur (Debian package `rumur`), and the
+congestion picture of `make signoff` needs `xvfb-run` (Debian package
+`xvfb`), because OpenROAD fills its congestion map only with its GUI.
 
 ## Test
 
@@ -138,22 +112,22 @@ shown failing on a bad case.
 | Target | What it does |
 |---|---|
 | `make test` | lock, design, bench, coverage and mutants through `signoff` |
-| `make bench` | the fourteen bench runs in Verilator, outside `signoff`, with the loads of the record write queue's last place |
+| `make bench` | the fifteen bench runs in Verilator, outside `signoff`, with the loads of the record write queue's last place |
 | `make model` | the Murphi models of the retransmit protocol and pipeline |
 | `make synth floorplan place dplace groute` | the flow, stage by stage, into `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
 | `make checks` | the floorplan, 512x64, spare and four-state checks, and their bad cases |
 | `make check-spares` | every spare group and the revision cells of the placed database against their places |
-| `make base` | release 1.1's base, rebuilt in `build/base` from the RTL of record with `eco/data_ack/source.patch` taken back out and checked against 1.1's RTL checksums (`make base-patch` writes both files) |
-| `make functional-eco` | the change list of `eco/data_ack` on the base's routed database, routing only the touched nets, with the GDS, the scan chain report and the new paths' slacks (`build/eco/data_ack`) |
-| `make check-eco-base-layers check-eco-spares eco-id eco-scan-sim` | the base-layer XOR against the base's GDS, the spare check with the change list, the gate-level `ID` read, and the scan shift simulation of the ECO's netlist |
-| `make eco-equiv check-eco-equiv-cases` | equivalence of the ECO's netlist with the synthesized RTL of record in functional mode, registers paired by name (`scripts/eco_equiv.sh`), and its bad case, the change list without the `CTRL[1]` read-back term |
+| `make functional-eco` | the change list of `eco/revision_0201` on a copy of the released database, routing only the touched nets, with its GDS and netlist (`build/eco/revision_0201`) |
+| `make eco-checks` | on that copy: the base-layer XOR against the release's GDS, the spare check with the change list, the gate-level `ID` read (`0x52440201`), equivalence with the RTL patched by `eco/revision_0201/source.patch` and synthesized by the flow's script, and that check failing on the unchanged netlist |
+| `make eco-signoff` | the sign-off command on the copy, with the release's limits and a `[frozen]` table (`signoff/ragwort_dis_revision_0201.toml`) |
 | `make check-base-layers RELEASE_GDS=... CHANGED_GDS=...` | fails on any difference below the metal between two GDS files and lists the metal and via layers that changed; `check-base-layers-cases` shows it failing |
 | `make scan-sim check-scan-cases` | the scan shift simulation of the placed netlist, and its bad case |
-| `make revision-sim check-revision-cases EXPECTED=52440102` | reads `ID` from a gate netlist after reset (`NETLIST`, default the ECO's) in Icarus, and fails when asked for another value |
-| `make cts groute route eco gds` | the clock tree, global route with repair, detailed route, the timing ECO on the routed database, and the GDS, in `build/flow` (in `build/base` for the release) |
-| `make views` | the hand-off views of release 1.2 (LEF, netlist, GDS, and Liberty, SPEF and SDC per corner) into `build/views`, each with its check |
-| `make signoff` | the base, the change list, the full `signoff run` on release 1.2, the views, and the floorplan, 512x64, spare, base-layer, `ID`, equivalence, scan shift and four-state checks on the result, with the bad cases of the base-layer, `ID` and equivalence checks |
+| `make revision-sim check-revision-cases EXPECTED=52440200` | reads `ID` from a gate netlist after reset (`NETLIST`, default the released one) in Icarus, and fails when asked for another value |
+| `make cts groute route eco gds` | the clock tree, global route with repair, detailed route, the timing ECO on the routed database, and the GDS, in `build/flow` |
+| `make place-image congestion-image route-image` | the placement picture, the router's congestion map of the repaired global route, and the routed picture |
+| `make views` | the hand-off views (LEF, netlist, GDS, and Liberty, SPEF and SDC per corner) into `build/views`, each with its check |
+| `make signoff` | the flow to GDS, the full `signoff run` on the release, the views, the floorplan, 512x64, spare, `ID`, scan shift and four-state checks on it, the pictures, and the late-change path on a copy (`functional-eco`, `eco-checks`, `eco-signoff`) with the bad cases of the base-layer, `ID` and equivalence checks |
 | `make power-sources` | rewrites the IR-drop feed points of `signoff/ragwort_dis.power.toml` from the floorplan |
 
 ## Open items
