@@ -322,8 +322,9 @@ multiple of 4 bytes.
 
 The registers are sampled when the PDU's header is built, which is before its
 first word leaves. DATA_ACK and the connection's DATA_ACK_EN bit are sampled
-in that same cycle, together with ``EXP_CMDSN``, ``MAX_CMDSN`` and
-``CONN_CFG``.
+in that same cycle, together with ``EXP_CMDSN``, ``MAX_CMDSN`` and the
+connection's HD_EN and DD_EN. MRDSL and ``MAX_BURST`` enter the PDU's
+planning a few cycles earlier.
 
 Byte 1 is therefore ``0xC0`` on every PDU that ends a sequence while DATA_ACK
 or its connection's DATA_ACK_EN bit is set, ``0x80`` on such a PDU while both

@@ -132,69 +132,57 @@ shown failing on a bad case.
 
 ## Open items
 
-- The task context's read-data register and its hold mux stand about 720 um
-  from their macro pins, so the first gate at the pin drives the whole wire.
-  This path was the worst before the ECO in R16, S9, R18 and R19 (-1.687 ns
-  at `6_final` in R18 and R19), and the ECO's buffers repair it (+0.059 ns at sign-off,
-  4 ps behind the worst path). Three attempts at the cause overflowed global
-  route in the task context's channel mouths: holding the mux and register
-  at the pins (run R17, 3,103 overflows); the same with the memory test
-  read-back mux split, so that no load draws the registers east (trial S10,
-  3,237); and S10 with an inverter of its own beside each hold mux, whose
-  feedback had crossed a mouth twice per bit (trial S11, 890, the best).
-  What is left is the registers' own nets beside the write-side nets in the
-  mouths. A further attempt needs room in the mouths, a floorplan change
-  (`runs/closure-11.rst`), so it is left for the next base-layer revision;
-  release 1.2 changes only metal.
-- DATA_ACK is one setting for the block. An enable per connection would take
-  ten spare flops (a quarter of them) and a ten-way mux, and is left for the
-  next base-layer revision.
-- The descriptor queue's placement region never bounded the queue and is
-  taken out of the flow. The queue's input paths are no longer the worst at
-  typical in R18 and R19 (`mbist_en` to the bank offset registers, +1.507 ns).
+- Release 2.0 is not signed off. Its record run, `make signoff
+  SIGNOFF_FLAGS=--record` from a clean checkout of the release commit into
+  an empty build folder, and its release run (`--release` from a checkout of
+  that commit) have not been made, so `runs/signoff.csv` still holds run
+  R21's figures of release 1.2, and `v2.0` has no row in the table of
+  releases. TRIAL_T5
+- The late change's demonstration (revision bump to `0x0201`) has run on
+  trial T4's database only, not on a sign-off run's. TRIAL_T4_ECO
+- The timing ECO is still needed for a trim: T4 reached `6_final` with three
+  data digest endpoints at up to -0.071 ns and one memory test mask pin of
+  the burst state macro at -0.028 ns hold at fast, and 7 antenna nets for
+  the ECO's antenna rounds.
+- The high context word's pins east of the keep-out face a seven-row strip,
+  78% full at placement in T1 (review row B5). No cell is kept out of it
+  yet, and routing there is judged only by T2's and T4's clean detailed
+  routes.
+- DataACK is sampled at the header load in 2.0, where 1.2 read `CTRL[1]`
+  when BHS word 0 was built, so a `CTRL[1]` write made while a PDU waits
+  for its slot reaches that PDU in 1.2 and the next one in 2.0 (row B3).
+  A descriptor's connection must be below 10; other values give undefined
+  headers (row B4).
+- The timing ECO picks weak drivers against the kit's 2.5 ns edge, while
+  the flow before it repairs to 1.5 ns (row B8).
 - In sign-off the `arbitration` bench run goes with `replay_latency`
-  (`+then=arbitration`) and `data_ack` with `registers`, because the command
-  takes at most twelve runs. A PDU whose word 0 is built while a DATA_ACK
-  write crosses the clock domains may show either value, and the bench
-  accepts either there; how often that window is hit is printed, not
-  asserted.
-- The hand-off views were built from R19's database by `make signoff`, and
-  each passed its check (the standalone SDC of each corner gives the
-  sign-off's slack in OpenSTA within 5 ps, and the LEF keeps Metal1 to
-  Metal3 out of the keep-out).
+  (`+then=arbitration`), and `data_ack` and `data_ack_conn` with
+  `registers`, because the command takes at most twelve runs. For a PDU
+  whose header is loaded while a DataACK or `EXP_CMDSN` write crosses the
+  clock domains, the bench accepts either value, but byte 1, ExpCmdSN and
+  MaxCmdSN must come from one register state. The bench does not write
+  `CONN_CFG` in mid-task.
+- The bench's C++ model takes 19 to 31 minutes to compile with `tb/run.sh`'s
+  default flags since the 2.0 cases went in; the sign-off command's bench,
+  coverage and mutants together took 22 minutes in a CI-like run.
 - The timing models carry no OCV, because `write_timing_model` ignores the
   session's derate; `doc/integration.rst` gives the derate the chip applies.
 - `signoff` does not check metal density; the block is delivered without
   metal fill (see `doc/integration.rst`).
 - Mutants 27 (`pend_pdu_end` never reset) and 29 (the tuple read wait
   dropped from `record_wait`) survive, and mutant 28 is set aside by the
-  command (28 of 30 caught, bar 85%). The mutants were drawn again with
-  release 1.2's lines in, and the one drawn on them (mutant 16,
-  `cfg_data_ack` stuck at 0 in the A bit) is caught by `fabric_reset`. 27 and 29 are the old survivors 27
-  and 30: `pend_pdu_end` is read only while `tuple_due` is set, and the edge
-  that sets `tuple_due` also loads it, so its reset value is never used; a
+  command (28 of 30 caught, bar 85%, in a run of `make test` at 2.0's RTL).
+  `pend_pdu_end` is read only while `tuple_due` is set, and the edge that
+  sets `tuple_due` also loads it, so its reset value is never used; a
   replay's first tuple read comes at least eleven cycles after the write
   queue is sampled, behind three header reads that are each at least three
   cycles apart, so every write ahead of it (four at most) has reached its
-  bank and the wait never acts. Mutant 25 (`u_rtx.record_entry[250]` stuck
-  at 1) makes a full-width write in the last place of the record write queue
-  a low-half write. Only BHS word 5 reaches that place as a full-width
-  write, and its upper lane (the residual count) is 0 in every PDU, so the
-  `mbist` run catches it over a pattern that a memory test leaves in word 5
-  of every slot.
+  bank and the wait never acts. No mutant was drawn on 2.0's new lines.
 - The RTL assertions run in `make bench` and in the sign-off command's
   bench, because Verilator 5.046 enables them by default and neither passes
-  `--no-assert`. The command's build line in its `bench/build.log.cmd`
-  reads `verilator --timing --timescale 1ns/1ps -Wno-fatal ... -DFUNCTIONAL
-  -DUNIT_DELAY= ... --cc --main --exe --prefix Vbench --top-module
-  ragwort_dis_tb ...`, and a failing assertion built with the same options
-  printed `Assertion failed`. All 24 `assert property` statements of the RTL
-  are compiled in, and none fired.
+  `--no-assert`.
 - The router still moves neighbours of the nets that an ECO round routes
-  again (858 in R18's first round, 21 in its second, and 5 for release
-  1.2's change list in R21); they are counted in each round's log and
-  listed by the functional ECO.
-- Release 1.2's change list hangs a spare `inv_4` on the 611 um DATA_ACK
-  leg for its gate area alone, because the leg broke the antenna rule at a
-  `nand3_1` input and a diode would have been a new cell. The inverter's
-  output is open and switches only when DATA_ACK is written.
+  again; they are counted in each round's log and listed by the functional
+  ECO.
+- The congestion picture needs OpenROAD's GUI under `xvfb-run`, since the
+  router's map is not filled in a batch session.
