@@ -178,3 +178,27 @@ proc remove_buffer_runs {{estimate -placement} {margin 0.0}} {
         repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $margin -repair_tns 100
     }
 }
+
+# Antenna diodes, legalized alone: every cell already placed is locked
+# around the legalization. With every cell free, the legalization of run
+# T4's first timing ECO round pushed a task context read register 136 um
+# from its pin, across its macro, and its A_DOUT pin then drove 79 fF
+# against its limit of 64.
+proc repair_antennas_in_place {} {
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] 1
+    }
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}

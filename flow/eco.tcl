@@ -396,7 +396,6 @@ foreach net [$block getNets] {
 
 detailed_route -output_drc $build_dir/reports/$eco_to.drc.rpt -verbose 1
 
-# Antennas on the new wires, as in the first route
 # Antennas on the new wires, in up to three rounds of diodes and routing
 for {set round 0} {$round < 3} {incr round} {
     tee -variable antenna_report {check_antennas -report_file $build_dir/reports/$eco_to.antenna.rpt}
@@ -404,8 +403,7 @@ for {set round 0} {$round < 3} {incr round} {
         error "antenna report has no count of nets"
     }
     if {$antenna_nets == 0} break
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-    detailed_placement
+    repair_antennas_in_place
     global_connect
     detailed_route -output_drc $build_dir/reports/$eco_to.drc.rpt -verbose 1
 }

@@ -19,8 +19,7 @@ detailed_route -output_drc $build_dir/reports/5_route.drc.rpt -verbose 1
 tee -variable antenna_report {check_antennas -report_file $build_dir/reports/5_route.antenna.rpt}
 if {[regexp {Found (\d+) net violations} $antenna_report -> antenna_nets] && $antenna_nets > 0} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-    detailed_placement
+    repair_antennas_in_place
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -output_drc $build_dir/reports/5_route.drc.rpt -verbose 1
