@@ -122,6 +122,64 @@ repair, as R21's left 8, for the timing ECO's antenna rounds:
    u_ddg.crc[25]$_SDFFCE_PN1P_/D (sg13g2_sdfrbpq_1)    9.378    9.449   -0.071 (VIOLATED)
    u_seg.u_burst.u_mem/A_BIST_BM[6] (RM_IHPSG13_1P_256x32_c2_bm_bist)    1.409    1.381   -0.028 (VIOLATED)
 
+T5 is ``make signoff`` from a clean clone of commit 417d679 into an empty
+build folder, the first run of the whole 2.0 flow. It met setup and hold at
+``6_final`` before the timing ECO, with the router clean:
+
+.. code-block:: text
+
+   5_groute, slow corner: setup WNS 0.006 ns, TNS 0.000 ns, hold WNS 0.154 ns, TNS 0.000 ns
+   [INFO DRT-0199]   Number of violations = 0.
+   6_final, slow corner: setup WNS 0.144 ns, TNS 0.000 ns, hold WNS 0.112 ns, TNS 0.000 ns
+   6_final, fast corner: setup WNS 2.221 ns, TNS 0.000 ns, hold WNS 0.010 ns, TNS 0.000 ns
+   eco: 11 nets over or within 2% of their slew or capacitance limit, 11 buf_8 inserted, 0 not buffered
+   eco: 72 cells new, moved or resized, 164 nets routed again
+
+Its worst path at ``6_final`` is the marker interval register into the
+framer's marker counters (+0.144 ns), then the data digest loop. Its timing
+ECO runs only for 11 nets near their slew or capacitance limits and the
+router's 5 antenna nets. T5's sign-off command had not run when this record
+was written.
+
+The timing ECO and the late change on T4
+----------------------------------------
+
+T4's database went on through the timing ECO and the GDS, and then through
+the late-change path (``make functional-eco eco-checks``):
+
+.. code-block:: text
+
+   eco: 81 cells new, moved or resized, 212 nets routed again
+   7_eco_1: setup -0.252 ns, hold 0.009 ns, 1 slew and capacitance misses
+   eco: 42 cells new, moved or resized, 81 nets routed again
+   7_eco_2: setup 0.153 ns, hold 0.032 ns, 1 slew and capacitance misses
+   eco: round 3 did not improve on 7_eco_2
+
+The ECO is a trim (123 cells and 293 nets in two rounds, against R21's
+891 and 1,546), but its first round made setup worse and left one miss that
+no round cleared: ``u_seg.u_ctx1.u_mem/A_DOUT[56]`` drove 79 fF against its
+limit of 64. A query of the ECO's database found the pin's register at
+(804.0, 1084.9) um, 136 um from its pin at (804.0, 948.9) and on the far
+side of the high context word, where ``6_final`` had every ``A_DOUT`` load
+within 40 um of its pin. The antenna rounds of the ECO legalized the diodes
+with every cell free, and the full strip below the word (review row B5)
+sent the register across the macro. From commit 92e9e9f the diodes are
+legalized alone, with every earlier cell locked, after detailed route and
+in the ECO. T4's ECO is being run again with that change (T4e).
+
+The revision bump to ``0x0201`` on T4's released database:
+
+.. code-block:: text
+
+   functional eco: 1 nets touched, 0 left open, 0 spares used, no cell added or moved
+   functional eco: 2 nets routed again, 1 of them not touched by the list
+   functional eco: 0 routing violations, 0 antenna violations
+   functional eco: setup 0.153 ns at slow, hold 0.098 ns at slow and 0.032 ns at fast
+   check_base_layers: PASS (10 base layers identical; metal and via layers changed: Metal2 10/0, Via1 19/0, Via2 29/0, Metal3 30/0, Via3 49/0, Metal4 50/0)
+   check_spares: PASS (40 groups, revision 0x0201)
+   revision_sim: ID 0x52440201
+   REVISION SIM PASS
+
 .. image:: placement-13.png
 
 The placement of T4. The low context word's channel (top left) holds only
@@ -160,24 +218,54 @@ Before and after
      - -1.687 / -105.6
      - -0.200 / -0.2
      - -0.071 / -0.136
-     - see below
+     - +0.144 / 0
    * - hold WNS at ``6_final``, fast (ns)
      - +0.027 at slow, -0.012 at fast
      - +0.006
      - -0.028
-     - see below
+     - +0.010
    * - task context read path at ``6_final``
      - -1.687 ns, repaired by the ECO
      - met, no ECO cell
      - met, no ECO cell
-     - see below
+     - met, no ECO cell
    * - routing violations at ``6_final``
      - 0
      - 0
      - 0
-     - see below
+     - 0
+   * - timing ECO, cells and nets per round
+     - 874 and 1,515, then 17 and 31
+     - not run
+     - 81 and 212, then 42 and 81
+     - 72 and 164 in round 1
+   * - after the timing ECO (setup, hold at fast, misses)
+     - +0.055 ns, +0.031 ns, 0 (sign-off)
+     - not run
+     - +0.153 ns, +0.032 ns, 1 (flow)
+     - not reached
    * - design area at ``6_final``
      - 1,483,660 um2 (60.8%)
      - 1,480,150 um2 (61%)
      - 1,480,044 um2 (61%)
-     - see below
+     - 1,484,557 um2 (61%)
+
+What failed or went unchecked
+-----------------------------
+
+- No 2.0 database has been through the sign-off command yet. T5's sign-off
+  run, views, project checks and the late change's own sign-off had not run
+  when this record was written, so DRC, LVS, IR drop, power, equivalence of
+  the release netlist and the scan shift simulation of the routed netlist
+  are not measured at 2.0. The record run and the release run are still to
+  be made.
+- T4's timing ECO left one capacitance miss at a task context ``A_DOUT``
+  pin, from the antenna legalization, fixed from commit 92e9e9f but not
+  yet shown by a full ECO on it.
+- T1 to T4 ran in copies of the working tree, not from commits; the commit
+  column of ``runs.rst`` names the commit whose flow they match. T1 had
+  release 1.2's RTL with the gated read registers, and T2 to T4 had 2.0's
+  RTL without the fabric-side decode of ``0x028`` (commit 1cd709d), one
+  comparator.
+- The late change's equivalence check and its bad case were still running
+  on T4's copy when this record was written.
