@@ -179,6 +179,15 @@ The revision bump to ``0x0201`` on T4's released database:
    check_spares: PASS (40 groups, revision 0x0201)
    revision_sim: ID 0x52440201
    REVISION SIM PASS
+   eco equivalence: PASS, 6903 registers matched, 23051 points proved
+   eco equivalence: FAIL, 1 failures, 6903 registers matched, 23050 of 23051 points proved: u_regs.core_rdata[0]$_DFFE_PP_.cut_next
+   check-eco-equiv-cases: the equivalence check fails on the netlist without the change
+
+The equivalence check proves the copy's netlist against the RTL with
+``eco/revision_0201/source.patch`` applied, synthesized by the flow's script
+in the copy, and its bad case (the released netlist, which still reads
+``0x0200``) fails at the ``ID`` read-back bit 0 alone. The copy's own
+sign-off (``make eco-signoff``) was not run on T4.
 
 .. image:: placement-13.png
 
@@ -267,5 +276,5 @@ What failed or went unchecked
   release 1.2's RTL with the gated read registers, and T2 to T4 had 2.0's
   RTL without the fabric-side decode of ``0x028`` (commit 1cd709d), one
   comparator.
-- The late change's equivalence check and its bad case were still running
-  on T4's copy when this record was written.
+- The late change's own sign-off (``make eco-signoff``, with its
+  ``[frozen]`` table) has not run on any 2.0 database.

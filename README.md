@@ -49,7 +49,28 @@ Release 2.0 is new base layers in the same outline. It changes:
 The trial runs are recorded in `runs/closure-13.rst`. The table gives
 release 2.0's figures where a trial measured them, and marks the rest.
 
-TARGETS_TABLE
+| Target | Release 2.0 | Where |
+|---|---|---|
+| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS +0.144 ns, TNS 0, at `6_final` before the timing ECO, on the flow's own extraction; +0.006 ns at `5_groute`; not yet judged by `signoff` | trial T5 |
+| Hold at slow and fast, 50 ps uncertainty | +0.112 ns at slow and +0.010 ns at fast at `6_final`, flow's extraction; not yet judged by `signoff` | trial T5 |
+| Task context read path | met with no ECO cell on it: `A_DOUT` to its register +1.78 ns (low word) and +2.08 ns (high word) at `5_groute` in T4, and nowhere among the failing paths of T2, T4 or T5 at `6_final` (R21: -1.687 ns, repaired by the ECO) | trials T2, T4, T5 |
+| Timing ECO a trim | first round 72 cells and 164 nets in T5; 81 + 42 cells and 212 + 81 nets in T4's two rounds (R21: 874 + 17 cells, 1,515 + 31 nets) | trials T4, T5 |
+| Late change on metal alone | revision bump to `0x0201` on T4's database: base layers identical, spare check, equivalence with the patched RTL and `ID` read pass; no sign-off of the copy yet | trial T4 |
+| Fabric clock 50 MHz, asynchronous | met in the flow; not yet judged by `signoff` | trial T5 |
+| Scan shift at 25 MHz on both clocks, full scan, clock gating | 8 chains shift correctly in a gate-level simulation of the placed netlist; the read-data registers hang on clock gates whose test enable is `scan_en` | CI |
+| No unknown control output after reset | none in a four-state Icarus simulation, idle and enabled | CI |
+| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC (`signoff --early`); port register offset at most 0.276 ns from the mean after the tree, flow's report | CI, trial T5 |
+| 3:2 outline from 52% utilization | unchanged, 1,968 x 1,312 um; 53.2% at the floorplan, 61% after routing (T4) | floorplan check, CI |
+| Monitor keep-out, a tenth of the outline at 40% of the width | 508.1 um square at (787.2, 656.0) um; no row, cell or Metal1 to Metal3 shape inside | floorplan check, CI |
+| Global route | no overflow, every trial; router's map in `runs/congestion-13.png` | trials T1 to T5 |
+| Static IR drop within 3% per rail | not yet measured at 2.0 (R21: 0.154%) | |
+| DRC and LVS with the kit's decks | not yet run at 2.0; the router reports no violation at `6_final` | trials T2, T4, T5 |
+| No 512x64 instance | none in the synthesized netlist or the placed database | 512x64 check, CI |
+| One 8 KB PDU every 1,060 cycles | 1,055 cycles | bench `workload` |
+| Replay latency at most 5 cycles | 5 cycles, with markers at BHS byte 0 and 4 | bench `replay_latency` |
+| BHS byte 1 and the header digest | checked on every PDU and replay against the model, with `CTRL[1]` and `DATA_ACK_EN` set, cleared and changed in mid-task, HD_EN on and off and markers in the BHS | bench `data_ack`, `data_ack_conn` |
+| Coverage 90% of lines and branches | 99.0% of lines, 98.5% of branches | `make test` |
+| Mutants | 28 of 30 caught (bar 85%), 20 of 20 in control; survivors under open items | `make test` |
 
 ## Releases
 
@@ -137,13 +158,26 @@ shown failing on a bad case.
   an empty build folder, and its release run (`--release` from a checkout of
   that commit) have not been made, so `runs/signoff.csv` still holds run
   R21's figures of release 1.2, and `v2.0` has no row in the table of
-  releases. TRIAL_T5
+  releases.
+  Trial T5, `make signoff` from a clean clone of commit 417d679 into an
+  empty build folder, met setup (+0.144 ns) and hold (+0.010 ns at fast) at
+  `6_final` before the timing ECO, on the flow's own extraction; its
+  sign-off run had not finished when this README was written
+  (`runs/closure-13.rst`).
 - The late change's demonstration (revision bump to `0x0201`) has run on
-  trial T4's database only, not on a sign-off run's. TRIAL_T4_ECO
-- The timing ECO is still needed for a trim: T4 reached `6_final` with three
-  data digest endpoints at up to -0.071 ns and one memory test mask pin of
-  the burst state macro at -0.028 ns hold at fast, and 7 antenna nets for
-  the ECO's antenna rounds.
+  trial T4's database only, not on a sign-off run's.
+  There it passed the base-layer XOR (nothing changed below Metal1; Metal2
+  to Metal4 and their vias changed), the spare check, equivalence with the
+  patched RTL (6,903 registers paired, 23,051 points proved; the unchanged
+  netlist fails at `core_rdata[0]` alone) and the gate-level `ID` read
+  (`0x52440201`). The copy's own sign-off has not run.
+- The timing ECO is still needed for a trim: for slew and capacitance
+  misses and antenna nets in T5, and in T4 also for three data digest
+  endpoints at up to -0.071 ns and a hold miss of -0.028 ns at fast. T4's
+  ECO left one capacitance miss at a task context `A_DOUT` pin (79 fF
+  against 64), because its antenna rounds legalized every cell and moved
+  the pin's register across the macro. The diodes are now legalized alone
+  (commit 92e9e9f), which no complete ECO has shown yet.
 - The high context word's pins east of the keep-out face a seven-row strip,
   78% full at placement in T1 (review row B5). No cell is kept out of it
   yet, and routing there is judged only by T2's and T4's clean detailed
