@@ -463,6 +463,36 @@ macros (608,572 um2) included.
      - 0 (router), 7 antenna nets left
      - 1,480,044 (61%)
      - ``closure-13.rst``
+   * - T4, ECO
+     - T4's ``6_final`` with the timing ECO of c200fb0
+     - timing ECO, two rounds, GDS
+     - +0.153 (flow)
+     - 0
+     - +0.032 at fast (flow)
+     - 0
+     - 0 (router), 1 capacitance miss at ``A_DOUT[56]`` of the high context word
+     - not recorded
+     - ``closure-13.rst``
+   * - E4
+     - T4's released database with ``eco/revision_0201`` of 92e9e9f's tree
+     - functional ECO and its checks, no sign-off
+     - +0.153 (flow)
+     - 0
+     - +0.032 at fast (flow)
+     - 0
+     - 0 (router), 0 antenna
+     - unchanged
+     - ``closure-13.rst``
+   * - T5
+     - 417d679 (clean clone, empty build folder, ``make signoff``)
+     - ``6_final``, then the timing ECO; sign-off not reached when recorded
+     - +0.144 (``6_final``, no ECO)
+     - 0
+     - +0.010 at fast
+     - 0
+     - 0 (router), 5 antenna nets left
+     - 1,484,557 (61%)
+     - ``closure-13.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.
