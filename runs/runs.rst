@@ -474,7 +474,7 @@ macros (608,572 um2) included.
      - not recorded
      - ``closure-13.rst``
    * - E4
-     - T4's released database with ``eco/revision_0201`` of 92e9e9f's tree
+     - T4's released database with ``eco/revision_0201`` and ``flow/release.mk`` of fedf2dc
      - functional ECO and its checks, no sign-off
      - +0.153 (flow)
      - 0
