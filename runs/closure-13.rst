@@ -195,6 +195,12 @@ The placement of T4. The low context word's channel (top left) holds only
 its read registers along the pin edge, the high word's registers stand
 below it, and every channel keeps its mouths.
 
+.. image:: route-13.png
+
+The routed layout of T4 after its timing ECO (``7_eco.gds``). Both task
+context words now show pins toward the west region, the low word into its
+channel and the high word downward.
+
 .. image:: congestion-13.png
 
 The router's congestion map of T4's repaired global route (blue empty,

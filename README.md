@@ -9,7 +9,7 @@ so a retransmission re-fetches only payload from the host. The block is one
 flat level, `ragwort_dis`, in IHP SG13G2 at 133 MHz, with seven SRAM macros
 and about 30,000 logic cells (49,000 with scan, ties, spares and repair).
 
-![Placed design, release 2.0, trial T4](runs/placement-13.png)
+![Routed design, release 2.0, trial T4](runs/route-13.png)
 
 The specification is `doc/interface.rst` (ports, registers, behaviour) and
 `doc/plan.rst` (structure, budgets, floorplan, clocking). Integration notes,
