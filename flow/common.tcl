@@ -180,10 +180,8 @@ proc remove_buffer_runs {{estimate -placement} {margin 0.0}} {
 }
 
 # Antenna diodes, legalized alone: every cell already placed is locked
-# around the legalization. With every cell free, the legalization of run
-# T4's first timing ECO round pushed a task context read register 136 um
-# from its pin, across its macro, and its A_DOUT pin then drove 79 fF
-# against its limit of 64.
+# around the legalization, so that a diode moves no routed cell, as the
+# timing ECO locks its unchanged cells around its own legalization
 proc repair_antennas_in_place {} {
     set before [dict create]
     foreach inst [[ord::get_db_block] getInsts] {

@@ -331,6 +331,26 @@ dict for {name entry} $long_nets {
     }
 }
 puts "eco: [dict size $long_nets] nets over [expr {round($long_load * 1000)}] fF or $slow_edge ns on failing paths, $resized drivers made buf_8, $inserted buf_8 inserted, $failed not buffered"
+# Read-data registers keep their size. In run T4's first round the repair
+# made ctx1_rdata[56] an sdfrbpq_2, the full row strip at its pin had no
+# room for the wider cell, and legalization put it 136 um away across the
+# macro, where its A_DOUT pin drove 79 fF against a limit of 64. Their
+# output nets may still be buffered.
+set read_registers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set register [$load getInst]
+            if {$register ne $inst && ![$register isDoNotTouch]} {
+                $register setDoNotTouch 1
+                lappend read_registers $register
+            }
+        }
+    }
+}
+
 # New buffers are timed on estimated wires until the next route, which came
 # out longer on the channel and memory test nets, so the margins of the
 # global-route repair apply here too.
@@ -339,6 +359,9 @@ repair_timing -setup -skip_pin_swap -setup_margin 0.05 -repair_tns 100
 unset_dont_use $delay_cells
 shift_free_view
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+foreach register $read_registers {
+    $register setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $routed $name]
