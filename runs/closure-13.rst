@@ -137,9 +137,12 @@ build folder, the first run of the whole 2.0 flow. It met setup and hold at
 
 Its worst path at ``6_final`` is the marker interval register into the
 framer's marker counters (+0.144 ns), then the data digest loop. Its timing
-ECO runs only for 11 nets near their slew or capacitance limits and the
-router's 5 antenna nets. T5's sign-off command had not run when this record
-was written.
+ECO ran for 11 nets near their slew or capacitance limits and the router's 5
+antenna nets, and its first round ended at +0.162 ns setup and +0.014 ns
+hold with 4 slew and capacitance misses. T5 stopped in the ECO's second
+round, killed by a command that was meant to stop run T4e's ECO and matched
+T5's ``flow/eco.sh`` as well. Its timing ECO, GDS, sign-off run, views and
+project checks did not run.
 
 The timing ECO and the late change on T4
 ----------------------------------------
@@ -161,11 +164,22 @@ no round cleared: ``u_seg.u_ctx1.u_mem/A_DOUT[56]`` drove 79 fF against its
 limit of 64. A query of the ECO's database found the pin's register at
 (804.0, 1084.9) um, 136 um from its pin at (804.0, 948.9) and on the far
 side of the high context word, where ``6_final`` had every ``A_DOUT`` load
-within 40 um of its pin. The antenna rounds of the ECO legalized the diodes
-with every cell free, and the full strip below the word (review row B5)
-sent the register across the macro. From commit 92e9e9f the diodes are
-legalized alone, with every earlier cell locked, after detailed route and
-in the ECO. T4's ECO is being run again with that change (T4e).
+within 40 um of its pin. We first took the ECO's antenna legalization for
+the cause and made the diodes legalize alone (commit 92e9e9f). T4e, T4's ECO
+run again with that change, gave the same miss, so that diagnosis was
+wrong. Comparing ``6_final`` with T4e's first round shows the real cause:
+
+.. code-block:: text
+
+   6_final.odb sg13g2_sdfrbpq_1 804.0 926.1
+   7_eco_1.odb sg13g2_sdfrbpq_2 804.0 1084.86
+
+The ECO's repair made the register an ``sdfrbpq_2``, the strip at its pin
+(review row B5) had no room for the wider cell, and legalization put it
+across the macro. From commit 8946e9d the read-data registers are
+``dont_touch`` through the ECO's repair, so their output nets may be
+buffered but they keep their size and place. T4e was started again with
+that change.
 
 The revision bump to ``0x0201`` on T4's released database:
 
@@ -275,8 +289,10 @@ What failed or went unchecked
   are not measured at 2.0. The record run and the release run are still to
   be made.
 - T4's timing ECO left one capacitance miss at a task context ``A_DOUT``
-  pin, from the antenna legalization, fixed from commit 92e9e9f but not
-  yet shown by a full ECO on it.
+  pin, because the ECO resized the pin's register and legalization moved
+  it across the macro. The fix (read-data registers ``dont_touch`` in the
+  ECO) is shown by T4e only as far as that run got.
+- T5 was killed in its timing ECO by a command meant for T4e.
 - T1 to T4 ran in copies of the working tree, not from commits; the commit
   column of ``runs.rst`` names the commit whose flow they match. T1 had
   release 1.2's RTL with the gated read registers, and T2 to T4 had 2.0's

@@ -161,8 +161,9 @@ shown failing on a bad case.
   releases.
   Trial T5, `make signoff` from a clean clone of commit 417d679 into an
   empty build folder, met setup (+0.144 ns) and hold (+0.010 ns at fast) at
-  `6_final` before the timing ECO, on the flow's own extraction; its
-  sign-off run had not finished when this README was written
+  `6_final` before the timing ECO, on the flow's own extraction. It was
+  stopped in its timing ECO by a command meant for another run, so its
+  sign-off run, views and project checks did not run
   (`runs/closure-13.rst`).
 - The late change's demonstration (revision bump to `0x0201`) has run on
   trial T4's database only, not on a sign-off run's.
@@ -175,9 +176,10 @@ shown failing on a bad case.
   misses and antenna nets in T5, and in T4 also for three data digest
   endpoints at up to -0.071 ns and a hold miss of -0.028 ns at fast. T4's
   ECO left one capacitance miss at a task context `A_DOUT` pin (79 fF
-  against 64), because its antenna rounds legalized every cell and moved
-  the pin's register across the macro. The diodes are now legalized alone
-  (commit 92e9e9f), which no complete ECO has shown yet.
+  against 64): its repair made the pin's register wider, and legalization
+  found no room in the full strip at the pin and moved it across the
+  macro. The read-data registers now keep their size through the ECO
+  (commit 8946e9d), which no complete ECO has shown yet.
 - The high context word's pins east of the keep-out face a seven-row strip,
   78% full at placement in T1 (review row B5). No cell is kept out of it
   yet, and routing there is judged only by T2's and T4's clean detailed
