@@ -485,7 +485,7 @@ macros (608,572 um2) included.
      - ``closure-13.rst``
    * - T5
      - 417d679 (clean clone, empty build folder, ``make signoff``)
-     - ``6_final``, then the timing ECO; sign-off not reached when recorded
+     - timing ECO round 1 (+0.162 ns, 4 slew and capacitance misses), then stopped in round 2 by a command meant for T4e
      - +0.144 (``6_final``, no ECO)
      - 0
      - +0.010 at fast
