@@ -334,8 +334,10 @@ puts "eco: [dict size $long_nets] nets over [expr {round($long_load * 1000)}] fF
 # Read-data registers keep their size. In run T4's first round the repair
 # made ctx1_rdata[56] an sdfrbpq_2, the full row strip at its pin had no
 # room for the wider cell, and legalization put it 136 um away across the
-# macro, where its A_DOUT pin drove 79 fF against a limit of 64. Their
-# output nets may still be buffered.
+# macro, where its A_DOUT pin drove 79 fF against a limit of 64. A resized
+# one gets its master back after the repair, and its output net keeps any
+# buffers that the repair gave it. dont_touch would not serve, because the
+# repair then cannot buffer the scan nets into them (RSZ-3006 in run T4e).
 set read_registers {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -343,9 +345,8 @@ foreach inst [$block getInsts] {
         if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         foreach load [[$iterm getNet] getITerms] {
             set register [$load getInst]
-            if {$register ne $inst && ![$register isDoNotTouch]} {
-                $register setDoNotTouch 1
-                lappend read_registers $register
+            if {$register ne $inst} {
+                dict set read_registers [$register getName] [$register getMaster]
             }
         }
     }
@@ -359,9 +360,15 @@ repair_timing -setup -skip_pin_swap -setup_margin 0.05 -repair_tns 100
 unset_dont_use $delay_cells
 shift_free_view
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
-foreach register $read_registers {
-    $register setDoNotTouch 0
+set restored 0
+dict for {name master} $read_registers {
+    set register [$block findInst $name]
+    if {[$register getMaster] ne $master} {
+        $register swapMaster $master
+        incr restored
+    }
 }
+puts "eco: $restored read-data registers given back their size"
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $routed $name]
