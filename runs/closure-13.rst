@@ -176,10 +176,19 @@ wrong. Comparing ``6_final`` with T4e's first round shows the real cause:
 
 The ECO's repair made the register an ``sdfrbpq_2``, the strip at its pin
 (review row B5) had no room for the wider cell, and legalization put it
-across the macro. From commit 8946e9d the read-data registers are
-``dont_touch`` through the ECO's repair, so their output nets may be
-buffered but they keep their size and place. T4e was started again with
-that change.
+across the macro. Commit 8946e9d made the read-data registers
+``dont_touch`` through the ECO's repair, and T4e's next start stopped at
+once:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'bank_rdata\[61\]$_DFF_P_/SCD' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net bank_rdata\[62\]
+
+From commit 433fe8d the ECO records each read register's master before its
+repair and gives a resized one its master back before legalization, so the
+register keeps its place at the pin. T4e was started a third time with that
+change.
 
 The revision bump to ``0x0201`` on T4's released database:
 
@@ -290,8 +299,8 @@ What failed or went unchecked
   be made.
 - T4's timing ECO left one capacitance miss at a task context ``A_DOUT``
   pin, because the ECO resized the pin's register and legalization moved
-  it across the macro. The fix (read-data registers ``dont_touch`` in the
-  ECO) is shown by T4e only as far as that run got.
+  it across the macro. The fix (read-data registers keep their master
+  through the ECO's repair) is shown by T4e only as far as that run got.
 - T5 was killed in its timing ECO by a command meant for T4e.
 - T1 to T4 ran in copies of the working tree, not from commits; the commit
   column of ``runs.rst`` names the commit whose flow they match. T1 had

@@ -179,7 +179,7 @@ shown failing on a bad case.
   against 64): its repair made the pin's register wider, and legalization
   found no room in the full strip at the pin and moved it across the
   macro. The read-data registers now keep their size through the ECO
-  (commit 8946e9d), which no complete ECO has shown yet.
+  (commit 433fe8d), which no complete ECO has shown yet.
 - The high context word's pins east of the keep-out face a seven-row strip,
   78% full at placement in T1 (review row B5). No cell is kept out of it
   yet, and routing there is judged only by T2's and T4's clean detailed
