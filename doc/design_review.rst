@@ -478,9 +478,11 @@ the row says so.
        besides the read registers), which leaves little room for repair.
      - minor
      - The plan states the strip and its fill. No cell is kept out of it
-       yet.
-     - no overflow at global route in T1 to T4, and no routing violation
-       after detailed route in T2 and T4
+       yet. The risk showed in T4's timing ECO, which widened a read
+       register there and moved it across the macro, so the ECO now gives
+       read registers their size back.
+     - no overflow at global route in T1 to T5, no routing violation after
+       detailed route in T2, T4 and T5; T4's ECO (miss) and T4e
    * - B6
      - The read strobe step of global placement held nothing once the hold
        muxes were gone, and a ``read_done`` landed 0.8 mm from its gate.
