@@ -188,7 +188,18 @@ once:
 From commit 433fe8d the ECO records each read register's master before its
 repair and gives a resized one its master back before legalization, so the
 register keeps its place at the pin. T4e was started a third time with that
-change.
+change, and its first round gave 11 registers their size back and left
+every ``A_DOUT`` load within 40 um of its pin:
+
+.. code-block:: text
+
+   eco: 11 read-data registers given back their size
+   eco: 70 cells new, moved or resized, 152 nets routed again
+   7_eco_1: setup -0.091 ns, hold 0.000 ns, 2 slew and capacitance misses
+
+Its two misses are input edges at two banks' ``A_BIST_BM[7]`` pins (0.71
+and 0.67 ns against 0.595), for the next round. The second round had not
+ended when this record was written.
 
 The revision bump to ``0x0201`` on T4's released database:
 
@@ -299,8 +310,10 @@ What failed or went unchecked
   be made.
 - T4's timing ECO left one capacitance miss at a task context ``A_DOUT``
   pin, because the ECO resized the pin's register and legalization moved
-  it across the macro. The fix (read-data registers keep their master
-  through the ECO's repair) is shown by T4e only as far as that run got.
+  it across the macro. With the fix (read-data registers keep their
+  master through the ECO's repair) T4e's first round has no such miss, but
+  it ended at -0.091 ns setup with two memory test mask pins over their
+  input edge limit, and no complete ECO with the fix has been seen.
 - T5 was killed in its timing ECO by a command meant for T4e.
 - T1 to T4 ran in copies of the working tree, not from commits; the commit
   column of ``runs.rst`` names the commit whose flow they match. T1 had
