@@ -197,9 +197,20 @@ every ``A_DOUT`` load within 40 um of its pin:
    eco: 70 cells new, moved or resized, 152 nets routed again
    7_eco_1: setup -0.091 ns, hold 0.000 ns, 2 slew and capacitance misses
 
-Its two misses are input edges at two banks' ``A_BIST_BM[7]`` pins (0.71
-and 0.67 ns against 0.595), for the next round. The second round had not
-ended when this record was written.
+Its two misses were input edges at two banks' ``A_BIST_BM[7]`` pins (0.71
+and 0.67 ns against 0.595). The second round cleared them, and the ECO
+ended clean in the flow's own timing:
+
+.. code-block:: text
+
+   eco: 19 cells new, moved or resized, 37 nets routed again
+   7_eco_2: setup 0.126 ns, hold 0.032 ns, 0 slew and capacitance misses
+   eco: round 2 leaves nothing to repair
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO DRT-0199]   Number of violations = 0.
+
+T4e's ECO took 70 + 19 cells and 152 + 37 nets, against R21's 874 + 17
+cells and 1,515 + 31 nets.
 
 The revision bump to ``0x0201`` on T4's released database:
 
@@ -286,12 +297,12 @@ Before and after
    * - timing ECO, cells and nets per round
      - 874 and 1,515, then 17 and 31
      - not run
-     - 81 and 212, then 42 and 81
+     - 81 and 212, then 42 and 81; T4e 70 and 152, then 19 and 37
      - 72 and 164 in round 1
    * - after the timing ECO (setup, hold at fast, misses)
      - +0.055 ns, +0.031 ns, 0 (sign-off)
      - not run
-     - +0.153 ns, +0.032 ns, 1 (flow)
+     - +0.153 ns, +0.032 ns, 1 (flow); T4e +0.126 ns, +0.032 ns, 0 (flow)
      - not reached
    * - design area at ``6_final``
      - 1,483,660 um2 (60.8%)
@@ -311,9 +322,9 @@ What failed or went unchecked
 - T4's timing ECO left one capacitance miss at a task context ``A_DOUT``
   pin, because the ECO resized the pin's register and legalization moved
   it across the macro. With the fix (read-data registers keep their
-  master through the ECO's repair) T4e's first round has no such miss, but
-  it ended at -0.091 ns setup with two memory test mask pins over their
-  input edge limit, and no complete ECO with the fix has been seen.
+  master through the ECO's repair) T4e's ECO ended clean in the flow's
+  timing (+0.126 ns, +0.032 ns hold at fast, no miss), on T4's database
+  (commit c200fb0's flow up to ``6_final``), not yet on a sign-off run's.
 - T5 was killed in its timing ECO by a command meant for T4e.
 - T1 to T4 ran in copies of the working tree, not from commits; the commit
   column of ``runs.rst`` names the commit whose flow they match. T1 had

@@ -473,6 +473,16 @@ macros (608,572 um2) included.
      - 0 (router), 1 capacitance miss at ``A_DOUT[56]`` of the high context word
      - not recorded
      - ``closure-13.rst``
+   * - T4e
+     - T4's ``6_final`` with the timing ECO of 433fe8d
+     - timing ECO, two rounds
+     - +0.126 (flow)
+     - 0
+     - +0.032 at fast (flow)
+     - 0
+     - 0 (router), 0 antenna, 0 slew and capacitance misses
+     - not recorded
+     - ``closure-13.rst``
    * - E4
      - T4's released database with ``eco/revision_0201`` and ``flow/release.mk`` of fedf2dc
      - functional ECO and its checks, no sign-off

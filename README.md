@@ -54,7 +54,7 @@ release 2.0's figures where a trial measured them, and marks the rest.
 | Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS +0.144 ns, TNS 0, at `6_final` before the timing ECO, on the flow's own extraction; +0.006 ns at `5_groute`; not yet judged by `signoff` | trial T5 |
 | Hold at slow and fast, 50 ps uncertainty | +0.112 ns at slow and +0.010 ns at fast at `6_final`, flow's extraction; not yet judged by `signoff` | trial T5 |
 | Task context read path | met with no ECO cell on it: `A_DOUT` to its register +1.78 ns (low word) and +2.08 ns (high word) at `5_groute` in T4, and nowhere among the failing paths of T2, T4 or T5 at `6_final` (R21: -1.687 ns, repaired by the ECO) | trials T2, T4, T5 |
-| Timing ECO a trim | first round 72 cells and 164 nets in T5; 81 + 42 cells and 212 + 81 nets in T4's two rounds (R21: 874 + 17 cells, 1,515 + 31 nets) | trials T4, T5 |
+| Timing ECO a trim | 70 + 19 cells and 152 + 37 nets in two rounds, ending at +0.126 ns setup, +0.032 ns hold at fast, no slew, capacitance or antenna miss, flow's timing (R21: 874 + 17 cells, 1,515 + 31 nets) | trial T4e |
 | Late change on metal alone | revision bump to `0x0201` on T4's database: base layers identical, spare check, equivalence with the patched RTL and `ID` read pass; no sign-off of the copy yet | trial T4 |
 | Fabric clock 50 MHz, asynchronous | met in the flow; not yet judged by `signoff` | trial T5 |
 | Scan shift at 25 MHz on both clocks, full scan, clock gating | 8 chains shift correctly in a gate-level simulation of the placed netlist; the read-data registers hang on clock gates whose test enable is `scan_en` | CI |
@@ -179,7 +179,8 @@ shown failing on a bad case.
   against 64): its repair made the pin's register wider, and legalization
   found no room in the full strip at the pin and moved it across the
   macro. The read-data registers now keep their size through the ECO
-  (commit 433fe8d), which no complete ECO has shown yet.
+  (commit 433fe8d), and T4e, T4's ECO run again with that change, ended
+  with no miss; it has not yet run inside a sign-off run.
 - The high context word's pins east of the keep-out face a seven-row strip,
   78% full at placement in T1 (review row B5). No cell is kept out of it
   yet, and routing there is judged only by T2's and T4's clean detailed
