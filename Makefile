@@ -28,7 +28,7 @@ include scripts/base_layers.mk
 early: $(FLOW_BUILD)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(OUT)/early
 
-checks: check-floorplan check-512x64 check-spares check-flow-cases xcheck check-xcheck-cases
+checks: check-floorplan check-512x64 check-spares check-power-sources check-flow-cases xcheck check-xcheck-cases
 
 ci: test place early checks scan-sim check-scan-cases
 

@@ -15,7 +15,8 @@ YOSYS := yosys -q
 FLOW_COMMON := flow/setup.tcl flow/common.tcl flow/ragwort_dis.func.sdc
 MEMORY_LIST := $(FLOW_BUILD)/memory_list.txt
 
-.PHONY: memory-list synth floorplan place dplace groute cts route eco gds place-image check-floorplan check-512x64 check-flow-cases
+.PHONY: memory-list synth floorplan place dplace groute cts route eco gds place-image check-floorplan check-512x64 check-flow-cases \
+    check-power-sources
 .PHONY: route-image check-spares clean-flow
 .PHONY: FLOW_FORCE
 FLOW_FORCE:
@@ -123,6 +124,20 @@ $(FLOW_BUILD)/7_eco.gds: $(FLOW_BUILD)/7_eco.odb $(FLOW_STAMPS)/gds.sha256 | $(F
 power-sources: $(FLOW_BUILD)/2_floorplan.odb
 	POWER_DB=$< POWER_OUT=signoff/ragwort_dis.power.toml $(OPENROAD) scripts/power_sources.tcl
 
+# The committed feed points against the floorplan's stripes. A stripe that
+# the grid no longer has would otherwise show only in sign-off's IR drop.
+POWER_SOURCES ?= signoff/ragwort_dis.power.toml
+check-power-sources: $(FLOW_BUILD)/2_floorplan.odb
+	@POWER_DB=$< POWER_OUT=$(FLOW_BUILD)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl \
+	    > $(FLOW_LOGS)/power_sources.log 2>&1 || (tail -n 25 $(FLOW_LOGS)/power_sources.log; exit 1)
+	@if diff $(POWER_SOURCES) $(FLOW_BUILD)/power_sources.toml > $(FLOW_BUILD)/power_sources.diff; then \
+	    echo "power sources: $(POWER_SOURCES) matches the floorplan's stripes"; \
+	else \
+	    cat $(FLOW_BUILD)/power_sources.diff; \
+	    echo "power sources: FAIL, $(POWER_SOURCES) differs from the floorplan (make power-sources writes it)"; \
+	    exit 1; \
+	fi
+
 # Picture of the placed design
 place-image: $(FLOW_BUILD)/ragwort_dis_place.png
 $(FLOW_BUILD)/ragwort_dis_place.png: $(FLOW_BUILD)/3_place.odb flow/image.tcl flow/image.py
@@ -175,7 +190,15 @@ check-flow-cases: $(FLOW_BUILD)/3_1_global_place.odb
 	    && grep -q "spare_g15_nand2_1_0/A of spare_g15 is on .*, not on one of its group's ties" $(FLOW_BUILD)/cases/spares_bad.out \
 	    && grep -q "spare_g19_buf_8_0/X of spare_g19 drives spares_bad_used without a change list" $(FLOW_BUILD)/cases/spares_bad.out \
 	    && grep -q "^check_spares: FAIL (9 failures, 5 of 40 groups broken)" $(FLOW_BUILD)/cases/spares_bad.out
-	@echo "check-flow-cases: the 512x64, floorplan, LEF keep-out and spare checks fail on their bad cases"
+	@awk '{ print } /^sources.VSS = \[/ { print "  [\"TopMetal1\", 965.900, 1175.000]," }' signoff/ragwort_dis.power.toml \
+	    > $(FLOW_BUILD)/cases/power_sources_stale.toml
+	@$(MAKE) --no-print-directory check-power-sources POWER_SOURCES=$(FLOW_BUILD)/cases/power_sources_stale.toml \
+	    > $(FLOW_BUILD)/cases/power_sources_stale.out 2>&1; \
+	    status=$$?; grep -E "^<|FAIL" $(FLOW_BUILD)/cases/power_sources_stale.out; \
+	    test $$status -ne 0 \
+	    && grep -q '^< *\["TopMetal1", 965.900, 1175.000\],' $(FLOW_BUILD)/cases/power_sources_stale.out \
+	    && grep -q "power sources: FAIL" $(FLOW_BUILD)/cases/power_sources_stale.out
+	@echo "check-flow-cases: the 512x64, floorplan, LEF keep-out, spare and feed point checks fail on their bad cases"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

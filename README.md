@@ -139,7 +139,8 @@ they took 19.8 minutes on a clean clone with an empty HOME, against 31 to
 | `make model` | the Murphi models of the retransmit protocol and pipeline |
 | `make synth floorplan place dplace groute` | the flow, stage by stage, into `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
-| `make checks` | the floorplan, 512x64, spare and four-state checks, and their bad cases |
+| `make checks` | the floorplan, 512x64, spare, feed point and four-state checks, and their bad cases |
+| `make check-power-sources` | the IR-drop feed points of `signoff/ragwort_dis.power.toml` against the floorplan's TopMetal1 stripes |
 | `make check-spares` | every spare group and the revision cells of the placed database against their places |
 | `make functional-eco` | the change list of `eco/revision_0201` on a copy of the released database, routing only the touched nets, with its GDS and netlist (`build/eco/revision_0201`) |
 | `make eco-checks` | on that copy: the base-layer XOR against the release's GDS, the spare check with the change list, the gate-level `ID` read (`0x52440201`), equivalence with the RTL patched by `eco/revision_0201/source.patch` and synthesized by the flow's script, and that check failing on the unchanged netlist |
