@@ -503,6 +503,19 @@ macros (608,572 um2) included.
      - 0 (router), 5 antenna nets left
      - 1,484,557 (61%)
      - ``closure-13.rst``
+   * - R22
+     - 046277d (clean clone, empty build folder, ``make signoff
+       SIGNOFF_FLAGS=--record``)
+     - sign-off, SIGNOFF FAIL on two stale IR feed points alone (corrected
+       at 8df6227, where ``--only ir`` passes on R22's database); ECO 66 +
+       7 cells, 129 + 14 nets
+     - +0.105 (sign-off); +0.144 at ``6_final``, +0.006 at ``5_groute``
+     - 0
+     - +0.031 at fast (sign-off)
+     - 0
+     - 0 (kit's deck), LVS clean
+     - 1,486,054 (61%)
+     - ``closure-14.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.

@@ -9,7 +9,7 @@ so a retransmission re-fetches only payload from the host. The block is one
 flat level, `ragwort_dis`, in IHP SG13G2 at 133 MHz, with seven SRAM macros
 and about 30,000 logic cells (49,000 with scan, ties, spares and repair).
 
-![Routed design, release 2.0, trial T4](runs/route-13.png)
+![Routed design, release 2.0, run R22](runs/route-14.png)
 
 The specification is `doc/interface.rst` (ports, registers, behaviour) and
 `doc/plan.rst` (structure, budgets, floorplan, clocking). Integration notes,
@@ -19,10 +19,16 @@ described in `doc/models.rst`. Run records are in `runs/`.
 
 ## Status
 
-`rtl/` and the flow hold release 2.0, which is **not signed off yet**:
-its record run (`make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of the release commit into an empty build folder) and its release
-run have not been made. Release 1.2 (tag `v1.2`, run R21) is the latest
+`rtl/` and the flow hold release 2.0, which is **not signed off yet**.
+Its record run R22 (`make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of commit 046277d into an empty build folder) passed every check of
+the sign-off command but the IR drop, and every check of the project's
+own. The IR drop check stopped on two feed points of the configuration
+that 2.0's power grid no longer has. They are corrected at commit
+8df6227, where the IR drop check passes on R22's database (0.204% at
+most), and CI now compares the feed points with the floorplan. The record
+run must be made again at a commit that carries the correction, and the
+release run after it. Release 1.2 (tag `v1.2`, run R21) is the latest
 signed-off release, and it still builds from its own commit.
 
 Release 2.0 is new base layers in the same outline. It changes:
@@ -46,31 +52,33 @@ Release 2.0 is new base layers in the same outline. It changes:
   spare check, equivalence against the patched RTL, the `ID` read and its
   own sign-off (`eco/revision_0201`).
 
-The trial runs are recorded in `runs/closure-13.rst`. The table gives
-release 2.0's figures where a trial measured them, and marks the rest.
+The trial runs are recorded in `runs/closure-13.rst` and run R22 in
+`runs/closure-14.rst`. The table gives R22's figures, from the sign-off
+command unless it says otherwise.
 
 | Target | Release 2.0 | Where |
 |---|---|---|
-| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS +0.144 ns, TNS 0, at `6_final` before the timing ECO, on the flow's own extraction; +0.006 ns at `5_groute`; not yet judged by `signoff` | trial T5 |
-| Hold at slow and fast, 50 ps uncertainty | +0.112 ns at slow and +0.010 ns at fast at `6_final`, flow's extraction; not yet judged by `signoff` | trial T5 |
-| Task context read path | met with no ECO cell on it: `A_DOUT` to its register +1.78 ns (low word) and +2.08 ns (high word) at `5_groute` in T4, and nowhere among the failing paths of T2, T4 or T5 at `6_final` (R21: -1.687 ns, repaired by the ECO) | trials T2, T4, T5 |
-| Timing ECO a trim | 70 + 19 cells and 152 + 37 nets in two rounds, ending at +0.126 ns setup, +0.032 ns hold at fast, no slew, capacitance or antenna miss, flow's timing (R21: 874 + 17 cells, 1,515 + 31 nets) | trial T4e |
-| Late change on metal alone | revision bump to `0x0201` on T4's database: base layers identical, spare check, equivalence with the patched RTL and `ID` read pass; no sign-off of the copy yet | trial T4 |
-| Fabric clock 50 MHz, asynchronous | met in the flow; not yet judged by `signoff` | trial T5 |
-| Scan shift at 25 MHz on both clocks, full scan, clock gating | 8 chains shift correctly in a gate-level simulation of the placed netlist; the read-data registers hang on clock gates whose test enable is `scan_en` | CI |
-| No unknown control output after reset | none in a four-state Icarus simulation, idle and enabled | CI |
-| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC (`signoff --early`); port register offset at most 0.276 ns from the mean after the tree, flow's report | CI, trial T5 |
-| 3:2 outline from 52% utilization | unchanged, 1,968 x 1,312 um; 53.2% at the floorplan, 61% after routing (T4) | floorplan check, CI |
-| Monitor keep-out, a tenth of the outline at 40% of the width | 508.1 um square at (787.2, 656.0) um; no row, cell or Metal1 to Metal3 shape inside | floorplan check, CI |
-| Global route | no overflow, every trial; router's map in `runs/congestion-13.png` | trials T1 to T5 |
-| Static IR drop within 3% per rail | not yet measured at 2.0 (R21: 0.154%) | |
-| DRC and LVS with the kit's decks | not yet run at 2.0; the router reports no violation at `6_final` | trials T2, T4, T5 |
-| No 512x64 instance | none in the synthesized netlist or the placed database | 512x64 check, CI |
+| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS +0.105 ns, TNS 0 (`cfg_marker_int[9]` to a marker counter); +0.144 ns at `6_final` before the timing ECO and +0.006 ns at `5_groute`, flow's timing | R22 |
+| Hold at slow and fast, 50 ps uncertainty | +0.126 ns at slow, +0.031 ns at fast; shift mode +0.172 and +0.048 ns | R22 |
+| Task context read path | met at `6_final` with nothing between `A_DOUT` and its register: +1.904 ns (low word) and +2.237 ns (high word), flow's extraction (R21: -1.687 ns, repaired by the ECO) | R22 |
+| Timing ECO a trim | 66 + 7 cells and 129 + 14 nets in two rounds, for edges, fanout, 3 hold buffers and 5 antenna nets; no setup repair (R21: 874 + 17 cells, 1,515 + 31 nets) | R22 |
+| Late change on metal alone | revision bump to `0x0201` on a copy of R22's database: 1 net touched, base layers identical, spare check, equivalence with the patched RTL and `ID` read pass | R22 |
+| Fabric clock 50 MHz, asynchronous | met; crossings pass (one handshake, 5 synchronized and 1,904 qualified crossings) | R22 |
+| Scan shift at 25 MHz on both clocks, full scan, clock gating | 8 chains, 6,903 flops, shift correctly in a gate-level simulation of the released netlist; the read-data registers hang on clock gates whose test enable is `scan_en` | R22, CI |
+| No unknown control output after reset | none in a four-state Icarus simulation, idle and enabled | R22, CI |
+| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC; port register skew 0.303 ns at slow on `clk_core` (limit 0.5) and 0.010 ns on `clk_fab` | R22 |
+| 3:2 outline from 52% utilization | unchanged, 1,968 x 1,312 um; 53.2% at the floorplan, 60.9% after routing | R22, floorplan check |
+| Monitor keep-out, a tenth of the outline at 40% of the width | 508.1 um square at (787.2, 656.0) um; no row, cell or Metal1 to Metal3 shape inside | R22, floorplan check |
+| Global route | no overflow; router's map in `runs/congestion-14.png` | R22 |
+| Static IR drop within 3% per rail | 0.190% on VSS, 0.204% on VDD, with the corrected feed points; R22's own run stopped on two stale ones | R22's database, `--only ir` at 8df6227 |
+| DRC and LVS with the kit's decks | clean, 0 antenna nets | R22 |
+| No 512x64 instance | none in the synthesized and released netlists, the DEF or the GDS | R22, CI |
 | One 8 KB PDU every 1,060 cycles | 1,055 cycles | bench `workload` |
 | Replay latency at most 5 cycles | 5 cycles, with markers at BHS byte 0 and 4 | bench `replay_latency` |
 | BHS byte 1 and the header digest | checked on every PDU and replay against the model, with `CTRL[1]` and `DATA_ACK_EN` set, cleared and changed in mid-task, HD_EN on and off and markers in the BHS | bench `data_ack`, `data_ack_conn` |
-| Coverage 90% of lines and branches | 99.0% of lines, 98.5% of branches | `make test` |
-| Mutants | 28 of 30 caught (bar 85%), 20 of 20 in control; survivors under open items | `make test` |
+| Coverage 90% of lines and branches | 99.0% of lines, 98.5% of branches | R22 |
+| Mutants | 28 of 30 caught (bar 85%), 20 of 20 in control; survivors under open items | R22 |
+| Power | 54.32 mW on the `workload` run at typical (R21: 58.46 mW) | R22 |
 
 ## Releases
 
@@ -156,38 +164,25 @@ they took 19.8 minutes on a clean clone with an empty HOME, against 31 to
 
 ## Open items
 
-- Release 2.0 is not signed off. Its record run, `make signoff
-  SIGNOFF_FLAGS=--record` from a clean checkout of the release commit into
-  an empty build folder, and its release run (`--release` from a checkout of
-  that commit) have not been made, so `runs/signoff.csv` still holds run
-  R21's figures of release 1.2, and `v2.0` has no row in the table of
-  releases.
-  Trial T5, `make signoff` from a clean clone of commit 417d679 into an
-  empty build folder, met setup (+0.144 ns) and hold (+0.010 ns at fast) at
-  `6_final` before the timing ECO, on the flow's own extraction. It was
-  stopped in its timing ECO by a command meant for another run, so its
-  sign-off run, views and project checks did not run
-  (`runs/closure-13.rst`).
-- The late change's demonstration (revision bump to `0x0201`) has run on
-  trial T4's database only, not on a sign-off run's.
-  There it passed the base-layer XOR (nothing changed below Metal1; Metal2
-  to Metal4 and their vias changed), the spare check, equivalence with the
-  patched RTL (6,903 registers paired, 23,051 points proved; the unchanged
-  netlist fails at `core_rdata[0]` alone) and the gate-level `ID` read
-  (`0x52440201`). The copy's own sign-off has not run.
-- The timing ECO is still needed for a trim: for slew and capacitance
-  misses and antenna nets in T5, and in T4 also for three data digest
-  endpoints at up to -0.071 ns and a hold miss of -0.028 ns at fast. T4's
-  ECO left one capacitance miss at a task context `A_DOUT` pin (79 fF
-  against 64): its repair made the pin's register wider, and legalization
-  found no room in the full strip at the pin and moved it across the
-  macro. The read-data registers now keep their size through the ECO
-  (commit 433fe8d), and T4e, T4's ECO run again with that change, ended
-  with no miss; it has not yet run inside a sign-off run.
+- Release 2.0 is not signed off. Its record run R22 ended with SIGNOFF
+  FAIL on the IR drop check alone, which stopped on two feed points that
+  2.0's grid no longer has (`runs/closure-14.rst`). With the points
+  corrected (commit 8df6227) the check passes on R22's database, but the
+  record run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
+  into an empty build folder, must be made again at a commit that carries
+  the correction, and the release run after it. `v2.0` has no row in the
+  table of releases. `runs/signoff.csv` holds R22's figures, which the
+  command wrote although the run failed.
+- The late change's own sign-off (`make eco-signoff`) read the same stale
+  feed points in R22, so it has not passed on a 2.0 database. Its other
+  checks passed on a copy of R22's database.
+- In R22 the timing ECO's second round lost 0.040 ns of setup on the worst
+  path (+0.161 to +0.105 ns), where a rerouted net of a weak inverter
+  (`_31460_`, `inv_2` driving 171 fF at `6_final`) grew by 6 fF.
 - The high context word's pins east of the keep-out face a seven-row strip,
   78% full at placement in T1 (review row B5). No cell is kept out of it
-  yet, and routing there is judged only by T2's and T4's clean detailed
-  routes.
+  yet, and routing there is judged only by the clean detailed routes of
+  T2, T4 and R22.
 - DataACK is sampled at the header load in 2.0, where 1.2 read `CTRL[1]`
   when BHS word 0 was built, so a `CTRL[1]` write made while a PDU waits
   for its slot reaches that PDU in 1.2 and the next one in 2.0 (row B3).
@@ -203,8 +198,8 @@ they took 19.8 minutes on a clean clone with an empty HOME, against 31 to
   MaxCmdSN must come from one register state. The bench does not write
   `CONN_CFG` in mid-task.
 - The bench's C++ model takes 19 to 31 minutes to compile with `tb/run.sh`'s
-  default flags since the 2.0 cases went in; the sign-off command's bench,
-  coverage and mutants together took 22 minutes in a CI-like run.
+  default flags since the 2.0 cases went in. CI runs the sign-off command's
+  bench, coverage and mutants beside the flow, and takes about 20 minutes.
 - The timing models carry no OCV, because `write_timing_model` ignores the
   session's derate; `doc/integration.rst` gives the derate the chip applies.
 - `signoff` does not check metal density; the block is delivered without
