@@ -76,8 +76,10 @@ fanout, hold and the antenna nets left by the route stage:
    7_eco_2: setup 0.105 ns, hold 0.031 ns, 0 slew and capacitance misses
    eco: round 2 leaves nothing to repair
 
-The first round's slew misses are against the flow's 1.5 ns edge limit, which
-the extracted wires break where the estimate did not. The router changed 167
+The first round's 93 slew misses are against the flow's 1.5 ns edge limit
+less the 20% margin that ``repair_design`` is given, on the extracted
+wires. The ECO's own step for sign-off misses reads the kit's limits, and
+found 11 nets within 2% of them. The router changed 167
 other nets in the first round and 44 in the second. Setup fell from
 +0.161 ns to +0.105 ns in the second round on the same path, from
 ``cfg_marker_int[9]`` to the marker counter ``u_frm.g_mark[0].left[15]``.
