@@ -33,15 +33,15 @@ endef
 # Write-if-changed: a stamp's time moves only when its inputs' content does
 define flow_stamp
 $(FLOW_STAMPS)/$(1).sha256: $(2) FLOW_FORCE | $(FLOW_STAMPS)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && sha256sum $(2) > $$$$new \
+	    && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@ && echo "$(1): inputs changed"; fi
 endef
 
 # Memory list, from the installed kit
 memory-list: $(MEMORY_LIST)
 $(MEMORY_LIST): scripts/memory_list.tcl FLOW_FORCE | $(FLOW_STAMPS)
-	@tclsh scripts/memory_list.tcl $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "memory list written"; fi
+	@new=$$(mktemp $@.XXXXXX) && tclsh scripts/memory_list.tcl $$new \
+	    && if cmp -s $$new $@; then rm $$new; else mv $$new $@ && echo "memory list written"; fi
 
 # Synthesis
 RTL_SOURCES = $(sort $(shell find $(dir $(RTL_FILE_LIST)) -type f))

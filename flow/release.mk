@@ -131,10 +131,14 @@ $(FLOW_BUILD)/ragwort_dis_congestion.png: $(FLOW_BUILD)/5_1_groute.odb flow/cong
 # Full sign-off: the flow to GDS, the sign-off command on the result, the
 # hand-off views, the project's own checks and the late-change path. Every
 # part runs even when an earlier one fails, and the target fails if any did.
+# The late-change path works on its own copy and build folders, so it runs
+# beside the main sign-off run, and its log is printed when both have ended.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+.PHONY: late-change
 signoff: synth $(RELEASE_GDS)
-	@status=0; \
+	@$(MAKE) --no-print-directory late-change > build/late_change.log 2>&1 & late=$$!; \
+	    status=0; \
 	    signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	    $(MAKE) --no-print-directory views || status=1; \
 	    $(MAKE) --no-print-directory check-final-floorplan || status=1; \
@@ -147,9 +151,17 @@ signoff: synth $(RELEASE_GDS)
 	    $(MAKE) --no-print-directory route-image || status=1; \
 	    $(MAKE) --no-print-directory place-image || status=1; \
 	    $(MAKE) --no-print-directory congestion-image || status=1; \
+	    wait $$late || status=1; \
+	    echo "late-change path, from build/late_change.log:"; \
+	    cat build/late_change.log; \
+	    exit $$status
+
+late-change:
+	@status=0; \
 	    $(MAKE) --no-print-directory functional-eco || status=1; \
 	    $(MAKE) --no-print-directory eco-checks || status=1; \
 	    $(MAKE) --no-print-directory eco-wires-image || status=1; \
 	    $(MAKE) --no-print-directory eco-signoff || status=1; \
 	    $(MAKE) --no-print-directory check-base-layers-cases || status=1; \
+	    test $$status -eq 0 && echo "late-change path: every step passed" || echo "late-change path: FAIL"; \
 	    exit $$status
