@@ -137,8 +137,9 @@ CI (`.ci/run`) runs it beside synthesis, floorplan and placement,
 `signoff run --early` on the placed database, the project's floorplan,
 memory-list and four-state checks and the scan shift simulation, each also
 shown failing on a bad case. The two halves share no files, and together
-they took 19.8 minutes on a clean clone with an empty HOME, against 31 to
-46 minutes one after the other.
+they took 19.8 and 23.6 minutes on clean clones with an empty HOME, while
+other runs shared the machine, against 31 to 46 minutes one after the
+other.
 
 | Target | What it does |
 |---|---|
@@ -159,7 +160,7 @@ they took 19.8 minutes on a clean clone with an empty HOME, against 31 to
 | `make cts groute route eco gds` | the clock tree, global route with repair, detailed route, the timing ECO on the routed database, and the GDS, in `build/flow` |
 | `make place-image congestion-image route-image` | the placement picture, the router's congestion map of the repaired global route, and the routed picture |
 | `make views` | the hand-off views (LEF, netlist, GDS, and Liberty, SPEF and SDC per corner) into `build/views`, each with its check |
-| `make signoff` | the flow to GDS, the full `signoff run` on the release, the views, the floorplan, 512x64, spare, `ID`, scan shift and four-state checks on it, the pictures, and the late-change path on a copy (`functional-eco`, `eco-checks`, `eco-signoff`) with the bad cases of the base-layer, `ID` and equivalence checks |
+| `make signoff` | the flow to GDS, the full `signoff run` on the release, the views, the floorplan, 512x64, spare, `ID`, scan shift and four-state checks on it, the pictures, and, beside the main sign-off run, the late-change path on a copy (`functional-eco`, `eco-checks`, `eco-signoff`) with the bad cases of the base-layer, `ID` and equivalence checks |
 | `make power-sources` | rewrites the IR-drop feed points of `signoff/ragwort_dis.power.toml` from the floorplan |
 
 ## Open items
@@ -199,7 +200,8 @@ they took 19.8 minutes on a clean clone with an empty HOME, against 31 to
   `CONN_CFG` in mid-task.
 - The bench's C++ model takes 19 to 31 minutes to compile with `tb/run.sh`'s
   default flags since the 2.0 cases went in. CI runs the sign-off command's
-  bench, coverage and mutants beside the flow, and takes about 20 minutes.
+  bench, coverage and mutants beside the flow, and took 19.8 and 23.6
+  minutes with other runs on the machine, around its 20-minute aim.
 - The timing models carry no OCV, because `write_timing_model` ignores the
   session's derate; `doc/integration.rst` gives the derate the chip applies.
 - `signoff` does not check metal density; the block is delivered without
