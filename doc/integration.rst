@@ -249,7 +249,7 @@ with the block fed only where we expect the chip's TopMetal2 straps to cross
 the stripes: straps running east-west over the whole block, one for each net
 every 150 um, the first ``VDD`` strap at y = 50 um and each ``VSS`` strap half
 a pitch (75 um) above its ``VDD`` one. ``scripts/power_sources.tcl`` writes
-those crossings (225 on ``VDD`` and 210 on ``VSS``) into
+those crossings (225 on ``VDD`` and 208 on ``VSS`` in release 2.0) into
 ``signoff/ragwort_dis.power.toml``. A chip grid with a coarser TopMetal2
 pitch, or with straps that miss part of the block, raises the block's drop,
 and the figure must then be measured again on that grid.
@@ -274,10 +274,11 @@ take the core clock about 0.5 ns ahead of the registers at slow, inside the
 block.
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pin. In run R16's sign-off the core clock's mean arrival
-at its registers was 2.761 ns at slow, 1.724 ns at typical and 1.161 ns at
-fast, and none of its 1,281 port registers was more than 0.269 ns from it
-at slow (``hs_data[10]``, early), against a limit of 0.5 ns. The chip must
+not from the clock pin. In run R22's sign-off (release 2.0) the core
+clock's mean arrival at its registers was 2.742 ns at slow, 1.712 ns at
+typical and 1.151 ns at fast, and none of its 1,280 port registers was more
+than 0.303 ns from it at slow (``u_cmd.entry[3][78]``, early), against a
+limit of 0.5 ns. The chip must
 launch and capture the block's ports against this arrival, which the timing models give as the clock tree arcs of each clock
 pin. The SDC of each corner names its reference register and gives its late
 and early arrival in the header. Those arrivals include the
@@ -577,8 +578,8 @@ What changed:
 The testbench measures both figures on the RTL. The results below are from
 the bench runs ``replay_latency`` and ``workload`` (``tb/run.sh replay_latency
 workload``) at commit 2a25d5f, and the sign-off command's bench gave the
-same two figures in run R16 (``bench_replay_latency_cycles`` 5,
-``bench_pdu_interval_cycles`` 1,055).
+same two figures in run R16 and again on release 2.0's RTL in run R22
+(``bench_replay_latency_cycles`` 5, ``bench_pdu_interval_cycles`` 1,055).
 
 .. list-table::
    :header-rows: 1
