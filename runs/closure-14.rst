@@ -136,6 +136,62 @@ With ``--record``, the command wrote its 17 figures to
 ``runs/signoff.csv`` although the run failed. They describe R22's database
 and are committed with this record.
 
+Sign-off again on R22's database (R22b)
+---------------------------------------
+
+R22b is ``make signoff`` (without ``--record``) in a clean clone of commit
+8a512f8, which carries the corrected feed points and runs the late-change
+path beside the main sign-off run. Its build folder held a copy of R22's
+``build/flow`` and nothing else. The flow's stamps, which compare the
+content of each stage's inputs, found every stage up to date, so nothing
+was built again and the command judged R22's database:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 4844 s
+           note: static, with ideal supplies: VSS at the 208 points of power.sources; VDD at the 225 points of power.sources
+   PASS  drc          3 of 3 items passed, 5294 s
+   PASS  mutants      2 of 2 items passed, 5456 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ragwort_dis: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared the figures with R22's ``runs/signoff.csv`` and
+found all 19 within their bounds. R22b is not a record run, because it
+reused R22's routed database instead of building from an empty folder, so
+it does not sign release 2.0 off. It shows that R22's database passes every
+check of the command once the feed points are right. The run took 91
+minutes with CI and the late-change path on the machine at the same time,
+against 76 for R22's.
+
+The late-change path ran beside the main sign-off run. Its functional ECO
+and checks gave the same lines as in R22 below, and the copy's own sign-off
+passed with its ``[frozen]`` table:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 368 s
+   PASS  ir           2 of 2 items passed, 5111 s
+   PASS  drc          3 of 3 items passed, 5238 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS ragwort_dis: 31 passed; not applicable: rebuilt, levels, faults
+
+   cells_added | 1 (at most 1)
+   cells_moved | 0 (at most 0)
+   cells_resized | 0 (at most 0)
+   base_layers | 0 changes
+   placement | 0 changes
+   clock_tree | 0 changes
+
+The one added cell is the tie cell that takes over the revision bit's net,
+as the configuration explains.
+
+R22b's ``make signoff`` ended with no error. The views, the project's checks
+on the released database and the base-layer check's own cases passed as in
+R22, and the late-change path printed ``late-change path: every step
+passed``. With the late-change path beside the main run, the part after the
+flow took 2 hours on the shared machine, where R22's took 76 minutes for the
+main run and over 30 more before its late change's own sign-off began.
+
 The project's checks
 --------------------
 
@@ -171,9 +227,9 @@ The late change on a copy of R22's database, the revision bump to
    eco equivalence: FAIL, 1 failures, 6903 registers matched, 23050 of 23051 points proved: u_regs.core_rdata[0]$_DFFE_PP_.cut_next
    check-eco-equiv-cases: the equivalence check fails on the netlist without the change
 
-The copy's own sign-off (``make eco-signoff``) reads the same feed points
-as the release, so it cannot pass on R22's checkout. Its result is given
-under "What failed or went unchecked".
+The copy's own sign-off (``make eco-signoff``) read the same stale feed
+points as the release, so it could not pass on R22's checkout. It was
+stopped, and it ran again in R22b above.
 
 .. image:: placement-14.png
 
@@ -269,11 +325,12 @@ What failed or went unchecked
 -----------------------------
 
 - R22's sign-off verdict is FAIL, on the IR drop check's two stale feed
-  points. The corrected file passed with ``--only ir`` on R22's database,
-  but no full run has passed at a commit that carries it, so release 2.0
-  is not signed off and has no release run.
-- The ``make eco-signoff`` of the late change ran on R22's checkout with
-  the stale feed points as well, and its IR check cannot pass there.
+  points. R22b passed every check on R22's database with the corrected
+  file, but it reused that database, so it is not a record run. Release
+  2.0 is not signed off, and it has no release run.
+- R22's own ``make eco-signoff`` read the stale feed points as well. It was
+  stopped after 3 minutes, with ``check-base-layers-cases`` still to come,
+  and both ran again in R22b.
 - The setup loss of the ECO's second round (0.04 ns) was traced to one
   rerouted net only. The weak inverter at the start of that path was left
   by the flow's repair, which met timing without it.

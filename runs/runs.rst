@@ -516,6 +516,18 @@ macros (608,572 um2) included.
      - 0 (kit's deck), LVS clean
      - 1,486,054 (61%)
      - ``closure-14.rst``
+   * - R22b
+     - 8a512f8 (clean clone, ``make signoff`` on a copy of R22's
+       ``build/flow``, no stage built again)
+     - sign-off of R22's database with the corrected feed points, SIGNOFF
+       PASS (30 checks, the 19 recorded figures among them)
+     - +0.105 (sign-off)
+     - 0
+     - +0.031 at fast (sign-off)
+     - 0
+     - 0 (kit's deck), LVS clean
+     - 1,486,054 (61%)
+     - ``closure-14.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.

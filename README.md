@@ -25,10 +25,12 @@ clone of commit 046277d into an empty build folder) passed every check of
 the sign-off command but the IR drop, and every check of the project's
 own. The IR drop check stopped on two feed points of the configuration
 that 2.0's power grid no longer has. They are corrected at commit
-8df6227, where the IR drop check passes on R22's database (0.204% at
-most), and CI now compares the feed points with the floorplan. The record
-run must be made again at a commit that carries the correction, and the
-release run after it. Release 1.2 (tag `v1.2`, run R21) is the latest
+8df6227, and CI now compares the feed points with the floorplan. With
+them, `make signoff` at commit 8a512f8 on a copy of R22's routed database
+(run R22b) gave SIGNOFF PASS with every check, the IR drop 0.204% at most.
+R22b reused R22's database, so it is not a record run: the record run must
+be made again from an empty build folder at a commit that carries the
+correction, and the release run after it. Release 1.2 (tag `v1.2`, run R21) is the latest
 signed-off release, and it still builds from its own commit.
 
 Release 2.0 is new base layers in the same outline. It changes:
@@ -70,7 +72,7 @@ command unless it says otherwise.
 | 3:2 outline from 52% utilization | unchanged, 1,968 x 1,312 um; 53.2% at the floorplan, 60.9% after routing | R22, floorplan check |
 | Monitor keep-out, a tenth of the outline at 40% of the width | 508.1 um square at (787.2, 656.0) um; no row, cell or Metal1 to Metal3 shape inside | R22, floorplan check |
 | Global route | no overflow; router's map in `runs/congestion-14.png` | R22 |
-| Static IR drop within 3% per rail | 0.190% on VSS, 0.204% on VDD, with the corrected feed points; R22's own run stopped on two stale ones | R22's database, `--only ir` at 8df6227 |
+| Static IR drop within 3% per rail | 0.190% on VSS, 0.204% on VDD, with the corrected feed points; R22's own run stopped on two stale ones | R22's database, R22b |
 | DRC and LVS with the kit's decks | clean, 0 antenna nets | R22 |
 | No 512x64 instance | none in the synthesized and released netlists, the DEF or the GDS | R22, CI |
 | One 8 KB PDU every 1,060 cycles | 1,055 cycles | bench `workload` |
@@ -168,10 +170,10 @@ other.
 - Release 2.0 is not signed off. Its record run R22 ended with SIGNOFF
   FAIL on the IR drop check alone, which stopped on two feed points that
   2.0's grid no longer has (`runs/closure-14.rst`). With the points
-  corrected (commit 8df6227) the check passes on R22's database, but the
-  record run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
-  into an empty build folder, must be made again at a commit that carries
-  the correction, and the release run after it. `v2.0` has no row in the
+  corrected (commit 8df6227), R22b gave SIGNOFF PASS on a copy of R22's
+  database, but the record run, `make signoff SIGNOFF_FLAGS=--record` from
+  a clean checkout into an empty build folder, must be made again at a
+  commit that carries the correction, and the release run after it. `v2.0` has no row in the
   table of releases. `runs/signoff.csv` holds R22's figures, which the
   command wrote although the run failed.
 - The late change's own sign-off (`make eco-signoff`) read the same stale
