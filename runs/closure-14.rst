@@ -190,7 +190,7 @@ on the released database and the base-layer check's own cases passed as in
 R22, and the late-change path printed ``late-change path: every step
 passed``. With the late-change path beside the main run, the part after the
 flow took 2 hours on the shared machine, where R22's took 76 minutes for the
-main run and over 30 more before its late change's own sign-off began.
+main run and about 29 more before its late change's own sign-off began.
 
 The project's checks
 --------------------
