@@ -5462,19 +5462,17 @@ module ragwort_dis_tb;
         end
       end
       foreach (names[i]) begin
-        if (names[i] != "arbitration" && names[i] != "data_ack" && names[i] != "data_ack_conn") begin
-          fail($sformatf("unknown test %s", names[i]));
-          break;
-        end
         set_enable(0);
         core_cycles(20);
         core_reset_lost();
-        if (names[i] == "arbitration")
-          run_arbitration();
-        else if (names[i] == "data_ack")
-          run_data_ack();
-        else
-          run_data_ack_conn();
+        case (names[i])
+          "arbitration": run_arbitration();
+          "data_ack": run_data_ack();
+          "data_ack_conn": run_data_ack_conn();
+          default: fail($sformatf("unknown test %s", names[i]));
+        endcase
+        if (errors != 0)
+          break;
       end
     end
     core_cycles(20);
