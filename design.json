@@ -72,7 +72,7 @@
       "+test=suspend",
       "+test=slots_full",
       "+test=rtx_stress",
-      "+test=mbist",
+      "+test=mbist +then=mbist_gap",
       "+test=registers +then=data_ack,data_ack_conn",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",

@@ -109,8 +109,8 @@ module rg_mbist
       write_q <= 1'b0;
       read_q <= 1'b0;
     end else begin
-      access_q <= (mbist_wen | mbist_ren) & mbist_en ? mbist_sel : '0;
-      read_select_q <= mbist_ren & mbist_en ? read_first : '0;
+      access_q <= (mbist_wen | mbist_ren) & mbist_en & enable_q ? mbist_sel : '0;
+      read_select_q <= mbist_ren & mbist_en & enable_q ? read_first : '0;
       write_q <= mbist_wen;
       read_q <= mbist_ren;
     end

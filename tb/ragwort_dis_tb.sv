@@ -379,6 +379,7 @@ module ragwort_dis_tb;
                                        "retransmit bank 0", "retransmit bank 1", "retransmit bank 2",
                                        "retransmit bank 3"};
   int mbist_reads_checked;
+  bit mbist_en_last_edge;
 
   // Back-to-back AHB transfers
   typedef struct {
@@ -433,6 +434,7 @@ module ragwort_dis_tb;
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
+    mbist_en_last_edge <= mbist_en;
     if (!rst_core_n)
       core_reset_edges <= core_reset_edges + 1;
     else
@@ -4007,6 +4009,11 @@ module ragwort_dis_tb;
   task automatic mbist_access(bit write, bit read, bit [6:0] sel, bit [7:0] address, bit [63:0] data,
                               bit [63:0] mask);
     @(negedge clk_core);
+    mbist_apply(write, read, sel, address, data, mask);
+  endtask
+
+  function automatic void mbist_apply(bit write, bit read, bit [6:0] sel, bit [7:0] address, bit [63:0] data,
+                                      bit [63:0] mask);
     mbist_sel = sel;
     mbist_addr = address;
     mbist_wen = write;
@@ -4016,7 +4023,8 @@ module ragwort_dis_tb;
     if (trace)
       $display("trace %0d: mbist %s%s sel %07b address %02h data %016h mask %016h%s", cycle + 1, write ? "write " : "",
                read ? "read" : "", sel, address, data, mask, mbist_en ? "" : " while mbist_en is low");
-    if (!mbist_en || scan_mode)
+    // An access needs mbist_en at its own edge and at the edge before
+    if (!mbist_en || !mbist_en_last_edge || scan_mode)
       return;
     if (write) begin
       for (int m = 0; m < 7; m++)
@@ -4039,7 +4047,7 @@ module ragwort_dis_tb;
       mbist_current_valid = 0;
       mbist_reads_checked++;
     end
-  endtask
+  endfunction
 
   task automatic mbist_idle();
     @(negedge clk_core);
@@ -4321,6 +4329,50 @@ module ragwort_dis_tb;
     check_counters(" at the end");
     if (mbist_reads_checked < 40)
       fail("memory test: too few reads checked");
+  endtask
+
+  // A write at the edge after a short low phase of mbist_en is dropped, as
+  // after any restart of the test, and each macro keeps the word it had
+  task automatic run_mbist_gap();
+    set_enable(0);
+    core_cycles(20);
+    freeze_inputs();
+    @(negedge clk_core);
+    mbist_en = 1'b1;
+    mbist_active = 1;
+    core_cycles(10);
+    for (int m = 0; m < 7; m++)
+      mbist_access(1, 0, 7'(1 << m), 8'h33, pattern(m, 8'h33, 7), 64'hFFFF_FFFF_FFFF_FFFF);
+    mbist_idle();
+    core_cycles(4);
+
+    for (int low = 1; low <= 3; low++) begin
+      @(negedge clk_core);
+      mbist_en = 1'b0;
+      mbist_wen = 1'b0;
+      mbist_ren = 1'b0;
+      repeat (low)
+        @(negedge clk_core);
+      if (mbist_en_last_edge)
+        fail("memory test gap: mbist_en was not low at the edge before the write");
+      mbist_en = 1'b1;
+      mbist_apply(1, 0, 7'b111_1111, 8'h33, ~pattern(low, 8'h33, 8), 64'hFFFF_FFFF_FFFF_FFFF);
+      mbist_idle();
+      core_cycles(12);
+      for (int m = 0; m < 7; m++)
+        mbist_access(0, 1, 7'(1 << m), 8'h33, 64'd0, 64'd0);
+      mbist_idle();
+      core_cycles(8);
+    end
+
+    // A write well inside the phase still lands
+    mbist_access(1, 0, 7'b111_1111, 8'h33, pattern(9, 8'h33, 9), 64'hFFFF_FFFF_FFFF_FFFF);
+    for (int m = 0; m < 7; m++)
+      mbist_access(0, 1, 7'(1 << m), 8'h33, 64'd0, 64'd0);
+    mbist_idle();
+    core_cycles(8);
+    leave_memory_test();
+    check_counters(" after the memory test gaps");
   endtask
 
   task automatic expect_error(bit write, bit [11:0] address, bit [2:0] size, string what);
@@ -5445,6 +5497,11 @@ module ragwort_dis_tb;
       end
       "data_ack": run_data_ack();
       "data_ack_conn": run_data_ack_conn();
+      "mbist_gap": begin
+        bring_up();
+        run_mbist_gap();
+        minimum_pdus = 0;
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -5469,6 +5526,7 @@ module ragwort_dis_tb;
           "arbitration": run_arbitration();
           "data_ack": run_data_ack();
           "data_ack_conn": run_data_ack_conn();
+          "mbist_gap": run_mbist_gap();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         if (errors != 0)

@@ -5,6 +5,12 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${RAGWORT_TB_OUT:-$root/build/tb}
 threads=${RAGWORT_TB_THREADS:-2}
+
+# Unoptimized C++ builds about five times faster, for short runs while working
+make_flags=()
+if [ "${RAGWORT_TB_QUICK:-0}" = 1 ]; then
+  make_flags=(-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
+fi
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # RTL from another folder with the same layout, for a changed copy of the design
@@ -23,6 +29,7 @@ runs=(
   "+test=slots_full"
   "+test=rtx_stress"
   "+test=mbist"
+  "+test=mbist_gap"
   "+test=registers"
   "+test=mixed +seed=1"
   "+test=mixed +seed=2"
@@ -49,7 +56,7 @@ done < "$rtl/files.f"
 
 cd "$root"
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
-  --top-module ragwort_dis_tb -Mdir "$out/obj" -o ragwort_dis_tb \
+  --top-module ragwort_dis_tb -Mdir "$out/obj" -o ragwort_dis_tb "${make_flags[@]}" \
   +define+FUNCTIONAL \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
