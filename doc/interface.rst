@@ -385,14 +385,19 @@ Markers follow fixed intervals (RFC 3720, iSCSI, Appendix A). A connection
 with ``MK_EN`` set counts the bytes of its PDUs that it sends. When the count
 since the last marker reaches ``MARKER_INT`` bytes, an 8-byte marker is sent
 before the next byte of the connection's stream. The count restarts at 0
-after each marker, after a core reset, at the end of a memory test and when
-the connection's ``CONN_CFG`` register is written. Markers are not counted. The
+after each marker, after a core reset and at the end of a memory test. A
+write of the connection's ``CONN_CFG`` register restarts it at the
+connection's next PDU header, with the other configuration changes, so a PDU
+in progress keeps its markers. A restart takes the ``MARKER_INT`` value then
+in force. Markers are not counted. The
 marker holds the same 32-bit pointer twice, each copy big-endian: the number
 of bytes from the end of the marker to the start of the connection's next
 BHS, markers not counted. It is 0 when the next byte is byte 0 of a BHS, and
 otherwise the bytes left in the current PDU, digests included. Because the
 marker goes before the next byte, a marker that falls at the end of a chunk
-is sent at the start of that connection's next chunk. ``MARKER_INT`` is a
+is sent at the start of that connection's next chunk. When that chunk is a
+replay of one of its PDUs, the live marker is sent at the start of the
+connection's next live chunk, because the replay repeats its own markers. ``MARKER_INT`` is a
 multiple of 4, so a marker starts on a lane and can fall anywhere in a PDU,
 including at byte 0 or 4 of its BHS. Values below 8 act as 8, so that two
 markers never fall in one lane pair. Firmware changes ``MARKER_INT`` only
@@ -666,7 +671,8 @@ Connection c ranges over 0 to ``NUM_CONN - 1``. The other addresses between
 ``0x100`` and ``0x1FF``, and any address not listed, are unmapped. Unused bits
 read 0, and writes to read-only registers are ignored without error.
 ``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0, seen through a
-two-stage synchronizer on ``clk_fab``.
+two-stage synchronizer on ``clk_fab``. An event in the cycle in which a write
+of 1 clears its ``IRQ_STATUS`` bit leaves the bit set.
 
 ``ID`` identifies the block by the code ``0x5244`` in its upper half and gives
 the revision in its lower half, major in ``[15:8]`` and minor in ``[7:0]``. The
@@ -686,7 +692,9 @@ its fetch request, in the cycle after its first word, even if that is after
 the clearing.
 
 A configuration change takes effect at the next PDU header of the connection,
-except ``MARKER_INT``, which counts from the next marker. Clearing ENABLE
+except ``MARKER_INT``, which counts from the next marker, and ``MAX_BURST``,
+which takes effect at the next sequence. The sequence in progress keeps its
+length. Clearing ENABLE
 stops every port at its next word boundary (ready outputs low, no new
 ``tcp_tvalid`` once the word in the output register has been taken) and keeps
 all state, so setting it again resumes.
@@ -707,7 +715,9 @@ Core reset alone:
 - The fabric side stays up. While the core is in reset (as seen through its
   synchronizer on ``clk_fab``) every access to a core register gets ERROR, an
   access in flight is ended with ERROR, and CORE_RESET_SEEN is set. Every
-  core reset sets it, however short. CORE_IN_RESET stays 1, and core
+  core reset sets it, however short. A fabric reset clears it, and after
+  both resets it is set only if the core is still in reset when the fabric
+  side has left its own. CORE_IN_RESET stays 1, and core
   registers keep answering ERROR, for up to ten ``clk_fab`` cycles after
   ``rst_core_n`` rises, while the two halves find each other again.
 - Restart: firmware clears CORE_RESET_SEEN, reprograms the registers, resets
@@ -729,9 +739,10 @@ Fabric reset alone:
   after ``rst_fab_n`` rises, the first included, is taken. Its data phase is
   held with wait states (``ahb_hreadyout`` low) until the slave has left
   reset, and the transfer is then served normally: a write reaches its
-  register and a read returns the register's value. Such a first access ends
-  after at most fourteen wait states, while the handshake settles. No wait by
-  firmware is needed.
+  register and a read returns the register's value. The first core register
+  access after a fabric reset ends after at most fourteen wait states, while
+  the handshake settles, also when a ``FAB_STATUS`` access comes before it.
+  No wait by firmware is needed.
 - A held address phase is served at most two edges after it was taken, so
   one that has already waited an edge in reset is dropped at the next edge in
   reset. Whatever the address-phase registers hold at power-up is therefore
@@ -763,7 +774,9 @@ stage of ``mbist_en`` forces every functional macro enable low, ``A_BIST_EN``
 follows one cycle later, and ``A_BIST_MEN`` is held low for one cycle on each
 side of the change, as the macro datasheet requires. Lowering ``mbist_en``
 does the same in reverse. The end of a test frees every slot and clears every
-task and connection state, as a core reset does, but keeps the registers.
+task and connection state, as a core reset does, but keeps the registers. It
+also withdraws a fetch request still waiting on ``host_replay_req``
+(``host_replay_req_valid`` falls without a handshake), as a core reset does.
 Before ENABLE is set again, firmware resets the host DMA engine's live and
 replay streams and the descriptor source and clears the TCP engine's slot
 references, as in the restart after a core reset, because a replay's payload or a
@@ -783,12 +796,16 @@ state.
      - retransmit banks 0 to 3
 
 An access writes every selected macro, and reads the lowest selected one.
+``mbist_dout[63:32]`` reads 0 on a read of the burst state macro. An access
+with both ``mbist_wen`` and ``mbist_ren`` writes the data and returns it (the
+macro's write-through).
 ``mbist_wen``, ``mbist_ren``, the address and the data are sampled at a rising
 edge E. The macro performs the access two cycles later, and read data is on
 ``mbist_dout`` after edge E + 4, where it stays until the next read. Writes and
 reads may be issued in consecutive cycles. An access is performed only when
 ``mbist_en`` was also high at the edge before E, so an access sampled at the
-first edge with ``mbist_en`` high is dropped. While ``mbist_en`` is low the
+first edge with ``mbist_en`` high is dropped, after a low phase of any length,
+one cycle included. While ``mbist_en`` is low the
 test inputs are ignored. On exit, ``A_BIST_EN`` falls two cycles after
 ``mbist_en`` is first sampled low, so the last access completes, and the
 functional enables and the clearing pulse follow one cycle later.

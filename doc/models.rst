@@ -253,13 +253,13 @@ interface specification and has a bench case.
      - Release a slot while its PDU is sent, with the segmenter waiting for a
        free slot. The next PDU takes that slot only after the old PDU's last
        word, and a replay of the new PDU sends its own header and digests.
-   * - A replay is checked against the slot table in the cycle after it is
-       accepted. A replay of a slot whose word 6 write has not reached its
-       bank is dropped, also after the PDU's last word, and never waits in
-       the queue for the record.
-     - Replay a slot in the cycle after its PDU's last word. It is dropped
-       (``REPLAY_DROPPED``, ``DROP_COUNT``) or sent whole. The same request
-       32 cycles later (four queued writes of at most 8 cycles) is sent.
+   * - A replay is checked against the slot table when it starts. A replay
+       of a written slot whose header chunk has not started is dropped. One
+       of a written and sent slot is queued like one of a complete slot, and
+       waits only for the slot's header record.
+     - ``rtx_stress`` replays written, sent slots at random points of their
+       PDUs and checks every replay and ``DROP_COUNT`` against the model.
+       Each is sent in part, or whole once the PDU's last byte has gone out.
    * - A replay of a slot whose release is pending is dropped and reported,
        as for a free slot.
      - Replay slot s, release s during its replay, then replay s again. One

@@ -249,10 +249,14 @@ PDU-to-PDU budget
 The throughput workload is a run of 8 KB tasks of one connection, each one
 host burst, with dif, both digests, ``MRDSL`` 8,320 and markers every 8,192
 bytes. One PDU is 48 + 4 + 8,320 + 4 = 8,376 bytes, or 1,047 words, and
-gets at most one marker word. The adapter needs one PDU every 1,060 cycles,
-so the live path and framer may lose at most 1,060 - 1,047 - 1 = 12 cycles
-between PDUs. The inside of a PDU has no bubble on the output: the host stalls
-for one cycle per sector while the tuple goes in, but the output stays busy.
+gets at most one marker word. Inside the PDU the output is idle for one
+cycle after the sixth BHS word, while the 4-byte header digest is packed with
+the first payload lane. The host also stalls for one cycle per sector while
+the tuple goes in, but the output stays busy then. A PDU of 1,048 words with
+its marker therefore takes 1,049 cycles. The adapter needs one PDU every
+1,060 cycles, so the live path and framer may lose at most
+1,060 - 1,047 - 1 - 1 = 11 cycles between PDUs. The bench's workload run
+measures an interval of 1,055 cycles.
 
 Clocks, resets and modes
 ------------------------
