@@ -109,6 +109,8 @@ module rg_frm
   logic [NUM_CONN-1:0]       mark_load;
   logic [NUM_CONN-1:0]       mark_clk;
   logic                      live_push;
+  logic [15:0]               conn_left;
+  logic                      conn_restart;
   logic [15:0]               live_left;
   logic                      live_on;
   logic [LEN_W-1:0]          live_rest;
@@ -120,15 +122,22 @@ module rg_frm
   assign live_push = lv_valid & lv_ready;
 
   always_comb begin
-    live_left = '0;
+    conn_left = '0;
+    conn_restart = 1'b0;
     live_on = 1'b0;
     for (int conn = 0; conn < NUM_CONN; conn++) begin
       if (lv_conn == CONN_W'(conn)) begin
-        live_left = mark_left[conn];
+        conn_left = mark_left[conn];
+        conn_restart = mark_restart[conn];
         live_on = lv_pdu_first ? cfg_mk_en[conn] : mark_on[conn];
       end
     end
   end
+
+  // A CONN_CFG write restarts the count at the first byte of the
+  // connection's next PDU, not at once. Record word 7 stores the count at
+  // that byte, and a replay rebuilds every marker of the PDU from it.
+  assign live_left = (lv_pdu_first & conn_restart) ? interval : conn_left;
 
   assign live_rest = lv_left + (lv_half ? LEN_W'(4) : LEN_W'(8));
 
@@ -146,8 +155,23 @@ module rg_frm
   );
 
   for (genvar conn = 0; conn < NUM_CONN; conn++) begin : g_mark
-    assign mark_restart[conn] = mb_clear | cfg_conn_write[conn];
-    assign mark_load[conn] = mark_restart[conn] | (live_push & (lv_conn == CONN_W'(conn)));
+    logic header;
+    logic pending;
+
+    assign header = live_push & lv_pdu_first & (lv_conn == CONN_W'(conn));
+    assign mark_restart[conn] = pending | cfg_conn_write[conn];
+    assign mark_load[conn] = mb_clear | (live_push & (lv_conn == CONN_W'(conn)));
+
+    // Restart waiting for the next PDU
+    always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+      if (!rst_core_sync_n) begin
+        pending <= 1'b0;
+      end else if (mb_clear) begin
+        pending <= 1'b0;
+      end else begin
+        pending <= mark_restart[conn] & ~header;
+      end
+    end
 
     // Open during reset, as the count resets to a non-zero value
     rg_clock_gate u_gate (
@@ -157,7 +181,7 @@ module rg_frm
       .gclk    (mark_clk[conn])
     );
 
-    // A restart takes the interval in force now; later MARKER_INT writes
+    // A restart takes the interval in force then; later MARKER_INT writes
     // apply from the next marker.
     logic [15:0] left;
     logic        on;
@@ -166,9 +190,9 @@ module rg_frm
       if (!rst_core_sync_n) begin
         left <= 16'h2000;
         on <= 1'b0;
-      end else if (mark_restart[conn]) begin
+      end else if (mb_clear) begin
         left <= interval;
-        on <= on & ~mb_clear;
+        on <= 1'b0;
       end else begin
         left <= live_left_next;
         on <= live_on;

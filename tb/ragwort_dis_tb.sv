@@ -982,6 +982,9 @@ module ragwort_dis_tb;
       fail($sformatf("%s: %s carries slot %0d, PDU %0d has slot %0d", source, word_text(edge_cycle), tcp_tuser[4:0], p.id,
                      p.slot));
     check_bhs_sampled(c, lane_count, source);
+    if (p.keep_lanes)
+      for (int k = 0; k < lane_count; k++)
+        p.lanes_sent.push_back(tcp_tdata[32 * k +: 32]);
     if (!take_lanes(live[c], lane_count, source, word_text(edge_cycle), tcp_tdata, tcp_tlast, taken))
       return;
     check_flags(source, edge_cycle, taken);
@@ -1151,6 +1154,9 @@ module ragwort_dis_tb;
         replay_latencies.push_back(int'(edge_cycle - replay_accept_cycle[r.slot]));
       replay_accept_cycle[r.slot] = -1;
     end
+    if (r.pdu.keep_lanes)
+      for (int k = 0; k < lane_count; k++)
+        r.pdu.lanes_replayed.push_back(tcp_tdata[32 * k +: 32]);
     if (!take_lanes(r.stream, lane_count, source, word_text(edge_cycle), tcp_tdata, tcp_tlast, taken))
       return;
     check_flags(source, edge_cycle, taken);
@@ -1874,7 +1880,10 @@ module ragwort_dis_tb;
       default:
         if (address >= 12'h100 && address < 12'h100 + 16 * NUM_CONN) begin
           case (address[3:0])
-            4'h0: model.write_conn_cfg(c, value);
+            4'h0: begin
+              model.write_conn_cfg(c, value);
+              restart_queued(c);
+            end
             4'h4: model.conns[c].exp_cmdsn = value;
             4'h8: model.conns[c].max_cmdsn = value;
             default: ;
@@ -2307,6 +2316,36 @@ module ragwort_dis_tb;
     if (queue_bursts)
       queue_bursts_of(t);
     return t;
+  endfunction
+
+  // A CONN_CFG write restarts the marker count at the connection's next PDU.
+  // When PDUs of the connection are queued already, the first of them that
+  // has sent nothing takes the restart, and the stream is rebuilt from it.
+  // The bench writes there only while that PDU cannot start, such as in a
+  // host pause inside the PDU ahead of it.
+  function automatic void restart_queued(int c);
+    lane_stream stream;
+    lane_t kept[$];
+    int first;
+    stream = live[c];
+    first = -1;
+    foreach (stream.lanes[i]) begin
+      if (model.pdus[stream.lanes[i].pdu].sent_lanes == 0) begin
+        first = stream.lanes[i].pdu;
+        break;
+      end
+    end
+    if (first < 0)
+      return;
+    model.restart_at(model.pdus[first]);
+    foreach (stream.lanes[i])
+      if (stream.lanes[i].pdu < first)
+        kept.push_back(stream.lanes[i]);
+    for (int id = first; id < model.pdus.size(); id++)
+      if (model.pdus[id].conn == c)
+        foreach (model.pdus[id].lanes[j])
+          kept.push_back(model.pdus[id].lanes[j]);
+    stream.lanes = kept;
   endfunction
 
   function automatic void queue_burst(task_model t, int k);
@@ -5245,6 +5284,91 @@ module ragwort_dis_tb;
     check_all_registers(" at the end");
   endtask
 
+  // MARKER_INT 700 and a task of 12,288 bytes on connection 0 in PDUs of
+  // 8,248 and 4,152 bytes. The host pauses after 1,024 bytes, CONN_CFG[0] is
+  // written again with the value it holds, and the task then runs to its end.
+  // The count restarts at the second PDU's BHS, so in both PDUs the markers
+  // fall every 700 bytes from byte 0. A replay of each must repeat what went
+  // out live.
+  task automatic run_marker_conn_write();
+    task_model t;
+    pdu_model pdus[2];
+    int waited;
+    longint paused;
+    longint resumed;
+    bring_up();
+    reg_write(REG_MARKER_INT, 32'd700);
+    configure_conn(0, 8192, 1, 1, 1);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    t = start_task(0, 0, 12288, '{1024, 12288}, 0);
+    foreach (pdus[i]) begin
+      pdus[i] = model.pdus[t.pdus[i]];
+      pdus[i].keep_lanes = 1;
+    end
+
+    // First burst, then the write in the pause
+    queue_burst(t, 0);
+    waited = 0;
+    while (pdus[0].boundary_lanes.size() == 0) begin
+      @(negedge clk_core);
+      if (++waited > 4000) begin
+        fail("CONN_CFG write in mid-PDU: the first chunk never ended");
+        return;
+      end
+    end
+    core_cycles(20);
+    paused = cycle;
+    reg_write(reg_conn_cfg(0), model.conns[0].cfg());
+    resumed = cycle;
+    queue_burst(t, 1);
+    wait_quiet(20000, "task after the CONN_CFG write");
+    core_cycles(SETTLE_CYCLES);
+    foreach (pdus[i])
+      push_request(0, pdus[i].slot);
+    wait_replay_done(20000, "replays after the CONN_CFG write");
+    wait_quiet(8000, "replays after the CONN_CFG write");
+
+    foreach (pdus[i]) begin
+      int offsets[$];
+      int expected;
+      pdu_model p;
+      p = pdus[i];
+      expected = (p.length - 1) / 700;
+      model.marker_offsets(p, offsets);
+      if (offsets.size() != expected)
+        fail($sformatf("CONN_CFG write in mid-PDU: PDU %0d of %0d bytes has %0d markers, expected %0d", p.id, p.length,
+                       offsets.size(), expected));
+      foreach (offsets[k])
+        if (offsets[k] != 700 * (k + 1))
+          fail($sformatf("CONN_CFG write in mid-PDU: marker %0d of PDU %0d before PDU byte %0d, expected %0d", k, p.id,
+                         offsets[k], 700 * (k + 1)));
+      if (p.lanes_sent.size() != p.lanes.size())
+        fail($sformatf("CONN_CFG write in mid-PDU: PDU %0d sent %0d lanes live, expected %0d", p.id, p.lanes_sent.size(),
+                       p.lanes.size()));
+      if (p.replays_seen != 1 || p.lanes_replayed.size() != p.lanes_sent.size()) begin
+        fail($sformatf("CONN_CFG write in mid-PDU: PDU %0d replayed %0d times in %0d lanes, sent live in %0d", p.id,
+                       p.replays_seen, p.lanes_replayed.size(), p.lanes_sent.size()));
+        continue;
+      end
+      foreach (p.lanes_sent[k]) begin
+        if (p.lanes_replayed[k] != p.lanes_sent[k]) begin
+          fail($sformatf("CONN_CFG write in mid-PDU: replay of PDU %0d has lane %0d %08h, sent live as %08h", p.id, k,
+                         p.lanes_replayed[k], p.lanes_sent[k]));
+          break;
+        end
+      end
+      $display("CONN_CFG write in mid-PDU: PDU %0d of %0d bytes, %0d markers every 700 bytes from byte 0, replay equal to the live %0d lanes",
+               p.id, p.length, offsets.size(), p.lanes_sent.size());
+    end
+    $display("CONN_CFG write in mid-PDU: written between edges %0d and %0d, with PDU %0d stopped after %0d lanes", paused,
+             resumed, pdus[0].id, pdus[0].boundary_lanes[0]);
+    release_all();
+    check_counters(" at the end");
+  endtask
+
   // Main
 
   task automatic init_bench();
@@ -5445,6 +5569,10 @@ module ragwort_dis_tb;
       end
       "data_ack": run_data_ack();
       "data_ack_conn": run_data_ack_conn();
+      "marker_conn_write": begin
+        run_marker_conn_write();
+        minimum_pdus = 2;
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -5469,6 +5597,7 @@ module ragwort_dis_tb;
           "arbitration": run_arbitration();
           "data_ack": run_data_ack();
           "data_ack_conn": run_data_ack_conn();
+          "marker_conn_write": run_marker_conn_write();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         if (errors != 0)

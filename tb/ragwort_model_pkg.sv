@@ -215,6 +215,11 @@ package ragwort_model_pkg;
     int replays_seen;
     bit [7:0] replay_flags;
     bit [31:0] replay_digest;
+    bit keep_lanes;
+    bit [31:0] lanes_sent[$];
+    bit [31:0] lanes_replayed[$];
+    int start_count;
+    int start_interval;
   endclass
 
   class conn_model;
@@ -226,6 +231,7 @@ package ragwort_model_pkg;
     bit [31:0] max_cmdsn;
     int count;
     int interval;
+    bit restart;
 
     function new();
       set_cfg(CONN_CFG_RESET);
@@ -233,6 +239,7 @@ package ragwort_model_pkg;
       max_cmdsn = 0;
       count = 0;
       interval = int'(MARKER_INT_RESET);
+      restart = 0;
     endfunction
 
     function void set_cfg(bit [31:0] value);
@@ -368,13 +375,30 @@ package ragwort_model_pkg;
       foreach (conns[c]) begin
         conns[c].count = 0;
         conns[c].interval = marker_int;
+        conns[c].restart = 0;
       end
     endfunction
 
+    // The marker count restarts at the first byte of the connection's next
+    // PDU, as the other settings take effect there.
     function void write_conn_cfg(int c, bit [31:0] value);
       conns[c].set_cfg(value);
-      conns[c].count = 0;
-      conns[c].interval = marker_int;
+      conns[c].restart = 1;
+    endfunction
+
+    // A CONN_CFG write that finds PDUs of the connection already built moves
+    // its restart to the first of them, and the markers of that PDU and every
+    // later one of the connection are placed again. Segmentation stays as
+    // built.
+    function void restart_at(pdu_model first);
+      conn_model c;
+      c = conns[first.conn];
+      c.count = first.start_count;
+      c.interval = first.start_interval;
+      c.restart = 1;
+      foreach (pdus[i])
+        if (pdus[i].conn == first.conn && pdus[i].id >= first.id)
+          build_lanes(tasks[pdus[i].task_uid], pdus[i]);
     endfunction
 
     function task_model add_task(int index, int conn, bit dif, int length, bit [31:0] itt,
@@ -511,6 +535,13 @@ package ragwort_model_pkg;
       lanes = p.length / 4;
       data_lanes = p.dsl / 4;
       p.lanes.delete();
+      p.start_count = c.count;
+      p.start_interval = c.interval;
+      if (c.restart) begin
+        c.count = 0;
+        c.interval = marker_int;
+        c.restart = 0;
+      end
       for (int j = 0; j < lanes; j++) begin
         lane_t lane;
         int segment_offset;
@@ -662,6 +693,19 @@ package ragwort_model_pkg;
       return bytes;
     endfunction
 
+    // PDU bytes ahead of each marker of a PDU
+    function void marker_offsets(pdu_model p, ref int offsets[$]);
+      int bytes;
+      offsets.delete();
+      bytes = 0;
+      foreach (p.lanes[i]) begin
+        if (p.lanes[i].kind != LANE_MARKER)
+          bytes += 4;
+        else if (i == 0 || p.lanes[i - 1].kind != LANE_MARKER)
+          offsets.push_back(bytes);
+      end
+    endfunction
+
     function int part_kind_lanes(pdu_model p, int count, lane_kind_e kind);
       int lanes;
       lanes = 0;
@@ -782,11 +826,13 @@ package ragwort_model_pkg;
       plain.max_burst = 16384;
       plain.write_conn_cfg(3, 32'h0005_2000);
       plain.conns[3].count = 8188;
+      plain.conns[3].restart = 0;
       model = new();
       model.max_burst = 16384;
       model.data_ack = 1;
       model.write_conn_cfg(3, 32'h0005_2000);
       model.conns[3].count = 8188;
+      model.conns[3].restart = 0;
       model.conns[3].exp_cmdsn = 32'h1234_5678;
       t = plain.add_task(4, 3, 0, 32768, 32'h4, 32'h0, 16'h0, 8'h0, '{32768});
       t = model.add_task(4, 3, 0, 32768, 32'h4, 32'h0, 16'h0, 8'h0, '{32768});
@@ -806,12 +852,53 @@ package ragwort_model_pkg;
     model = new();
     model.write_conn_cfg(0, 32'h0005_2000);
     model.conns[0].count = 8188;
+    model.conns[0].restart = 0;
     t = model.add_task(1, 0, 0, 64, 32'h1, 32'h0, 16'h0, 8'h0, '{64});
     p = model.pdus[0];
     if (p.lanes[0].kind != LANE_BHS || p.lanes[1].kind != LANE_MARKER
         || p.lanes[1].data != big_endian_lane(32'(p.length - 4)) || p.lanes[2].data != p.lanes[1].data) begin
       $display("model self-test: marker example misplaced");
       failures++;
+    end
+
+    // The same with CONN_CFG written before the task: the count restarts at
+    // the BHS, so no marker falls inside it
+    model = new();
+    model.write_conn_cfg(0, 32'h0005_2000);
+    model.conns[0].count = 8188;
+    model.conns[0].restart = 0;
+    model.write_conn_cfg(0, 32'h0005_2000);
+    t = model.add_task(1, 0, 0, 64, 32'h1, 32'h0, 16'h0, 8'h0, '{64});
+    foreach (model.pdus[0].lanes[i])
+      if (model.pdus[0].lanes[i].kind == LANE_MARKER) begin
+        $display("model self-test: marker at lane %0d after a CONN_CFG write", i);
+        failures++;
+        break;
+      end
+
+    // MARKER_INT 700 and a task of PDUs of 8,248 and 4,152 bytes. Unwritten,
+    // the count runs on from 548 into the second PDU. A CONN_CFG write during
+    // the first PDU restarts it at the second PDU's BHS.
+    begin
+      int offsets[$];
+      int first[$];
+      model = new();
+      model.marker_int = 700;
+      model.write_conn_cfg(0, 32'h0007_2000);
+      t = model.add_task(1, 0, 0, 12288, 32'h1, 32'h0, 16'h0, 8'h0, '{1024, 12288});
+      model.marker_offsets(model.pdus[0], first);
+      model.marker_offsets(model.pdus[1], offsets);
+      if (first.size() != 11 || first[0] != 700 || first[1] != 1400 || offsets[0] != 152) begin
+        $display("model self-test: MARKER_INT 700 gives markers at %p and %p", first, offsets);
+        failures++;
+      end
+      model.write_conn_cfg(0, 32'h0007_2000);
+      model.restart_at(model.pdus[1]);
+      model.marker_offsets(model.pdus[1], offsets);
+      if (offsets.size() != 5 || offsets[0] != 700 || offsets[4] != 3500) begin
+        $display("model self-test: markers after a CONN_CFG write in mid-task at %p", offsets);
+        failures++;
+      end
     end
 
     // Tuple of a 512-byte sector
