@@ -73,7 +73,7 @@
       "+test=slots_full",
       "+test=rtx_stress",
       "+test=mbist",
-      "+test=registers +then=data_ack,data_ack_conn",
+      "+test=registers +then=data_ack,data_ack_conn,data_ack_ttt",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=mixed +seed=3"

@@ -41,6 +41,7 @@ module rg_hdr
   logic [24:0] offset;
   logic [31:0] exp_cmdsn;
   logic [31:0] max_cmdsn;
+  logic [31:0] transfer_tag;
 
   // Fields sampled when the header is built
   always_ff @(posedge clk_core) begin
@@ -67,11 +68,16 @@ module rg_hdr
     return {value[7:0], value[15:8], value[23:16], value[31:24]};
   endfunction
 
+  // A DataACK SNACK names the PDU by its Target Transfer Tag alone, so a PDU
+  // with A carries the task index and the low ITT bits there. Bit 31 stays 0
+  // to keep the tag off the reserved 0xFFFFFFFF.
+  assign transfer_tag = ack_flag ? {1'b0, tk_itt[22:0], tk_task} : RESERVED_TTT;
+
   always_comb begin
     case (hd_index)
       3'd0: hd_word = {wire_order({18'h0, lv_dsl}), 8'h00, 8'h00, final_flag, ack_flag, 6'h00, OPCODE_DATA_IN};
       3'd1: hd_word = {48'h0, tk_lun, 8'h00};
-      3'd2: hd_word = {RESERVED_TTT, wire_order(tk_itt)};
+      3'd2: hd_word = {wire_order(transfer_tag), wire_order(tk_itt)};
       3'd3: hd_word = {wire_order(exp_cmdsn), 32'h0};
       3'd4: hd_word = {wire_order({10'h0, datasn}), wire_order(max_cmdsn)};
       default: hd_word = {32'h0, wire_order({7'h0, offset})};

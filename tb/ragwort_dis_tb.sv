@@ -988,9 +988,12 @@ module ragwort_dis_tb;
     if (!take_lanes(live[c], lane_count, source, word_text(edge_cycle), tcp_tdata, tcp_tlast, taken))
       return;
     check_flags(source, edge_cycle, taken);
-    foreach (taken[k])
+    foreach (taken[k]) begin
       if (taken[k].kind == LANE_HDIGEST)
         p.digest_sent = tcp_tdata[32 * k +: 32];
+      if (taken[k].kind == LANE_BHS && taken[k].index == 5)
+        p.tag_sent = big_endian_lane(tcp_tdata[32 * k +: 32]);
+    end
     foreach (taken[k]) begin
       if (t.accepted < taken[k].need)
         fail($sformatf("%s: %s sends %s before its host data (%0d of %0d bytes accepted)", source, word_text(edge_cycle),
@@ -1165,6 +1168,8 @@ module ragwort_dis_tb;
         r.pdu.replays_seen++;
         r.pdu.replay_flags = tcp_tdata[32 * k + 8 +: 8];
       end
+      if (taken[k].kind == LANE_BHS && taken[k].index == 5)
+        r.pdu.replay_tag = big_endian_lane(tcp_tdata[32 * k +: 32]);
       if (taken[k].kind == LANE_HDIGEST)
         r.pdu.replay_digest = tcp_tdata[32 * k +: 32];
     end
@@ -2294,14 +2299,16 @@ module ragwort_dis_tb;
   endfunction
 
   // A task on one connection: its descriptor, its expected stream and,
-  // unless held back, its host bursts
-  function automatic task_model start_task(int conn, bit dif, int length, int ends[$], bit queue_bursts = 1);
+  // unless held back, its host bursts. The ITT is drawn unless given.
+  function automatic task_model start_task(int conn, bit dif, int length, int ends[$], bit queue_bursts = 1,
+                                           bit itt_given = 0, bit [31:0] itt = 0);
     task_model t;
     lane_stream stream;
     int index;
     index = allocate_index();
-    t = model.add_task(index, conn, dif, length, random.next(), random.next(), 16'(random.next()), 8'(random.next()),
-                       ends);
+    if (!itt_given)
+      itt = random.next();
+    t = model.add_task(index, conn, dif, length, itt, random.next(), 16'(random.next()), 8'(random.next()), ends);
     index_owner[index] = t.uid;
     foreach (t.burst_end[k])
       t.burst_order.push_back(-1);
@@ -5022,6 +5029,13 @@ module ragwort_dis_tb;
       if (hd && p.replay_digest != p.digest_sent)
         fail($sformatf("%s replay (%s): replay of PDU %0d in slot %0d has header digest %08h, the PDU went out with %08h",
                        name, config_text, p.id, p.slot, p.replay_digest, p.digest_sent));
+      if (p.tag_sent != transfer_tag(flags[6], acked_task.itt, acked_task.index))
+        fail($sformatf("%s replay (%s): PDU %0d sent Target Transfer Tag %08h with byte 1 %02h, expected %08h", name,
+                       config_text, p.id, p.tag_sent, p.flags_sent,
+                       transfer_tag(flags[6], acked_task.itt, acked_task.index)));
+      if (p.replay_tag != p.tag_sent)
+        fail($sformatf("%s replay (%s): replay of PDU %0d in slot %0d has Target Transfer Tag %08h, the PDU went out with %08h",
+                       name, config_text, p.id, p.slot, p.replay_tag, p.tag_sent));
       if (p.final_pdu) begin
         replayed++;
         if (p.lanes[0].kind == LANE_MARKER)
@@ -5104,6 +5118,9 @@ module ragwort_dis_tb;
         if (p.flags_sent != expected)
           fail($sformatf("DATA_ACK_EN with %s: PDU %0d (DataSN %0d) of connection %0d sent byte 1 %02h, expected %02h", text,
                          p.id, p.data_sn, i + 1, p.flags_sent, expected));
+        if (p.tag_sent != transfer_tag(expected[6], tasks[i].itt, tasks[i].index))
+          fail($sformatf("DATA_ACK_EN with %s: PDU %0d (DataSN %0d) of connection %0d sent Target Transfer Tag %08h, expected %08h",
+                         text, p.id, p.data_sn, i + 1, p.tag_sent, transfer_tag(expected[6], tasks[i].itt, tasks[i].index)));
         if (p.flags_sent == 8'hC0)
           acked++;
         if (p.flags_sent == 8'h80)
@@ -5282,6 +5299,61 @@ module ragwort_dis_tb;
     data_ack_held_output(6);
     check_counters(" at the end");
     check_all_registers(" at the end");
+  endtask
+
+  // DATA_ACK set and a task whose index is 255 and whose ITT has every bit
+  // but bit 0 set, in PDUs of 512 bytes and sequences of MAX_BURST 1,024.
+  // The two PDUs with A must carry Target Transfer Tag 7FFFFEFF, the two
+  // without FFFFFFFF, and a replay after DATA_ACK is cleared repeats each.
+  task automatic run_data_ack_ttt();
+    task_model t;
+    int with_tag;
+    int reserved;
+    bring_up();
+    reg_write(REG_MAX_BURST, 32'd1024);
+    configure_conn(2, 512, 1, 0, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_data_ack(1);
+    set_enable(1);
+    next_task_index = 255;
+    t = start_task(2, 0, 2048, '{2048}, 1, 1, 32'hFFFF_FFFE);
+    wait_quiet(8000, "PDUs with DATA_ACK set");
+    set_data_ack(0);
+    core_cycles(SETTLE_CYCLES);
+    foreach (t.pdus[i])
+      push_request(0, model.pdus[t.pdus[i]].slot);
+    wait_replay_done(8000, "replays of the PDUs with DATA_ACK set");
+    wait_quiet(8000, "replays of the PDUs with DATA_ACK set");
+
+    with_tag = 0;
+    reserved = 0;
+    foreach (t.pdus[i]) begin
+      pdu_model p;
+      bit [31:0] expected;
+      p = model.pdus[t.pdus[i]];
+      expected = p.final_pdu ? 32'h7FFF_FEFF : 32'hFFFF_FFFF;
+      if (p.tag_sent != expected)
+        fail($sformatf("Target Transfer Tag: PDU %0d (DataSN %0d, byte 1 %02h) of task %0d, ITT %08h sent %08h, expected %08h",
+                       p.id, p.data_sn, p.flags_sent, t.index, t.itt, p.tag_sent, expected));
+      if (p.replays_seen != 1)
+        fail($sformatf("Target Transfer Tag: PDU %0d in slot %0d was replayed %0d times, expected once", p.id, p.slot,
+                       p.replays_seen));
+      else if (p.replay_tag != p.tag_sent)
+        fail($sformatf("Target Transfer Tag: replay of PDU %0d in slot %0d has %08h, the PDU went out with %08h", p.id,
+                       p.slot, p.replay_tag, p.tag_sent));
+      if (p.tag_sent == 32'h7FFF_FEFF)
+        with_tag++;
+      if (p.tag_sent == 32'hFFFF_FFFF)
+        reserved++;
+    end
+    if (with_tag != 2 || reserved != 2)
+      fail($sformatf("Target Transfer Tag: %0d PDUs with a tag and %0d with FFFFFFFF, expected 2 and 2", with_tag, reserved));
+    $display("Target Transfer Tag: task %0d, ITT %08h: %0d PDUs with A sent and replayed 7FFFFEFF, %0d others FFFFFFFF",
+             t.index, t.itt, with_tag, reserved);
+    release_all();
+    check_counters(" at the end");
   endtask
 
   // MARKER_INT 700 and a task of 12,288 bytes on connection 0 in PDUs of
@@ -5569,6 +5641,7 @@ module ragwort_dis_tb;
       end
       "data_ack": run_data_ack();
       "data_ack_conn": run_data_ack_conn();
+      "data_ack_ttt": run_data_ack_ttt();
       "marker_conn_write": begin
         run_marker_conn_write();
         minimum_pdus = 2;
@@ -5597,6 +5670,7 @@ module ragwort_dis_tb;
           "arbitration": run_arbitration();
           "data_ack": run_data_ack();
           "data_ack_conn": run_data_ack_conn();
+          "data_ack_ttt": run_data_ack_ttt();
           "marker_conn_write": run_marker_conn_write();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase

@@ -215,6 +215,8 @@ package ragwort_model_pkg;
     int replays_seen;
     bit [7:0] replay_flags;
     bit [31:0] replay_digest;
+    bit [31:0] tag_sent;
+    bit [31:0] replay_tag;
     bit keep_lanes;
     bit [31:0] lanes_sent[$];
     bit [31:0] lanes_replayed[$];
@@ -307,6 +309,14 @@ package ragwort_model_pkg;
 
   function automatic bit [31:0] big_endian_lane(bit [31:0] value);
     return {value[7:0], value[15:8], value[23:16], value[31:24]};
+  endfunction
+
+  // Target Transfer Tag: with A, ITT bits 22:0 over the task index and bit
+  // 31 clear, else the reserved 0xFFFFFFFF
+  function automatic bit [31:0] transfer_tag(bit acked, bit [31:0] itt, int index);
+    if (!acked)
+      return 32'hFFFF_FFFF;
+    return {1'b0, itt[22:0], 8'(index)};
   endfunction
 
   // Chunk ends for one PDU: after its header when asked, where a host burst
@@ -491,6 +501,7 @@ package ragwort_model_pkg;
     function void build_bytes(task_model t, pdu_model p);
       bit [7:0] bhs[$];
       bit [31:0] digest;
+      bit [31:0] tag;
       conn_model c;
       c = conns[p.conn];
       for (int i = 0; i < BHS_BYTES; i++)
@@ -501,9 +512,10 @@ package ragwort_model_pkg;
       bhs[6] = 8'(p.dsl >> 8);
       bhs[7] = 8'(p.dsl);
       bhs[9] = t.lun;
+      tag = transfer_tag(bhs[1][6], t.itt, t.index);
       for (int i = 0; i < 4; i++) begin
         bhs[16 + i] = t.itt[31 - 8 * i -: 8];
-        bhs[20 + i] = 8'hFF;
+        bhs[20 + i] = tag[31 - 8 * i -: 8];
         bhs[28 + i] = c.exp_cmdsn[31 - 8 * i -: 8];
         bhs[32 + i] = c.max_cmdsn[31 - 8 * i -: 8];
         bhs[36 + i] = 8'(p.data_sn >> (24 - 8 * i));
@@ -633,11 +645,13 @@ package ragwort_model_pkg;
       end
     endfunction
 
+    // Byte 1 as seen, with the Target Transfer Tag that follows from it
     function void set_flags(pdu_model p, bit [7:0] flags);
       bit [31:0] value;
       value = lane_word(p.bytes, 0);
       value[15:8] = flags;
       set_bhs_lane(p, 0, value);
+      set_bhs_lane(p, 5, big_endian_lane(transfer_tag(flags[6], tasks[p.task_uid].itt, p.task_index)));
     endfunction
 
     // Lanes of a replay: the original lanes, chunked at the header end, the
@@ -799,6 +813,20 @@ package ragwort_model_pkg;
     if (t.pdus.size() != 4 || model.pdus[0].bytes[1] != 8'h00 || model.pdus[1].bytes[1] != 8'hC0
         || model.pdus[2].bytes[1] != 8'h00 || model.pdus[3].bytes[1] != 8'hC0) begin
       $display("model self-test: DataACK example gives %0d PDUs", t.pdus.size());
+      failures++;
+    end
+
+    // Target Transfer Tag of that task, index 4 and ITT 4, and of index 255
+    // with every ITT bit but bit 0 set
+    if (model.pdus[1].bytes[20] != 8'h00 || model.pdus[1].bytes[21] != 8'h00 || model.pdus[1].bytes[22] != 8'h04
+        || model.pdus[1].bytes[23] != 8'h04 || model.pdus[0].bytes[20] != 8'hFF || model.pdus[0].bytes[23] != 8'hFF) begin
+      $display("model self-test: Target Transfer Tag %02h%02h%02h%02h with A, expected 00000404",
+               model.pdus[1].bytes[20], model.pdus[1].bytes[21], model.pdus[1].bytes[22], model.pdus[1].bytes[23]);
+      failures++;
+    end
+    if (transfer_tag(1, 32'hFFFF_FFFE, 255) != 32'h7FFF_FEFF || transfer_tag(0, 32'h4, 4) != 32'hFFFF_FFFF) begin
+      $display("model self-test: Target Transfer Tag of ITT FFFFFFFE, index 255 is %08h",
+               transfer_tag(1, 32'hFFFF_FFFE, 255));
       failures++;
     end
 

@@ -30,6 +30,7 @@ runs=(
   "+test=arbitration"
   "+test=data_ack"
   "+test=data_ack_conn"
+  "+test=data_ack_ttt"
   "+test=marker_conn_write"
 )
 if [ $# -gt 0 ]; then
