@@ -66,14 +66,14 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=replay_latency +then=arbitration",
+      "+test=replay_latency +then=arbitration,marker_conn_write",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=suspend",
       "+test=slots_full",
       "+test=rtx_stress",
       "+test=mbist +then=mbist_gap",
-      "+test=registers +then=data_ack,data_ack_conn",
+      "+test=registers +then=data_ack,data_ack_conn,data_ack_ttt",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=mixed +seed=3"

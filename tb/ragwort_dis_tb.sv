@@ -984,12 +984,18 @@ module ragwort_dis_tb;
       fail($sformatf("%s: %s carries slot %0d, PDU %0d has slot %0d", source, word_text(edge_cycle), tcp_tuser[4:0], p.id,
                      p.slot));
     check_bhs_sampled(c, lane_count, source);
+    if (p.keep_lanes)
+      for (int k = 0; k < lane_count; k++)
+        p.lanes_sent.push_back(tcp_tdata[32 * k +: 32]);
     if (!take_lanes(live[c], lane_count, source, word_text(edge_cycle), tcp_tdata, tcp_tlast, taken))
       return;
     check_flags(source, edge_cycle, taken);
-    foreach (taken[k])
+    foreach (taken[k]) begin
       if (taken[k].kind == LANE_HDIGEST)
         p.digest_sent = tcp_tdata[32 * k +: 32];
+      if (taken[k].kind == LANE_BHS && taken[k].index == 5)
+        p.tag_sent = big_endian_lane(tcp_tdata[32 * k +: 32]);
+    end
     foreach (taken[k]) begin
       if (t.accepted < taken[k].need)
         fail($sformatf("%s: %s sends %s before its host data (%0d of %0d bytes accepted)", source, word_text(edge_cycle),
@@ -1153,6 +1159,9 @@ module ragwort_dis_tb;
         replay_latencies.push_back(int'(edge_cycle - replay_accept_cycle[r.slot]));
       replay_accept_cycle[r.slot] = -1;
     end
+    if (r.pdu.keep_lanes)
+      for (int k = 0; k < lane_count; k++)
+        r.pdu.lanes_replayed.push_back(tcp_tdata[32 * k +: 32]);
     if (!take_lanes(r.stream, lane_count, source, word_text(edge_cycle), tcp_tdata, tcp_tlast, taken))
       return;
     check_flags(source, edge_cycle, taken);
@@ -1161,6 +1170,8 @@ module ragwort_dis_tb;
         r.pdu.replays_seen++;
         r.pdu.replay_flags = tcp_tdata[32 * k + 8 +: 8];
       end
+      if (taken[k].kind == LANE_BHS && taken[k].index == 5)
+        r.pdu.replay_tag = big_endian_lane(tcp_tdata[32 * k +: 32]);
       if (taken[k].kind == LANE_HDIGEST)
         r.pdu.replay_digest = tcp_tdata[32 * k +: 32];
     end
@@ -1876,7 +1887,10 @@ module ragwort_dis_tb;
       default:
         if (address >= 12'h100 && address < 12'h100 + 16 * NUM_CONN) begin
           case (address[3:0])
-            4'h0: model.write_conn_cfg(c, value);
+            4'h0: begin
+              model.write_conn_cfg(c, value);
+              restart_queued(c);
+            end
             4'h4: model.conns[c].exp_cmdsn = value;
             4'h8: model.conns[c].max_cmdsn = value;
             default: ;
@@ -2287,14 +2301,16 @@ module ragwort_dis_tb;
   endfunction
 
   // A task on one connection: its descriptor, its expected stream and,
-  // unless held back, its host bursts
-  function automatic task_model start_task(int conn, bit dif, int length, int ends[$], bit queue_bursts = 1);
+  // unless held back, its host bursts. The ITT is drawn unless given.
+  function automatic task_model start_task(int conn, bit dif, int length, int ends[$], bit queue_bursts = 1,
+                                           bit itt_given = 0, bit [31:0] itt = 0);
     task_model t;
     lane_stream stream;
     int index;
     index = allocate_index();
-    t = model.add_task(index, conn, dif, length, random.next(), random.next(), 16'(random.next()), 8'(random.next()),
-                       ends);
+    if (!itt_given)
+      itt = random.next();
+    t = model.add_task(index, conn, dif, length, itt, random.next(), 16'(random.next()), 8'(random.next()), ends);
     index_owner[index] = t.uid;
     foreach (t.burst_end[k])
       t.burst_order.push_back(-1);
@@ -2309,6 +2325,36 @@ module ragwort_dis_tb;
     if (queue_bursts)
       queue_bursts_of(t);
     return t;
+  endfunction
+
+  // A CONN_CFG write restarts the marker count at the connection's next PDU.
+  // When PDUs of the connection are queued already, the first of them that
+  // has sent nothing takes the restart, and the stream is rebuilt from it.
+  // The bench writes there only while that PDU cannot start, such as in a
+  // host pause inside the PDU ahead of it.
+  function automatic void restart_queued(int c);
+    lane_stream stream;
+    lane_t kept[$];
+    int first;
+    stream = live[c];
+    first = -1;
+    foreach (stream.lanes[i]) begin
+      if (model.pdus[stream.lanes[i].pdu].sent_lanes == 0) begin
+        first = stream.lanes[i].pdu;
+        break;
+      end
+    end
+    if (first < 0)
+      return;
+    model.restart_at(model.pdus[first]);
+    foreach (stream.lanes[i])
+      if (stream.lanes[i].pdu < first)
+        kept.push_back(stream.lanes[i]);
+    for (int id = first; id < model.pdus.size(); id++)
+      if (model.pdus[id].conn == c)
+        foreach (model.pdus[id].lanes[j])
+          kept.push_back(model.pdus[id].lanes[j]);
+    stream.lanes = kept;
   endfunction
 
   function automatic void queue_burst(task_model t, int k);
@@ -5035,6 +5081,13 @@ module ragwort_dis_tb;
       if (hd && p.replay_digest != p.digest_sent)
         fail($sformatf("%s replay (%s): replay of PDU %0d in slot %0d has header digest %08h, the PDU went out with %08h",
                        name, config_text, p.id, p.slot, p.replay_digest, p.digest_sent));
+      if (p.tag_sent != transfer_tag(flags[6], acked_task.itt, acked_task.index))
+        fail($sformatf("%s replay (%s): PDU %0d sent Target Transfer Tag %08h with byte 1 %02h, expected %08h", name,
+                       config_text, p.id, p.tag_sent, p.flags_sent,
+                       transfer_tag(flags[6], acked_task.itt, acked_task.index)));
+      if (p.replay_tag != p.tag_sent)
+        fail($sformatf("%s replay (%s): replay of PDU %0d in slot %0d has Target Transfer Tag %08h, the PDU went out with %08h",
+                       name, config_text, p.id, p.slot, p.replay_tag, p.tag_sent));
       if (p.final_pdu) begin
         replayed++;
         if (p.lanes[0].kind == LANE_MARKER)
@@ -5117,6 +5170,9 @@ module ragwort_dis_tb;
         if (p.flags_sent != expected)
           fail($sformatf("DATA_ACK_EN with %s: PDU %0d (DataSN %0d) of connection %0d sent byte 1 %02h, expected %02h", text,
                          p.id, p.data_sn, i + 1, p.flags_sent, expected));
+        if (p.tag_sent != transfer_tag(expected[6], tasks[i].itt, tasks[i].index))
+          fail($sformatf("DATA_ACK_EN with %s: PDU %0d (DataSN %0d) of connection %0d sent Target Transfer Tag %08h, expected %08h",
+                         text, p.id, p.data_sn, i + 1, p.tag_sent, transfer_tag(expected[6], tasks[i].itt, tasks[i].index)));
         if (p.flags_sent == 8'hC0)
           acked++;
         if (p.flags_sent == 8'h80)
@@ -5295,6 +5351,146 @@ module ragwort_dis_tb;
     data_ack_held_output(6);
     check_counters(" at the end");
     check_all_registers(" at the end");
+  endtask
+
+  // DATA_ACK set and a task whose index is 255 and whose ITT has every bit
+  // but bit 0 set, in PDUs of 512 bytes and sequences of MAX_BURST 1,024.
+  // The two PDUs with A must carry Target Transfer Tag 7FFFFEFF, the two
+  // without FFFFFFFF, and a replay after DATA_ACK is cleared repeats each.
+  task automatic run_data_ack_ttt();
+    task_model t;
+    int with_tag;
+    int reserved;
+    bring_up();
+    reg_write(REG_MAX_BURST, 32'd1024);
+    configure_conn(2, 512, 1, 0, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_data_ack(1);
+    set_enable(1);
+    next_task_index = 255;
+    t = start_task(2, 0, 2048, '{2048}, 1, 1, 32'hFFFF_FFFE);
+    wait_quiet(8000, "PDUs with DATA_ACK set");
+    set_data_ack(0);
+    core_cycles(SETTLE_CYCLES);
+    foreach (t.pdus[i])
+      push_request(0, model.pdus[t.pdus[i]].slot);
+    wait_replay_done(8000, "replays of the PDUs with DATA_ACK set");
+    wait_quiet(8000, "replays of the PDUs with DATA_ACK set");
+
+    with_tag = 0;
+    reserved = 0;
+    foreach (t.pdus[i]) begin
+      pdu_model p;
+      bit [31:0] expected;
+      p = model.pdus[t.pdus[i]];
+      expected = p.final_pdu ? 32'h7FFF_FEFF : 32'hFFFF_FFFF;
+      if (p.tag_sent != expected)
+        fail($sformatf("Target Transfer Tag: PDU %0d (DataSN %0d, byte 1 %02h) of task %0d, ITT %08h sent %08h, expected %08h",
+                       p.id, p.data_sn, p.flags_sent, t.index, t.itt, p.tag_sent, expected));
+      if (p.replays_seen != 1)
+        fail($sformatf("Target Transfer Tag: PDU %0d in slot %0d was replayed %0d times, expected once", p.id, p.slot,
+                       p.replays_seen));
+      else if (p.replay_tag != p.tag_sent)
+        fail($sformatf("Target Transfer Tag: replay of PDU %0d in slot %0d has %08h, the PDU went out with %08h", p.id,
+                       p.slot, p.replay_tag, p.tag_sent));
+      if (p.tag_sent == 32'h7FFF_FEFF)
+        with_tag++;
+      if (p.tag_sent == 32'hFFFF_FFFF)
+        reserved++;
+    end
+    if (with_tag != 2 || reserved != 2)
+      fail($sformatf("Target Transfer Tag: %0d PDUs with a tag and %0d with FFFFFFFF, expected 2 and 2", with_tag, reserved));
+    $display("Target Transfer Tag: task %0d, ITT %08h: %0d PDUs with A sent and replayed 7FFFFEFF, %0d others FFFFFFFF",
+             t.index, t.itt, with_tag, reserved);
+    release_all();
+    check_counters(" at the end");
+  endtask
+
+  // MARKER_INT 700 and a task of 12,288 bytes on connection 0 in PDUs of
+  // 8,248 and 4,152 bytes. The host pauses after 1,024 bytes, CONN_CFG[0] is
+  // written again with the value it holds, and the task then runs to its end.
+  // The count restarts at the second PDU's BHS, so in both PDUs the markers
+  // fall every 700 bytes from byte 0. A replay of each must repeat what went
+  // out live.
+  task automatic run_marker_conn_write();
+    task_model t;
+    pdu_model pdus[2];
+    int waited;
+    longint paused;
+    longint resumed;
+    bring_up();
+    reg_write(REG_MARKER_INT, 32'd700);
+    configure_conn(0, 8192, 1, 1, 1);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    t = start_task(0, 0, 12288, '{1024, 12288}, 0);
+    foreach (pdus[i]) begin
+      pdus[i] = model.pdus[t.pdus[i]];
+      pdus[i].keep_lanes = 1;
+    end
+
+    // First burst, then the write in the pause
+    queue_burst(t, 0);
+    waited = 0;
+    while (pdus[0].boundary_lanes.size() == 0) begin
+      @(negedge clk_core);
+      if (++waited > 4000) begin
+        fail("CONN_CFG write in mid-PDU: the first chunk never ended");
+        return;
+      end
+    end
+    core_cycles(20);
+    paused = cycle;
+    reg_write(reg_conn_cfg(0), model.conns[0].cfg());
+    resumed = cycle;
+    queue_burst(t, 1);
+    wait_quiet(20000, "task after the CONN_CFG write");
+    core_cycles(SETTLE_CYCLES);
+    foreach (pdus[i])
+      push_request(0, pdus[i].slot);
+    wait_replay_done(20000, "replays after the CONN_CFG write");
+    wait_quiet(8000, "replays after the CONN_CFG write");
+
+    foreach (pdus[i]) begin
+      int offsets[$];
+      int expected;
+      pdu_model p;
+      p = pdus[i];
+      expected = (p.length - 1) / 700;
+      model.marker_offsets(p, offsets);
+      if (offsets.size() != expected)
+        fail($sformatf("CONN_CFG write in mid-PDU: PDU %0d of %0d bytes has %0d markers, expected %0d", p.id, p.length,
+                       offsets.size(), expected));
+      foreach (offsets[k])
+        if (offsets[k] != 700 * (k + 1))
+          fail($sformatf("CONN_CFG write in mid-PDU: marker %0d of PDU %0d before PDU byte %0d, expected %0d", k, p.id,
+                         offsets[k], 700 * (k + 1)));
+      if (p.lanes_sent.size() != p.lanes.size())
+        fail($sformatf("CONN_CFG write in mid-PDU: PDU %0d sent %0d lanes live, expected %0d", p.id, p.lanes_sent.size(),
+                       p.lanes.size()));
+      if (p.replays_seen != 1 || p.lanes_replayed.size() != p.lanes_sent.size()) begin
+        fail($sformatf("CONN_CFG write in mid-PDU: PDU %0d replayed %0d times in %0d lanes, sent live in %0d", p.id,
+                       p.replays_seen, p.lanes_replayed.size(), p.lanes_sent.size()));
+        continue;
+      end
+      foreach (p.lanes_sent[k]) begin
+        if (p.lanes_replayed[k] != p.lanes_sent[k]) begin
+          fail($sformatf("CONN_CFG write in mid-PDU: replay of PDU %0d has lane %0d %08h, sent live as %08h", p.id, k,
+                         p.lanes_replayed[k], p.lanes_sent[k]));
+          break;
+        end
+      end
+      $display("CONN_CFG write in mid-PDU: PDU %0d of %0d bytes, %0d markers every 700 bytes from byte 0, replay equal to the live %0d lanes",
+               p.id, p.length, offsets.size(), p.lanes_sent.size());
+    end
+    $display("CONN_CFG write in mid-PDU: written between edges %0d and %0d, with PDU %0d stopped after %0d lanes", paused,
+             resumed, pdus[0].id, pdus[0].boundary_lanes[0]);
+    release_all();
+    check_counters(" at the end");
   endtask
 
   // Main
@@ -5502,6 +5698,11 @@ module ragwort_dis_tb;
         run_mbist_gap();
         minimum_pdus = 0;
       end
+      "data_ack_ttt": run_data_ack_ttt();
+      "marker_conn_write": begin
+        run_marker_conn_write();
+        minimum_pdus = 2;
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -5527,6 +5728,8 @@ module ragwort_dis_tb;
           "data_ack": run_data_ack();
           "data_ack_conn": run_data_ack_conn();
           "mbist_gap": run_mbist_gap();
+          "data_ack_ttt": run_data_ack_ttt();
+          "marker_conn_write": run_marker_conn_write();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         if (errors != 0)

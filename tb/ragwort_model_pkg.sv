@@ -215,6 +215,13 @@ package ragwort_model_pkg;
     int replays_seen;
     bit [7:0] replay_flags;
     bit [31:0] replay_digest;
+    bit [31:0] tag_sent;
+    bit [31:0] replay_tag;
+    bit keep_lanes;
+    bit [31:0] lanes_sent[$];
+    bit [31:0] lanes_replayed[$];
+    int start_count;
+    int start_interval;
   endclass
 
   class conn_model;
@@ -226,6 +233,7 @@ package ragwort_model_pkg;
     bit [31:0] max_cmdsn;
     int count;
     int interval;
+    bit restart;
 
     function new();
       set_cfg(CONN_CFG_RESET);
@@ -233,6 +241,7 @@ package ragwort_model_pkg;
       max_cmdsn = 0;
       count = 0;
       interval = int'(MARKER_INT_RESET);
+      restart = 0;
     endfunction
 
     function void set_cfg(bit [31:0] value);
@@ -302,6 +311,14 @@ package ragwort_model_pkg;
     return {value[7:0], value[15:8], value[23:16], value[31:24]};
   endfunction
 
+  // Target Transfer Tag: with A, ITT bits 22:0 over the task index and bit
+  // 31 clear, else the reserved 0xFFFFFFFF
+  function automatic bit [31:0] transfer_tag(bit acked, bit [31:0] itt, int index);
+    if (!acked)
+      return 32'hFFFF_FFFF;
+    return {1'b0, itt[22:0], 8'(index)};
+  endfunction
+
   // Chunk ends for one PDU: after its header when asked, where a host burst
   // that feeds it ends (offsets into the task's host data) and at its end. A
   // burst that completes a sector takes the sector's tuple into its chunk.
@@ -368,13 +385,30 @@ package ragwort_model_pkg;
       foreach (conns[c]) begin
         conns[c].count = 0;
         conns[c].interval = marker_int;
+        conns[c].restart = 0;
       end
     endfunction
 
+    // The marker count restarts at the first byte of the connection's next
+    // PDU, as the other settings take effect there.
     function void write_conn_cfg(int c, bit [31:0] value);
       conns[c].set_cfg(value);
-      conns[c].count = 0;
-      conns[c].interval = marker_int;
+      conns[c].restart = 1;
+    endfunction
+
+    // A CONN_CFG write that finds PDUs of the connection already built moves
+    // its restart to the first of them, and the markers of that PDU and every
+    // later one of the connection are placed again. Segmentation stays as
+    // built.
+    function void restart_at(pdu_model first);
+      conn_model c;
+      c = conns[first.conn];
+      c.count = first.start_count;
+      c.interval = first.start_interval;
+      c.restart = 1;
+      foreach (pdus[i])
+        if (pdus[i].conn == first.conn && pdus[i].id >= first.id)
+          build_lanes(tasks[pdus[i].task_uid], pdus[i]);
     endfunction
 
     function task_model add_task(int index, int conn, bit dif, int length, bit [31:0] itt,
@@ -467,6 +501,7 @@ package ragwort_model_pkg;
     function void build_bytes(task_model t, pdu_model p);
       bit [7:0] bhs[$];
       bit [31:0] digest;
+      bit [31:0] tag;
       conn_model c;
       c = conns[p.conn];
       for (int i = 0; i < BHS_BYTES; i++)
@@ -477,9 +512,10 @@ package ragwort_model_pkg;
       bhs[6] = 8'(p.dsl >> 8);
       bhs[7] = 8'(p.dsl);
       bhs[9] = t.lun;
+      tag = transfer_tag(bhs[1][6], t.itt, t.index);
       for (int i = 0; i < 4; i++) begin
         bhs[16 + i] = t.itt[31 - 8 * i -: 8];
-        bhs[20 + i] = 8'hFF;
+        bhs[20 + i] = tag[31 - 8 * i -: 8];
         bhs[28 + i] = c.exp_cmdsn[31 - 8 * i -: 8];
         bhs[32 + i] = c.max_cmdsn[31 - 8 * i -: 8];
         bhs[36 + i] = 8'(p.data_sn >> (24 - 8 * i));
@@ -511,6 +547,13 @@ package ragwort_model_pkg;
       lanes = p.length / 4;
       data_lanes = p.dsl / 4;
       p.lanes.delete();
+      p.start_count = c.count;
+      p.start_interval = c.interval;
+      if (c.restart) begin
+        c.count = 0;
+        c.interval = marker_int;
+        c.restart = 0;
+      end
       for (int j = 0; j < lanes; j++) begin
         lane_t lane;
         int segment_offset;
@@ -602,11 +645,13 @@ package ragwort_model_pkg;
       end
     endfunction
 
+    // Byte 1 as seen, with the Target Transfer Tag that follows from it
     function void set_flags(pdu_model p, bit [7:0] flags);
       bit [31:0] value;
       value = lane_word(p.bytes, 0);
       value[15:8] = flags;
       set_bhs_lane(p, 0, value);
+      set_bhs_lane(p, 5, big_endian_lane(transfer_tag(flags[6], tasks[p.task_uid].itt, p.task_index)));
     endfunction
 
     // Lanes of a replay: the original lanes, chunked at the header end, the
@@ -660,6 +705,19 @@ package ragwort_model_pkg;
         if (p.lanes[i].kind == LANE_DATA && p.lanes[i].host_end - p.host_offset > bytes)
           bytes = p.lanes[i].host_end - p.host_offset;
       return bytes;
+    endfunction
+
+    // PDU bytes ahead of each marker of a PDU
+    function void marker_offsets(pdu_model p, ref int offsets[$]);
+      int bytes;
+      offsets.delete();
+      bytes = 0;
+      foreach (p.lanes[i]) begin
+        if (p.lanes[i].kind != LANE_MARKER)
+          bytes += 4;
+        else if (i == 0 || p.lanes[i - 1].kind != LANE_MARKER)
+          offsets.push_back(bytes);
+      end
     endfunction
 
     function int part_kind_lanes(pdu_model p, int count, lane_kind_e kind);
@@ -758,6 +816,20 @@ package ragwort_model_pkg;
       failures++;
     end
 
+    // Target Transfer Tag of that task, index 4 and ITT 4, and of index 255
+    // with every ITT bit but bit 0 set
+    if (model.pdus[1].bytes[20] != 8'h00 || model.pdus[1].bytes[21] != 8'h00 || model.pdus[1].bytes[22] != 8'h04
+        || model.pdus[1].bytes[23] != 8'h04 || model.pdus[0].bytes[20] != 8'hFF || model.pdus[0].bytes[23] != 8'hFF) begin
+      $display("model self-test: Target Transfer Tag %02h%02h%02h%02h with A, expected 00000404",
+               model.pdus[1].bytes[20], model.pdus[1].bytes[21], model.pdus[1].bytes[22], model.pdus[1].bytes[23]);
+      failures++;
+    end
+    if (transfer_tag(1, 32'hFFFF_FFFE, 255) != 32'h7FFF_FEFF || transfer_tag(0, 32'h4, 4) != 32'hFFFF_FFFF) begin
+      $display("model self-test: Target Transfer Tag of ITT FFFFFFFE, index 255 is %08h",
+               transfer_tag(1, 32'hFFFF_FFFE, 255));
+      failures++;
+    end
+
     // The same task on a connection with its DATA_ACK_EN bit set, and on its
     // neighbours without
     for (int c = 2; c <= 4; c++) begin
@@ -782,11 +854,13 @@ package ragwort_model_pkg;
       plain.max_burst = 16384;
       plain.write_conn_cfg(3, 32'h0005_2000);
       plain.conns[3].count = 8188;
+      plain.conns[3].restart = 0;
       model = new();
       model.max_burst = 16384;
       model.data_ack = 1;
       model.write_conn_cfg(3, 32'h0005_2000);
       model.conns[3].count = 8188;
+      model.conns[3].restart = 0;
       model.conns[3].exp_cmdsn = 32'h1234_5678;
       t = plain.add_task(4, 3, 0, 32768, 32'h4, 32'h0, 16'h0, 8'h0, '{32768});
       t = model.add_task(4, 3, 0, 32768, 32'h4, 32'h0, 16'h0, 8'h0, '{32768});
@@ -806,12 +880,53 @@ package ragwort_model_pkg;
     model = new();
     model.write_conn_cfg(0, 32'h0005_2000);
     model.conns[0].count = 8188;
+    model.conns[0].restart = 0;
     t = model.add_task(1, 0, 0, 64, 32'h1, 32'h0, 16'h0, 8'h0, '{64});
     p = model.pdus[0];
     if (p.lanes[0].kind != LANE_BHS || p.lanes[1].kind != LANE_MARKER
         || p.lanes[1].data != big_endian_lane(32'(p.length - 4)) || p.lanes[2].data != p.lanes[1].data) begin
       $display("model self-test: marker example misplaced");
       failures++;
+    end
+
+    // The same with CONN_CFG written before the task: the count restarts at
+    // the BHS, so no marker falls inside it
+    model = new();
+    model.write_conn_cfg(0, 32'h0005_2000);
+    model.conns[0].count = 8188;
+    model.conns[0].restart = 0;
+    model.write_conn_cfg(0, 32'h0005_2000);
+    t = model.add_task(1, 0, 0, 64, 32'h1, 32'h0, 16'h0, 8'h0, '{64});
+    foreach (model.pdus[0].lanes[i])
+      if (model.pdus[0].lanes[i].kind == LANE_MARKER) begin
+        $display("model self-test: marker at lane %0d after a CONN_CFG write", i);
+        failures++;
+        break;
+      end
+
+    // MARKER_INT 700 and a task of PDUs of 8,248 and 4,152 bytes. Unwritten,
+    // the count runs on from 548 into the second PDU. A CONN_CFG write during
+    // the first PDU restarts it at the second PDU's BHS.
+    begin
+      int offsets[$];
+      int first[$];
+      model = new();
+      model.marker_int = 700;
+      model.write_conn_cfg(0, 32'h0007_2000);
+      t = model.add_task(1, 0, 0, 12288, 32'h1, 32'h0, 16'h0, 8'h0, '{1024, 12288});
+      model.marker_offsets(model.pdus[0], first);
+      model.marker_offsets(model.pdus[1], offsets);
+      if (first.size() != 11 || first[0] != 700 || first[1] != 1400 || offsets[0] != 152) begin
+        $display("model self-test: MARKER_INT 700 gives markers at %p and %p", first, offsets);
+        failures++;
+      end
+      model.write_conn_cfg(0, 32'h0007_2000);
+      model.restart_at(model.pdus[1]);
+      model.marker_offsets(model.pdus[1], offsets);
+      if (offsets.size() != 5 || offsets[0] != 700 || offsets[4] != 3500) begin
+        $display("model self-test: markers after a CONN_CFG write in mid-task at %p", offsets);
+        failures++;
+      end
     end
 
     // Tuple of a 512-byte sector

@@ -37,6 +37,8 @@ runs=(
   "+test=arbitration"
   "+test=data_ack"
   "+test=data_ack_conn"
+  "+test=data_ack_ttt"
+  "+test=marker_conn_write"
 )
 if [ $# -gt 0 ]; then
   runs=()
