@@ -524,6 +524,12 @@ the rule for firmware is per session:
   level 0.
 - Keep ``CTRL[1]`` clear unless every session runs at level 1 or higher.
 
+A DataACK SNACK returns the Target Transfer Tag of the PDU that carried A:
+bits 7 to 0 are the task index and bits 30 to 8 the ITT's bits 22 to 0.
+Firmware looks the task up by its index and drops a SNACK whose ITT bits do
+not match the task that holds the index, since the index may have been used
+again since.
+
 Firmware written for release 1.2 writes only ``CTRL[1]`` and leaves
 ``DATA_ACK_EN`` at its reset value of 0, so it keeps working and gets the
 flags it got from 1.2. Both settings are sampled with the other registers when

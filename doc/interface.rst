@@ -306,7 +306,8 @@ multiple of 4 bytes.
    * - 16 to 19
      - ITT
    * - 20 to 23
-     - ``0xFFFFFFFF`` (Target Transfer Tag)
+     - Target Transfer Tag: on a PDU with A, bit 31 is 0, bits 30 to 8 are
+       ITT bits 22 to 0 and bits 7 to 0 the task index, else ``0xFFFFFFFF``
    * - 24 to 27
      - 0 (StatSN, since S is never set)
    * - 28 to 31
@@ -337,9 +338,15 @@ dif is sent as four PDUs, and with DATA_ACK set their byte 1 is ``0x00``,
 ``0x004``, the last PDU of a sequence has byte 1 ``0xC0`` on connection 2 and
 ``0x80`` on connection 0.
 
-The header digest covers byte 1 as sent, and the retransmit record keeps it,
-so a replay repeats the flags of the PDU as it was first built, whatever
-DATA_ACK and DATA_ACK_EN hold by then.
+A PDU with A carries a Target Transfer Tag, because the initiator's DataACK
+SNACK names the transfer only by that tag (RFC 3720, iSCSI, sections 10.7.4
+and 10.16). Firmware finds the task by the index in its low byte and tells a
+stale SNACK by the ITT bits. For example, a PDU with A of task 255 and ITT
+``0xFFFFFFFE`` carries ``7F FF FE FF`` in bytes 20 to 23.
+
+The header digest covers bytes 1 and 20 to 23 as sent, and the retransmit
+record keeps them, so a replay repeats the flags and the tag of the PDU as it
+was first built, whatever DATA_ACK and DATA_ACK_EN hold by then.
 
 Both digests are CRC32C (polynomial ``0x1EDC6F41``, reflected, initial value
 ``0xFFFFFFFF``, final XOR ``0xFFFFFFFF``). The header digest covers the 48
@@ -386,9 +393,9 @@ with ``MK_EN`` set counts the bytes of its PDUs that it sends. When the count
 since the last marker reaches ``MARKER_INT`` bytes, an 8-byte marker is sent
 before the next byte of the connection's stream. The count restarts at 0
 after each marker, after a core reset and at the end of a memory test. A
-write of the connection's ``CONN_CFG`` register restarts it at the
-connection's next PDU header, with the other configuration changes, so a PDU
-in progress keeps its markers. A restart takes the ``MARKER_INT`` value then
+write of the connection's ``CONN_CFG`` register restarts it at the first
+byte of the connection's next PDU, with the other configuration changes, so
+a PDU in progress keeps its markers. A restart takes the ``MARKER_INT`` value then
 in force. Markers are not counted. The
 marker holds the same 32-bit pointer twice, each copy big-endian: the number
 of bytes from the end of the marker to the start of the connection's next
