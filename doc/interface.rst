@@ -323,9 +323,18 @@ multiple of 4 bytes.
 
 The registers are sampled when the PDU's header is built, which is before its
 first word leaves. DATA_ACK and the connection's DATA_ACK_EN bit are sampled
-in that same cycle, together with ``EXP_CMDSN``, ``MAX_CMDSN`` and the
-connection's HD_EN and DD_EN. MRDSL and ``MAX_BURST`` enter the PDU's
-planning a few cycles earlier.
+at that edge, together with ``EXP_CMDSN``, ``MAX_CMDSN`` and the
+connection's HD_EN and DD_EN, so a register write that completes in the core
+before it reaches the PDU. The header of a PDU that starts a host burst is
+built at the seventh edge after the edge at which the burst's first word is
+accepted. The header of a PDU that starts inside a burst is built 5 cycles
+after the edge at which the previous PDU's last host word is accepted, and
+later by each cycle in which that word waits in the block's host buffer
+(``host_tready`` low) or the output holds the previous PDU's tuple or data
+digest. MRDSL enters the PDU's planning 3 cycles before the header is built,
+and ``MAX_BURST``, for the first PDU of a sequence, 2 or 3 cycles before. MK_EN,
+and a marker restart after a ``CONN_CFG`` write, are taken when the PDU's
+first byte reaches the framer, 4 or more cycles after its header is built.
 
 Byte 1 is therefore ``0xC0`` on every PDU that ends a sequence while DATA_ACK
 or its connection's DATA_ACK_EN bit is set, ``0x80`` on such a PDU while both
@@ -553,7 +562,10 @@ the first word of its header chunk is transferred (``tcp_tvalid`` and
 ``tcp_tready`` high). It is exactly 5 cycles when the replay queue is empty,
 no replay is running, no chunk is being sent, no record write waits for the
 slot's bank and the TCP engine holds ``tcp_tready`` high. With a record write
-waiting for that bank it is 6 cycles. It is longer when a chunk is in flight
+waiting for that bank it is 6 cycles. That happens when a live chunk of a
+PDU in the same bank (slot number mod 4) ends at E0+2 with a tuple or the
+data digest in its last word. The replay then yields its first read to that
+record write and loses exactly one cycle. It is longer when a chunk is in flight
 (the replay waits for its end), or when a replay runs already. The first word is a marker word
 when a marker falls at byte 0 of the BHS.
 
