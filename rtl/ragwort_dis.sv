@@ -86,6 +86,7 @@ module ragwort_dis
   logic rst_core_sync_n;
 
   // rg_cmd
+  logic desc_due;
   logic desc_valid;
   logic [127:0] desc_data;
 
@@ -107,6 +108,8 @@ module ragwort_dis
   logic [63:0] ctx1_rdata;
   logic [31:0] burst_rdata;
   logic sg_fetch;
+  logic sg_open;
+  logic [TASK_W-1:0] sg_open_task;
   logic desc_ready;
   logic hs_ready;
   logic slot_take;

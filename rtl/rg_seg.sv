@@ -37,8 +37,11 @@ module rg_seg
   input  logic [NUM_CONN-1:0]           cfg_dd_en,
 
   // Descriptors
+  input  logic                          desc_due,
   input  logic                          desc_valid,
   output logic                          sg_fetch,
+  output logic                          sg_open,
+  output logic [TASK_W-1:0]             sg_open_task,
   output logic                          desc_ready,
   input  logic [127:0]                  desc_data,
 
@@ -248,9 +251,19 @@ module rg_seg
 
   // A burst is held while descriptors accepted before it wait, so its own
   // descriptor is stored first.
-  assign fetch_issue = (fetch_state == FETCH_IDLE) & ~burst_open & hs_valid & ~desc_valid & ~burst_write & run;
+  assign fetch_issue = (fetch_state == FETCH_IDLE) & ~burst_open & hs_valid & ~desc_due & ~burst_write & run;
 
   assign sg_fetch = fetch_issue;
+
+  // Task of the burst from its context read to its last word, for the
+  // descriptor queue's index check
+  assign sg_open = (fetch_state != FETCH_IDLE) | burst_open;
+
+  always_ff @(posedge clk_core) begin
+    if (fetch_issue) begin
+      sg_open_task <= hs_tid;
+    end
+  end
 
   // Functional enable copies
   // The context pair and the burst state macro each get their own copy of
