@@ -87,6 +87,7 @@ module ragwort_dis
 
   // rg_cmd
   logic desc_due;
+  logic desc_queued_next;
   logic desc_valid;
   logic [127:0] desc_data;
 

@@ -28,6 +28,7 @@ module rg_cmd
   input  logic [NUM_SLOTS-1:0] st_slots_busy,
 
   output logic                 desc_due,
+  output logic                 desc_queued_next,
   output logic                 desc_valid,
   input  logic                 desc_ready,
   output logic [127:0]         desc_data
@@ -49,6 +50,9 @@ module rg_cmd
   assign push = cmd_valid & cmd_ready;
   assign pop = desc_valid & desc_ready;
   assign count_next = count + {2'b00, push} - {2'b00, pop};
+  // Kept apart from count_next, so that the path from cmd_valid to the host
+  // buffer's ready stays short
+  assign desc_queued_next = push | (count > {2'b00, pop});
 
   // A burst starting in the same cycle as a descriptor counts as ahead of it
   assign pending_next = pending + {1'b0, hs_start} - {1'b0, sg_fetch};

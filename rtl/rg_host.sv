@@ -6,6 +6,7 @@ module rg_host
   input  logic        rst_core_sync_n,
   input  logic        run,
   input  logic        mb_clear,
+  input  logic        desc_queued_next,
 
   input  logic        host_tvalid,
   output logic        host_tready,
@@ -38,6 +39,15 @@ module rg_host
 );
 
   logic live_in_burst;
+  logic live_in_burst_next;
+  logic live_start_hold;
+
+  // A burst's first word is not taken while a descriptor waits in the queue,
+  // so no data of a reused task index enters before its descriptor is stored.
+  // The hold reaches the buffer through its run input, whose only use is its
+  // registered ready.
+  assign live_in_burst_next = (host_tvalid & host_tready) ? ~host_tlast : live_in_burst;
+  assign live_start_hold = desc_queued_next & ~live_in_burst_next;
 
   // Live stream
   rg_skid #(
@@ -45,7 +55,7 @@ module rg_host
   ) u_live (
     .clk_core        (clk_core),
     .rst_core_sync_n (rst_core_sync_n),
-    .run             (run),
+    .run             (run & ~live_start_hold),
     .mb_clear        (mb_clear),
     .in_valid        (host_tvalid),
     .in_ready        (host_tready),
@@ -63,8 +73,8 @@ module rg_host
       live_in_burst <= 1'b0;
     end else if (mb_clear) begin
       live_in_burst <= 1'b0;
-    end else if (host_tvalid & host_tready) begin
-      live_in_burst <= ~host_tlast;
+    end else begin
+      live_in_burst <= live_in_burst_next;
     end
   end
 
