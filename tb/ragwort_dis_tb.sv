@@ -316,6 +316,11 @@ module ragwort_dis_tb;
   int next_task_index;
   int index_owner[256];
 
+  // Task whose data the host DMA engine holds under each index. It answers a
+  // fetch request by the index as it stands, and moves an index to a later
+  // task when that task's first data word is accepted.
+  int host_index_task[256];
+
   // Live host stream
   typedef struct {
     int uid;
@@ -337,6 +342,8 @@ module ragwort_dis_tb;
     int last;
     bit stray;
     bit [4:0] tid;
+    int serve_uid;
+    int serve_offset;
   } replay_burst_t;
   replay_burst_t replay_host_queue[$];
   bit replay_in_burst;
@@ -1357,6 +1364,7 @@ module ragwort_dis_tb;
   function automatic void accept_fetch(replay_run r);
     pdu_model p;
     int first;
+    int serve_uid;
     if (r == null) begin
       fail("fetch request accepted with no replay running");
       return;
@@ -1372,6 +1380,11 @@ module ragwort_dis_tb;
                      host_replay_req_slot, host_replay_req_task, host_replay_req_offset, host_replay_req_length,
                      r.slot, p.task_index, p.host_offset, r.length));
     r.requested = 1;
+    serve_uid = host_index_task[host_replay_req_task];
+    if (serve_uid != p.task_uid)
+      fail($sformatf("fetch request slot %0d task %0d offset %0d length %0d: the host holds task %0d under that index, slot %0d holds PDU %0d of task %0d",
+                     host_replay_req_slot, host_replay_req_task, host_replay_req_offset, host_replay_req_length,
+                     serve_uid, r.slot, p.id, p.task_uid));
     first = 0;
     foreach (r.payload_ends[k]) begin
       replay_burst_t b;
@@ -1380,6 +1393,8 @@ module ragwort_dis_tb;
       b.last = r.payload_ends[k];
       b.stray = 0;
       b.tid = 5'(r.slot);
+      b.serve_uid = serve_uid;
+      b.serve_offset = int'(host_replay_req_offset);
       replay_host_queue.push_back(b);
       first = r.payload_ends[k];
     end
@@ -1486,11 +1501,40 @@ module ragwort_dis_tb;
     host_tid = 8'(t.index);
   endfunction
 
+  // The first data word of a task is accepted only once no slot holds a PDU
+  // of an earlier task with its index. The host then moves the index to it.
+  // A slot whose release met its replay is freed when the replay's last item
+  // enters the output stage, which can be before the TCP engine takes the
+  // last word, so such a slot counts as free once its payload is in.
+  function automatic bit replay_payload_in(int s);
+    if (active_replay == null)
+      return 0;
+    return active_replay.slot == s && active_replay.requested && active_replay.accepted >= active_replay.length;
+  endfunction
+
+  function automatic void first_data_word(task_model t);
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      pdu_model p;
+      if (slot_state[s] == SLOT_FREE || slot_pdu[s] < 0)
+        continue;
+      if (slot_state[s] == SLOT_REPLAYING && slot_release_pending[s] && replay_payload_in(s))
+        continue;
+      p = model.pdus[slot_pdu[s]];
+      if (p.task_index == t.index && p.task_uid != t.uid)
+        fail($sformatf("first data word of task %0d (index %0d) accepted while slot %0d is %s with PDU %0d of task %0d",
+                       t.uid, t.index, s, slot_state_name(slot_state[s]), p.id, p.task_uid));
+    end
+    t.data_cycle = cycle + 1;
+    host_index_task[t.index] = t.uid;
+  endfunction
+
   function automatic void host_accept();
     task_model t;
     int last;
     t = model.tasks[host_queue[0].uid];
     last = t.burst_end[host_queue[0].burst];
+    if (t.accepted == 0)
+      first_data_word(t);
     host_offset += 8;
     t.accepted = (host_offset < last) ? host_offset : last;
     host_hold = 0;
@@ -1558,8 +1602,10 @@ module ragwort_dis_tb;
     host_replay_tkeep = (b.last - replay_offset >= 8) ? 8'hFF : 8'h0F;
     if (b.stray)
       host_replay_tdata = {random.next(), random.next()};
+    else if (b.serve_uid < 0)
+      host_replay_tdata = {random.next(), random.next()};
     else
-      host_replay_tdata = host_data64(b.run.pdu.task_uid, b.run.pdu.host_offset + replay_offset);
+      host_replay_tdata = host_data64(b.serve_uid, b.serve_offset + replay_offset);
   endfunction
 
   function automatic void replay_accept();
@@ -2268,6 +2314,13 @@ module ragwort_dis_tb;
     ends.push_back(length);
   endfunction
 
+  function automatic void clear_indices();
+    for (int i = 0; i < 256; i++) begin
+      index_owner[i] = -1;
+      host_index_task[i] = -1;
+    end
+  endfunction
+
   function automatic int allocate_index();
     for (int tries = 0; tries < 256; tries++) begin
       int index;
@@ -2527,8 +2580,7 @@ module ragwort_dis_tb;
     mbist_current_valid = 0;
     tcp_prev_valid = 0;
     request_prev_valid = 0;
-    for (int i = 0; i < 256; i++)
-      index_owner[i] = -1;
+    clear_indices();
   endfunction
 
   task automatic assert_core_reset();
@@ -4063,8 +4115,7 @@ module ragwort_dis_tb;
     reset_upstream();
     for (int c = 0; c < NUM_CONN; c++)
       live[c] = new();
-    for (int i = 0; i < 256; i++)
-      index_owner[i] = -1;
+    clear_indices();
   endtask
 
   // Record write queue filled to its last place over a test pattern. The
@@ -5315,8 +5366,7 @@ module ragwort_dis_tb;
     watch_armed = 0;
     cmd_queue.delete();
     next_task_index = 0;
-    for (int i = 0; i < 256; i++)
-      index_owner[i] = -1;
+    clear_indices();
     host_queue.delete();
     host_in_burst = 0;
     host_hold = 0;

@@ -166,6 +166,7 @@ package ragwort_model_pkg;
     int accepted;
     bit desc_accepted;
     longint desc_cycle;
+    longint data_cycle;
     int pdus_ranked;
 
     function bit [127:0] descriptor();
@@ -397,6 +398,7 @@ package ragwort_model_pkg;
       t.accepted = 0;
       t.desc_accepted = 0;
       t.desc_cycle = 0;
+      t.data_cycle = -1;
       t.pdus_ranked = 0;
       tasks.push_back(t);
       if (burst_end.size() == 0 || burst_end[burst_end.size() - 1] != length)
