@@ -66,7 +66,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=replay_latency +then=arbitration",
+      "+test=replay_latency +then=arbitration,task_reuse",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=suspend",

@@ -5296,6 +5296,145 @@ module ragwort_dis_tb;
     check_all_registers(" at the end");
   endtask
 
+  // Task index 7 is used again, on another connection, while the earlier
+  // task's only PDU holds its slot. The later task's data is offered right
+  // after its descriptor and must stay out until that slot is freed, first at
+  // the end of a replay that the release met, then at a plain release after a
+  // one-word earlier task that was still in the segmenter when the later
+  // descriptor came. The host answers each fetch request by the index as it
+  // then stands.
+  task automatic run_task_reuse();
+    task_model earlier;
+    task_model later;
+    task_model other;
+    pdu_model earlier_pdu;
+    pdu_model later_pdu;
+    int earlier_slot;
+    int later_slot;
+    int waited;
+    longint freed_edge;
+    bring_up();
+    configure_conn(0, 8320, 1, 1, 0);
+    configure_conn(1, 8320, 1, 1, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+
+    // Earlier task, sent whole, its slot kept
+    next_task_index = 7;
+    earlier = simple_task(0, 1, 2048);
+    wait_quiet(4000, "task reuse: earlier task");
+    earlier_pdu = model.pdus[earlier.pdus[0]];
+    earlier_slot = earlier_pdu.slot;
+    core_cycles(SETTLE_CYCLES);
+
+    // Later task with the same index
+    next_task_index = 7;
+    later = simple_task(1, 1, 2048);
+    if (later.index != earlier.index)
+      fail($sformatf("bench: the later task has index %0d, not %0d", later.index, earlier.index));
+    waited = 0;
+    while (!later.desc_accepted && waited < 100) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!later.desc_accepted)
+      fail("task reuse: the later task's descriptor was not accepted");
+    core_cycles(200);
+    if (later.accepted != 0)
+      fail($sformatf("task reuse: %0d bytes of the later task accepted while slot %0d holds PDU %0d of the earlier task",
+                     later.accepted, earlier_slot, earlier_pdu.id));
+
+    // Replay of the earlier task's slot while the later task waits
+    push_request(0, earlier_slot);
+    wait_requests();
+    wait_replay_done(4000, "task reuse: replay of the earlier task's slot");
+    if (later.accepted != 0)
+      fail($sformatf("task reuse: %0d bytes of the later task accepted during the replay of slot %0d", later.accepted,
+                     earlier_slot));
+
+    // A second replay, met by the release
+    push_request(0, earlier_slot);
+    wait_requests();
+    wait_replay_header(earlier_slot, 400);
+    push_request(1, earlier_slot);
+    wait_requests();
+    wait_replay_done(4000, "task reuse: replay met by the release");
+    freed_edge = last_replay_end;
+    if (slot_state[earlier_slot] != SLOT_FREE)
+      fail($sformatf("bench: the release did not meet the replay of slot %0d", earlier_slot));
+    waited = 0;
+    while (later.data_cycle < 0 && waited < 40) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (later.data_cycle < 0)
+      fail($sformatf("task reuse: the later task's first data word still waits %0d cycles after slot %0d was freed",
+                     waited, earlier_slot));
+    else
+      $display("task reuse: descriptor accepted at edge %0d, slot %0d freed at the replay's end at edge %0d, first data word accepted at edge %0d, %0d cycles later",
+               later.desc_cycle, earlier_slot, freed_edge, later.data_cycle, later.data_cycle - freed_edge);
+    wait_quiet(4000, "task reuse: later task");
+
+    // Replay of the later task's slot
+    later_pdu = model.pdus[later.pdus[0]];
+    later_slot = later_pdu.slot;
+    core_cycles(SETTLE_CYCLES);
+    push_request(0, later_slot);
+    wait_requests();
+    wait_replay_done(4000, "task reuse: replay of the later task's slot");
+    push_request(1, later_slot);
+    wait_quiet(2000, "task reuse: release of the later task's slot");
+    if (earlier_pdu.replays_seen != 2 || later_pdu.replays_seen != 1)
+      fail($sformatf("task reuse: %0d and %0d replays seen, 2 and 1 were requested", earlier_pdu.replays_seen,
+                     later_pdu.replays_seen));
+    check_counters(" after the task index reuse");
+
+    // The index used again as soon as the earlier task's only word is in,
+    // while that word is still in the segmenter and its PDU has no slot yet,
+    // and the later descriptor right behind one of another index
+    next_task_index = 7;
+    earlier = simple_task(0, 0, 16);
+    waited = 0;
+    while (earlier.accepted < earlier.length && waited < 100) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    next_task_index = 20;
+    other = simple_task(3, 0, 64);
+    next_task_index = 7;
+    later = simple_task(1, 0, 2048);
+    core_cycles(200);
+    earlier_pdu = model.pdus[earlier.pdus[0]];
+    earlier_slot = earlier_pdu.slot;
+    if (earlier_slot < 0 || slot_state[earlier_slot] != SLOT_COMPLETE)
+      fail("task reuse: the short earlier task's PDU did not complete");
+    if (later.accepted != 0)
+      fail($sformatf("task reuse: %0d bytes of the later task accepted while the short earlier task's PDU holds slot %0d",
+                     later.accepted, earlier_slot));
+    push_request(0, earlier_slot);
+    wait_requests();
+    wait_replay_done(2000, "task reuse: replay of the short earlier task's slot");
+    push_request(1, earlier_slot);
+    waited = 0;
+    while (later.data_cycle < 0 && waited < 40) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (later.data_cycle < 0)
+      fail($sformatf("task reuse: the later task's first data word still waits %0d cycles after the release of slot %0d",
+                     waited, earlier_slot));
+    else
+      $display("task reuse: short earlier task's data in at edge %0d, later descriptor accepted at edge %0d, earlier PDU's first word at edge %0d, later task's first data word at edge %0d",
+               earlier.data_cycle, later.desc_cycle, earlier_pdu.start_cycle, later.data_cycle);
+    wait_quiet(4000, "task reuse: tasks behind the short earlier task");
+    release_all();
+    if (earlier_pdu.replays_seen != 1 || other.accepted != other.length)
+      fail("task reuse: the short earlier task's replay or the other task's data is missing");
+    check_counters(" after the second task index reuse");
+  endtask
+
   // Main
 
   task automatic init_bench();
@@ -5495,12 +5634,16 @@ module ragwort_dis_tb;
       end
       "data_ack": run_data_ack();
       "data_ack_conn": run_data_ack_conn();
+      "task_reuse": begin
+        run_task_reuse();
+        minimum_pdus = 2;
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // The sign-off bench allows 12 runs, so there the arbitration and
-    // DataACK cases follow another run in the same simulation, one or more
-    // in turn (+then=arbitration, +then=data_ack,data_ack_conn)
+    // The sign-off bench allows 12 runs, so there the arbitration, DataACK
+    // and task index cases follow another run in the same simulation, one or
+    // more in turn (+then=arbitration,task_reuse, +then=data_ack,data_ack_conn)
     if ($value$plusargs("then=%s", then_name)) begin
       string names[$];
       int from;
@@ -5519,6 +5662,7 @@ module ragwort_dis_tb;
           "arbitration": run_arbitration();
           "data_ack": run_data_ack();
           "data_ack_conn": run_data_ack_conn();
+          "task_reuse": run_task_reuse();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         if (errors != 0)

@@ -30,6 +30,7 @@ runs=(
   "+test=arbitration"
   "+test=data_ack"
   "+test=data_ack_conn"
+  "+test=task_reuse"
 )
 if [ $# -gt 0 ]; then
   runs=()
