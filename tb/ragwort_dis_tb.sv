@@ -316,6 +316,11 @@ module ragwort_dis_tb;
   int next_task_index;
   int index_owner[256];
 
+  // Task whose data the host DMA engine holds under each index. It answers a
+  // fetch request by the index as it stands, and moves an index to a later
+  // task when that task's first data word is accepted.
+  int host_index_task[256];
+
   // Live host stream
   typedef struct {
     int uid;
@@ -337,6 +342,8 @@ module ragwort_dis_tb;
     int last;
     bit stray;
     bit [4:0] tid;
+    int serve_uid;
+    int serve_offset;
   } replay_burst_t;
   replay_burst_t replay_host_queue[$];
   bit replay_in_burst;
@@ -1370,6 +1377,7 @@ module ragwort_dis_tb;
   function automatic void accept_fetch(replay_run r);
     pdu_model p;
     int first;
+    int serve_uid;
     if (r == null) begin
       fail("fetch request accepted with no replay running");
       return;
@@ -1385,6 +1393,11 @@ module ragwort_dis_tb;
                      host_replay_req_slot, host_replay_req_task, host_replay_req_offset, host_replay_req_length,
                      r.slot, p.task_index, p.host_offset, r.length));
     r.requested = 1;
+    serve_uid = host_index_task[host_replay_req_task];
+    if (serve_uid != p.task_uid)
+      fail($sformatf("fetch request slot %0d task %0d offset %0d length %0d: the host holds task %0d under that index, slot %0d holds PDU %0d of task %0d",
+                     host_replay_req_slot, host_replay_req_task, host_replay_req_offset, host_replay_req_length,
+                     serve_uid, r.slot, p.id, p.task_uid));
     first = 0;
     foreach (r.payload_ends[k]) begin
       replay_burst_t b;
@@ -1393,6 +1406,8 @@ module ragwort_dis_tb;
       b.last = r.payload_ends[k];
       b.stray = 0;
       b.tid = 5'(r.slot);
+      b.serve_uid = serve_uid;
+      b.serve_offset = int'(host_replay_req_offset);
       replay_host_queue.push_back(b);
       first = r.payload_ends[k];
     end
@@ -1499,11 +1514,40 @@ module ragwort_dis_tb;
     host_tid = 8'(t.index);
   endfunction
 
+  // The first data word of a task is accepted only once no slot holds a PDU
+  // of an earlier task with its index. The host then moves the index to it.
+  // A slot whose release met its replay is freed when the replay's last item
+  // enters the output stage, which can be before the TCP engine takes the
+  // last word, so such a slot counts as free once its payload is in.
+  function automatic bit replay_payload_in(int s);
+    if (active_replay == null)
+      return 0;
+    return active_replay.slot == s && active_replay.requested && active_replay.accepted >= active_replay.length;
+  endfunction
+
+  function automatic void first_data_word(task_model t);
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      pdu_model p;
+      if (slot_state[s] == SLOT_FREE || slot_pdu[s] < 0)
+        continue;
+      if (slot_state[s] == SLOT_REPLAYING && slot_release_pending[s] && replay_payload_in(s))
+        continue;
+      p = model.pdus[slot_pdu[s]];
+      if (p.task_index == t.index && p.task_uid != t.uid)
+        fail($sformatf("first data word of task %0d (index %0d) accepted while slot %0d is %s with PDU %0d of task %0d",
+                       t.uid, t.index, s, slot_state_name(slot_state[s]), p.id, p.task_uid));
+    end
+    t.data_cycle = cycle + 1;
+    host_index_task[t.index] = t.uid;
+  endfunction
+
   function automatic void host_accept();
     task_model t;
     int last;
     t = model.tasks[host_queue[0].uid];
     last = t.burst_end[host_queue[0].burst];
+    if (t.accepted == 0)
+      first_data_word(t);
     host_offset += 8;
     t.accepted = (host_offset < last) ? host_offset : last;
     host_hold = 0;
@@ -1571,8 +1615,10 @@ module ragwort_dis_tb;
     host_replay_tkeep = (b.last - replay_offset >= 8) ? 8'hFF : 8'h0F;
     if (b.stray)
       host_replay_tdata = {random.next(), random.next()};
+    else if (b.serve_uid < 0)
+      host_replay_tdata = {random.next(), random.next()};
     else
-      host_replay_tdata = host_data64(b.run.pdu.task_uid, b.run.pdu.host_offset + replay_offset);
+      host_replay_tdata = host_data64(b.serve_uid, b.serve_offset + replay_offset);
   endfunction
 
   function automatic void replay_accept();
@@ -2284,6 +2330,13 @@ module ragwort_dis_tb;
     ends.push_back(length);
   endfunction
 
+  function automatic void clear_indices();
+    for (int i = 0; i < 256; i++) begin
+      index_owner[i] = -1;
+      host_index_task[i] = -1;
+    end
+  endfunction
+
   function automatic int allocate_index();
     for (int tries = 0; tries < 256; tries++) begin
       int index;
@@ -2575,8 +2628,7 @@ module ragwort_dis_tb;
     mbist_current_valid = 0;
     tcp_prev_valid = 0;
     request_prev_valid = 0;
-    for (int i = 0; i < 256; i++)
-      index_owner[i] = -1;
+    clear_indices();
   endfunction
 
   task automatic assert_core_reset();
@@ -4117,8 +4169,7 @@ module ragwort_dis_tb;
     reset_upstream();
     for (int c = 0; c < NUM_CONN; c++)
       live[c] = new();
-    for (int i = 0; i < 256; i++)
-      index_owner[i] = -1;
+    clear_indices();
   endtask
 
   // Record write queue filled to its last place over a test pattern. The
@@ -5493,6 +5544,145 @@ module ragwort_dis_tb;
     check_counters(" at the end");
   endtask
 
+  // Task index 7 is used again, on another connection, while the earlier
+  // task's only PDU holds its slot. The later task's data is offered right
+  // after its descriptor and must stay out until that slot is freed, first at
+  // the end of a replay that the release met, then at a plain release after a
+  // one-word earlier task that was still in the segmenter when the later
+  // descriptor came. The host answers each fetch request by the index as it
+  // then stands.
+  task automatic run_task_reuse();
+    task_model earlier;
+    task_model later;
+    task_model other;
+    pdu_model earlier_pdu;
+    pdu_model later_pdu;
+    int earlier_slot;
+    int later_slot;
+    int waited;
+    longint freed_edge;
+    bring_up();
+    configure_conn(0, 8320, 1, 1, 0);
+    configure_conn(1, 8320, 1, 1, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+
+    // Earlier task, sent whole, its slot kept
+    next_task_index = 7;
+    earlier = simple_task(0, 1, 2048);
+    wait_quiet(4000, "task reuse: earlier task");
+    earlier_pdu = model.pdus[earlier.pdus[0]];
+    earlier_slot = earlier_pdu.slot;
+    core_cycles(SETTLE_CYCLES);
+
+    // Later task with the same index
+    next_task_index = 7;
+    later = simple_task(1, 1, 2048);
+    if (later.index != earlier.index)
+      fail($sformatf("bench: the later task has index %0d, not %0d", later.index, earlier.index));
+    waited = 0;
+    while (!later.desc_accepted && waited < 100) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!later.desc_accepted)
+      fail("task reuse: the later task's descriptor was not accepted");
+    core_cycles(200);
+    if (later.accepted != 0)
+      fail($sformatf("task reuse: %0d bytes of the later task accepted while slot %0d holds PDU %0d of the earlier task",
+                     later.accepted, earlier_slot, earlier_pdu.id));
+
+    // Replay of the earlier task's slot while the later task waits
+    push_request(0, earlier_slot);
+    wait_requests();
+    wait_replay_done(4000, "task reuse: replay of the earlier task's slot");
+    if (later.accepted != 0)
+      fail($sformatf("task reuse: %0d bytes of the later task accepted during the replay of slot %0d", later.accepted,
+                     earlier_slot));
+
+    // A second replay, met by the release
+    push_request(0, earlier_slot);
+    wait_requests();
+    wait_replay_header(earlier_slot, 400);
+    push_request(1, earlier_slot);
+    wait_requests();
+    wait_replay_done(4000, "task reuse: replay met by the release");
+    freed_edge = last_replay_end;
+    if (slot_state[earlier_slot] != SLOT_FREE)
+      fail($sformatf("bench: the release did not meet the replay of slot %0d", earlier_slot));
+    waited = 0;
+    while (later.data_cycle < 0 && waited < 40) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (later.data_cycle < 0)
+      fail($sformatf("task reuse: the later task's first data word still waits %0d cycles after slot %0d was freed",
+                     waited, earlier_slot));
+    else
+      $display("task reuse: descriptor accepted at edge %0d, slot %0d freed at the replay's end at edge %0d, first data word accepted at edge %0d, %0d cycles later",
+               later.desc_cycle, earlier_slot, freed_edge, later.data_cycle, later.data_cycle - freed_edge);
+    wait_quiet(4000, "task reuse: later task");
+
+    // Replay of the later task's slot
+    later_pdu = model.pdus[later.pdus[0]];
+    later_slot = later_pdu.slot;
+    core_cycles(SETTLE_CYCLES);
+    push_request(0, later_slot);
+    wait_requests();
+    wait_replay_done(4000, "task reuse: replay of the later task's slot");
+    push_request(1, later_slot);
+    wait_quiet(2000, "task reuse: release of the later task's slot");
+    if (earlier_pdu.replays_seen != 2 || later_pdu.replays_seen != 1)
+      fail($sformatf("task reuse: %0d and %0d replays seen, 2 and 1 were requested", earlier_pdu.replays_seen,
+                     later_pdu.replays_seen));
+    check_counters(" after the task index reuse");
+
+    // The index used again as soon as the earlier task's only word is in,
+    // while that word is still in the segmenter and its PDU has no slot yet,
+    // and the later descriptor right behind one of another index
+    next_task_index = 7;
+    earlier = simple_task(0, 0, 16);
+    waited = 0;
+    while (earlier.accepted < earlier.length && waited < 100) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    next_task_index = 20;
+    other = simple_task(3, 0, 64);
+    next_task_index = 7;
+    later = simple_task(1, 0, 2048);
+    core_cycles(200);
+    earlier_pdu = model.pdus[earlier.pdus[0]];
+    earlier_slot = earlier_pdu.slot;
+    if (earlier_slot < 0 || slot_state[earlier_slot] != SLOT_COMPLETE)
+      fail("task reuse: the short earlier task's PDU did not complete");
+    if (later.accepted != 0)
+      fail($sformatf("task reuse: %0d bytes of the later task accepted while the short earlier task's PDU holds slot %0d",
+                     later.accepted, earlier_slot));
+    push_request(0, earlier_slot);
+    wait_requests();
+    wait_replay_done(2000, "task reuse: replay of the short earlier task's slot");
+    push_request(1, earlier_slot);
+    waited = 0;
+    while (later.data_cycle < 0 && waited < 40) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (later.data_cycle < 0)
+      fail($sformatf("task reuse: the later task's first data word still waits %0d cycles after the release of slot %0d",
+                     waited, earlier_slot));
+    else
+      $display("task reuse: short earlier task's data in at edge %0d, later descriptor accepted at edge %0d, earlier PDU's first word at edge %0d, later task's first data word at edge %0d",
+               earlier.data_cycle, later.desc_cycle, earlier_pdu.start_cycle, later.data_cycle);
+    wait_quiet(4000, "task reuse: tasks behind the short earlier task");
+    release_all();
+    if (earlier_pdu.replays_seen != 1 || other.accepted != other.length)
+      fail("task reuse: the short earlier task's replay or the other task's data is missing");
+    check_counters(" after the second task index reuse");
+  endtask
+
   // Main
 
   task automatic init_bench();
@@ -5563,8 +5753,7 @@ module ragwort_dis_tb;
     watch_armed = 0;
     cmd_queue.delete();
     next_task_index = 0;
-    for (int i = 0; i < 256; i++)
-      index_owner[i] = -1;
+    clear_indices();
     host_queue.delete();
     host_in_burst = 0;
     host_hold = 0;
@@ -5703,12 +5892,16 @@ module ragwort_dis_tb;
         run_marker_conn_write();
         minimum_pdus = 2;
       end
+      "task_reuse": begin
+        run_task_reuse();
+        minimum_pdus = 2;
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // The sign-off bench allows 12 runs, so there the arbitration and
-    // DataACK cases follow another run in the same simulation, one or more
-    // in turn (+then=arbitration, +then=data_ack,data_ack_conn)
+    // The sign-off bench allows 12 runs, so there the arbitration, DataACK
+    // and task index cases follow another run in the same simulation, one or
+    // more in turn (+then=arbitration,task_reuse, +then=data_ack,data_ack_conn)
     if ($value$plusargs("then=%s", then_name)) begin
       string names[$];
       int from;
@@ -5730,6 +5923,7 @@ module ragwort_dis_tb;
           "mbist_gap": run_mbist_gap();
           "data_ack_ttt": run_data_ack_ttt();
           "marker_conn_write": run_marker_conn_write();
+          "task_reuse": run_task_reuse();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         if (errors != 0)

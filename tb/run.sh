@@ -39,6 +39,7 @@ runs=(
   "+test=data_ack_conn"
   "+test=data_ack_ttt"
   "+test=marker_conn_write"
+  "+test=task_reuse"
 )
 if [ $# -gt 0 ]; then
   runs=()
