@@ -535,6 +535,13 @@ Firmware written for release 1.2 writes only ``CTRL[1]`` and leaves
 flags it got from 1.2. Both settings are sampled with the other registers when
 a PDU's header is built, so a change reaches the connection's next PDU header.
 
+A descriptor that uses a task index again waits in the block until the TCP
+engine has released every PDU of the earlier task with that index, and no
+burst of any task starts meanwhile. The host DMA engine keeps the earlier
+task's data for fetch requests until the later task's first data word has
+been accepted. The TCP engine must release slots on its own acknowledgements,
+never on data of a later task, or the two wait for each other.
+
 Rebank record
 -------------
 

@@ -234,15 +234,28 @@ Command descriptor
 Rules for the host side:
 
 - The host sends no data word of a task before its descriptor has been
-  accepted on ``cmd``. A burst whose first word is accepted while earlier
-  descriptors wait in the descriptor queue is held until those are stored.
-  A descriptor accepted in the same cycle as the burst's first word counts
-  as later, so it cannot overwrite a context that the burst still needs.
+  accepted on ``cmd``. While a descriptor waits in the block's descriptor
+  queue, the first word of a host burst is not accepted (``host_tready``
+  low), so no burst overtakes a descriptor. A descriptor accepted in the same
+  cycle as a burst's first word counts as later, so it cannot overwrite a
+  context that the burst still needs.
 - Words of one task arrive in order. The host may switch to another task only
   after ``host_tlast``.
 - Tasks of one connection are sent one at a time and in descriptor order. A
   task index is not reused until every byte of the previous task with that
   index has been accepted.
+- A descriptor is stored only when no slot that is not free holds a PDU of a
+  task with its index and no burst of such a task is still being cut into
+  PDUs. Until then it waits at the head of the queue, the descriptors behind
+  it wait in order, and no burst of any task starts. A slot that a release
+  meets while it is replaying is freed when the replay ends. The TCP engine's
+  releases of the earlier task must therefore not wait for the later task's
+  data.
+- A fetch request for index i that is accepted before the first data word of
+  a later task with index i names the earlier task, and none accepted after
+  that word does. The host answers requests for i from the earlier task's
+  data until it has transferred the later task's first data word, and may
+  drop that data from then on.
 - A task of length 0 is not sent. Its descriptor is stored and ignored.
 
 Normal operation
@@ -851,6 +864,6 @@ Where requests meet
   every ready output is low.
 - Descriptor against host data of the same task: the descriptor is stored
   first, as the host rules above require.
-- Two descriptors with the same task index: the later overwrites the
-  earlier's context, so the host rule above forbids reuse while data is
-  outstanding.
+- Two descriptors with the same task index: the later is stored only once
+  no slot holds a PDU of the earlier, so every fetch request names the task
+  whose data the host holds under that index.

@@ -21,7 +21,12 @@ Data flow
 
 A descriptor enters the four-entry descriptor queue and is written into the
 task context, indexed by its task number. Host data words carry the task
-number. When a host burst starts, the segmenter reads the task's context and
+number. The queue keeps the task number of each retransmit slot's PDU, 32 x 8
+flops written when a slot is taken, and holds a descriptor at its head while
+an occupied slot or the segmenter's open burst has its task number. A replay's
+fetch request names its data by task number, so it must never meet a later
+task with that number. While a descriptor waits, the host port takes no
+burst's first word, so the host sees when a task number has moved on. When a host burst starts, the segmenter reads the task's context and
 burst state, works out where the current PDU stands, and either resumes a
 suspended PDU or asks for the next header. A new PDU takes a retransmit slot,
 and its BHS is built one PDU ahead where the next task is already known.
@@ -41,7 +46,7 @@ PDU's bookkeeping into the PDU's slot.
      - Job
    * - ``u_cmd``
      - ``rg_cmd``
-     - descriptor queue, 4 x 128 bits
+     - descriptor queue, 4 x 128 bits, and the task number of each slot
    * - ``u_host``
      - ``rg_host``
      - skid buffers for the live and replay host streams
