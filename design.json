@@ -66,7 +66,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=replay_latency +then=arbitration",
+      "+test=replay_latency +then=arbitration,chunk_gap",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=suspend",

@@ -358,9 +358,11 @@ module rg_frm
   // so tcp_tready reaches only the output register and the skid entry, not
   // the item logic. A new chunk starts only on an empty output register, so
   // that a replay arriving while the last word of a chunk is held still goes
-  // first.
+  // first. This holds for a first item that only fills the held lane too,
+  // since taking it opens the chunk and would let its first word into the
+  // skid entry behind the held word.
   assign out_free = ~skid_valid & (chunk_active | ~tcp_tvalid);
-  assign advance = run & item_valid & (out_free | ~emit);
+  assign advance = run & item_valid & (out_free | (~emit & chunk_active));
 
   assign live_take = advance & finish & ~from_replay;
   assign rep_take = advance & finish & from_replay;

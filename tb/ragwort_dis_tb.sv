@@ -248,10 +248,16 @@ module ragwort_dis_tb;
   longint pdu_start_cycles[$];
   typedef struct {
     longint at_edge;
+    longint offered;
+    longint after_last;
     bit [3:0] tid;
     bit [7:0] user;
+    bit [7:0] keep;
+    bit last;
   } chunk_start_t;
   chunk_start_t chunk_starts[$];
+  longint tcp_offer_edge;
+  longint tcp_last_edge;
   int replay_latencies[$];
   longint output_words_during_fab_reset;
 
@@ -308,6 +314,9 @@ module ragwort_dis_tb;
   bit replay_random_split;
   bit tcp_hold_low;
   bit tcp_hold_last;
+  int tcp_last_hold_cycles;
+  int tcp_last_wait;
+  bit replay_word_bursts;
   bit tcp_model_on;
   bit inputs_frozen;
 
@@ -1082,6 +1091,10 @@ module ragwort_dis_tb;
           if (replay_split[s][k] < r.length)
             r.payload_ends.push_back(replay_split[s][k]);
         r.payload_ends.push_back(r.length);
+      end else if (replay_word_bursts) begin
+        for (int offset = 8; offset < r.length; offset += 8)
+          r.payload_ends.push_back(offset);
+        r.payload_ends.push_back(r.length);
       end else if (replay_random_split) begin
         random_ends(r.length, 3, r.payload_ends);
       end else begin
@@ -1200,10 +1213,16 @@ module ragwort_dis_tb;
     if (!chunk_open) begin
       chunk_start_t start;
       start.at_edge = edge_cycle;
+      start.offered = tcp_offer_edge;
+      start.after_last = tcp_last_edge;
       start.tid = tcp_tid;
       start.user = tcp_tuser;
+      start.keep = tcp_tkeep;
+      start.last = tcp_tlast;
       chunk_starts.push_back(start);
     end
+    if (tcp_tlast)
+      tcp_last_edge = edge_cycle;
     if (tcp_tuser[5])
       replay_word(edge_cycle, lane_count);
     else
@@ -1316,7 +1335,9 @@ module ragwort_dis_tb;
     bit ready;
     bit taken;
     bit closed;
+    bit offered;
     ready = (tcp_ready_pct >= 100) ? 1'b1 : random.chance(tcp_ready_pct);
+    offered = rst_core_n && tcp_tvalid && !(tcp_prev_valid && !tcp_prev_taken);
     if (tcp_hold_last && tcp_tvalid && tcp_tlast && !tcp_tuser[5]) begin
       tcp_hold_last = 0;
       tcp_hold_low = 1;
@@ -1329,11 +1350,25 @@ module ragwort_dis_tb;
         fail($sformatf("TCP stream word changed before it was taken: was tid %0d tuser %02h tdata %016h, now valid %0d %s",
                        tcp_prev_tid, tcp_prev_user, tcp_prev_data, tcp_tvalid, word_text(cycle)));
     end
+
+    // The next chunk starts at the earliest one edge after the last word
+    if (rst_core_n && tcp_tvalid && tcp_prev_valid && tcp_prev_taken && tcp_prev_last)
+      fail($sformatf("%s offered at the edge at which the last word of the chunk before it was taken", word_text(cycle)));
+    if (offered)
+      tcp_offer_edge = cycle;
     update_payload_waiting();
     if (rst_core_n && tcp_tvalid && !(tcp_prev_valid && !tcp_prev_taken) && !chunk_open)
       check_chunk_source();
     if (rst_core_n && tcp_tvalid && tcp_tuser[5] && !chunk_open && replay_idle())
       begin_replay(tcp_tuser[4:0], cycle);
+
+    // Hold of single cases: every last word of a chunk for some cycles
+    if (offered && tcp_tlast && tcp_last_hold_cycles > 0)
+      tcp_last_wait = tcp_last_hold_cycles;
+    if (tcp_last_wait > 0) begin
+      ready = 1'b0;
+      tcp_last_wait--;
+    end
     tcp_tready = ready;
     taken = rst_core_n && tcp_tvalid && ready;
     if (taken)
@@ -4824,6 +4859,59 @@ module ragwort_dis_tb;
     check_counters(" at the end");
   endtask
 
+  // A 68-byte PDU with the data digest ends in a chunk of one word, 4 payload
+  // bytes and the digest, whose first item only fills the held lane. It is
+  // replayed in one-word payload bursts and then sent live in one-word host
+  // bursts, and the TCP engine holds the last word of every chunk for three
+  // cycles. The output must be idle for a cycle after every last word.
+  task automatic run_chunk_gap();
+    task_model gap_task;
+    task_model live_task;
+    pdu_model p;
+    int ends[$];
+    int starts;
+    int single_ends;
+    bring_up();
+    configure_conn(2, 1024, 0, 1, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    gap_task = simple_task(2, 0, 68);
+    wait_quiet(4000, "PDU of 68 bytes");
+    p = model.pdus[gap_task.pdus[0]];
+    core_cycles(SETTLE_CYCLES);
+    starts = chunk_starts.size();
+    replay_word_bursts = 1;
+    tcp_last_hold_cycles = 3;
+    push_request(0, p.slot);
+    wait_replay_done(4000, "replay in one-word bursts");
+    wait_quiet(4000, "replay in one-word bursts");
+    for (int offset = 8; offset < 68; offset += 8)
+      ends.push_back(offset);
+    ends.push_back(68);
+    live_task = start_task(2, 0, 68, ends);
+    wait_quiet(4000, "PDU in one-word host bursts");
+    replay_word_bursts = 0;
+    tcp_last_hold_cycles = 0;
+
+    single_ends = 0;
+    for (int i = starts + 1; i < chunk_starts.size(); i++) begin
+      chunk_start_t c;
+      c = chunk_starts[i];
+      if (c.offered <= c.after_last)
+        fail($sformatf("chunk gap: chunk of tid %0d, tuser %02h offered at edge %0d, the last word before it was taken at edge %0d",
+                       c.tid, c.user, c.offered, c.after_last));
+      if (c.last && c.user[7])
+        single_ends++;
+    end
+    $display("chunk gap: %0d chunks, %0d of them one-word PDU ends", chunk_starts.size() - starts, single_ends);
+    if (single_ends != 2)
+      fail($sformatf("chunk gap: %0d one-word chunks ended a PDU, expected 2, so the case is not reached", single_ends));
+    release_all();
+    check_counters(" after the chunks behind held last words");
+  endtask
+
   // DATA_ACK, or the connection's own DATA_ACK_EN bit
   task automatic set_ack(int c, bit per_conn, bit value);
     bit [NUM_CONN-1:0] bits;
@@ -5310,6 +5398,11 @@ module ragwort_dis_tb;
     replay_random_split = 0;
     tcp_hold_low = 0;
     tcp_hold_last = 0;
+    tcp_last_hold_cycles = 0;
+    tcp_last_wait = 0;
+    replay_word_bursts = 0;
+    tcp_offer_edge = -1;
+    tcp_last_edge = -1;
     tcp_model_on = 0;
     inputs_frozen = 0;
     watch_armed = 0;
@@ -5445,6 +5538,10 @@ module ragwort_dis_tb;
       end
       "data_ack": run_data_ack();
       "data_ack_conn": run_data_ack_conn();
+      "chunk_gap": begin
+        run_chunk_gap();
+        minimum_pdus = 2;
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -5469,6 +5566,7 @@ module ragwort_dis_tb;
           "arbitration": run_arbitration();
           "data_ack": run_data_ack();
           "data_ack_conn": run_data_ack_conn();
+          "chunk_gap": run_chunk_gap();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         if (errors != 0)
