@@ -207,6 +207,7 @@ module ragwort_dis
   logic [15:0] rec_mark_left;
   logic [15:0] rec_mark_interval;
   logic rep_take;
+  logic rep_last_sent;
   logic rep_chunk_start;
   logic rep_open;
   logic [LEN_W-1:0] rep_sent;

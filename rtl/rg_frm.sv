@@ -57,6 +57,7 @@ module rg_frm
   input  logic [SLOT_W-1:0]   rep_slot,
   input  logic                rep_partial,
   output logic                rep_take,
+  output logic                rep_last_sent,
   output logic                rep_chunk_start,
   output logic                rep_open,
   output logic [LEN_W-1:0]    rep_sent,
@@ -484,16 +485,16 @@ module rg_frm
   logic        word_last;
   logic [7:0]  word_user;
   logic        word_live_first;
-  logic        word_live_last;
+  logic        word_pdu_last;
   logic [63:0] skid_data;
   logic [7:0]  skid_keep;
   logic        skid_last;
   logic [CONN_W-1:0] skid_tid;
   logic [7:0]  skid_user;
   logic        skid_live_first;
-  logic        skid_live_last;
+  logic        skid_pdu_last;
   logic        out_live_first;
-  logic        out_live_last;
+  logic        out_pdu_last;
 
   assign word_valid = advance & emit;
   assign out_move = ~tcp_tvalid | tcp_tready;
@@ -504,7 +505,7 @@ module rg_frm
   // A partial replay does not hold the PDU's last byte.
   assign word_user = {item_pdu_last & finish & ~(from_replay & rep_partial), word_bhs_start, from_replay, item_slot};
   assign word_live_first = ~from_replay & item_pdu_first & (step == 2'd0);
-  assign word_live_last = ~from_replay & item_pdu_last & finish;
+  assign word_pdu_last = item_pdu_last & finish;
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
@@ -514,27 +515,30 @@ module rg_frm
       tcp_tid <= '0;
       tcp_tuser <= '0;
       out_live_first <= 1'b0;
-      out_live_last <= 1'b0;
+      out_pdu_last <= 1'b0;
       skid_valid <= 1'b0;
       ev_pdu_start <= 1'b0;
       ev_pdu_done <= 1'b0;
       ev_pdu_slot <= '0;
+      rep_last_sent <= 1'b0;
     end else if (mb_clear) begin
       tcp_tvalid <= 1'b0;
       out_live_first <= 1'b0;
-      out_live_last <= 1'b0;
+      out_pdu_last <= 1'b0;
       skid_valid <= 1'b0;
       ev_pdu_start <= 1'b0;
       ev_pdu_done <= 1'b0;
+      rep_last_sent <= 1'b0;
     end else begin
       ev_pdu_start <= tcp_tvalid & tcp_tready & out_live_first;
-      ev_pdu_done <= tcp_tvalid & tcp_tready & out_live_last;
+      ev_pdu_done <= tcp_tvalid & tcp_tready & out_pdu_last & ~tcp_tuser[5];
       ev_pdu_slot <= tcp_tuser[SLOT_W-1:0];
+      rep_last_sent <= tcp_tvalid & tcp_tready & out_pdu_last & tcp_tuser[5];
       skid_valid <= (skid_valid & ~skid_take) | (word_valid & ~out_move);
       if (out_move) begin
         tcp_tvalid <= skid_take | word_valid;
         out_live_first <= skid_take ? skid_live_first : word_valid & word_live_first;
-        out_live_last <= skid_take ? skid_live_last : word_valid & word_live_last;
+        out_pdu_last <= skid_take ? skid_pdu_last : word_valid & word_pdu_last;
         if (skid_take) begin
           tcp_tkeep <= skid_keep;
           tcp_tlast <= skid_last;
@@ -566,7 +570,7 @@ module rg_frm
       skid_tid <= item_conn;
       skid_user <= word_user;
       skid_live_first <= word_live_first;
-      skid_live_last <= word_live_last;
+      skid_pdu_last <= word_pdu_last;
     end
   end
 

@@ -90,6 +90,7 @@ module rg_rtx
   output logic [SLOT_W-1:0]   rep_slot,
   output logic                rep_partial,
   input  logic                rep_take,
+  input  logic                rep_last_sent,
   input  logic                rep_chunk_start,
   input  logic                rep_open,
   input  logic [LEN_W-1:0]    rep_sent,
@@ -221,12 +222,17 @@ module rg_rtx
   logic [NUM_SLOTS-1:0]             queued;
 
   // Replay engine state
+  // A replay ends at the edge at which its last word is transferred, and the
+  // engine takes the next replay in the cycle after that edge.
   phase_t            phase;
   logic              replay_active;
+  logic              engine_free;
   logic [SLOT_W-1:0] replay_slot;
   logic              replay_end;
 
   assign replay_active = phase != PHASE_IDLE;
+  assign replay_end = rep_last_sent;
+  assign engine_free = ~replay_active | replay_end;
 
   // A running replay keeps its slot until the cycle in which it ends.
   always_comb begin
@@ -270,7 +276,7 @@ module rg_rtx
   // hold a record write back.
   logic head_bank_busy;
 
-  assign fast_start = request_replay & ~replay_active & queue_empty & run & ~head_bank_busy;
+  assign fast_start = request_replay & engine_free & queue_empty & run & ~head_bank_busy;
   // A pop waits for a cycle with no removal, so the queue moves by at most
   // one place per cycle. The removal is found from a flag per slot rather
   // than by comparing every place, which keeps the 32 slot compares out of the
@@ -278,7 +284,7 @@ module rg_rtx
   // queued slot always removes it. The head also waits until its slot's
   // header record is in the bank, because a partly sent PDU's header words
   // may still be on their way.
-  assign pop_start = ~replay_active & queue_valid[0] & run & ~(request_release & queued[request_slot])
+  assign pop_start = engine_free & queue_valid[0] & run & ~(request_release & queued[request_slot])
                    & startable[queue_slot[0]];
   assign start_slot = pop_start ? queue_slot[0] : request_slot;
 
@@ -854,8 +860,6 @@ module rg_rtx
     .left_next  (marker_left_next)
   );
 
-  assign replay_end = rep_take & rep_pdu_last;
-
   // Replay sequencing
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
@@ -932,7 +936,7 @@ module rg_rtx
       end
 
       case (phase)
-        PHASE_IDLE: begin
+        PHASE_IDLE, PHASE_TAIL: begin
           if (start) begin
             phase <= PHASE_FETCH_READ;
             replay_slot <= start_slot;
@@ -940,6 +944,8 @@ module rg_rtx
             replay_empty <= 1'b0;
             rb_sel <= 4'b0001 << start_slot[1:0];
             fetch_started <= 1'b0;
+          end else if (replay_end) begin
+            phase <= PHASE_IDLE;
           end
         end
         PHASE_FETCH_READ: begin
@@ -987,11 +993,6 @@ module rg_rtx
             if (item_in.pdu_last) begin
               phase <= PHASE_TAIL;
             end
-          end
-        end
-        PHASE_TAIL: begin
-          if (replay_end) begin
-            phase <= PHASE_IDLE;
           end
         end
         default: begin
@@ -1144,6 +1145,10 @@ module rg_rtx
     end
   end
 
+  // The engine is free again only once every read of the ended replay has
+  // been used.
+  end_after_reads: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    !(replay_end) || (phase == PHASE_TAIL && read_stage == READ_NONE && !read_inflight && !rdata_full && item_count == 2'd0));
   replay_reads_written: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
     !(read_used && read_stale));
   writes_of_taken_slots: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)

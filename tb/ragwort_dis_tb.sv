@@ -258,6 +258,7 @@ module ragwort_dis_tb;
   chunk_start_t chunk_starts[$];
   longint tcp_offer_edge;
   longint tcp_last_edge;
+  int fetch_requests[NUM_SLOTS];
   int replay_latencies[$];
   longint output_words_during_fab_reset;
 
@@ -314,6 +315,8 @@ module ragwort_dis_tb;
   bit replay_random_split;
   bit tcp_hold_low;
   bit tcp_hold_last;
+  int tcp_hold_replay_left;
+  longint tcp_hold_edge;
   int tcp_last_hold_cycles;
   int tcp_last_wait;
   bit replay_word_bursts;
@@ -492,6 +495,7 @@ module ragwort_dis_tb;
       slot_replays[s] = 0;
       replay_split_count[s] = 0;
       last_header_edge[s] = -1;
+      fetch_requests[s] = 0;
     end
     replay_queue.delete();
     active_replay = null;
@@ -1331,6 +1335,13 @@ module ragwort_dis_tb;
       fail("rtx_ready low while the block is enabled");
   endfunction
 
+  // Lanes of the running replay that are left after the offered word
+  function automatic int replay_lanes_after_word();
+    if (active_replay == null)
+      return -1;
+    return active_replay.stream.lanes.size() - ((tcp_tkeep == 8'h0F) ? 1 : 2);
+  endfunction
+
   function automatic void tcp_step();
     bit ready;
     bit taken;
@@ -1362,12 +1373,19 @@ module ragwort_dis_tb;
     if (rst_core_n && tcp_tvalid && tcp_tuser[5] && !chunk_open && replay_idle())
       begin_replay(tcp_tuser[4:0], cycle);
 
-    // Hold of single cases: every last word of a chunk for some cycles
+    // Holds of single cases: every last word of a chunk for some cycles, or
+    // from a chosen word of the running replay on
     if (offered && tcp_tlast && tcp_last_hold_cycles > 0)
       tcp_last_wait = tcp_last_hold_cycles;
     if (tcp_last_wait > 0) begin
       ready = 1'b0;
       tcp_last_wait--;
+    end
+    if (offered && tcp_tuser[5] && tcp_hold_replay_left >= 0 && replay_lanes_after_word() == tcp_hold_replay_left) begin
+      tcp_hold_low = 1;
+      tcp_hold_replay_left = -1;
+      tcp_hold_edge = cycle + 1;
+      ready = 1'b0;
     end
     tcp_tready = ready;
     taken = rst_core_n && tcp_tvalid && ready;
@@ -1441,6 +1459,7 @@ module ragwort_dis_tb;
       $display("trace %0d: fetch request slot %0d task %0d offset %0d length %0d ready %0d", cycle, host_replay_req_slot,
                host_replay_req_task, host_replay_req_offset, host_replay_req_length, ready);
     if (host_replay_req_valid && (!request_prev_valid || request_prev_taken)) begin
+      fetch_requests[host_replay_req_slot]++;
       if (r == null) begin
         fail($sformatf("host_replay_req for slot %0d with no replay running", host_replay_req_slot));
       end else if (r.request_seen) begin
@@ -4912,6 +4931,169 @@ module ragwort_dis_tb;
     check_counters(" after the chunks behind held last words");
   endtask
 
+  // Waits from a rising edge to the given one. A request pushed then is
+  // accepted at the edge after.
+  task automatic until_edge(longint target);
+    while (cycle < target) begin
+      @(posedge clk_core);
+      #0.1;
+    end
+  endtask
+
+  // A replay of slot A runs and a second request (a replay of B, or a repeat
+  // of A) is queued 10 edges after it. The TCP engine holds the word that
+  // leaves hold_left lanes of A, and 6 edges into the hold a third request
+  // (a release of B, or another repeat of A) is accepted. A has not ended,
+  // so B is removed and nothing of it is sent, or the repeat is merged.
+  task automatic queued_replay_end_case(pdu_model a, bit repeat_a, int hold_left, string name);
+    task_model b_task;
+    pdu_model b;
+    int second_slot;
+    int starts;
+    int fetch_a;
+    int fetch_second;
+    int a_headers;
+    int second_chunks;
+    int waited;
+    longint accept_edge;
+    second_slot = a.slot;
+    if (!repeat_a) begin
+      b_task = simple_task(1, 0, 256);
+      wait_quiet(4000, {name, ": PDU of B"});
+      b = model.pdus[b_task.pdus[0]];
+      core_cycles(SETTLE_CYCLES);
+      second_slot = b.slot;
+    end
+    starts = chunk_starts.size();
+    fetch_a = fetch_requests[a.slot];
+    fetch_second = fetch_requests[second_slot];
+    tcp_hold_replay_left = hold_left;
+    until_edge(cycle + 1);
+    push_request(0, a.slot);
+    wait_requests();
+    accept_edge = replay_accept_cycle[a.slot];
+    until_edge(accept_edge + 9);
+    push_request(0, second_slot);
+    wait_requests();
+    waited = 0;
+    while (!tcp_hold_low) begin
+      @(posedge clk_core);
+      #0.1;
+      if (++waited > 4000) begin
+        fail($sformatf("%s: the held word of the replay of slot %0d never came", name, a.slot));
+        tcp_hold_replay_left = -1;
+        return;
+      end
+    end
+    until_edge(tcp_hold_edge + 5);
+    push_request(repeat_a ? 1'b0 : 1'b1, second_slot);
+    wait_requests();
+    until_edge(tcp_hold_edge + 8);
+    tcp_hold_low = 0;
+    wait_replay_done(8000, name);
+    wait_quiet(8000, name);
+
+    a_headers = 0;
+    second_chunks = 0;
+    for (int i = starts; i < chunk_starts.size(); i++) begin
+      if (chunk_starts[i].user[5] && chunk_starts[i].user[6] && chunk_starts[i].user[4:0] == 5'(a.slot))
+        a_headers++;
+      if (!repeat_a && chunk_starts[i].user[5] && chunk_starts[i].user[4:0] == 5'(second_slot))
+        second_chunks++;
+    end
+    $display("%s: replay of slot %0d at edge %0d, held from edge %0d, %0d replays of slot %0d and %0d chunks of slot %0d sent, %0d and %0d fetch requests",
+             name, a.slot, accept_edge, tcp_hold_edge, a_headers, a.slot, second_chunks, second_slot,
+             fetch_requests[a.slot] - fetch_a, fetch_requests[second_slot] - fetch_second);
+    if (a_headers != (repeat_a ? 2 : 1) || fetch_requests[a.slot] - fetch_a != a_headers)
+      fail($sformatf("%s: slot %0d was replayed %0d times with %0d fetch requests, expected %0d", name, a.slot, a_headers,
+                     fetch_requests[a.slot] - fetch_a, repeat_a ? 2 : 1));
+    if (!repeat_a && (second_chunks != 0 || fetch_requests[second_slot] != fetch_second))
+      fail($sformatf("%s: the replay of slot %0d was released while queued, but %0d of its chunks and %0d fetch requests were sent",
+                     name, second_slot, second_chunks, fetch_requests[second_slot] - fetch_second));
+  endtask
+
+  // REPLAY_COUNT and PDU_COUNT read while the last word is held, and after
+  task automatic counted_at_last_word(pdu_model a);
+    task_model live_task;
+    int waited;
+    tcp_hold_replay_left = 0;
+    push_request(0, a.slot);
+    waited = 0;
+    while (!tcp_hold_low) begin
+      @(negedge clk_core);
+      if (++waited > 4000) begin
+        fail("counters at the last word: the last word of the replay never came");
+        tcp_hold_replay_left = -1;
+        return;
+      end
+    end
+    reg_check(REG_REPLAY_COUNT, 32'(replays_done), " while the replay's last word is held");
+    if (!tcp_hold_low || !tcp_tvalid)
+      fail("counters at the last word: the replay's last word was taken during the read");
+    tcp_hold_low = 0;
+    wait_quiet(4000, "replay counted at its last word");
+    reg_check(REG_REPLAY_COUNT, 32'(replays_done), " after the replay's last word");
+
+    live_task = simple_task(1, 0, 256);
+    tcp_hold_last = 1;
+    waited = 0;
+    while (!tcp_hold_low) begin
+      @(negedge clk_core);
+      if (++waited > 4000) begin
+        fail("counters at the last word: the last word of the live PDU never came");
+        tcp_hold_last = 0;
+        return;
+      end
+    end
+    reg_check(REG_PDU_COUNT, 32'(pdus_done), " while the PDU's last word is held");
+    tcp_hold_low = 0;
+    wait_quiet(4000, "PDU counted at its last word");
+    reg_check(REG_PDU_COUNT, 32'(pdus_done), " after the PDU's last word");
+  endtask
+
+  // The cases run in turn, or one alone with +case=N
+  task automatic run_queued_replay_end();
+    task_model full_task;
+    task_model split_task;
+    pdu_model full_pdu;
+    pdu_model split_pdu;
+    int only;
+    only = 0;
+    void'($value$plusargs("case=%d", only));
+    bring_up();
+    configure_conn(0, 1024, 1, 1, 0);
+    configure_conn(1, 256, 1, 1, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    full_task = simple_task(0, 0, 1024);
+    split_task = simple_task(0, 0, 1020);
+    wait_quiet(8000, "PDUs to be replayed");
+    full_pdu = model.pdus[full_task.pdus[0]];
+    split_pdu = model.pdus[split_task.pdus[0]];
+    core_cycles(SETTLE_CYCLES);
+
+    // The last word of the 1,024-byte PDU holds only the data digest. The
+    // 1,020-byte PDU's payload comes in two bursts, so its last chunk is one
+    // word of 4 payload bytes and the data digest.
+    if (only == 0 || only == 1)
+      queued_replay_end_case(full_pdu, 0, 1, "release of B while the word before A's last is held");
+    if (only == 0 || only == 2)
+      queued_replay_end_case(full_pdu, 1, 1, "repeats of A while the word before A's last is held");
+    if (only == 0 || only == 3)
+      queued_replay_end_case(full_pdu, 0, 0, "release of B while A's last word is held");
+    if (only == 0 || only == 4)
+      queued_replay_end_case(full_pdu, 1, 0, "repeats of A while A's last word is held");
+    set_replay_split(split_pdu.slot, 1, '{1016, 0, 0});
+    if (only == 0 || only == 5)
+      queued_replay_end_case(split_pdu, 0, 2, "release of B while the chunk before A's one-word chunk is held");
+    if (only == 0 || only == 6)
+      counted_at_last_word(full_pdu);
+    release_all();
+    check_counters(" after the replays queued at a replay's end");
+  endtask
+
   // DATA_ACK, or the connection's own DATA_ACK_EN bit
   task automatic set_ack(int c, bit per_conn, bit value);
     bit [NUM_CONN-1:0] bits;
@@ -5398,6 +5580,8 @@ module ragwort_dis_tb;
     replay_random_split = 0;
     tcp_hold_low = 0;
     tcp_hold_last = 0;
+    tcp_hold_replay_left = -1;
+    tcp_hold_edge = -1;
     tcp_last_hold_cycles = 0;
     tcp_last_wait = 0;
     replay_word_bursts = 0;
@@ -5538,6 +5722,7 @@ module ragwort_dis_tb;
       end
       "data_ack": run_data_ack();
       "data_ack_conn": run_data_ack_conn();
+      "queued_replay_end": run_queued_replay_end();
       "chunk_gap": begin
         run_chunk_gap();
         minimum_pdus = 2;
@@ -5566,6 +5751,7 @@ module ragwort_dis_tb;
           "arbitration": run_arbitration();
           "data_ack": run_data_ack();
           "data_ack_conn": run_data_ack_conn();
+          "queued_replay_end": run_queued_replay_end();
           "chunk_gap": run_chunk_gap();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase

@@ -28,6 +28,7 @@ runs=(
   "+test=mixed +seed=2"
   "+test=mixed +seed=3"
   "+test=arbitration"
+  "+test=queued_replay_end"
   "+test=chunk_gap"
   "+test=data_ack"
   "+test=data_ack_conn"
