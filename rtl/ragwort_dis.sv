@@ -239,6 +239,7 @@ module ragwort_dis
   logic [CONN_W-1:0] rep_conn;
   logic [SLOT_W-1:0] rep_slot;
   logic rep_partial;
+  logic rep_pending;
   logic [3:0] rb_rd_bank;
   logic [3:0] rb_wr_bank;
   logic [7:0] rb_rd_addr;

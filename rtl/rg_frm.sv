@@ -4,9 +4,10 @@
 // One item at a time is taken from that queue or from the replay head, and its
 // lanes, the lane held back from the previous item and any marker lanes are
 // packed in pairs into the output register. The source changes only between
-// chunks, and a waiting replay item goes first. For each connection it also
-// counts the payload bytes of the PDU in progress, which a partial replay of
-// that PDU takes as its length when its header chunk starts.
+// chunks, and a replay goes first, also while its first item is still on the
+// way from the retransmit controller. For each connection it also counts the
+// payload bytes of the PDU in progress, which a partial replay of that PDU
+// takes as its length when its header chunk starts.
 module rg_frm
   import ragwort_pkg::*;
 (
@@ -56,6 +57,7 @@ module rg_frm
   input  logic [CONN_W-1:0]   rep_conn,
   input  logic [SLOT_W-1:0]   rep_slot,
   input  logic                rep_partial,
+  input  logic                rep_pending,
   output logic                rep_take,
   output logic                rep_last_sent,
   output logic                rep_chunk_start,
@@ -271,7 +273,7 @@ module rg_frm
       item_conn = rep_conn;
       item_slot = rep_slot;
     end else begin
-      item_valid = live_count != 2'd0;
+      item_valid = (live_count != 2'd0) & (chunk_active | ~rep_pending);
       item_half = live_head.half;
       item_mark_lane0 = live_head.mark_lane0;
       item_mark_lane1 = live_head.mark_lane1;

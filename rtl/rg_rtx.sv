@@ -89,6 +89,7 @@ module rg_rtx
   output logic [CONN_W-1:0]   rep_conn,
   output logic [SLOT_W-1:0]   rep_slot,
   output logic                rep_partial,
+  output logic                rep_pending,
   input  logic                rep_take,
   input  logic                rep_last_sent,
   input  logic                rep_chunk_start,
@@ -307,6 +308,15 @@ module rg_rtx
   assign replay_drop = request_replay & ~slot_replayable;
   assign replay_append = request_replay & slot_replayable & ~(fast_start & slot_startable) & ~slot_queued;
   assign start = pop_start | (fast_start & slot_startable);
+
+  // Hold on live chunks
+  // A replay that can start keeps a live chunk from starting until its first
+  // item reaches the item queue, three cycles after it leaves the request
+  // register or the queue head. The terms come straight from registers and
+  // leave out the bank and header checks, so the hold stays off the start
+  // path and may last a cycle longer than needed.
+  assign rep_pending = (engine_free & (queue_valid[0] | (request_replay & replayable[request_slot])))
+                     | (phase == PHASE_FETCH_READ) | (phase == PHASE_CONTEXT);
 
   // Queue movement
   assign remove_hit = queue_remove & (queue_match != '0);

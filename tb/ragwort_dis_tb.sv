@@ -1238,10 +1238,8 @@ module ragwort_dis_tb;
 
   // Chunk order at the output
 
-  // Under no contention the first header word is loaded at E4. Allow two
-  // edges beyond that for the select registered ahead of the output stage,
-  // and more for payload, whose path from the host port is not specified.
-  localparam int HEADER_SLACK = 2;
+  // Payload may wait a few edges, since its path from the host port is not
+  // specified.
   localparam int PAYLOAD_SLACK = 8;
 
   function automatic bit replay_payload_waiting();
@@ -1262,8 +1260,11 @@ module ragwort_dis_tb;
   endfunction
 
   // A live chunk loaded at this edge while a replay header or replay payload
-  // has been waiting for longer than its pipeline needs is out of order.
-  // Payload counts as waiting from its acceptance or from the replay's last
+  // waits is out of order. A replay at the head of the queue waits from the
+  // edge after its acceptance, the end of the replay ahead of it or the
+  // opening of the ports, whichever is latest, since a replay in the request
+  // register already holds the output. Payload counts as waiting once its
+  // pipeline has had time, from its acceptance or from the replay's last
   // word, whichever is later.
   function automatic void check_chunk_source();
     int s;
@@ -1284,12 +1285,16 @@ module ragwort_dis_tb;
     if (replay_queue.size() == 0)
       return;
     s = replay_queue[0];
-    waiting_from = replay_accept_cycle[s];
-    if (waiting_from < 0 || waiting_from < last_replay_end || waiting_from < open_since)
+    if (replay_accept_cycle[s] < 0)
       return;
-    if (cycle >= waiting_from + 4 + HEADER_SLACK)
+    waiting_from = replay_accept_cycle[s];
+    if (waiting_from < last_replay_end)
+      waiting_from = last_replay_end;
+    if (waiting_from < open_since)
+      waiting_from = open_since;
+    if (cycle > waiting_from)
       fail($sformatf("live %s starts a chunk ahead of the header of the replay of slot %0d, accepted at edge %0d",
-                     word_text(cycle), s, waiting_from));
+                     word_text(cycle), s, replay_accept_cycle[s]));
   endfunction
 
   // Port processes on the core clock
@@ -5094,6 +5099,160 @@ module ragwort_dis_tb;
     check_counters(" after the replays queued at a replay's end");
   endtask
 
+  // Replays accepted 1 to 3 edges after the second of four 256-byte PDUs of
+  // one host burst sent its last word, while the third gets ready for the
+  // output. No chunk is in flight at E0, so the header chunk goes first, at
+  // E5.
+  task automatic replay_between_live_chunks();
+    task_model held_task;
+    pdu_model held;
+    held_task = simple_task(1, 0, 64);
+    wait_quiet(4000, "PDU to be replayed between live chunks");
+    held = model.pdus[held_task.pdus[0]];
+    core_cycles(SETTLE_CYCLES);
+    for (int delay = 1; delay <= 3; delay++) begin
+      task_model live_task;
+      pdu_model second;
+      pdu_model third;
+      chunk_start_t next;
+      int starts;
+      int third_start;
+      int waited;
+      longint last_edge;
+      longint accept_edge;
+      live_task = simple_task(0, 0, 1024);
+      second = model.pdus[live_task.pdus[1]];
+      third = model.pdus[live_task.pdus[2]];
+      waited = 0;
+      while (second.sent_lanes < second.lanes.size()) begin
+        @(posedge clk_core);
+        #0.1;
+        if (++waited > 4000) begin
+          fail("replay after a chunk: the second live PDU never ended");
+          return;
+        end
+      end
+      last_edge = second.boundary_edges[second.boundary_edges.size() - 1];
+      starts = chunk_starts.size();
+      until_edge(last_edge + delay - 1);
+      replay_latencies.delete();
+      push_request(0, held.slot);
+      wait_requests();
+      accept_edge = replay_accept_cycle[held.slot];
+      wait_replay_done(4000, "replay after a chunk");
+      wait_quiet(4000, "replay after a chunk");
+      if (accept_edge != last_edge + delay) begin
+        fail($sformatf("replay after a chunk: bench accepted the replay at edge %0d, meant %0d", accept_edge,
+                       last_edge + delay));
+        continue;
+      end
+
+      third_start = -1;
+      for (int i = starts; i < chunk_starts.size(); i++)
+        if (third_start < 0 && !chunk_starts[i].user[5] && chunk_starts[i].tid == 4'd0)
+          third_start = i;
+      if (third_start < 0 || replay_latencies.size() != 1) begin
+        fail($sformatf("replay after a chunk, %0d edges after the last word: no live chunk or no replay seen", delay));
+        continue;
+      end
+      next = chunk_starts[starts];
+      $display("replay after a chunk: last word of PDU %0d at edge %0d, replay of slot %0d accepted at edge %0d, first header word at E0+%0d, PDU %0d offered at edge %0d",
+               second.id, last_edge, held.slot, accept_edge, replay_latencies[0], third.id,
+               chunk_starts[third_start].offered);
+      if (chunk_starts[third_start].offered <= accept_edge) begin
+        fail($sformatf("replay after a chunk: PDU %0d was offered at edge %0d, before the replay, so the case tests nothing",
+                       third.id, chunk_starts[third_start].offered));
+        continue;
+      end
+      if (!next.user[5] || next.user[4:0] != 5'(held.slot))
+        fail($sformatf("replay after a chunk: accepted %0d edges after the last word of PDU %0d, the next chunk is tid %0d, tuser %02h at edge %0d, but the header chunk of the replay of slot %0d must go first",
+                       delay, second.id, next.tid, next.user, next.at_edge, held.slot));
+      if (replay_latencies[0] != 5)
+        fail($sformatf("replay after a chunk: latency %0d cycles with no chunk in flight at E0, must be exactly 5",
+                       replay_latencies[0]));
+    end
+  endtask
+
+  // A 4 KB PDU is replayed with its payload in one burst, a replay of a
+  // 512-byte PDU is queued behind it, and a live burst arrives meanwhile.
+  // The queued replay's header chunk must follow the running replay's last
+  // word, ahead of the live chunk.
+  task automatic queued_replay_before_live();
+    task_model long_task;
+    task_model short_task;
+    task_model live_task;
+    pdu_model long_pdu;
+    pdu_model short_pdu;
+    chunk_start_t next;
+    int starts;
+    int replays_before;
+    int waited;
+    int index;
+    long_task = simple_task(4, 0, 4096);
+    short_task = simple_task(3, 0, 512);
+    wait_quiet(8000, "PDUs for the queued replay");
+    long_pdu = model.pdus[long_task.pdus[0]];
+    short_pdu = model.pdus[short_task.pdus[0]];
+    core_cycles(SETTLE_CYCLES);
+    starts = chunk_starts.size();
+    replays_before = replays_checked;
+    push_request(0, long_pdu.slot);
+    wait_replay_header(long_pdu.slot, 200);
+    push_request(0, short_pdu.slot);
+    wait_requests();
+    live_task = simple_task(2, 0, 1024);
+    waited = 0;
+    while (replays_checked == replays_before) begin
+      @(negedge clk_core);
+      if (++waited > 4000) begin
+        fail("queued replay before live: the replay of the 4 KB PDU never ended");
+        return;
+      end
+    end
+    if (live_task.accepted == 0)
+      fail("queued replay before live: no live data waits at the end of the running replay, so the case tests nothing");
+    wait_replay_done(4000, "queued replay before live");
+    wait_quiet(4000, "queued replay before live");
+
+    // First chunk after the long replay's chunks
+    index = starts;
+    while (index < chunk_starts.size() && chunk_starts[index].user[5] && chunk_starts[index].user[4:0] == 5'(long_pdu.slot))
+      index++;
+    if (index >= chunk_starts.size()) begin
+      fail("queued replay before live: no chunk followed the running replay");
+      return;
+    end
+    next = chunk_starts[index];
+    $display("queued replay before live: last word of the replay of slot %0d at edge %0d, next chunk tid %0d, tuser %02h offered at edge %0d",
+             long_pdu.slot, next.after_last, next.tid, next.user, next.offered);
+    if (!next.user[5] || next.user[4:0] != 5'(short_pdu.slot))
+      fail($sformatf("queued replay before live: after the replay of slot %0d the next chunk is tid %0d, tuser %02h, but the header chunk of the queued replay of slot %0d must go first",
+                     long_pdu.slot, next.tid, next.user, short_pdu.slot));
+  endtask
+
+  // The cases run in turn, or one alone with +case=N
+  task automatic run_replay_after_chunk();
+    int only;
+    only = 0;
+    void'($value$plusargs("case=%d", only));
+    bring_up();
+    configure_conn(0, 256, 0, 0, 0);
+    configure_conn(1, 1024, 0, 0, 0);
+    configure_conn(2, 1024, 0, 0, 0);
+    configure_conn(3, 512, 1, 1, 0);
+    configure_conn(4, 4096, 1, 1, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    if (only == 0 || only == 1)
+      replay_between_live_chunks();
+    if (only == 0 || only == 2)
+      queued_replay_before_live();
+    release_all();
+    check_counters(" after the replays beside live chunks");
+  endtask
+
   // DATA_ACK, or the connection's own DATA_ACK_EN bit
   task automatic set_ack(int c, bit per_conn, bit value);
     bit [NUM_CONN-1:0] bits;
@@ -5722,6 +5881,7 @@ module ragwort_dis_tb;
       end
       "data_ack": run_data_ack();
       "data_ack_conn": run_data_ack_conn();
+      "replay_after_chunk": run_replay_after_chunk();
       "queued_replay_end": run_queued_replay_end();
       "chunk_gap": begin
         run_chunk_gap();
@@ -5751,6 +5911,7 @@ module ragwort_dis_tb;
           "arbitration": run_arbitration();
           "data_ack": run_data_ack();
           "data_ack_conn": run_data_ack_conn();
+          "replay_after_chunk": run_replay_after_chunk();
           "queued_replay_end": run_queued_replay_end();
           "chunk_gap": run_chunk_gap();
           default: fail($sformatf("unknown test %s", names[i]));

@@ -28,6 +28,7 @@ runs=(
   "+test=mixed +seed=2"
   "+test=mixed +seed=3"
   "+test=arbitration"
+  "+test=replay_after_chunk"
   "+test=queued_replay_end"
   "+test=chunk_gap"
   "+test=data_ack"
