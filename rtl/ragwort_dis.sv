@@ -211,6 +211,7 @@ module ragwort_dis
   logic [15:0] rec_mark_left;
   logic [15:0] rec_mark_interval;
   logic rep_take;
+  logic rep_last_sent;
   logic rep_chunk_start;
   logic rep_open;
   logic [LEN_W-1:0] rep_sent;
@@ -242,6 +243,7 @@ module ragwort_dis
   logic [CONN_W-1:0] rep_conn;
   logic [SLOT_W-1:0] rep_slot;
   logic rep_partial;
+  logic rep_pending;
   logic [3:0] rb_rd_bank;
   logic [3:0] rb_wr_bank;
   logic [7:0] rb_rd_addr;

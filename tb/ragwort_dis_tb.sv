@@ -248,10 +248,17 @@ module ragwort_dis_tb;
   longint pdu_start_cycles[$];
   typedef struct {
     longint at_edge;
+    longint offered;
+    longint after_last;
     bit [3:0] tid;
     bit [7:0] user;
+    bit [7:0] keep;
+    bit last;
   } chunk_start_t;
   chunk_start_t chunk_starts[$];
+  longint tcp_offer_edge;
+  longint tcp_last_edge;
+  int fetch_requests[NUM_SLOTS];
   int replay_latencies[$];
   longint output_words_during_fab_reset;
 
@@ -308,6 +315,11 @@ module ragwort_dis_tb;
   bit replay_random_split;
   bit tcp_hold_low;
   bit tcp_hold_last;
+  int tcp_hold_replay_left;
+  longint tcp_hold_edge;
+  int tcp_last_hold_cycles;
+  int tcp_last_wait;
+  bit replay_word_bursts;
   bit tcp_model_on;
   bit inputs_frozen;
 
@@ -492,6 +504,7 @@ module ragwort_dis_tb;
       slot_replays[s] = 0;
       replay_split_count[s] = 0;
       last_header_edge[s] = -1;
+      fetch_requests[s] = 0;
     end
     replay_queue.delete();
     active_replay = null;
@@ -1097,6 +1110,10 @@ module ragwort_dis_tb;
           if (replay_split[s][k] < r.length)
             r.payload_ends.push_back(replay_split[s][k]);
         r.payload_ends.push_back(r.length);
+      end else if (replay_word_bursts) begin
+        for (int offset = 8; offset < r.length; offset += 8)
+          r.payload_ends.push_back(offset);
+        r.payload_ends.push_back(r.length);
       end else if (replay_random_split) begin
         random_ends(r.length, 3, r.payload_ends);
       end else begin
@@ -1220,10 +1237,16 @@ module ragwort_dis_tb;
     if (!chunk_open) begin
       chunk_start_t start;
       start.at_edge = edge_cycle;
+      start.offered = tcp_offer_edge;
+      start.after_last = tcp_last_edge;
       start.tid = tcp_tid;
       start.user = tcp_tuser;
+      start.keep = tcp_tkeep;
+      start.last = tcp_tlast;
       chunk_starts.push_back(start);
     end
+    if (tcp_tlast)
+      tcp_last_edge = edge_cycle;
     if (tcp_tuser[5])
       replay_word(edge_cycle, lane_count);
     else
@@ -1235,10 +1258,8 @@ module ragwort_dis_tb;
 
   // Chunk order at the output
 
-  // Under no contention the first header word is loaded at E4. Allow two
-  // edges beyond that for the select registered ahead of the output stage,
-  // and more for payload, whose path from the host port is not specified.
-  localparam int HEADER_SLACK = 2;
+  // Payload may wait a few edges, since its path from the host port is not
+  // specified.
   localparam int PAYLOAD_SLACK = 8;
 
   function automatic bit replay_payload_waiting();
@@ -1259,8 +1280,11 @@ module ragwort_dis_tb;
   endfunction
 
   // A live chunk loaded at this edge while a replay header or replay payload
-  // has been waiting for longer than its pipeline needs is out of order.
-  // Payload counts as waiting from its acceptance or from the replay's last
+  // waits is out of order. A replay at the head of the queue waits from the
+  // edge after its acceptance, the end of the replay ahead of it or the
+  // opening of the ports, whichever is latest, since a replay in the request
+  // register already holds the output. Payload counts as waiting once its
+  // pipeline has had time, from its acceptance or from the replay's last
   // word, whichever is later.
   function automatic void check_chunk_source();
     int s;
@@ -1281,12 +1305,16 @@ module ragwort_dis_tb;
     if (replay_queue.size() == 0)
       return;
     s = replay_queue[0];
-    waiting_from = replay_accept_cycle[s];
-    if (waiting_from < 0 || waiting_from < last_replay_end || waiting_from < open_since)
+    if (replay_accept_cycle[s] < 0)
       return;
-    if (cycle >= waiting_from + 4 + HEADER_SLACK)
+    waiting_from = replay_accept_cycle[s];
+    if (waiting_from < last_replay_end)
+      waiting_from = last_replay_end;
+    if (waiting_from < open_since)
+      waiting_from = open_since;
+    if (cycle > waiting_from)
       fail($sformatf("live %s starts a chunk ahead of the header of the replay of slot %0d, accepted at edge %0d",
-                     word_text(cycle), s, waiting_from));
+                     word_text(cycle), s, replay_accept_cycle[s]));
   endfunction
 
   // Port processes on the core clock
@@ -1332,11 +1360,20 @@ module ragwort_dis_tb;
       fail("rtx_ready low while the block is enabled");
   endfunction
 
+  // Lanes of the running replay that are left after the offered word
+  function automatic int replay_lanes_after_word();
+    if (active_replay == null)
+      return -1;
+    return active_replay.stream.lanes.size() - ((tcp_tkeep == 8'h0F) ? 1 : 2);
+  endfunction
+
   function automatic void tcp_step();
     bit ready;
     bit taken;
     bit closed;
+    bit offered;
     ready = (tcp_ready_pct >= 100) ? 1'b1 : random.chance(tcp_ready_pct);
+    offered = rst_core_n && tcp_tvalid && !(tcp_prev_valid && !tcp_prev_taken);
     if (tcp_hold_last && tcp_tvalid && tcp_tlast && !tcp_tuser[5]) begin
       tcp_hold_last = 0;
       tcp_hold_low = 1;
@@ -1349,11 +1386,32 @@ module ragwort_dis_tb;
         fail($sformatf("TCP stream word changed before it was taken: was tid %0d tuser %02h tdata %016h, now valid %0d %s",
                        tcp_prev_tid, tcp_prev_user, tcp_prev_data, tcp_tvalid, word_text(cycle)));
     end
+
+    // The next chunk starts at the earliest one edge after the last word
+    if (rst_core_n && tcp_tvalid && tcp_prev_valid && tcp_prev_taken && tcp_prev_last)
+      fail($sformatf("%s offered at the edge at which the last word of the chunk before it was taken", word_text(cycle)));
+    if (offered)
+      tcp_offer_edge = cycle;
     update_payload_waiting();
     if (rst_core_n && tcp_tvalid && !(tcp_prev_valid && !tcp_prev_taken) && !chunk_open)
       check_chunk_source();
     if (rst_core_n && tcp_tvalid && tcp_tuser[5] && !chunk_open && replay_idle())
       begin_replay(tcp_tuser[4:0], cycle);
+
+    // Holds of single cases: every last word of a chunk for some cycles, or
+    // from a chosen word of the running replay on
+    if (offered && tcp_tlast && tcp_last_hold_cycles > 0)
+      tcp_last_wait = tcp_last_hold_cycles;
+    if (tcp_last_wait > 0) begin
+      ready = 1'b0;
+      tcp_last_wait--;
+    end
+    if (offered && tcp_tuser[5] && tcp_hold_replay_left >= 0 && replay_lanes_after_word() == tcp_hold_replay_left) begin
+      tcp_hold_low = 1;
+      tcp_hold_replay_left = -1;
+      tcp_hold_edge = cycle + 1;
+      ready = 1'b0;
+    end
     tcp_tready = ready;
     taken = rst_core_n && tcp_tvalid && ready;
     if (taken)
@@ -1434,6 +1492,7 @@ module ragwort_dis_tb;
       $display("trace %0d: fetch request slot %0d task %0d offset %0d length %0d ready %0d", cycle, host_replay_req_slot,
                host_replay_req_task, host_replay_req_offset, host_replay_req_length, ready);
     if (host_replay_req_valid && (!request_prev_valid || request_prev_taken)) begin
+      fetch_requests[host_replay_req_slot]++;
       if (r == null) begin
         fail($sformatf("host_replay_req for slot %0d with no replay running", host_replay_req_slot));
       end else if (r.request_seen) begin
@@ -4973,6 +5032,376 @@ module ragwort_dis_tb;
     check_counters(" at the end");
   endtask
 
+  // A 68-byte PDU with the data digest ends in a chunk of one word, 4 payload
+  // bytes and the digest, whose first item only fills the held lane. It is
+  // replayed in one-word payload bursts and then sent live in one-word host
+  // bursts, and the TCP engine holds the last word of every chunk for three
+  // cycles. The output must be idle for a cycle after every last word.
+  task automatic run_chunk_gap();
+    task_model gap_task;
+    task_model live_task;
+    pdu_model p;
+    int ends[$];
+    int starts;
+    int single_ends;
+    bring_up();
+    configure_conn(2, 1024, 0, 1, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    gap_task = simple_task(2, 0, 68);
+    wait_quiet(4000, "PDU of 68 bytes");
+    p = model.pdus[gap_task.pdus[0]];
+    core_cycles(SETTLE_CYCLES);
+    starts = chunk_starts.size();
+    replay_word_bursts = 1;
+    tcp_last_hold_cycles = 3;
+    push_request(0, p.slot);
+    wait_replay_done(4000, "replay in one-word bursts");
+    wait_quiet(4000, "replay in one-word bursts");
+    for (int offset = 8; offset < 68; offset += 8)
+      ends.push_back(offset);
+    ends.push_back(68);
+    live_task = start_task(2, 0, 68, ends);
+    wait_quiet(4000, "PDU in one-word host bursts");
+    replay_word_bursts = 0;
+    tcp_last_hold_cycles = 0;
+
+    single_ends = 0;
+    for (int i = starts + 1; i < chunk_starts.size(); i++) begin
+      chunk_start_t c;
+      c = chunk_starts[i];
+      if (c.offered <= c.after_last)
+        fail($sformatf("chunk gap: chunk of tid %0d, tuser %02h offered at edge %0d, the last word before it was taken at edge %0d",
+                       c.tid, c.user, c.offered, c.after_last));
+      if (c.last && c.user[7])
+        single_ends++;
+    end
+    $display("chunk gap: %0d chunks, %0d of them one-word PDU ends", chunk_starts.size() - starts, single_ends);
+    if (single_ends != 2)
+      fail($sformatf("chunk gap: %0d one-word chunks ended a PDU, expected 2, so the case is not reached", single_ends));
+    release_all();
+    check_counters(" after the chunks behind held last words");
+  endtask
+
+  // Waits from a rising edge to the given one. A request pushed then is
+  // accepted at the edge after.
+  task automatic until_edge(longint target);
+    while (cycle < target) begin
+      @(posedge clk_core);
+      #0.1;
+    end
+  endtask
+
+  // A replay of slot A runs and a second request (a replay of B, or a repeat
+  // of A) is queued 10 edges after it. The TCP engine holds the word that
+  // leaves hold_left lanes of A, and 6 edges into the hold a third request
+  // (a release of B, or another repeat of A) is accepted. A has not ended,
+  // so B is removed and nothing of it is sent, or the repeat is merged.
+  task automatic queued_replay_end_case(pdu_model a, bit repeat_a, int hold_left, string name);
+    task_model b_task;
+    pdu_model b;
+    int second_slot;
+    int starts;
+    int fetch_a;
+    int fetch_second;
+    int a_headers;
+    int second_chunks;
+    int waited;
+    longint accept_edge;
+    second_slot = a.slot;
+    if (!repeat_a) begin
+      b_task = simple_task(1, 0, 256);
+      wait_quiet(4000, {name, ": PDU of B"});
+      b = model.pdus[b_task.pdus[0]];
+      core_cycles(SETTLE_CYCLES);
+      second_slot = b.slot;
+    end
+    starts = chunk_starts.size();
+    fetch_a = fetch_requests[a.slot];
+    fetch_second = fetch_requests[second_slot];
+    tcp_hold_replay_left = hold_left;
+    until_edge(cycle + 1);
+    push_request(0, a.slot);
+    wait_requests();
+    accept_edge = replay_accept_cycle[a.slot];
+    until_edge(accept_edge + 9);
+    push_request(0, second_slot);
+    wait_requests();
+    waited = 0;
+    while (!tcp_hold_low) begin
+      @(posedge clk_core);
+      #0.1;
+      if (++waited > 4000) begin
+        fail($sformatf("%s: the held word of the replay of slot %0d never came", name, a.slot));
+        tcp_hold_replay_left = -1;
+        return;
+      end
+    end
+    until_edge(tcp_hold_edge + 5);
+    push_request(repeat_a ? 1'b0 : 1'b1, second_slot);
+    wait_requests();
+    until_edge(tcp_hold_edge + 8);
+    tcp_hold_low = 0;
+    wait_replay_done(8000, name);
+    wait_quiet(8000, name);
+
+    a_headers = 0;
+    second_chunks = 0;
+    for (int i = starts; i < chunk_starts.size(); i++) begin
+      if (chunk_starts[i].user[5] && chunk_starts[i].user[6] && chunk_starts[i].user[4:0] == 5'(a.slot))
+        a_headers++;
+      if (!repeat_a && chunk_starts[i].user[5] && chunk_starts[i].user[4:0] == 5'(second_slot))
+        second_chunks++;
+    end
+    $display("%s: replay of slot %0d at edge %0d, held from edge %0d, %0d replays of slot %0d and %0d chunks of slot %0d sent, %0d and %0d fetch requests",
+             name, a.slot, accept_edge, tcp_hold_edge, a_headers, a.slot, second_chunks, second_slot,
+             fetch_requests[a.slot] - fetch_a, fetch_requests[second_slot] - fetch_second);
+    if (a_headers != (repeat_a ? 2 : 1) || fetch_requests[a.slot] - fetch_a != a_headers)
+      fail($sformatf("%s: slot %0d was replayed %0d times with %0d fetch requests, expected %0d", name, a.slot, a_headers,
+                     fetch_requests[a.slot] - fetch_a, repeat_a ? 2 : 1));
+    if (!repeat_a && (second_chunks != 0 || fetch_requests[second_slot] != fetch_second))
+      fail($sformatf("%s: the replay of slot %0d was released while queued, but %0d of its chunks and %0d fetch requests were sent",
+                     name, second_slot, second_chunks, fetch_requests[second_slot] - fetch_second));
+  endtask
+
+  // REPLAY_COUNT and PDU_COUNT read while the last word is held, and after
+  task automatic counted_at_last_word(pdu_model a);
+    task_model live_task;
+    int waited;
+    tcp_hold_replay_left = 0;
+    push_request(0, a.slot);
+    waited = 0;
+    while (!tcp_hold_low) begin
+      @(negedge clk_core);
+      if (++waited > 4000) begin
+        fail("counters at the last word: the last word of the replay never came");
+        tcp_hold_replay_left = -1;
+        return;
+      end
+    end
+    reg_check(REG_REPLAY_COUNT, 32'(replays_done), " while the replay's last word is held");
+    if (!tcp_hold_low || !tcp_tvalid)
+      fail("counters at the last word: the replay's last word was taken during the read");
+    tcp_hold_low = 0;
+    wait_quiet(4000, "replay counted at its last word");
+    reg_check(REG_REPLAY_COUNT, 32'(replays_done), " after the replay's last word");
+
+    live_task = simple_task(1, 0, 256);
+    tcp_hold_last = 1;
+    waited = 0;
+    while (!tcp_hold_low) begin
+      @(negedge clk_core);
+      if (++waited > 4000) begin
+        fail("counters at the last word: the last word of the live PDU never came");
+        tcp_hold_last = 0;
+        return;
+      end
+    end
+    reg_check(REG_PDU_COUNT, 32'(pdus_done), " while the PDU's last word is held");
+    tcp_hold_low = 0;
+    wait_quiet(4000, "PDU counted at its last word");
+    reg_check(REG_PDU_COUNT, 32'(pdus_done), " after the PDU's last word");
+  endtask
+
+  // The cases run in turn, or one alone with +case=N
+  task automatic run_queued_replay_end();
+    task_model full_task;
+    task_model split_task;
+    pdu_model full_pdu;
+    pdu_model split_pdu;
+    int only;
+    only = 0;
+    void'($value$plusargs("case=%d", only));
+    bring_up();
+    configure_conn(0, 1024, 1, 1, 0);
+    configure_conn(1, 256, 1, 1, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    full_task = simple_task(0, 0, 1024);
+    split_task = simple_task(0, 0, 1020);
+    wait_quiet(8000, "PDUs to be replayed");
+    full_pdu = model.pdus[full_task.pdus[0]];
+    split_pdu = model.pdus[split_task.pdus[0]];
+    core_cycles(SETTLE_CYCLES);
+
+    // The last word of the 1,024-byte PDU holds only the data digest. The
+    // 1,020-byte PDU's payload comes in two bursts, so its last chunk is one
+    // word of 4 payload bytes and the data digest.
+    if (only == 0 || only == 1)
+      queued_replay_end_case(full_pdu, 0, 1, "release of B while the word before A's last is held");
+    if (only == 0 || only == 2)
+      queued_replay_end_case(full_pdu, 1, 1, "repeats of A while the word before A's last is held");
+    if (only == 0 || only == 3)
+      queued_replay_end_case(full_pdu, 0, 0, "release of B while A's last word is held");
+    if (only == 0 || only == 4)
+      queued_replay_end_case(full_pdu, 1, 0, "repeats of A while A's last word is held");
+    set_replay_split(split_pdu.slot, 1, '{1016, 0, 0});
+    if (only == 0 || only == 5)
+      queued_replay_end_case(split_pdu, 0, 2, "release of B while the chunk before A's one-word chunk is held");
+    if (only == 0 || only == 6)
+      counted_at_last_word(full_pdu);
+    release_all();
+    check_counters(" after the replays queued at a replay's end");
+  endtask
+
+  // Replays accepted 1 to 3 edges after the second of four 256-byte PDUs of
+  // one host burst sent its last word, while the third gets ready for the
+  // output. No chunk is in flight at E0, so the header chunk goes first, at
+  // E5.
+  task automatic replay_between_live_chunks();
+    task_model held_task;
+    pdu_model held;
+    held_task = simple_task(1, 0, 64);
+    wait_quiet(4000, "PDU to be replayed between live chunks");
+    held = model.pdus[held_task.pdus[0]];
+    core_cycles(SETTLE_CYCLES);
+    for (int delay = 1; delay <= 3; delay++) begin
+      task_model live_task;
+      pdu_model second;
+      pdu_model third;
+      chunk_start_t next;
+      int starts;
+      int third_start;
+      int waited;
+      longint last_edge;
+      longint accept_edge;
+      live_task = simple_task(0, 0, 1024);
+      second = model.pdus[live_task.pdus[1]];
+      third = model.pdus[live_task.pdus[2]];
+      waited = 0;
+      while (second.sent_lanes < second.lanes.size()) begin
+        @(posedge clk_core);
+        #0.1;
+        if (++waited > 4000) begin
+          fail("replay after a chunk: the second live PDU never ended");
+          return;
+        end
+      end
+      last_edge = second.boundary_edges[second.boundary_edges.size() - 1];
+      starts = chunk_starts.size();
+      until_edge(last_edge + delay - 1);
+      replay_latencies.delete();
+      push_request(0, held.slot);
+      wait_requests();
+      accept_edge = replay_accept_cycle[held.slot];
+      wait_replay_done(4000, "replay after a chunk");
+      wait_quiet(4000, "replay after a chunk");
+      if (accept_edge != last_edge + delay) begin
+        fail($sformatf("replay after a chunk: bench accepted the replay at edge %0d, meant %0d", accept_edge,
+                       last_edge + delay));
+        continue;
+      end
+
+      third_start = -1;
+      for (int i = starts; i < chunk_starts.size(); i++)
+        if (third_start < 0 && !chunk_starts[i].user[5] && chunk_starts[i].tid == 4'd0)
+          third_start = i;
+      if (third_start < 0 || replay_latencies.size() != 1) begin
+        fail($sformatf("replay after a chunk, %0d edges after the last word: no live chunk or no replay seen", delay));
+        continue;
+      end
+      next = chunk_starts[starts];
+      $display("replay after a chunk: last word of PDU %0d at edge %0d, replay of slot %0d accepted at edge %0d, first header word at E0+%0d, PDU %0d offered at edge %0d",
+               second.id, last_edge, held.slot, accept_edge, replay_latencies[0], third.id,
+               chunk_starts[third_start].offered);
+      if (chunk_starts[third_start].offered <= accept_edge) begin
+        fail($sformatf("replay after a chunk: PDU %0d was offered at edge %0d, before the replay, so the case tests nothing",
+                       third.id, chunk_starts[third_start].offered));
+        continue;
+      end
+      if (!next.user[5] || next.user[4:0] != 5'(held.slot))
+        fail($sformatf("replay after a chunk: accepted %0d edges after the last word of PDU %0d, the next chunk is tid %0d, tuser %02h at edge %0d, but the header chunk of the replay of slot %0d must go first",
+                       delay, second.id, next.tid, next.user, next.at_edge, held.slot));
+      if (replay_latencies[0] != 5)
+        fail($sformatf("replay after a chunk: latency %0d cycles with no chunk in flight at E0, must be exactly 5",
+                       replay_latencies[0]));
+    end
+  endtask
+
+  // A 4 KB PDU is replayed with its payload in one burst, a replay of a
+  // 512-byte PDU is queued behind it, and a live burst arrives meanwhile.
+  // The queued replay's header chunk must follow the running replay's last
+  // word, ahead of the live chunk.
+  task automatic queued_replay_before_live();
+    task_model long_task;
+    task_model short_task;
+    task_model live_task;
+    pdu_model long_pdu;
+    pdu_model short_pdu;
+    chunk_start_t next;
+    int starts;
+    int replays_before;
+    int waited;
+    int index;
+    long_task = simple_task(4, 0, 4096);
+    short_task = simple_task(3, 0, 512);
+    wait_quiet(8000, "PDUs for the queued replay");
+    long_pdu = model.pdus[long_task.pdus[0]];
+    short_pdu = model.pdus[short_task.pdus[0]];
+    core_cycles(SETTLE_CYCLES);
+    starts = chunk_starts.size();
+    replays_before = replays_checked;
+    push_request(0, long_pdu.slot);
+    wait_replay_header(long_pdu.slot, 200);
+    push_request(0, short_pdu.slot);
+    wait_requests();
+    live_task = simple_task(2, 0, 1024);
+    waited = 0;
+    while (replays_checked == replays_before) begin
+      @(negedge clk_core);
+      if (++waited > 4000) begin
+        fail("queued replay before live: the replay of the 4 KB PDU never ended");
+        return;
+      end
+    end
+    if (live_task.accepted == 0)
+      fail("queued replay before live: no live data waits at the end of the running replay, so the case tests nothing");
+    wait_replay_done(4000, "queued replay before live");
+    wait_quiet(4000, "queued replay before live");
+
+    // First chunk after the long replay's chunks
+    index = starts;
+    while (index < chunk_starts.size() && chunk_starts[index].user[5] && chunk_starts[index].user[4:0] == 5'(long_pdu.slot))
+      index++;
+    if (index >= chunk_starts.size()) begin
+      fail("queued replay before live: no chunk followed the running replay");
+      return;
+    end
+    next = chunk_starts[index];
+    $display("queued replay before live: last word of the replay of slot %0d at edge %0d, next chunk tid %0d, tuser %02h offered at edge %0d",
+             long_pdu.slot, next.after_last, next.tid, next.user, next.offered);
+    if (!next.user[5] || next.user[4:0] != 5'(short_pdu.slot))
+      fail($sformatf("queued replay before live: after the replay of slot %0d the next chunk is tid %0d, tuser %02h, but the header chunk of the queued replay of slot %0d must go first",
+                     long_pdu.slot, next.tid, next.user, short_pdu.slot));
+  endtask
+
+  // The cases run in turn, or one alone with +case=N
+  task automatic run_replay_after_chunk();
+    int only;
+    only = 0;
+    void'($value$plusargs("case=%d", only));
+    bring_up();
+    configure_conn(0, 256, 0, 0, 0);
+    configure_conn(1, 1024, 0, 0, 0);
+    configure_conn(2, 1024, 0, 0, 0);
+    configure_conn(3, 512, 1, 1, 0);
+    configure_conn(4, 4096, 1, 1, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    if (only == 0 || only == 1)
+      replay_between_live_chunks();
+    if (only == 0 || only == 2)
+      queued_replay_before_live();
+    release_all();
+    check_counters(" after the replays beside live chunks");
+  endtask
+
   // DATA_ACK, or the connection's own DATA_ACK_EN bit
   task automatic set_ack(int c, bit per_conn, bit value);
     bit [NUM_CONN-1:0] bits;
@@ -5748,6 +6177,13 @@ module ragwort_dis_tb;
     replay_random_split = 0;
     tcp_hold_low = 0;
     tcp_hold_last = 0;
+    tcp_hold_replay_left = -1;
+    tcp_hold_edge = -1;
+    tcp_last_hold_cycles = 0;
+    tcp_last_wait = 0;
+    replay_word_bursts = 0;
+    tcp_offer_edge = -1;
+    tcp_last_edge = -1;
     tcp_model_on = 0;
     inputs_frozen = 0;
     watch_armed = 0;
@@ -5896,6 +6332,12 @@ module ragwort_dis_tb;
         run_task_reuse();
         minimum_pdus = 2;
       end
+      "replay_after_chunk": run_replay_after_chunk();
+      "queued_replay_end": run_queued_replay_end();
+      "chunk_gap": begin
+        run_chunk_gap();
+        minimum_pdus = 2;
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -5924,6 +6366,9 @@ module ragwort_dis_tb;
           "data_ack_ttt": run_data_ack_ttt();
           "marker_conn_write": run_marker_conn_write();
           "task_reuse": run_task_reuse();
+          "replay_after_chunk": run_replay_after_chunk();
+          "queued_replay_end": run_queued_replay_end();
+          "chunk_gap": run_chunk_gap();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         if (errors != 0)
