@@ -481,11 +481,9 @@ and not in memory test.
      - queued
      - freed
    * - queued
-     - merged with the queued replay (one replay is sent), also in the
-       cycle in which that replay starts
-     - the queued replay is removed, also in the cycle in which it would have
-       started, so nothing is sent; the slot is freed at once if complete and
-       not replaying, else as in the other rows
+     - merged with the queued replay (one replay is sent)
+     - the queued replay is removed, so nothing is sent; the slot is freed at
+       once if complete and not replaying, else as in the other rows
    * - replaying
      - queued again, to run after the current replay, or dropped and
        reported if a release is pending
@@ -503,8 +501,12 @@ from a correct release.
 
 Replays run one at a time, oldest request first. A replay starts at the edge
 after it is accepted when the replay queue is empty and no replay runs, and
-otherwise when the replay ahead of it ends. From its start to its last word
-the slot is replaying, so a release in that time meets a running replay. The
+otherwise at the edge after the replay ahead of it ends. A replay ends at the
+edge at which its last word is transferred on ``tcp_*``. From its start to
+that edge the slot is replaying, so a release in that time meets a running
+replay. A request accepted before the edge at which a replay starts meets it
+queued, and one accepted at that edge or later meets it running. A replay
+that waits for a chunk in flight has started. The
 slot check is made when the replay starts, so a replay queued for a slot that
 is freed before it starts is removed at the release and is never started. A
 replay of a written slot starts only once the slot's header record has reached
@@ -579,7 +581,9 @@ waiting for that bank it is 6 cycles. That happens when a live chunk of a
 PDU in the same bank (slot number mod 4) ends at E0+2 with a tuple or the
 data digest in its last word. The replay then yields its first read to that
 record write and loses exactly one cycle. It is longer when a chunk is in flight
-(the replay waits for its end), or when a replay runs already. The first word is a marker word
+(the replay waits for its end), or when a replay runs already. A queued
+replay's first header word is transferred 5 edges after the last word of the
+replay ahead of it, 6 with a record write waiting for its bank. The first word is a marker word
 when a marker falls at byte 0 of the BHS.
 
 Arbitration at the output
@@ -587,7 +591,13 @@ Arbitration at the output
 
 The output changes source only between chunks. A chunk starts at the edge
 at which its first word is first offered on ``tcp_*``, which is never before
-the edge after the previous chunk's last word was transferred. At each chunk
+the edge after the previous chunk's last word was transferred, so
+``tcp_tvalid`` is low for at least one cycle after every ``tcp_tlast``
+transfer. A replay holds the output from the cycle in which it is in the
+request register, or can start from the head of the queue, until its header
+chunk starts, so no live chunk starts in between. The hold can last one cycle
+longer than needed, while the head of the queue waits for its header record
+or yields to a record write. At each chunk
 boundary a replay's header chunk goes first, then a replay payload chunk with
 payload waiting, then a live chunk. Live chunks of different connections go in the
 order in which their host bursts arrived.
@@ -656,12 +666,12 @@ state.
      - ``PDU_COUNT``
      - ro
      - 0
-     - live PDUs whose last byte has been sent, wrapping
+     - live PDUs whose last word has been transferred, wrapping
    * - ``0x01C``
      - ``REPLAY_COUNT``
      - ro
      - 0
-     - replays completed, wrapping
+     - replays whose last word has been transferred, wrapping
    * - ``0x020``
      - ``DROP_COUNT``
      - ro
@@ -850,9 +860,14 @@ Where requests meet
   wins the bank. A record write therefore waits at most for the reads of one
   header chunk, however the TCP engine behaves. A record write to a slot under
   a partial replay only fills words and tuples that the replay does not send.
-- Replay against release on one slot: as in the slot table above. A release
-  and a replay of one slot in consecutive requests leave the slot free and
-  nothing sent, unless the replay had already started.
+- Replay against release on one slot: as in the slot table above. A replay
+  and then a release of one slot leave the slot free and nothing sent when
+  the release is accepted before the edge at which the replay starts, that is
+  while the replay is queued. A replay that finds the queue empty and no
+  replay running starts at the edge after its acceptance, so a release in the
+  next request meets it running, one full replay is sent and the slot is
+  freed at its end. A release and then a replay of one slot leave the slot
+  free and nothing sent, and the replay is dropped and reported.
 - Repeated replays of one slot: merged while queued, queued again while
   running.
 - Live burst stalled for a free slot against a replay: the replay payload has

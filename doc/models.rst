@@ -272,15 +272,19 @@ interface specification and has a bench case.
        to 40 cycles after its PDU's last word. In every case ``SLOTS_BUSY``
        clears once and the slot is reused.
    * - A release in the request register wins over the start of the same
-       slot's queued replay in that cycle. Nothing is sent.
-     - Queue a replay of s behind a live chunk and release s at the edge at
-       which the chunk's last word is transferred. No replay header follows
-       and s is free.
-   * - A replay request that finds its slot queued is merged, also when that
-       queued replay starts in the same cycle.
-     - Queue a replay of s behind a live chunk, and send a second replay of
-       s at the edge at which the chunk's last word is transferred. One
-       replay is sent.
+       slot's queued replay in that cycle. Nothing is sent. A replay queued
+       behind a running replay starts at the edge after that replay's last
+       word is transferred, and one that waits only for a live chunk in
+       flight has already started.
+     - ``queued_replay_end`` queues a replay of s behind a running replay of
+       another slot and releases s while the TCP engine holds that replay's
+       last word. No replay header or fetch request of s follows and s is
+       free. A release at the very edge of the last word is not run.
+   * - A replay request that finds its slot queued is merged, also in the
+       cycle before that queued replay starts.
+     - ``queued_replay_end`` queues a repeat of s behind s's own running
+       replay and sends a third replay of s while the last word is held.
+       Two replays of s are sent for the three requests.
    * - The first read of a replay that starts from the request register is
        made before the slot check and discarded when the check fails. It
        yields to a record write waiting at the head of the write queue for
@@ -296,7 +300,10 @@ interface specification and has a bench case.
    * - A live chunk does not start in a cycle in which a replay can start,
        including a replay still in the request register.
      - A live burst that arrives with an uncontended replay. The header chunk
-       goes first at E5 and the live chunk follows it.
+       goes first at E5 and the live chunk follows it. ``replay_after_chunk``
+       requests a replay 1 to 3 edges after a live chunk ends with the next
+       live chunk ready, and queues a replay behind a running one with a live
+       burst waiting. The header chunk goes first in every case.
    * - The TCP engine sends one release for each PDU it has seen and no
        request for that slot until it sees the slot's next PDU.
      - Release slot s twice while the segmenter waits for a slot. The second
