@@ -109,8 +109,8 @@ module rg_mbist
       write_q <= 1'b0;
       read_q <= 1'b0;
     end else begin
-      access_q <= (mbist_wen | mbist_ren) & mbist_en & enable_q ? mbist_sel : '0;
-      read_select_q <= mbist_ren & mbist_en & enable_q ? read_first : '0;
+      access_q <= (mbist_wen | mbist_ren) & mbist_en ? mbist_sel : '0;
+      read_select_q <= mbist_ren & mbist_en ? read_first : '0;
       write_q <= mbist_wen;
       read_q <= mbist_ren;
     end
@@ -122,6 +122,11 @@ module rg_mbist
     mask_q <= mbist_bm;
   end
 
+  // An access also needs mbist_en at the edge before its own, which
+  // enable_hold_q holds one stage on. Qualifying here rather than at the
+  // input stage keeps the mbist_en port path as short as the budget needs.
+  // The product with mb_bist_en reduces to enable_hold_q.
+
   // Bus copy beside the task context and burst state macros
   // Both copies carry keep, because synthesis would otherwise merge the
   // identical registers and lose the second copy that the floorplan places.
@@ -132,7 +137,7 @@ module rg_mbist
       mb_ctx_wen <= 1'b0;
       mb_ctx_ren <= 1'b0;
     end else begin
-      mb_ctx_men <= mb_bist_en ? access_q[2:0] : '0;
+      mb_ctx_men <= enable_hold_q ? access_q[2:0] : '0;
       mb_ctx_wen <= write_q;
       mb_ctx_ren <= read_q;
     end
@@ -153,7 +158,7 @@ module rg_mbist
       mb_bank_wen <= 1'b0;
       mb_bank_ren <= 1'b0;
     end else begin
-      mb_bank_men <= mb_bist_en ? access_q[6:3] : '0;
+      mb_bank_men <= enable_hold_q ? access_q[6:3] : '0;
       mb_bank_wen <= write_q;
       mb_bank_ren <= read_q;
     end
@@ -173,7 +178,7 @@ module rg_mbist
       read_data_q <= '0;
       read_out_q <= '0;
     end else begin
-      read_macro_q <= mb_bist_en ? read_select_q : '0;
+      read_macro_q <= enable_hold_q ? read_select_q : '0;
       read_data_q <= read_macro_q;
       read_out_q <= read_data_q;
     end

@@ -4490,7 +4490,7 @@ module ragwort_dis_tb;
   // A write at the edge after a short low phase of mbist_en is dropped, as
   // after any restart of the test, and each macro keeps the word it had
   task automatic run_mbist_gap();
-    set_enable(0);
+    bring_up();
     core_cycles(20);
     freeze_inputs();
     @(negedge clk_core);
@@ -6319,7 +6319,6 @@ module ragwort_dis_tb;
       "data_ack": run_data_ack();
       "data_ack_conn": run_data_ack_conn();
       "mbist_gap": begin
-        bring_up();
         run_mbist_gap();
         minimum_pdus = 0;
       end
