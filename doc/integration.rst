@@ -537,7 +537,10 @@ a PDU's header is built, so a change reaches the connection's next PDU header.
 
 A descriptor that uses a task index again waits in the block until the TCP
 engine has released every PDU of the earlier task with that index, and no
-burst of any task starts meanwhile. The host DMA engine keeps the earlier
+burst of any task starts meanwhile. To keep the throughput, firmware gives a
+new task an index whose previous task has no PDU left unacknowledged, for
+example by taking the 256 indexes in turn. The bench's workload uses a new
+index for every task. The host DMA engine keeps the earlier
 task's data for fetch requests until the later task's first data word has
 been accepted. The TCP engine must release slots on its own acknowledgements,
 never on data of a later task, or the two wait for each other.

@@ -416,8 +416,7 @@ since the last marker reaches ``MARKER_INT`` bytes, an 8-byte marker is sent
 before the next byte of the connection's stream. The count restarts at 0
 after each marker, after a core reset and at the end of a memory test. A
 write of the connection's ``CONN_CFG`` register restarts it at the first
-byte of the connection's next PDU, with the other configuration changes, so
-a PDU in progress keeps its markers. A restart takes the ``MARKER_INT`` value then
+byte of the connection's next PDU, so a PDU in progress keeps its markers. A restart takes the ``MARKER_INT`` value then
 in force. Markers are not counted. The
 marker holds the same 32-bit pointer twice, each copy big-endian: the number
 of bytes from the end of the marker to the start of the connection's next
@@ -501,7 +500,11 @@ from a correct release.
 
 Replays run one at a time, oldest request first. A replay starts at the edge
 after it is accepted when the replay queue is empty and no replay runs, and
-otherwise at the edge after the replay ahead of it ends. A replay ends at the
+otherwise at the edge after the replay ahead of it ends. It starts one edge
+later when a record write waits for its bank (the 6-cycle case of the replay
+latency below), and a queued replay also starts one edge later when a
+release of another queued slot is accepted at the edge at which the replay
+ahead ends. A replay ends at the
 edge at which its last word is transferred on ``tcp_*``. From its start to
 that edge the slot is replaying, so a release in that time meets a running
 replay. A request accepted before the edge at which a replay starts meets it
@@ -608,7 +611,9 @@ Throughput
 With 8 KB tasks of one connection, each sent as one host burst, dif on, both
 digests on, ``MRDSL`` 8,320, ``MARKER_INT`` 8,192, the host never stalling and
 ``tcp_tready`` held high, a PDU is 1,047 words plus its marker words, and the
-first words of successive PDUs are at most 1,060 cycles apart. Each PDU moves
+first words of successive PDUs are at most 1,060 cycles apart. This needs
+each task index to be reused only after the TCP engine has released every
+PDU of its previous task, because a descriptor waits for those releases. Each PDU moves
 184 counted bytes along the marker grid, so most PDUs hold one marker and
 about one in 45 holds two (the 45th PDU of a run, for example).
 
@@ -734,9 +739,10 @@ its fetch request, in the cycle after its first word, even if that is after
 the clearing.
 
 A configuration change takes effect at the next PDU header of the connection,
-except ``MARKER_INT``, which counts from the next marker, and ``MAX_BURST``,
-which takes effect at the next sequence. The sequence in progress keeps its
-length. Clearing ENABLE
+except ``MARKER_INT``, which counts from the next marker, ``MAX_BURST``,
+which takes effect at the next sequence, and MK_EN and the marker restart,
+which take effect at the first byte of the connection's next PDU to reach the
+framer. The sequence in progress keeps its length. Clearing ENABLE
 stops every port at its next word boundary (ready outputs low, no new
 ``tcp_tvalid`` once the word in the output register has been taken) and keeps
 all state, so setting it again resumes.
@@ -863,10 +869,10 @@ Where requests meet
 - Replay against release on one slot: as in the slot table above. A replay
   and then a release of one slot leave the slot free and nothing sent when
   the release is accepted before the edge at which the replay starts, that is
-  while the replay is queued. A replay that finds the queue empty and no
-  replay running starts at the edge after its acceptance, so a release in the
-  next request meets it running, one full replay is sent and the slot is
-  freed at its end. A release and then a replay of one slot leave the slot
+  while the replay is queued. A replay that finds the queue empty, no replay
+  running and no record write waiting for its bank starts at the edge after
+  its acceptance, so a release in the next request meets it running, one
+  full replay is sent and the slot is freed at its end. A release and then a replay of one slot leave the slot
   free and nothing sent, and the replay is dropped and reported.
 - Repeated replays of one slot: merged while queued, queued again while
   running.
