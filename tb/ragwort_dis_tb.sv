@@ -1575,21 +1575,14 @@ module ragwort_dis_tb;
 
   // The first data word of a task is accepted only once no slot holds a PDU
   // of an earlier task with its index. The host then moves the index to it.
-  // A slot whose release met its replay is freed when the replay's last item
-  // enters the output stage, which can be before the TCP engine takes the
-  // last word, so such a slot counts as free once its payload is in.
-  function automatic bit replay_payload_in(int s);
-    if (active_replay == null)
-      return 0;
-    return active_replay.slot == s && active_replay.requested && active_replay.accepted >= active_replay.length;
-  endfunction
-
+  // A slot whose release met its replay is freed at the edge at which the
+  // replay's last word is transferred. The output is judged ahead of the
+  // host port at each edge, so that slot is free here for a word accepted
+  // at the same edge and held for any word before it.
   function automatic void first_data_word(task_model t);
     for (int s = 0; s < NUM_SLOTS; s++) begin
       pdu_model p;
       if (slot_state[s] == SLOT_FREE || slot_pdu[s] < 0)
-        continue;
-      if (slot_state[s] == SLOT_REPLAYING && slot_release_pending[s] && replay_payload_in(s))
         continue;
       p = model.pdus[slot_pdu[s]];
       if (p.task_index == t.index && p.task_uid != t.uid)
