@@ -230,6 +230,12 @@ module ragwort_dis_tb;
   int replay_split_count[NUM_SLOTS];
   int replay_queue[$];
   replay_run active_replay;
+
+  // Replay accepted uncontended, whose start waits for the word at E0+2
+  int bank_wait_slot;
+  longint bank_wait_accept;
+  bit bank_wait_seen;
+  longint tcp_low_edge;
   replay_run last_replay;
 
   // Output checker
@@ -380,6 +386,10 @@ module ragwort_dis_tb;
   rtx_request_t rtx_queue[$];
   rtx_request_t rtx_current;
   bit rtx_hold;
+  rtx_request_t deferred_request;
+  longint deferred_edge;
+  bit deferred_valid;
+  longint rtx_accept_edges[$];
 
   // Memory test
   typedef struct {
@@ -509,6 +519,8 @@ module ragwort_dis_tb;
     replay_queue.delete();
     active_replay = null;
     last_replay = null;
+    bank_wait_slot = -1;
+    deferred_valid = 0;
     last_replay_end = 0;
     last_replay_word = 0;
     payload_waiting_since = -1;
@@ -561,10 +573,17 @@ module ragwort_dis_tb;
   endfunction
 
   // A replay at the head of the queue has started unseen when its start edge
-  // is known and has passed. The bench knows that edge only for a replay
-  // accepted with the queue empty, no replay running and its header record
-  // in the bank. Otherwise the start depends on the bank or on the end of
-  // the replay ahead, and a request for the slot could meet either state.
+  // is known and has passed. The bench knows that edge once the header
+  // record is in the bank, for a replay accepted with the queue empty and no
+  // replay running, and for the head of the queue when the replay ahead
+  // ends. Otherwise a request for the slot could meet either state.
+  //
+  // Accepted at E0 with nothing ahead, the replay starts at E0+1, or at E0+2
+  // when its first read yields to a record write for its bank. The bench
+  // sees that write only in the word at E0+2, so a request for the slot at
+  // E0+1 is applied a step late. From the queue, the head starts at the edge
+  // after the replay ahead ends, and a removal from the queue accepted at
+  // the edge before the head's start puts that start off by one edge.
   function automatic bit replay_started_unseen(int s, longint edge_cycle);
     return slot_state[s] == SLOT_QUEUED && queue_head(s) && replay_start_edge[s] >= 0
            && edge_cycle >= replay_start_edge[s];
@@ -581,6 +600,7 @@ module ragwort_dis_tb;
     int s;
     int state;
     bit uncontended;
+    bit removed;
     s = request.slot;
     if (trace)
       $display("trace %0d: rtx %s slot %0d (%s%s)", edge_cycle, request.op ? "release" : "replay", s,
@@ -603,7 +623,13 @@ module ragwort_dis_tb;
             slot_state[s] = SLOT_QUEUED;
             replay_queue.push_back(s);
             replay_accept_cycle[s] = edge_cycle;
-            replay_start_edge[s] = (uncontended && header_recorded(s, edge_cycle)) ? edge_cycle + 1 : -1;
+            replay_start_edge[s] = -1;
+            if (uncontended && header_recorded(s, edge_cycle)) begin
+              replay_start_edge[s] = edge_cycle + 1;
+              bank_wait_slot = s;
+              bank_wait_accept = edge_cycle;
+              bank_wait_seen = 0;
+            end
             slot_replays[s]++;
           end
         SLOT_QUEUED: ;
@@ -617,6 +643,7 @@ module ragwort_dis_tb;
           end
       endcase
     end else begin
+      removed = 0;
       case (state)
         SLOT_FREE: ;
         SLOT_WRITTEN:
@@ -624,7 +651,10 @@ module ragwort_dis_tb;
         SLOT_COMPLETE:
           slot_state[s] = SLOT_FREE;
         SLOT_QUEUED: begin
+          if (queue_head(s) && replay_queue.size() > 1 && replay_start_edge[s] > edge_cycle)
+            head_starts_after(replay_queue[1], edge_cycle);
           remove_queued(s);
+          removed = 1;
           if (slot_writing[s]) begin
             slot_state[s] = SLOT_WRITTEN;
             slot_release_pending[s] = 1;
@@ -637,11 +667,22 @@ module ragwort_dis_tb;
           if (slot_requeued[s]) begin
             remove_queued(s);
             slot_requeued[s] = 0;
+            removed = 1;
           end
         end
       endcase
       slot_release_due[s] = -1;
+      if (removed && replay_queue.size() > 0 && replay_start_edge[replay_queue[0]] == edge_cycle + 1)
+        replay_start_edge[replay_queue[0]] = edge_cycle + 2;
     end
+  endfunction
+
+  // A replay from the head of the queue starts at the edge after the given
+  // one when its header record is in the bank and the block runs
+  function automatic void head_starts_after(int s, longint edge_cycle);
+    replay_start_edge[s] = -1;
+    if (slot_state[s] == SLOT_QUEUED && header_recorded(s, edge_cycle) && ports_open())
+      replay_start_edge[s] = edge_cycle + 1;
   endfunction
 
   // Some conditions that join a null test with other terms come out wrong
@@ -1011,6 +1052,9 @@ module ragwort_dis_tb;
       return;
     check_flags(source, edge_cycle, taken);
     foreach (taken[k]) begin
+      if (tcp_tlast && bank_wait_slot >= 0 && edge_cycle == bank_wait_accept + 2 && p.slot % 4 == bank_wait_slot % 4
+          && (taken[k].kind == LANE_TUPLE || taken[k].kind == LANE_DDIGEST))
+        bank_wait_seen = 1;
       if (taken[k].kind == LANE_HDIGEST)
         p.digest_sent = tcp_tdata[32 * k +: 32];
       if (taken[k].kind == LANE_BHS && taken[k].index == 5)
@@ -1155,6 +1199,8 @@ module ragwort_dis_tb;
     last_replay_end = edge_cycle;
     last_replay = active_replay;
     active_replay = null;
+    if (replay_queue.size() > 0)
+      head_starts_after(replay_queue[0], edge_cycle);
   endfunction
 
   function automatic void replay_word(longint edge_cycle, int lane_count);
@@ -1367,6 +1413,24 @@ module ragwort_dis_tb;
     return active_replay.stream.lanes.size() - ((tcp_tkeep == 8'h0F) ? 1 : 2);
   endfunction
 
+  // The word at E0+2 shows whether the first read of a replay accepted at
+  // E0 yielded to a record write for its bank. That holds only while the TCP
+  // engine keeps tcp_tready high, so a request at E0+1 is refused otherwise.
+  function automatic void settle_bank_wait();
+    int s;
+    s = bank_wait_slot;
+    bank_wait_slot = -1;
+    if (deferred_valid && deferred_request.slot == s && tcp_low_edge >= bank_wait_accept - 1)
+      fail($sformatf("bench: %s of slot %0d at edge %0d, whose replay may start at either of two edges with tcp_tready low at edge %0d",
+                     deferred_request.op ? "release" : "replay", s, deferred_edge, tcp_low_edge));
+    if (bank_wait_seen && slot_state[s] == SLOT_QUEUED && queue_head(s) && replay_start_edge[s] == bank_wait_accept + 1) begin
+      replay_start_edge[s] = bank_wait_accept + 2;
+      if (trace)
+        $display("trace %0d: replay of slot %0d yields to a record write and starts at edge %0d", cycle + 1, s,
+                 replay_start_edge[s]);
+    end
+  endfunction
+
   function automatic void tcp_step();
     bit ready;
     bit taken;
@@ -1413,9 +1477,13 @@ module ragwort_dis_tb;
       ready = 1'b0;
     end
     tcp_tready = ready;
+    if (!ready)
+      tcp_low_edge = cycle + 1;
     taken = rst_core_n && tcp_tvalid && ready;
     if (taken)
       tcp_word(cycle + 1);
+    if (bank_wait_slot >= 0 && cycle + 1 == bank_wait_accept + 2)
+      settle_bank_wait();
     closed = rst_core_n && !enable_model && cycle >= enable_settle;
     if (closed && (!tcp_tvalid || taken) && !tcp_drained) begin
       tcp_drained = 1;
@@ -1524,6 +1592,10 @@ module ragwort_dis_tb;
   endfunction
 
   function automatic void rtx_step();
+    if (deferred_valid) begin
+      apply_request(deferred_request, deferred_edge);
+      deferred_valid = 0;
+    end
     if (!rtx_hold) begin
       if (rtx_queue.size() > 0) begin
         rtx_current = rtx_queue.pop_front();
@@ -1537,7 +1609,16 @@ module ragwort_dis_tb;
       rtx_op = rtx_current.op;
       rtx_slot = 5'(rtx_current.slot);
       if (rtx_ready) begin
-        apply_request(rtx_current, cycle + 1);
+        rtx_accept_edges.push_back(cycle + 1);
+        if (rtx_accept_edges.size() > 8)
+          void'(rtx_accept_edges.pop_front());
+        if (bank_wait_slot == rtx_current.slot && cycle + 1 == bank_wait_accept + 1) begin
+          deferred_request = rtx_current;
+          deferred_edge = cycle + 1;
+          deferred_valid = 1;
+        end else begin
+          apply_request(rtx_current, cycle + 1);
+        end
         rtx_hold = 0;
       end
     end else begin
@@ -2856,6 +2937,183 @@ module ragwort_dis_tb;
     end
     release_all();
     check_counters(" after the releases");
+  endtask
+
+  // Replay header chunks of one slot from a given chunk on
+  function automatic int replay_headers_since(int s, int starts);
+    int count;
+    count = 0;
+    for (int i = starts; i < chunk_starts.size(); i++)
+      if (chunk_starts[i].user[5] && chunk_starts[i].user[6] && chunk_starts[i].user[4:0] == 5'(s))
+        count++;
+    return count;
+  endfunction
+
+  // A release or a repeat at E0+1 of a replay whose first read yields to a
+  // record write for its bank. The replay is still queued then, so a
+  // release removes it and frees the slot, and a repeat merges with it.
+  task automatic bank_wait_meet(bit repeat_request);
+    task_model digest_task;
+    pdu_model p;
+    string name;
+    int replayed;
+    int starts;
+    int fetches;
+    int waited;
+    longint accept_edge;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    bit [31:0] busy;
+    name = repeat_request ? "repeat at E0+1 against a record write" : "release at E0+1 against a record write";
+    reg_read(REG_REPLAY_COUNT, count_before);
+    digest_task = simple_task(6, 0, 1024);
+    p = model.pdus[digest_task.pdus[0]];
+    waited = 0;
+    while (p.start_cycle < 0 && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    replayed = -1;
+    for (int s = NUM_SLOTS - 1; s >= 0; s--)
+      if (slot_state[s] == SLOT_COMPLETE && s % 4 == p.slot % 4)
+        replayed = s;
+    if (p.start_cycle < 0 || replayed < 0) begin
+      fail($sformatf("%s: PDU %0d did not start, or no complete slot shares its bank", name, p.id));
+      return;
+    end
+
+    // The data digest, alone in the PDU's last word, is taken into the write
+    // queue at E0 and leaves at E0+2
+    accept_edge = p.start_cycle + (p.lanes.size() + 1) / 2 - 3;
+    until_edge(accept_edge - 1);
+    starts = chunk_starts.size();
+    fetches = fetch_requests[replayed];
+    replay_latencies.delete();
+    rtx_accept_edges.delete();
+    push_request(0, replayed);
+    push_request(repeat_request ? 1'b0 : 1'b1, replayed);
+    wait_requests();
+    wait_quiet(4000, name);
+    reg_read(REG_REPLAY_COUNT, count_after);
+    reg_read(REG_SLOTS_BUSY, busy);
+    $display("%s: replay of slot %0d at edge %0d, second request at edge %0d, last word of PDU %0d in slot %0d at edge %0d, %0d replays, latencies %p, REPLAY_COUNT %0d to %0d",
+             name, replayed, rtx_accept_edges[0], rtx_accept_edges[1], p.id, p.slot, slot_done_cycle[p.slot],
+             replay_headers_since(replayed, starts), replay_latencies, count_before, count_after);
+    if (rtx_accept_edges[0] != accept_edge || rtx_accept_edges[1] != accept_edge + 1)
+      fail($sformatf("%s: requests accepted at edges %0d and %0d, meant %0d and %0d", name, rtx_accept_edges[0],
+                     rtx_accept_edges[1], accept_edge, accept_edge + 1));
+    if (slot_done_cycle[p.slot] != accept_edge + 2)
+      fail($sformatf("%s: last word of PDU %0d left at edge %0d, expected %0d for its digest to wait", name, p.id,
+                     slot_done_cycle[p.slot], accept_edge + 2));
+    if (repeat_request) begin
+      if (replay_headers_since(replayed, starts) != 1 || fetch_requests[replayed] - fetches != 1)
+        fail($sformatf("%s: slot %0d was replayed %0d times with %0d fetch requests, the repeat must merge", name,
+                       replayed, replay_headers_since(replayed, starts), fetch_requests[replayed] - fetches));
+      if (replay_latencies.size() != 1 || replay_latencies[0] != 6)
+        fail($sformatf("%s: latency %p, must be exactly 6 cycles", name, replay_latencies));
+      if (count_after != count_before + 1)
+        fail($sformatf("%s: REPLAY_COUNT went from %0d to %0d, one replay was sent", name, count_before, count_after));
+    end else begin
+      if (replay_headers_since(replayed, starts) != 0 || fetch_requests[replayed] != fetches)
+        fail($sformatf("%s: slot %0d was released while queued, but %0d header chunks and %0d fetch requests were sent",
+                       name, replayed, replay_headers_since(replayed, starts), fetch_requests[replayed] - fetches));
+      if (count_after != count_before)
+        fail($sformatf("%s: REPLAY_COUNT went from %0d to %0d with nothing sent", name, count_before, count_after));
+      if (busy[replayed])
+        fail($sformatf("%s: slot %0d is still busy after its release", name, replayed));
+    end
+  endtask
+
+  // Replays of A, B and C are queued, and A's last word is held. A release
+  // of C is accepted at the edge at which A's last word is transferred, which
+  // puts B's start off to the edge after next, and a request for B follows
+  // at the edge after. B is still queued then.
+  task automatic queue_head_meet(int a, int b, int c, bit repeat_request);
+    string name;
+    int starts;
+    int fetches;
+    int waited;
+    longint end_edge;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    bit [31:0] busy;
+    name = repeat_request ? "repeat of the queue head after a removal" : "release of the queue head after a removal";
+    reg_read(REG_REPLAY_COUNT, count_before);
+    starts = chunk_starts.size();
+    fetches = fetch_requests[b];
+    tcp_hold_replay_left = 0;
+    push_request(0, a);
+    push_request(0, b);
+    push_request(0, c);
+    waited = 0;
+    while (!tcp_hold_low) begin
+      @(posedge clk_core);
+      #0.1;
+      if (++waited > 4000) begin
+        fail($sformatf("%s: the last word of the replay of slot %0d never came", name, a));
+        tcp_hold_replay_left = -1;
+        return;
+      end
+    end
+    until_edge(tcp_hold_edge + 3);
+    rtx_accept_edges.delete();
+    push_request(1, c);
+    push_request(repeat_request ? 1'b0 : 1'b1, b);
+    tcp_hold_low = 0;
+    wait_requests();
+    wait_quiet(4000, name);
+    reg_read(REG_REPLAY_COUNT, count_after);
+    reg_read(REG_SLOTS_BUSY, busy);
+    end_edge = slot_done_cycle[a];
+    $display("%s: last word of the replay of slot %0d at edge %0d, release of slot %0d at edge %0d, request for slot %0d at edge %0d, first header word of slot %0d at edge %0d, REPLAY_COUNT %0d to %0d",
+             name, a, end_edge, c, rtx_accept_edges[0], b, rtx_accept_edges[1], b, last_header_edge[b], count_before,
+             count_after);
+    if (rtx_accept_edges[0] != end_edge || rtx_accept_edges[1] != end_edge + 1)
+      fail($sformatf("%s: requests accepted at edges %0d and %0d, meant %0d and %0d", name, rtx_accept_edges[0],
+                     rtx_accept_edges[1], end_edge, end_edge + 1));
+    if (replay_headers_since(c, starts) != 0)
+      fail($sformatf("%s: slot %0d was released while queued, but its replay was sent", name, c));
+    if (repeat_request) begin
+      if (replay_headers_since(b, starts) != 1 || fetch_requests[b] - fetches != 1)
+        fail($sformatf("%s: slot %0d was replayed %0d times with %0d fetch requests, the repeat must merge", name, b,
+                       replay_headers_since(b, starts), fetch_requests[b] - fetches));
+      if (last_header_edge[b] != end_edge + 6)
+        fail($sformatf("%s: first header word of slot %0d at edge %0d, expected %0d, 6 edges after the last word of slot %0d",
+                       name, b, last_header_edge[b], end_edge + 6, a));
+      if (count_after != count_before + 2)
+        fail($sformatf("%s: REPLAY_COUNT went from %0d to %0d, two replays were sent", name, count_before, count_after));
+    end else begin
+      if (replay_headers_since(b, starts) != 0 || fetch_requests[b] != fetches)
+        fail($sformatf("%s: slot %0d was released while queued, but %0d header chunks and %0d fetch requests were sent",
+                       name, b, replay_headers_since(b, starts), fetch_requests[b] - fetches));
+      if (count_after != count_before + 1)
+        fail($sformatf("%s: REPLAY_COUNT went from %0d to %0d, one replay was sent", name, count_before, count_after));
+      if (busy[b] || busy[c])
+        fail($sformatf("%s: SLOTS_BUSY %08h after the releases of slots %0d and %0d", name, busy, b, c));
+    end
+  endtask
+
+  task automatic run_replay_start_meet();
+    task_model fillers[8];
+    int slots[8];
+    bring_up();
+    configure_conn(6, 1024, 0, 1, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    foreach (fillers[i])
+      fillers[i] = simple_task(6, 0, 1024);
+    wait_quiet(20000, "PDUs for the replays");
+    foreach (fillers[i])
+      slots[i] = model.pdus[fillers[i].pdus[0]].slot;
+    core_cycles(SETTLE_CYCLES);
+    bank_wait_meet(0);
+    bank_wait_meet(1);
+    queue_head_meet(slots[1], slots[2], slots[3], 0);
+    queue_head_meet(slots[5], slots[6], slots[7], 1);
+    release_all();
+    check_counters(" after the requests at a replay's start");
   endtask
 
   task automatic run_core_reset();
@@ -6282,6 +6540,7 @@ module ragwort_dis_tb;
         minimum_pdus = 16;
       end
       "replay_latency": run_replay_latency();
+      "replay_start_meet": run_replay_start_meet();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
       // The sign-off bench allows 12 runs, so the partial replays, which
@@ -6361,6 +6620,7 @@ module ragwort_dis_tb;
           "replay_after_chunk": run_replay_after_chunk();
           "queued_replay_end": run_queued_replay_end();
           "chunk_gap": run_chunk_gap();
+          "replay_start_meet": run_replay_start_meet();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         if (errors != 0)

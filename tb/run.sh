@@ -43,6 +43,7 @@ runs=(
   "+test=data_ack_ttt"
   "+test=marker_conn_write"
   "+test=task_reuse"
+  "+test=replay_start_meet"
 )
 if [ $# -gt 0 ]; then
   runs=()
