@@ -4093,10 +4093,10 @@ module ragwort_dis_tb;
     // ExpCmdSN in every free record before each task, and the replays of both
     // PDUs are checked against the model. A header lane that is not written
     // shows only where it differs from the filler's: ExpCmdSN, MaxCmdSN and
-    // ITT in both PDUs, DataSN and buffer offset in the second. The write that
-    // takes the queue's last place is BHS word 5, whose upper lane, the
-    // residual count, is 0 in every record, so a write that drops that lane
-    // passes here. record_word_over_test_pattern in the mbist run covers it.
+    // ITT in both PDUs, DataSN and buffer offset in the second. A replay
+    // accepted before the live header reaches the framer now holds the
+    // output, and one accepted after it yields its first read to the header's
+    // writes, so this sweep no longer fills the queue to its last place.
     reg_write(reg_exp_cmdsn(1), ~model.conns[2].exp_cmdsn);
     for (int stall_at = 4; stall_at <= 6; stall_at++) begin
       for (int delay = 0; delay < 6; delay++) begin
@@ -4485,16 +4485,16 @@ module ragwort_dis_tb;
   // Record write queue filled to its last place over a test pattern. The
   // queue fills only while a replay's first reads hold back the record writes
   // of a live header chunk in the same bank, and the write that then takes
-  // the last place is the header's sixth, BHS word 5. Its upper lane, the
-  // residual count, is 0 in every PDU, so a write that leaves that lane out
-  // shows only over a row that the memory test wrote. Each round writes word 5
+  // the last place is the header digest, one lane wide. A header word whose
+  // upper lane is 0 in every PDU, such as BHS word 5 with the residual count,
+  // shows a dropped lane only over a row that the memory test wrote. Each round writes word 5
   // of every slot in a test and fills all slots but one, so the slot of the
   // next PDU, which the specification leaves open, is known before its
   // header. That PDU goes out while a replay of another slot in its bank
   // starts. The request time is swept across the PDU's header chunk, and each
   // PDU is then replayed.
   task automatic record_word_over_test_pattern();
-    $display("record write queue: BHS word 5 through its last place over a memory test pattern, checked on replay");
+    $display("record write queue: a live header through its last place over a memory test pattern, checked on replay");
     configure_conn(1, 8192, 1, 1, 0);
     set_streams(100, 0, 0, 100);
     auto_release = 0;
