@@ -22,8 +22,11 @@ the list's connections through it. Rows B come from a review of the release
 2.0 plan by one reader who had the requirements, the plan, the interface
 specification, the RTL and the flow scripts, and worked the gated read
 registers, the new floorplan, the budgets, the wire estimate, the DataACK
-enable and the late-change path through it. Where no run covers a row yet,
-the row says so.
+enable and the late-change path through it. Rows F are faults of release
+2.0's RTL found after its first layout, each with the bench run that failed
+on it, and rows G come from a review of their repairs by one reader who had
+the requirements, the plan, the interface specification and the change.
+Where no run covers a row yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -520,3 +523,96 @@ the row says so.
      - The detour table is marked as release 1.2's with its model, the
        mouth margin is a ratio, and ``ID`` reads ``0x52440200``.
      - the plan and the interface specification; bench ``registers``
+   * - F1
+     - A replay accepted 1 to 3 edges after a live chunk ends, with the next
+       live chunk ready, or a replay queued behind another with a live burst
+       waiting: the live chunk goes first, and the replay's first word comes
+       up to 1,035 cycles after E0.
+     - major
+     - A replay in the request register, or able to start from the queue,
+       holds the output until its header chunk starts.
+     - bench ``replay_after_chunk`` (fails on the earlier RTL)
+   * - F2
+     - A replay queued behind another counted as started when the framer
+       took the last word of the replay ahead, up to two words before its
+       transfer, so a release of it or a repeat met it running.
+     - major
+     - A replay ends at the transfer of its last word, and the queued
+       replay, ``REPLAY_COUNT`` and ``PDU_COUNT`` follow that edge.
+     - bench ``queued_replay_end`` (fails on the earlier RTL)
+   * - F3
+     - A ``CONN_CFG`` write inside a PDU restarted the live marker count at
+       once, and a replay of that PDU placed markers where the live stream
+       had none.
+     - major
+     - The restart waits for the first byte of the connection's next PDU.
+     - bench ``marker_conn_write`` (fails on the earlier RTL)
+   * - F4
+     - A chunk whose first item only fills the held lane started at the edge
+       at which the previous chunk's last word was taken, with no idle cycle.
+     - minor
+     - That item waits for an empty output register. The bench checks an
+       idle cycle after every ``tcp_tlast`` in every run.
+     - bench ``chunk_gap`` (fails on the earlier RTL)
+   * - F5
+     - A PDU with A carried Target Transfer Tag ``0xFFFFFFFF``, which the
+       initiator cannot acknowledge with a DataACK SNACK.
+     - major
+     - The tag is bit 31 clear, ITT bits 22 to 0, and the task index.
+     - bench ``data_ack_ttt``, ``data_ack``, ``data_ack_conn`` (fail on the
+       earlier RTL)
+   * - F6
+     - A task index used again while a slot still held a PDU of the earlier
+       task: the two fetch requests could not be told apart.
+     - major
+     - The descriptor queue keeps each slot's task index and holds a
+       descriptor whose index is still in use, and the host port takes no
+       burst's first word while a descriptor waits.
+     - bench ``task_reuse`` (fails on the earlier RTL)
+   * - F7
+     - A memory test write at the edge after a single low cycle of
+       ``mbist_en`` was performed.
+     - minor
+     - The macro group stage also takes ``mbist_en`` of the edge before.
+     - bench ``mbist_gap`` (fails on the earlier RTL)
+   * - G1
+     - The 8 KB workload with each task index reused as soon as its previous
+       task's data is in, and the TCP engine releasing 3,000 cycles after
+       each last word: with two indexes in turn the PDU interval is 3,009
+       cycles, because every burst waits behind the held descriptor.
+     - major
+     - The throughput figure now states that it needs indexes whose earlier
+       tasks are acknowledged, and the integration notes tell firmware to
+       take the 256 indexes in turn. A fetch request that names the task by
+       more than its index would remove the hold but adds ports, so it was
+       not taken.
+     - bench ``workload`` with a new index per task; the reviewer's run with
+       two indexes is not in the bench
+   * - G2
+     - A replay whose first read yields to a record write starts at E0+2, so
+       a release at E0+1 removes it and a repeat merges, against the
+       specification's start at E0+1.
+     - minor
+     - The specification gives the later start. The bench's start model
+       follows it.
+     - bench ``replay_start_meet``
+   * - G3
+     - A queued replay starts one edge late when a release of another queued
+       slot is accepted as the replay ahead ends.
+     - minor
+     - The specification gives the later start.
+     - bench ``replay_start_meet``
+   * - G4
+     - MK_EN and the marker restart are taken at the framer, up to several
+       cycles after the header, while the specification put them with the
+       header's registers.
+     - minor
+     - The specification lists them among the exceptions, at the first byte
+       that reaches the framer.
+     - the interface specification; no run
+   * - G5
+     - The bench's index check skipped a slot whose release met its replay
+       from the replay's payload on, a few cycles before the slot is freed.
+     - minor
+     - The check follows the transfer of the replay's last word.
+     - every bench run
