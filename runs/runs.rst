@@ -528,6 +528,19 @@ macros (608,572 um2) included.
      - 0 (kit's deck), LVS clean
      - 1,486,054 (61%)
      - ``closure-14.rst``
+   * - T6
+     - c44274d's RTL with the first form of the memory test repair
+       (scratch clone, ``make route``)
+     - detailed route; two misses at ``6_final``, the E0 to E1 replay
+       address and the ``mbist_en`` input stage, the second moved off the
+       port path at e56e9bb; ECO not run
+     - -0.024 at ``6_final``, -0.093 at ``5_groute``
+     - -0.040
+     - +0.010 at fast (``6_final``)
+     - 0
+     - 0 (router), 4 antenna nets left
+     - 1,516,234 (62%)
+     - ``closure-15.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.
