@@ -135,8 +135,13 @@ $(FLOW_BUILD)/ragwort_dis_congestion.png: $(FLOW_BUILD)/5_1_groute.odb flow/cong
 # beside the main sign-off run, and its log is printed when both have ended.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: late-change
-signoff: synth $(RELEASE_GDS)
+.PHONY: late-change signoff-tools
+
+# Tools that only the end of the run needs, looked for before the flow starts
+signoff-tools:
+	@command -v xvfb-run > /dev/null || { echo "signoff: xvfb-run is missing (Debian package xvfb), and the congestion picture needs it"; exit 1; }
+
+signoff: signoff-tools synth $(RELEASE_GDS)
 	@$(MAKE) --no-print-directory late-change > build/late_change.log 2>&1 & late=$$!; \
 	    status=0; \
 	    signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
