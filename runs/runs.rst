@@ -541,6 +541,20 @@ macros (608,572 um2) included.
      - 0 (router), 4 antenna nets left
      - 1,516,234 (62%)
      - ``closure-15.rst``
+   * - R23
+     - e56e9bb (clean clone, empty build folder, ``make signoff
+       SIGNOFF_FLAGS=--record``)
+     - sign-off, SIGNOFF PASS (29 checks); the project's checks and the
+       late-change path pass; ``make signoff`` ended on the congestion
+       picture for want of ``xvfb-run``, drawn afterwards; ECO 105 + 6
+       cells, 204 + 12 nets
+     - +0.137 (sign-off); -0.055 at ``6_final``, -0.118 at ``5_groute``
+     - 0
+     - +0.032 at fast (sign-off)
+     - 0
+     - 0 (kit's deck), LVS clean
+     - 1,515,383 (62%)
+     - ``closure-15.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.
