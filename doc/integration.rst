@@ -274,10 +274,10 @@ take the core clock about 0.5 ns ahead of the registers at slow, inside the
 block.
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pin. In run R22's sign-off (release 2.0) the core
-clock's mean arrival at its registers was 2.742 ns at slow, 1.712 ns at
-typical and 1.151 ns at fast, and none of its 1,280 port registers was more
-than 0.303 ns from it at slow (``u_cmd.entry[3][78]``, early), against a
+not from the clock pin. In run R23's sign-off (release 2.0) the core
+clock's mean arrival at its registers was 2.660 ns at slow, 1.660 ns at
+typical and 1.115 ns at fast, and none of its 1,283 port registers was more
+than 0.204 ns from it at slow (``u_mbist.data_q[46]``, early), against a
 limit of 0.5 ns. The chip must
 launch and capture the block's ports against this arrival, which the timing models give as the clock tree arcs of each clock
 pin. The SDC of each corner names its reference register and gives its late
@@ -594,8 +594,9 @@ What changed:
 The testbench measures both figures on the RTL. The results below are from
 the bench runs ``replay_latency`` and ``workload`` (``tb/run.sh replay_latency
 workload``) at commit 2a25d5f, and the sign-off command's bench gave the
-same two figures in run R16 and again on release 2.0's RTL in run R22
-(``bench_replay_latency_cycles`` 5, ``bench_pdu_interval_cycles`` 1,055).
+same two figures in run R16 and again on release 2.0's repaired RTL in run
+R23 (``bench_replay_latency_cycles`` 5, ``bench_pdu_interval_cycles``
+1,055).
 
 .. list-table::
    :header-rows: 1

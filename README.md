@@ -9,7 +9,7 @@ so a retransmission re-fetches only payload from the host. The block is one
 flat level, `ragwort_dis`, in IHP SG13G2 at 133 MHz, with seven SRAM macros
 and about 30,000 logic cells (49,000 with scan, ties, spares and repair).
 
-![Routed design, release 2.0, run R22](runs/route-14.png)
+![Routed design, release 2.0, run R23](runs/route-15.png)
 
 The specification is `doc/interface.rst` (ports, registers, behaviour) and
 `doc/plan.rst` (structure, budgets, floorplan, clocking). Integration notes,
@@ -19,19 +19,18 @@ described in `doc/models.rst`. Run records are in `runs/`.
 
 ## Status
 
-`rtl/` and the flow hold release 2.0, which is **not signed off yet**.
-Its record run R22 (`make signoff SIGNOFF_FLAGS=--record` from a clean
-clone of commit 046277d into an empty build folder) passed every check of
-the sign-off command but the IR drop, and every check of the project's
-own. The IR drop check stopped on two feed points of the configuration
-that 2.0's power grid no longer has. They are corrected at commit
-8df6227, and CI now compares the feed points with the floorplan. With
-them, `make signoff` at commit 8a512f8 on a copy of R22's routed database
-(run R22b) gave SIGNOFF PASS with every check, the IR drop 0.204% at most.
-R22b reused R22's database, so it is not a record run: the record run must
-be made again from an empty build folder at a commit that carries the
-correction, and the release run after it. Release 1.2 (tag `v1.2`, run R21) is the latest
-signed-off release, and it still builds from its own commit.
+`rtl/` and the flow hold release 2.0, **signed off** by its record run
+R23: `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
+e56e9bb into an empty build folder gave SIGNOFF PASS on every check of the
+sign-off command, and every check of the project's own passed, the
+late-change path included (`runs/closure-15.rst`). `make signoff` itself
+ended with an error at its last step, the congestion picture, because this
+machine lacked Debian's `xvfb`; the picture was drawn afterwards from R23's
+database, and `make signoff` now looks for `xvfb-run` before it starts.
+`runs/signoff.csv` holds R23's figures. The release run (`signoff run --release` on R23's
+database) and the `v2.0` tag are still to be made. Release 1.2 (tag
+`v1.2`, run R21) is the latest tagged release, and it still builds from its
+own commit.
 
 Release 2.0 is new base layers in the same outline. It changes:
 
@@ -53,34 +52,51 @@ Release 2.0 is new base layers in the same outline. It changes:
   functional ECO on a copy of the 2.0 database, with the base-layer XOR, the
   spare check, equivalence against the patched RTL, the `ID` read and its
   own sign-off (`eco/revision_0201`).
+- A replay in the request register, or able to start from the queue, holds
+  the output until its header chunk starts, so no live chunk slips in ahead
+  of it. A replay ends at the edge at which its last word is transferred,
+  and the queued replay behind it, `REPLAY_COUNT` and `PDU_COUNT` follow
+  that edge. A chunk starts only on an empty output register, so
+  `tcp_tvalid` is low for a cycle after every `tcp_tlast`.
+- A `CONN_CFG` write restarts the connection's marker count at the first
+  byte of its next PDU, so a replay repeats the live markers.
+- A PDU with A carries the Target Transfer Tag `{0, ITT[22:0], task
+  index}`, which the initiator returns in its DataACK SNACK.
+- A descriptor whose task index a slot still holds waits in the queue, and
+  no burst starts meanwhile, so every fetch request names one task's data.
+  The throughput figure needs firmware to take indexes whose earlier tasks
+  are acknowledged (`doc/integration.rst`).
+- A memory test access needs `mbist_en` at the edge before its own, after a
+  low phase of any length.
 
-The trial runs are recorded in `runs/closure-13.rst` and run R22 in
-`runs/closure-14.rst`. The table gives R22's figures, from the sign-off
-command unless it says otherwise.
+The trial runs are recorded in `runs/closure-13.rst`, run R22 in
+`runs/closure-14.rst`, and the layout of the repaired RTL (trial T6 and run
+R23) in `runs/closure-15.rst`. The table gives R23's figures, from the
+sign-off command unless it says otherwise.
 
 | Target | Release 2.0 | Where |
 |---|---|---|
-| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS +0.105 ns, TNS 0 (`cfg_marker_int[9]` to a marker counter); +0.144 ns at `6_final` before the timing ECO and +0.006 ns at `5_groute`, flow's timing | R22 |
-| Hold at slow and fast, 50 ps uncertainty | +0.126 ns at slow, +0.031 ns at fast; shift mode +0.172 and +0.048 ns | R22 |
-| Task context read path | met at `6_final` with nothing between `A_DOUT` and its register: +1.904 ns (low word) and +2.237 ns (high word), flow's extraction (R21: -1.687 ns, repaired by the ECO) | R22 |
-| Timing ECO a trim | 66 + 7 cells and 129 + 14 nets in two rounds, for edges, fanout, 3 hold buffers and 5 antenna nets; no setup repair (R21: 874 + 17 cells, 1,515 + 31 nets) | R22 |
-| Late change on metal alone | revision bump to `0x0201` on a copy of R22's database: 1 net touched, base layers identical, spare check, equivalence with the patched RTL and `ID` read pass | R22 |
-| Fabric clock 50 MHz, asynchronous | met; crossings pass (one handshake, 5 synchronized and 1,904 qualified crossings) | R22 |
-| Scan shift at 25 MHz on both clocks, full scan, clock gating | 8 chains, 6,903 flops, shift correctly in a gate-level simulation of the released netlist; the read-data registers hang on clock gates whose test enable is `scan_en` | R22, CI |
-| No unknown control output after reset | none in a four-state Icarus simulation, idle and enabled | R22, CI |
-| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC; port register skew 0.303 ns at slow on `clk_core` (limit 0.5) and 0.010 ns on `clk_fab` | R22 |
-| 3:2 outline from 52% utilization | unchanged, 1,968 x 1,312 um; 53.2% at the floorplan, 60.9% after routing | R22, floorplan check |
-| Monitor keep-out, a tenth of the outline at 40% of the width | 508.1 um square at (787.2, 656.0) um; no row, cell or Metal1 to Metal3 shape inside | R22, floorplan check |
-| Global route | no overflow; router's map in `runs/congestion-14.png` | R22 |
-| Static IR drop within 3% per rail | 0.190% on VSS, 0.204% on VDD, with the corrected feed points; R22's own run stopped on two stale ones | R22's database, R22b |
-| DRC and LVS with the kit's decks | clean, 0 antenna nets | R22 |
-| No 512x64 instance | none in the synthesized and released netlists, the DEF or the GDS | R22, CI |
-| One 8 KB PDU every 1,060 cycles | 1,055 cycles | bench `workload` |
-| Replay latency at most 5 cycles | 5 cycles, with markers at BHS byte 0 and 4 | bench `replay_latency` |
-| BHS byte 1 and the header digest | checked on every PDU and replay against the model, with `CTRL[1]` and `DATA_ACK_EN` set, cleared and changed in mid-task, HD_EN on and off and markers in the BHS | bench `data_ack`, `data_ack_conn` |
-| Coverage 90% of lines and branches | 99.0% of lines, 98.5% of branches | R22 |
-| Mutants | 28 of 30 caught (bar 85%), 20 of 20 in control; survivors under open items | R22 |
-| Power | 54.32 mW on the `workload` run at typical (R21: 58.46 mW) | R22 |
+| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS +0.137 ns, TNS 0 (`u_rtx.request_slot[1]` to the replay queue); -0.055 ns at `6_final` and -0.118 ns at `5_groute`, flow's timing, repaired by the timing ECO | R23 |
+| Hold at slow and fast, 50 ps uncertainty | +0.134 ns at slow, +0.032 ns at fast; shift mode +0.169 and +0.042 ns | R23 |
+| Task context read path | met at `6_final` with nothing between `A_DOUT` and its register: +1.898 ns (low word) and +2.389 ns (high word), flow's extraction (R21: -1.687 ns) | R23 |
+| Timing ECO a trim | 105 + 6 cells and 204 + 12 nets in two rounds, for three setup misses of at most 0.055 ns, edges, fanout, 3 + 2 hold buffers and 5 antenna nets (R21: 874 + 17 cells, 1,515 + 31 nets) | R23 |
+| Late change on metal alone | revision bump to `0x0201` on a copy of R23's database: 1 net touched, base layers identical; spare check, equivalence with the patched RTL, `ID` read and the copy's own sign-off (SIGNOFF PASS, 31 checks) pass | R23 |
+| Fabric clock 50 MHz, asynchronous | met; crossings pass (one handshake, 5 synchronized and 1,904 qualified crossings) | R23 |
+| Scan shift at 25 MHz on both clocks, full scan, clock gating | 8 chains, 7,192 flops, shift correctly in a gate-level simulation of the released netlist; the read-data registers hang on clock gates whose test enable is `scan_en` | R23, CI |
+| No unknown control output after reset | none in a four-state Icarus simulation, idle and enabled | R23, CI |
+| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC; port register skew 0.204 ns at slow on `clk_core` (limit 0.5) and 0.010 ns on `clk_fab` | R23 |
+| 3:2 outline from 52% utilization | unchanged, 1,968 x 1,312 um; 54.4% at the floorplan, 62.1% after routing | R23, floorplan check |
+| Monitor keep-out, a tenth of the outline at 40% of the width | 508.1 um square at (787.2, 656.0) um; no row, cell or Metal1 to Metal3 shape inside | R23, floorplan check |
+| Global route | no overflow; router's map in `runs/congestion-15.png` | R23 |
+| Static IR drop within 3% per rail | 0.133% on VSS, 0.174% on VDD | R23 |
+| DRC and LVS with the kit's decks | clean, 0 antenna nets | R23 |
+| No 512x64 instance | none in the synthesized and released netlists, the DEF or the GDS | R23, CI |
+| One 8 KB PDU every 1,060 cycles | 1,055 cycles, with a new task index for each task | bench `workload` |
+| Replay latency at most 5 cycles | 5 cycles, with markers at BHS byte 0 and 4, and after a live chunk ends with the next one ready | bench `replay_latency`, `replay_after_chunk` |
+| BHS byte 1, the Target Transfer Tag and the header digest | checked on every PDU and replay against the model, with `CTRL[1]` and `DATA_ACK_EN` set, cleared and changed in mid-task, HD_EN on and off and markers in the BHS | bench `data_ack`, `data_ack_conn`, `data_ack_ttt` |
+| Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | R23 |
+| Mutants | 27 of 30 caught (bar 85%), 20 of 20 in control; survivors under open items | R23 |
+| Power | 56.33 mW on the `workload` run at typical (R22: 54.32 mW) | R23 |
 
 ## Releases
 
@@ -95,7 +111,7 @@ that stands elsewhere.
 | `v1.1` | `cdca221` | R18, R19 | `0x52440101` |
 | `v1.2` | `7e1653c` | R21 | `0x52440102` |
 
-Release 2.0 gets its row when its record run has passed. Release 1.2 builds
+Release 2.0 gets its row when its release run has passed. Release 1.2 builds
 from its own commit: there `make signoff` rebuilds release 1.1's base layers
 with `make base` (1.2's RTL with `eco/data_ack/source.patch` taken back out,
 checked against 1.1's RTL checksums) and applies the change list
@@ -139,14 +155,13 @@ CI (`.ci/run`) runs it beside synthesis, floorplan and placement,
 `signoff run --early` on the placed database, the project's floorplan,
 memory-list and four-state checks and the scan shift simulation, each also
 shown failing on a bad case. The two halves share no files, and together
-they took 19.8 and 23.6 minutes on clean clones with an empty HOME, while
-other runs shared the machine, against 31 to 46 minutes one after the
-other.
+they took 24.8 minutes on a clean clone of commit ea7b7e7 with an empty
+HOME, while run R23 shared the machine.
 
 | Target | What it does |
 |---|---|
 | `make test` | lock, design, bench, coverage and mutants through `signoff` |
-| `make bench` | the fifteen bench runs in Verilator, outside `signoff`, with the loads of the record write queue's last place |
+| `make bench` | the 23 bench runs in Verilator, outside `signoff`, with the loads of the record write queue's last place; `RAGWORT_TB_QUICK=1 tb/run.sh NAME...` builds unoptimized C++ in about 5 minutes instead of 23 for short runs |
 | `make model` | the Murphi models of the retransmit protocol and pipeline |
 | `make synth floorplan place dplace groute` | the flow, stage by stage, into `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
@@ -167,25 +182,18 @@ other.
 
 ## Open items
 
-- Release 2.0 is not signed off. Its record run R22 ended with SIGNOFF
-  FAIL on the IR drop check alone, which stopped on two feed points that
-  2.0's grid no longer has (`runs/closure-14.rst`). With the points
-  corrected (commit 8df6227), R22b gave SIGNOFF PASS on a copy of R22's
-  database, but the record run, `make signoff SIGNOFF_FLAGS=--record` from
-  a clean checkout into an empty build folder, must be made again at a
-  commit that carries the correction, and the release run after it. `v2.0` has no row in the
-  table of releases. `runs/signoff.csv` holds R22's figures, which the
-  command wrote although the run failed.
-- The late change's own sign-off (`make eco-signoff`) read the same stale
-  feed points in R22, so it has not passed on a 2.0 database. Its other
-  checks passed on a copy of R22's database.
-- In R22 the timing ECO's second round lost 0.040 ns of setup on the worst
-  path (+0.161 to +0.105 ns), where a rerouted net of a weak inverter
-  (`_31460_`, `inv_2` driving 171 fF at `6_final`) grew by 6 fF.
+- The release run of 2.0 (`signoff run signoff/ragwort_dis.toml
+  --release` at the commit that holds R23's `runs/signoff.csv`, on R23's
+  database) has not been made, so `v2.0` has no row in the table of
+  releases and no tag yet.
+- R23 closes setup only with the timing ECO: three endpoints missed by up
+  to 0.055 ns at `6_final` (two data digest CRC bits and one replay
+  address), where R22 met every endpoint before its ECO. The repairs' 1,560
+  added cells raised the utilization from 61% to 62%.
 - The high context word's pins east of the keep-out face a seven-row strip,
   78% full at placement in T1 (review row B5). No cell is kept out of it
   yet, and routing there is judged only by the clean detailed routes of
-  T2, T4 and R22.
+  T2, T4, R22 and R23.
 - DataACK is sampled at the header load in 2.0, where 1.2 read `CTRL[1]`
   when BHS word 0 was built, so a `CTRL[1]` write made while a PDU waits
   for its slot reaches that PDU in 1.2 and the next one in 2.0 (row B3).
@@ -193,30 +201,46 @@ other.
   headers (row B4).
 - The timing ECO picks weak drivers against the kit's 2.5 ns edge, while
   the flow before it repairs to 1.5 ns (row B8).
-- In sign-off the `arbitration` bench run goes with `replay_latency`
-  (`+then=arbitration`), and `data_ack` and `data_ack_conn` with
-  `registers`, because the command takes at most twelve runs. For a PDU
-  whose header is loaded while a DataACK or `EXP_CMDSN` write crosses the
-  clock domains, the bench accepts either value, but byte 1, ExpCmdSN and
-  MaxCmdSN must come from one register state. The bench does not write
-  `CONN_CFG` in mid-task.
-- The bench's C++ model takes 19 to 31 minutes to compile with `tb/run.sh`'s
-  default flags since the 2.0 cases went in. CI runs the sign-off command's
-  bench, coverage and mutants beside the flow, and took 19.8 and 23.6
-  minutes with other runs on the machine, around its 20-minute aim.
+- In sign-off the short tests follow a longer run in the same simulation
+  (`+then=`), because the command takes at most twelve runs: seven follow
+  `replay_latency`, `mbist_gap` follows `mbist`, and the DataACK tests follow
+  `registers`. For a PDU whose header is loaded while a DataACK or
+  `EXP_CMDSN` write crosses the clock domains, the bench accepts either
+  value, but byte 1, ExpCmdSN and MaxCmdSN must come from one register
+  state. The bench writes `CONN_CFG` in mid-task only with the same
+  segmentation and digest settings (`marker_conn_write`).
+- No bench run loads the record write queue's last place with a full-width
+  write any more. Replays now hold the output and yield their first read to
+  a live header's writes, so `slots_full`'s sweep no longer fills the queue,
+  and three retuned sweeps did not either. The `mbist` run reaches the last
+  place with the header digest, one lane wide. A full-width write there may
+  be out of reach with this RTL; that is not proven.
+- A reused task index holds every burst until the earlier task's PDUs are
+  released (review row G1). The throughput figure needs firmware to take
+  indexes whose earlier tasks are acknowledged; a reviewer's run with two
+  indexes in turn and releases 3,000 cycles late gave a PDU interval of
+  3,009 cycles. That run is not in the bench.
+- The bench's C++ model takes about 23 minutes to compile with `tb/run.sh`'s
+  default flags; `RAGWORT_TB_QUICK=1` takes about 5.
 - The timing models carry no OCV, because `write_timing_model` ignores the
   session's derate; `doc/integration.rst` gives the derate the chip applies.
 - `signoff` does not check metal density; the block is delivered without
   metal fill (see `doc/integration.rst`).
-- Mutants 27 (`pend_pdu_end` never reset) and 29 (the tuple read wait
-  dropped from `record_wait`) survive, and mutant 28 is set aside by the
-  command (28 of 30 caught, bar 85%, in a run of `make test` at 2.0's RTL).
+- Mutants 25 (bit 0 of `u_rtx.record_entry[250]`, a lane enable of the
+  record write queue's last place, stuck at 1), 27 (`pend_pdu_end` never
+  reset) and 29 (the tuple read wait dropped from `record_wait`) survive,
+  and mutant 28 is set aside by the command (27 of 30 caught, bar 85%, in
+  R23). Mutant 25 needs a one-lane write in the queue's last place whose
+  other lane is not written, which no run reaches since the replays hold
+  the output (see the record write queue item above).
   `pend_pdu_end` is read only while `tuple_due` is set, and the edge that
   sets `tuple_due` also loads it, so its reset value is never used; a
   replay's first tuple read comes at least eleven cycles after the write
   queue is sampled, behind three header reads that are each at least three
   cycles apart, so every write ahead of it (four at most) has reached its
-  bank and the wait never acts. No mutant was drawn on 2.0's new lines.
+  bank and the wait never acts. Two mutants fell on the repairs' lines, the
+  descriptor queue's port hold term and the host port's hold, and both were
+  caught.
 - The RTL assertions run in `make bench` and in the sign-off command's
   bench, because Verilator 5.046 enables them by default and neither passes
   `--no-assert`.
