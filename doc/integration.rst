@@ -565,9 +565,9 @@ What changed:
 - The first replay read leaves straight from the request register and reads
   record word 7 first, because the first output word needs the connection
   and the marker position in it.
-- Record writes go through a four-entry write queue. A replay's first read
-  yields to a record write waiting for the same bank, and every later
-  replay read wins its bank.
+- Record writes go through a four-entry write queue. The first read from
+  the request register yields to a record write waiting for the same bank,
+  and every other replay read wins its bank.
 
 .. list-table:: Replay stages
    :header-rows: 1

@@ -338,13 +338,16 @@ The registers are sampled when the PDU's header is built, which is before its
 first word leaves. DATA_ACK and the connection's DATA_ACK_EN bit are sampled
 at that edge, together with ``EXP_CMDSN``, ``MAX_CMDSN`` and the
 connection's HD_EN and DD_EN, so a register write that completes in the core
-before it reaches the PDU. The header of a PDU that starts a host burst is
-built at the seventh edge after the edge at which the burst's first word is
-accepted. The header of a PDU that starts inside a burst is built 5 cycles
-after the edge at which the previous PDU's last host word is accepted, and
-later by each cycle in which that word waits in the block's host buffer
-(``host_tready`` low) or the output holds the previous PDU's tuple or data
-digest. MRDSL enters the PDU's planning 3 cycles before the header is built,
+before that edge reaches the PDU. The header of a PDU that starts a host burst
+is built at the seventh edge after the edge at which the burst's first word is
+accepted at the earliest. It is built later while the block's live path is
+still full of earlier PDUs that the output holds back (``tcp_tready`` low, or
+a replay on the output). The header of a PDU that starts inside a burst is
+built 5 cycles after the edge at which the previous PDU's last host word is
+accepted at the earliest. It is built later while that word waits in the
+block's host buffer, or the previous PDU's tuple or data digest waits to enter
+the live path, and both wait while the output holds back the PDUs ahead of
+it. MRDSL enters the PDU's planning 3 cycles before the header is built,
 and ``MAX_BURST``, for the first PDU of a sequence, 2 or 3 cycles before. MK_EN,
 and a marker restart after a ``CONN_CFG`` write, are taken when the PDU's
 first byte reaches the framer, 4 or more cycles after its header is built.
@@ -499,13 +502,13 @@ second release would free the next PDU's slot, which the block cannot tell
 from a correct release.
 
 Replays run one at a time, oldest request first. A replay starts at the edge
-after it is accepted when the replay queue is empty and no replay runs, and
-otherwise at the edge after the replay ahead of it ends. It starts one edge
-later when a record write waits for its bank (the 6-cycle case of the replay
-latency below), and a queued replay also starts one edge later when a
+after it is accepted when the replay queue is empty and no replay runs, or
+one edge later when a record write waits for its bank at the edge of its
+acceptance (the 6-cycle case of the replay latency below). Otherwise it starts
+at the edge after the replay ahead of it ends, or one edge later when a
 release of another queued slot is accepted at the edge at which the replay
-ahead ends. A replay ends at the
-edge at which its last word is transferred on ``tcp_*``. From its start to
+ahead ends. A replay ends at the edge at which its last word is transferred
+on ``tcp_*``. From its start to
 that edge the slot is replaying, so a release in that time meets a running
 replay. A request accepted before the edge at which a replay starts meets it
 queued, and one accepted at that edge or later meets it running. A replay
@@ -578,16 +581,35 @@ The latency of a replay is counted from the rising edge at which ``rtx_valid``
 and ``rtx_ready`` are both high for the replay (E0) to the rising edge at which
 the first word of its header chunk is transferred (``tcp_tvalid`` and
 ``tcp_tready`` high). It is exactly 5 cycles when the replay queue is empty,
-no replay is running, no chunk is being sent, no record write waits for the
-slot's bank and the TCP engine holds ``tcp_tready`` high. With a record write
-waiting for that bank it is 6 cycles. That happens when a live chunk of a
-PDU in the same bank (slot number mod 4) ends at E0+2 with a tuple or the
-data digest in its last word. The replay then yields its first read to that
-record write and loses exactly one cycle. It is longer when a chunk is in flight
-(the replay waits for its end), or when a replay runs already. A queued
-replay's first header word is transferred 5 edges after the last word of the
-replay ahead of it, 6 with a record write waiting for its bank. The first word is a marker word
-when a marker falls at byte 0 of the BHS.
+no replay is running, no chunk is being sent after E0+3, no record write waits
+for the slot's bank at E0 and the TCP engine holds ``tcp_tready`` high. With a
+record write waiting for that bank it is 6 cycles, because the replay yields
+its first read to that write. It is longer when a replay runs already, or when
+a chunk is still being sent after E0+3, since the replay's first word then
+comes 2 edges after that chunk's last word. A queued replay's first header
+word is transferred 5 edges after the last word of the replay ahead of it,
+also with a record write waiting for its bank, because that replay's reads
+have the bank. The first word is a marker word when a marker falls at byte 0
+of the BHS.
+
+A live PDU writes its BHS words, header digest, tuples and data digest into
+its record, each at the edge at which it enters the block's output path. That
+edge is 2 edges before the word's first byte is transferred, or earlier while
+the output holds back the words ahead of it. A write goes into the bank at the
+next edge, unless a replay read has the bank or an earlier write still waits.
+So with no replay running, a record write waits for the slot's bank at E0 when
+a word of a live PDU in the same bank (slot number mod 4) enters the output
+path at E0. That leaves the replay at 6 cycles in two cases:
+
+- A live chunk of such a PDU ends at E0+2 with a tuple or the data digest in
+  its last word.
+- The first BHS word of such a PDU enters at E0, so its header chunk would
+  start at E0+1. The replay goes out first, and the header chunk follows it.
+  The first BHS word enters 4 edges after the header is built (see BHS
+  fields), or later while the output still holds earlier words. For a PDU
+  that starts a host burst, with the output idle, that is the eleventh edge
+  after the burst's first word at the earliest. From the next edge on, the
+  header chunk is being sent and the replay waits for its end.
 
 Arbitration at the output
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,7 +622,7 @@ transfer. A replay holds the output from the cycle in which it is in the
 request register, or can start from the head of the queue, until its header
 chunk starts, so no live chunk starts in between. The hold can last one cycle
 longer than needed, while the head of the queue waits for its header record
-or yields to a record write. At each chunk
+or a replay in the request register yields to a record write. At each chunk
 boundary a replay's header chunk goes first, then a replay payload chunk with
 payload waiting, then a live chunk. Live chunks of different connections go in the
 order in which their host bursts arrived.
@@ -861,9 +883,9 @@ functional enables and the clearing pulse follow one cycle later.
 Where requests meet
 -------------------
 
-- Replay against a record write on one bank: a replay's first read yields
-  to a record write waiting for that bank, and every later read of the replay
-  wins the bank. A record write therefore waits at most for the reads of one
+- Replay against a record write on one bank: the first read of a replay
+  that starts at the edge after its acceptance yields to a record write
+  waiting for that bank, and every other replay read wins the bank. A record write therefore waits at most for the reads of one
   header chunk, however the TCP engine behaves. A record write to a slot under
   a partial replay only fills words and tuples that the replay does not send.
 - Replay against release on one slot: as in the slot table above. A replay

@@ -220,6 +220,12 @@ HOME, while run R23 shared the machine.
   indexes whose earlier tasks are acknowledged; a reviewer's run with two
   indexes in turn and releases 3,000 cycles late gave a PDU interval of
   3,009 cycles. That run is not in the bench.
+- The bench predicts the later start of a replay whose first read yields to
+  a record write only for a tuple or data digest at the end of a live chunk.
+  A replay accepted at the edge at which a live PDU's first BHS word enters
+  the output path also starts an edge later, so the bench would misjudge a
+  release or repeat of that slot at the next edge. The bench runs pass, and
+  none of them is known to make that meeting.
 - The bench's C++ model takes about 23 minutes to compile with `tb/run.sh`'s
   default flags; `RAGWORT_TB_QUICK=1` takes about 5.
 - The timing models carry no OCV, because `write_timing_model` ignores the
