@@ -595,9 +595,9 @@ of the BHS.
 A live PDU writes its BHS words, header digest, tuples and data digest into
 its record, each at the edge at which it enters the block's output path. That
 edge is 2 edges before the word's first byte is transferred, or earlier while
-the output holds back the words ahead of it. A write goes into the bank at the
-next edge, unless a replay read has the bank or an earlier write still waits.
-So with no replay running, a record write waits for the slot's bank at E0 when
+words ahead of it wait for the output. A write goes into the bank at the next
+edge, unless a replay read has the bank or an earlier write still waits. So
+with no replay running, a record write waits for the slot's bank at E0 when
 a word of a live PDU in the same bank (slot number mod 4) enters the output
 path at E0. That leaves the replay at 6 cycles in two cases:
 
