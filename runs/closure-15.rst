@@ -233,3 +233,32 @@ Since commit a2efc43 ``make signoff`` looks for ``xvfb-run`` before the flow
 starts. The whole run took 170 minutes: 82 to the GDS, 69 for the sign-off
 command, 6 for the views and checks, and 13 more until the late-change
 path, which ran beside them, had ended.
+
+Release 2.0
+-----------
+
+``signoff run signoff/ragwort_dis.toml --release -j 8`` ran on R23's build
+from a checkout of commit dd05d11 (tag ``v2.0``), whose design files are
+e56e9bb's and whose ``runs/signoff.csv`` holds R23's figures. It took 72
+minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          11 of 11 items passed, 1651 s
+   PASS  drc          3 of 3 items passed, 1680 s
+   PASS  bench        16 of 16 items passed, 4038 s
+   PASS  gatesim      24 of 24 items passed, 4266 s
+   PASS  mutants      2 of 2 items passed, 4329 s
+           note: survivor 25 (all): rtl/rg_rtx.sv:479: u_rtx.record_entry[250] stuck at 1 (Yosys's $dff, pin Q, bit 0 of 2)
+           note: survivor 27 (all): rtl/rg_seg.sv:553: u_seg.pend_pdu_end is never reset
+           note: survivor 29 (all): rtl/rg_rtx.sv:512: 'read_stage == READ_TUPLE' stuck at 0 ...
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ragwort_dis: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures are R23's (setup +0.137 ns, hold +0.032 ns at fast, 56.33 mW,
+replay latency 5 cycles, PDU interval 1,055 cycles), and the mutation check
+caught 27 of 30 with the same three survivors. An earlier start of this run,
+from a checkout with no lock beside it, reported the lock check as not
+applicable and was stopped after 12 minutes; the run above compared the
+lock.

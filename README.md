@@ -27,10 +27,11 @@ late-change path included (`runs/closure-15.rst`). `make signoff` itself
 ended with an error at its last step, the congestion picture, because this
 machine lacked Debian's `xvfb`; the picture was drawn afterwards from R23's
 database, and `make signoff` now looks for `xvfb-run` before it starts.
-`runs/signoff.csv` holds R23's figures. The release run (`signoff run --release` on R23's
-database) and the `v2.0` tag are still to be made. Release 1.2 (tag
-`v1.2`, run R21) is the latest tagged release, and it still builds from its
-own commit.
+`runs/signoff.csv` holds R23's figures. The release run, `signoff run
+--release` on R23's database from commit dd05d11, gave SIGNOFF PASS too, so
+release 2.0 is tagged `v2.0` at dd05d11. Later commits add R23's run
+record and pictures and correct the documents, and change no design file. Release 1.2 (tag `v1.2`,
+run R21) still builds from its own commit.
 
 Release 2.0 is new base layers in the same outline. It changes:
 
@@ -110,8 +111,9 @@ that stands elsewhere.
 | `v1.0` | `080f2fd` | R16 | `0x52440100` |
 | `v1.1` | `cdca221` | R18, R19 | `0x52440101` |
 | `v1.2` | `7e1653c` | R21 | `0x52440102` |
+| `v2.0` | `dd05d11` | R23 | `0x52440200` |
 
-Release 2.0 gets its row when its release run has passed. Release 1.2 builds
+Release 2.0's release run is recorded in `runs/closure-15.rst`. Release 1.2 builds
 from its own commit: there `make signoff` rebuilds release 1.1's base layers
 with `make base` (1.2's RTL with `eco/data_ack/source.patch` taken back out,
 checked against 1.1's RTL checksums) and applies the change list
@@ -182,10 +184,6 @@ HOME, while run R23 shared the machine.
 
 ## Open items
 
-- The release run of 2.0 (`signoff run signoff/ragwort_dis.toml
-  --release` at the commit that holds R23's `runs/signoff.csv`, on R23's
-  database) has not been made, so `v2.0` has no row in the table of
-  releases and no tag yet.
 - R23 closes setup only with the timing ECO: three endpoints missed by up
   to 0.055 ns at `6_final` (two data digest CRC bits and one replay
   address), where R22 met every endpoint before its ECO. The repairs' 1,560
