@@ -318,4 +318,10 @@ module ragwort_dis
   rg_regs u_regs (.*);
   rg_mbist u_mbist (.*);
 
+  // The record takes the header's fields at the tap of BHS word 0, so the
+  // next header must not be built while that word is on its way through the
+  // live path.
+  pdu_fields_held: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    !hd_load || !(sg_valid && sg_pdu_first || df_valid && df_pdu_first || lv_valid && lv_pdu_first && !lv_ready));
+
 endmodule

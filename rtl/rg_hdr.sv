@@ -57,11 +57,10 @@ module rg_hdr
       lv_dd_en <= pl_dd;
       lv_host_offset <= pl_host_offset;
       lv_host_length <= pl_host_length;
+      lv_task <= tk_task;
+      lv_dif <= tk_dif;
     end
   end
-
-  assign lv_task = tk_task;
-  assign lv_dif = tk_dif;
 
   // Header fields are big-endian, so the most significant byte goes in the lowest lane byte
   function automatic logic [31:0] wire_order(input logic [31:0] value);

@@ -86,7 +86,7 @@ module rg_regs_core
 
   // Revision, major in [15:8] and minor in [7:0]
   rg_revision #(
-    .VALUE (16'h0200)
+    .VALUE (16'h0201)
   ) u_revision (
     .value (revision)
   );

@@ -398,6 +398,7 @@ module rg_rtx
   logic [TASK_W-1:0]         info_task;
   logic [23:0]               info_offset;
   logic [LEN_W-1:0]          info_length;
+  logic                      info_hd_en;
   logic                      tap;
 
   assign tap = lv_valid & lv_ready;
@@ -407,15 +408,18 @@ module rg_rtx
       info_task <= lv_task;
       info_offset <= lv_host_offset;
       info_length <= lv_host_length;
+      info_hd_en <= lv_hd_en;
     end
   end
 
   // Words 0 and 1 of the BHS are rebuilt on a replay, so their beats write
-  // record words 7 and 24 instead.
+  // record words 7 and 24 instead. The next PDU's header can be built while
+  // BHS word 5 still waits for the output, so that word takes HD_EN as it
+  // stood at word 0.
   always_comb begin
     record_in.slot = lv_slot;
     record_in.last = lv_pdu_last;
-    record_in.header_last = (lv_kind == KIND_HDIGEST) | (lv_kind == KIND_BHS & lv_index == 5'd5 & ~lv_hd_en);
+    record_in.header_last = (lv_kind == KIND_HDIGEST) | (lv_kind == KIND_BHS & lv_index == 5'd5 & ~info_hd_en);
     record_in.write = 1'b1;
     record_in.mask = MASK_FULL;
     record_in.word = lv_index;

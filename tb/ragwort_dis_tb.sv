@@ -18,7 +18,7 @@ module ragwort_dis_tb;
   localparam bit [11:0] REG_ID = 12'h024;
   localparam bit [11:0] REG_DATA_ACK_EN = 12'h028;
   localparam bit [11:0] REG_FAB_STATUS = 12'hFFC;
-  localparam bit [31:0] ID_VALUE = 32'h5244_0200;
+  localparam bit [31:0] ID_VALUE = 32'h5244_0201;
 
   function automatic bit [11:0] reg_conn_cfg(int c);
     return 12'h100 + 12'(16 * c);
