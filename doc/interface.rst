@@ -594,15 +594,17 @@ of the BHS.
 
 A live PDU writes its BHS words, header digest, tuples and data digest into
 its record, each at the edge at which it enters the block's output path. That
-edge is 2 edges before the word's first byte is transferred, or earlier while
-words ahead of it wait for the output. A write goes into the bank at the next
-edge, unless a replay read has the bank or an earlier write still waits. So
-with no replay running, a record write waits for the slot's bank at E0 when
-a word of a live PDU in the same bank (slot number mod 4) enters the output
-path at E0. That leaves the replay at 6 cycles in two cases:
+edge is 2 edges before the word's first byte is transferred (3 for the header
+digest, whose beat waits for the payload bytes that share its word), or
+earlier while words ahead of it wait for the output. A write goes into the
+bank at the next edge, unless a replay read has the bank or an earlier write
+still waits. So with no replay running, a record write waits for the slot's
+bank at E0 when a word of a live PDU in the same bank (slot number mod 4)
+enters the output path at E0. That leaves the replay at 6 cycles in two
+cases:
 
-- A live chunk of such a PDU ends at E0+2 with a tuple or the data digest in
-  its last word.
+- The first byte of such a word is transferred at E0+2 (the header digest's
+  at E0+3) in a chunk that ends by E0+3.
 - The first BHS word of such a PDU enters at E0, so its header chunk would
   start at E0+1. The replay goes out first, and the header chunk follows it.
   The first BHS word enters 4 edges after the header is built (see BHS

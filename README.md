@@ -219,11 +219,13 @@ HOME, while run R23 shared the machine.
   indexes in turn and releases 3,000 cycles late gave a PDU interval of
   3,009 cycles. That run is not in the bench.
 - The bench predicts the later start of a replay whose first read yields to
-  a record write only for a tuple or data digest at the end of a live chunk.
-  A replay accepted at the edge at which a live PDU's first BHS word enters
-  the output path also starts an edge later, so the bench would misjudge a
-  release or repeat of that slot at the next edge. The bench runs pass, and
-  none of them is known to make that meeting.
+  a record write only for a tuple or data digest in the last word of a live
+  chunk, at E0+2. In the specification's other cases (another record word
+  whose first byte goes at E0+2, or the header digest's at E0+3, in a chunk
+  that ends by E0+3, and a live PDU's first BHS word entering the output
+  path at E0) the replay also starts an edge later, so the bench would
+  misjudge a release or repeat of that slot at the next edge. The bench runs
+  pass, and none of them is known to make that meeting.
 - The bench's C++ model takes about 23 minutes to compile with `tb/run.sh`'s
   default flags; `RAGWORT_TB_QUICK=1` takes about 5.
 - The timing models carry no OCV, because `write_timing_model` ignores the
