@@ -66,7 +66,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=replay_latency +then=arbitration,replay_after_chunk,queued_replay_end,chunk_gap,marker_conn_write,task_reuse,replay_start_meet",
+      "+test=replay_latency +then=arbitration,replay_after_chunk,queued_replay_end,chunk_gap,marker_conn_write,task_reuse,replay_start_meet,header_record_wait",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=suspend",

@@ -6363,6 +6363,168 @@ module ragwort_dis_tb;
     check_counters(" after the second task index reuse");
   endtask
 
+  // Task X, 48 bytes, sends its first 8 bytes as a burst of its own, and task
+  // Y, 512 bytes on a connection with the other HD_EN, follows at once. The
+  // TCP engine holds tcp_tready low for 234 cycles meanwhile, takes one word
+  // and holds it low for 40 more, so Y's header is built while X's BHS word 5
+  // still waits for the output. A replay of X's slot is accepted while Y is
+  // being sent, SETTLE_CYCLES after X's header chunk, and X's last 40 bytes
+  // come only after it. The replay must start from X's header record, send
+  // the header chunk and the 8 bytes 2 edges after Y's last word, and X's last
+  // chunk must follow it.
+  task automatic header_record_case(int x_conn, int y_conn, string name, output pdu_model x_pdu);
+    task_model x_task;
+    task_model y_task;
+    pdu_model y_pdu;
+    int starts;
+    int fetches;
+    int partials;
+    int waited;
+    longint low_edge;
+    longint accept_edge;
+    longint header_edge;
+    longint y_end;
+    longint x_end;
+    x_task = start_task(x_conn, 0, 48, '{8, 48}, 0);
+    y_task = start_task(y_conn, 0, 512, '{512}, 0);
+    x_pdu = model.pdus[x_task.pdus[0]];
+    y_pdu = model.pdus[y_task.pdus[0]];
+    waited = 0;
+    while (cmd_queue.size() > 0) begin
+      @(negedge clk_core);
+      if (++waited > 100) begin
+        fail($sformatf("%s: the descriptors were not accepted", name));
+        return;
+      end
+    end
+
+    // X's first burst and Y's burst behind the held output
+    until_edge(cycle + 1);
+    tcp_hold_low = 1;
+    low_edge = cycle + 1;
+    queue_burst(x_task, 0);
+    queue_burst(y_task, 0);
+    until_edge(low_edge + 233);
+    if (y_task.data_cycle < 0)
+      fail($sformatf("%s: Y's first host word was not accepted while tcp_tready was low, so the case tests nothing", name));
+    if (x_pdu.sent_lanes != 0)
+      fail($sformatf("%s: %0d lanes of X were sent while tcp_tready was low", name, x_pdu.sent_lanes));
+
+    // The word taken makes room for X's last item when X has a header
+    // digest, and Y's header is built only once X's items are all out of the
+    // segmenter.
+    tcp_hold_low = 0;
+    while (x_pdu.sent_lanes == 0) begin
+      until_edge(cycle + 1);
+      if (cycle > low_edge + 244) begin
+        fail($sformatf("%s: X's first word was not taken after tcp_tready rose", name));
+        return;
+      end
+    end
+    tcp_hold_low = 1;
+    until_edge(x_pdu.start_cycle + 40);
+    if (x_pdu.sent_lanes != 2)
+      fail($sformatf("%s: %0d lanes of X were sent, one word was allowed", name, x_pdu.sent_lanes));
+    tcp_hold_low = 0;
+    wait_pdu_start(y_pdu, 400, name);
+    if (x_pdu.boundary_edges.size() != 1) begin
+      fail($sformatf("%s: Y started after %0d chunks of X, expected X's header chunk alone", name,
+                     x_pdu.boundary_edges.size()));
+      return;
+    end
+
+    // Replay of X's slot while Y is being sent, then X's last burst
+    until_edge(x_pdu.boundary_edges[0] + SETTLE_CYCLES - 1);
+    starts = chunk_starts.size();
+    fetches = fetch_requests[x_pdu.slot];
+    partials = partial_replays_checked;
+    rtx_accept_edges.delete();
+    push_request(0, x_pdu.slot);
+    wait_requests();
+    accept_edge = rtx_accept_edges[0];
+    until_edge(accept_edge + 18);
+    queue_burst(x_task, 1);
+    waited = 0;
+    while (replay_headers_since(x_pdu.slot, starts) == 0) begin
+      @(negedge clk_core);
+      if (++waited > 1000) begin
+        fail($sformatf("%s: the replay of slot %0d, accepted at edge %0d, never started, and the last chunk ended at edge %0d: %s",
+                       name, x_pdu.slot, accept_edge, tcp_last_edge, stream_state()));
+        return;
+      end
+    end
+    wait_replay_done(2000, name);
+    wait_quiet(4000, name);
+
+    header_edge = last_header_edge[x_pdu.slot];
+    y_end = y_pdu.boundary_edges[y_pdu.boundary_edges.size() - 1];
+    x_end = x_pdu.boundary_edges[x_pdu.boundary_edges.size() - 1];
+    $display("%s: tcp_tready low from edge %0d, X's first word at edge %0d, low again to edge %0d, Y's first host word at edge %0d, X's header chunk ended at edge %0d, Y sent from edge %0d to %0d, replay of slot %0d accepted at edge %0d, first header word at edge %0d, X's last chunk ended at edge %0d",
+             name, low_edge, x_pdu.start_cycle, x_pdu.start_cycle + 40, y_task.data_cycle, x_pdu.boundary_edges[0],
+             y_pdu.start_cycle, y_end, x_pdu.slot, accept_edge, header_edge, x_end);
+    if (y_end <= accept_edge + 3)
+      fail($sformatf("%s: Y's last word left at edge %0d, with the replay accepted at edge %0d, so the case tests nothing",
+                     name, y_end, accept_edge));
+    if (replay_headers_since(x_pdu.slot, starts) != 1 || fetch_requests[x_pdu.slot] - fetches != 1)
+      fail($sformatf("%s: slot %0d was replayed %0d times with %0d fetch requests, one replay was requested", name,
+                     x_pdu.slot, replay_headers_since(x_pdu.slot, starts), fetch_requests[x_pdu.slot] - fetches));
+    if (last_replay == null) begin
+      fail($sformatf("%s: the replay of slot %0d did not end", name, x_pdu.slot));
+      return;
+    end
+    if (partial_replays_checked != partials + 1 || last_replay.length != 8)
+      fail($sformatf("%s: the replay of slot %0d fetched %0d bytes, it must be partial with the 8 bytes sent live", name,
+                     x_pdu.slot, last_replay.length));
+    if (header_edge != y_end + 2)
+      fail($sformatf("%s: first header word of the replay at edge %0d, expected %0d, 2 edges after Y's last word", name,
+                     header_edge, y_end + 2));
+    if (x_pdu.sent_lanes != x_pdu.lanes.size() || x_end <= header_edge)
+      fail($sformatf("%s: X sent %0d of %0d lanes, its last chunk ending at edge %0d, after the replay at edge %0d", name,
+                     x_pdu.sent_lanes, x_pdu.lanes.size(), x_end, header_edge));
+  endtask
+
+  // The first case has X without the header digest and Y with it. The
+  // second is the other way round, with a PDU that had another header digest
+  // released from X's slot first, so a replay that read the digest word
+  // before X's own was written would send the old one. The cases run in turn,
+  // or one alone with +case=N.
+  task automatic run_header_record_wait();
+    task_model earlier_task;
+    pdu_model earlier;
+    pdu_model x_pdu;
+    int only;
+    only = 0;
+    void'($value$plusargs("case=%d", only));
+    bring_up();
+    configure_conn(1, 8192, 0, 1, 0);
+    configure_conn(2, 8192, 1, 1, 0);
+    set_streams(100, 0, 0, 100);
+    auto_release = 0;
+    tcp_model_on = 1;
+    set_enable(1);
+    if (only == 0 || only == 1) begin
+      header_record_case(1, 2, "header record without a digest, next PDU with one", x_pdu);
+      release_all();
+    end
+    if (only == 0 || only == 2) begin
+      earlier_task = simple_task(2, 0, 48);
+      wait_quiet(2000, "PDU whose digest is left in the slot");
+      earlier = model.pdus[earlier_task.pdus[0]];
+      core_cycles(SETTLE_CYCLES);
+      push_request(1, earlier.slot);
+      wait_quiet(2000, "release of the slot with the other digest");
+      header_record_case(2, 1, "header record with a digest, next PDU without one", x_pdu);
+      if (x_pdu.slot != earlier.slot || x_pdu.digest_sent == earlier.digest_sent)
+        fail($sformatf("header record with a digest: X took slot %0d with digest %08h, the PDU before took slot %0d with %08h, so the case tests nothing",
+                       x_pdu.slot, x_pdu.digest_sent, earlier.slot, earlier.digest_sent));
+      if (x_pdu.replays_seen != 1 || x_pdu.replay_digest != x_pdu.digest_sent)
+        fail($sformatf("header record with a digest: %0d replays of slot %0d, header digest %08h, sent live as %08h",
+                       x_pdu.replays_seen, x_pdu.slot, x_pdu.replay_digest, x_pdu.digest_sent));
+      release_all();
+    end
+    check_counters(" after the replays of header records");
+  endtask
+
   // Main
 
   task automatic init_bench();
@@ -6589,6 +6751,7 @@ module ragwort_dis_tb;
         run_chunk_gap();
         minimum_pdus = 2;
       end
+      "header_record_wait": run_header_record_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -6621,6 +6784,7 @@ module ragwort_dis_tb;
           "queued_replay_end": run_queued_replay_end();
           "chunk_gap": run_chunk_gap();
           "replay_start_meet": run_replay_start_meet();
+          "header_record_wait": run_header_record_wait();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         if (errors != 0)

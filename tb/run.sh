@@ -44,6 +44,7 @@ runs=(
   "+test=marker_conn_write"
   "+test=task_reuse"
   "+test=replay_start_meet"
+  "+test=header_record_wait"
 )
 if [ $# -gt 0 ]; then
   runs=()
