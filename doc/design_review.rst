@@ -23,7 +23,7 @@ the list's connections through it. Rows B come from a review of the release
 specification, the RTL and the flow scripts, and worked the gated read
 registers, the new floorplan, the budgets, the wire estimate, the DataACK
 enable and the late-change path through it. Rows F are faults of release
-2.0's RTL found after its first layout, each with the bench run that failed
+2.0's RTL found after its layouts, each with the bench run that failed
 on it, and rows G come from a review of their repairs by one reader who had
 the requirements, the plan, the interface specification and the change.
 Where no run covers a row yet, the row says so.
@@ -576,6 +576,22 @@ Where no run covers a row yet, the row says so.
      - minor
      - The macro group stage also takes ``mbist_en`` of the edge before.
      - bench ``mbist_gap`` (fails on the earlier RTL)
+   * - F8
+     - A PDU without a header digest sent its first host burst while the TCP
+       engine held ``tcp_tready`` low, and the next PDU's header, with a
+       digest, was built while BHS word 5 waited for the output. Word 5 was
+       tagged with the next PDU's HD_EN, so the slot's header record never
+       counted as written, a replay of it waited at the head of the queue
+       with every live chunk held behind it, the PDU never ended, and the
+       block stopped sending.
+     - critical
+     - Word 5 takes HD_EN as sampled with BHS word 0, the header builder
+       loads the task index and DIF flag with its other fields, and an
+       assertion holds that no header is loaded while a BHS word 0 is on
+       its way to the tap (release 2.1).
+     - bench ``header_record_wait`` (its first case fails on the earlier
+       RTL; its second, with the settings the other way round and an old
+       digest left in the slot, passes on both)
    * - G1
      - The 8 KB workload with each task index reused as soon as its previous
        task's data is in, and the TCP engine releasing 3,000 cycles after

@@ -545,6 +545,30 @@ task's data for fetch requests until the later task's first data word has
 been accepted. The TCP engine must release slots on its own acknowledgements,
 never on data of a later task, or the two wait for each other.
 
+Release 2.1
+-----------
+
+Release 2.1 has new base layers in the same outline and reads
+``0x52440201``. It mends one fault of 2.0, and nothing else at the ports or
+registers changes, so firmware for 2.0 runs unchanged.
+
+In 2.0 a replay of a slot could wait until the slot's PDU had ended while
+holding back every live chunk, so the block stopped sending for good. It
+took a PDU whose last BHS words waited for the output (``tcp_tready`` low)
+while the next PDU's header was built, the two PDUs' connections with
+different ``HD_EN`` settings, the first PDU not yet complete, and a replay
+of its slot. With the settings the other way round, a replay could send the
+slot's old header digest. Firmware that finds ``0x52440200`` in ``ID``
+avoids both by keeping one ``HD_EN`` setting for every connection while
+PDUs are in flight.
+
+The worked late change of 2.0, ``eco/revision_0201``, raised the revision
+to ``0x0201`` on metal. Release 2.1 has that value in its RTL, so the change
+list no longer applies to its layout and its build does not run it. The
+change list, its patch and its sign-off configuration stay in the tree, and
+``make late-change`` runs them on release 2.0's database at commit
+``2287b0c``.
+
 Rebank record
 -------------
 

@@ -709,7 +709,7 @@ state.
    * - ``0x024``
      - ``ID``
      - ro
-     - ``0x52440200``
+     - ``0x52440201``
      - ``[31:16]`` block code ``0x5244``, ``[15:8]`` major revision,
        ``[7:0]`` minor revision
    * - ``0x028``

@@ -1150,3 +1150,41 @@ the revision bump to ``0x0201`` on a copy of the routed database
 (``eco/revision_0201``), which must pass the base-layer XOR, the spare
 check, the equivalence check against the patched RTL and the gate-level
 ``ID`` read.
+
+Release 2.1
+-----------
+
+Release 2.1 is new base layers in the same outline, with one mend to the
+record writes, and reads ``0x52440201``.
+
+A slot becomes startable for a replay when the record write tagged as the
+end of its header record leaves the write queue. That is the header
+digest, or BHS word 5 when the PDU has no header digest. In 2.0 the tag on
+word 5 took ``HD_EN`` from the header builder, which holds the fields of
+the PDU whose header was built last. The next header can be built while
+BHS words 4 and 5 still wait for the output, because the segmenter only
+needs the live path to take the words, and the TCP engine may hold
+``tcp_tready`` low meanwhile. With ``HD_EN`` 0 for the first PDU and 1 for
+the next, word 5 went in untagged, so the slot stayed not startable until
+its PDU ended. A replay of it then waited at the head of the queue, live
+chunks were held behind it, the PDU never ended and the block stopped
+sending. With the settings the other way round, the slot became startable
+before its header digest was written.
+
+In 2.1 the retransmit controller samples ``HD_EN`` with BHS word 0, beside
+the task index, host offset and length that it already sampled there for
+the fetch word, and tags word 5 from that copy. The header builder now also
+loads the task index and the DIF flag at the header load, so every field of
+record words 7 and 24 comes from one load per PDU. Those words are written
+at the tap of BHS word 0, and the live path between the segmenter and the
+tap is three registers deep, while the next header is built only after the
+segmenter has sent every BHS word of the current one. An assertion in the
+top level (``pdu_fields_held``) checks in every bench run that no header is
+loaded while a BHS word 0 is in that path. The mend adds 10 flops and
+57 cells to the synthesized netlist.
+
+The worked late change of 2.0 (``eco/revision_0201``) raised the revision
+to ``0x0201`` on metal. Release 2.1 sets that value in the RTL, so the
+change list no longer applies to its layout and ``make signoff`` no longer
+runs it. Both cells of every revision bit stay in the layout, so a later
+metal-only fix can still raise the revision.
