@@ -1181,7 +1181,7 @@ tap is three registers deep, while the next header is built only after the
 segmenter has sent every BHS word of the current one. An assertion in the
 top level (``pdu_fields_held``) checks in every bench run that no header is
 loaded while a BHS word 0 is in that path. The mend adds 10 flops and
-57 cells to the synthesized netlist.
+34 cells to the synthesized netlist.
 
 The worked late change of 2.0 (``eco/revision_0201``) raised the revision
 to ``0x0201`` on metal. Release 2.1 sets that value in the RTL, so the
