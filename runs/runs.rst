@@ -555,6 +555,18 @@ macros (608,572 um2) included.
      - 0 (kit's deck), LVS clean
      - 1,515,383 (62%)
      - ``closure-15.rst``
+   * - R24
+     - 716647c (clean clone, empty build folder, ``make signoff
+       SIGNOFF_FLAGS=--record``)
+     - sign-off, SIGNOFF PASS (29 checks); the project's checks pass; ECO
+       97 cells, 202 nets in one round
+     - +0.098 (sign-off); -0.362 at ``6_final``, -0.165 at ``5_groute``
+     - 0
+     - +0.036 at fast (sign-off)
+     - 0
+     - 0 (kit's deck), LVS clean
+     - 1,518,127 (62%)
+     - ``closure-16.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.
