@@ -484,9 +484,9 @@ Where no run covers a row yet, the row says so.
        yet. The risk showed in T4's timing ECO, which widened a read
        register there and moved it across the macro, so the ECO now gives
        read registers their size back.
-     - no overflow at global route in T1 to T6, R22 and R23, no routing
-       violation after detailed route in T2, T4 to T6, R22 and R23; T4's ECO
-       (miss), T4e, R22's and R23's ECO (no miss)
+     - no overflow at global route in T1 to T6 and R22 to R24, no routing
+       violation after detailed route in T2, T4 to T6 and R22 to R24; T4's
+       ECO (miss), T4e, and the ECOs of R22 to R24 (no miss)
    * - B6
      - The read strobe step of global placement held nothing once the hold
        muxes were gone, and a ``read_done`` landed 0.8 mm from its gate.
@@ -495,7 +495,7 @@ Where no run covers a row yet, the row says so.
        is left to the placer, because held beside the gate it took the
        channel's early clock and became a port register 0.9 ns early (T4).
        Its path to the gate has over 4 ns of slack.
-     - the placement and tree of runs T5, R22 and R23
+     - the placement and tree of runs T5 and R22 to R24
    * - B7
      - Clock nets kept the platform's wire estimate, 0.145 fF/um without the
        corner scale, against 0.206 extracted at slow, and the macro clock's
@@ -503,7 +503,7 @@ Where no run covers a row yet, the row says so.
      - minor
      - Clock nets take the fitted values per corner as signal nets do.
      - the macro leads in run T4's tree report; hold at sign-off in R22
-       (+0.031 ns at fast) and R23 (+0.032 ns at fast)
+       (+0.031 ns at fast), R23 (+0.032 ns) and R24 (+0.036 ns)
    * - B8
      - The timing ECO picks weak drivers against the kit's 2.5 ns edge,
        while the flow now repairs edges to 1.5 ns, so edges between the two
@@ -513,7 +513,8 @@ Where no run covers a row yet, the row says so.
        the kit's limit is sign-off's. Repair before detailed route now
        leaves no edge over 1.5 ns, so the ECO sees none between the two
        from the flow.
-     - the ECO rounds' counts in run R23 (105 + 6 cells, 13 nets at the
+     - the ECO rounds' counts in run R24 (97 cells, 18 nets at the kit's
+       limits in its one round), in run R23 (105 + 6 cells, 13 nets at the
        kit's limits in round 1, 2 in round 2) and in run R22 (66 + 7 cells, 11 nets at the
        kit's limits in round 1, 1 in round 2)
    * - B9

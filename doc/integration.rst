@@ -249,7 +249,7 @@ with the block fed only where we expect the chip's TopMetal2 straps to cross
 the stripes: straps running east-west over the whole block, one for each net
 every 150 um, the first ``VDD`` strap at y = 50 um and each ``VSS`` strap half
 a pitch (75 um) above its ``VDD`` one. ``scripts/power_sources.tcl`` writes
-those crossings (225 on ``VDD`` and 208 on ``VSS`` in release 2.0) into
+those crossings (225 on ``VDD`` and 208 on ``VSS`` in releases 2.0 and 2.1) into
 ``signoff/ragwort_dis.power.toml``. A chip grid with a coarser TopMetal2
 pitch, or with straps that miss part of the block, raises the block's drop,
 and the figure must then be measured again on that grid.
@@ -274,10 +274,10 @@ take the core clock about 0.5 ns ahead of the registers at slow, inside the
 block.
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pin. In run R23's sign-off (release 2.0) the core
-clock's mean arrival at its registers was 2.660 ns at slow, 1.660 ns at
-typical and 1.115 ns at fast, and none of its 1,283 port registers was more
-than 0.204 ns from it at slow (``u_mbist.data_q[46]``, early), against a
+not from the clock pin. In run R24's sign-off (release 2.1) the core
+clock's mean arrival at its port registers was 2.669 ns at slow, 1.667 ns
+at typical and 1.122 ns at fast, and none of its 1,281 port registers was
+more than 0.238 ns from it at slow (``hs_data[28]``, early), against a
 limit of 0.5 ns. The chip must
 launch and capture the block's ports against this arrival, which the timing models give as the clock tree arcs of each clock
 pin. The SDC of each corner names its reference register and gives its late
@@ -618,9 +618,9 @@ What changed:
 The testbench measures both figures on the RTL. The results below are from
 the bench runs ``replay_latency`` and ``workload`` (``tb/run.sh replay_latency
 workload``) at commit 2a25d5f, and the sign-off command's bench gave the
-same two figures in run R16 and again on release 2.0's repaired RTL in run
-R23 (``bench_replay_latency_cycles`` 5, ``bench_pdu_interval_cycles``
-1,055).
+same two figures in run R16, on release 2.0's repaired RTL in run R23 and
+on release 2.1 in run R24 (``bench_replay_latency_cycles`` 5,
+``bench_pdu_interval_cycles`` 1,055).
 
 .. list-table::
    :header-rows: 1

@@ -208,3 +208,35 @@ has. ``make signoff`` ended with exit 0 after 172 minutes: 68 to the GDS,
 86 for the sign-off command and 18 for the views, checks and pictures.
 The pictures are ``route-16.png``, ``placement-16.png`` and
 ``congestion-16.png``.
+
+Release 2.1
+-----------
+
+``signoff run signoff/ragwort_dis.toml --release -j 8`` ran on R24's build
+from a checkout of commit 2cefc46 (tag ``v2.1``), whose design files are
+716647c's and whose ``runs/signoff.csv`` holds R24's figures. Its bench
+holds ``header_record_wait``. It took 85 minutes, with CI sharing the
+machine for its first 31:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          11 of 11 items passed, 787 s
+   PASS  bench        16 of 16 items passed, 4808 s
+   PASS  drc          3 of 3 items passed, 5000 s
+   PASS  gatesim      24 of 24 items passed, 5002 s
+   PASS  mutants      2 of 2 items passed, 5092 s
+           note: survivor 25 (all): rtl/rg_rtx.sv:483: u_rtx.record_entry[250] stuck at 1 (Yosys's $dff, pin Q, bit 0 of 2)
+           note: survivor 27 (all): rtl/rg_seg.sv:553: u_seg.pend_pdu_end is never reset
+           note: survivor 29 (all): rtl/rg_rtx.sv:516: 'read_stage == READ_TUPLE' stuck at 0 ...
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ragwort_dis: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures are R24's (setup +0.098 ns, hold +0.036 ns at fast, 56.31 mW,
+replay latency 5 cycles, PDU interval 1,055 cycles), and the mutation
+check caught 27 of 30 with the same three survivors. In its
+``replay_latency`` run the new test printed, for its first case:
+
+.. code-block:: text
+
+   header record without a digest, next PDU with one: tcp_tready low from edge 22013, X's first word at edge 22247, low again to edge 22287, Y's first host word at edge 22016, X's header chunk ended at edge 22293, Y sent from edge 22295 to 22366, replay of slot 0 accepted at edge 22301, first header word at edge 22368, X's last chunk ended at edge 22388

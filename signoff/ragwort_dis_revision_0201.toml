@@ -1,5 +1,6 @@
-# Sign-off of the metal-only revision bump to 0x0201, on the copy that
-# make functional-eco writes from the release database
+# Sign-off of release 2.0's metal-only revision bump to 0x0201, on the copy
+# that make functional-eco writes from 2.0's database. Release 2.1 has 0x0201
+# in its RTL, so this runs only at commit 2287b0c (make late-change).
 include = ["signoff/ragwort_dis.limits.toml", "signoff/ragwort_dis.power.toml", "signoff/ragwort_dis.common.toml"]
 name = "ragwort_dis"
 design = "build/eco/revision_0201/design.json"

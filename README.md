@@ -7,9 +7,9 @@ the result to the TCP offload engine. A retransmit buffer of four 256x64
 SRAM banks keeps the header, digests and tuples of every unacknowledged PDU,
 so a retransmission re-fetches only payload from the host. The block is one
 flat level, `ragwort_dis`, in IHP SG13G2 at 133 MHz, with seven SRAM macros
-and about 30,000 logic cells (49,000 with scan, ties, spares and repair).
+and about 31,000 logic cells (49,000 with scan, ties, spares and repair).
 
-![Routed design, release 2.0, run R23](runs/route-15.png)
+![Routed design, release 2.1, run R24](runs/route-16.png)
 
 The specification is `doc/interface.rst` (ports, registers, behaviour) and
 `doc/plan.rst` (structure, budgets, floorplan, clocking). Integration notes,
@@ -19,28 +19,46 @@ described in `doc/models.rst`. Run records are in `runs/`.
 
 ## Status
 
-`rtl/` and the flow hold release 2.0, **signed off** by its record run
-R23: `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-e56e9bb into an empty build folder gave SIGNOFF PASS on every check of the
-sign-off command, and every check of the project's own passed, the
-late-change path included (`runs/closure-15.rst`). `make signoff` itself
-ended with an error at its last step, the congestion picture, because this
-machine lacked Debian's `xvfb`; the picture was drawn afterwards from R23's
-database, and `make signoff` now looks for `xvfb-run` before it starts.
-`runs/signoff.csv` holds R23's figures. The release run, `signoff run
---release` on R23's database from commit dd05d11, gave SIGNOFF PASS too, so
-release 2.0 is tagged `v2.0` at dd05d11. Later commits add R23's run
-record and pictures and correct the documents, and change no design file. Release 1.2 (tag `v1.2`,
-run R21) still builds from its own commit.
+`rtl/` and the flow hold release 2.1, **signed off** by its record run
+R24: `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
+716647c into an empty build folder gave SIGNOFF PASS on every check of the
+sign-off command, and every check of the project's own passed
+(`runs/closure-16.rst`). `runs/signoff.csv` holds R24's figures.
+The release run, `signoff run --release` on R24's database from commit
+2cefc46, gave SIGNOFF PASS too with the new bench run in it, so release 2.1
+is tagged `v2.1` at 2cefc46. Later commits add R24's run record and
+pictures and the documents, and change no design file. Releases 2.0 (tag
+`v2.0`, run R23) and 1.2 (tag `v1.2`, run R21) still build from their own
+commits.
 
-Release 2.0 is new base layers in the same outline. It changes:
+Release 2.1 is new base layers in the same outline, with one mend and
+nothing else at the ports or registers:
+
+- A slot's header record now ends where its own PDU's header digest
+  setting says. In 2.0, BHS word 5 took `HD_EN` from the next PDU's header
+  when that header was built while word 5 still waited for the output, so
+  with a TCP engine holding `tcp_tready` low and connections with different
+  `HD_EN`, a replay of a partly sent PDU could wait for ever with every live
+  chunk held behind it, and the block stopped sending (review row F8, bench
+  `header_record_wait`). The retransmit controller samples `HD_EN` with BHS
+  word 0, and the header builder loads the task index and DIF flag with its
+  other fields, so every field of a record belongs to its own PDU.
+- `ID` reads `0x52440201`.
+- The worked late change of 2.0 (`eco/revision_0201`, the revision bump to
+  `0x0201` on metal) no longer applies, since 2.1 has that value in its
+  RTL. Its change list, patch and sign-off configuration stay in the tree,
+  outside the build and CI, and `make late-change` runs them on release
+  2.0's database at commit 2287b0c.
+
+Release 2.0, on which 2.1 is built, was new base layers in the same
+outline. It changed:
 
 - `DATA_ACK_EN` (`0x028`), one DataACK enable for each connection. A PDU
   that ends a sequence carries A when `CTRL[1]` or its connection's bit is
   set, both sampled at the header load with the other header registers, so
   firmware that writes only `CTRL[1]` gets release 1.2's flags
   (`doc/interface.rst`, firmware rule in `doc/integration.rst`).
-- `ID` reads `0x52440200`.
+- `ID` read `0x52440200`.
 - The task context read path is closed at its cause. The high context word
   faces south out of the shared channel, and every read-data register takes
   `A_DOUT` straight into D under a clock gate instead of a hold mux, so it
@@ -49,7 +67,7 @@ Release 2.0 is new base layers in the same outline. It changes:
 - The flow's wire estimate takes the extraction's per-layer RC at each
   corner. The platform's figures gave Metal5 less than half its
   capacitance, which hid up to 1.4 ns per path until detailed route.
-- The late-change path is kept: the revision bump to `0x0201` runs as a
+- The late-change path was kept: the revision bump to `0x0201` ran as a
   functional ECO on a copy of the 2.0 database, with the base-layer XOR, the
   spare check, equivalence against the patched RTL, the `ID` read and its
   own sign-off (`eco/revision_0201`).
@@ -71,33 +89,35 @@ Release 2.0 is new base layers in the same outline. It changes:
   low phase of any length.
 
 The trial runs are recorded in `runs/closure-13.rst`, run R22 in
-`runs/closure-14.rst`, and the layout of the repaired RTL (trial T6 and run
-R23) in `runs/closure-15.rst`. The table gives R23's figures, from the
-sign-off command unless it says otherwise.
+`runs/closure-14.rst`, the layout of 2.0's repaired RTL (trial T6 and run
+R23) in `runs/closure-15.rst`, and release 2.1 (run R24) in
+`runs/closure-16.rst`. The table gives R24's figures, from the sign-off
+command unless it says otherwise.
 
-| Target | Release 2.0 | Where |
+| Target | Release 2.1 | Where |
 |---|---|---|
-| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS +0.137 ns, TNS 0 (`u_rtx.request_slot[1]` to the replay queue); -0.055 ns at `6_final` and -0.118 ns at `5_groute`, flow's timing, repaired by the timing ECO | R23 |
-| Hold at slow and fast, 50 ps uncertainty | +0.134 ns at slow, +0.032 ns at fast; shift mode +0.169 and +0.042 ns | R23 |
-| Task context read path | met at `6_final` with nothing between `A_DOUT` and its register: +1.898 ns (low word) and +2.389 ns (high word), flow's extraction (R21: -1.687 ns) | R23 |
-| Timing ECO a trim | 105 + 6 cells and 204 + 12 nets in two rounds, for three setup misses of at most 0.055 ns, edges, fanout, 3 + 2 hold buffers and 5 antenna nets (R21: 874 + 17 cells, 1,515 + 31 nets) | R23 |
-| Late change on metal alone | revision bump to `0x0201` on a copy of R23's database: 1 net touched, base layers identical; spare check, equivalence with the patched RTL, `ID` read and the copy's own sign-off (SIGNOFF PASS, 31 checks) pass | R23 |
-| Fabric clock 50 MHz, asynchronous | met; crossings pass (one handshake, 5 synchronized and 1,904 qualified crossings) | R23 |
-| Scan shift at 25 MHz on both clocks, full scan, clock gating | 8 chains, 7,192 flops, shift correctly in a gate-level simulation of the released netlist; the read-data registers hang on clock gates whose test enable is `scan_en` | R23, CI |
-| No unknown control output after reset | none in a four-state Icarus simulation, idle and enabled | R23, CI |
-| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC; port register skew 0.204 ns at slow on `clk_core` (limit 0.5) and 0.010 ns on `clk_fab` | R23 |
-| 3:2 outline from 52% utilization | unchanged, 1,968 x 1,312 um; 54.4% at the floorplan, 62.1% after routing | R23, floorplan check |
-| Monitor keep-out, a tenth of the outline at 40% of the width | 508.1 um square at (787.2, 656.0) um; no row, cell or Metal1 to Metal3 shape inside | R23, floorplan check |
-| Global route | no overflow; router's map in `runs/congestion-15.png` | R23 |
-| Static IR drop within 3% per rail | 0.133% on VSS, 0.174% on VDD | R23 |
-| DRC and LVS with the kit's decks | clean, 0 antenna nets | R23 |
-| No 512x64 instance | none in the synthesized and released netlists, the DEF or the GDS | R23, CI |
+| Core clock 133 MHz (7.5 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | setup WNS +0.098 ns, TNS 0 (`cmd_valid` to the descriptor queue); -0.362 ns at `6_final` (replay address to banks 0 and 3) and -0.165 ns at `5_groute`, flow's timing, repaired by the timing ECO | R24 |
+| Hold at slow and fast, 50 ps uncertainty | +0.161 ns at slow, +0.036 ns at fast; shift mode +0.175 and +0.042 ns | R24 |
+| Task context read path | met at `6_final` with nothing between `A_DOUT` and its register: +1.998 ns (low word) and +2.345 ns (high word), flow's extraction (R21: -1.687 ns) | R24 |
+| Timing ECO a trim | 97 cells and 202 nets in one round, for four setup misses of at most 0.362 ns, edges, fanout, 7 hold buffers and 5 antenna nets (R23: 105 + 6 cells, 204 + 12 nets; R21: 874 + 17 cells, 1,515 + 31 nets) | R24 |
+| Late change on metal alone | not run on 2.1; 2.0's revision bump to `0x0201` on a copy of R23's database touched 1 net with base layers identical, and its checks and own sign-off passed; 2.1 keeps both cells of every revision bit and the 40 spare groups (spare check passes) | R23, R24 |
+| Fabric clock 50 MHz, asynchronous | met; crossings pass (one handshake, 5 synchronized and 1,904 qualified crossings) | R24 |
+| Scan shift at 25 MHz on both clocks, full scan, clock gating | 8 chains, 7,202 flops, shift correctly in a gate-level simulation of the released netlist; the read-data registers hang on clock gates whose test enable is `scan_en` | R24, CI |
+| No unknown control output after reset | none in a four-state Icarus simulation, idle and enabled | R24, CI |
+| Port budgets (host 3.0, cmd 3.8, tcp 3.4, rtx 3.8, ahb 10 ns) | held by the SDC; port register skew 0.238 ns at slow on `clk_core` (limit 0.5) and 0.014 ns on `clk_fab` | R24 |
+| 3:2 outline from 52% utilization | unchanged, 1,968 x 1,312 um, set from 51.7% at RTL freeze; 57.8% after placement, 62.2% after routing | R24, CI, floorplan check |
+| Monitor keep-out, a tenth of the outline at 40% of the width | 508.1 um square at (787.2, 656.0) um; no row, cell or Metal1 to Metal3 shape inside | R24, floorplan check |
+| Global route | no overflow; router's map in `runs/congestion-16.png` | R24 |
+| Static IR drop within 3% per rail | 0.143% on VSS, 0.201% on VDD | R24 |
+| DRC and LVS with the kit's decks | clean, 0 antenna nets | R24 |
+| No 512x64 instance | none in the synthesized and released netlists, the DEF or the GDS | R24, CI |
 | One 8 KB PDU every 1,060 cycles | 1,055 cycles, with a new task index for each task | bench `workload` |
 | Replay latency at most 5 cycles | 5 cycles, with markers at BHS byte 0 and 4, and after a live chunk ends with the next one ready | bench `replay_latency`, `replay_after_chunk` |
+| Replay of a partly sent PDU whose last BHS words waited while the next header was built | starts 2 edges after the chunk ahead ends, as a partial replay, and the PDU's last chunk follows, with the two PDUs' HD_EN either way round | bench `header_record_wait` |
 | BHS byte 1, the Target Transfer Tag and the header digest | checked on every PDU and replay against the model, with `CTRL[1]` and `DATA_ACK_EN` set, cleared and changed in mid-task, HD_EN on and off and markers in the BHS | bench `data_ack`, `data_ack_conn`, `data_ack_ttt` |
-| Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | R23 |
-| Mutants | 27 of 30 caught (bar 85%), 20 of 20 in control; survivors under open items | R23 |
-| Power | 56.33 mW on the `workload` run at typical (R22: 54.32 mW) | R23 |
+| Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | R24 |
+| Mutants | 27 of 30 caught (bar 85%), 20 of 20 in control; survivors under open items | R24 |
+| Power | 56.31 mW on the `workload` run at typical (R23: 56.33 mW) | R24 |
 
 ## Releases
 
@@ -112,8 +132,10 @@ that stands elsewhere.
 | `v1.1` | `cdca221` | R18, R19 | `0x52440101` |
 | `v1.2` | `7e1653c` | R21 | `0x52440102` |
 | `v2.0` | `dd05d11` | R23 | `0x52440200` |
+| `v2.1` | `2cefc46` | R24 | `0x52440201` |
 
-Release 2.0's release run is recorded in `runs/closure-15.rst`. Release 1.2 builds
+Release 2.1's release run is recorded in `runs/closure-16.rst`, and release
+2.0's in `runs/closure-15.rst`. Release 1.2 builds
 from its own commit: there `make signoff` rebuilds release 1.1's base layers
 with `make base` (1.2's RTL with `eco/data_ack/source.patch` taken back out,
 checked against 1.1's RTL checksums) and applies the change list
@@ -157,41 +179,39 @@ CI (`.ci/run`) runs it beside synthesis, floorplan and placement,
 `signoff run --early` on the placed database, the project's floorplan,
 memory-list and four-state checks and the scan shift simulation, each also
 shown failing on a bad case. The two halves share no files, and together
-they took 24.8 minutes on a clean clone of commit ea7b7e7 with an empty
-HOME, while run R23 shared the machine.
+they took 30.8 minutes on a clean clone of commit 2cefc46 with an empty
+HOME, while the release run of 2.1 shared the machine.
 
 | Target | What it does |
 |---|---|
 | `make test` | lock, design, bench, coverage and mutants through `signoff` |
-| `make bench` | the 23 bench runs in Verilator, outside `signoff`, with the loads of the record write queue's last place; `RAGWORT_TB_QUICK=1 tb/run.sh NAME...` builds unoptimized C++ in about 5 minutes instead of 23 for short runs |
+| `make bench` | the 24 bench runs in Verilator, outside `signoff`, with the loads of the record write queue's last place; `RAGWORT_TB_QUICK=1 tb/run.sh NAME...` builds unoptimized C++ in about 5 minutes instead of 23 for short runs |
 | `make model` | the Murphi models of the retransmit protocol and pipeline |
 | `make synth floorplan place dplace groute` | the flow, stage by stage, into `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
 | `make checks` | the floorplan, 512x64, spare, feed point and four-state checks, and their bad cases |
 | `make check-power-sources` | the IR-drop feed points of `signoff/ragwort_dis.power.toml` against the floorplan's TopMetal1 stripes |
 | `make check-spares` | every spare group and the revision cells of the placed database against their places |
-| `make functional-eco` | the change list of `eco/revision_0201` on a copy of the released database, routing only the touched nets, with its GDS and netlist (`build/eco/revision_0201`) |
-| `make eco-checks` | on that copy: the base-layer XOR against the release's GDS, the spare check with the change list, the gate-level `ID` read (`0x52440201`), equivalence with the RTL patched by `eco/revision_0201/source.patch` and synthesized by the flow's script, and that check failing on the unchanged netlist |
-| `make eco-signoff` | the sign-off command on the copy, with the release's limits and a `[frozen]` table (`signoff/ragwort_dis_revision_0201.toml`) |
 | `make check-base-layers RELEASE_GDS=... CHANGED_GDS=...` | fails on any difference below the metal between two GDS files and lists the metal and via layers that changed; `check-base-layers-cases` shows it failing |
 | `make scan-sim check-scan-cases` | the scan shift simulation of the placed netlist, and its bad case |
-| `make revision-sim check-revision-cases EXPECTED=52440200` | reads `ID` from a gate netlist after reset (`NETLIST`, default the released one) in Icarus, and fails when asked for another value |
+| `make revision-sim check-revision-cases EXPECTED=52440201` | reads `ID` from a gate netlist after reset (`NETLIST`, default the released one) in Icarus, and fails when asked for another value |
 | `make cts groute route eco gds` | the clock tree, global route with repair, detailed route, the timing ECO on the routed database, and the GDS, in `build/flow` |
 | `make place-image congestion-image route-image` | the placement picture, the router's congestion map of the repaired global route, and the routed picture |
 | `make views` | the hand-off views (LEF, netlist, GDS, and Liberty, SPEF and SDC per corner) into `build/views`, each with its check |
-| `make signoff` | the flow to GDS, the full `signoff run` on the release, the views, the floorplan, 512x64, spare, `ID`, scan shift and four-state checks on it, the pictures, and, beside the main sign-off run, the late-change path on a copy (`functional-eco`, `eco-checks`, `eco-signoff`) with the bad cases of the base-layer, `ID` and equivalence checks |
+| `make signoff` | the flow to GDS, the full `signoff run` on the release, the views, the floorplan, 512x64, spare, `ID`, scan shift and four-state checks on it, the pictures, and the bad cases of the base-layer and `ID` checks |
 | `make power-sources` | rewrites the IR-drop feed points of `signoff/ragwort_dis.power.toml` from the floorplan |
 
 ## Open items
 
-- R23 closes setup only with the timing ECO: three endpoints missed by up
-  to 0.055 ns at `6_final` (two data digest CRC bits and one replay
-  address), where R22 met every endpoint before its ECO. The repairs' 1,560
-  added cells raised the utilization from 61% to 62%.
+- R24 closes setup only with the timing ECO: four endpoints missed by up
+  to 0.362 ns at `6_final`, all on the E0 to E1 replay address from
+  `u_rtx.queue_slot[2]` to banks 0 and 3, through single-drive cells with
+  edges of 0.6 to 0.9 ns (R23: three endpoints, at most 0.055 ns). R22 met
+  every endpoint before its ECO.
 - The high context word's pins east of the keep-out face a seven-row strip,
   78% full at placement in T1 (review row B5). No cell is kept out of it
   yet, and routing there is judged only by the clean detailed routes of
-  T2, T4, R22 and R23.
+  T2, T4, R22, R23 and R24.
 - DataACK is sampled at the header load in 2.0, where 1.2 read `CTRL[1]`
   when BHS word 0 was built, so a `CTRL[1]` write made while a PDU waits
   for its slot reaches that PDU in 1.2 and the next one in 2.0 (row B3).
@@ -200,7 +220,7 @@ HOME, while run R23 shared the machine.
 - The timing ECO picks weak drivers against the kit's 2.5 ns edge, while
   the flow before it repairs to 1.5 ns (row B8).
 - In sign-off the short tests follow a longer run in the same simulation
-  (`+then=`), because the command takes at most twelve runs: seven follow
+  (`+then=`), because the command takes at most twelve runs: eight follow
   `replay_latency`, `mbist_gap` follows `mbist`, and the DataACK tests follow
   `registers`. For a PDU whose header is loaded while a DataACK or
   `EXP_CMDSN` write crosses the clock domains, the bench accepts either
@@ -226,6 +246,13 @@ HOME, while run R23 shared the machine.
   path at E0) the replay also starts an edge later, so the bench would
   misjudge a release or repeat of that slot at the next edge. The bench runs
   pass, and none of them is known to make that meeting.
+- The second case of `header_record_wait` (a PDU with a header digest
+  whose BHS word 5 waits while the next header, without one, is built, and
+  an old digest left in the slot) passes on 2.0's RTL as well. There the
+  slot became startable one edge before its digest was written, but a
+  replay reads the digest word only after the live header chunk that
+  carries it has ended, by which time the digest is written. The case stays
+  as a check of the digest's order.
 - The bench's C++ model takes about 23 minutes to compile with `tb/run.sh`'s
   default flags; `RAGWORT_TB_QUICK=1` takes about 5.
 - The timing models carry no OCV, because `write_timing_model` ignores the
@@ -236,7 +263,7 @@ HOME, while run R23 shared the machine.
   record write queue's last place, stuck at 1), 27 (`pend_pdu_end` never
   reset) and 29 (the tuple read wait dropped from `record_wait`) survive,
   and mutant 28 is set aside by the command (27 of 30 caught, bar 85%, in
-  R23). Mutant 25 needs a one-lane write in the queue's last place whose
+  R23 and R24). Mutant 25 needs a one-lane write in the queue's last place whose
   other lane is not written, which no run reaches since the replays hold
   the output (see the record write queue item above).
   `pend_pdu_end` is read only while `tuple_due` is set, and the edge that
