@@ -1,8 +1,8 @@
 # Congestion picture of the repaired global route. The route is made again
 # on 5_1_groute with the stage's settings and the router's own congestion
 # map is written out, gcell by gcell, for flow/congestion_image.py to draw.
-# The map is filled only in a session with the GUI, so make runs this under
-# xvfb-run with -gui.
+# The map is filled only in a session with the GUI, so make runs this with
+# -gui on Qt's offscreen platform.
 
 source flow/common.tcl
 open_stage 5_1_groute

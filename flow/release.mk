@@ -21,12 +21,13 @@ final-scan-sim: $(RELEASE_NETLIST)
 	scripts/scan_shift.py --netlist $< --report $(SCAN_REPORT) --out $(CHECKS_BUILD)/final_scan
 
 # Congestion picture of the global route. The router's map is filled only
-# in a session with the GUI, so it runs under xvfb-run (Debian's xvfb).
+# in a session with the GUI, so OpenROAD runs with -gui on Qt's offscreen
+# platform, which needs no X server.
 .PHONY: congestion-image
 congestion-image: $(FLOW_BUILD)/ragwort_dis_congestion.png
 $(FLOW_BUILD)/ragwort_dis_congestion.png: $(FLOW_BUILD)/5_1_groute.odb flow/congestion_image.tcl flow/congestion_image.py
 	@echo "flow/congestion_image.tcl > $(FLOW_LOGS)/congestion_image.log"
-	@IMAGE_OUT=$@ PYTHON_EXE=$(PYTHON_EXE) timeout 30m xvfb-run -a $(OPENROAD:-exit=) -gui flow/congestion_image.tcl \
+	@IMAGE_OUT=$@ PYTHON_EXE=$(PYTHON_EXE) QT_QPA_PLATFORM=offscreen timeout 30m $(OPENROAD:-exit=) -gui flow/congestion_image.tcl \
 	    > $(FLOW_LOGS)/congestion_image.log 2>&1 || (tail -n 25 $(FLOW_LOGS)/congestion_image.log; exit 1)
 	@test -s $@ || { echo "congestion-image: no picture written"; exit 1; }
 	@grep "^congestion image:" $(FLOW_LOGS)/congestion_image.log
@@ -36,13 +37,7 @@ $(FLOW_BUILD)/ragwort_dis_congestion.png: $(FLOW_BUILD)/5_1_groute.odb flow/cong
 # earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-tools
-
-# Tools that only the end of the run needs, looked for before the flow starts
-signoff-tools:
-	@command -v xvfb-run > /dev/null || { echo "signoff: xvfb-run is missing (Debian package xvfb), and the congestion picture needs it"; exit 1; }
-
-signoff: signoff-tools synth $(RELEASE_GDS)
+signoff: synth $(RELEASE_GDS)
 	@status=0; \
 	    signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	    $(MAKE) --no-print-directory views || status=1; \

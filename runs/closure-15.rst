@@ -229,10 +229,10 @@ router's congestion map, because this machine had no ``xvfb-run``:
 The map is a picture, not a check. Debian's ``xvfb`` was installed and
 ``make congestion-image`` drew it from R23's global route (``congestion
 image: 49686 gcells, 0 over 100%, busiest 100%``, ``congestion-15.png``).
-Since commit a2efc43 ``make signoff`` looks for ``xvfb-run`` before the flow
-starts. The whole run took 170 minutes: 82 to the GDS, 69 for the sign-off
-command, 6 for the views and checks, and 13 more until the late-change
-path, which ran beside them, had ended.
+The picture now runs on Qt's offscreen platform and needs no X server
+(``closure-17.rst``). The whole run took 170 minutes: 82 to the GDS, 69 for
+the sign-off command, 6 for the views and checks, and 13 more until the
+late-change path, which ran beside them, had ended.
 
 Release 2.0
 -----------

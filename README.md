@@ -166,9 +166,10 @@ team how to use them.
 The project needs the installed `signoff` command, which is its sign-off,
 and Yosys with `read_slang`, OpenROAD with OpenROAD-flow-scripts
 (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
-`$PDK_ROOT`. `make model` also needs rumur (Debian package `rumur`), and the
-congestion picture of `make signoff` needs `xvfb-run` (Debian package
-`xvfb`), because OpenROAD fills its congestion map only with its GUI.
+`$PDK_ROOT`. `make model` also needs rumur (Debian package `rumur`). The
+congestion picture of `make signoff` runs OpenROAD's GUI on Qt's offscreen
+platform, because OpenROAD fills its congestion map only with its GUI, so
+no X server is needed.
 
 ## Test
 
@@ -280,5 +281,5 @@ HOME, while the release run of 2.1 shared the machine.
 - The router still moves neighbours of the nets that an ECO round routes
   again; they are counted in each round's log and listed by the functional
   ECO.
-- The congestion picture needs OpenROAD's GUI under `xvfb-run`, since the
-  router's map is not filled in a batch session.
+- The congestion picture needs OpenROAD's GUI (on Qt's offscreen
+  platform), since the router's map is not filled in a batch session.
