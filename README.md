@@ -24,10 +24,14 @@ R24: `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
 716647c into an empty build folder gave SIGNOFF PASS on every check of the
 sign-off command, and every check of the project's own passed
 (`runs/closure-16.rst`). `runs/signoff.csv` holds R24's figures.
+Run R25, the same command from a clean clone of d8bdd40 with an empty HOME
+on a machine without an X server, gave SIGNOFF PASS with every figure and
+picture the same as R24's (`runs/closure-17.rst`).
 The release run, `signoff run --release` on R24's database from commit
 2cefc46, gave SIGNOFF PASS too with the new bench run in it, so release 2.1
-is tagged `v2.1` at 2cefc46. Later commits add R24's run record and
-pictures and the documents, and change no design file. Releases 2.0 (tag
+is tagged `v2.1` at 2cefc46. Later commits add run records, pictures and
+documents and draw the congestion picture without an X server, and change
+no design file. Releases 2.0 (tag
 `v2.0`, run R23) and 1.2 (tag `v1.2`, run R21) still build from their own
 commits.
 
@@ -91,8 +95,9 @@ outline. It changed:
 The trial runs are recorded in `runs/closure-13.rst`, run R22 in
 `runs/closure-14.rst`, the layout of 2.0's repaired RTL (trial T6 and run
 R23) in `runs/closure-15.rst`, and release 2.1 (run R24) in
-`runs/closure-16.rst`. The table gives R24's figures, from the sign-off
-command unless it says otherwise.
+`runs/closure-16.rst`, and R25 in `runs/closure-17.rst`. The table gives
+R24's figures, which R25 repeated, from the sign-off command unless it says
+otherwise.
 
 | Target | Release 2.1 | Where |
 |---|---|---|
@@ -144,6 +149,11 @@ and neither file is in its tree. Release 1.1's RTL, constraints and flow up
 to the routed database are those of runs R18 (commit 36ee92e) and R19
 (commit cefe1ae), and release 1.0's those of run R16 (commit e6ae1a9),
 whose release run is recorded in `runs/closure-8.rst`.
+
+At the commits of `v2.0` and `v2.1`, `make signoff` draws the congestion
+picture under `xvfb-run`, so rebuilding those releases needs Debian's
+`xvfb` (at `v2.1` the run stops before the flow without it). Later commits
+draw it without an X server.
 
 ## Hand-off
 
