@@ -84,6 +84,12 @@ congestion map drawn on the offscreen platform is the one drawn under
 CI (``.ci/run``) passed at d8bdd40 on this machine in 27.9 minutes, with
 an empty HOME: bench 16 of 16, coverage, and mutants 27 of 30.
 
+Run R26 repeated R25's command at commit b71e024 on a second machine
+that has no ``xvfb-run`` and no display. It exited 0 after 152 minutes with
+SIGNOFF PASS (29 checks, lock compared), the project's checks passing,
+``runs/signoff.csv`` unchanged, and the same three pictures byte for byte.
+CI passed there at b71e024 in 26.3 minutes.
+
 What was not changed or checked
 -------------------------------
 

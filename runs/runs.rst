@@ -580,6 +580,17 @@ macros (608,572 um2) included.
      - 0 (kit's deck), LVS clean
      - 1,518,127 (62%)
      - ``closure-17.rst``
+   * - R26
+     - b71e024 (as R25, on a second machine without ``xvfb-run``)
+     - sign-off, SIGNOFF PASS (29 checks); the project's checks pass; every
+       figure and picture the same as R24's
+     - +0.098 (sign-off); -0.362 at ``6_final``, -0.165 at ``5_groute``
+     - 0
+     - +0.036 at fast (sign-off)
+     - 0
+     - 0 (kit's deck), LVS clean
+     - 1,518,127 (62%)
+     - ``closure-17.rst``
 
 The flow for P1 to P5 runs at 8 threads, and two runs of P1 from an empty
 build folder gave the same results.

@@ -26,7 +26,8 @@ sign-off command, and every check of the project's own passed
 (`runs/closure-16.rst`). `runs/signoff.csv` holds R24's figures.
 Run R25, the same command from a clean clone of d8bdd40 with an empty HOME
 on a machine without an X server, gave SIGNOFF PASS with every figure and
-picture the same as R24's (`runs/closure-17.rst`).
+picture the same as R24's, and R26 repeated it at b71e024 on a second such
+machine (`runs/closure-17.rst`).
 The release run, `signoff run --release` on R24's database from commit
 2cefc46, gave SIGNOFF PASS too with the new bench run in it, so release 2.1
 is tagged `v2.1` at 2cefc46. Later commits add run records, pictures and
@@ -95,8 +96,8 @@ outline. It changed:
 The trial runs are recorded in `runs/closure-13.rst`, run R22 in
 `runs/closure-14.rst`, the layout of 2.0's repaired RTL (trial T6 and run
 R23) in `runs/closure-15.rst`, and release 2.1 (run R24) in
-`runs/closure-16.rst`, and R25 in `runs/closure-17.rst`. The table gives
-R24's figures, which R25 repeated, from the sign-off command unless it says
+`runs/closure-16.rst`, and R25 and R26 in `runs/closure-17.rst`. The table gives
+R24's figures, which R25 and R26 repeated, from the sign-off command unless it says
 otherwise.
 
 | Target | Release 2.1 | Where |
